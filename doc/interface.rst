@@ -1,0 +1,519 @@
+Interface of link_tracker
+=========================
+
+link_tracker connects eight PIPE receive lanes and one PIPE transmit bus on its
+west edge to a fabric request channel and a fabric completion channel on its
+east edge. This document gives what is seen at the ports: the signals, the link
+format, the message encodings, the configuration registers, and the outcome
+wherever two requests or events can meet on one address or resource. A
+testbench can be written from it alone.
+
+Ports
+-----
+
+Every port is a scalar or a packed vector. ``<n>`` is a lane number, 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - pipe_rx<n>_clk
+     - in
+     - 1
+     -
+     - recovered clock of lane n, 500 MHz +/- 300 ppm
+   * - pipe_rx<n>_rst_n
+     - in
+     - 1
+     - async
+     - reset of lane n, active low
+   * - pipe_rx<n>_data
+     - in
+     - 32
+     - rx<n>
+     - received word of lane n
+   * - pipe_rx<n>_data_valid
+     - in
+     - 1
+     - rx<n>
+     - the word is valid
+   * - pipe_rx<n>_start_block
+     - in
+     - 1
+     - rx<n>
+     - the word is the first of a block
+   * - pipe_rx<n>_sync_header
+     - in
+     - 2
+     - rx<n>
+     - block type, valid with start_block
+   * - pipe_tx_clk
+     - in
+     - 1
+     -
+     - transmit clock, 500 MHz
+   * - pipe_tx_rst_n
+     - in
+     - 1
+     - async
+     - transmit reset, active low
+   * - pipe_tx_data
+     - out
+     - 256
+     - tx
+     - transmitted words, lane n on bits 32n+31 to 32n
+   * - pipe_tx_data_valid
+     - out
+     - 1
+     - tx
+     - the words are valid
+   * - pipe_tx_start_block
+     - out
+     - 1
+     - tx
+     - the words are the first of a block on every lane
+   * - pipe_tx_sync_header
+     - out
+     - 2
+     - tx
+     - block type, valid with start_block
+   * - fab_req_valid
+     - in
+     - 1
+     - core
+     - request beat offered
+   * - fab_req_ready
+     - out
+     - 1
+     - core
+     - request beat accepted when valid is also high
+   * - fab_req_header
+     - in
+     - 96
+     - core
+     - request header, on the first beat
+   * - fab_req_data
+     - in
+     - 256
+     - core
+     - write payload, 32 bytes a beat
+   * - fab_req_last
+     - in
+     - 1
+     - core
+     - last beat of the request
+   * - fab_cpl_valid
+     - out
+     - 1
+     - core
+     - completion beat offered
+   * - fab_cpl_ready
+     - in
+     - 1
+     - core
+     - completion beat taken when valid is also high
+   * - fab_cpl_header
+     - out
+     - 96
+     - core
+     - completion header, on the first beat
+   * - fab_cpl_data
+     - out
+     - 256
+     - core
+     - read data, 32 bytes a beat
+   * - fab_cpl_last
+     - out
+     - 1
+     - core
+     - last beat of the completion
+   * - fab_link_up
+     - out
+     - 1
+     - core
+     - the link is up and fab_req can open
+   * - scan_clk
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - selects scan_clk at every clock root
+   * - scan_en
+     - in
+     - 1
+     - scan
+     - shift enable
+   * - scan_in
+     - in
+     - 32
+     - scan
+     - chain inputs
+   * - scan_out
+     - out
+     - 32
+     - scan
+     - chain outputs, driven low in the RTL and wired by scan insertion
+
+In functional use scan_mode and scan_en are low. The PIPE pin order on the
+west edge is given in the specification, section Floorplan.
+
+Fabric request channel
+----------------------
+
+A transfer happens on a core_clk edge where fab_req_valid and fab_req_ready are
+both high. A read request is one beat with fab_req_last high. A write request is
+two beats: the first carries the header and payload bytes 0 to 31, the second
+payload bytes 32 to 63 with fab_req_last high. fab_req_header is read on the
+first beat only. Once fab_req_valid is high the fabric holds the beat stable
+until it is taken. Byte k of a beat is fab_req_data[8k+7:8k].
+
+.. list-table:: Request header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - opcode
+     - 2'b01 read, 2'b10 write; other codes must not be sent
+   * - 3:2
+     - reserved
+     - sent as zero, returned as the completion status field
+   * - 5:4
+     - channel
+     - ordering channel, 0 to 3
+   * - 51:6
+     - address
+     - 46-bit line address (64-byte lines)
+   * - 95:52
+     - tag
+     - 44 bits kept by the block and returned unchanged in the completion
+
+fab_req_ready is low while any of these hold:
+
+- the link is not up (fab_link_up low), which includes every cycle in which the
+  core, tx or any lane is in reset or in its reset handshake;
+- all ENTRIES transaction IDs are in use;
+- the request at the head of the intake hits the CAM (see Ordering);
+- a write of the ORDER register is waiting for the table to drain;
+- the intake's skid buffer is full.
+
+Fabric completion channel
+-------------------------
+
+Every accepted request ends with exactly one completion. A read completion is
+two beats, with data bytes 0 to 31 on the first and 32 to 63 on the second. A
+write completion is one beat. fab_cpl_last marks the last beat. Once a beat is
+offered it stays stable until taken, and the second beat of a read completion
+follows the first with no other completion between them. Completions leave in
+the order in which the block finishes them, which is free between IDs.
+
+.. list-table:: Completion header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - opcode
+     - the request's opcode
+   * - 3:2
+     - status
+     - 0 done, 1 error reported by the remote, 2 retry limit reached, 3 link reset
+   * - 5:4
+     - channel
+     - the request's channel
+   * - 51:6
+     - address
+     - the request's line address
+   * - 95:52
+     - tag
+     - the request's tag
+
+A read completion with a status other than 0 carries all-zero data on both
+beats.
+
+Link format
+-----------
+
+Lane words and blocks
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane carries 32-bit words, one per cycle of its clock while data_valid is
+high. The PHY lowers data_valid for one cycle in every 65, and such a cycle
+carries no word. Words form blocks. start_block is high on the first word of a
+block, and sync_header on that word gives its type: 2'b10 a data block, 2'b01
+an ordered set block. A data block is four words. The transmit side uses the
+same format, with all eight lanes in step, so pipe_tx_start_block and
+pipe_tx_sync_header serve every lane.
+
+.. list-table:: Ordered set blocks
+   :header-rows: 1
+
+   * - Ordered set
+     - Words
+     - Content
+   * - SKP
+     - 2 to 6
+     - 1 to 5 SKP words (32'hAAAA_AAAA), then one SKP_END word (32'h0000_00E1); 4 words when sent
+   * - LRST_REQ
+     - 4
+     - 32'h2D2D_2D2D in every word, link reset request
+   * - LRST_ACK
+     - 4
+     - 32'h1E1E_1E1E in every word, link reset acknowledge
+
+A transmitter sends a SKP ordered set at least once every 37 blocks on every
+lane, with three SKP words. Elastic buffers add or drop whole SKP words, so a
+received SKP ordered set has 1 to 5 of them. An ordered set block of any other
+content is ignored. Ordered sets never carry slots.
+
+Flits and slots
+~~~~~~~~~~~~~~~
+
+A flit is one word from each lane, 256 bits, taken at one position of a data
+block. The bytes of the link stream are striped across the lanes: stream byte
+k of a flit (k = 0 to 31) is byte k div 8 of lane k mod 8's word, where byte b
+of a word is bits 8b+7 to 8b. A flit holds eight 32-bit slots. Slot s is
+stream bytes 4s to 4s+3, with byte 4s+j in slot bits 8j+7 to 8j. Slot 0 goes
+first. A data block is therefore four flits, or 32 slots.
+
+Messages are a stream of slots that ignores flit and block boundaries. A slot's
+type is in bits 31:28. An all-zero slot (type 0) is idle. A payload is the 16
+slots right after the message that announces it. Payload byte 4i+j is in bits
+8j+7 to 8j of payload slot i, and payload bytes 0 to 31 are the first beat of
+the fabric transfer.
+
+.. list-table:: Transmit messages (block to remote)
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Slots
+     - Fields
+   * - 4'h1
+     - READ
+     - 2
+     - slot 0: [27:26] channel, [25:19] ID, [18:0] address[45:27]; slot 1: [31:5] address[26:0], [4:0] zero
+   * - 4'h2
+     - WRITE
+     - 2 + 16
+     - as READ, then the 64-byte payload
+   * - 4'h3
+     - CREDIT
+     - 1
+     - [6:0] staging credits returned, 1 to 64
+
+.. list-table:: Receive messages (remote to block)
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Slots
+     - Fields
+   * - 4'h4
+     - RESPONSE
+     - 1
+     - [25:19] ID, [0] status: 0 done, 1 error
+   * - 4'h5
+     - DATA
+     - 1 + 16
+     - [25:19] ID, then the 64-byte read payload
+   * - 4'h6
+     - RETRY
+     - 1
+     - [25:19] ID
+   * - 4'h7
+     - CONFIG
+     - 1
+     - [27:24] register, [15:0] value (a vendor message)
+
+Unused field bits are zero. The block ignores a receive slot of any other type,
+and a DATA slot's 16 payload slots are always skipped even when the DATA itself
+is ignored.
+
+A read ends when both its RESPONSE and its DATA have arrived, in either order,
+or when a RESPONSE with error status arrives, for which no DATA follows. A write
+ends with its RESPONSE. A RETRY asks the block to send the request again with
+the same ID.
+
+Staging credits
+~~~~~~~~~~~~~~~
+
+Read data waits in one of 64 staging slots until its completion leaves. The
+remote may send a DATA message only while it holds a staging credit, and each
+DATA message uses one. When the link comes up the block sends one CREDIT slot
+with the DATA_CREDITS register's value. Each staging slot that is freed returns
+one credit; returned credits are gathered and sent in CREDIT slots when the
+transmit stream has room, at most 64 in one slot.
+
+Configuration registers
+-----------------------
+
+CONFIG slots write the block's registers. There is no read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0
+     - ORDER
+     - 15:0
+     - 0
+     - bit 4a+b set: a new request on channel a waits while any older entry of channel b is valid
+   * - 1
+     - RETRY_LIMIT
+     - 3:0
+     - 3
+     - replays allowed per request before it ends with status 2
+   * - 2
+     - DATA_CREDITS
+     - 6:0
+     - 64
+     - staging credits granted at the next link up; 0 and values over 64 are taken as 64
+
+Writes to other register numbers are ignored. A write of RETRY_LIMIT takes
+effect for the next RETRY that arrives. A write of DATA_CREDITS takes effect at
+the next link up. ORDER changes the meaning of entries already in the table, so
+a write of ORDER is held: fab_req_ready goes low, and the new value is applied
+in the cycle after the table is empty. Requests accepted after that see the new
+value. Registers take their reset values on a core reset only.
+
+Ordering
+--------
+
+Each request's line address is hashed to 15 bits by a fixed XOR fold with no
+seed:
+
+``hash = A[14:0] ^ A[29:15] ^ A[44:30] ^ {14'b0, A[45]}``
+
+The transaction table holds, for each valid entry, its hash and channel. The
+request at the head of the intake is held while any valid entry has the same
+hash, or has a channel b such that ORDER bit 4a+b is set for the request's
+channel a. A held request keeps fab_req_ready low for the requests behind it.
+The compare resolves in one cycle and sees an entry allocated in the previous
+cycle. An entry stays valid until its completion's header beat has been taken
+at the fabric port; it is then free for reuse.
+
+A request that is not held takes the lowest free transaction ID and is sent on
+the link. Requests are sent in the order in which they were accepted, with
+replays between them (see Retry).
+
+Retry
+-----
+
+A RETRY for an outstanding ID sends the request again, with its payload for a
+write, unless the request has already been sent RETRY_LIMIT more times; it then
+ends with status 2. A replay reads a write's payload from the replay SRAM,
+which the intake also writes. When an intake write and a replay read meet in
+one cycle the intake write goes first and the replay read waits.
+
+Link up and link reset
+----------------------
+
+After a reset the link is down. The block first ends every outstanding request
+(see below), then its transmitter sends LRST_REQ blocks, with SKP ordered sets
+between them, and its receiver discards every received slot. The remote must
+answer by dropping every request and response of the old link and then sending
+LRST_ACK blocks as long as it receives LRST_REQ. Once the block has received an
+LRST_ACK block on every lane it stops sending LRST_REQ, sends a SKP ordered set
+and then data blocks. The remote does the same when LRST_REQ stops: a SKP
+ordered set, then data blocks.
+
+Each receiver aligns its lanes on the first data block after a SKP ordered set,
+and starts decoding at slot 0 of that block with no message in progress. The
+block checks the alignment at every later SKP ordered set: the first block
+after it must be a data block on every lane at the same flit. When the block is
+aligned it sends its CREDIT slot, raises fab_link_up and opens fab_req.
+
+The link goes down again when any of these happen: a reset of the core, of tx
+or of any lane; an elastic buffer overflow or underflow on any lane; a failed
+alignment check. Then:
+
+- fab_req_ready goes low and fab_link_up falls;
+- every valid entry ends with one completion of status 3 and frees its ID, CAM
+  entry and staging slot, except when the core itself is in reset, in which
+  case the entries are dropped;
+- a completion whose first beat was taken before the link went down finishes
+  normally;
+- the sequence above starts again.
+
+Resets
+------
+
+Each clock domain has its own reset input, asserted low. Both edges are passed
+through a two-flop synchronizer in the domain's own clock, so a reset takes
+effect two to three cycles after the pin falls and ends two to three cycles
+after it rises. A reset must stay low for at least 16 cycles of its domain's
+clock, with that clock running; the other clocks must run too.
+
+A domain's reset never clears a Gray pointer or a synchronizer of another
+domain. Each pointer crossing (core and every lane, core and tx) has a
+handshake: the side in reset holds its pointer and raises a down flag; the far
+side, on seeing it, stops, clears its own pointer and its synchronizers of the
+far pointer, and raises an acknowledge; the side in reset clears its pointer
+when it sees the acknowledge, and drops its down flag once its reset has ended.
+The far side then drops its acknowledge and both sides restart from pointer
+zero. No flit is lost, repeated or read stale across a crossing through this
+sequence, and it lengthens itself as long as the round trip takes.
+
+No port accepts a transfer while the logic behind it is in reset:
+fab_req_ready and fab_cpl_valid are low during a core reset, and
+pipe_tx_data_valid is low during a tx reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - CAM hit against an entry that retires in the same cycle
+     - the request is held for that cycle and is allocated in a later one; the compare uses the valid bits at the start of the cycle
+   * - two requests to one line in consecutive cycles
+     - the second sees the first's entry and is held until the first's completion header is taken
+   * - two requests to different lines with equal hashes
+     - held as for one line
+   * - replay read and intake write on the replay SRAM in one cycle
+     - the intake write goes first; the replay read waits a cycle
+   * - RESPONSE and DATA of one read in one flit, in either order, or in different flits
+     - one completion, with the RESPONSE's status and the DATA's payload
+   * - several RESPONSE slots in one flit, up to eight
+     - each is recorded in the cycle it arrives; completions leave one at a time
+   * - RETRY for a read whose DATA has arrived but not its RESPONSE
+     - the staged data is dropped, its staging slot is freed and its credit returned, and the request is sent again
+   * - RETRY, RESPONSE or DATA for an ID that is not outstanding, a second RESPONSE or DATA for one ID, or DATA for a write
+     - ignored; a DATA's payload slots are skipped
+   * - CONFIG write of ORDER with entries outstanding
+     - intake held until the table is empty, then the value applies
+   * - CONFIG write of RETRY_LIMIT or DATA_CREDITS with entries outstanding
+     - applies as stated under Configuration registers
+   * - all IDs in use
+     - fab_req_ready low until a completion's header beat is taken
+   * - all 64 staging slots in use
+     - cannot happen with a remote that keeps to its credits; a DATA without a credit is ignored
+   * - fab_cpl_ready low with many completions waiting
+     - each ID keeps its state in the table; nothing is lost, and the link is not stopped

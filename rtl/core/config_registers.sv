@@ -1,0 +1,51 @@
+// Registers written by CONFIG slots. A new ORDER value waits for an empty
+// table, with the intake held, because it changes how valid entries block.
+module config_registers (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        order_write,
+    input  logic [15:0] order_value,
+    input  logic        limit_write,
+    input  logic [3:0]  limit_value,
+    input  logic        credits_write,
+    input  logic [6:0]  credits_value,
+    input  logic        table_empty,
+    output logic [15:0] order,
+    output logic        order_hold,
+    output logic [3:0]  retry_limit,
+    output logic [6:0]  data_credits
+);
+
+    logic [15:0] order_next_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            order <= 16'd0;
+            order_hold <= 1'b0;
+            retry_limit <= 4'd3;
+            data_credits <= 7'd64;
+        end else begin
+            if (order_write) begin
+                order_hold <= 1'b1;
+            end else if (order_hold && table_empty) begin
+                order <= order_next_q;
+                order_hold <= 1'b0;
+            end
+
+            if (limit_write) begin
+                retry_limit <= limit_value;
+            end
+
+            if (credits_write) begin
+                data_credits <= credits_value;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (order_write) begin
+            order_next_q <= order_value;
+        end
+    end
+
+endmodule

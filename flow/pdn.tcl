@@ -1,0 +1,58 @@
+# Power grid from the M1 rails to the M9 straps
+source [file dirname [info script]]/stage.tcl
+load_stage 4_scan
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The M9 straps become the block's supply pins, where the chip's bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+# Rails
+# M2 doubles the M1 rails, because the via stacks up to M5 start from M2.
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# Straps over the cells
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+
+# Straps from the top
+# M7 carries no power, so each M8 strap lies right over an M6 strap of its own
+# net. Ground sits over the second M6 ground strap and power over the third M6
+# power strap, and the pair repeats every fourth M6 pair.
+set m8_width 1.6
+set ground_center [expr {$m6_offset + $m6_width / 2.0 + $m6_pitch}]
+set power_center [expr {$m6_offset + 1.5 * $m6_width + $m6_spacing + 2.0 * $m6_pitch}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {4.0 * $m6_pitch}] \
+    -offset [expr {$ground_center - $m8_width / 2.0}] \
+    -spacing [expr {$power_center - $ground_center - $m8_width}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The stock via arrays from M6 up and between M8 and M9 are closer than the
+# cut spacing rules allow, so the cut pitch is set by hand.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid
+# Every SRAM has its supply rails on M4. The core grid's M5 straps cross them,
+# and this grid puts the vias between the two.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0} \
+    -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+save_stage 5_pdn

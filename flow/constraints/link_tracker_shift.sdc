@@ -1,0 +1,35 @@
+# link_tracker scan shift mode (ps, fF)
+
+# scan clock
+# Every clock mux selects scan_clk here, so it is the only clock of the mode.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 60 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# mode select
+# Every clock mux passes scan_clk, and every scan flop and clock gate shifts.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros have a typical view only, so they carry twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# every port, against the mean scan_clk arrival at the registers
+# The tester drives and samples every pin on scan_clk in this mode, resets included.
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
+set tester_inputs [all_inputs -no_clocks]
+set_input_delay {*}$tester -max 5000 $tester_inputs
+set_input_delay {*}$tester -min 0 $tester_inputs
+set_output_delay {*}$tester -max 5000 [all_outputs]
+set_output_delay {*}$tester -min 0 [all_outputs]

@@ -4,7 +4,7 @@
 module link_tracker
     import link_pkg::*;
 #(
-    parameter int ENTRIES = 128
+    parameter int ENTRIES = 124
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,

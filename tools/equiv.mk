@@ -18,7 +18,7 @@ EQUIV_CLOCKS := core_clk $(foreach lane,0 1 2 3 4 5 6 7,pipe_rx$(lane)_clk) pipe
 EQUIV_LISTED := $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+/d' $(RTL_FILE_LIST) 2>/dev/null)
 EQUIV_RTL := $(filter-out %/models/%,$(wildcard $(EQUIV_LISTED) $(addprefix $(dir $(RTL_FILE_LIST)),$(EQUIV_LISTED))))
 EQUIV_INCDIRS := $(patsubst +incdir+%,%,$(shell grep -o '^+incdir+[^ ]*' $(RTL_FILE_LIST) 2>/dev/null))
-EQUIV_LIBS := $(foreach flavor,LVT SLVT,\
+EQUIV_LIBS := $(foreach flavor,LVT RVT SLVT,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
@@ -92,3 +92,14 @@ endif
 	    status=$$?; tail -n 5 equiv.out; \
 	    if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved"; exit 1; fi
 	touch $@
+
+# The placed netlist, with scan, against the RTL
+PLACED_DEF ?= $(BUILD)/layout/7_placed.def
+
+.PHONY: equiv-placed
+equiv-placed: $(PLACED_DEF) scripts/def_to_verilog.tcl
+	mkdir -p $(BUILD)/equiv_placed
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACED_DEF) VERILOG=$(BUILD)/equiv_placed/link_tracker.v \
+	    openroad -no_splash -exit scripts/def_to_verilog.tcl > $(BUILD)/equiv_placed/write.log 2>&1
+	$(MAKE) equiv EQUIV_SCAN=1 EQUIV_NETLIST=$(BUILD)/equiv_placed/link_tracker.v \
+	    EQUIV_DIR=$(BUILD)/equiv_placed/proof

@@ -23,3 +23,23 @@ include $(wildcard model/*.mk)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff
+
+# continuous integration: each step has its own output folder
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-signoff ci-place ci-equiv ci-early ci-floorplan
+
+ci:
+	scripts/ci_steps.sh ci-signoff ci-place ci-equiv ci-early ci-floorplan
+
+ci-signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+
+ci-place: place check-placed
+
+ci-equiv: equiv-placed
+
+ci-early: place
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/layout/7_placed.def --out $(BUILD)/signoff/ci_early
+
+ci-floorplan: check-floorplan

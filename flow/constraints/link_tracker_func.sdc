@@ -81,7 +81,9 @@ set_false_path -hold -from $reset_inputs
 set_case_analysis 0 [get_ports scan_clk]
 set_case_analysis 0 [get_ports scan_in*]
 # The chain outputs show functional flops here and nothing reads them. They are
-# bounded like an asynchronous port, so that no endpoint is left untimed.
+# bounded like an asynchronous port, so that no endpoint is left untimed; the
+# output delay only gives each port a reference, since the bound replaces it.
+set_output_delay 0 -clock core_clk [get_ports scan_out*]
 set_max_delay 1250 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 

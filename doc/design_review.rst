@@ -1,0 +1,223 @@
+Design review of link_tracker
+=============================
+
+Before any design work the plan was given, with the requirements, to reviewers
+who had no part in it. They worked concrete cases through it, recomputed its
+budgets and reported only faults that they could show with a failing case. The
+plan was then changed, and the changes are part of *Specification of
+link_tracker*. A second review of the changed plan added R12 to R15.
+
+Every finding is covered by a run of the top-level testbench, named by its
+plusarg (``+test=<name>``), or by a flow or sign-off run. A check marked
+*planned* does not exist yet. The results of the runs are kept with the run
+records, not here.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - A reset of one domain alone tears a Gray pointer. With the transmit FIFO
+       empty at pointer 6 (Gray 0101), a tx reset sets the read pointer to 0000
+       in one edge. Two bits change at once, the core can sample 0100 or 0001,
+       and tx comes out of reset with six flits to send again. On a lane the
+       core can see a fill of 10 in an 8-entry buffer for one cycle.
+     - high
+     - A domain's own reset never clears a pointer or the far side's
+       synchronizers. The side in reset holds its pointer and raises a down
+       flag, and the far side clears and acknowledges before either pointer
+       goes to zero. The minimum reset length is counted from this round trip.
+     - ``+test=reset_alone``, each reset alone in mid-traffic, and
+       ``+test=reset_sweep``, resets of every domain and of all at once at
+       phases spread over three core cycles, both checking that no flit is
+       lost, repeated or read stale
+   * - R2
+     - A reset of tx, of one lane or of the core alone loses link messages, so
+       IDs leak or alias. A tx reset drops a flit holding up to four requests,
+       whose entries then never end and block every later request to their
+       lines. After a core reset, a late response for ID 5 completes the new
+       request that has reused ID 5.
+     - high
+     - Every reset of one domain is a link reset. The remote drops its
+       outstanding requests, every valid entry ends with a status-3 completion
+       (unless the core itself is in reset) and frees its ID, CAM entry and
+       staging slot, and fab_req stays closed until the link is up again.
+     - ``+test=reset_alone``: every accepted request ends with exactly one
+       completion, some with status 3, and no ID is reused before it ends.
+       ``+test=config`` checks that a core reset returns every register to
+       its reset value
+   * - R3
+     - A hash seed written by a CONFIG message while entries are valid makes
+       requests to one line miss each other in the CAM. A read of line L,
+       hashed with the new seed, misses the outstanding write to L and is sent
+       ahead of it.
+     - high
+     - The hash is a fixed XOR fold with no seed. A configuration field that
+       changes the meaning of stored state (ORDER) takes effect only with the
+       table empty and the intake held.
+     - ``+test=config``: ORDER, RETRY_LIMIT and DATA_CREDITS written with
+       entries outstanding, with traffic under the new ORDER checked against
+       the reference model
+   * - R4
+     - Several completions finished by one flit queue at the east port, so not
+       all of them can meet 15 cycles. With two staged reads answered in one
+       flit the second header leaves at cycle 17, and with eight write
+       responses the fourth leaves at cycle 16.
+     - high
+     - The receive path is planned at 13 cycles, with the header and staging
+       SRAMs read together. The bound holds for every completion with at most
+       one completion ahead of it at the port, and a longer wait is reported
+       separately.
+     - the latency check in every run, ``+test=response_burst`` with eight
+       write responses and two staged reads in one flit, and the worst
+       latency and port wait printed by ``+test=workload``
+   * - R5
+     - Deskewing inside the 8-entry elastic buffers overflows. With one lane
+       6 ns ahead, its writer sees a fill of 8 or 9 because the read pointer
+       comes back late, so either normal traffic trips the overflow guard or a
+       stalled lane lets the others overwrite unread words.
+     - medium
+     - Each elastic buffer drains into a deskew buffer of 5 words in the core
+       domain, which holds the early lanes while the latest lane passes
+       straight through. The writer's overflow flag at 8 entries is a real
+       fault and takes the link down.
+     - ``+test=skew_align``: lanes up to 6 ns apart at +/-300 ppm, a lane
+       clock that stops takes the link down and it aligns again when the
+       clock returns
+   * - R6
+     - With payloads aligned to flits the packer cannot fill its flits. A write
+       then takes one slot flit and two data flits, 6.26 ns against 5 ns, and
+       fab_req settles at 80% of the target rate.
+     - high
+     - Messages are a stream of slots that ignores flit boundaries, and a
+       payload takes the 16 slots right after its request or DATA slot. Both
+       directions realign payloads with a slot rotator over two flits.
+     - the write phase of ``+test=workload`` prints
+       request_interval_cycles, and ``+test=traffic`` requires payloads at
+       every start slot
+   * - R7
+     - Stalling the whole intake on a CAM hit loses read rate at a 640 ns round
+       trip. With 128 random lines outstanding about one request in 256 hits
+       and waits out the older entry, about 256 cycles, which costs 8 to 20%
+       of the rate.
+     - medium
+     - None. The one-cycle stall is the mechanism that the requirements ask
+       for. The full read rate at 640 ns is stated for traffic without hash
+       hits, and the rate for random addresses is reported beside it.
+     - the read phase of ``+test=workload`` on lines with distinct hashes,
+       and its random-line phase, which prints
+       random_completion_interval_cycles
+   * - R8
+     - Dividing 640 ns by 5 ns takes the link round trip for the life of an ID
+       and leaves out the block's own 24 to 28 ns. Measured at the link pins,
+       128 IDs keep the full rate only up to about 612 ns.
+     - medium
+     - The round trip is counted at the fabric port, from acceptance to the
+       completion header, which bounds the life of an ID. The figures at the
+       link pins, about 612 ns and 452 ns, are given in the specification.
+     - the read phase of ``+test=workload`` sets the link partner's delay
+       for a 640 ns round trip at the fabric port and prints round_trip_ns
+       beside the rate
+   * - R9
+     - Write and read payloads at once do not fit the link. Transmit would
+       carry 2 + 2/8 + 2/8 = 2.5 flits every four cycles against 2.40.
+     - medium
+     - The throughput target is met per direction, writes in the request
+       direction and read completions in the completion direction, each with
+       the short messages that it causes on the other side.
+     - ``+test=workload`` runs a write phase and a read phase and prints
+       request_interval_cycles and completion_interval_cycles
+   * - R10
+     - The replay SRAMs are 84 um tall, so the west third could not be built
+       as drawn. Flush with the north edge of a 133 um core they reach down to
+       y = 49 um, and with their halo they cover the bands drawn for lanes 5
+       to 7 and the path from the packer to the tx domain.
+     - high
+     - A west column of about 45 um holds all eight lane bands with their
+       readers and the tx domain above them. The replay pair stands east of
+       the column, the deskew framer runs under it and the transmit FIFO's bus
+       crosses it on M6.
+     - the first placed floorplan and its picture, and the CI check of pin
+       sides, keep-outs and macro orientation (planned)
+   * - R11
+     - The plan said that ASAP7 has only single-port placeholder RAMs. The kit
+       has fakeregfile_128x64, a two-port macro of 8.36 x 33.6 um with
+       separate read and write clocks, which changes the macro area and the
+       outline.
+     - medium
+     - The header and staging SRAMs are fakeregfile_128x64 behind wrappers,
+       with the project's own behavioral model because the kit's has the
+       wrong ports. The outline is recomputed at about 195 x 130 um.
+     - the first synthesis and floorplan, and the sign-off command's macro
+       check, which holds the model, LEF and Liberty pins together
+   * - R12
+     - After a link reset a late answer to an old request completes a new one.
+       The link goes down with a read outstanding on ID 5, which ends with
+       status 3 and is freed. Once the link is back a new read takes ID 5, and
+       the remote's RESPONSE and DATA for the old read, still on their way,
+       complete it with the old line's data.
+     - high
+     - The LRST_REQ and LRST_ACK handshake. The remote drops every message of
+       the old link before it answers with LRST_ACK, and the block discards
+       every received slot until it has seen LRST_ACK on all lanes.
+     - ``+test=lane3_reset``: the link partner sends old-link answers after
+       a lane reset, and the new reads on the same IDs must end with their own
+       answers
+   * - R13
+     - A reset asserted asynchronously resets only part of a domain. The
+       ASAP7 scan flops have no asynchronous reset, so the pin would reach
+       the registers' reset logic directly. A low pulse on core_rst_n of a
+       fraction of a cycle near a core edge then resets only the registers
+       that see it at that edge, for example the CAM valid bits but not the
+       free-ID bitmap, and the allocated ID stays marked in use with no entry
+       and is never freed.
+     - high
+     - Both edges of every reset pin pass through a two-flop synchronizer in
+       the domain's own clock, every register uses synchronous reset, and the
+       pin must stay low for at least 16 cycles of the domain's clock.
+     - ``+test=core_reset_edge``, a core reset at 16 phases before a core
+       edge with completions in flight, ``+test=reset_sweep``, and the
+       four-state simulation in which no control output is unknown after
+       reset (planned)
+   * - R14
+     - Eight RESPONSE slots in one flit have nowhere to go. The match unit
+       starts one completion a cycle, the next flit can follow 1.6 core cycles
+       later and the link has no back-pressure, so without storage responses
+       two to eight are lost.
+     - high
+     - The table keeps a response flag and a status bit per ID, and all eight
+       slots of a flit update them in one cycle. The match unit then picks
+       finished IDs one at a time.
+     - ``+test=response_burst``: 128 writes answered by flits of eight
+       RESPONSE slots while the fabric takes no completions, and 64 reads
+       answered at once
+   * - R15
+     - Block starts alone fail to align lanes that are 6 ns apart. A data block
+       lasts 8 ns, so a lane 6 ns late starts its block 2 ns before an early
+       lane's next block starts, is paired with that block, and every flit
+       mixes words of two blocks.
+     - high
+     - The lanes align on the first data block after a SKP ordered set, and
+       the alignment is checked at every later one. A failed check raises
+       rx_fault and takes the link down.
+     - ``+test=skew_align``: lanes spread over 6 ns, lane resets released at
+       every word of a block, and a lane that slips one word fails the check
+       and the link aligns again
+
+The review also recomputed these budgets with the kit's slow-corner figures and
+5% OCV and found that they close: the receive input hold with a 200 ps tree
+(about 30 ps of slack), the transmit output path (about 685 ps left), the
+fabric output path (about 135 ps from register to pin, with the whole core tree
+inside the budget), the CAM loop (about 1.0 ns on LVT against 1.215 ns), the rx
+trees (about 140 to 175 ps), the Gray pointer and elastic-buffer bounds with
+the readers beside the lanes, the link rate, scan, the SLVT share and the pin
+density. The constraints now count the fabric budgets from the core clock at
+the block's registers, which leaves the fabric outputs more than that. The
+core tree from a pin on the north edge came out at 340 to 355 ps against its
+350 ps limit, too close to count either way, so it stays a risk until the
+first tree. These are estimates from the review, not results of a run.

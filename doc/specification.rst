@@ -1,0 +1,1213 @@
+Specification of link_tracker
+=============================
+
+link_tracker is the transaction end of an x8, 16 GT/s cache-coherent host link.
+It is built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C). Our
+accelerator splits its x16 host link into two x8 endpoints, and each of them is
+one instance of this block. The west edge faces the PHY, with eight PIPE
+receive lanes on their own recovered clocks and one 256-bit transmit bus. The
+east edge faces the on-chip fabric, with a request channel coming in and a
+completion channel going out, both valid/ready with a 96-bit header and 256-bit
+data.
+
+The block follows every fabric request from the beat that is accepted to the
+completion that ends it. It gives the request a transaction ID, holds it back
+while an older request to the same line, or on a channel that it is ordered
+behind, is still open, sends it over the link, joins the remote's split answer
+back together and resends the request when the remote asks for a retry. It has
+about 50,000 standard cells and eight SRAM macros and is signed off flat as one
+level, ``link_tracker``.
+
+A read shows the normal flow. The fabric offers one beat with the header. The
+intake hashes the line address, and the table compares that hash with every
+valid entry in one cycle. If nothing older is in the way, the request takes the
+lowest free ID, its header is written into the header SRAM and the packer puts
+a two-slot READ message into the transmit slot stream. The remote answers with
+a one-slot RESPONSE and a DATA slot followed by 16 payload slots, in either
+order. The payload is kept in the staging SRAM, and once both parts are in, the
+match unit reads the header and the data together and sends a two-beat
+completion. The ID is free again when the completion's header beat has been
+taken.
+
+What the ports show, the message encodings and the configuration registers are
+given in *Interface of link_tracker*. This document covers how the block is
+built and why it is sized as it is.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Frequency
+     - Period in timing
+     - Setup / hold uncertainty
+   * - core_clk
+     - core_clk
+     - 800 MHz, from the chip PLL
+     - 1.25 ns
+     - 35 ps / 8 ps
+   * - rx0_clk to rx7_clk
+     - pipe_rx<n>_clk
+     - 500 MHz +/- 300 ppm, recovered per lane
+     - 1.999 ns
+     - 60 ps / 8 ps
+   * - tx_clk
+     - pipe_tx_clk
+     - 500 MHz, from the PHY transmit PLL
+     - 2.0 ns
+     - 60 ps / 8 ps
+   * - scan_clk
+     - scan_clk
+     - 100 MHz, test pin
+     - 10 ns
+     - 60 ps / 8 ps
+
+The link runs with separate reference clocks at the two ends (SRIS). Every rx
+lane clock can therefore be up to 300 ppm away from our own 500 MHz, and timing
+uses the fastest legal lane period. All eight lanes carry the same remote
+transmitter's data and have equal average rates, but their phases are
+independent and the lanes can arrive up to 6 ns apart. The rx clocks are
+asynchronous to core_clk, to tx_clk and to each other, and tx_clk is
+asynchronous to core_clk. No path between two functional clocks is timed as a
+synchronous path. Every crossing goes through one of the structures described
+under Clock domain crossings.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks at the roots
+   * - func
+     - 0
+     - 0
+     - core_clk, rx0_clk to rx7_clk, tx_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk at every root
+
+scan_mode is static within a mode. It switches the clock mux at every root, so
+in shift mode the ten trees all carry scan_clk.
+
+Link format and rates
+---------------------
+
+Each lane carries 32-bit words at 500 MHz through the PIPE interface. The line
+code is 128b/130b, in which a block of 128 bits, four words, carries two sync
+header bits on the wire. At 16 GT/s a lane therefore delivers 16 G / 130 =
+123.1 M blocks/s, which is 492.3 M words/s. The PIPE clock offers 500 M word
+cycles a second, and one cycle in 65 carries no word (data_valid low, 492.3 /
+500 = 64/65).
+
+A flit is one word from each of the eight lanes, 256 bits, with the stream's
+bytes striped across the lanes. It holds eight 32-bit slots, and a data block
+is four flits. Messages are a stream of slots that runs across flit and block
+boundaries, and a 64-byte payload can start at any slot. Ordered set blocks
+(SKP and the two link reset sets) never carry slots. The encodings are given in
+*Interface of link_tracker*, section Link format.
+
+With SRIS the remote sends a SKP ordered set at least once every 37 blocks, and
+we count one block in 38 of the receive stream as a SKP ordered set. A remote
+that sends them more often leaves less room. Our transmit framer sends one at
+least every 32 blocks, which we count as one block in 32. The usable flit rates
+follow.
+
+.. list-table:: Flit rates
+   :header-rows: 1
+
+   * - Direction
+     - Flits per second
+     - Flits every four core cycles (5 ns)
+     - Slots every four core cycles
+   * - receive
+     - 500 M x 64/65 x 37/38 = 479.4 M
+     - 2.397
+     - 19.2
+   * - transmit
+     - 500 M x 64/65 x 31/32 = 476.9 M
+     - 2.385
+     - 19.1
+
+The target is one header and one 64-byte payload every four core cycles in each
+direction. A write request is two header slots plus 16 payload slots, 18 slots
+or 2.25 flits, and a read completion arrives as one RESPONSE slot plus one DATA
+slot and 16 payload slots, again 18 slots. Each of them also causes a few short
+messages in the other direction.
+
+.. list-table:: Slot budget every four core cycles
+   :header-rows: 1
+
+   * - Traffic
+     - Transmit slots
+     - Receive slots
+     - Result
+   * - one 64-byte write
+     - 18 (WRITE and payload)
+     - 1 (RESPONSE)
+     - fits, transmit has 6% to spare
+   * - one 64-byte read
+     - 2 (READ), plus a CREDIT slot for up to 64 freed staging slots
+     - 18 (RESPONSE, DATA and payload)
+     - fits, receive has 6.5% to spare
+   * - one write and one read
+     - 20
+     - 19
+     - does not fit, transmit is 5% short
+
+The write-and-read case does not fit any format that has to carry a 46-bit line
+address. A request needs the address, a 7-bit ID, a 2-bit channel and a type,
+59 bits or more, which takes more than one 32-bit slot. Even packed bit by bit
+with no slot boundaries, a write and a read every 5 ns need at least 512 + 2 x
+59 = 630 bits, and the transmit side carries 2.385 x 256 = 610 bits in that
+time. The throughput target is therefore met per direction, with writes at full
+rate in the request direction, read completions at full rate in the completion
+direction, each with the short messages that it causes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+     - Storage
+   * - g_lane[n].u_lane_receiver
+     - lane_receiver
+     - rx<n>_clk
+     - input register, SKP drop, elastic-buffer write side, Gray write pointer, overflow flag
+     - 8 entries x 36 bits in flops (buffer_q)
+   * - g_lane[n].u_elastic_reader
+     - elastic_reader
+     - core_clk
+     - write pointer synchronizer, read register, underflow check, lane_up
+     - read_word_q, Gray read pointer
+   * - u_deskew_framer
+     - deskew_framer
+     - core_clk
+     - deskew buffers for the early lanes, alignment after SKP, flit register
+     - 5 words x 34 bits per lane
+   * - u_transaction_core
+     - (grouping)
+     - core_clk
+     - holds the eight units below and the three SRAM wrappers
+     -
+   * - inside u_transaction_core
+     - flit_decoder
+     - core_clk
+     - receive slot decode, payload rotator
+     - two-flit window
+   * - inside u_transaction_core
+     - request_intake
+     - core_clk
+     - three-beat buffer on fab_req, line-address hash, ID allocation
+     - free-ID bitmap
+   * - inside u_transaction_core
+     - transaction_table
+     - core_clk
+     - per-ID state, CAM of hash, valid and channel, response flags
+     - ENTRIES entries in flops, header_store
+   * - inside u_transaction_core
+     - match_unit
+     - core_clk
+     - joins RESPONSE and DATA, stages data, builds completions, returns credits
+     - staging_store, 64 staging slots
+   * - inside u_transaction_core
+     - replay_unit
+     - core_clk
+     - retry queue and count, resends header and payload
+     - replay_store
+   * - inside u_transaction_core
+     - transmit_packer
+     - core_clk
+     - puts requests, replays and CREDIT slots into the slot stream, payload rotator
+     - two-flit window
+   * - inside u_transaction_core
+     - config_registers
+     - core_clk
+     - ORDER, RETRY_LIMIT and DATA_CREDITS from CONFIG slots
+     - 27 bits
+   * - inside u_transaction_core
+     - link_control
+     - core_clk
+     - link bring-up and link reset
+     - state register
+   * - u_transmit_fifo
+     - transmit_fifo
+     - core_clk write, tx_clk read
+     - 8-entry asynchronous FIFO, tx_up
+     - 8 x 256 bits in flops (fifo_q), read_flit_q
+   * - u_transmit_framer
+     - transmit_framer
+     - tx_clk
+     - sync headers, block starts, SKP and LRST_REQ ordered sets, output register
+     - output register
+
+Every clock root has a clock_mux (u_core_clk_mux, u_tx_clk_mux,
+g_lane[n].u_rx_clk_mux) and every domain has its own reset_sync
+(u_core_reset_sync, u_tx_reset_sync, g_lane[n].u_rx_reset_sync). The SRAMs,
+clock gates and synchronizers are used only through their wrappers
+(header_store, staging_store, replay_store, clock_gate, sync_cell).
+
+The link side and the transaction core meet at the signals below. All of them
+are in the core domain and registered at their source.
+
+.. list-table:: Link side to transaction core
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - rx_flit_valid
+     - 1
+     - a deskewed flit of a data block is on rx_flit in this cycle
+   * - rx_flit
+     - 256
+     - the flit in slot order, slot s on bits 32s+31 to 32s, with the byte striping undone
+   * - rx_aligned
+     - 1
+     - the lanes are aligned and every SKP check since has passed, and it falls on a failed check
+   * - rx_ack_seen
+     - 1
+     - an LRST_ACK block has arrived on every lane since the last rx_restart
+   * - rx_fault
+     - 1
+     - one-cycle pulse on an elastic-buffer overflow or underflow or a failed alignment check
+   * - lanes_up
+     - 1
+     - every lane's pointer handshake is complete and no lane is in reset (AND of the readers' lane_up)
+   * - tx_up
+     - 1
+     - the transmit FIFO's handshake is complete and tx is not in reset
+   * - tx_flit_ready
+     - 1
+     - the transmit FIFO can take a flit in this cycle
+
+.. list-table:: Transaction core to link side
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - rx_restart
+     - 1
+     - one-cycle pulse that drops alignment, clears the per-lane LRST_ACK flags and starts a new alignment
+   * - tx_flit_valid
+     - 1
+     - push tx_flit into the transmit FIFO, only while tx_flit_ready is high
+   * - tx_flit
+     - 256
+     - a flit in slot order, striped over the lanes by the framer
+   * - tx_send_lrst
+     - 1
+     - level, crossed to tx through a sync_cell, and while it is high the framer sends LRST_REQ blocks and SKP ordered sets instead of data blocks
+
+The transmit framer sends a data block whenever it has no ordered set due. It
+takes each flit from the FIFO and sends an all-zero idle flit in a flit
+position where the FIFO is empty. It lowers pipe_tx_data_valid one cycle in
+every 65. When tx_send_lrst falls, the framer sends one SKP ordered set before
+its first data block.
+
+Receive path
+------------
+
+A lane word is registered at the pin on its own clock and written into the
+lane's elastic buffer. The write pointer, in Gray code, is synchronized into
+the core domain, and the elastic reader then takes the word into its read
+register. The deskew framer keeps the early lanes in their deskew buffers and
+lets the latest lane pass straight through. The flit is thus complete in the
+cycle the latest word arrives. The flit decoder splits the flit into slots and
+updates the table. For a finished request the match unit reads the header SRAM
+and the staging SRAM in the same cycle and registers the completion at the east
+port.
+
+The specification's bound is 15 core cycles (18.75 ns) from the latest lane's
+word at the west pins to the completion header at the east port, with
+fab_cpl_ready high. We plan the path at 13 cycles.
+
+.. list-table:: Receive path, stage by stage
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Clock
+     - Time
+     - Total
+   * - input register
+     - lane_receiver
+     - rx
+     - 1 rx cycle, 2.0 ns
+     - 2.0 ns
+   * - elastic-buffer write (buffer_q) and pointer advance
+     - lane_receiver
+     - rx
+     - 1 rx cycle, 2.0 ns
+     - 4.0 ns
+   * - write pointer synchronizer, including the wait for the next core edge
+     - elastic_reader
+     - core
+     - up to 3 cycles, 3.75 ns
+     - 7.75 ns
+   * - read register (read_word_q)
+     - elastic_reader
+     - core
+     - 1 cycle
+     - 9.0 ns
+   * - deskew and flit register, the latest lane straight through
+     - deskew_framer
+     - core
+     - 1 cycle
+     - 10.25 ns
+   * - slot decode and table update
+     - flit_decoder, transaction_table
+     - core
+     - 1 cycle
+     - 11.5 ns
+   * - finished ID selected, header and staging SRAM reads issued
+     - match_unit
+     - core
+     - 1 cycle
+     - 12.75 ns
+   * - SRAM read data into the completion
+     - match_unit
+     - core
+     - 1 cycle
+     - 14.0 ns
+   * - completion register on fab_cpl
+     - match_unit
+     - core
+     - 1 cycle
+     - 15.25 ns
+
+The sum is 15.25 ns, 12.2 core cycles, and we count it as 13 because the
+completion leaves on a core edge. The two cycles left over are for the port. A
+read completion holds fab_cpl for two cycles and a write completion for one, so
+the bound holds for every completion that has at most one completion ahead of
+it at the port (13 + 2 = 15). For example, when one flit finishes two staged
+reads, the first header leaves at cycle 13 and the second at cycle 15. When a
+flit carries eight write RESPONSE slots, the fourth header leaves at cycle 16,
+and that wait at the port is reported by the testbench separately from the path
+latency.
+
+When the DATA payload is the last part of a read to arrive, the completion's
+first beat reads staging data written at least one flit earlier, and its second
+beat is read in the following cycle, after that beat's write. No access depends
+on reading a word in the cycle it is written, because the SRAMs return the old
+word then.
+
+Transmit path
+-------------
+
+Fabric beats wait in a three-beat buffer, and fab_req_ready is registered. A
+request is offered for allocation only once all its beats are in, so a link
+reset never splits a write. The intake registers the 15-bit hash of each
+request as its first beat enters, and the table compares it when the request
+reaches the head (see Ordering). An allocated request writes its header into
+the header SRAM at its ID, and a write also puts both payload beats into the
+replay SRAM at {ID, beat}. The payload goes to the packer at the same time, and
+a first send never reads the replay SRAM.
+
+The transmit packer builds the slot stream in a two-flit window. It sends the
+requests in the order in which they were accepted, with replays between them,
+and it adds a CREDIT slot whenever freed staging slots are waiting and the
+stream has room. A full flit moves to the output register whenever the transmit
+FIFO can take one. A flit that is only partly filled is sent with idle slots
+after two cycles in which nothing was appended and no message is open, which
+keeps writes at full rate packed. The payload rotator moves each payload to its
+slot position. Flits go into the transmit FIFO while tx_flit_ready is high,
+cross to tx_clk, and the framer stripes them over the lanes.
+
+Ordering
+--------
+
+The hash of each request (given in *Interface of link_tracker*, section
+Ordering) is compared with the hash of every valid entry in the table, 15 bits
+against ENTRIES entries, which is 1,920 CAM bits at 128 entries. Each entry's
+hit is masked by its valid bit and by the channel ordering matrix. The four
+ORDER bits of the request's channel are selected first, and each entry then
+sees only one mask bit, the one for its own channel. The 128 hits are ORed into
+a stall, and the stall decides in the same cycle whether the request is
+allocated.
+
+This is the one-cycle loop of the design. The allocated entry's hash, channel
+and valid bit are written at the clock edge that ends the compare. The next
+request's compare, one cycle later, already sees it, and no bypass is needed.
+An entry whose completion header is taken in a cycle is still valid for that
+cycle's compare, and it is cleared at the edge. A request that hits stays at
+the head of the intake and keeps fab_req_ready low for the requests behind it.
+
+The loop runs from the hash register through the 1,920-bit compare, the mask,
+the 128-input OR and the allocation enable back to the entry registers. The
+hash broadcast has the largest fanout in the block. The CAM entries are placed
+as one compact group next to the intake to keep it short. The path is estimated
+at about 1.0 ns on LVT cells against 1.215 ns (1.25 ns less the 35 ps
+uncertainty).
+
+A stall costs read rate only on a hash hit. With 128 random lines outstanding
+and a 15-bit hash, a request hits with a chance of 128 / 32,768, one in 256,
+and then waits out the older entry's remaining life. The full read rate is
+therefore stated for traffic without hits, and the rate for random addresses is
+reported beside it.
+
+Completions and retry
+---------------------
+
+The flit decoder presents up to eight slots each cycle. Every RESPONSE slot in
+a flit sets its ID's response flag and status bit in that same cycle, and the
+table takes eight RESPONSE slots from one flit without any queue. A DATA slot
+takes the lowest free one of the 64 staging slots, and its payload is written
+into the staging SRAM as two beats, after which the ID's data flag is set. A
+read is finished when both flags are set or when its RESPONSE carries error
+status. A write is finished with its RESPONSE. The match unit picks one
+finished ID at a time, reads its header and, for a read, its staged data, and
+sends the completion. Once the last staged beat has been read the staging slot
+is marked free again and a credit is queued for the packer.
+
+The retry path runs from a RETRY slot through the entry's status to a replay
+SRAM read. The decoder gives the ID, the table reads the entry's replay count
+and compares it with RETRY_LIMIT, and either the ID joins the retry queue or
+the request is finished with status 2. If the read's DATA had already arrived,
+its staging slot is freed and the credit returned. The replay unit then reads
+the header SRAM and, for a write, the two payload beats at {ID, 0} and {ID, 1},
+and hands the request to the packer. This path has no latency bound and is
+pipelined over two or three cycles. The replay SRAM is single port, so when an
+intake write and a replay read fall in one cycle the write goes first and the
+read waits a cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macros
+     - Organization
+     - Contents
+     - Writes
+     - Reads
+   * - header_store
+     - 2 x fakeregfile_128x64, two port
+     - 128 x 128 bits, by ID
+     - request header (96 bits) and local fields
+     - one at each allocation, one every 4 cycles at full rate
+     - one at each completion and each replay
+   * - staging_store
+     - 4 x fakeregfile_128x64, two port
+     - 128 x 256 bits, 64 staging slots x 2 beats
+     - read data waiting for its completion
+     - up to 0.6 a cycle (DATA payloads at the full receive rate)
+     - 0.5 a cycle (two beats per read completion)
+   * - replay_store
+     - 2 x fakeram_256x128, single port
+     - 256 x 256 bits, by {ID, beat}
+     - write payloads kept for replay
+     - 0.5 a cycle (two beats per write)
+     - only on replay
+
+All three wrappers register their read data, which is valid in the cycle after
+the read enable (for replay_store, after an enable with write low). A read of
+the address that is being written in the same cycle returns the old word.
+
+Both macros are placeholders of the kit, with typical-corner Liberty only.
+Their figures are estimates. The read access is 218 ps and the setup 50 ps,
+which with the 10% derate that we apply to every path through them become 240
+ps and 55 ps. The kit's behavioral model of fakeregfile_128x64 does not match
+its LEF and Liberty pins, and the project keeps its own model with the right
+pins. Each macro has all its pins on one edge (on M4), and its inputs need
+about 50 ps of hold buffering, which is placed in the channel in front of the
+pins.
+
+Clock domain crossings
+----------------------
+
+Each pointer crossing is a Gray pointer of four bits (three address bits and a
+wrap bit for eight entries), passed through a two-flop sync_cell in the
+receiving domain. The data words themselves are not synchronized. They are read
+as qualified data, because a word is read only after the synchronized pointer
+shows that it was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Source register
+     - Receiving register
+     - Through
+   * - lane write pointer, rx<n> to core
+     - u_lane_receiver wr_ptr_gray_q
+     - sync_cell in u_elastic_reader
+     - sync_cell
+   * - lane read pointer, core to rx<n>
+     - u_elastic_reader rd_ptr_gray_q
+     - sync_cell in u_lane_receiver
+     - sync_cell
+   * - elastic-buffer words, rx<n> to core
+     - u_lane_receiver buffer_q
+     - u_elastic_reader read_word_q
+     - qualified by the synchronized write pointer
+   * - FIFO write pointer, core to tx
+     - u_transmit_fifo wr_ptr_gray_q
+     - sync_cell on the tx side
+     - sync_cell
+   * - FIFO read pointer, tx to core
+     - u_transmit_fifo rd_ptr_gray_q
+     - sync_cell on the core side
+     - sync_cell
+   * - FIFO words, core to tx
+     - u_transmit_fifo fifo_q
+     - u_transmit_fifo read_flit_q
+     - qualified by the synchronized write pointer
+   * - reset handshake flags, both ways on every crossing
+     - registers ending in _flag_q
+     - sync_cell in the far domain
+     - sync_cell
+   * - tx_send_lrst, core to tx
+     - transaction core register
+     - sync_cell in u_transmit_framer
+     - sync_cell
+
+Every bit that crosses goes through a sync_cell, except the qualified data
+words. A Gray pointer and a flag must come straight from a register, with no
+logic before the synchronizer. The crossings carry these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Bound
+     - Reason
+   * - every Gray pointer bit, source register to first sync stage
+     - 600 ps
+     - a pointer value settles well inside one core period, the shortest time between two changes
+   * - arrival spread within one Gray bus
+     - 100 ps
+     - the receiving clock sees at most one bit in change
+   * - elastic-buffer word, buffer_q to read_word_q
+     - 1,250 ps
+     - the word is read at least two core edges after its pointer can first be sampled, 2.5 ns, and the bound leaves half of that for the pointer and clock skew
+   * - transmit FIFO word, fifo_q to read_flit_q
+     - 1,250 ps
+     - as for the elastic buffer, with two tx edges (4 ns) before the read
+
+A lane's elastic buffer takes each word from the lane clock to the core clock.
+The core reads faster than a lane writes, and in normal flow the buffer is
+nearly empty. The core reads a lane only while that lane's deskew buffer has
+room, though, and an early lane whose deskew buffer is full backs up into its
+elastic buffer. The lane receiver then drops the SKP words of the next SKP
+ordered set while the fill that it sees is 6 or more. That fill includes the
+read pointer's trip back through the synchronizer, up to 3 rx cycles, and reads
+higher than the true fill. Words are never added. The first block after each
+SKP ordered set is marked in a spare bit of its entry (the 36 bits are the
+mark, the block type, the block start and the data), so the alignment point
+survives even when every SKP word of the set has been dropped.
+
+A write that meets a full buffer is lost and raises the lane's overflow flag,
+and a read pointer found past the write pointer is an underflow. Either one is
+reported as rx_fault and takes the link down.
+
+The deskew buffers take the skew between the lanes out of the elastic buffers.
+A lane 6 ns ahead of the latest is 3 words ahead. The reader sees the room in
+the deskew buffer through a register and may already hold a word in its read
+register, so it is stopped while two places are still free, which gives 5 words
+per lane. Only data words enter the deskew buffers, 34 bits each (the mark, the
+block start and the data), because ordered sets are dropped per lane.
+
+Link bring-up and link reset
+----------------------------
+
+link_control brings the link up after every reset and takes it down on any
+fault. fab_req stays closed in every state but UP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - What happens
+     - Leaves when
+   * - DOWN
+     - fab_link_up low, fab_req closed, rx_restart pulsed on entry
+     - after 32 cycles, to FLUSH
+   * - FLUSH
+     - every valid entry ends with one completion of status 3 and frees its ID, CAM entry and staging slot
+     - the table is empty and lanes_up and tx_up are high, to REQUEST
+   * - REQUEST
+     - tx_send_lrst high, so the framer sends LRST_REQ, and every received slot is discarded
+     - rx_ack_seen, to ALIGN, with a second rx_restart pulse
+   * - ALIGN
+     - tx_send_lrst low, so the framer sends a SKP ordered set and then data blocks
+     - rx_aligned, and at least 8 cycles in the state, to CREDIT
+   * - CREDIT
+     - the first CREDIT slot, with DATA_CREDITS, is queued for the packer
+     - the packer has taken the slot, to UP
+   * - UP
+     - fab_link_up high, fab_req open
+     - a fault, to DOWN
+
+A fault is lanes_up or tx_up low, an rx_fault pulse or rx_aligned low, and it
+takes the link to DOWN from CREDIT or UP. In REQUEST and ALIGN only lanes_up or
+tx_up low does so, because the receiver is not aligned there yet. A core reset
+puts link_control in DOWN directly. A completion whose first beat was taken
+before the link went down finishes normally.
+
+DOWN lasts 32 cycles so that the flits already in the transmit FIFO leave
+before the first LRST_REQ, and so that the receive status seen in REQUEST is
+newer than the rx_restart pulse. The second pulse, when LRST_REQ stops, makes
+the receiver align on the remote's new data blocks only. The slot decoder
+starts once the lanes are aligned and ALIGN has lasted 8 cycles.
+
+The REQUEST state guards against a stale answer. Suppose the link goes down
+with a read on ID 5 still outstanding. ID 5 ends with status 3 and is free, so
+after the link comes back a new read can take ID 5. Without the handshake, the
+remote's late RESPONSE for the old ID 5 would complete the new read with the
+wrong data. The remote drops every request and response of the old link when it
+sees LRST_REQ and only then sends LRST_ACK, and the block discards every slot
+until it has seen LRST_ACK on every lane. Nothing sent before the acknowledge
+can reach the table.
+
+The receiver aligns on the first data block after a SKP ordered set, the marked
+block, on every lane. From then on every flit must show a block start on all
+lanes or on none, and the same holds for the mark. The alignment is thus
+checked again at every later SKP ordered set. A failed check gives rx_fault.
+
+Block starts alone cannot align lanes that are 6 ns apart. A data block is four
+words, 8 ns, so the block start of a lane that is 6 ns late lies only 2 ns
+before the next block start of an early lane and would be paired with the wrong
+block. Two marks on one lane are at least a data block and a SKP ordered set
+apart, six words or 12 ns. A lane that has found its mark waits at most 10 core
+cycles (12.5 ns) for the others, and then every lane searches again. The marks
+of one SKP ordered set meet within that wait, and lanes that picked the marks
+of different sets are caught by the timeout.
+
+Resets
+------
+
+Each domain has its own active-low reset pin (core_rst_n, pipe_rx<n>_rst_n,
+pipe_tx_rst_n). A reset_sync passes both edges of the pin through two flops on
+the domain's own clock and gives an active-high synchronous reset, rst. Every
+register of the domain therefore enters and leaves reset on the same edge, and
+a pin that falls close to a clock edge can't reset part of the domain. The
+registers use synchronous reset, because the ASAP7 scan flops have no
+asynchronous reset. A register with a reset that sits behind a clock gate needs
+its gate open while rst is high.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Inside the domain
+     - Across the crossings
+     - At the link and the fabric
+   * - core_rst_n
+     - every core register, including the configuration registers, takes its reset value
+     - the core sides of all nine pointer crossings hold their pointers and raise their down flags
+     - link reset in which the entries are dropped without completions, with fab_req_ready and fab_cpl_valid low
+   * - pipe_rx<n>_rst_n
+     - the lane's input register, buffer pointers and flags
+     - the lane holds its write pointer and raises its down flag, and its reader clears and acknowledges
+     - lanes_up falls, link reset with status-3 completions
+   * - pipe_tx_rst_n
+     - the FIFO read side and the framer, with pipe_tx_data_valid low
+     - the tx side holds its read pointer and raises its down flag, and the core side clears and acknowledges
+     - tx_up falls, link reset with status-3 completions
+
+A domain's own reset never clears a Gray pointer or a synchronizer of the other
+domain. On each crossing the side in reset holds its pointer and raises its
+down flag. The far side, on seeing the flag, stops, clears its own pointer and
+its synchronizers of the far pointer, and raises its acknowledge. The side in
+reset clears its pointer when the acknowledge arrives and drops its down flag
+once its own reset has ended. The far side then drops its acknowledge and both
+sides start again from pointer zero. When both sides of a crossing are in reset
+at once, each acknowledges the other, and both start again once both down flags
+have fallen. The handshake lengthens itself as long as the round trip takes.
+lanes_up and tx_up stay low until it is complete, and the link stays down that
+long whatever the pin does.
+
+Each reset pin must stay low for at least 16 cycles of its domain's clock, with
+every clock running. The 16 cycles are counted as follows.
+
+- The reset synchronizer takes two to three cycles to raise rst after the pin
+  falls and two to three to drop it after the pin rises, so rst is high for at
+  least 15 cycles.
+- The first edge with rst high resets every register that has a reset. The
+  synchronizers are not cleared by rst. The pointer synchronizers are cleared
+  by the handshake, and the flag synchronizers never, because they must follow
+  the far side through a reset of their own domain.
+- State that a reset must clear and that has no reset of its own is flushed
+  through the pipeline while rst is high. In the core domain the deepest such
+  pipeline is the receive path from read_word_q to the completion register,
+  about ten stages. In the rx and tx domains it is three stages or fewer. The
+  RTL must clear every such state within 12 cycles of rst rising. SRAM
+  contents are never cleared, because flop valid bits guard them, and no free
+  list is set up by walking through its entries.
+- The pointer handshake of a core reset runs from the core to a lane and back.
+  A flag takes up to 3 cycles of the far clock to cross, so the round trip is
+  about 1.25 + 6 + 2 + 3.75 = 13 ns, 10.4 core cycles. For a lane or tx reset
+  it is about 13 ns too, 6.5 rx or tx cycles. Both lie inside 15 cycles of rst,
+  so a reset of minimum length normally completes its handshake while rst is
+  high, and the handshake extends it where it does not.
+
+The same length covers any domain because it is counted in the domain's own
+cycles. It is 20 ns for the core and 32 ns for a lane or tx.
+
+No port accepts a transfer while the logic behind it is in reset. fab_req_ready
+is low while the core is in reset and until the link is up again, fab_cpl_valid
+is low while the core is in reset, and pipe_tx_data_valid is low while tx is in
+reset.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its long axis west to east. It is sized
+from the cell and macro area at 53% starting utilization. The first synthesis
+sets the final size.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area
+   * - scan flops (SDFHx1, 0.36 um2)
+     - about 14,800
+     - 5,400 um2
+   * - other standard cells, about 0.09 um2 each
+     - about 40,000
+     - 3,600 um2
+   * - fakeram_256x128, 16.72 x 84.0 um
+     - 2
+     - 2,809 um2
+   * - fakeregfile_128x64, 8.36 x 33.6 um
+     - 6
+     - 1,685 um2
+   * - total
+     -
+     - 13,494 um2
+   * - core at 53%
+     -
+     - 25,460 um2
+
+A 3:2 rectangle of 25,460 um2 has a height of sqrt(25,460 / 1.5) = 130.3 um and
+a width of 195.4 um. We use 195 x 130 um, at which the utilization is 53.2%.
+The cell counts and so the outline are estimates until the first synthesis.
+
+The floorplan derives the die from the netlist's cell and SRAM area at 53%,
+with a margin of four rows around the core, so the same rule sets the outline
+after every synthesis. The positions in the figure are in um and approximate.
+
+.. code-block:: text
+
+                             north: core_clk, core_rst_n
+      x =   0        45              98          128       155        195
+   y = 130  +--------+---------------+-----------+---------+----------+
+            | tx     | replay pair   | packer,   | header  | request  |
+            | domain | with their    | FIFO      | pair    | intake,  |
+            |        | channels      | write     | (pins W)| CAM and  |
+            |        | (pins E)      | side,     +---------+ table    |
+            |        |               | replay     <-- request stream --|
+    y = 65  +--------+               | unit                            |
+            | lane 7 |               |                                 |
+            | ...    +---------------+ deskew framer, flit decoder,    |
+            | lane 1 |     y = 46      match unit                      |
+            | lane 0 |   ------ completion stream ------->  completion |
+            |        |            +--------------------------+ output  |
+            |        |            | staging x4 (pins W)      | regs    |
+     y = 0  +--------+------------+--------------------------+---------+
+                      scan ports          x = 111 to 175
+
+The request stream runs from the east pins westward in the north half, and the
+completion stream runs from the west column eastward in the south half, so
+both 256-bit paths cross the width between the macro rows.
+
+.. list-table:: Placement
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Position
+   * - west column, 45 um wide, south half
+     - eight lane bands, each about 8 um tall, with the lane's lane_receiver and elastic_reader, lane 0 southmost
+     - at the rx pins
+   * - west column, north half
+     - transmit FIFO read side and transmit framer
+     - at the tx pins
+   * - replay SRAM pair
+     - replay_store, MY, pins east, each with a 10 um channel on its east side
+     - from x = 45 um, flush with the north edge, down to about y = 46 um
+   * - middle, north
+     - transmit packer, FIFO write side, replay unit
+     - between the replay and header SRAMs
+   * - header SRAM pair
+     - header_store, R0, pins west toward the packer, each with a 10 um channel on its west side
+     - north edge, west of a 40 um column for the table
+   * - east, north half
+     - request intake, CAM and transaction table
+     - the 40 um column at the fab_req pins
+   * - middle, south
+     - deskew framer, flit decoder, match unit
+     - under the replay SRAMs and eastward
+   * - staging SRAMs, four in a row
+     - staging_store, R0, pins west toward the match unit, each with a 10 um channel on its west side
+     - south edge, west of a 20 um column for the completion output registers
+   * - east, south half
+     - completion output registers
+     - the 20 um column at the fab_cpl pins
+
+Macros are placed unrotated (R0 or MY). The channel in front of each macro's
+pins is kept free of logic during global placement, so that routing and the
+hold buffers of the SRAM inputs have room there. The transmit FIFO's bus to the
+tx domain crosses the replay SRAMs on M6.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west, south half
+     - eight receive lanes
+     - 304 (38 per lane)
+     - M4 and M6, alternating
+   * - west, north half
+     - transmit bus
+     - 262
+     - M4 and M6, alternating
+   * - east, north half
+     - fab_req_* and fab_link_up, handshake next to the middle
+     - 356
+     - M4 and M6, alternating
+   * - east, south half
+     - fab_cpl_*, mirrored about the middle
+     - 355
+     - M4 and M6, alternating
+   * - north, middle
+     - core_rst_n, core_clk
+     - 2
+     - M5
+   * - south, from x = 45 um to 10 um short of the staging SRAMs
+     - scan_clk, scan_mode, scan_en, then scan_in[k] beside scan_out[k]
+     - 67
+     - M5
+
+The west edge has 566 pins on 130 um, 0.23 um apart on average, and the east
+edge 711, 0.18 um apart. With every other pin on M6 the spacing on one layer is
+at least 0.36 um, more than five tracks of M6 (64 nm pitch).
+
+PIPE pin order
+~~~~~~~~~~~~~~
+
+Our own PIPE pin order puts each lane's pins together in a band of its own,
+so that the PHY's lane routing and the block's lane bands line up. The pins
+are spread evenly within each group and alternate between M4 and M6. Positions
+run from south to north along the west edge, with the block unrotated.
+
+The south half of the west edge is cut into eight equal bands, lane 0
+southmost. Inside the band of lane n the 38 pins are placed in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position in the band
+     - Pin
+   * - 1 to 16
+     - pipe_rx<n>_data[0] to pipe_rx<n>_data[15]
+   * - 17
+     - pipe_rx<n>_clk
+   * - 18
+     - pipe_rx<n>_rst_n
+   * - 19 to 34
+     - pipe_rx<n>_data[16] to pipe_rx<n>_data[31]
+   * - 35
+     - pipe_rx<n>_data_valid
+   * - 36
+     - pipe_rx<n>_start_block
+   * - 37 and 38
+     - pipe_rx<n>_sync_header[0], pipe_rx<n>_sync_header[1]
+
+The clock pin sits in the middle of its data bits, which keeps the lane's tree
+short. The transmit pins fill the north half in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Pin
+   * - 1 to 128
+     - pipe_tx_data[0] to pipe_tx_data[127] (lanes 0 to 3)
+   * - 129
+     - pipe_tx_clk
+   * - 130
+     - pipe_tx_rst_n
+   * - 131
+     - pipe_tx_data_valid
+   * - 132
+     - pipe_tx_start_block
+   * - 133 and 134
+     - pipe_tx_sync_header[0], pipe_tx_sync_header[1]
+   * - 135 to 262
+     - pipe_tx_data[128] to pipe_tx_data[255] (lanes 4 to 7)
+
+The layer and position of every pin of the placed layout are listed in the
+document *PIPE pin order*, which is generated from the layout.
+
+Clock trees
+-----------
+
+Every functional clock enters through a clock_mux at its root, which selects
+scan_clk when scan_mode is high. The mux is the root of the tree, and each mux
+sits next to its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root
+     - Position
+     - Insertion delay limit
+     - Skew limit
+     - Estimate
+   * - core_clk
+     - u_core_clk_mux
+     - at the core_clk pin, north middle
+     - 350 ps
+     - 80 ps
+     - 340 to 355 ps
+   * - tx_clk
+     - u_tx_clk_mux
+     - at pipe_tx_clk, west column
+     - 350 ps
+     - 80 ps
+     - well inside
+   * - rx<n>_clk
+     - g_lane[n].u_rx_clk_mux
+     - at pipe_rx<n>_clk, middle of lane n's band
+     - 200 ps
+     - 80 ps
+     - 140 to 175 ps
+
+The rx trees are short because each lane domain is small and sits at its pins.
+The receive input hold check depends on it, as worked out under Sizes and
+margins. The core tree spans the whole block from a pin on the north edge, and
+its estimate straddles the 350 ps limit. It is the clock risk of the design and
+is watched from the first tree.
+
+Clock gates (clock_gate, an ICG) cover the CAM entries, the elastic-buffer
+entries, the deskew buffers, the FIFO entries and the wide pipeline registers.
+Their test enable is scan_en, which lets every gated register shift in shift
+mode.
+
+LVT is the base cell flavor. SLVT cells are allowed where timing needs them, up
+to 28% of all cells.
+
+Power grid and IR drop
+----------------------
+
+Signal routing stays within M1 to M7, with M1 used only for the cell pins and
+rails. Power comes from the top, where the chip's bumps land on the M9 straps,
+which are the block's supply pins. The grid is made of these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Power structure
+   * - M9
+     - straps every 21.6 um, the block's supply pins
+   * - M8
+     - straps every 21.6 um, each over an M6 strap of its own net
+   * - M7
+     - no power, signals only
+   * - M6 and M5
+     - straps every 5.4 um over the whole core
+   * - M4
+     - the SRAMs' own supply rails, joined by vias where the M5 straps cross them
+   * - M2 and M1
+     - rails along the cell rows, M2 doubling M1 so that the via stacks to M5 start from M2
+
+Static IR drop is judged at the typical corner (0.7 V), with the block fed at
+the points where the bumps land on M9 rather than along whole straps. The limit
+is 2.5% per rail, 17.5 mV on VDD and 17.5 mV on VSS. The SRAMs are counted at
+the specification's powers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power each
+     - Current each at 0.7 V
+     - Total
+   * - fakeram_256x128
+     - 2
+     - 4 mW
+     - 5.7 mA
+     - 8 mW
+   * - fakeregfile_128x64
+     - 6
+     - 2 mW
+     - 2.9 mA
+     - 12 mW
+
+The standard-cell power comes from the sustained workload's activity once a
+netlist exists. The replay pair is the densest load, 8 mW in 2,809 um2 at the
+north edge. We budget the drop per rail as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the grid
+     - Budget
+   * - M9 and M8, from the feed points
+     - 5 mV
+   * - M6 and M5 straps and their vias
+     - 7 mV
+   * - M1 and M2 rails and the via stacks from M5
+     - 5.5 mV
+
+The block is signed off as one level, and the 2.5% is all ours from the M9 feed
+points down. The chip's own drop to those points adds to it.
+
+Scan
+----
+
+The flops are stitched into 32 chains of at most 500 flops, by location, after
+the first global placement. The chains run from scan_in[k] to scan_out[k] and
+shift on scan_clk at 100 MHz, with 5 ns input and output budgets in shift mode.
+A lockup latch is placed wherever a chain passes from one clock tree to
+another, because in shift mode the ten trees all carry scan_clk but with
+different insertion delays. No chain ends on the first stage of a synchronizer.
+The RTL drives scan_out low and leaves the chains to scan insertion.
+
+Sizes and margins
+-----------------
+
+ENTRIES sets the number of transaction IDs. The plan is 128, and the
+specification accepts 96 to 128. After the first synthesis, ENTRIES is set in
+that range so that the cell count comes nearest 50,000 instances, without
+padding or cutting function.
+
+.. list-table:: Flops
+   :header-rows: 1
+
+   * - Group
+     - At 128 entries
+     - At 96 entries
+   * - elastic buffers, 8 lanes x 8 x 36
+     - 2,304
+     - 2,304
+   * - deskew buffers, 8 lanes x 5 x 34
+     - 1,360
+     - 1,360
+   * - transmit FIFO, 8 x 256
+     - 2,048
+     - 2,048
+   * - CAM, hash, channel and valid, 18 per entry
+     - 2,304
+     - 1,728
+   * - entry status, 20 per entry
+     - 2,560
+     - 1,920
+   * - flit windows, flit and framer registers
+     - about 1,300
+     - about 1,300
+   * - intake buffer and completion register
+     - about 1,450
+     - about 1,450
+   * - pointers, synchronizers, pipeline and control
+     - about 1,500
+     - about 1,450
+   * - total
+     - about 14,800
+     - about 13,600
+
+The entry status holds, per ID, the opcode, the response, error, data, done,
+picked and resend flags, the staging slot with its valid bit (7 bits), the
+completion status (2 bits) and the replay count (4 bits). 32 chains of 500
+flops take 16,000 flops. At 128 entries the chains average about 463 flops and
+only about 1,200 flops (7%) are left, so the flop count is checked at every
+synthesis. At 96 entries the average is about 424.
+
+The round trip is counted at the fabric port, from the acceptance of a request
+to its completion header, because that is the life of its ID. At full read rate
+a read is accepted every 5 ns, and the IDs in use are the round trip divided by
+5 ns.
+
+.. list-table:: Round trip at full read rate
+   :header-rows: 1
+
+   * - ENTRIES
+     - At the fabric port
+     - At the link pins
+   * - 128
+     - 128 x 5 ns = 640 ns
+     - about 612 ns
+   * - 96
+     - 96 x 5 ns = 480 ns
+     - about 452 ns
+
+The figures at the link pins take out the block's own part of the round trip,
+about 28 ns. That is the receive path of 13 cycles (16.25 ns) and a transmit
+path of about 12 ns. The intake, the compare and the packer take about five
+core cycles, and the FIFO crossing and the framer about three tx cycles. The
+transmit figure is an estimate until the testbench measures it.
+
+.. list-table:: Timing margins planned
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Estimate
+   * - CAM loop
+     - 1.215 ns
+     - about 1.0 ns on LVT
+   * - receive input hold
+     - 250 ps minimum input delay, less a 200 ps tree and 8 ps uncertainty
+     - about 30 ps after the flop's hold time
+   * - transmit output, from tx_clk at the pin
+     - 2.0 ns less the 800 ps output delay and 60 ps uncertainty, with the tree's insertion delay inside it
+     - about 685 ps left after the tree and the output register
+   * - fabric output, from the core clock's mean arrival at the registers
+     - 1.25 ns less the 625 ps output delay and 35 ps uncertainty, 590 ps
+     - about 450 ps left after the register and the tree's skew, with the registers at the pins
+   * - header or staging SRAM read into the completion
+     - 1.215 ns
+     - 240 ps access (estimate, typical-only model)
+   * - link rate, each direction
+     - 18 slots every 4 cycles
+     - 19.1 to 19.2 slots available
+
+Figures still to be confirmed
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rests on
+     - Confirmed by
+   * - cell and flop counts, outline 195 x 130 um, ENTRIES
+     - an estimate of 14,800 flops and 40,000 other cells
+     - the first synthesis
+   * - SRAM access and setup, and every path through an SRAM
+     - the kit's typical-only Liberty with a 10% derate
+     - estimates until a slow-corner model exists
+   * - receive path at 13 cycles, transmit path about 12 ns
+     - the stage plan above
+     - the RTL and the testbench's latency report
+   * - core tree insertion delay
+     - the estimate under Clock trees
+     - the first clock tree
+   * - state without a reset cleared within 12 cycles, gates of registers with a reset open in reset
+     - the reset length derivation
+     - the RTL and the four-state simulation
+   * - IR drop split
+     - the SRAM powers of the specification, standard-cell power still unknown
+     - the power grid analysis with the workload's activity

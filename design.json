@@ -139,12 +139,25 @@
   ],
   "bench": {
     "top": "link_tracker_tb",
-    "files": [],
+    "files": [
+      "tb/ref_model.sv",
+      "tb/link_partner.sv",
+      "tb/link_tracker_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=config",
+      "+test=reset_alone",
+      "+test=reset_sweep",
+      "+test=lane3_reset",
+      "+test=core_reset_edge",
+      "+test=response_burst",
+      "+test=skew_align"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1094,6 +1094,11 @@ specification accepts 96 to 128. After the first synthesis, ENTRIES is set in
 that range so that the cell count comes nearest 50,000 instances, without
 padding or cutting function.
 
+The first synthesis at full size gave 50,680 instances and 15,872 flops at 128
+entries and 49,860 instances and 15,720 flops at 124 (run 01). ENTRIES is
+therefore 124, which comes nearest the planned size and leaves 280 flops under
+the scan limit.
+
 .. list-table:: Flops
    :header-rows: 1
 
@@ -1149,6 +1154,9 @@ a read is accepted every 5 ns, and the IDs in use are the round trip divided by
    * - 128
      - 128 x 5 ns = 640 ns
      - about 612 ns
+   * - 124 (chosen)
+     - 124 x 5 ns = 620 ns
+     - about 592 ns
    * - 96
      - 96 x 5 ns = 480 ns
      - about 452 ns

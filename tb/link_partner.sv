@@ -1,0 +1,819 @@
+// Remote end of the link for the testbench
+module link_partner
+    import link_tracker_ref_pkg::*;
+(
+    output logic         lane_clk [8],
+    output logic [31:0]  lane_data [8],
+    output logic         lane_valid [8],
+    output logic         lane_start [8],
+    output logic [1:0]   lane_sync [8],
+
+    input  logic         tx_clk,
+    input  logic         tx_rst_n,
+    input  logic [255:0] tx_data,
+    input  logic         tx_valid,
+    input  logic         tx_start,
+    input  logic [1:0]   tx_sync
+);
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    localparam bit [31:0] SKP_WORD = 32'hAAAA_AAAA;
+    localparam bit [31:0] SKP_END_WORD = 32'h0000_00E1;
+    localparam bit [31:0] LRST_REQ_WORD = 32'h2D2D_2D2D;
+    localparam bit [31:0] LRST_ACK_WORD = 32'h1E1E_1E1E;
+    localparam bit [31:0] OTHER_OS_WORD = 32'h3C3C_3C3C;
+    localparam int RING = 64;
+
+    typedef enum int {
+        PARTNER_DOWN,
+        PARTNER_STALE,
+        PARTNER_ACK,
+        PARTNER_UP_START,
+        PARTNER_UP
+    } partner_state_e;
+
+    typedef enum int {
+        BLOCK_DATA,
+        BLOCK_SKP,
+        BLOCK_ACK,
+        BLOCK_LRST,
+        BLOCK_OTHER
+    } block_kind_e;
+
+    typedef enum int {
+        PART_RESPONSE,
+        PART_DATA,
+        PART_RETRY
+    } part_kind_e;
+
+    typedef struct {
+        bit [31:0] value;
+        int        request;
+        int        event_kind;
+        bit        payload_start;
+    } slot_t;
+
+    typedef struct {
+        real        due_ns;
+        int         request;
+        int         id;
+        part_kind_e kind;
+        int         status;
+        bit [511:0] data;
+    } part_t;
+
+    typedef struct {
+        bit         valid;
+        bit         start;
+        bit [1:0]   sync;
+        bit [255:0] data;
+    } column_t;
+
+    partner_state_e state = PARTNER_DOWN;
+    logic           clocks_running = 0;
+
+    // transmit stream state
+    column_t        columns [RING];
+    int             column_number [RING];
+    int             generated = 0;
+    int             valid_phase = 0;
+    block_kind_e    block_kind = BLOCK_DATA;
+    int             block_word = 4;
+    int             blocks_since_skp = 0;
+    int             skp_gap = 30;
+    slot_t          slot_queue[$];
+    part_t          pending[$];
+    int             held[$];
+
+    // per request progress of its answer
+    int             parts_left [MAX_REQUESTS];
+    int             final_status [MAX_REQUESTS];
+    bit [511:0]     final_data [MAX_REQUESTS];
+    int             id_request [ID_COUNT];
+    bit             id_write_open [ID_COUNT];
+
+    // staging credits
+    int             credits_available = 0;
+    int             credits_consumed = 0;
+    bit             grant_pending = 0;
+
+    // lane offsets for injected slips
+    int             lane_slip [8];
+
+    initial begin
+        for (int i = 0; i < ID_COUNT; i++) begin
+            id_request[i] = -1;
+            id_write_open[i] = 0;
+        end
+        for (int i = 0; i < MAX_REQUESTS; i++) begin
+            parts_left[i] = 0;
+            final_status[i] = 0;
+            final_data[i] = '0;
+        end
+        for (int i = 0; i < RING; i++) begin
+            column_number[i] = -1;
+        end
+        clocks_running = 0;
+    end
+
+    // stream of the remote transmitter
+
+    function automatic void push_slot(bit [31:0] value, int request, int event_kind, bit first_payload = 0);
+        slot_t entry;
+        entry.value = value;
+        entry.request = request;
+        entry.event_kind = event_kind;
+        entry.payload_start = first_payload;
+        slot_queue.push_back(entry);
+    endfunction
+
+    function automatic void drop_link_state();
+        slot_queue.delete();
+        pending.delete();
+        held.delete();
+        for (int i = 0; i < ID_COUNT; i++) begin
+            id_request[i] = -1;
+            id_write_open[i] = 0;
+        end
+        credits_available = 0;
+        credits_consumed = 0;
+        grant_pending = 0;
+        partner_up = 0;
+        partner_held_count = 0;
+    endfunction
+
+    function automatic void queue_stale_slots();
+        for (int id = 0; id < ID_COUNT; id++) begin
+            if (id_request[id] >= 0) begin
+                push_slot({4'h4, 2'b0, 7'(id), 19'(random_word() & 32'h1)}, -1, 0);
+                push_slot({4'h5, 2'b0, 7'(id), 19'b0}, -1, 0);
+                for (int i = 0; i < 16; i++) begin
+                    push_slot(random_word(), -1, 0, i == 0);
+                end
+                partner_stale_slots_sent += 18;
+            end
+            id_request[id] = -1;
+        end
+    endfunction
+
+    // an answer part reaches the stream
+    function automatic void queue_part(part_t part);
+        if (partner_idle_percent > 0 && random_chance(partner_idle_percent)) begin
+            for (int i = random_below(3); i >= 0; i--) begin
+                push_slot(32'h0, -1, 0);
+            end
+        end
+        case (part.kind)
+            PART_RESPONSE: begin
+                push_slot({4'h4, 2'b0, 7'(part.id), 19'(part.status)}, part.request, 1);
+                if (part.status == 0 && requests[part.request].opcode == 2'b01 && parts_left[part.request] > 1 &&
+                    partner_duplicate_response_percent > 0 && random_chance(partner_duplicate_response_percent)) begin
+                    push_slot({4'h4, 2'b0, 7'(part.id), 19'(random_word() & 32'h1)}, -1, 0);
+                end
+            end
+            PART_DATA: begin
+                credits_available--;
+                credits_consumed++;
+                push_slot({4'h5, 2'b0, 7'(part.id), 19'b0}, -1, 0);
+                for (int i = 0; i < 16; i++) begin
+                    push_slot(part.data[32*i +: 32], (i == 15 && part.status >= 0) ? part.request : -1,
+                              (i == 15 && part.status >= 0) ? 1 : 0, i == 0);
+                end
+            end
+            PART_RETRY: begin
+                push_slot({4'h6, 2'b0, 7'(part.id), 19'b0}, part.request, 2);
+            end
+        endcase
+    endfunction
+
+    function automatic void queue_junk();
+        int choice = random_below(3);
+        if (choice == 0 && partner_write_data_junk_count > 0 && credits_available > 0) begin
+            for (int id = random_below(ID_COUNT), n = 0; n < ID_COUNT; n++, id = (id + 1) % ID_COUNT) begin
+                if (id_request[id] >= 0 && id_write_open[id]) begin
+                    // DATA for a write must be skipped whole; its payload looks like RESPONSE slots
+                    partner_write_data_junk_count--;
+                    partner_ignored_data_sent++;
+                    credits_available--;
+                    credits_consumed++;
+                    push_slot({4'h5, 2'b0, 7'(id), 19'b0}, -1, 0);
+                    for (int i = 0, other = id; i < 16; i++) begin
+                        for (int k = 0; k < ID_COUNT; k++) begin
+                            other = (other + 1) % ID_COUNT;
+                            if (id_request[other] >= 0) begin
+                                break;
+                            end
+                        end
+                        push_slot({4'h4, 2'b0, 7'(other), 19'h1}, -1, 0, i == 0);
+                    end
+                    return;
+                end
+            end
+        end
+        if (choice == 1) begin
+            push_slot({4'(1 + random_below(3)), 28'(random_word())}, -1, 0);
+        end else begin
+            push_slot({4'(8 + random_below(8)), 28'(random_word())}, -1, 0);
+        end
+    endfunction
+
+    // a slot has left in column number column
+    function automatic void slot_sent(slot_t entry, int column);
+        int index = entry.request;
+        if (index < 0 || entry.event_kind == 0) begin
+            return;
+        end
+        if (entry.event_kind == 2) begin
+            // a RETRY ends the request once the replays allowed are used up
+            if (requests[index].sends - 1 >= retry_limit) begin
+                partner_answer(index, 2, '0, column);
+                if (requests[index].id >= 0 && id_request[requests[index].id] == index) begin
+                    id_request[requests[index].id] = -1;
+                end
+            end else begin
+                partner_retry(index);
+            end
+            return;
+        end
+        parts_left[index]--;
+        if (parts_left[index] == 0) begin
+            partner_answer(index, final_status[index], final_data[index], column);
+            if (requests[index].id >= 0 && id_request[requests[index].id] == index) begin
+                id_request[requests[index].id] = -1;
+                id_write_open[requests[index].id] = 0;
+            end
+        end
+    endfunction
+
+    // plan the answer to one request
+    function automatic void plan_answer(int index, real due);
+        part_t part;
+        int    id = requests[index].id;
+        bit    read = requests[index].opcode == 2'b01;
+        real   second_due = due;
+
+        part.request = index;
+        part.id = id;
+        part.due_ns = due;
+        part.status = 0;
+        part.data = '0;
+
+        if (partner_retry_percent > 0 && random_chance(partner_retry_percent)) begin
+            if (read && random_chance(30) && credits_available > 0) begin
+                part.kind = PART_DATA;
+                part.data = random_line();
+                part.status = -1;
+                pending.push_back(part);
+                part.status = 0;
+                part.due_ns = due + 20.0;
+            end
+            part.kind = PART_RETRY;
+            pending.push_back(part);
+            return;
+        end
+
+        if (partner_error_percent > 0 && random_chance(partner_error_percent)) begin
+            parts_left[index] = 1;
+            final_status[index] = 1;
+            final_data[index] = '0;
+            part.kind = PART_RESPONSE;
+            part.status = 1;
+            pending.push_back(part);
+            return;
+        end
+
+        if (!read) begin
+            parts_left[index] = 1;
+            final_status[index] = 0;
+            final_data[index] = '0;
+            part.kind = PART_RESPONSE;
+            pending.push_back(part);
+            return;
+        end
+
+        parts_left[index] = 2;
+        final_status[index] = 0;
+        final_data[index] = random_line();
+        if (partner_split_fixed_ns > 0.0) begin
+            second_due = due + partner_split_fixed_ns;
+        end else if (partner_split_percent > 0 && random_chance(partner_split_percent)) begin
+            second_due = due + real'(random_below(80));
+        end
+        if (random_chance(partner_data_first_percent)) begin
+            part.kind = PART_DATA;
+            part.data = final_data[index];
+            pending.push_back(part);
+            part.kind = PART_RESPONSE;
+            part.due_ns = second_due;
+            pending.push_back(part);
+        end else begin
+            part.kind = PART_RESPONSE;
+            pending.push_back(part);
+            part.kind = PART_DATA;
+            part.data = final_data[index];
+            part.due_ns = second_due;
+            pending.push_back(part);
+        end
+    endfunction
+
+    function automatic real answer_due(int index);
+        real now = $realtime;
+        real due;
+        if (partner_round_trip_mode) begin
+            due = requests[index].accept_ns + partner_round_trip_ns - partner_receive_path_ns;
+            return (due > now) ? due : now;
+        end
+        due = now + partner_delay_ns;
+        if (partner_delay_spread_ns > 0.0) begin
+            due += real'(random_below(int'(partner_delay_spread_ns) + 1));
+        end
+        return due;
+    endfunction
+
+    // move due parts into the slot stream
+    function automatic void release_parts();
+        real now = $realtime;
+        int  kept[$];
+
+        if (partner_release) begin
+            partner_release = 0;
+            foreach (held[i]) begin
+                if (is_outstanding(held[i]) && !requests[held[i]].must_link_reset) begin
+                    plan_answer(held[i], now);
+                end
+            end
+            held.delete();
+            partner_held_count = 0;
+        end
+
+        for (int i = 0; i < pending.size(); i++) begin
+            if (pending[i].due_ns <= now) begin
+                if (pending[i].kind == PART_DATA && credits_available <= 0) begin
+                    kept.push_back(i);
+                end else begin
+                    queue_part(pending[i]);
+                end
+            end else begin
+                kept.push_back(i);
+            end
+        end
+        if (kept.size() != pending.size()) begin
+            part_t rest[$];
+            foreach (kept[i]) begin
+                rest.push_back(pending[kept[i]]);
+            end
+            pending = rest;
+        end
+
+        if (state == PARTNER_UP && config_queue.size() > 0) begin
+            bit [19:0] entry = config_queue.pop_front();
+            push_slot({4'h7, entry[19:16], 8'h00, entry[15:0]}, -1, 0);
+            case (entry[19:16])
+                4'd0: order_config_sent(entry[15:0], now);
+                4'd1: retry_limit = int'(entry[3:0]);
+                4'd2: data_credits_register = int'(entry[6:0]);
+                default: ;
+            endcase
+        end
+
+        if (state == PARTNER_UP && partner_junk_percent > 0 && random_chance(partner_junk_percent)) begin
+            queue_junk();
+        end
+    endfunction
+
+    function automatic bit [255:0] next_flit(int column);
+        bit [255:0] slots;
+        for (int s = 0; s < 8; s++) begin
+            if (slot_queue.size() > 0) begin
+                slot_t entry = slot_queue.pop_front();
+                slots[32*s +: 32] = entry.value;
+                if (entry.payload_start) begin
+                    receive_payload_starts[s] = 1;
+                end
+                slot_sent(entry, column);
+            end else if (partner_idle_junk_percent > 0 && state == PARTNER_UP &&
+                         random_chance(partner_idle_junk_percent)) begin
+                slots[32*s +: 32] = {4'(8 + random_below(8)), 28'(random_word())};
+            end else begin
+                slots[32*s +: 32] = '0;
+            end
+        end
+        return slots;
+    endfunction
+
+    function automatic void choose_block();
+        block_word = 0;
+        if (state == PARTNER_UP_START) begin
+            block_kind = BLOCK_SKP;
+            state = PARTNER_UP;
+            partner_up = 1;
+        end else if (blocks_since_skp >= skp_gap) begin
+            block_kind = BLOCK_SKP;
+        end else if (state == PARTNER_STALE && slot_queue.size() == 0) begin
+            state = PARTNER_ACK;
+            block_kind = BLOCK_ACK;
+        end else if (state == PARTNER_ACK) begin
+            block_kind = BLOCK_ACK;
+        end else if (state == PARTNER_UP && partner_junk_ordered_set_percent > 0 && blocks_since_skp > 0 &&
+                     random_chance(partner_junk_ordered_set_percent)) begin
+            block_kind = BLOCK_OTHER;
+        end else begin
+            block_kind = BLOCK_DATA;
+        end
+        if (block_kind == BLOCK_SKP) begin
+            blocks_since_skp = 0;
+            skp_gap = partner_skp_gap_min + random_below(partner_skp_gap_max - partner_skp_gap_min + 1);
+        end else begin
+            blocks_since_skp++;
+        end
+    endfunction
+
+    function automatic void generate_column();
+        int      number = generated;
+        int      ring = number % RING;
+        column_t column;
+
+        column.valid = ((number + valid_phase) % 65) != 64;
+        column.start = 0;
+        column.sync = 2'(random_below(4));
+        column.data = {random_word(), random_word(), random_word(), random_word(),
+                       random_word(), random_word(), random_word(), random_word()};
+        if (column.valid) begin
+            if (block_word >= 4) begin
+                choose_block();
+            end
+            column.start = block_word == 0;
+            column.sync = (block_kind == BLOCK_DATA) ? 2'b10 : 2'b01;
+            case (block_kind)
+                BLOCK_SKP: column.data = {8{(block_word == 3) ? SKP_END_WORD : SKP_WORD}};
+                BLOCK_ACK: column.data = {8{LRST_ACK_WORD}};
+                BLOCK_OTHER: column.data = {8{OTHER_OS_WORD}};
+                default: begin
+                    if (state == PARTNER_UP || state == PARTNER_STALE) begin
+                        release_parts();
+                        column.data = slots_to_lanes(next_flit(number));
+                    end else begin
+                        column.data = '0;
+                    end
+                end
+            endcase
+            block_word++;
+        end
+        columns[ring] = column;
+        column_number[ring] = number;
+        generated++;
+    endfunction
+
+    function automatic column_t column_at(int number);
+        while (generated <= number) begin
+            generate_column();
+        end
+        if (column_number[number % RING] != number) begin
+            bench_error($sformatf("partner column %0d requested after it left the ring", number));
+        end
+        return columns[number % RING];
+    endfunction
+
+    // lane clocks and words
+
+    for (genvar n = 0; n < 8; n++) begin : g_lane
+        initial begin
+            real     period;
+            real     first_edge;
+            real     edge_ns;
+            int      count;
+            column_t column;
+
+            lane_clk[n] = 0;
+            lane_data[n] = '0;
+            lane_valid[n] = 0;
+            lane_start[n] = 0;
+            lane_sync[n] = 2'b00;
+            lane_slip[n] = 0;
+            wait (clocks_running === 1'b1);
+            period = 2.0 * (1.0 + partner_ppm * 1.0e-6);
+            first_edge = $realtime + 1.0 + partner_skew_ns[n];
+            count = 0;
+            forever begin
+                edge_ns = first_edge + real'(count) * period;
+                #(edge_ns - $realtime);
+                if (!partner_lane_stop[n]) begin
+                    lane_clk[n] = 1;
+                end
+                #(0.6);
+                if (partner_slip_lane == n) begin
+                    partner_slip_lane = -1;
+                    lane_slip[n]++;
+                end
+                column = column_at(count + 1 + lane_slip[n]);
+                lane_data[n] = column.data[32*n +: 32];
+                lane_valid[n] = column.valid;
+                lane_start[n] = column.start;
+                lane_sync[n] = column.sync;
+                if (!partner_lane_stop[n]) begin
+                    note_column(count + 1 + lane_slip[n], $realtime);
+                end
+                #(edge_ns + period / 2.0 - $realtime);
+                lane_clk[n] = 0;
+                count++;
+            end
+        end
+    end
+
+    function automatic void start_clocks(int seed);
+        valid_phase = seed % 65;
+        clocks_running = 1;
+    endfunction
+
+    // decoder of the block's transmit bus
+
+    int          tx_edges_since_fall = 0;
+    int          tx_edges_since_rise = 0;
+    bit          tx_was_reset = 0;
+    bit          tx_reset_done = 0;
+    bit          tx_started = 0;
+    bit          tx_last_invalid = 0;
+    int          tx_valid_run = 0;
+    bit          tx_gap_seen = 0;
+    bit          tx_in_block = 0;
+    block_kind_e tx_block_kind = BLOCK_DATA;
+    int          tx_block_word = 0;
+    int          tx_blocks_since_skp = 0;
+    bit          tx_skp_counting = 0;
+    bit          tx_last_block_skp = 0;
+    bit          tx_lrst_seen = 0;
+    bit          tx_aligned = 0;
+
+    // slot decoder
+    int          decode_payload_left = 0;
+    bit          decode_second = 0;
+    bit [31:0]   decode_first_slot = '0;
+    bit [45:0]   decode_address = '0;
+    bit [511:0]  decode_payload = '0;
+
+    function automatic void finish_request(bit [31:0] first, bit [45:0] address, bit [511:0] payload);
+        int index;
+        int id = int'(first[25:19]);
+        bit [1:0] opcode = (first[31:28] == 4'h1) ? 2'b01 : 2'b10;
+
+        index = link_request(opcode, first[27:26], id, address, payload);
+        if (index < 0) begin
+            return;
+        end
+        partner_requests_seen++;
+        if (requests[index].must_link_reset) begin
+            return;
+        end
+        id_request[id] = index;
+        id_write_open[id] = opcode == 2'b10;
+        if (partner_hold) begin
+            held.push_back(index);
+            partner_held_count++;
+        end else begin
+            plan_answer(index, answer_due(index));
+        end
+    endfunction
+
+    function automatic void decode_error(string text);
+        if (!link_dying) begin
+            bench_error(text);
+        end
+    endfunction
+
+    function automatic void decode_slot(bit [31:0] slot, int position);
+        if (partner_debug && slot != 0) $display("partner %0t: slot %h", $realtime, slot);
+        if (decode_payload_left > 0) begin
+            if (decode_payload_left == 16) begin
+                transmit_payload_starts[position] = 1;
+            end
+            decode_payload[32*(16 - decode_payload_left) +: 32] = slot;
+            decode_payload_left--;
+            if (decode_payload_left == 0) begin
+                finish_request(decode_first_slot, decode_address, decode_payload);
+            end
+            return;
+        end
+        if (decode_second) begin
+            decode_second = 0;
+            decode_address = {decode_first_slot[18:0], slot[31:5]};
+            if (slot[4:0] != 0) begin
+                decode_error($sformatf("request second slot %h has non-zero low bits", slot));
+            end
+            if (decode_first_slot[31:28] == 4'h2) begin
+                decode_payload_left = 16;
+            end else begin
+                finish_request(decode_first_slot, decode_address, '0);
+            end
+            return;
+        end
+        case (slot[31:28])
+            4'h0: begin
+                if (slot != 0) begin
+                    decode_error($sformatf("idle slot %h is not all zero", slot));
+                end
+            end
+            4'h1, 4'h2: begin
+                decode_first_slot = slot;
+                decode_second = 1;
+            end
+            4'h3: begin
+                int value = int'(slot[6:0]);
+                if (slot[27:7] != 0 || value < 1 || value > 64) begin
+                    decode_error($sformatf("malformed CREDIT slot %h", slot));
+                end else if (grant_pending) begin
+                    int expected = (data_credits_register == 0 || data_credits_register > 64) ? 64 :
+                                   data_credits_register;
+                    grant_pending = 0;
+                    if (value != expected) begin
+                        decode_error($sformatf("link-up CREDIT grants %0d, DATA_CREDITS gives %0d", value, expected));
+                    end
+                    credits_available = value;
+                    credits_consumed = 0;
+                end else begin
+                    credits_consumed -= value;
+                    credits_available += value;
+                    if (credits_consumed < 0) begin
+                        decode_error($sformatf("CREDIT returns %0d, more than the DATA messages sent", value));
+                        credits_consumed = 0;
+                    end
+                end
+            end
+            default: decode_error($sformatf("transmit slot %h has an unknown type", slot));
+        endcase
+    endfunction
+
+    function automatic void transmit_block_start(block_kind_e kind);
+        if (kind == BLOCK_SKP) begin
+            tx_blocks_since_skp = 0;
+            tx_skp_counting = 1;
+        end else begin
+            tx_blocks_since_skp++;
+            if (tx_skp_counting && tx_blocks_since_skp > 36) begin
+                bench_error($sformatf("%0d blocks without a SKP ordered set", tx_blocks_since_skp));
+                tx_skp_counting = 0;
+            end
+        end
+
+        if (kind == BLOCK_LRST) begin
+            // LRST_REQ: the remote drops the old link and acknowledges
+            if (state != PARTNER_ACK && state != PARTNER_STALE) begin
+                partner_link_resets_seen++;
+                partner_link_reset();
+                if (partner_inject_stale) begin
+                    drop_link_state_keep_ids();
+                    queue_stale_slots();
+                    state = PARTNER_STALE;
+                end else begin
+                    drop_link_state();
+                    state = PARTNER_ACK;
+                end
+            end
+            tx_lrst_seen = 1;
+            tx_aligned = 0;
+            if (partner_debug) $display("partner %0t: LRST_REQ, state %s", $realtime, state.name());
+        end else if (kind == BLOCK_DATA) begin
+            if (tx_lrst_seen) begin
+                if (!tx_last_block_skp) begin
+                    bench_error("data block follows LRST_REQ without a SKP ordered set");
+                end
+                tx_lrst_seen = 0;
+                tx_aligned = 1;
+                if (partner_debug) $display("partner %0t: aligned on the block's stream, state %s", $realtime, state.name());
+                decode_payload_left = 0;
+                decode_second = 0;
+                grant_pending = 1;
+                if (state == PARTNER_ACK || state == PARTNER_STALE) begin
+                    slot_queue.delete();
+                    state = PARTNER_UP_START;
+                end
+            end
+        end else if (tx_aligned && tx_last_block_skp && kind != BLOCK_SKP) begin
+            bench_error("the block after a SKP ordered set is neither data nor LRST_REQ");
+        end
+        tx_last_block_skp = kind == BLOCK_SKP;
+    endfunction
+
+    function automatic void drop_link_state_keep_ids();
+        int keep [ID_COUNT];
+        for (int i = 0; i < ID_COUNT; i++) begin
+            keep[i] = id_request[i];
+        end
+        drop_link_state();
+        for (int i = 0; i < ID_COUNT; i++) begin
+            id_request[i] = keep[i];
+        end
+    endfunction
+
+    always @(posedge tx_clk) begin
+        // reset window of the transmit domain
+        if (!tx_rst_n) begin
+            tx_edges_since_fall++;
+            tx_edges_since_rise = 0;
+            tx_was_reset = 1;
+        end else begin
+            tx_edges_since_rise++;
+            if (tx_was_reset && tx_edges_since_rise > 3) begin
+                tx_was_reset = 0;
+            end
+            if (!tx_was_reset) begin
+                tx_edges_since_fall = 0;
+            end
+        end
+        if (tx_was_reset && tx_edges_since_fall >= 4 && tx_valid !== 1'b0) begin
+            bench_error("pipe_tx_data_valid is not low during a transmit reset");
+        end
+        if (tx_was_reset && tx_edges_since_fall >= 4) begin
+            tx_reset_done = 1;
+        end
+        if (tx_reset_done && !tx_was_reset && ($isunknown(tx_valid) ||
+            (tx_valid === 1'b1 && $isunknown({tx_start, tx_sync, tx_data})))) begin
+            bench_error("a transmit output is unknown after reset");
+        end
+        if (tx_was_reset) begin
+            tx_aligned = 0;
+            tx_started = 0;
+            tx_gap_seen = 0;
+            tx_in_block = 0;
+            tx_skp_counting = 0;
+        end
+
+        if (!tx_was_reset && tx_valid !== 1'b1) begin
+            if (tx_started) begin
+                if (tx_last_invalid) begin
+                    bench_error("pipe_tx_data_valid low for two cycles in a row");
+                end
+                if (tx_gap_seen && tx_valid_run != 64) begin
+                    bench_error($sformatf("%0d valid words between two idle cycles, expected 64", tx_valid_run));
+                end
+                tx_gap_seen = 1;
+            end
+            tx_valid_run = 0;
+            tx_last_invalid = 1;
+        end else if (!tx_was_reset) begin
+            tx_last_invalid = 0;
+            tx_valid_run++;
+            tx_started = 1;
+            if (tx_start) begin
+                block_kind_e kind;
+                if (tx_in_block && tx_block_word != 4) begin
+                    bench_error($sformatf("transmit block cut after %0d words", tx_block_word));
+                end
+                kind = BLOCK_DATA;
+                if (tx_sync == 2'b01) begin
+                    if (tx_data == {8{SKP_WORD}}) begin
+                        kind = BLOCK_SKP;
+                    end else if (tx_data == {8{LRST_REQ_WORD}}) begin
+                        kind = BLOCK_LRST;
+                    end else begin
+                        bench_error($sformatf("unexpected ordered set word %h", tx_data[31:0]));
+                        kind = BLOCK_OTHER;
+                    end
+                end else if (tx_sync != 2'b10) begin
+                    bench_error($sformatf("transmit sync header %b", tx_sync));
+                end
+                tx_in_block = 1;
+                tx_block_word = 0;
+                tx_block_kind = kind;
+                transmit_block_start(kind);
+            end else if (!tx_in_block || tx_block_word >= 4) begin
+                bench_error("transmit word outside a block");
+                tx_in_block = 0;
+            end
+            if (tx_in_block) begin
+                case (tx_block_kind)
+                    BLOCK_SKP: begin
+                        if (tx_data != {8{(tx_block_word == 3) ? SKP_END_WORD : SKP_WORD}}) begin
+                            bench_error($sformatf("SKP ordered set word %0d is %h", tx_block_word, tx_data[31:0]));
+                        end
+                    end
+                    BLOCK_LRST: begin
+                        if (tx_data != {8{LRST_REQ_WORD}}) begin
+                            bench_error($sformatf("LRST_REQ word %0d is %h", tx_block_word, tx_data[31:0]));
+                        end
+                    end
+                    BLOCK_DATA: begin
+                        if (tx_aligned) begin
+                            bit [255:0] slots;
+                            slots = lanes_to_slots(tx_data);
+                            for (int s = 0; s < 8; s++) begin
+                                decode_slot(slots[32*s +: 32], s);
+                            end
+                        end
+                    end
+                    default: ;
+                endcase
+                tx_block_word++;
+            end
+        end
+    end
+
+    function automatic int credits_in_use();
+        return credits_consumed;
+    endfunction
+
+    function automatic int pending_parts();
+        return pending.size() + slot_queue.size() + held.size();
+    endfunction
+
+endmodule

@@ -16,6 +16,7 @@ module link_control (
     output logic tx_send_lrst,
     output logic fab_link_up,
     output logic link_up,
+    output logic link_up_next,
     output logic flush,
     output logic decode_enable,
     output logic credit_init,
@@ -105,11 +106,12 @@ module link_control (
             // that the receiver aligns on the remote's new data blocks only
             rx_restart <= ((state_q == DOWN) & (wait_q == 5'd0)) | ((state_q == REQUEST) & (state_next == ALIGN));
             tx_send_lrst <= state_next == REQUEST;
-            fab_link_up <= state_next == UP;
+            fab_link_up <= link_up_next;
         end
     end
 
     assign link_up = state_q == UP;
+    assign link_up_next = state_next == UP;
     assign flush = state_q != UP;
     assign decode_enable = rx_aligned & (((state_q == ALIGN) & settled) | (state_q == CREDIT) | (state_q == UP));
     assign credit_init = (state_q == ALIGN) & (state_next == CREDIT);

@@ -98,6 +98,8 @@ module match_unit #(
     logic         stage_data_q;
     logic [1:0]   stage_status_q;
     logic [6:0]   stage_id_q;
+    logic [1:0]   stage_status;
+    logic         stage_data;
     logic         stage_slot_valid_q;
     logic [5:0]   stage_slot_q;
     logic         second_due_q;
@@ -219,13 +221,18 @@ module match_unit #(
     assign header_read = launch;
     assign header_read_id = select_id_q;
 
+    // A completion still on its way to the port when the link goes down ends
+    // with status 3 and zero data, like every entry that has not reached it.
+    assign stage_status = link_up ? stage_status_q : 2'd3;
+    assign stage_data = stage_data_q & link_up;
+
     always_comb begin
         staging_read = 1'b0;
         staging_read_address = {completion_slot, 1'b0};
         if (launch) begin
             staging_read = launch_data;
         end else if (stage_valid_q) begin
-            staging_read = stage_data_q & !stage_write_q;
+            staging_read = stage_data & !stage_write_q;
             staging_read_address = {stage_slot_q, 1'b1};
         end
     end
@@ -259,7 +266,7 @@ module match_unit #(
             stage_slot_q <= completion_slot;
         end
         if (stage_valid_q) begin
-            second_data_q <= stage_data_q;
+            second_data_q <= stage_data;
         end
     end
 
@@ -295,13 +302,13 @@ module match_unit #(
     );
 
     always_ff @(posedge header_clk) begin
-        fab_cpl_header <= {header_read_data[95:4], stage_status_q, header_read_data[1:0]};
+        fab_cpl_header <= {header_read_data[95:4], stage_status, header_read_data[1:0]};
         output_id_q <= stage_id_q;
     end
 
     always_ff @(posedge data_clk) begin
         if (stage_valid_q) begin
-            fab_cpl_data <= stage_data_q ? staging_read_data : 256'd0;
+            fab_cpl_data <= stage_data ? staging_read_data : 256'd0;
         end else if (second_due_q) begin
             fab_cpl_data <= second_beat;
         end else begin

@@ -1,7 +1,8 @@
 // Replay unit. IDs marked for resend by a RETRY are taken one at a time. The
 // request slots are rebuilt from the header store, and a write's payload is
-// read back from the replay store one beat at a time, each read issued only
-// when the packer is sure to have room for the beat in the next cycle.
+// read back from the replay store one beat at a time. A beat is appended in
+// the cycle after its read when the packer has room, and read again if not,
+// so the beats of a replay follow each other like those of the intake.
 module replay_unit #(
     parameter int ENTRIES = 128
 ) (
@@ -37,7 +38,7 @@ module replay_unit #(
     output logic               replay_want,
     input  logic               replay_grant,
     output logic               replay_busy,
-    input  logic               room_next,
+    input  logic               packer_room,
     output logic               chunk_valid,
     output logic [3:0]         chunk_length,
     output logic [255:0]       chunk_slots
@@ -60,6 +61,7 @@ module replay_unit #(
     logic [ENTRIES-1:0] onehot;
     logic [6:0]  index;
     logic        read_go;
+    logic        second_beat;
     logic [95:0] header;
     logic [31:0] first_slot;
     logic [31:0] second_slot;
@@ -84,7 +86,7 @@ module replay_unit #(
     assign slot_free_index = replay_slot;
 
     // payload reads, second to intake writes
-    assign read_go = room_next & !payload_port_busy;
+    assign read_go = !payload_port_busy;
 
     always_comb begin
         payload_read = 1'b0;
@@ -93,18 +95,20 @@ module replay_unit #(
             WAIT_FIRST:  payload_read = read_go;
             FIRST_BEAT:  payload_read = read_go;
             WAIT_SECOND: payload_read = read_go;
+            SECOND_BEAT: payload_read = !packer_room & read_go;
             default:     payload_read = 1'b0;
         endcase
     end
 
-    assign payload_address = {id_q, (state_q == FIRST_BEAT) | (state_q == WAIT_SECOND)};
+    assign second_beat = ((state_q == FIRST_BEAT) & packer_room) | (state_q == WAIT_SECOND) | (state_q == SECOND_BEAT);
+    assign payload_address = {id_q, second_beat};
 
     // request slots rebuilt from the stored header
     assign header = header_read_data[95:0];
     assign first_slot = {(write_q ? 4'h2 : 4'h1), header[5:4], id_q, header[51:33]};
     assign second_slot = {header[32:6], 5'd0};
 
-    assign chunk_valid = (state_q == HEADER) | (state_q == FIRST_BEAT) | (state_q == SECOND_BEAT);
+    assign chunk_valid = (state_q == HEADER) | (((state_q == FIRST_BEAT) | (state_q == SECOND_BEAT)) & packer_room);
     assign chunk_length = (state_q == HEADER) ? 4'd2 : 4'd8;
     assign chunk_slots = (state_q == HEADER) ? {192'd0, second_slot, first_slot} : payload_read_data;
     assign replay_busy = (state_q != IDLE) & (state_q != READY);
@@ -148,10 +152,10 @@ module replay_unit #(
                     end
                 end
                 FIRST_BEAT: begin
-                    if (read_go) begin
-                        state_q <= SECOND_BEAT;
+                    if (packer_room) begin
+                        state_q <= read_go ? SECOND_BEAT : WAIT_SECOND;
                     end else begin
-                        state_q <= WAIT_SECOND;
+                        state_q <= read_go ? FIRST_BEAT : WAIT_FIRST;
                     end
                 end
                 WAIT_SECOND: begin
@@ -160,7 +164,11 @@ module replay_unit #(
                     end
                 end
                 SECOND_BEAT: begin
-                    state_q <= IDLE;
+                    if (packer_room) begin
+                        state_q <= IDLE;
+                    end else if (!read_go) begin
+                        state_q <= WAIT_SECOND;
+                    end
                 end
                 default: begin
                     state_q <= IDLE;

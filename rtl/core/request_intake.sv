@@ -16,6 +16,7 @@ module request_intake (
     input  logic         fab_req_last,
 
     input  logic         link_up,
+    input  logic         link_up_next,
     input  logic         order_hold,
 
     // transaction table
@@ -198,8 +199,10 @@ module request_intake (
         end else begin
             count_q <= count_next;
 
-            // ready is registered, so it allows for one more beat next cycle
-            fab_req_ready <= link_up & !order_hold & !ids_full & (count_next != 2'd3) &
+            // Ready is registered, so it allows for one more beat next cycle.
+            // It follows the link state of the next cycle to fall together
+            // with fab_link_up.
+            fab_req_ready <= link_up_next & !order_hold & !ids_full & (count_next != 2'd3) &
                              !((state_q == IDLE) & complete & cam_hit);
 
             case (state_q)

@@ -38,6 +38,7 @@ module transaction_core #(
 
     // link state
     logic         link_up;
+    logic         link_up_next;
     logic         flush;
     logic         decode_enable;
     logic         credit_init;
@@ -121,7 +122,6 @@ module transaction_core #(
     logic [3:0]   replay_chunk_length;
     logic [255:0] replay_chunk_slots;
     logic         replay_grant;
-    logic         room_next;
     logic [6:0]   credit_pending;
     logic         credit_taken;
 
@@ -162,6 +162,7 @@ module transaction_core #(
         .tx_send_lrst (tx_send_lrst),
         .fab_link_up  (fab_link_up),
         .link_up      (link_up),
+        .link_up_next (link_up_next),
         .flush        (flush),
         .decode_enable(decode_enable),
         .credit_init  (credit_init),
@@ -218,6 +219,7 @@ module transaction_core #(
         .fab_req_data     (fab_req_data),
         .fab_req_last     (fab_req_last),
         .link_up          (link_up),
+        .link_up_next     (link_up_next),
         .order_hold       (order_hold),
         .alloc_request    (alloc_request),
         .request_hash     (request_hash),
@@ -369,7 +371,7 @@ module transaction_core #(
         .replay_want      (replay_want),
         .replay_grant     (replay_grant),
         .replay_busy      (replay_busy),
-        .room_next        (room_next),
+        .packer_room      (room_now),
         .chunk_valid      (replay_chunk_valid),
         .chunk_length     (replay_chunk_length),
         .chunk_slots      (replay_chunk_slots)
@@ -384,6 +386,7 @@ module transaction_core #(
         .tx_flit_valid      (tx_flit_valid),
         .tx_flit            (tx_flit),
         .intake_want        (intake_want),
+        .intake_write       (request_write),
         .intake_busy        (intake_busy),
         .intake_chunk_valid (intake_chunk_valid),
         .intake_chunk_length(intake_chunk_length),
@@ -396,7 +399,6 @@ module transaction_core #(
         .replay_chunk_length(replay_chunk_length),
         .replay_chunk_slots (replay_chunk_slots),
         .replay_grant       (replay_grant),
-        .room_next          (room_next),
         .credit_pending     (credit_pending),
         .credit_taken       (credit_taken)
     );

@@ -150,16 +150,19 @@ module transaction_table #(
 
         assign conflict[i] = valid_q & ((hash_q == request_hash) | order_row[channel_q]);
 
-        // slots of this flit that name the entry
+        // Slots of this flit that name the entry. The status comes from the
+        // first RESPONSE in slot order, since a second one is ignored.
         always_comb begin
             response_hit = 1'b0;
             error_hit = 1'b0;
             retry_hit = 1'b0;
-            for (int k = 0; k < 8; k++) begin
+            for (int k = 7; k >= 0; k--) begin
                 if (slot_id[7*k +: 7] == 7'(i)) begin
                     response_hit = response_hit | response_valid[k];
-                    error_hit = error_hit | (response_valid[k] & response_error[k]);
                     retry_hit = retry_hit | retry_valid[k];
+                    if (response_valid[k]) begin
+                        error_hit = response_error[k];
+                    end
                 end
             end
         end

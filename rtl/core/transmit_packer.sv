@@ -2,8 +2,9 @@
 // counter are appended to a two-flit window of slots at its fill level, so
 // the slot stream ignores flit boundaries, and a full flit moves to the
 // output register whenever the transmit FIFO can take one. A partly filled
-// flit is sent with idle slots only after two cycles with nothing appended
-// and no message open, which keeps full-rate writes packed.
+// flit is sent with idle slots after two cycles with nothing appended and no
+// message open, which keeps full-rate writes packed, or at once when it holds
+// the rest of a message cut at the end of the previous flit.
 module transmit_packer (
     input  logic         clk,
     input  logic         rst,
@@ -17,6 +18,7 @@ module transmit_packer (
 
     // request intake
     input  logic         intake_want,
+    input  logic         intake_write,
     input  logic         intake_busy,
     input  logic         intake_chunk_valid,
     input  logic [3:0]   intake_chunk_length,
@@ -31,7 +33,6 @@ module transmit_packer (
     input  logic [3:0]   replay_chunk_length,
     input  logic [255:0] replay_chunk_slots,
     output logic         replay_grant,
-    output logic         room_next,
 
     // staging credits
     input  logic [6:0]   credit_pending,
@@ -41,11 +42,16 @@ module transmit_packer (
     logic [31:0]  window_q [16];
     logic [4:0]   count_q;
     logic         idle_q;
+    logic         split_q;
+    logic         emitted_q;
     logic         output_valid_q;
     logic         output_free;
     logic         boundary;
     logic         emit_full;
     logic         emit_partial;
+    logic         flush_tail;
+    logic         flush_idle;
+    logic         tail_hold;
     logic [4:0]   base;
     logic         append;
     logic [3:0]   append_length;
@@ -60,14 +66,26 @@ module transmit_packer (
 
     // fill level left after this cycle's flit leaves
     assign emit_full = output_free & (count_q >= 5'd8);
-    assign base = emit_full ? count_q - 5'd8 : count_q;
+
+    // The framer sends an idle flit whenever the FIFO runs empty, which would
+    // corrupt a message cut at a flit boundary. The rest of such a message
+    // therefore leaves in the next flit as soon as the window holds only
+    // whole messages.
+    assign flush_tail = output_free & !emit_full & (count_q != 5'd0) & boundary & split_q;
+    assign base = emit_full ? count_q - 5'd8 : (flush_tail ? 5'd0 : count_q);
+
+    // A write header placed behind the rest of a cut message leaves one cycle
+    // without a flit. The FIFO covers that gap only after two flits in a row,
+    // so the intake waits a cycle otherwise. A replay, whose payload comes a
+    // cycle later still, starts only on an empty window.
+    assign tail_hold = emit_full & (base != 5'd0) & (base <= 5'd5) & !emitted_q & intake_write;
 
     // one source per cycle: credits are gathered until 16 are due or the
     // other sources are quiet
     assign credit_taken = boundary & (credit_pending != 7'd0) & (base <= 5'd15) &
                           ((credit_pending >= 7'd16) | (!intake_want & !replay_want));
-    assign replay_grant = boundary & !credit_taken & replay_want & (base <= 5'd14);
-    assign intake_grant = boundary & !credit_taken & !replay_want & (base <= 5'd14);
+    assign replay_grant = boundary & !credit_taken & replay_want & (base == 5'd0);
+    assign intake_grant = boundary & !credit_taken & !replay_want & (base <= 5'd14) & !tail_hold;
     assign room_now = base <= 5'd8;
 
     always_comb begin
@@ -87,19 +105,20 @@ module transmit_packer (
     end
 
     assign count_after = base + {1'b0, append_length};
-    assign room_next = count_after <= 5'd8;
-    assign emit_partial = output_free & !emit_full & (count_q != 5'd0) & boundary & !append & idle_q;
+    assign flush_idle = output_free & !emit_full & (count_q != 5'd0) & boundary & !append & idle_q;
+    assign emit_partial = flush_tail | flush_idle;
 
     // window update: shift out a full flit, then place the new slots
     always_comb begin
+        for (int j = 0; j < 8; j++) begin
+            window_next[j] = emit_full ? window_q[j+8] : window_q[j];
+        end
+        for (int j = 8; j < 16; j++) begin
+            window_next[j] = window_q[j];
+        end
         for (int j = 0; j < 16; j++) begin
-            if (emit_full && j < 8) begin
-                window_next[j] = window_q[j+8];
-            end else begin
-                window_next[j] = window_q[j];
-            end
             if (append && 5'(j) >= base && 5'(j) < count_after) begin
-                window_next[j] = append_slots[32*(5'(j) - base) +: 32];
+                window_next[j] = append_slots[32*3'(5'(j) - base) +: 32];
             end
         end
     end
@@ -121,9 +140,17 @@ module transmit_packer (
         if (rst || !enable) begin
             count_q <= 5'd0;
             idle_q <= 1'b0;
+            split_q <= 1'b0;
+            emitted_q <= 1'b0;
         end else begin
-            count_q <= emit_partial ? 5'd0 : count_after;
+            count_q <= flush_idle ? 5'd0 : count_after;
             idle_q <= !append;
+            emitted_q <= emit_full | emit_partial;
+            if (emit_full) begin
+                split_q <= count_q != 5'd8;
+            end else if (emit_partial) begin
+                split_q <= 1'b0;
+            end
         end
     end
 

@@ -74,6 +74,7 @@ module deskew_framer
         logic [INDEX_WIDTH-1:0]  wr_index_q;
         logic [INDEX_WIDTH-1:0]  rd_index_q;
         logic [DEPTH-1:0][STORED_WIDTH-1:0] entries;
+        logic [STORED_WIDTH-1:0] head_word;
 
         assign incoming_data   = lane_word[lane][31:0];
         assign incoming_start  = lane_word[lane][BIT_START];
@@ -87,10 +88,21 @@ module deskew_framer
         assign ack_start[lane]    = lane_word_valid[lane] & incoming_start & (incoming_type == OS_HEADER) & (incoming_data == LRST_ACK_WORD);
         assign marked_os[lane]    = lane_word_valid[lane] & incoming_start & (incoming_type == OS_HEADER) & incoming_marker;
 
+        // The read index never passes DEPTH - 1, and the unused codes select
+        // entry 0 so that no read falls outside the buffer.
+        always_comb begin
+            head_word = entries[0];
+            for (int entry = 1; entry < DEPTH; entry++) begin
+                if (rd_index_q == INDEX_WIDTH'(entry)) begin
+                    head_word = entries[entry];
+                end
+            end
+        end
+
         // head of the buffer, or the incoming word when the buffer is empty
         assign head_valid[lane] = (count_q != '0);
         assign has_word[lane]   = head_valid[lane] | accept[lane];
-        assign word_out[lane]   = head_valid[lane] ? entries[rd_index_q] : {incoming_marker, incoming_start, incoming_data};
+        assign word_out[lane]   = head_valid[lane] ? head_word : {incoming_marker, incoming_start, incoming_data};
         assign start_out[lane]  = word_out[lane][32];
         assign marker_out[lane] = word_out[lane][33];
 

@@ -456,8 +456,9 @@ alignment check. Then:
 - every valid entry ends with one completion of status 3 and frees its ID, CAM
   entry and staging slot, except when the core itself is in reset, in which
   case the entries are dropped;
-- a completion whose first beat was taken before the link went down finishes
-  normally;
+- a completion whose first beat was offered before the link went down keeps
+  its status and finishes normally, since an offered beat stays stable; every
+  later completion has status 3;
 - the sequence above starts again.
 
 Resets
@@ -506,7 +507,11 @@ Where requests meet
    * - RETRY for a read whose DATA has arrived but not its RESPONSE
      - the staged data is dropped, its staging slot is freed and its credit returned, and the request is sent again
    * - RETRY, RESPONSE or DATA for an ID that is not outstanding, a second RESPONSE or DATA for one ID, or DATA for a write
-     - ignored; a DATA's payload slots are skipped
+     - ignored; a DATA's payload slots are skipped, and the staging credit that the remote spent on an ignored DATA comes back only with the grant at the next link up
+   * - two RESPONSE slots for one ID in one flit
+     - the first in slot order gives the status; the second is ignored
+   * - RETRY and RESPONSE (or the end of a DATA) for one ID in one flit
+     - the RETRY wins, wherever it stands in the flit; the request is sent again
    * - CONFIG write of ORDER with entries outstanding
      - intake held until the table is empty, then the value applies
    * - CONFIG write of RETRY_LIMIT or DATA_CREDITS with entries outstanding

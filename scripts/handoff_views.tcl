@@ -1,0 +1,42 @@
+# Hand-off views of the final layout, one kind of view a session
+source [file join [file dirname [info script]] timing_setup.tcl]
+
+set view $::env(VIEW)
+set out $::env(HANDOFF_DIR)
+read_db [input_file FINAL_ODB]
+
+# Timing of the final layout at one corner, in one mode
+proc read_timing {corner sdc} {
+    global out
+    read_timing_libraries $corner
+    read_parasitics $out/link_tracker.spef
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
+switch $view {
+    layout {
+        write_verilog $out/link_tracker.v
+        write_abstract_lef -bloat_occupied_layers $out/link_tracker.lef
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $out/link_tracker.spef
+    }
+    liberty {
+        # The SDC given here has no set_driving_cell, because the model would
+        # otherwise count the slow library's driver into every input arc.
+        set corner $::env(CORNER)
+        read_timing $corner [input_file SDC]
+        set name link_tracker_[string tolower $corner]
+        write_timing_model -library_name $name -cell_name link_tracker $out/$name.lib
+    }
+    sdc {
+        # The reference pins of the port budgets are resolved on this layout.
+        set mode $::env(MODE)
+        read_timing SS [input_file SDC]
+        write_sdc -digits 3 $out/link_tracker_$mode.sdc
+    }
+    default {
+        error "unknown view $view"
+    }
+}

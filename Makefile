@@ -33,7 +33,7 @@ ci:
 	scripts/ci_steps.sh ci-signoff ci-place ci-equiv ci-early ci-floorplan
 
 ci-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 ci-place: place check-placed
 

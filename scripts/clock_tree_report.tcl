@@ -161,6 +161,11 @@ if {$mode eq "func"} {
             }
             lassign [dict get $ranges $kind] low high
             dict set ranges $kind [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+            # A clock gate's clock pin is a node inside the tree, not a leaf: the
+            # registers behind it are the sinks that insertion and skew count.
+            if {$kind eq "gate"} {
+                continue
+            }
             if {$first eq "" || $arrival < [lindex $first 0]} {
                 set first [list $arrival [get_full_name $pin]]
             }

@@ -43,3 +43,8 @@ ci-early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/layout/7_placed.def --out $(BUILD)/signoff/ci_early
 
 ci-floorplan: check-floorplan
+
+# bump feed points for the IR-drop analysis, from the supply grid
+.PHONY: power-sources
+power-sources: $(BUILD)/layout/5_pdn.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/layout/5_pdn.def signoff/power_sources.toml

@@ -1,4 +1,4 @@
-include = "signoff/link_tracker.limits.toml"
+include = ["signoff/link_tracker.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/stage.tcl
 load_stage 6_stitched
 read_libraries
+set_barred_cells
 
 # Derates
 # Sign-off times with 5% OCV, and 10% on the SRAMs, which have a typical view

@@ -13,6 +13,30 @@ proc read_libraries {} {
     }
 }
 
+# Cells that no repair may pick
+# Left open, the placer's repairs swap LVT cells for RVT and take the weak xp
+# cells that the platform bars. LVT stays the base flavor, with SLVT for speed.
+proc set_barred_cells {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQN*}
+}
+
+# Slow and fast corners in one session, for the repairs from the clock tree on
+proc read_corner_libraries {} {
+    set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+    define_corners slow fast
+    foreach {corner process} {slow SS fast FF} {
+        foreach flavor {LVT RVT SLVT} {
+            foreach group {AO INVBUF OA SEQ SIMPLE} {
+                read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib*]] 0]
+            }
+        }
+        # The SRAMs have a typical view only, which stands in at both corners.
+        foreach sram {fakeram_256x128 fakeregfile_128x64} {
+            read_liberty -corner $corner $lib_dir/$sram.lib
+        }
+    }
+}
+
 proc read_constraints {} {
     if {[llength $::env(SDC_FILES)] == 0} {
         error "no constraint files"
@@ -23,8 +47,82 @@ proc read_constraints {} {
 }
 
 # M1 holds only the cell pins and rails, and M8 and M9 carry power from the top.
+# Clock trees run on M5 and above, whose resistance is less than half of M2's.
 proc set_signal_layers {} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal M2-M7 -clock M5-M7
+}
+
+# Clock arrival at the register clock pins of each clock, corner by corner.
+# Clock gates and SRAMs are left out, as they are no registers of the tree.
+proc report_register_latency {} {
+    puts [format "%-10s %-6s %6s %8s %8s %8s %8s" clock corner pins earliest latest mean spread]
+    foreach clock [all_clocks] {
+        set pins {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend pins $pin
+        }
+        set head "([get_name $clock] ^) r "
+        foreach corner {slow fast} {
+            set times {}
+            foreach pin $pins {
+                with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+                set at [string first $head $text]
+                if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+                    lappend times $early $late
+                }
+            }
+            if {[llength $times] == 0} {
+                continue
+            }
+            set earliest [tcl::mathfunc::min {*}$times]
+            set latest [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts [format "%-10s %-6s %6d %8.1f %8.1f %8.1f %8.1f" [get_name $clock] $corner [llength $pins] \
+                $earliest $latest $mean [expr {$latest - $earliest}]]
+        }
+    }
+}
+
+# Extracted parasitics reach the timer through a SPEF file. Extraction drops
+# the router's patches, so a stage writes its database before it extracts.
+proc extract_stage {name} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# Filler and decap cells in every gap of the rows. A gap beside SLVT cells
+# takes SLVT fill, whose implant matches.
+proc fill_rows {} {
+    set fillers {}
+    foreach flavor {L SL} {
+        foreach size {10 6 4 2 1} {
+            lappend fillers DECAPx${size}_ASAP7_75t_$flavor
+        }
+        lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+    }
+    filler_placement $fillers
+    global_connect
+}
+
+# Markers in a report of the router's, detailed or global, as each lists one
+# violation or congested gcell edge per marker
+proc count_markers {report} {
+    set violations 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr violations
+            }
+        }
+        close $channel
+    }
+    return $violations
 }
 
 proc load_stage {name} {

@@ -1,3 +1,8 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 01-trial-synthesis,6e2e635,synthesis,0,0,,,,12422
 02-first-placement,6e2e635,placement,105.7,0,,,,14037
+03-cell-flavors,6e2e635,placement,91.4,0,,,,14044
+04-clock-trees,6e2e635,clock tree,6.5,0,9.1,,,14955
+05-first-route,6e2e635,detailed route,,,,87,327,15158
+05-first-route-trial,6e2e635,eco,0.1,0,8.4,149,0,15248
+05-first-route-trial-2,6e2e635,eco,11.6,0,8.6,132,0,15243

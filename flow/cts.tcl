@@ -1,0 +1,238 @@
+# Clock trees and their timing repair at the slow and fast corners
+source [file dirname [info script]]/stage.tcl
+read_corner_libraries
+load_stage 7_placed
+set_barred_cells
+read_constraints
+
+# Parasitics
+# The trees are routed on M5 and above, so their wires are estimated with M5's
+# values rather than the platform's clock estimate.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+
+# Clock roots
+# Each functional clock port drives only its clock mux. The placer leaves the
+# muxes wherever the scan_mode and scan_clk nets pull them, up to 160 um from
+# their pins, so each is moved next to its port and the tree starts there.
+set site [ord::microns_to_dbu 0.054]
+set row [ord::microns_to_dbu 0.27]
+set port_nets {}
+foreach clock [all_clocks] {
+    set port [lindex [get_property $clock sources] 0]
+    set bterm [$block findBTerm [get_full_name $port]]
+    set loads [[$bterm getNet] getITerms]
+    set muxes [lsort -unique [lmap iterm $loads {$iterm getInst}]]
+    if {[llength $muxes] != 1} {
+        error "clock port [$bterm getName] drives [llength $muxes] cells, not one clock mux"
+    }
+    set mux [lindex $muxes 0]
+    set master [$mux getMaster]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, $core_x0), $core_x1 - [$master getWidth])}]
+    set y [expr {min(max($pin_y, $core_y0), $core_y1 - [$master getHeight])}]
+    set x [expr {$core_x0 + (($x - $core_x0) / $site) * $site}]
+    set y [expr {$core_y0 + (($y - $core_y0) / $row) * $row}]
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+    set root [[$mux findITerm Y] getNet]
+    lappend port_nets [[$bterm getNet] getName]
+    puts [format "%-8s root %-10s %-24s at %.2f %.2f, %d loads" [get_name $clock] [$mux getName] \
+        [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {[$root getITermCount] - 1}]]
+}
+detailed_placement
+
+# Scan clock
+# scan_clk now runs from its south pin to muxes on the west and north edges,
+# which left it at 400 ps of slew. This mode holds it at 0, so no repair sees
+# it until the case is lifted for one repair.
+unset_case_analysis [get_ports scan_clk]
+repair_design
+set_case_analysis 0 [get_ports scan_clk]
+detailed_placement
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a tree of their own, clocked well before
+# the registers and costing many hold buffers. Their clock pins are taken off
+# now and joined to the register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+            lappend sram_clocks [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+puts "SRAM clock pins taken off: [llength $sram_clocks]"
+
+# Trees
+# Buffers only, so that every leaf net has the polarity of its root. The short
+# nets from the ports to the muxes get none.
+set_cts_config -skip_nets $port_nets
+# SLVT buffers keep the rx trees under 200 ps. The slew aim at the registers is
+# eased from the libraries' 33 ps to 60 ps at the slow corner, which took 27 ps
+# off the core tree.
+set clock_buffers [lmap size {4 6f 8 12} {set name BUFx${size}_ASAP7_75t_SL}]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers -max_skew 60 -max_slew 60
+
+# SRAMs onto the register tree
+# An SRAM clock pin loads as much as fifty register pins, so each SRAM gets a
+# buffer of its own beside its pins, driven by the leaf net nearest the SRAM.
+# Hung one level higher, the SRAMs were clocked 60 ps before the registers,
+# because leaves sit at different depths of the tree.
+proc is_tree_buffer {inst} {
+    return [string match BUFx* [[$inst getMaster] getName]]
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+proc leaf_buffers {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_tree_buffer $inst]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[$inst findITerm CLK] ne "NULL"} {
+                incr registers
+            }
+        }
+        set driver [driver_of $net]
+        if {$registers > 0 && $driver ne "NULL" && [is_tree_buffer $driver]} {
+            lappend leaves $driver
+        }
+    }
+    return $leaves
+}
+
+set pins_of_sram [dict create]
+foreach entry $sram_clocks {
+    lassign $entry iterm old_net
+    dict lappend pins_of_sram [[$iterm getInst] getName] $entry
+}
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set leaves_of [dict create]
+set sram_count 0
+dict for {name entries} $pins_of_sram {
+    lassign [lindex $entries 0] iterm old_net
+    set old_name [$old_net getName]
+    if {![dict exists $leaves_of $old_name]} {
+        dict set leaves_of $old_name [leaf_buffers $old_net]
+    }
+    set leaves [dict get $leaves_of $old_name]
+    if {[llength $leaves] == 0} {
+        error "no leaf buffer under $old_name for $name"
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set leaf_net [[$best findITerm Y] getNet]
+
+    incr sram_count
+    set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$sram_count"]
+    set net [odb::dbNet_create $block "sram_clock_$sram_count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries {
+        [lindex $entry 0] connect $net
+    }
+    # In the SRAM's pin channel, on whichever side its pins face
+    set box [[$iterm getInst] getBBox]
+    set offset [ord::microns_to_dbu 3.0]
+    if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+        $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+    } else {
+        $buffer setLocation [expr {$pin_x - $offset - [$sram_buffer_master getWidth]}] $pin_y
+    }
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %d clock pins on %s, under %s at %.1f um" $name [llength $entries] [$buffer getName] \
+        [$leaf_net getName] [ord::dbu_to_microns $best_distance]]
+}
+detailed_placement
+
+# Constraints again
+# The port budgets count from the registers' mean clock arrival, which exists
+# only now that the trees are built.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc report_trees {title} {
+    puts "clock trees $title"
+    report_register_latency
+    foreach corner {slow fast} {
+        report_clock_skew -corner $corner -digits 1
+    }
+    foreach corner {slow fast} {
+        puts "$corner corner"
+        report_checks -corner $corner -path_delay max -group_path_count 1 -format end -digits 1
+        report_checks -corner $corner -path_delay min -group_path_count 1 -format end -digits 1
+    }
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+}
+report_trees "before repair"
+
+# Repair
+# Both corners are loaded, so setup and hold are repaired where each is worst.
+# The hold margin of 10 ps covers the 4 to 6 ps by which flat sign-off timing
+# has read hold worse than a block's own flow. The setup margin of 10 ps covers
+# the 3 ps by which sign-off read a routed path worse than the flow, and what
+# hold repair takes back.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_trees "after repair"
+report_design_area
+
+set report $::env(RESULTS_DIR)/8_cts_timing.rpt
+report_clock_latency -digits 1 > $report
+report_clock_skew -digits 1 >> $report
+with_output_to_variable latency_table {report_register_latency}
+set channel [open $report a]
+puts $channel $latency_table
+close $channel
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+    report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+}
+
+global_connect
+save_stage 8_cts

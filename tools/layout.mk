@@ -1,4 +1,4 @@
-# Layout stages through placement, run by the router (laypnr)
+# Layout stages from the netlist to GDS, run by the router (laypnr)
 # Included by the top Makefile; paths count from the repository root.
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -7,6 +7,7 @@ BUILD        ?= build
 NETLIST      ?= $(BUILD)/synth/link_tracker.v
 RESULTS_DIR  ?= $(BUILD)/layout
 THREADS      = 8
+PYTHON_EXE   ?= python3
 
 # Placement is timed in the functional mode alone. The shift mode's file holds
 # the other settings of the same ports and clocks, so the two never share a session.
@@ -25,16 +26,45 @@ $(RESULTS_DIR)/4_scan.odb:      flow/scan_insert.tcl $(RESULTS_DIR)/3_pins.odb
 $(RESULTS_DIR)/5_pdn.odb:       flow/pdn.tcl        $(RESULTS_DIR)/4_scan.odb
 $(RESULTS_DIR)/6_stitched.odb:  flow/scan_stitch.tcl $(RESULTS_DIR)/5_pdn.odb
 $(RESULTS_DIR)/7_placed.odb:    flow/place.tcl      $(RESULTS_DIR)/6_stitched.odb $(SDC_FILES)
+$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl        $(RESULTS_DIR)/7_placed.odb $(SDC_FILES)
+$(RESULTS_DIR)/10_routed.odb:   flow/route.tcl      $(RESULTS_DIR)/8_cts.odb
+
+# The routing script writes 9_global_route.odb on its way to 10_routed.odb. The
+# ECO stage runs on every call and rewrites its outputs, final.odb and final.def
+# among them, only when it changed the design.
+$(RESULTS_DIR)/11_eco.odb:      flow/eco.tcl        $(RESULTS_DIR)/10_routed.odb eco-always
 
 $(RESULTS_DIR)/%.odb:
 	@mkdir -p $(RESULTS_DIR)
 	$(LAYOUT_ENV) $(PNR) -log $(RESULTS_DIR)/$*.log $<
 
-.PHONY: floorplan place layout-image check-floorplan pin-order
+.PHONY: floorplan place cts route eco gds layout layout-image check-floorplan pin-order eco-always
 
 floorplan: $(RESULTS_DIR)/5_pdn.odb
 
 place: $(RESULTS_DIR)/7_placed.odb
+
+cts: $(RESULTS_DIR)/8_cts.odb
+
+route: $(RESULTS_DIR)/10_routed.odb
+
+eco: $(RESULTS_DIR)/11_eco.odb
+
+gds: $(RESULTS_DIR)/final.gds
+
+layout: gds
+
+eco-always:
+
+# GDS merge with KLayout: the cells' and SRAMs' layouts under the final DEF.
+# The SRAMs are the kit's abstracts with no layout, so they stay empty cells.
+GDS_ALLOW_EMPTY ?= fake.*
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/11_eco.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS_DIR)/final.def --platform $(PLATFORM_DIR) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@.new > $(RESULTS_DIR)/final_gds.log 2>&1 \
+	    || { tail -n 20 $(RESULTS_DIR)/final_gds.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
 
 layout-image: $(RESULTS_DIR)/7_placed.png
 

@@ -1,0 +1,115 @@
+# Sign-off from a clean checkout: layout to GDS, hand-off views, the sign-off
+# command and the project's own checks
+
+BUILD        ?= build
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RESULTS_DIR  ?= $(BUILD)/layout
+HANDOFF_DIR  ?= $(BUILD)/handoff
+CONFIG       ?= signoff/link_tracker.toml
+SIGNOFF_JOBS ?= 8
+
+REPORT_DIR   ?= $(BUILD)/reports
+SCAN_DIR     ?= $(BUILD)/scan_shift
+SCAN_THREADS ?= 4
+CORNERS      ?= SS TT FF
+MODES        ?= func shift
+
+FINAL_NETLIST = $(HANDOFF_DIR)/link_tracker.v
+FINAL_SPEF    = $(HANDOFF_DIR)/link_tracker.spef
+TIMING_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF)
+TIMING_INPUTS = $(FINAL_NETLIST) $(FINAL_SPEF) scripts/timing_setup.tcl
+
+CLOCK_TREE_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(corner)_$(mode)))
+
+.PHONY: signoff signoff-run signoff-checks signoff-summary gray-bus-report clock-tree-report scan-shift
+
+# Everything is rebuilt, then every check runs even where an earlier one failed.
+# The ECO stage runs on every call of make, so the checks take its database as
+# it stands (-o) rather than running it again.
+signoff:
+	$(MAKE) clean
+	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR)
+	$(MAKE) gds handoff
+	$(MAKE) -k -o $(RESULTS_DIR)/11_eco.odb signoff-checks; status=$$?; \
+	    $(MAKE) --no-print-directory signoff-summary; exit $$status
+
+signoff-checks: signoff-run gray-bus-report clock-tree-report scan-shift sim-fourstate
+
+signoff-run: $(RESULTS_DIR)/final.gds
+	@mkdir -p $(REPORT_DIR)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) > $(REPORT_DIR)/signoff.log 2>&1; status=$$?; \
+	    tail -n 25 $(REPORT_DIR)/signoff.log; exit $$status
+
+# One line a check, from the reports of the last run
+SUMMARY_REPORTS = $(REPORT_DIR)/signoff.log $(REPORT_DIR)/gray_bus.rpt \
+    $(foreach run,$(CLOCK_TREE_RUNS),$(REPORT_DIR)/clock_tree_$(run).rpt) $(SCAN_DIR)/scan_shift.log
+
+signoff-summary:
+	@for report in $(SUMMARY_REPORTS); do \
+	    verdict="not run"; \
+	    if [ -f $$report ]; then \
+	        verdict="$$(grep -E '^(SIGNOFF|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT) ' $$report | tail -n 1)"; \
+	    fi; \
+	    printf '%-28s %s\n' "$$(basename $$report)" "$${verdict:-no verdict}"; \
+	done
+
+# Gray buses and buffer words at SS
+gray-bus-report: $(REPORT_DIR)/gray_bus.pass
+
+$(REPORT_DIR)/gray_bus.pass: $(TIMING_INPUTS) $(FUNC_SDC) scripts/gray_bus_report.tcl
+	@mkdir -p $(REPORT_DIR)
+	rm -f $@
+	$(TIMING_ENV) SDC=$(FUNC_SDC) sta -no_splash -exit scripts/gray_bus_report.tcl > $(REPORT_DIR)/gray_bus.rpt 2>&1; \
+	    status=$$?; grep -v '^Warning' $(REPORT_DIR)/gray_bus.rpt | tail -n 90; exit $$status
+	touch $@
+
+# Clock trees at every corner and in every mode
+clock-tree-report: $(foreach run,$(CLOCK_TREE_RUNS),$(REPORT_DIR)/clock_tree_$(run).pass)
+
+$(REPORT_DIR)/clock_tree_%.pass: $(TIMING_INPUTS) $(FUNC_SDC) flow/constraints/link_tracker_shift.sdc \
+        scripts/clock_tree_report.tcl
+	@mkdir -p $(REPORT_DIR)
+	rm -f $@
+	$(TIMING_ENV) CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
+	    SDC=flow/constraints/link_tracker_$(word 2,$(subst _, ,$*)).sdc \
+	    sta -no_splash -exit scripts/clock_tree_report.tcl > $(REPORT_DIR)/clock_tree_$*.rpt 2>&1; \
+	    status=$$?; grep -v '^Warning' $(REPORT_DIR)/clock_tree_$*.rpt | tail -n 30; exit $$status
+	touch $@
+
+# Scan shift through every chain of the final netlist, in the simulator (Poppy)
+# The chains expected are those of the stitched database. The cells come from
+# the slow Liberty, and the clock gates, which its reader leaves out, from the
+# setup script.
+scan-shift: $(SCAN_DIR)/scan_shift.pass
+
+SCAN_LIBERTY = $(foreach flavor,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+    $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*)))))
+SCAN_GENERATED = $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/extra_cells.sv $(SCAN_DIR)/scan_shift_dut.sv
+SCAN_SOURCES = $(SCAN_DIR)/cells.v $(SCAN_DIR)/extra_cells.sv rtl/models/fakeram_256x128.sv \
+    rtl/models/fakeregfile_128x64.sv $(FINAL_NETLIST) $(SCAN_DIR)/scan_shift_dut.sv tb/scan_shift_tb.sv
+
+$(SCAN_DIR)/stitched.v: $(RESULTS_DIR)/6_stitched.odb scripts/def_to_verilog.tcl
+	@mkdir -p $(SCAN_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS_DIR)/6_stitched.def VERILOG=$@ \
+	    openroad -no_splash -exit scripts/def_to_verilog.tcl > $(SCAN_DIR)/stitched.log 2>&1 \
+	    || { tail -n 20 $(SCAN_DIR)/stitched.log; exit 1; }
+
+$(SCAN_DIR)/cells.v: $(SCAN_LIBERTY)
+	@mkdir -p $(SCAN_DIR)
+	TMPDIR=/tmp yosys -q -l $(SCAN_DIR)/cells.log \
+	    -p 'read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $@' > /dev/null
+
+$(SCAN_GENERATED) &: $(FINAL_NETLIST) $(SCAN_DIR)/stitched.v scripts/scan_shift_setup.py
+	python3 scripts/scan_shift_setup.py --netlist $(FINAL_NETLIST) --stitched $(SCAN_DIR)/stitched.v \
+	    --chains $(SCAN_DIR)/scan_chains.svh --cells $(SCAN_DIR)/extra_cells.sv --wrapper $(SCAN_DIR)/scan_shift_dut.sv
+
+# Every flop starts unknown in the simulator's four states, and the first pass
+# through each chain must clear it.
+$(SCAN_DIR)/scan_shift.pass: $(SCAN_SOURCES) $(SCAN_DIR)/scan_chains.svh
+	rm -f $@
+	poppy sim --top scan_shift_tb -I $(SCAN_DIR) --timescale 1ns/1ps -nospecify \
+	    --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) $(SCAN_SOURCES) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+	    status=$$?; grep -E '^chain|SCAN SHIFT' $(SCAN_DIR)/scan_shift.log | tail -n 45; exit $$status
+	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
+	touch $@

@@ -28,3 +28,39 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].u_lane_receiver.*", "u_transmit_fifo.read_flit_q"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the chain outputs show the last flop of each chain; in functional mode nothing reads them, and in shift mode all flops run on scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pipe_tx_rst_n", "pipe_rx*_rst_n"]
+modes = ["func"]
+reason = "each domain's reset pin, synchronized on both edges by two plain flops in its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_receiver.wr_ptr_gray_q", "g_lane[*].u_elastic_reader.rd_ptr_gray_q", "u_transmit_fifo.wr_ptr_gray_q", "u_transmit_fifo.rd_ptr_gray_q", "g_lane[*].u_lane_receiver.overflow_flag_q"]
+gated_by = ["g_lane[*].u_lane_receiver.u_handshake.u_flag_sync.stage2_q", "g_lane[*].u_lane_receiver.u_handshake.down_flag_q", "g_lane[*].u_elastic_reader.u_handshake.u_flag_sync.stage2_q", "g_lane[*].u_elastic_reader.u_handshake.down_flag_q", "u_transmit_fifo.u_core_handshake.u_flag_sync.stage2_q", "u_transmit_fifo.u_core_handshake.down_flag_q", "u_transmit_fifo.u_tx_handshake.u_flag_sync.stage2_q", "u_transmit_fifo.u_tx_handshake.down_flag_q"]
+reason = "Gray-coded pointers and the overflow flag; the receiving side's reset handshake clears the synchronizer while the far side is down"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_receiver.u_handshake.down_flag_q", "g_lane[*].u_lane_receiver.u_handshake.ack_flag_q", "g_lane[*].u_elastic_reader.u_handshake.down_flag_q", "g_lane[*].u_elastic_reader.u_handshake.ack_flag_q", "u_transmit_fifo.u_core_handshake.down_flag_q", "u_transmit_fifo.u_core_handshake.ack_flag_q", "u_transmit_fifo.u_tx_handshake.down_flag_q", "u_transmit_fifo.u_tx_handshake.ack_flag_q", "u_transaction_core.u_link_control.tx_send_lrst"]
+reason = "reset handshake flags and the link-reset request level, each a single bit that holds for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_receiver.g_entry[*].buffer_q", "u_transmit_fifo.g_entry[*].fifo_q"]
+reason = "elastic-buffer and transmit-FIFO words, read only where the synchronized write pointer shows them written and stable"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock domains; in functional mode they feed only scan inputs, which scan_en deselects"

@@ -18,16 +18,20 @@ SYNTH_SOURCES := $(wildcard $(SYNTH_LISTED) $(addprefix $(dir $(RTL_FILE_LIST)),
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/reports/slvt_share.txt
 
-# A stamp for each ENTRIES value, so that a new value rebuilds the netlist
-$(SYNTH_DIR)/entries-$(ENTRIES).stamp:
+# The inputs count by their content, not their dates: the stamp is rewritten
+# only when the hash of the sources, script, constraints and ENTRIES changes.
+$(SYNTH_DIR)/inputs.sha: FORCE
 	mkdir -p $(@D)
-	rm -f $(SYNTH_DIR)/entries-*.stamp
-	touch $@
+	{ cat $(SYNTH_SOURCES) tools/synth.tcl $(RTL_FILE_LIST) $(FUNC_SDC); echo ENTRIES=$(ENTRIES); } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
 
 # The run record makes gatesyn's exit code tell a refused input from a pass. A
 # source saved while synthesis runs would leave a netlist older than its RTL but
 # dated after it, so such a run fails.
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILE_LIST) $(SYNTH_SOURCES) $(FUNC_SDC) $(SYNTH_DIR)/entries-$(ENTRIES).stamp
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	mkdir -p $(SYNTH_DIR)/reports
 	touch $(SYNTH_DIR)/reports/start.stamp

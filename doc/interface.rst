@@ -276,10 +276,10 @@ pipe_tx_sync_header serve every lane.
      - 1 to 5 SKP words (32'hAAAA_AAAA), then one SKP_END word (32'h0000_00E1); 4 words when sent
    * - LRST_REQ
      - 4
-     - 32'h2D2D_2D2D in every word, link reset request
+     - 32'h2D2D_2D2C with the round bit in bit 0, in every word: link reset request
    * - LRST_ACK
      - 4
-     - 32'h1E1E_1E1E in every word, link reset acknowledge
+     - 32'h1E1E_1E1E with bit 0 replaced by the round bit of the LRST_REQ it answers, in every word: link reset acknowledge
 
 A transmitter sends a SKP ordered set at least once every 37 blocks on every
 lane, with three SKP words. Elastic buffers add or drop whole SKP words, so a
@@ -351,7 +351,8 @@ and a DATA slot's 16 payload slots are always skipped even when the DATA itself
 is ignored.
 
 A read ends when both its RESPONSE and its DATA have arrived, in either order,
-or when a RESPONSE with error status arrives, for which no DATA follows. A write
+or when a RESPONSE with error status arrives, for which no DATA follows. DATA
+that arrived before an error RESPONSE is dropped and its credit returned. A write
 ends with its RESPONSE. A RETRY asks the block to send the request again with
 the same ID.
 
@@ -360,10 +361,13 @@ Staging credits
 
 Read data waits in one of 64 staging slots until its completion leaves. The
 remote may send a DATA message only while it holds a staging credit, and each
-DATA message uses one. When the link comes up the block sends one CREDIT slot
-with the DATA_CREDITS register's value. Each staging slot that is freed returns
-one credit; returned credits are gathered and sent in CREDIT slots when the
-transmit stream has room, at most 64 in one slot.
+DATA message uses one. When the link comes up the block drops the credits it
+has gathered and sends one CREDIT slot with the DATA_CREDITS register's value
+less the staging slots still in use, or no CREDIT slot if that is zero. A slot
+can still be in use when a read completion offered before the link fell waits
+at the port. Each staging slot that is freed after that returns one credit;
+returned credits are gathered and sent in CREDIT slots when the transmit stream
+has room, at most 64 in one slot.
 
 Configuration registers
 -----------------------
@@ -438,9 +442,15 @@ After a reset the link is down. The block first ends every outstanding request
 between them, and its receiver discards every received slot. The remote must
 answer by dropping every request and response of the old link and then sending
 LRST_ACK blocks as long as it receives LRST_REQ. Once the block has received an
-LRST_ACK block on every lane it stops sending LRST_REQ, sends a SKP ordered set
-and then data blocks. The remote does the same when LRST_REQ stops: a SKP
-ordered set, then data blocks.
+LRST_ACK block of its own round on every lane it stops sending LRST_REQ, sends
+a SKP ordered set and then data blocks. The remote does the same when LRST_REQ
+stops: a SKP ordered set, then data blocks. The remote answers the block's SKP
+ordered set and data blocks whether or not it has sent its own LRST_ACK yet.
+
+The block keeps a round bit, zero after a core reset, and takes only an
+LRST_ACK whose bit 0 equals it. Each time the link goes down after the block
+has taken an LRST_ACK, the bit flips before LRST_REQ is sent again, because
+LRST_ACK blocks that answered the earlier LRST_REQ can still be on their way.
 
 Each receiver aligns its lanes on the first data block after a SKP ordered set,
 and starts decoding at slot 0 of that block with no message in progress. The
@@ -459,6 +469,8 @@ alignment check. Then:
 - a completion whose first beat was offered before the link went down keeps
   its status and finishes normally, since an offered beat stays stable; every
   later completion has status 3;
+- a request whose RETRY is being handled ends with one completion of status 3
+  and is not sent on the new link;
 - the sequence above starts again.
 
 Resets
@@ -512,6 +524,12 @@ Where requests meet
      - the first in slot order gives the status; the second is ignored
    * - RETRY and RESPONSE (or the end of a DATA) for one ID in one flit
      - the RETRY wins, wherever it stands in the flit; the request is sent again
+   * - LRST_ACK of the other round
+     - ignored
+   * - link goes down while a read completion's data beat waits at the port
+     - the completion finishes normally, and its staging slot counts as in use at the next link up
+   * - link goes down while a request's replay is being read from the replay SRAM
+     - the link-reset sweep waits until the replay unit is empty, then ends the request with status 3
    * - CONFIG write of ORDER with entries outstanding
      - intake held until the table is empty, then the value applies
    * - CONFIG write of RETRY_LIMIT or DATA_CREDITS with entries outstanding

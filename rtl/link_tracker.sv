@@ -253,6 +253,7 @@ module link_tracker
 
     // deskew and framing
     logic         rx_restart;
+    logic         lrst_round;
     logic         rx_flit_valid;
     logic [255:0] rx_flit;
     logic         rx_aligned;
@@ -270,6 +271,7 @@ module link_tracker
         .lane_fault     (lane_fault),
         .lane_ready     (lane_ready),
         .rx_restart     (rx_restart),
+        .lrst_round     (lrst_round),
         .rx_flit_valid  (rx_flit_valid),
         .rx_flit        (rx_flit),
         .rx_aligned     (rx_aligned),
@@ -314,7 +316,8 @@ module link_tracker
         .rx_restart    (rx_restart),
         .tx_flit_valid (tx_flit_valid),
         .tx_flit       (tx_flit),
-        .tx_send_lrst  (tx_send_lrst)
+        .tx_send_lrst  (tx_send_lrst),
+        .lrst_round    (lrst_round)
     );
 
     // transmit
@@ -341,6 +344,7 @@ module link_tracker
         .clk                (tx_clock),
         .rst                (tx_rst),
         .tx_send_lrst       (tx_send_lrst),
+        .lrst_round         (lrst_round),
         .read_flit          (read_flit),
         .read_flit_valid    (read_flit_valid),
         .flit_take          (flit_take),

@@ -52,8 +52,8 @@ reason = "Gray-coded pointers and the overflow flag; the receiving side's reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane_receiver.u_handshake.down_flag_q", "g_lane[*].u_lane_receiver.u_handshake.ack_flag_q", "g_lane[*].u_elastic_reader.u_handshake.down_flag_q", "g_lane[*].u_elastic_reader.u_handshake.ack_flag_q", "u_transmit_fifo.u_core_handshake.down_flag_q", "u_transmit_fifo.u_core_handshake.ack_flag_q", "u_transmit_fifo.u_tx_handshake.down_flag_q", "u_transmit_fifo.u_tx_handshake.ack_flag_q", "u_transaction_core.u_link_control.tx_send_lrst"]
-reason = "reset handshake flags and the link-reset request level, each a single bit that holds for many cycles of the receiving clock"
+from = ["g_lane[*].u_lane_receiver.u_handshake.down_flag_q", "g_lane[*].u_lane_receiver.u_handshake.ack_flag_q", "g_lane[*].u_elastic_reader.u_handshake.down_flag_q", "g_lane[*].u_elastic_reader.u_handshake.ack_flag_q", "u_transmit_fifo.u_core_handshake.down_flag_q", "u_transmit_fifo.u_core_handshake.ack_flag_q", "u_transmit_fifo.u_tx_handshake.down_flag_q", "u_transmit_fifo.u_tx_handshake.ack_flag_q", "u_transaction_core.u_link_control.tx_send_lrst", "u_transaction_core.u_link_control.lrst_round"]
+reason = "reset handshake flags the link-reset request level and its round bit, which never change together, each a single bit that holds for many cycles of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"

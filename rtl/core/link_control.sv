@@ -1,7 +1,8 @@
 // Link bring-up and link reset. After a reset or a fault the link is taken
 // down, every valid entry is flushed with a status-3 completion, LRST_REQ is
-// sent until every lane has seen LRST_ACK, the receiver realigns, and the
-// first CREDIT slot is queued before fab_req opens.
+// sent until every lane has seen LRST_ACK of the current round, the receiver
+// realigns, and the first CREDIT slot is queued before fab_req opens. The
+// round bit flips on every link down that follows a taken LRST_ACK.
 module link_control (
     input  logic clk,
     input  logic rst,
@@ -12,8 +13,10 @@ module link_control (
     input  logic rx_fault,
     input  logic table_empty,
     input  logic credit_taken,
+    input  logic credit_none,
     output logic rx_restart,
     output logic tx_send_lrst,
+    output logic lrst_round,
     output logic fab_link_up,
     output logic link_up,
     output logic link_up_next,
@@ -38,6 +41,7 @@ module link_control (
     logic       ports_up;
     logic       fault;
     logic       settled;
+    logic       ack_taken_q;
 
     assign ports_up = lanes_up & tx_up;
     assign fault = !ports_up | rx_fault | !rx_aligned;
@@ -76,7 +80,7 @@ module link_control (
             CREDIT: begin
                 if (fault) begin
                     state_next = DOWN;
-                end else if (credit_taken) begin
+                end else if (credit_taken || credit_none) begin
                     state_next = UP;
                 end
             end
@@ -98,6 +102,8 @@ module link_control (
             rx_restart <= 1'b0;
             tx_send_lrst <= 1'b0;
             fab_link_up <= 1'b0;
+            lrst_round <= 1'b0;
+            ack_taken_q <= 1'b0;
         end else begin
             state_q <= state_next;
             wait_q <= (state_next == state_q) ? wait_q + {4'd0, wait_q != 5'd31} : 5'd0;
@@ -107,6 +113,17 @@ module link_control (
             rx_restart <= ((state_q == DOWN) & (wait_q == 5'd0)) | ((state_q == REQUEST) & (state_next == ALIGN));
             tx_send_lrst <= state_next == REQUEST;
             fab_link_up <= link_up_next;
+
+            // The round flips halfway through DOWN, where tx_send_lrst has
+            // been low for at least 16 cycles and stays low for 16 more. The
+            // transmit framer samples both levels through separate
+            // synchronizers and must never see them change together.
+            if ((state_q == REQUEST) && (state_next == ALIGN)) begin
+                ack_taken_q <= 1'b1;
+            end else if ((state_q == DOWN) && (wait_q == 5'd15) && ack_taken_q) begin
+                ack_taken_q <= 1'b0;
+                lrst_round <= ~lrst_round;
+            end
         end
     end
 

@@ -2,7 +2,9 @@
 // arrive, and the table marks an ID finished once its RESPONSE and data are
 // both in, in either order. One finished ID at a time is selected, its header
 // and first staged beat are read together, and the completion is presented
-// on fab_cpl. Freed staging slots are counted as credits for the remote.
+// on fab_cpl. A staging slot is released once its second row has been read,
+// but its credit goes back to the remote only when the data beat is taken at
+// the port, or when the data is dropped.
 module match_unit #(
     parameter int ENTRIES = 128
 ) (
@@ -80,6 +82,12 @@ module match_unit #(
     logic [6:0]   pending_q;
     logic [1:0]   freed_count;
     logic [6:0]   initial_credits;
+    logic [6:0]   slots_used_q;
+    logic [6:0]   used_after;
+    logic [6:0]   grant;
+    logic         stage_drop;
+    logic         port_release;
+    logic         output_credit_q;
 
     logic         current_valid_q;
     logic [6:0]   current_id_q;
@@ -174,17 +182,36 @@ module match_unit #(
         end
     end
 
-    // credits: values above 64 and zero grant all 64 slots
-    assign initial_credits = (data_credits == 7'd0 || data_credits > 7'd64) ? 7'd64 : data_credits;
-    assign freed_count = {1'b0, stage_valid_q & stage_slot_valid_q} + {1'b0, replay_free};
+    // Credits come back when a replay drops staged data, when a completion
+    // leaves the lookup without its data, or when a read's data beat is taken
+    // at the port. The last two never fall in one cycle, since a launch waits
+    // for the port to empty.
+    assign stage_drop = stage_valid_q & stage_slot_valid_q & !stage_data;
+    assign port_release = taken & fab_cpl_last & output_credit_q;
+    assign freed_count = {1'b0, stage_drop | port_release} + {1'b0, replay_free};
     assign credit_pending = pending_q;
 
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            slots_used_q <= 7'd0;
+        end else begin
+            slots_used_q <= slots_used_q + {6'd0, data_accept} - {5'd0, freed_count};
+        end
+    end
+
+    // link-up grant: values above 64 and zero stand for all 64 slots, less
+    // the slots whose credit has not come back yet
+    assign initial_credits = (data_credits == 7'd0 || data_credits > 7'd64) ? 7'd64 : data_credits;
+    assign used_after = slots_used_q - {5'd0, freed_count};
+    assign grant = (initial_credits > used_after) ? initial_credits - used_after : 7'd0;
+
+    // gathered credits are dropped while the link is down
     always_ff @(posedge clk) begin
         if (rst) begin
             pending_q <= 7'd0;
             remote_credit_q <= 7'd0;
         end else if (credit_init) begin
-            pending_q <= initial_credits;
+            pending_q <= grant;
             remote_credit_q <= 7'd0;
         end else if (!credit_enable) begin
             pending_q <= 7'd0;
@@ -321,12 +348,14 @@ module match_unit #(
             fab_cpl_valid <= 1'b0;
             fab_cpl_last <= 1'b0;
             output_first_q <= 1'b0;
+            output_credit_q <= 1'b0;
             hold_valid_q <= 1'b0;
         end else begin
             if (stage_valid_q) begin
                 fab_cpl_valid <= 1'b1;
                 fab_cpl_last <= stage_write_q;
                 output_first_q <= 1'b1;
+                output_credit_q <= stage_data;
             end else if ((second_due_q | hold_valid_q) & taken) begin
                 fab_cpl_last <= 1'b1;
                 output_first_q <= 1'b0;

@@ -33,7 +33,8 @@ module transaction_core #(
     output logic         rx_restart,
     output logic         tx_flit_valid,
     output logic [255:0] tx_flit,
-    output logic         tx_send_lrst
+    output logic         tx_send_lrst,
+    output logic         lrst_round
 );
 
     // link state
@@ -158,8 +159,10 @@ module transaction_core #(
         .rx_fault     (rx_fault),
         .table_empty  (table_empty),
         .credit_taken (credit_taken),
+        .credit_none  (credit_pending == 7'd0),
         .rx_restart   (rx_restart),
         .tx_send_lrst (tx_send_lrst),
+        .lrst_round   (lrst_round),
         .fab_link_up  (fab_link_up),
         .link_up      (link_up),
         .link_up_next (link_up_next),

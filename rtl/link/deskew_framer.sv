@@ -23,6 +23,7 @@ module deskew_framer
 
     // transaction core
     input  logic                              rx_restart,
+    input  logic                              lrst_round,
     output logic                              rx_flit_valid,
     output logic [255:0]                      rx_flit,
     output logic                              rx_aligned,
@@ -59,6 +60,10 @@ module deskew_framer
     logic                               check_fail;
     logic                               hunt_timeout;
     logic                               flush;
+    logic [31:0]                        ack_word;
+
+    // an LRST_ACK of the other round answers an older LRST_REQ
+    assign ack_word = {LRST_ACK_WORD[31:1], lrst_round};
 
     // per-lane deskew buffers
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -85,7 +90,7 @@ module deskew_framer
         assign data_word          = lane_word_valid[lane] & (incoming_type == DATA_HEADER);
         assign marked_start[lane] = data_word & incoming_start & incoming_marker;
         assign accept[lane]       = data_word & (~searching_q[lane] | incoming_start & incoming_marker);
-        assign ack_start[lane]    = lane_word_valid[lane] & incoming_start & (incoming_type == OS_HEADER) & (incoming_data == LRST_ACK_WORD);
+        assign ack_start[lane]    = lane_word_valid[lane] & incoming_start & (incoming_type == OS_HEADER) & (incoming_data == ack_word);
         assign marked_os[lane]    = lane_word_valid[lane] & incoming_start & (incoming_type == OS_HEADER) & incoming_marker;
 
         // The read index never passes DEPTH - 1, and the unused codes select

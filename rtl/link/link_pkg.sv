@@ -8,7 +8,8 @@ package link_pkg;
     localparam logic [1:0]  OS_HEADER     = 2'b01;
     localparam logic [31:0] SKP_WORD      = 32'hAAAA_AAAA;
     localparam logic [31:0] SKP_END_WORD  = 32'h0000_00E1;
-    localparam logic [31:0] LRST_REQ_WORD = 32'h2D2D_2D2D;
+    // bit 0 of the link-reset words carries the round
+    localparam logic [31:0] LRST_REQ_WORD = 32'h2D2D_2D2C;
     localparam logic [31:0] LRST_ACK_WORD = 32'h1E1E_1E1E;
 
     // elastic-buffer entry: {after_skp, block_type[1:0], start_block, data[31:0]}

@@ -9,8 +9,9 @@ module transmit_framer
     input  logic         clk,
     input  logic         rst,
 
-    // level from the core clock
+    // levels from the core clock
     input  logic         tx_send_lrst,
+    input  logic         lrst_round,
 
     // transmit FIFO read register
     input  logic [255:0] read_flit,
@@ -41,6 +42,7 @@ module transmit_framer
     logic [1:0]   sync_header_q;
 
     logic         send_lrst;
+    logic         round;
     logic         gap;
     logic         block_start;
     block_kind_t  next_kind;
@@ -56,6 +58,17 @@ module transmit_framer
         .clear   (rst),
         .async_in(tx_send_lrst),
         .sync_out(send_lrst)
+    );
+
+    // The core changes the round only while tx_send_lrst has long been low,
+    // so it is settled whenever an LRST_REQ set goes out.
+    sync_cell #(
+        .WIDTH(1)
+    ) u_round_sync (
+        .clk     (clk),
+        .clear   (rst),
+        .async_in(lrst_round),
+        .sync_out(round)
     );
 
     // word slots
@@ -120,7 +133,7 @@ module transmit_framer
 
     always_comb begin
         if (kind == BLOCK_LRST) begin
-            set_word = LRST_REQ_WORD;
+            set_word = {LRST_REQ_WORD[31:1], round};
         end else if (word_index_q == 2'd3) begin
             set_word = SKP_END_WORD;
         end else begin

@@ -845,7 +845,7 @@ both 256-bit paths cross the width between the macro rows.
      - transmit packer, FIFO write side, replay unit
      - between the replay and header SRAMs
    * - header SRAM pair
-     - header_store, R0, pins west toward the packer, each with a 10 um channel on its west side
+     - header_store, R0, pins west toward the packer, each with a 16 um channel on its west side
      - north edge, west of a 40 um column for the table
    * - east, north half
      - request intake, CAM and transaction table
@@ -854,7 +854,7 @@ both 256-bit paths cross the width between the macro rows.
      - deskew framer, flit decoder, match unit
      - under the replay SRAMs and eastward
    * - staging SRAMs, four in a row
-     - staging_store, R0, pins west toward the match unit, each with a 10 um channel on its west side
+     - staging_store, R0, pins west toward the match unit, each with a 16 um channel on its west side
      - south edge, west of a 20 um column for the completion output registers
    * - east, south half
      - completion output registers
@@ -862,8 +862,20 @@ both 256-bit paths cross the width between the macro rows.
 
 Macros are placed unrotated (R0 or MY). The channel in front of each macro's
 pins is kept free of logic during global placement, so that routing and the
-hold buffers of the SRAM inputs have room there. The transmit FIFO's bus to the
-tx domain crosses the replay SRAMs on M6.
+hold buffers of the SRAM inputs have room there. The register files get 16 um
+channels and the replay SRAMs 10 um, and a 20 um strip below the header pair and
+its channels is kept free in the same way, because the request stream turns
+north there into the header pins. The transmit FIFO's bus to the tx domain
+crosses the replay SRAMs on M6.
+
+Each register file's left edge, where its pins lie, is placed 0.018 um east of
+an M5 track (tracks at 0.012 um plus multiples of 0.048 um). The router left
+hundreds of violations at the pins of a bank that stood at 0.024 or 0.042 um,
+and none at 0.018 um. The site (0.054 um) and track pitches repeat every
+0.432 um, so the bank moves at most seven sites east for it.
+
+Every port has a buffer of its own next to its pin. A clock port's buffer drives
+its clock mux, which is moved next to the pin before the tree is built.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -1084,6 +1096,15 @@ shift on scan_clk at 100 MHz, with 5 ns input and output budgets in shift mode.
 A lockup latch is placed wherever a chain passes from one clock tree to
 another, because in shift mode the ten trees all carry scan_clk but with
 different insertion delays. No chain ends on the first stage of a synchronizer.
+
+In shift mode scan_clk reaches the core tree's mux last, over about 130 um of
+wire from the south edge, and the core tree is the longest, so the lane and tx
+registers would see scan_clk up to 300 ps before the core's. Data crossing from
+a lane into the core's synchronizers then misses hold. We balance this with a
+chain of buffers in front of the scan_clk pins of every other mux, sized after
+the trees are built until each tree's mean register arrival at SS is within
+half a buffer (about 8 ps) of the core tree's. Hold is then repaired in both
+modes at both corners.
 The RTL drives scan_out low and leaves the chains to scan insertion.
 
 Sizes and margins

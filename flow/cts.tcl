@@ -19,31 +19,38 @@ set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 
 # Clock roots
-# Each functional clock port drives only its clock mux. The placer leaves the
-# muxes wherever the scan_mode and scan_clk nets pull them, up to 160 um from
-# their pins, so each is moved next to its port and the tree starts there.
+# Each functional clock port drives its clock mux through the port's buffer.
+# The placer leaves the muxes wherever the scan_mode and scan_clk nets pull them,
+# up to 160 um from their pins, so each mux and its port buffer are moved next
+# to the port and the tree starts there.
 set site [ord::microns_to_dbu 0.054]
 set row [ord::microns_to_dbu 0.27]
 set port_nets {}
+set clock_muxes [dict create]
 foreach clock [all_clocks] {
     set port [lindex [get_property $clock sources] 0]
     set bterm [$block findBTerm [get_full_name $port]]
-    set loads [[$bterm getNet] getITerms]
-    set muxes [lsort -unique [lmap iterm $loads {$iterm getInst}]]
-    if {[llength $muxes] != 1} {
-        error "clock port [$bterm getName] drives [llength $muxes] cells, not one clock mux"
-    }
-    set mux [lindex $muxes 0]
+    set mux [clock_mux_of [$bterm getName]]
+    dict set clock_muxes [get_name $clock] $mux
     set master [$mux getMaster]
     lassign [$bterm getFirstPinLocation] found pin_x pin_y
     set x [expr {min(max($pin_x, $core_x0), $core_x1 - [$master getWidth])}]
     set y [expr {min(max($pin_y, $core_y0), $core_y1 - [$master getHeight])}]
     set x [expr {$core_x0 + (($x - $core_x0) / $site) * $site}]
     set y [expr {$core_y0 + (($y - $core_y0) / $row) * $row}]
-    $mux setLocation $x $y
-    $mux setPlacementStatus PLACED
+    set net [$bterm getNet]
+    while {$net ne [[$mux findITerm Y] getNet]} {
+        lappend port_nets [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set cell [$iterm getInst]
+            }
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set net [[$cell findITerm Y] getNet]
+    }
     set root [[$mux findITerm Y] getNet]
-    lappend port_nets [[$bterm getNet] getName]
     puts [format "%-8s root %-10s %-24s at %.2f %.2f, %d loads" [get_name $clock] [$mux getName] \
         [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {[$root getITermCount] - 1}]]
 }
@@ -187,6 +194,117 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+read_shift_mode
+estimate_parasitics -placement
+
+# Scan clock balance
+# In the shift mode every register takes scan_clk through the mux of its own
+# tree, and the core tree is longer than the lane and transmit trees. Left so,
+# the paths from the lanes into the core's synchronizers missed hold by up to
+# 290 ps at SS. Each mux whose registers see scan_clk early gets a chain of
+# buffers on its scan_clk pin, beside it, until its registers' mean arrival at
+# SS reaches that of the latest tree.
+proc shift_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene shift_slow -digits 3 $pin]
+    set head "(scan_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no scan_clk arrival at $pin"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Mean over up to 200 of a tree's register clock pins
+proc shift_mean {clock} {
+    set clock_pins [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+    set step [expr {max(1, [llength $clock_pins] / 200)}]
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $clock_pins]} {incr index $step} {
+        set sum [expr {$sum + [shift_arrival [lindex $clock_pins $index]]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set scan_clock_nets {}
+set pending [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend scan_clock_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [shift_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# The mux cell takes scan_clk on two of its pins, and a chain must delay both, or
+# the early arrival keeps the short way.
+set mux_pins [dict create]
+set tree_delay [dict create]
+set latest 0.0
+dict for {clock mux} $clock_muxes {
+    set scan_pins {}
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] in $scan_clock_nets} {
+            lappend scan_pins "[$mux getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {[llength $scan_pins] == 0} {
+        error "scan_clk does not reach the mux [$mux getName] of $clock"
+    }
+    set mean [shift_mean $clock]
+    set at_mux [mean_arrival $scan_pins]
+    dict set mux_pins $clock $scan_pins
+    dict set tree_delay $clock [expr {$mean - $at_mux}]
+    set latest [expr {max($latest, $mean)}]
+    puts [format "shift mode, %-8s scan_clk at %s %.1f ps, registers' mean %.1f ps" $clock $scan_pins $at_mux $mean]
+}
+
+set delay_buffers 0
+set delay_chain {}
+dict for {clock scan_pins} $mux_pins {
+    set mux [dict get $clock_muxes $clock]
+    lassign [$mux getLocation] mux_x mux_y
+    set location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
+    set loads $scan_pins
+    set mean [expr {[mean_arrival $scan_pins] + [dict get $tree_delay $clock]}]
+    set added 0
+    # A buffer adds about 16 ps at SS, and the chain stops within half a buffer.
+    set half_buffer 8.0
+    while {$mean < $latest - $half_buffer} {
+        if {$added == 40} {
+            error "$clock is still [expr {$latest - $mean}] ps early after 40 delay buffers"
+        }
+        set buffer [insert_buffer -load_pins $loads -load_pins_on_diff_nets -buffer_cell BUFx2_ASAP7_75t_L \
+            -location $location -buffer_name scan_clock_delay]
+        lappend delay_chain $buffer
+        estimate_parasitics -placement
+        set loads [list "[get_full_name $buffer]/A"]
+        set before $mean
+        set mean [expr {[mean_arrival $scan_pins] + [dict get $tree_delay $clock]}]
+        set half_buffer [expr {max(1.0, ($mean - $before) / 2.0)}]
+        incr added
+    }
+    incr delay_buffers $added
+    puts [format "shift mode, %-8s %2d delay buffers, registers' mean now %.1f ps against %.1f" \
+        $clock $added $mean $latest]
+}
+foreach buffer $delay_chain {
+    set_dont_touch $buffer
+}
+detailed_placement
 estimate_parasitics -placement
 
 proc report_trees {title} {
@@ -207,19 +325,23 @@ proc report_trees {title} {
 report_trees "before repair"
 
 # Repair
-# Both corners are loaded, so setup and hold are repaired where each is worst.
+# Both corners and both modes are loaded, so setup and hold are repaired where
+# each is worst.
 # The hold margin of 10 ps covers the 4 to 6 ps by which flat sign-off timing
 # has read hold worse than a block's own flow. The setup margin of 10 ps covers
 # the 3 ps by which sign-off read a routed path worse than the flow, and what
 # hold repair takes back.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 report_trees "after repair"
+dict for {clock mux} $clock_muxes {
+    puts [format "shift mode, %-8s registers' mean at SS %.1f ps" $clock [shift_mean $clock]]
+}
 report_design_area
 
 set report $::env(RESULTS_DIR)/8_cts_timing.rpt

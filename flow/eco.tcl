@@ -6,6 +6,7 @@ set_barred_cells
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+read_shift_mode
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 proc report_state {title} {
@@ -56,7 +57,7 @@ proc repair_round {failures} {
         repair_timing -setup -setup_margin 10
     }
     if {[dict get $failures hold]} {
-        repair_timing -hold -hold_margin 10
+        repair_hold
     }
     detailed_placement
     check_placement

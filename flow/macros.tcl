@@ -57,6 +57,31 @@ set site_width 0.054
 set m4_pitch 0.048
 set channel 10.0
 set halo 2.0
+# The register files' channels are wider. At 10 um the global route overflowed
+# in and below the channel of the second header bank, where the request stream
+# from the east pins turns north to the pins, and at the pins of the first
+# staging bank, where the completion data enter the row.
+set regfile_channel 16.0
+
+# Pin phase of the west-facing SRAMs
+# The router left up to 378 violations at the pins of a register file whose
+# left edge lay 0.024 or 0.042 um east of an M5 track, and none with every one
+# at 0.018. So each is moved east to the next site with that phase, which is
+# at most seven sites away, since the site and M5 pitches repeat every 0.432 um.
+set m5_offset 0.012
+set m5_pitch 0.048
+set pin_phase 0.018
+proc on_pin_phase {x} {
+    global site_width m5_offset m5_pitch pin_phase
+    for {set step 0} {$step < 8} {incr step} {
+        set candidate [expr {$x + $step * $site_width}]
+        set phase [expr {fmod($candidate - $m5_offset, $m5_pitch)}]
+        if {abs($phase - $pin_phase) < 1e-4} {
+            return $candidate
+        }
+    }
+    error "no site within eight of x = $x has the pin phase $pin_phase"
+}
 
 proc width_of {inst} {
     return [ord::dbu_to_microns [[$inst getMaster] getWidth]]
@@ -85,24 +110,32 @@ foreach inst [by_name $replay] {
 # On the north edge with the table and intake east of it, pins west (R0)
 # towards the packer.
 set table_column 40.0
-set x [on_grid [expr {$core_x1 - $table_column - 2 * $regfile_width - $channel}] $site_width $core_x0]
+set x [on_grid [expr {$core_x1 - $table_column - 2 * $regfile_width - $regfile_channel}] $site_width $core_x0]
 set y [on_grid [expr {$core_y1 - $regfile_height}] $m4_pitch 0.0]
+set header_x0 ""
 foreach inst [by_name $header] {
+    set x [on_pin_phase $x]
+    if {$header_x0 eq ""} {
+        set header_x0 $x
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-    lappend channels [list [expr {$x - $channel}] $y $x $core_y1]
-    set x [up_to_grid [expr {$x + $regfile_width + $channel}] $site_width $core_x0]
+    lappend channels [list [expr {$x - $regfile_channel}] $y $x $core_y1]
+    set x [up_to_grid [expr {$x + $regfile_width + $regfile_channel}] $site_width $core_x0]
 }
+set header_x1 [expr {$x - $regfile_channel}]
+set header_y0 $y
 
 # Staging SRAMs
 # On the south edge in one row, pins west (R0) towards the match unit. The
 # completion output register keeps the last 20 um at the east edge.
 set output_column 20.0
-set x [on_grid [expr {$core_x1 - $output_column - 4 * $regfile_width - 3 * $channel}] $site_width $core_x0]
+set x [on_grid [expr {$core_x1 - $output_column - 4 * $regfile_width - 3 * $regfile_channel}] $site_width $core_x0]
 set y [up_to_grid $core_y0 $m4_pitch 0.0]
 foreach inst [by_name $staging] {
+    set x [on_pin_phase $x]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-    lappend channels [list [expr {$x - $channel}] $core_y0 $x [expr {$y + $regfile_height}]]
-    set x [up_to_grid [expr {$x + $regfile_width + $channel}] $site_width $core_x0]
+    lappend channels [list [expr {$x - $regfile_channel}] $core_y0 $x [expr {$y + $regfile_height}]]
+    set x [up_to_grid [expr {$x + $regfile_width + $regfile_channel}] $site_width $core_x0]
 }
 
 foreach inst [concat $replay $header $staging] {
@@ -119,6 +152,15 @@ foreach inst [concat $replay $header $staging] {
 foreach box $channels {
     create_blockage -region $box -soft
 }
+
+# Below the header pair
+# The request headers and data run west under the pair and turn north into its
+# channels, across the table's logic. A soft blockage keeps the global placer's
+# cells out of a strip below the pair and its channels, so that these wires find
+# tracks. It is soft because the taps stand in it.
+set below_header 20.0
+create_blockage -region [list [expr {$header_x0 - $regfile_channel}] [expr {$header_y0 - $below_header}] \
+    $header_x1 $header_y0] -soft
 
 # Well taps
 # Taps go in after the SRAMs so that the rows are cut around them first. The

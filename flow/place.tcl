@@ -21,6 +21,47 @@ read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Port buffers
+# Sign-off wants a buffer at every port that switches. buffer_ports leaves out
+# the clock inputs and the ports that this mode holds by case analysis (scan_clk,
+# scan_mode, scan_en and the chain inputs), so every port still without one gets
+# it by insert_buffer, at its pin. Those are set dont_touch, or the repairs
+# would take them out again.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set cells [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+    if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+        continue
+    }
+    if {[llength $cells] == 0 || [string match TIE* [[[lindex $cells 0] getMaster] getName]]} {
+        continue
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+        error "output [$bterm getName] was left without a buffer"
+    }
+    set buffer_cell BUFx2_ASAP7_75t_L
+    if {[$bterm getName] in $clock_ports || [$bterm getName] eq "scan_clk"} {
+        set buffer_cell BUFx4_ASAP7_75t_SL
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_buffer]
+    set_dont_touch $buffer
+    incr port_buffers
+}
+puts "port buffers inserted by hand: $port_buffers"
+
 # Placement
 # The scan chains were stitched on the first placement, so this one goes on
 # from it rather than starting afresh.

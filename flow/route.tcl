@@ -6,6 +6,7 @@ set_barred_cells
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+read_shift_mode
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -37,7 +38,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold
 detailed_placement
 check_placement
 file delete $congestion_report

@@ -25,25 +25,86 @@ proc read_corner_libraries {} {
     set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
     define_corners slow fast
     foreach {corner process} {slow SS fast FF} {
+        set files {}
         foreach flavor {LVT RVT SLVT} {
             foreach group {AO INVBUF OA SEQ SIMPLE} {
-                read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib*]] 0]
+                lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib*]] 0]
             }
         }
         # The SRAMs have a typical view only, which stands in at both corners.
         foreach sram {fakeram_256x128 fakeregfile_128x64} {
-            read_liberty -corner $corner $lib_dir/$sram.lib
+            lappend files $lib_dir/$sram.lib
         }
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
+        set ::corner_libraries($corner) $files
     }
 }
 
+# Hold repair with the kit's delay cells
+# The weak xp cells stay barred for every other repair, but the HB delay cells
+# are freed for hold, where a slow cell is wanted. With buffers alone the clock
+# tree stage put in about 12,200 hold cells, most on scan inputs, and with the
+# delay cells about 10,200, which leaves more room for the routes.
+proc repair_hold {} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 10
+    set_dont_use $delay_cells
+}
+
+# Functional constraints, in a mode of their own so that the shift mode can
+# join them in the same session
 proc read_constraints {} {
     if {[llength $::env(SDC_FILES)] == 0} {
         error "no constraint files"
     }
     foreach sdc $::env(SDC_FILES) {
-        read_sdc $sdc
+        read_sdc -mode func $sdc
     }
+}
+
+# Clock mux behind a functional clock port, past the port's own buffer
+proc clock_mux_of {port_name} {
+    set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+    while {1} {
+        set insts {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend insts [$iterm getInst]
+            }
+        }
+        set insts [lsort -unique $insts]
+        if {[llength $insts] != 1} {
+            error "clock port $port_name reaches [llength $insts] cells, not one clock mux"
+        }
+        set inst [lindex $insts 0]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
+# Shift mode at both corners, beside the functional mode
+# Hold is repaired in both modes from the clock tree on. The functional mode
+# stays the mode of commands, and so of every report that names no scene.
+proc read_shift_mode {} {
+    set muxes [lmap clock [all_clocks] {clock_mux_of [get_full_name [lindex [get_property $clock sources] 0]]}]
+    set_mode shift
+    foreach corner {slow fast} {
+        define_scene shift_$corner -mode shift -liberty $::corner_libraries($corner)
+    }
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    # The timer can infer a gating check between scan_clk and the other pins of
+    # each mux. Sign-off times no such check, and the repairs must not pad the
+    # clock roots for it.
+    foreach mux $muxes {
+        set_disable_inferred_clock_gating [get_cells [$mux getName]]
+    }
+    set_mode func
 }
 
 # M1 holds only the cell pins and rails, and M8 and M9 carry power from the top.

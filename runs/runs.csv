@@ -6,3 +6,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 05-first-route,6e2e635,detailed route,,,,87,327,15158
 05-first-route-trial,6e2e635,eco,0.1,0,8.4,149,0,15248
 05-first-route-trial-2,6e2e635,eco,11.6,0,8.6,132,0,15243
+06-shift-mode-and-port-buffers,0344f72,global route,2.8,0,9.8,175,,15252
+06-shift-mode-and-port-buffers-trial,0344f72,eco,12.4,0,10.0,64,0,15515

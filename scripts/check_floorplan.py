@@ -301,9 +301,10 @@ def check_macros(design, masters, core, settings):
     for name, box in sorted(boxes.items()):
         pins_east = macros[name]["place"][2] == "FN"
         edge = box[2] if pins_east else box[0]
-        covered = any(abs((b[0] if pins_east else b[2]) - edge) < 0.01 and abs(b[2] - b[0] - channel) < 0.01
+        covered = any(abs((b[0] if pins_east else b[2]) - edge) < 0.01 and b[2] - b[0] > channel - 0.01
                       for b in soft)
-        check(covered, "%s has a %.0f um pin channel on its %s side" % (name, channel, "east" if pins_east else "west"))
+        check(covered, "%s has a pin channel of %.0f um or more on its %s side"
+              % (name, channel, "east" if pins_east else "west"))
         for other, other_box in boxes.items():
             if other == name or other_box[3] <= box[1] or other_box[1] >= box[3]:
                 continue

@@ -127,3 +127,27 @@ set_false_path -hold -from $buffer_words -to [get_clocks core_clk]
 set fifo_words [get_pins -hierarchical *fifo_q*/CLK]
 set_max_delay 1250 -ignore_clock_latency -from $fifo_words -to [get_clocks tx_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks tx_clk]
+
+# scan lockup latches
+# The latches exist from scan stitching on, so synthesis finds none.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+    # Where a chain passes from one clock domain to the next, its lockup latch
+    # runs on the launching clock and feeds a scan input of the next domain, so
+    # each latch starts a crossing. scan_en = 0 deselects every scan input in
+    # this mode and the latch output is never captured. The bound of one core
+    # cycle keeps these endpoints timed, and hold means nothing on them.
+    set_max_delay 1250 -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
+}
+
+# scan inputs
+# With scan_en held at 0 the scan flop's function is QN = !D, so a change at
+# SI cannot reach the stored state in this mode: its hold check guards nothing.
+# The cells' Liberty still carries an unconditional SI hold check, which would
+# have repair pad every chain link with delay cells in the functional mode.
+# Setup on SI stays timed, and the shift mode keeps both checks.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs] > 0} {
+    set_false_path -hold -to $scan_inputs
+}

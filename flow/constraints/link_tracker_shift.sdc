@@ -11,6 +11,17 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# functional clock ports
+# The tester holds them low in this mode, as the board holds scan_clk low in the
+# functional mode. Left free, each would reach the register clock pins as data
+# through the clock mux.
+set_case_analysis 0 [get_ports {core_clk pipe_rx*_clk pipe_tx_clk}]
+
+# Resets
+# The tester holds every reset pin high while it shifts, since a reset would
+# clear the chains; their paths are timed in the functional mode.
+set_case_analysis 1 [get_ports {core_rst_n pipe_rx*_rst_n pipe_tx_rst_n}]
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -9,15 +9,17 @@ RESULTS_DIR  ?= $(BUILD)/layout
 THREADS      = 8
 PYTHON_EXE   ?= python3
 
-# Placement is timed in the functional mode alone. The shift mode's file holds
-# the other settings of the same ports and clocks, so the two never share a session.
+# Placement is timed in the functional mode alone. From the clock tree on, the
+# shift mode joins it as a second timing mode of the same session, so that hold
+# is repaired in both.
 FUNC_SDC     ?= flow/constraints/link_tracker_func.sdc
 SDC_FILES    ?= $(FUNC_SDC)
+SHIFT_SDC    ?= flow/constraints/link_tracker_shift.sdc
 
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILES="$(SDC_FILES)" \
-             RESULTS_DIR=$(RESULTS_DIR) THREADS=$(THREADS)
+             SHIFT_SDC=$(SHIFT_SDC) RESULTS_DIR=$(RESULTS_DIR) THREADS=$(THREADS)
 
 $(RESULTS_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/stage.tcl $(NETLIST) $(SDC_FILES)
 $(RESULTS_DIR)/2_macros.odb:    flow/macros.tcl     $(RESULTS_DIR)/1_floorplan.odb
@@ -26,8 +28,8 @@ $(RESULTS_DIR)/4_scan.odb:      flow/scan_insert.tcl $(RESULTS_DIR)/3_pins.odb
 $(RESULTS_DIR)/5_pdn.odb:       flow/pdn.tcl        $(RESULTS_DIR)/4_scan.odb
 $(RESULTS_DIR)/6_stitched.odb:  flow/scan_stitch.tcl $(RESULTS_DIR)/5_pdn.odb
 $(RESULTS_DIR)/7_placed.odb:    flow/place.tcl      $(RESULTS_DIR)/6_stitched.odb $(SDC_FILES)
-$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl        $(RESULTS_DIR)/7_placed.odb $(SDC_FILES)
-$(RESULTS_DIR)/10_routed.odb:   flow/route.tcl      $(RESULTS_DIR)/8_cts.odb
+$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl        $(RESULTS_DIR)/7_placed.odb $(SDC_FILES) $(SHIFT_SDC)
+$(RESULTS_DIR)/10_routed.odb:   flow/route.tcl      $(RESULTS_DIR)/8_cts.odb $(SHIFT_SDC)
 
 # The routing script writes 9_global_route.odb on its way to 10_routed.odb. The
 # ECO stage runs on every call and rewrites its outputs, final.odb and final.def
@@ -62,9 +64,9 @@ GDS_ALLOW_EMPTY ?= fake.*
 
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/11_eco.odb scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS_DIR)/final.def --platform $(PLATFORM_DIR) \
-	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@.new > $(RESULTS_DIR)/final_gds.log 2>&1 \
-	    || { tail -n 20 $(RESULTS_DIR)/final_gds.log; rm -f $@.new; exit 1; }
-	mv $@.new $@
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $(RESULTS_DIR)/final_partial.gds > $(RESULTS_DIR)/final_gds.log 2>&1 \
+	    || { tail -n 20 $(RESULTS_DIR)/final_gds.log; rm -f $(RESULTS_DIR)/final_partial.gds; exit 1; }
+	mv $(RESULTS_DIR)/final_partial.gds $@
 
 layout-image: $(RESULTS_DIR)/7_placed.png
 

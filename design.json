@@ -157,7 +157,9 @@
       "+test=lane3_reset",
       "+test=core_reset_edge",
       "+test=response_burst",
-      "+test=skew_align"
+      "+test=skew_align",
+      "+test=meeting",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,7 +20,8 @@ module link_partner
 
     localparam bit [31:0] SKP_WORD = 32'hAAAA_AAAA;
     localparam bit [31:0] SKP_END_WORD = 32'h0000_00E1;
-    localparam bit [31:0] LRST_REQ_WORD = 32'h2D2D_2D2D;
+    // bit 0 of both link-reset words carries the block's round
+    localparam bit [31:0] LRST_REQ_WORD = 32'h2D2D_2D2C;
     localparam bit [31:0] LRST_ACK_WORD = 32'h1E1E_1E1E;
     localparam bit [31:0] OTHER_OS_WORD = 32'h3C3C_3C3C;
     localparam int RING = 64;
@@ -47,11 +48,20 @@ module link_partner
         PART_RETRY
     } part_kind_e;
 
+    typedef enum int {
+        SHAPE_PLAIN,
+        SHAPE_RESPONSE_PAIR,
+        SHAPE_RETRY_FIRST,
+        SHAPE_RETRY_LAST,
+        SHAPE_DATA_RETRY
+    } part_shape_e;
+
     typedef struct {
         bit [31:0] value;
         int        request;
         int        event_kind;
         bit        payload_start;
+        int        position;
     } slot_t;
 
     typedef struct {
@@ -61,6 +71,9 @@ module link_partner
         part_kind_e kind;
         int         status;
         bit [511:0] data;
+        int         position;
+        part_shape_e shape;
+        int         gap;
     } part_t;
 
     typedef struct {
@@ -68,6 +81,9 @@ module link_partner
         bit         start;
         bit [1:0]   sync;
         bit [255:0] data;
+        int         swap_lane;
+        bit [1:0]   swap_sync;
+        bit [31:0]  swap_word;
     } column_t;
 
     partner_state_e state = PARTNER_DOWN;
@@ -92,6 +108,7 @@ module link_partner
     bit [511:0]     final_data [MAX_REQUESTS];
     int             id_request [ID_COUNT];
     bit             id_write_open [ID_COUNT];
+    bit             id_data_sent [ID_COUNT];
 
     // staging credits
     int             credits_available = 0;
@@ -101,10 +118,26 @@ module link_partner
     // lane offsets for injected slips
     int             lane_slip [8];
 
+    // one lane sends the data block after a SKP ordered set ahead of that set
+    int             swap_blocks_left = 0;
+    int             swap_lane = -1;
+    bit [255:0]     swap_flits [4];
+
+    // slot positions at which each ID has seen each receive message
+    bit [7:0]       response_positions [ID_COUNT];
+    bit [7:0]       error_positions [ID_COUNT];
+    bit [7:0]       data_positions [ID_COUNT];
+    bit [7:0]       retry_positions [ID_COUNT];
+
     initial begin
         for (int i = 0; i < ID_COUNT; i++) begin
             id_request[i] = -1;
             id_write_open[i] = 0;
+            id_data_sent[i] = 0;
+            response_positions[i] = '0;
+            error_positions[i] = '0;
+            data_positions[i] = '0;
+            retry_positions[i] = '0;
         end
         for (int i = 0; i < MAX_REQUESTS; i++) begin
             parts_left[i] = 0;
@@ -119,12 +152,15 @@ module link_partner
 
     // stream of the remote transmitter
 
-    function automatic void push_slot(bit [31:0] value, int request, int event_kind, bit first_payload = 0);
+    // position, when not negative, is the flit slot at which the entry must leave; idle slots fill the way
+    function automatic void push_slot(bit [31:0] value, int request, int event_kind, bit first_payload = 0,
+                                      int position = -1);
         slot_t entry;
         entry.value = value;
         entry.request = request;
         entry.event_kind = event_kind;
         entry.payload_start = first_payload;
+        entry.position = position;
         slot_queue.push_back(entry);
     endfunction
 
@@ -135,9 +171,11 @@ module link_partner
         for (int i = 0; i < ID_COUNT; i++) begin
             id_request[i] = -1;
             id_write_open[i] = 0;
+            id_data_sent[i] = 0;
         end
         credits_available = 0;
         credits_consumed = 0;
+        partner_ignored_since_grant = 0;
         grant_pending = 0;
         partner_up = 0;
         partner_held_count = 0;
@@ -164,9 +202,43 @@ module link_partner
                 push_slot(32'h0, -1, 0);
             end
         end
+        case (part.shape)
+            SHAPE_RESPONSE_PAIR: begin
+                // the first RESPONSE decides; the second, in the same flit, carries the other status
+                push_slot({4'h4, 2'b0, 7'(part.id), 19'(part.status)}, part.request, 1, 0, part.position);
+                for (int i = 0; i < part.gap; i++) begin
+                    push_slot(32'h0, -1, 0);
+                end
+                push_slot({4'h4, 2'b0, 7'(part.id), 19'(part.status ^ 1)}, -1, 0, 0, part.position + part.gap + 1);
+                return;
+            end
+            SHAPE_RETRY_FIRST: begin
+                push_slot({4'h6, 2'b0, 7'(part.id), 19'b0}, part.request, 2, 0, part.position);
+                push_slot({4'h4, 2'b0, 7'(part.id), 19'(part.status)}, -1, 0, 0, part.position + 1);
+                return;
+            end
+            SHAPE_RETRY_LAST: begin
+                push_slot({4'h4, 2'b0, 7'(part.id), 19'(part.status)}, -1, 0, 0, part.position);
+                push_slot({4'h6, 2'b0, 7'(part.id), 19'b0}, part.request, 2, 0, part.position + 1);
+                return;
+            end
+            SHAPE_DATA_RETRY: begin
+                // the payload's last slot lands at the DATA slot's own position, two flits on
+                credits_available--;
+                credits_consumed++;
+                id_data_sent[part.id] = 1;
+                push_slot({4'h5, 2'b0, 7'(part.id), 19'b0}, -1, 3, 0, part.position);
+                for (int i = 0; i < 16; i++) begin
+                    push_slot(part.data[32*i +: 32], -1, 0, i == 0);
+                end
+                push_slot({4'h6, 2'b0, 7'(part.id), 19'b0}, part.request, 2, 0, part.position + 1);
+                return;
+            end
+            default: ;
+        endcase
         case (part.kind)
             PART_RESPONSE: begin
-                push_slot({4'h4, 2'b0, 7'(part.id), 19'(part.status)}, part.request, 1);
+                push_slot({4'h4, 2'b0, 7'(part.id), 19'(part.status)}, part.request, 1, 0, part.position);
                 if (part.status == 0 && requests[part.request].opcode == 2'b01 && parts_left[part.request] > 1 &&
                     partner_duplicate_response_percent > 0 && random_chance(partner_duplicate_response_percent)) begin
                     push_slot({4'h4, 2'b0, 7'(part.id), 19'(random_word() & 32'h1)}, -1, 0);
@@ -175,16 +247,60 @@ module link_partner
             PART_DATA: begin
                 credits_available--;
                 credits_consumed++;
-                push_slot({4'h5, 2'b0, 7'(part.id), 19'b0}, -1, 0);
+                id_data_sent[part.id] = 1;
+                push_slot({4'h5, 2'b0, 7'(part.id), 19'b0}, -1, 3, 0, part.position);
                 for (int i = 0; i < 16; i++) begin
                     push_slot(part.data[32*i +: 32], (i == 15 && part.status >= 0) ? part.request : -1,
-                              (i == 15 && part.status >= 0) ? 1 : 0, i == 0);
+                              (i == 15 && part.status >= 0) ? 4 : 0, i == 0);
                 end
             end
             PART_RETRY: begin
-                push_slot({4'h6, 2'b0, 7'(part.id), 19'b0}, part.request, 2);
+                push_slot({4'h6, 2'b0, 7'(part.id), 19'b0}, part.request, 2, 0, part.position);
             end
         endcase
+    endfunction
+
+    // a DATA that the block must ignore; its payload looks like error RESPONSE slots of open IDs
+    function automatic bit queue_ignored_data(int kind);
+        int id = -1;
+        bit [511:0] payload;
+        if (credits_available <= 0) begin
+            return 0;
+        end
+        for (int n = 0, i = random_below(ID_COUNT); n < ID_COUNT; n++, i = (i + 1) % ID_COUNT) begin
+            if (kind == 0 && id_request[i] >= 0 && id_write_open[i]) begin
+                id = i;
+            end else if (kind == 1 && id_request[i] < 0 && i >= 120) begin
+                id = i;
+            end else if (kind == 2 && id_request[i] >= 0 && !id_write_open[i] && id_data_sent[i] &&
+                         parts_left[id_request[i]] > 0) begin
+                id = i;
+            end
+            if (id >= 0) begin
+                break;
+            end
+        end
+        if (id < 0) begin
+            return 0;
+        end
+        for (int i = 0, other = id; i < 16; i++) begin
+            for (int k = 0; k < ID_COUNT; k++) begin
+                other = (other + 1) % ID_COUNT;
+                if (id_request[other] >= 0) begin
+                    break;
+                end
+            end
+            payload[32*i +: 32] = {4'h4, 2'b0, 7'(other), 19'h1};
+        end
+        partner_ignored_data_sent++;
+        partner_ignored_since_grant++;
+        credits_available--;
+        credits_consumed++;
+        push_slot({4'h5, 2'b0, 7'(id), 19'b0}, -1, 0);
+        for (int i = 0; i < 16; i++) begin
+            push_slot(payload[32*i +: 32], -1, 0, i == 0);
+        end
+        return 1;
     endfunction
 
     function automatic void queue_junk();
@@ -195,6 +311,7 @@ module link_partner
                     // DATA for a write must be skipped whole; its payload looks like RESPONSE slots
                     partner_write_data_junk_count--;
                     partner_ignored_data_sent++;
+                    partner_ignored_since_grant++;
                     credits_available--;
                     credits_consumed++;
                     push_slot({4'h5, 2'b0, 7'(id), 19'b0}, -1, 0);
@@ -258,6 +375,14 @@ module link_partner
         part.due_ns = due;
         part.status = 0;
         part.data = '0;
+        part.position = -1;
+        part.shape = SHAPE_PLAIN;
+        part.gap = 0;
+
+        if (partner_sweep != SWEEP_OFF) begin
+            plan_sweep(part, read);
+            return;
+        end
 
         if (partner_retry_percent > 0 && random_chance(partner_retry_percent)) begin
             if (read && random_chance(30) && credits_available > 0) begin
@@ -315,6 +440,148 @@ module link_partner
             part.due_ns = second_due;
             pending.push_back(part);
         end
+    endfunction
+
+    // the plain answer of a sweep, RESPONSE and DATA at the positions that the round gives
+    function automatic void plan_sweep_join(part_t part, bit read, int id, int round);
+        int index = part.request;
+        final_status[index] = 0;
+        final_data[index] = '0;
+        part.position = (id + round) % 8;
+        if (!read) begin
+            parts_left[index] = 1;
+            part.kind = PART_RESPONSE;
+            pending.push_back(part);
+            return;
+        end
+        parts_left[index] = 2;
+        final_data[index] = random_line();
+        part.data = final_data[index];
+        if ((id / 8 + round) % 2 == 1) begin
+            part.kind = PART_DATA;
+            part.position = (id + 3 * round + 1) % 8;
+            pending.push_back(part);
+            part.kind = PART_RESPONSE;
+            part.position = (id + round) % 8;
+        end else begin
+            part.kind = PART_RESPONSE;
+            pending.push_back(part);
+            part.kind = PART_DATA;
+            part.position = (id + 3 * round + 1) % 8;
+        end
+        if ((id + round) % 3 == 0) begin
+            part.due_ns += 40.0;
+        end
+        pending.push_back(part);
+    endfunction
+
+    function automatic void plan_sweep(part_t part, bit read);
+        int index = part.request;
+        int id = part.id;
+        int round = partner_sweep_round;
+        int replays = requests[index].sends - 1;
+        int wanted;
+
+        case (partner_sweep)
+            SWEEP_JOIN: plan_sweep_join(part, read, id, round);
+            SWEEP_ERROR: begin
+                parts_left[index] = 1;
+                final_status[index] = 1;
+                final_data[index] = '0;
+                part.kind = PART_RESPONSE;
+                part.status = 1;
+                part.position = (id + round) % 8;
+                pending.push_back(part);
+            end
+            SWEEP_RETRY_OVER, SWEEP_RETRY_AT: begin
+                wanted = retry_limit + ((partner_sweep == SWEEP_RETRY_OVER) ? 1 : 0);
+                if (replays >= wanted) begin
+                    plan_sweep_join(part, read, id, round);
+                    return;
+                end
+                part.kind = PART_RETRY;
+                part.position = (id + 4 * (round % 2) + replays) % 8;
+                if (read && replays == 0 && id % 4 == 1) begin
+                    // staged data that the RETRY must drop
+                    part.kind = PART_DATA;
+                    part.data = random_line();
+                    part.status = -1;
+                    pending.push_back(part);
+                    part.kind = PART_RETRY;
+                    part.status = 0;
+                    part.due_ns += 30.0;
+                end else if (read && replays == 1 && id % 4 == 3 && part.position > 0) begin
+                    part.shape = SHAPE_DATA_RETRY;
+                    part.position--;
+                    part.data = random_line();
+                end
+                pending.push_back(part);
+            end
+            SWEEP_MEET_PAIR: begin
+                // two RESPONSE slots for one ID in one flit, the second with the other status
+                part.kind = PART_RESPONSE;
+                part.shape = SHAPE_RESPONSE_PAIR;
+                part.status = (id + round) % 2;
+                part.gap = id % 3;
+                part.position = (id / 3) % (7 - part.gap);
+                final_status[index] = part.status;
+                final_data[index] = '0;
+                parts_left[index] = 1;
+                if (read && part.status == 0) begin
+                    part_t data_part = part;
+                    parts_left[index] = 2;
+                    final_data[index] = random_line();
+                    data_part.kind = PART_DATA;
+                    data_part.shape = SHAPE_PLAIN;
+                    data_part.position = -1;
+                    data_part.data = final_data[index];
+                    data_part.status = 0;
+                    if (id % 2 == 0) begin
+                        pending.push_back(data_part);
+                        part.due_ns += 20.0;
+                    end else begin
+                        data_part.due_ns += 20.0;
+                        pending.push_back(data_part);
+                    end
+                end
+                pending.push_back(part);
+            end
+            SWEEP_MEET_RETRY: begin
+                // RETRY and a RESPONSE or the end of a DATA for one ID in one flit: the RETRY wins
+                if (replays >= 1) begin
+                    plan_sweep_join(part, read, id, round);
+                    return;
+                end
+                part.kind = PART_RETRY;
+                part.status = id % 2;
+                part.position = (id + round) % 7;
+                case ((id + round) % 4)
+                    0: part.shape = SHAPE_RETRY_FIRST;
+                    1: part.shape = SHAPE_RETRY_LAST;
+                    2: begin
+                        part.shape = read ? SHAPE_DATA_RETRY : SHAPE_RETRY_FIRST;
+                        part.data = random_line();
+                    end
+                    default: begin
+                        part.shape = SHAPE_RETRY_LAST;
+                        part.status = 0;
+                        if (read) begin
+                            // the DATA is staged first, then RESPONSE and RETRY share a flit
+                            part_t data_part = part;
+                            data_part.kind = PART_DATA;
+                            data_part.shape = SHAPE_PLAIN;
+                            data_part.position = -1;
+                            data_part.data = random_line();
+                            data_part.status = -1;
+                            pending.push_back(data_part);
+                            part.due_ns += 30.0;
+                        end
+                    end
+                endcase
+                pending.push_back(part);
+            end
+            default: bench_error($sformatf("unknown sweep %0d", partner_sweep));
+        endcase
     endfunction
 
     function automatic real answer_due(int index);
@@ -380,16 +647,43 @@ module link_partner
         if (state == PARTNER_UP && partner_junk_percent > 0 && random_chance(partner_junk_percent)) begin
             queue_junk();
         end
+
+        if (state == PARTNER_UP && partner_ignored_data_queue.size() > 0) begin
+            if (queue_ignored_data(partner_ignored_data_queue[0])) begin
+                void'(partner_ignored_data_queue.pop_front());
+            end
+        end
+    endfunction
+
+    function automatic void note_position(bit [31:0] value, int s);
+        int id = int'(value[25:19]);
+        case (value[31:28])
+            4'h4: begin
+                if (value[0]) begin
+                    error_positions[id][s] = 1;
+                end else begin
+                    response_positions[id][s] = 1;
+                end
+            end
+            4'h5: data_positions[id][s] = 1;
+            4'h6: retry_positions[id][s] = 1;
+            default: ;
+        endcase
     endfunction
 
     function automatic bit [255:0] next_flit(int column);
         bit [255:0] slots;
         for (int s = 0; s < 8; s++) begin
-            if (slot_queue.size() > 0) begin
+            if (slot_queue.size() > 0 && slot_queue[0].position >= 0 && slot_queue[0].position != s) begin
+                slots[32*s +: 32] = '0;
+            end else if (slot_queue.size() > 0) begin
                 slot_t entry = slot_queue.pop_front();
                 slots[32*s +: 32] = entry.value;
                 if (entry.payload_start) begin
                     receive_payload_starts[s] = 1;
+                end
+                if (entry.event_kind >= 1 && entry.event_kind <= 3) begin
+                    note_position(entry.value, s);
                 end
                 slot_sent(entry, column);
             end else if (partner_idle_junk_percent > 0 && state == PARTNER_UP &&
@@ -404,6 +698,14 @@ module link_partner
 
     function automatic void choose_block();
         block_word = 0;
+        if (swap_blocks_left > 0) begin
+            swap_blocks_left--;
+        end
+        if (swap_blocks_left == 1) begin
+            block_kind = BLOCK_DATA;
+            blocks_since_skp++;
+            return;
+        end
         if (state == PARTNER_UP_START) begin
             block_kind = BLOCK_SKP;
             state = PARTNER_UP;
@@ -421,6 +723,15 @@ module link_partner
         end else begin
             block_kind = BLOCK_DATA;
         end
+        if (block_kind == BLOCK_SKP && state == PARTNER_UP && partner_mark_swap_lane >= 0 && swap_blocks_left == 0) begin
+            swap_lane = partner_mark_swap_lane;
+            partner_mark_swap_lane = -1;
+            swap_blocks_left = 2;
+            for (int w = 0; w < 4; w++) begin
+                release_parts();
+                swap_flits[w] = slots_to_lanes(next_flit(generated + w));
+            end
+        end
         if (block_kind == BLOCK_SKP) begin
             blocks_since_skp = 0;
             skp_gap = partner_skp_gap_min + random_below(partner_skp_gap_max - partner_skp_gap_min + 1);
@@ -436,6 +747,9 @@ module link_partner
 
         column.valid = ((number + valid_phase) % 65) != 64;
         column.start = 0;
+        column.swap_lane = -1;
+        column.swap_sync = 2'b00;
+        column.swap_word = '0;
         column.sync = 2'(random_below(4));
         column.data = {random_word(), random_word(), random_word(), random_word(),
                        random_word(), random_word(), random_word(), random_word()};
@@ -446,11 +760,23 @@ module link_partner
             column.start = block_word == 0;
             column.sync = (block_kind == BLOCK_DATA) ? 2'b10 : 2'b01;
             case (block_kind)
-                BLOCK_SKP: column.data = {8{(block_word == 3) ? SKP_END_WORD : SKP_WORD}};
-                BLOCK_ACK: column.data = {8{LRST_ACK_WORD}};
+                BLOCK_SKP: begin
+                    column.data = {8{(block_word == 3) ? SKP_END_WORD : SKP_WORD}};
+                    if (swap_blocks_left == 2) begin
+                        column.swap_lane = swap_lane;
+                        column.swap_sync = 2'b10;
+                        column.swap_word = swap_flits[block_word][32*swap_lane +: 32];
+                    end
+                end
+                BLOCK_ACK: column.data = {8{LRST_ACK_WORD | 32'(ack_round)}};
                 BLOCK_OTHER: column.data = {8{OTHER_OS_WORD}};
                 default: begin
-                    if (state == PARTNER_UP || state == PARTNER_STALE) begin
+                    if (swap_blocks_left == 1) begin
+                        column.data = swap_flits[block_word];
+                        column.swap_lane = swap_lane;
+                        column.swap_sync = 2'b01;
+                        column.swap_word = (block_word == 3) ? SKP_END_WORD : SKP_WORD;
+                    end else if (state == PARTNER_UP || state == PARTNER_STALE) begin
                         release_parts();
                         column.data = slots_to_lanes(next_flit(number));
                     end else begin
@@ -507,10 +833,10 @@ module link_partner
                     lane_slip[n]++;
                 end
                 column = column_at(count + 1 + lane_slip[n]);
-                lane_data[n] = column.data[32*n +: 32];
+                lane_data[n] = (column.swap_lane == n) ? column.swap_word : column.data[32*n +: 32];
                 lane_valid[n] = column.valid;
                 lane_start[n] = column.start;
-                lane_sync[n] = column.sync;
+                lane_sync[n] = (column.swap_lane == n) ? column.swap_sync : column.sync;
                 if (!partner_lane_stop[n]) begin
                     note_column(count + 1 + lane_slip[n], $realtime);
                 end
@@ -544,6 +870,8 @@ module link_partner
     bit          tx_last_block_skp = 0;
     bit          tx_lrst_seen = 0;
     bit          tx_aligned = 0;
+    bit          tx_round = 0;
+    bit          ack_round = 0;
 
     // slot decoder
     int          decode_payload_left = 0;
@@ -624,12 +952,17 @@ module link_partner
                 end else if (grant_pending) begin
                     int expected = (data_credits_register == 0 || data_credits_register > 64) ? 64 :
                                    data_credits_register;
+                    // a slot held at the port through the link reset is not granted; the grant is read
+                    // some 40 ns after the block decided it, so a slot freed in that time may count either way
+                    bit recent = $realtime - port_slot_free_ns < 40.0;
                     grant_pending = 0;
-                    if (value != expected) begin
-                        decode_error($sformatf("link-up CREDIT grants %0d, DATA_CREDITS gives %0d", value, expected));
+                    partner_ignored_since_grant = 0;
+                    if (value != expected - port_slots_held && !(recent && value == expected - 1)) begin
+                        decode_error($sformatf("link-up CREDIT grants %0d, DATA_CREDITS gives %0d and the port holds %0d slots",
+                                               value, expected, port_slots_held));
                     end
                     credits_available = value;
-                    credits_consumed = 0;
+                    credits_consumed = expected - value;
                 end else begin
                     credits_consumed -= value;
                     credits_available += value;
@@ -671,6 +1004,7 @@ module link_partner
             end
             tx_lrst_seen = 1;
             tx_aligned = 0;
+            ack_round = tx_round;
             if (partner_debug) $display("partner %0t: LRST_REQ, state %s", $realtime, state.name());
         end else if (kind == BLOCK_DATA) begin
             if (tx_lrst_seen) begin
@@ -763,8 +1097,9 @@ module link_partner
                 if (tx_sync == 2'b01) begin
                     if (tx_data == {8{SKP_WORD}}) begin
                         kind = BLOCK_SKP;
-                    end else if (tx_data == {8{LRST_REQ_WORD}}) begin
+                    end else if (tx_data == {8{LRST_REQ_WORD}} || tx_data == {8{LRST_REQ_WORD | 32'h1}}) begin
                         kind = BLOCK_LRST;
+                        tx_round = tx_data[0];
                     end else begin
                         bench_error($sformatf("unexpected ordered set word %h", tx_data[31:0]));
                         kind = BLOCK_OTHER;
@@ -788,7 +1123,7 @@ module link_partner
                         end
                     end
                     BLOCK_LRST: begin
-                        if (tx_data != {8{LRST_REQ_WORD}}) begin
+                        if (tx_data != {8{LRST_REQ_WORD | 32'(tx_round)}}) begin
                             bench_error($sformatf("LRST_REQ word %0d is %h", tx_block_word, tx_data[31:0]));
                         end
                     end
@@ -807,6 +1142,10 @@ module link_partner
             end
         end
     end
+
+    function automatic bit link_aligned();
+        return tx_aligned;
+    endfunction
 
     function automatic int credits_in_use();
         return credits_consumed;

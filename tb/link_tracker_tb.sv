@@ -5,6 +5,7 @@ module link_tracker_tb;
     import link_tracker_ref_pkg::*;
 
     localparam int LATENCY_BOUND = 15;
+    localparam int ENTRIES_PLANNED = 124;
     localparam int CORE = 9;
     localparam int TX = 8;
 
@@ -290,6 +291,7 @@ module link_tracker_tb;
     int  link_down_count = 0;
     int  cpl_ready_percent = 100;
     bit  cpl_ready_forced_low = 0;
+    bit  cpl_stall_after_header = 0;
 
     function automatic void completion_latency(int index);
         real pin_ns;
@@ -436,6 +438,9 @@ module link_tracker_tb;
                             bench_error($sformatf("read completion %0d: first beat data differs", index));
                         end
                         second_beat_request = index;
+                        if (cpl_stall_after_header) begin
+                            cpl_ready_forced_low = 1;
+                        end
                     end else begin
                         if (fab_cpl_last !== 1'b1) begin
                             bench_error($sformatf("write completion %0d without last", index));
@@ -450,6 +455,19 @@ module link_tracker_tb;
             offer_start_ns = -1.0;
         end else if (fab_cpl_valid !== 1'b1) begin
             offer_start_ns = -1.0;
+        end
+        begin
+            int held;
+            held = 0;
+            if (second_beat_request >= 0 && requests[second_beat_request].completion_status == 0) begin
+                held = 1;
+            end else if (second_beat_request < 0 && fab_cpl_valid === 1'b1 && fab_cpl_header[3:0] == 4'b0001) begin
+                held = 1;
+            end
+            if (held == 0 && port_slots_held > 0) begin
+                port_slot_free_ns = now;
+            end
+            port_slots_held = held;
         end
         previous_cpl_valid = fab_cpl_valid === 1'b1;
         previous_cpl_ready = fab_cpl_ready;
@@ -720,8 +738,10 @@ module link_tracker_tb;
     task automatic finish_checks();
         drain(40000.0);
         #(600.0);
-        if (partner.credits_in_use() < 0 || partner.credits_in_use() > partner_ignored_data_sent) begin
-            bench_error($sformatf("%0d staging credits not returned with the link idle", partner.credits_in_use()));
+        // only the credits of ignored DATA messages stay out, until the next link up
+        if (partner.credits_in_use() != partner_ignored_since_grant) begin
+            bench_error($sformatf("%0d staging credits out with the link idle, %0d DATA ignored since link up",
+                                  partner.credits_in_use(), partner_ignored_since_grant));
         end
         if (partner.pending_parts() != 0) begin
             bench_error($sformatf("partner still holds %0d answer parts", partner.pending_parts()));
@@ -775,10 +795,11 @@ module link_tracker_tb;
         end
         $display("FIGURE request_interval_cycles %0.2f", mean_interval(accept_times, 100, write_count - 1));
 
-        // read phase at a 640 ns round trip, lines with distinct hashes; the partner answers early by the
-        // time its DATA takes to reach the latest lane's pins plus the worst receive latency seen so far
+        // read phase at 620 ns, the specification's fabric-port round trip for ENTRIES = 124 (124 x 5 ns),
+        // which the bench can't read from the design. The partner answers early by the time its DATA takes
+        // to reach the latest lane's pins plus the worst receive latency seen so far
         partner_round_trip_mode = 1;
-        partner_round_trip_ns = 640.0;
+        partner_round_trip_ns = 620.0;
         begin
             real skew = 0.0;
             for (int n = 0; n < 8; n++) begin
@@ -826,6 +847,24 @@ module link_tracker_tb;
         end
         $display("FIGURE random_completion_interval_cycles %0.2f", mean_interval(random_times, 130, random_count - 21));
         partner_round_trip_mode = 0;
+
+        // single reads on an idle link, from acceptance to the READ's last slot at the transmit pins
+        begin
+            real latency_sum = 0.0;
+            real latency_worst = 0.0;
+            for (int i = 0; i < 12; i++) begin
+                int  index;
+                real latency;
+                #(60.0 + real'(random_below(40)));
+                index = queue_request(2'b01, 2'(random_below(4)), unique_address());
+                drain(2000.0);
+                latency = requests[index].sent_ns - requests[index].accept_ns;
+                latency_sum += latency;
+                latency_worst = (latency > latency_worst) ? latency : latency_worst;
+            end
+            $display("FIGURE transmit_latency_ns %0.1f", latency_sum / 12.0);
+            $display("FIGURE transmit_latency_worst_ns %0.1f", latency_worst);
+        end
 
         finish_checks();
         $display("FIGURE completion_latency_cycles %0.2f", worst_latency_cycles);
@@ -1175,8 +1214,319 @@ module link_tracker_tb;
             partner_data_first_percent = 50;
             partner_split_fixed_ns = 0.0;
         end
+
+        // every ID answered at every slot position: RESPONSE and DATA, error RESPONSE, RETRY over and at the limit
+        for (int round = 0; round < 8; round++) begin
+            sweep_round(SWEEP_JOIN, round, 0);
+        end
+        for (int round = 0; round < 8; round++) begin
+            sweep_round(SWEEP_ERROR, round, 50);
+        end
+        for (int round = 0; round < 2; round++) begin
+            sweep_round(SWEEP_RETRY_OVER, round, 25);
+        end
+        for (int round = 0; round < 2; round++) begin
+            sweep_round(SWEEP_RETRY_AT, round, 25);
+        end
+        config_queue.push_back({4'd1, 16'd1});
+        #(200.0);
+        sweep_round(SWEEP_RETRY_OVER, 2, 25);
+        sweep_round(SWEEP_RETRY_AT, 3, 25);
+        for (int id = 0; id < ENTRIES_PLANNED; id++) begin
+            if (partner.response_positions[id] != 8'hFF || partner.error_positions[id] != 8'hFF ||
+                partner.data_positions[id] != 8'hFF || partner.retry_positions[id] != 8'hFF) begin
+                bench_error($sformatf("ID %0d saw RESPONSE at %b, error at %b, DATA at %b, RETRY at %b", id,
+                                      partner.response_positions[id], partner.error_positions[id],
+                                      partner.data_positions[id], partner.retry_positions[id]));
+            end
+        end
         finish_checks();
     endtask
+
+    // one round of a sweep: every ID in use, then all answered by the round's plan
+    task automatic sweep_round(int sweep, int round, int write_percent, int count = ENTRIES_PLANNED);
+        partner_hold = 1;
+        for (int i = 0; i < count; i++) begin
+            void'(queue_request(random_chance(write_percent) ? 2'b10 : 2'b01, 2'(random_below(4)), unique_address()));
+        end
+        wait_held(count, 10000.0);
+        partner_sweep = sweep;
+        partner_sweep_round = round;
+        partner_hold = 0;
+        partner_release = 1;
+        drain(20000.0);
+        partner_sweep = SWEEP_OFF;
+    endtask
+
+    task automatic run_meeting();
+        partner_delay_ns = 40.0;
+        partner_split_percent = 0;
+        start_bench(300.0, 6.0);
+
+        // two RESPONSE slots for one ID in one flit, then RETRY with a RESPONSE or a DATA's end in one flit
+        for (int round = 0; round < 4; round++) begin
+            sweep_round(SWEEP_MEET_PAIR, round, 40, 48);
+        end
+        for (int round = 0; round < 4; round++) begin
+            sweep_round(SWEEP_MEET_RETRY, round, 30, 48);
+        end
+
+        // replays of writes read the replay SRAM while the intake writes it at full rate
+        partner_delay_ns = 10.0;
+        partner_retry_percent = 40;
+        for (int k = 0; k < 160; k++) begin
+            void'(queue_request(2'b10, 2'(random_below(4)), unique_address()));
+        end
+        drain(20000.0);
+        partner_retry_percent = 0;
+        partner_delay_ns = 40.0;
+
+        // a completion offered before the link falls keeps its status, and the finished ones behind it get
+        // status 3: an error write waiting at the port, a read waiting, a read whose first beat was taken
+        for (int plan = 0; plan < 3; plan++) begin
+            int offered;
+            int others;
+            partner_hold = 1;
+            partner_error_percent = (plan == 0) ? 100 : 0;
+            for (int k = 0; k < 6; k++) begin
+                void'(queue_request((plan == 0) ? 2'b10 : 2'b01, 2'(random_below(4)), unique_address()));
+            end
+            wait_held(6, 5000.0);
+            if (plan == 2) begin
+                cpl_stall_after_header = 1;
+            end else begin
+                cpl_ready_forced_low = 1;
+            end
+            partner_hold = 0;
+            partner_release = 1;
+            while (partner.pending_parts() != 0) begin
+                #(10.0);
+            end
+            #(200.0);
+            offered = -1;
+            if (plan == 2) begin
+                offered = second_beat_request;
+            end else if (fab_cpl_valid === 1'b1) begin
+                offered = int'(fab_cpl_header[75:52]);
+            end
+            if (offered < 0 || offered >= request_count) begin
+                bench_error($sformatf("plan %0d: no completion waits at the port before the link falls", plan));
+                finish_run();
+            end
+            $display("%0.1f ns: lane %0d reset with request %0d at the port", $realtime, plan + 1, offered);
+            pulse_reset(plan + 1, reset_length_ns(plan + 1));
+            wait_link_down(1000.0);
+            #(300.0);
+            cpl_stall_after_header = 0;
+            cpl_ready_forced_low = 0;
+            drain(20000.0);
+            wait_link_up(20000.0);
+            if (requests[offered].completion_status != requests[offered].answer_status) begin
+                bench_error($sformatf("request %0d at the port when the link fell ended with status %0d, answered %0d",
+                                      offered, requests[offered].completion_status, requests[offered].answer_status));
+            end
+            others = 0;
+            for (int i = request_count - 6; i < request_count; i++) begin
+                if (i != offered && requests[i].completion_status == 3) begin
+                    others++;
+                end
+            end
+            if (others != 5) begin
+                bench_error($sformatf("plan %0d: %0d of the 5 finished requests behind the port ended with status 3",
+                                      plan, others));
+            end
+        end
+        partner_error_percent = 0;
+
+        // ignored DATA: for an open write, for IDs not in use, a second DATA for a read; their credits stay out
+        // until the next link up
+        partner_hold = 1;
+        for (int k = 0; k < 6; k++) begin
+            void'(queue_request((k < 4) ? 2'b01 : 2'b10, 2'(random_below(4)), unique_address()));
+        end
+        wait_held(6, 5000.0);
+        partner_ignored_data_queue = '{0, 1, 1};
+        #(300.0);
+        partner_data_first_percent = 100;
+        partner_split_fixed_ns = 300.0;
+        partner_hold = 0;
+        partner_release = 1;
+        #(150.0);
+        partner_ignored_data_queue.push_back(2);
+        partner_ignored_data_queue.push_back(2);
+        drain(5000.0);
+        #(600.0);
+        if (partner_ignored_data_queue.size() != 0 || partner_ignored_since_grant != 5) begin
+            bench_error($sformatf("%0d ignored DATA messages sent, 5 planned", partner_ignored_since_grant));
+        end
+        if (partner.credits_in_use() != 5) begin
+            bench_error($sformatf("%0d credits out after 5 ignored DATA messages", partner.credits_in_use()));
+        end
+        partner_data_first_percent = 50;
+        partner_split_fixed_ns = 0.0;
+
+        // after the next link up all 64 staging slots must be free again
+        pulse_reset(TX, reset_length_ns(TX));
+        wait_link_up(20000.0);
+        partner_hold = 1;
+        for (int k = 0; k < 64; k++) begin
+            void'(queue_request(2'b01, 2'(random_below(4)), unique_address()));
+        end
+        wait_held(64, 5000.0);
+        partner_hold = 0;
+        partner_release = 1;
+        drain(20000.0);
+        finish_checks();
+    endtask
+
+    // the protocol models' counterexamples (tests/cases/model_*.txt)
+    task automatic run_model_cases();
+        int  first;
+        bit [45:0] line;
+        partner_delay_ns = 40.0;
+        partner_split_percent = 0;
+        start_bench(-300.0, 6.0);
+
+        // back_to_back_line: a second read of one line, of a line with the same hash, and on a channel that
+        // ORDER puts behind the first, offered in the next cycle and again while the first waits at the port
+        for (int plan = 0; plan < 6; plan++) begin
+            bit [1:0] channel;
+            if (plan == 2) begin
+                config_queue.push_back({4'd0, 16'h0010});
+                #(400.0);
+            end
+            line = unique_address();
+            channel = 2'd0;
+            void'(queue_request(2'b01, 2'd0, line));
+            if (plan % 3 == 1) begin
+                line[29:15] ^= 15'h1234;
+                line[14:0] ^= 15'h1234;
+            end else if (plan % 3 == 2) begin
+                line = unique_address();
+                channel = 2'd1;
+            end
+            if (plan < 3) begin
+                void'(queue_request(2'b01, channel, line));
+                void'(queue_request(2'b10, 2'd2, unique_address()));
+            end else begin
+                cpl_ready_forced_low = 1;
+                while (fab_cpl_valid !== 1'b1) begin
+                    @(posedge core_clk);
+                end
+                void'(queue_request(2'b01, channel, line));
+                #(100.0 + 1.25 * real'(plan));
+                cpl_ready_forced_low = 0;
+            end
+            drain(5000.0);
+        end
+        config_queue.push_back({4'd0, 16'h0000});
+        #(400.0);
+
+        // credit_carry_over: a read's DATA is staged when the link goes down; no credit for it may follow the grant
+        partner_hold = 1;
+        void'(queue_request(2'b01, 2'd0, unique_address()));
+        wait_held(1, 5000.0);
+        partner_data_first_percent = 100;
+        partner_split_fixed_ns = 3000.0;
+        partner_hold = 0;
+        partner_release = 1;
+        #(150.0);
+        pulse_reset(5, reset_length_ns(5));
+        drain(5000.0);
+        wait_link_up(20000.0);
+        #(400.0);
+        partner_data_first_percent = 50;
+        partner_split_fixed_ns = 0.0;
+
+        // credit_held_slot: a read's data beat, then a whole read, held at the port through a link reset
+        for (int plan = 0; plan < 2; plan++) begin
+            partner_hold = 1;
+            first = queue_request(2'b01, 2'd0, unique_address());
+            wait_held(1, 5000.0);
+            if (plan == 0) begin
+                cpl_stall_after_header = 1;
+            end else begin
+                cpl_ready_forced_low = 1;
+            end
+            partner_hold = 0;
+            partner_release = 1;
+            while (port_slots_held != 1) begin
+                @(posedge core_clk);
+            end
+            #(50.0);
+            pulse_reset(TX, reset_length_ns(TX));
+
+            // a read still waiting at the port keeps its entry, and the flush waits for the table to empty,
+            // so the fabric must take it before the link can come up
+            if (plan == 1) begin
+                #(300.0);
+                cpl_ready_forced_low = 0;
+            end
+            wait_link_up(20000.0);
+            #(300.0);
+            cpl_stall_after_header = 0;
+            cpl_ready_forced_low = 0;
+            drain(5000.0);
+            if (requests[first].completion_status != 0) begin
+                bench_error($sformatf("read %0d held at the port ended with status %0d", first,
+                                      requests[first].completion_status));
+            end
+            partner_hold = 1;
+            for (int k = 0; k < 64; k++) begin
+                void'(queue_request(2'b01, 2'(random_below(4)), unique_address()));
+            end
+            wait_held(64, 5000.0);
+            partner_hold = 0;
+            partner_release = 1;
+            drain(20000.0);
+        end
+
+        // lrst_ack_round: the link falls again in each cycle after the block has stopped LRST_REQ
+        for (int step = 0; step < 16; step++) begin
+            int ups;
+            pulse_reset(2, reset_length_ns(2));
+            while (partner.link_aligned()) begin
+                @(posedge tx_clk);
+            end
+            while (!partner.link_aligned()) begin
+                @(posedge tx_clk);
+            end
+            #(1.25 * real'(step));
+            pulse_reset(6, reset_length_ns(6));
+            ups = link_up_count;
+            wait_link_up(20000.0);
+            #(200.0);
+            if (fab_link_up !== 1'b1 || link_up_count - ups != 1) begin
+                bench_error($sformatf("step %0d: link came up %0d times after the second reset", step,
+                                      link_up_count - ups));
+            end
+            for (int k = 0; k < 4; k++) begin
+                void'(queue_request(2'(1 + random_below(2)), 2'(random_below(4)), unique_address()));
+            end
+            drain(5000.0);
+        end
+
+        // sweep_during_replay: the link falls in the cycles around a RETRY's arrival, also one that shares
+        // the flit where the read's DATA payload ends
+        for (int step = 0; step < 24; step++) begin
+            partner_hold = 1;
+            void'(queue_request(2'b01, 2'd0, unique_address()));
+            void'(queue_request((step % 2 == 0) ? 2'b01 : 2'b10, 2'd1, unique_address()));
+            wait_held(2, 5000.0);
+            partner_retry_percent = 100;
+            partner_hold = 0;
+            partner_release = 1;
+            #(18.0 + 1.25 * real'(step));
+            pulse_reset(2, reset_length_ns(2));
+            partner_retry_percent = 0;
+            drain(5000.0);
+            wait_link_up(20000.0);
+        end
+        sweep_round(SWEEP_RETRY_OVER, 0, 0, 24);
+        finish_checks();
+    endtask
+
+    int swap_plan[2] = '{7, 3};
 
     task automatic run_skew_align();
         partner_delay_ns = 30.0;
@@ -1217,6 +1567,15 @@ module link_tracker_tb;
         partner_slip_lane = 2;
         wait_link_down(2000.0);
         wait_link_up(20000.0);
+
+        // lanes 7 and then 3 send the data block after a SKP ordered set ahead of the set, so their block starts
+        // still line up with the other lanes but their marks fall one block later
+        foreach (swap_plan[i]) begin
+            #(300.0);
+            partner_mark_swap_lane = swap_plan[i];
+            wait_link_down(3000.0);
+            wait_link_up(20000.0);
+        end
         traffic_on = 1;
         #(1000.0);
         traffic_on = 0;
@@ -1241,6 +1600,8 @@ module link_tracker_tb;
             "core_reset_edge": run_core_reset_edge();
             "response_burst": run_response_burst();
             "skew_align": run_skew_align();
+            "meeting": run_meeting();
+            "model_cases": run_model_cases();
             default: bench_error($sformatf("unknown run %s", test_name));
         endcase
         finish_run();

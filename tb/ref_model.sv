@@ -39,6 +39,7 @@ package link_tracker_ref_pkg;
         int         down_epoch;
         int         completion_status;
         real        header_ns;
+        real        sent_ns;
     } request_t;
 
     // error reporting
@@ -138,7 +139,7 @@ package link_tracker_ref_pkg;
     real partner_delay_ns = 100.0;
     real partner_delay_spread_ns = 0.0;
     bit  partner_round_trip_mode = 0;
-    real partner_round_trip_ns = 640.0;
+    real partner_round_trip_ns = 620.0;
     real partner_receive_path_ns = 30.0;
     int  partner_error_percent = 0;
     int  partner_retry_percent = 0;
@@ -166,6 +167,24 @@ package link_tracker_ref_pkg;
     int  partner_link_resets_seen = 0;
     bit  partner_up = 0;
     int  partner_ignored_data_sent = 0;
+    int  partner_ignored_since_grant = 0;
+    int  partner_ignored_data_queue[$];
+    int  partner_mark_swap_lane = -1;
+
+    // answer plans that place every message at a chosen slot position
+    localparam int SWEEP_OFF = 0;
+    localparam int SWEEP_JOIN = 1;
+    localparam int SWEEP_ERROR = 2;
+    localparam int SWEEP_RETRY_OVER = 3;
+    localparam int SWEEP_RETRY_AT = 4;
+    localparam int SWEEP_MEET_PAIR = 5;
+    localparam int SWEEP_MEET_RETRY = 6;
+    int  partner_sweep = SWEEP_OFF;
+    int  partner_sweep_round = 0;
+
+    // staging slots that a read completion at the fabric port still holds, for the link-up grant
+    int  port_slots_held = 0;
+    real port_slot_free_ns = -1000.0;
 
     // configuration slots waiting to be sent, {register, value}
     bit [19:0] config_queue[$];
@@ -253,6 +272,7 @@ package link_tracker_ref_pkg;
         requests[index].may_link_reset = 0;
         requests[index].down_epoch = 0;
         requests[index].header_ns = 0.0;
+        requests[index].sent_ns = 0.0;
         requests[index].opcode = opcode;
         requests[index].channel = channel;
         requests[index].address = address;
@@ -381,6 +401,7 @@ package link_tracker_ref_pkg;
             requests[index].sent = 1;
             requests[index].sent_epoch = partner_epoch;
             requests[index].sends = 1;
+            requests[index].sent_ns = $realtime;
         end
 
         // ordering against older entries that are still outstanding

@@ -26,16 +26,21 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
 # Straps from the top
-# M7 carries no power, so each M8 strap lies right over an M6 strap of its own
-# net. Ground sits over the second M6 ground strap and power over the third M6
-# power strap, and the pair repeats every fourth M6 pair.
+# M7 carries vertical straps at the M9 pitch, so that M6 reaches M8 through
+# strap crossings. A via stack straight from M6 to M8 left M7 landing pads
+# wider than M7's horizontal width limit and V6 cuts closer than their
+# spacing (run 07). Each M8 strap still lies over an M6 strap of its own net:
+# ground over the second M6 ground strap and power over the third M6 power
+# strap of every fourth pair. M9 runs at half the earlier pitch, since the
+# first sign-off run read up to 5.9% of drop on M9 straps 21.6 um apart.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {10.8 - 0.544}] -pitch 21.6 -offset 4.0
 set m8_width 1.6
 set ground_center [expr {$m6_offset + $m6_width / 2.0 + $m6_pitch}]
 set power_center [expr {$m6_offset + 1.5 * $m6_width + $m6_spacing + 2.0 * $m6_pitch}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {4.0 * $m6_pitch}] \
     -offset [expr {$ground_center - $m8_width / 2.0}] \
     -spacing [expr {$power_center - $ground_center - $m8_width}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {5.4 - 1.6}] -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -43,7 +48,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The stock via arrays from M6 up and between M8 and M9 are closer than the
 # cut spacing rules allow, so the cut pitch is set by hand.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid

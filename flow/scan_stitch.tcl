@@ -112,11 +112,28 @@ set largest [lindex $domains 0 0]
 set order [lmap entry [lsort -real -index 2 [lrange $domains 1 end]] {lindex $entry 0}]
 lappend order $largest
 
+# A domain's run must not end on the first stage of a synchronizer either,
+# since a lockup latch into the next domain would then hang on it. The last
+# flop of the run that is no first stage is moved to the end.
+proc ends_clear {insts} {
+    set last [expr {[llength $insts] - 1}]
+    if {![string match {*stage1_q*} [[lindex $insts $last] getName]]} {
+        return $insts
+    }
+    for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
+        if {![string match {*stage1_q*} [[lindex $insts $k] getName]]} {
+            set moved [lindex $insts $k]
+            return [concat [lreplace $insts $k $k] [list $moved]]
+        }
+    }
+    error "every flop of a domain is a synchronizer's first stage"
+}
+
 set sequence {}
 foreach domain $order {
     set insts [dict get $flops_of_domain $domain]
     puts [format "domain %-20s %6d flops" $domain [llength $insts]]
-    foreach inst [serpentine $insts] {
+    foreach inst [ends_clear [serpentine $insts]] {
         lappend sequence [list $inst $domain]
     }
 }

@@ -40,8 +40,31 @@ proc read_parasitics {spef} {
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         error "cannot read the parasitic annotation report"
     }
-    if {$unannotated > 0} {
-        puts [join [lrange [split $annotation \n] 0 20] \n]
-        error "$unannotated drivers have no parasitics in $spef"
+    # A driver whose net reaches no load (an unused full-adder carry output,
+    # say) has nothing to annotate, so only loaded nets count.
+    set loaded {}
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found*" $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            error "cannot read the parasitic annotation report line '$line'"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $loads] + [llength $outputs] > 0} {
+            lappend loaded $name
+        }
+    }
+    puts "unannotated drivers: $unannotated, of which [llength $loaded] drive a load"
+    if {[llength $loaded] > 0} {
+        puts [join [lrange $loaded 0 20] \n]
+        error "[llength $loaded] loaded drivers have no parasitics in $spef"
     }
 }

@@ -1032,20 +1032,24 @@ which are the block's supply pins. The grid is made of these layers:
    * - Layer
      - Power structure
    * - M9
-     - straps every 21.6 um, the block's supply pins
+     - vertical straps every 10.8 um for each net, the block's supply pins
    * - M8
-     - straps every 21.6 um, each over an M6 strap of its own net
+     - horizontal straps every 21.6 um, each over an M6 strap of its own net
    * - M7
-     - no power, signals only
+     - vertical straps every 21.6 um for each net, 0.544 um wide, joining M6 to M8 at their crossings; the rest carries signals
    * - M6 and M5
-     - straps every 5.4 um over the whole core
+     - straps every 5.4 um over the whole core, and over each SRAM M5 straps every 1.08 um of its own grid
    * - M4
-     - the SRAMs' own supply rails, joined by vias where the M5 straps cross them
+     - the SRAMs' own supply rails, joined by vias to the SRAM grid's M5 straps
    * - M2 and M1
      - rails along the cell rows, M2 doubling M1 so that the via stacks to M5 start from M2
 
 Static IR drop is judged at the typical corner (0.7 V), with the block fed at
-the points where the bumps land on M9 rather than along whole straps. The limit
+the points where the bumps land on M9 rather than along whole straps. We take
+a bump array of 16 um pads, 43.2 um apart in x and 40 um in y, fixed to the
+die, with power and ground alternating along each row and from row to row.
+Each pad feeds every M9 strap of its net that runs under it, at five points
+along the pad. The limit
 is 2.5% per rail, 17.5 mV on VDD and 17.5 mV on VSS. The SRAMs are counted at
 the specification's powers:
 

@@ -53,11 +53,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
-# Every SRAM has its supply rails on M4. The core grid's M5 straps cross them,
-# and this grid puts the vias between the two.
+# Every SRAM has its supply rails on M4, 0.77 um apart. The core grid's M5
+# straps, 5.4 um apart, crossed a staging SRAM only once or twice a rail and
+# left vias out where they met a rail's end (PDN-0110), and the first sign-off
+# runs read the largest drop at those SRAMs' pins. This grid lays M5 straps of
+# its own over each SRAM, ten times as dense, and joins them to the rails below
+# and to the core grid's M6 straps above.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0} \
     -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -49,9 +49,10 @@ set_output_delay {*}$tester -min 0 [all_outputs]
 # With scan_en held at 1 every scan flop stores SI, so a change at its D input
 # cannot reach the stored state in this mode and D's hold check guards
 # nothing. The cells' Liberty carries an unconditional hold check on D, which
-# would have repair pad functional paths for the shift clock. Lockup latches
-# keep their checks, since they are on the chains.
+# would have repair pad functional paths for the shift clock. Only paths from
+# registers are cut: a path from a port keeps its hold check, as every clocked
+# port must. Lockup latches keep their checks, since they are on the chains.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops] > 0} {
-    set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
+    set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "name == D"]
 }

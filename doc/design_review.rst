@@ -8,8 +8,8 @@ plan was then changed, and the changes are part of *Specification of
 link_tracker*. A second review of the changed plan added R12 to R15.
 
 Every finding is covered by a run of the top-level testbench, named by its
-plusarg (``+test=<name>``), or by a flow or sign-off run. A check marked
-*planned* does not exist yet. The results of the runs are kept with the run
+plusarg (``+test=<name>``), or by a flow or sign-off run. Every check named
+here exists. The results of the runs are kept with the run
 records, not here.
 
 .. list-table:: Findings
@@ -143,7 +143,7 @@ records, not here.
        the column, the deskew framer runs under it and the transmit FIFO's bus
        crosses it on M6.
      - the first placed floorplan and its picture, and the CI check of pin
-       sides, keep-outs and macro orientation (planned)
+       sides, keep-outs and macro orientation (``make check-floorplan``, run in CI)
    * - R11
      - The plan said that ASAP7 has only single-port placeholder RAMs. The kit
        has fakeregfile_128x64, a two-port macro of 8.36 x 33.6 um with
@@ -164,7 +164,9 @@ records, not here.
      - high
      - The LRST_REQ and LRST_ACK handshake. The remote drops every message of
        the old link before it answers with LRST_ACK, and the block discards
-       every received slot until it has seen LRST_ACK on all lanes.
+       every received slot until it has seen LRST_ACK of its own round on all
+       lanes. The round bit was added after the protocol models showed a late
+       LRST_ACK of an earlier round bringing the link up.
      - ``+test=lane3_reset``: the link partner sends old-link answers after
        a lane reset, and the new reads on the same IDs must end with their own
        answers
@@ -183,7 +185,7 @@ records, not here.
      - ``+test=core_reset_edge``, a core reset at 16 phases before a core
        edge with completions in flight, ``+test=reset_sweep``, and the
        four-state simulation in which no control output is unknown after
-       reset (planned)
+       reset (``make sim-fourstate``)
    * - R14
      - Eight RESPONSE slots in one flit have nowhere to go. The match unit
        starts one completion a cycle, the next flit can follow 1.6 core cycles
@@ -193,7 +195,7 @@ records, not here.
      - The table keeps a response flag and a status bit per ID, and all eight
        slots of a flit update them in one cycle. The match unit then picks
        finished IDs one at a time.
-     - ``+test=response_burst``: 128 writes answered by flits of eight
+     - ``+test=response_burst``: every ID held at once and answered by flits of eight
        RESPONSE slots while the fabric takes no completions, and 64 reads
        answered at once
    * - R15

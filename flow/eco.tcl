@@ -36,10 +36,10 @@ proc count_failures {} {
 }
 
 # Margins for the last picoseconds
-# Sign-off read the scan-enable tree's slew 1 ps over the 320 ps limit at a
-# few scan flops, where the flow read it just inside, so this round aims 5%
-# inside the limit.
-set_max_transition 304 [current_design]
+# Sign-off extracts the wires afresh and read slews up to 7% above the flow's
+# own (run 09: 343 ps at a scan input's buffer that the flow read inside
+# 320 ps), so this round aims 10% inside the limit.
+set_max_transition 288 [current_design]
 
 # Scan inputs
 # The tester drives scan_in with no hold margin against scan_clk at the clock

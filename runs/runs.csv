@@ -8,3 +8,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 05-first-route-trial-2,6e2e635,eco,11.6,0,8.6,132,0,15243
 06-shift-mode-and-port-buffers,0344f72,global route,2.8,0,9.8,175,,15252
 06-shift-mode-and-port-buffers-trial,0344f72,eco,12.4,0,10.0,64,0,15515
+07-first-signoff,086a06d,eco,76.3,0,10.0,236,0,15546
+08-grid-and-chains,fb230d4,eco,71.2,0,8.9,176,0,15243
+09-sram-grid-and-eco,93026e3,eco,112.8,0,10.0,238,0,15475

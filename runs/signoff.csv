@@ -1,0 +1,23 @@
+name,figure,value
+link_tracker,bench_completion_interval_cycles,3.94
+link_tracker,bench_completion_latency_cycles,12.87
+link_tracker,bench_completion_wait_cycles,16.02
+link_tracker,bench_cycles,11176
+link_tracker,bench_random_completion_interval_cycles,5.52
+link_tracker,bench_request_interval_cycles,3.78
+link_tracker,bench_round_trip_ns,622.1
+link_tracker,bench_transmit_latency_ns,14
+link_tracker,bench_transmit_latency_worst_ns,16.8
+link_tracker,cell_area_um2,10835.9
+link_tracker,core_area_um2,23987.6
+link_tracker,die_area_um2,24675.6
+link_tracker,excepted_endpoints,32358
+link_tracker,exceptions,24
+link_tracker,hold_slack_ns,0.002069
+link_tracker,max_delays_ns,1.85
+link_tracker,period_ns,1.25
+link_tracker,power_mw,64.9741
+link_tracker,setup_slack_ns,0.125957
+link_tracker,synth_cells,52652
+link_tracker,timed_endpoints,66148
+link_tracker,wire_length_um,555681

@@ -29,7 +29,7 @@ Placed timing at SS, ideal clocks, 5% OCV and the specification's uncertainties:
      - +398 or better
 
 The worst core path runs from the intake's header entry into the replay unit's
-state. The issue's target at placement (core no worse than -62 ps, rx and tx no
+state. The target at placement (core no worse than -62 ps, rx and tx no
 worse than -100 ps) is met, so no RTL change followed.
 
 Two things were seen and not yet mended: the scan swap uses RVT scan flops and

@@ -62,7 +62,7 @@ its steps has (runs 07 to 09).
 | doc/ | specification, interface, design review, integration notes, PIPE pin order |
 | flow/ | constraints by mode and one layout script per stage |
 | tools/ | the make includes and scripts that name the tools, with their versions (tools/README.rst) |
-| scripts/ | the project's own checks and helpers (Gray bus and clock tree reports, floorplan check, SLVT share, bump points) |
+| scripts/ | the project's own checks and scripts (Gray bus and clock tree reports, floorplan check, SLVT share, bump points) |
 | signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
 | model/ | protocol models in Murphi (`make model`, outside CI; needs Debian's rumur) |
 | tests/cases/ | cases from the protocol models |

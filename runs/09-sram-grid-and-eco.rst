@@ -34,3 +34,16 @@ needs a reason from a report, a review or a failing test. The measured
 outline at freeze: die 192.40 x 128.25 um (24,676 um2), core 23,988 um2,
 53.1% utilization at the start of placement (cells and macros of the
 synthesized netlist over the core), 65% after the tree, repair and ECO.
+
+After the run
+-------------
+
+The ten slew pins of the last run lie behind the scan inputs' port buffers,
+which this run's ECO stage had made ``HB2xp67`` hold buffers, kept from
+resizing, driving the wire to each chain's first flop; run 08 had only 321 ps
+at scan-enable pins. An ECO round on the same routed database aiming 10%
+inside the limit (``set_max_transition 288``) was checked with ``signoff run
+--only electrical,slack,routing``: slack passed, and electrical read the same
+ten pins, worst 343.7 ps, because the round does not touch those buffers. The
+next fix is a hold buffer at each chain's first flop, with a strong port
+buffer.

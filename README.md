@@ -46,8 +46,9 @@ reference model and link partner (twelve runs, coverage 96.9% of lines and 94.1%
 stage, the hand-off views (`make handoff`), and CI (`make ci`, about 10 minutes on a clean clone).
 
 Open, with their figures in signoff/pending: static IR drop, core clock skew at the SRAM clock pins, rx2
-insertion delay, and the ten slew pins. The ECO stage now aims 10% inside the slew limit; on run 09's routed
-database that change has been run through the ECO stage but not through the sign-off command. Two mutants survive
+insertion delay, and the ten slew pins. The slew pins lie behind the scan inputs' port buffers, which the ECO
+stage turned into weak hold buffers; an ECO round aiming 10% inside the slew limit, checked with
+`signoff run --only electrical,slack,routing`, left the same ten pins. Two mutants survive
 (runs/ and tb/README.rst name them). Global route spends part of the router's 25% reserve at macro edges; the
 detailed router finishes clean there (runs 07 to 09). `make signoff` rebuilds everything from a clean checkout and
 runs the sign-off command and the project's own checks; in this form it has not been run end to end, but each of

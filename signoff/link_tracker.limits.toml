@@ -92,3 +92,8 @@ max = 4.0
 [[goal]]
 figure = "bench_completion_latency_cycles"
 max = 15
+
+# outline at RTL freeze: the synthesized netlist at 53% starting utilization, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 24700

@@ -48,3 +48,89 @@ $(HANDOFF_DIR)/link_tracker_%.sdc: flow/constraints/link_tracker_%.sdc $(HANDOFF
 $(HANDOFF_DIR)/link_tracker.gds: $(RESULTS_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# Read-back of the views as chip integration reads them: the LEF in the router
+# (laypnr), the GDS in KLayout, each Liberty in a wrapper and each SDC on the
+# netlist in OpenSTA. Any miss fails the target.
+READBACK_DIR  ?= $(BUILD)/handoff_readback
+PIN_ORDER     ?= doc/pin_order.rst
+POWER_SOURCES ?= signoff/power_sources.toml
+PYTHON_EXE    ?= python3
+
+READBACK_LEF = PLATFORM_DIR=$(PLATFORM_DIR) PIN_ORDER=$(PIN_ORDER) LAYOUT_DEF=$(RESULTS_DIR)/final.def \
+    POWER_SOURCES=$(POWER_SOURCES) $(HANDOFF_PNR) scripts/readback_lef.tcl
+READBACK_GDS = $(PYTHON_EXE) scripts/readback_gds.py --platform $(PLATFORM_DIR)
+READBACK_LIBERTY = PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/readback_liberty.tcl
+READBACK_SDC = PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/readback_sdc.tcl
+READBACK_PASSES = $(addprefix $(READBACK_DIR)/, lef.pass gds.pass liberty_ss.pass liberty_ff.pass \
+    sdc_func.pass sdc_shift.pass)
+
+.PHONY: handoff-readback handoff-readback-selftest
+handoff-readback: $(READBACK_PASSES)
+	@grep -h 'READBACK' $(READBACK_PASSES:.pass=.log)
+
+$(READBACK_DIR)/lef.pass: $(HANDOFF_DIR)/link_tracker.lef $(PIN_ORDER) $(POWER_SOURCES) $(RESULTS_DIR)/final.def \
+        scripts/readback_lef.tcl
+	@mkdir -p $(READBACK_DIR)
+	rm -f $@
+	BLOCK_LEF=$< $(READBACK_LEF) > $(READBACK_DIR)/lef.log 2>&1; status=$$?; \
+	    grep -E '^(miss|macro|signal|supply|obstruction|LEF READBACK)' $(READBACK_DIR)/lef.log | tail -n 40; exit $$status
+	touch $@
+
+$(READBACK_DIR)/gds.pass: $(HANDOFF_DIR)/link_tracker.gds $(HANDOFF_DIR)/link_tracker.lef \
+        scripts/readback_gds.py scripts/abstract_lef.py
+	@mkdir -p $(READBACK_DIR)
+	rm -f $@
+	$(READBACK_GDS) --gds $< --lef $(HANDOFF_DIR)/link_tracker.lef > $(READBACK_DIR)/gds.log 2>&1; status=$$?; \
+	    tail -n 40 $(READBACK_DIR)/gds.log; exit $$status
+	touch $@
+
+$(READBACK_DIR)/link_tracker_chip.v: $(HANDOFF_DIR)/link_tracker.lef scripts/readback_wrapper.py scripts/abstract_lef.py
+	@mkdir -p $(READBACK_DIR)
+	python3 scripts/readback_wrapper.py --lef $< --output $@
+
+$(READBACK_DIR)/liberty_%.pass: $(HANDOFF_DIR)/link_tracker_%.lib $(READBACK_DIR)/link_tracker_chip.v \
+        scripts/readback_liberty.tcl scripts/timing_setup.tcl
+	rm -f $@
+	CORNER=$(subst ss,SS,$(subst ff,FF,$*)) LIBERTY=$< WRAPPER=$(READBACK_DIR)/link_tracker_chip.v \
+	    $(READBACK_LIBERTY) > $(READBACK_DIR)/liberty_$*.log 2>&1; status=$$?; \
+	    grep -E '^(miss|u_block bound|port |[0-9]+ wrapper|core tree|worst|LIBERTY READBACK)' $(READBACK_DIR)/liberty_$*.log; \
+	    exit $$status
+	touch $@
+
+$(READBACK_DIR)/sdc_%.pass: $(HANDOFF_DIR)/link_tracker_%.sdc $(HANDOFF_DIR)/link_tracker.v \
+        scripts/readback_sdc.tcl scripts/timing_setup.tcl
+	@mkdir -p $(READBACK_DIR)
+	rm -f $@
+	NETLIST=$(HANDOFF_DIR)/link_tracker.v SDC=$< $(READBACK_SDC) > $(READBACK_DIR)/sdc_$*.log 2>&1; status=$$?; \
+	    grep -v '^Warning' $(READBACK_DIR)/sdc_$*.log | tail -n 25; exit $$status
+	touch $@
+
+# Each read-back on a bad input: it must fail, and with the miss that was put
+# in, not for some other reason.
+SELFTEST_DIR = $(READBACK_DIR)/selftest
+
+handoff-readback-selftest: $(READBACK_DIR)/link_tracker_chip.v $(HANDOFF_DIR)/link_tracker.gds \
+        $(HANDOFF_DIR)/link_tracker.lef $(HANDOFF_DIR)/link_tracker_ss.lib $(HANDOFF_DIR)/link_tracker_func.sdc \
+        $(HANDOFF_DIR)/link_tracker.v tests/cases/readback_missing_port.sdc
+	@mkdir -p $(SELFTEST_DIR)
+	sed '/^  PIN pipe_rx3_clk$$/,/^  END pipe_rx3_clk$$/ s/RECT .*/RECT  0 20.000 0.084 20.024 ;/' \
+	    $(HANDOFF_DIR)/link_tracker.lef > $(SELFTEST_DIR)/moved_pin.lef
+	sed '/^  PIN fab_cpl_ready$$/,/^  END fab_cpl_ready$$/d' $(HANDOFF_DIR)/link_tracker.lef > $(SELFTEST_DIR)/removed_pin.lef
+	awk '/pin\("fab_cpl_ready"\)/ { skip = 1 } skip { depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth == 0) skip = 0; next } 1' \
+	    $(HANDOFF_DIR)/link_tracker_ss.lib > $(SELFTEST_DIR)/removed_pin_ss.lib
+	cat $(HANDOFF_DIR)/link_tracker_func.sdc tests/cases/readback_missing_port.sdc > $(SELFTEST_DIR)/missing_port.sdc
+	! BLOCK_LEF=$(SELFTEST_DIR)/moved_pin.lef $(READBACK_LEF) > $(SELFTEST_DIR)/lef_moved_pin.log 2>&1
+	grep -H 'pin pipe_rx3_clk at y' $(SELFTEST_DIR)/lef_moved_pin.log
+	! BLOCK_LEF=$(SELFTEST_DIR)/removed_pin.lef $(READBACK_LEF) > $(SELFTEST_DIR)/lef_removed_pin.log 2>&1
+	grep -H 'pin fab_cpl_ready is missing' $(SELFTEST_DIR)/lef_removed_pin.log
+	! $(READBACK_GDS) --gds $(HANDOFF_DIR)/link_tracker.gds --lef $(SELFTEST_DIR)/moved_pin.lef \
+	    > $(SELFTEST_DIR)/gds_moved_pin.log 2>&1
+	grep -H 'pin pipe_rx3_clk: no M4 pin shape' $(SELFTEST_DIR)/gds_moved_pin.log
+	! CORNER=SS LIBERTY=$(SELFTEST_DIR)/removed_pin_ss.lib WRAPPER=$(READBACK_DIR)/link_tracker_chip.v \
+	    $(READBACK_LIBERTY) > $(SELFTEST_DIR)/liberty_removed_pin.log 2>&1
+	grep -H 'port fab_cpl_ready reaches no pin' $(SELFTEST_DIR)/liberty_removed_pin.log
+	! NETLIST=$(HANDOFF_DIR)/link_tracker.v SDC=$(SELFTEST_DIR)/missing_port.sdc $(READBACK_SDC) \
+	    > $(SELFTEST_DIR)/sdc_missing_port.log 2>&1
+	grep -H "port 'fab_req_poison' not found" $(SELFTEST_DIR)/sdc_missing_port.log
+	@echo "handoff read-back self-test: each read-back failed on its bad input"

@@ -22,19 +22,19 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILES="$(SDC_FI
              SHIFT_SDC=$(SHIFT_SDC) RESULTS_DIR=$(RESULTS_DIR) THREADS=$(THREADS)
 
 $(RESULTS_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/stage.tcl $(NETLIST) $(SDC_FILES)
-$(RESULTS_DIR)/2_macros.odb:    flow/macros.tcl     $(RESULTS_DIR)/1_floorplan.odb
-$(RESULTS_DIR)/3_pins.odb:      flow/pins.tcl       $(RESULTS_DIR)/2_macros.odb
-$(RESULTS_DIR)/4_scan.odb:      flow/scan_insert.tcl $(RESULTS_DIR)/3_pins.odb
-$(RESULTS_DIR)/5_pdn.odb:       flow/pdn.tcl        $(RESULTS_DIR)/4_scan.odb
-$(RESULTS_DIR)/6_stitched.odb:  flow/scan_stitch.tcl $(RESULTS_DIR)/5_pdn.odb
-$(RESULTS_DIR)/7_placed.odb:    flow/place.tcl      $(RESULTS_DIR)/6_stitched.odb $(SDC_FILES)
-$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl        $(RESULTS_DIR)/7_placed.odb $(SDC_FILES) $(SHIFT_SDC)
-$(RESULTS_DIR)/10_routed.odb:   flow/route.tcl      $(RESULTS_DIR)/8_cts.odb $(SHIFT_SDC)
+$(RESULTS_DIR)/2_macros.odb:    flow/macros.tcl flow/stage.tcl     $(RESULTS_DIR)/1_floorplan.odb
+$(RESULTS_DIR)/3_pins.odb:      flow/pins.tcl flow/stage.tcl       $(RESULTS_DIR)/2_macros.odb
+$(RESULTS_DIR)/4_scan.odb:      flow/scan_insert.tcl flow/stage.tcl $(RESULTS_DIR)/3_pins.odb
+$(RESULTS_DIR)/5_pdn.odb:       flow/pdn.tcl flow/stage.tcl        $(RESULTS_DIR)/4_scan.odb
+$(RESULTS_DIR)/6_stitched.odb:  flow/scan_stitch.tcl flow/stage.tcl $(RESULTS_DIR)/5_pdn.odb
+$(RESULTS_DIR)/7_placed.odb:    flow/place.tcl flow/stage.tcl      $(RESULTS_DIR)/6_stitched.odb $(SDC_FILES)
+$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl flow/stage.tcl        $(RESULTS_DIR)/7_placed.odb $(SDC_FILES) $(SHIFT_SDC)
+$(RESULTS_DIR)/10_routed.odb:   flow/route.tcl flow/stage.tcl      $(RESULTS_DIR)/8_cts.odb $(SHIFT_SDC)
 
 # The routing script writes 9_global_route.odb on its way to 10_routed.odb. The
 # ECO stage runs on every call and rewrites its outputs, final.odb and final.def
 # among them, only when it changed the design.
-$(RESULTS_DIR)/11_eco.odb:      flow/eco.tcl        $(RESULTS_DIR)/10_routed.odb eco-always
+$(RESULTS_DIR)/11_eco.odb:      flow/eco.tcl flow/stage.tcl        $(RESULTS_DIR)/10_routed.odb eco-always
 
 $(RESULTS_DIR)/%.odb:
 	@mkdir -p $(RESULTS_DIR)

@@ -8,6 +8,7 @@ RESULTS_DIR  ?= $(BUILD)/layout
 HANDOFF_DIR  ?= $(BUILD)/handoff
 CONFIG       ?= signoff/link_tracker.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --record
 
 REPORT_DIR   ?= $(BUILD)/reports
 SCAN_DIR     ?= $(BUILD)/scan_shift
@@ -29,27 +30,29 @@ CLOCK_TREE_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(corner)_
 # it stands (-o) rather than running it again.
 signoff:
 	$(MAKE) clean
-	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR)
+	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR)
 	$(MAKE) gds handoff
 	$(MAKE) -k -o $(RESULTS_DIR)/11_eco.odb signoff-checks; status=$$?; \
 	    $(MAKE) --no-print-directory signoff-summary; exit $$status
 
-signoff-checks: signoff-run gray-bus-report clock-tree-report scan-shift sim-fourstate
+signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
+        handoff-readback handoff-readback-selftest
 
 signoff-run: $(RESULTS_DIR)/final.gds
 	@mkdir -p $(REPORT_DIR)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) > $(REPORT_DIR)/signoff.log 2>&1; status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(REPORT_DIR)/signoff.log 2>&1; status=$$?; \
 	    tail -n 25 $(REPORT_DIR)/signoff.log; exit $$status
 
 # One line a check, from the reports of the last run
 SUMMARY_REPORTS = $(REPORT_DIR)/signoff.log $(REPORT_DIR)/gray_bus.rpt \
+    $(addprefix $(READBACK_DIR)/,lef.log gds.log liberty_ss.log liberty_ff.log sdc_func.log sdc_shift.log) \
     $(foreach run,$(CLOCK_TREE_RUNS),$(REPORT_DIR)/clock_tree_$(run).rpt) $(SCAN_DIR)/scan_shift.log
 
 signoff-summary:
 	@for report in $(SUMMARY_REPORTS); do \
 	    verdict="not run"; \
 	    if [ -f $$report ]; then \
-	        verdict="$$(grep -E '^(SIGNOFF|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT) ' $$report | tail -n 1)"; \
+	        verdict="$$(grep -E '^(SIGNOFF|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK) ' $$report | tail -n 1)"; \
 	    fi; \
 	    printf '%-28s %s\n' "$$(basename $$report)" "$${verdict:-no verdict}"; \
 	done
@@ -112,4 +115,47 @@ $(SCAN_DIR)/scan_shift.pass: $(SCAN_SOURCES) $(SCAN_DIR)/scan_chains.svh
 	    --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) $(SCAN_SOURCES) > $(SCAN_DIR)/scan_shift.log 2>&1; \
 	    status=$$?; grep -E '^chain|SCAN SHIFT' $(SCAN_DIR)/scan_shift.log | tail -n 45; exit $$status
 	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
+	touch $@
+
+# The Gray bus report on three broken inputs: a pointer bus renamed away in the
+# netlist and its parasitics, one pointer bit without its bound, and a SPEF cut
+# after its first net. Each run must fail with its own miss.
+GRAY_SELFTEST_DIR ?= $(REPORT_DIR)/gray_selftest
+GRAY_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/gray_bus_report.tcl
+GRAY_SELFTESTS = $(addprefix $(GRAY_SELFTEST_DIR)/, missing_bus.fails unbounded_bit.fails no_parasitics.fails)
+
+.PHONY: gray-bus-report-selftest
+gray-bus-report-selftest: $(GRAY_SELFTESTS)
+	@echo "Gray bus report self-test: each broken input failed"
+
+$(GRAY_SELFTESTS): $(TIMING_INPUTS) $(FUNC_SDC) scripts/gray_bus_report.tcl
+
+$(GRAY_SELFTEST_DIR)/missing_bus.fails:
+	@mkdir -p $(GRAY_SELFTEST_DIR)
+	rm -f $@
+	sed 's/\(u_transmit_fifo[\\]*\.wr_ptr_\)gray_q/\1code_q/' $(FINAL_NETLIST) > $(GRAY_SELFTEST_DIR)/missing_bus.v
+	sed 's/\(u_transmit_fifo[\\]*\.wr_ptr_\)gray_q/\1code_q/' $(FINAL_SPEF) > $(GRAY_SELFTEST_DIR)/missing_bus.spef
+	! NETLIST=$(GRAY_SELFTEST_DIR)/missing_bus.v SPEF=$(GRAY_SELFTEST_DIR)/missing_bus.spef SDC=$(FUNC_SDC) \
+	    $(GRAY_REPORT) > $(GRAY_SELFTEST_DIR)/missing_bus.rpt 2>&1
+	grep -H '^missing Gray pointer bus u_transmit_fifo.wr_ptr_gray_q$$' $(GRAY_SELFTEST_DIR)/missing_bus.rpt
+	grep -H '^GRAY BUS REPORT FAIL' $(GRAY_SELFTEST_DIR)/missing_bus.rpt
+	touch $@
+
+$(GRAY_SELFTEST_DIR)/unbounded_bit.fails: tests/cases/gray_bus_unbounded_bit.sdc
+	@mkdir -p $(GRAY_SELFTEST_DIR)
+	rm -f $@
+	cat $(FUNC_SDC) $< > $(GRAY_SELFTEST_DIR)/unbounded_bit.sdc
+	! NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) SDC=$(GRAY_SELFTEST_DIR)/unbounded_bit.sdc \
+	    $(GRAY_REPORT) > $(GRAY_SELFTEST_DIR)/unbounded_bit.rpt 2>&1
+	grep -H '^g_lane\[3\]\.u_lane_receiver\.wr_ptr_gray_q .*FAIL (1 bits unbounded)' $(GRAY_SELFTEST_DIR)/unbounded_bit.rpt
+	grep -H '^GRAY BUS REPORT FAIL' $(GRAY_SELFTEST_DIR)/unbounded_bit.rpt
+	touch $@
+
+$(GRAY_SELFTEST_DIR)/no_parasitics.fails:
+	@mkdir -p $(GRAY_SELFTEST_DIR)
+	rm -f $@
+	awk '/^\*D_NET/ && ++nets == 2 { exit } 1' $(FINAL_SPEF) > $(GRAY_SELFTEST_DIR)/no_parasitics.spef
+	! NETLIST=$(FINAL_NETLIST) SPEF=$(GRAY_SELFTEST_DIR)/no_parasitics.spef SDC=$(FUNC_SDC) \
+	    $(GRAY_REPORT) > $(GRAY_SELFTEST_DIR)/no_parasitics.rpt 2>&1
+	grep -H 'loaded drivers have no parasitics' $(GRAY_SELFTEST_DIR)/no_parasitics.rpt
 	touch $@

@@ -1,15 +1,17 @@
 Integration notes for link_tracker
 ==================================
 
-link_tracker is a hard block of about 195 x 130 um in ASAP7, signed off flat at
+link_tracker is a hard block of 192.4 x 128.25 um in ASAP7, signed off flat at
 800 MHz on the slow corner. The chip uses two instances, one for each x8 half
 of the bifurcated x16 host link. The two instances share core_clk and the
 fabric's clocking, and each has its own PHY clocks, resets and scan ports.
 Nothing connects the two instances inside the blocks.
 
 The west edge faces the PHY and the east edge faces the fabric. The block
-routes signals on M1 to M7 and leaves M8 and M9 to the power grid, so chip
-signals must not be routed over it on M1 to M7.
+routes its signals on M1 to M7 and its supply grid up to M9, and the abstract
+obstructs every metal layer over the whole outline, so the chip routes nothing
+across the block. It reaches the block only at the pins on the four edges and
+at the supply pins on M9.
 
 Clocks
 ------
@@ -44,11 +46,18 @@ Clocks
      -
 
 Every functional clock pin drives exactly one mux, which is the root of the
-block's own tree for that clock, and scan_clk reaches all ten muxes. The
-hand-off timing models carry the insertion delay of each tree, so the chip's
-tree can balance core_clk against the fabric's registers. The rx lane clocks
-and pipe_tx_clk are asynchronous to core_clk, and the block needs no phase
-relation between any two of them.
+block's own tree for that clock, and scan_clk reaches all ten muxes. The rx
+lane clocks and pipe_tx_clk are asynchronous to core_clk, and the block needs
+no phase relation between any two of them.
+
+The Liberty views carry each tree as a shortest and a longest clock tree path
+from the clock pin. For core_clk these are 184.7 and 322.4 ps at SS and 113.0
+and 198.7 ps at FF. The chip's
+tree should balance core_clk so that the fabric's registers see it at the
+block's mean register arrival. The timing arcs of the views already contain
+the trees, so the views must be timed with propagated clocks. With ideal clocks
+OpenSTA adds the clock tree path on top of the arcs, and the fabric ports then
+read about 190 ps worse at SS than the routed netlist shows.
 
 Port timing
 -----------
@@ -79,15 +88,61 @@ channels follow the valid/ready rules of *Interface of link_tracker*, section
 Fabric request channel. fab_req_ready, fab_link_up and the fab_cpl outputs come
 straight from registers in the block.
 
-Resets and their order
-----------------------
+Pin order
+---------
+
+The PHY pins are on the west edge and follow our own PIPE pin order, given in
+*Specification of link_tracker*, section Floorplan, subsection PIPE pin order.
+The receive lanes fill the south half of the edge, lane 0 southmost, each in a
+band of its own with its clock in the middle of its data bits. The transmit bus
+fills the north half. The pins alternate between M4 and M6, and the document
+*PIPE pin order* lists the layer and position of every PHY pin. The fabric
+request channel and fab_link_up are on the north half of the east edge and the
+completion channel on the south half, each with its handshake next to the
+middle of the edge, again alternating between M4 and M6. core_clk and
+core_rst_n are in the middle of the north edge and the scan ports on the south
+edge, all on M5.
+
+The order is given for the block unrotated. An instance mirrored about the
+x axis (MX) has lane 0 at the north end of its west edge. A mirror about the
+y axis would turn the PHY pins away from the PHY and is not used.
+
+Resets
+------
 
 Each clock domain has its own active-low reset pin: core_rst_n,
 pipe_rx<n>_rst_n and pipe_tx_rst_n. The pins may change at any time, since both
 edges are synchronized inside the block. A reset must stay low for at least 16
-cycles of its own domain's clock, while that clock runs, and the other clocks
-of the block must run too. A lane or tx reset is thus at least 32 ns and a core
-reset at least 20 ns.
+cycles of its own domain's clock while that clock runs, and the other clocks of
+the block must run too. The 16 cycles cover the synchronizer, the flush of
+state without a reset and the pointer handshake with the far side of every
+crossing, as *Specification of link_tracker*, section Resets, works out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - At the PHY pins
+     - At the fabric pins
+   * - core_rst_n
+     - 16 core_clk cycles, 20 ns
+     - the link goes down and is brought up again after the reset
+     - fab_req_ready, fab_cpl_valid and fab_link_up low during the reset, outstanding requests dropped without completions
+   * - pipe_rx<n>_rst_n
+     - 16 cycles of the lane clock, 32 ns
+     - the lane's words are ignored, and the link goes down
+     - fab_link_up and fab_req_ready fall, and every outstanding request ends with one completion of status 3
+   * - pipe_tx_rst_n
+     - 16 pipe_tx_clk cycles, 32 ns
+     - pipe_tx_data_valid low during the reset, and the link goes down
+     - as for a lane reset
+
+The link stays down until the pointer handshakes of the reset have finished,
+whatever the pin does by then. A completion whose first beat was offered before
+the link went down finishes normally. A PHY that loses a lane's clock should
+hold that lane's reset low until the clock is back, because the lane's
+handshake needs the lane clock to run.
 
 At power-up we suggest this order:
 
@@ -97,16 +152,6 @@ At power-up we suggest this order:
 #. Keep each reset low for at least 16 cycles of its clock after that clock
    is stable.
 #. Release the resets in any order.
-
-The block then brings the link up by itself. Until it is up, fab_link_up and
-fab_req_ready are low and no request is taken.
-
-A reset of one domain alone may come at any time, in traffic. It takes the link
-down, and every request that was outstanding ends with one completion of status
-3, except after a core reset, which drops them. A PHY that loses a lane's clock
-should hold that lane's reset low until the clock is back, because the block's
-reset handshake for the lane needs the lane clock to run. The link stays down
-during that time.
 
 Link bring-up
 -------------
@@ -126,29 +171,62 @@ the chip:
 The remote end must answer LRST_REQ as *Interface of link_tracker*, section
 Link up and link reset, requires. fab_link_up falls whenever the link goes down
 again, and the fabric can then expect a status-3 completion for every request
-that the block had accepted. A completion whose first beat was taken before the
-link went down finishes normally.
+that the block had accepted.
 
-Power
------
+Supply pins and bumps
+---------------------
 
-VDD and VSS enter the block from the chip's bumps on M9, and the block's M8 and
-M9 straps carry them down to its grid. The block's static IR drop is limited to
-2.5% of the supply per rail, measured from the points where the bumps land on
-M9, with the SRAMs counted at 4 mW for each fakeram_256x128 and 2 mW for each
-fakeregfile_128x64. The chip's own drop down to those points comes on top of it
-and is part of the chip's budget.
+VDD and VSS are the block's only supply pins. Each is a set of vertical M9
+straps, 1.6 um wide, running from y = 1.07 to 127.18 um, every 10.8 um for each
+net (17 for VDD and 18 for VSS). The block's M8 and M9 straps carry the supply
+down to its own grid.
+
+The static IR-drop figure of the block assumes a flip-chip bump array fixed to
+the die: 16 um pads on a checkerboard 43.2 um apart in x and 40 um apart in y,
+with pad centres at x = 8.0 + 43.2k um (k = 0 to 4) and y = 20, 60 and 100 um.
+A pad carries VDD where its row and column numbers add up to an even number, so
+the block has 8 VDD and 7 VSS pads. Each pad feeds every M9 strap of its net
+that runs under it, at five points along its 16 um. For an instance mirrored
+about the x axis the rows move to y = 28.25, 68.25 and 108.25 um.
+
+The limit is 2.5% of the supply per rail from those feed points down, with the
+SRAMs counted at 4 mW for each fakeram_256x128 and 2 mW for each
+fakeregfile_128x64. The last sign-off run measured 3.92% on VDD and 4.02% on
+VSS, so the block does not yet meet it. A chip whose bumps land elsewhere must
+repeat the analysis with its own bump positions, and the chip's drop down to
+the bumps comes on top of the block's.
 
 Scan
 ----
 
-The block has 32 scan chains of at most 500 flops, from scan_in[k] to
-scan_out[k]. In shift mode scan_mode and scan_en are high, and scan_clk at 100
-MHz reaches every clock root in the block. Lockup latches are placed inside the
-block wherever a chain passes from one of its clock trees to another. Where the
-chip joins its own chains to scan_in or scan_out, it must allow for the block's
-scan_clk insertion delay, which the Liberty views carry. scan_mode is a static
-signal, and scan_mode and scan_en must be low in functional use.
+The block has 32 scan chains of at most 500 flops (491 to 492 in the last
+layout), from scan_in[k] to scan_out[k]. In shift mode scan_mode and scan_en are
+high and scan_clk at 100 MHz reaches every clock root in the block. Lockup
+latches are placed inside the block wherever a chain passes from one clock tree
+to another. Only the functional and shift modes are timed, and the shift mode
+only with the shift SDC on the netlist and parasitics, because the Liberty
+views are written from the functional constraints. Where the chip joins its own
+chains to scan_in or scan_out it must meet the 5 ns budgets against scan_clk.
+
+Requirements on the chip
+------------------------
+
+The chip must provide the following:
+
+- core_clk at 800 MHz, balanced to the block's mean register arrival as
+  described under Clocks;
+- from the PHY, the eight recovered lane clocks and pipe_tx_clk, and the PIPE
+  signals within the budgets above, in our pin order;
+- a reset pin for each domain, held low for its minimum time with every clock
+  running, and a lane's reset held low while its clock is lost;
+- fabric channels that keep the valid/ready rules, with fab_cpl_ready high
+  while the block ends the old link's requests;
+- scan_mode and scan_en low in functional use, and scan_clk and scan_in held
+  low there too, because the functional constraints assume it;
+- VDD and VSS bumps on the block's M9 straps, placed as under Supply pins and
+  bumps;
+- no routing over the block, and orientation R0 or MX only;
+- a remote link end that follows the link reset handshake.
 
 Hand-off views
 --------------
@@ -164,9 +242,9 @@ checkout and the installed tools.
    * - GDS
      - the routed layout, in which the SRAM placeholders stay abstract because the kit has no layout for them
    * - LEF
-     - the abstract, with pins, obstructions on M1 to M7 and the power pins
+     - the abstract, with the signal pins, VDD and VSS on M9, and obstructions over the outline on M1 to M9
    * - Liberty
-     - timing models at the SS and FF corners, with the insertion delay of every clock
+     - timing models at the SS and FF corners in the functional mode, with the clock tree paths of every clock
    * - Verilog netlist
      - the routed netlist, scan chains included
    * - SPEF
@@ -176,24 +254,70 @@ checkout and the installed tools.
    * - PIPE pin order
      - the rule in *Specification of link_tracker*, section Floorplan, and every pin's layer and position in the document *PIPE pin order*
 
-Timing through the SRAMs rests on the kit's typical-only SRAM models with a 10%
-derate, so every figure on such a path, in the Liberty views too, is an
-estimate.
-
-Pin order
+Estimates
 ---------
 
-The PHY pins are on the west edge and follow our own PIPE pin order, given in
-*Specification of link_tracker*, section Floorplan, subsection PIPE pin order.
-The receive lanes fill the south half of the edge, lane 0 southmost, each in a
-band of its own with its clock in the middle of its data bits. The transmit bus
-fills the north half. The document *PIPE pin order* lists the layer and
-position of every PHY pin of the placed layout. The fabric request channel and
-fab_link_up are on the north half of the east edge and the completion channel
-on the south half, each with its handshake next to the middle of the edge.
-core_clk and core_rst_n are in the middle of the north edge, and the scan
-ports are on the south edge.
+The SRAMs have typical-only views, which timing uses at every corner with a
+10% derate. Every figure that rests on them is an estimate: timing through the
+SRAMs, the arcs of the Liberty views whose paths start or end at an SRAM (the
+slowest fabric input arc, from fab_cpl_ready, ends at a header SRAM's read
+address), the SRAM powers behind the IR-drop figure, and the block's power.
 
-The order is given for the block unrotated. An instance mirrored about the
-x axis (MX) has lane 0 at the north end of its west edge. A mirror about the
-y axis would turn the PHY pins away from the PHY and is not used.
+Read-backs of the views
+-----------------------
+
+We read every view back as chip integration would, and any miss fails the
+check. ``make handoff-readback`` runs them all and writes its logs to
+``build/handoff_readback``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Tool
+     - What is checked
+   * - LEF
+     - the router, with the kit's technology and cell LEFs
+     - the macro's class and size against the layout's die and the 3:2 outline, every signal pin on its edge and layer and in the order that the pin placement gives, every PHY pin at the height that the document *PIPE pin order* lists, VDD and VSS on M9 only with every bump feed point of the IR-drop analysis on a strap of its net, and obstructions over the whole outline on M1 to M7
+   * - GDS
+     - KLayout
+     - a single top cell link_tracker whose die area equals the LEF outline, nothing outside it, and for every LEF pin a pin shape over the LEF shape and a label of its name inside it
+   * - Liberty, SS and FF
+     - OpenSTA
+     - a wrapper with every LEF pin links to the model with no warning and no open pin, the wrapper's budgets (the Port timing table, with the fabric clocked at the mean of the model's two core tree paths) leave check_setup clean, and setup and hold slack are reported
+   * - SDC, func and shift
+     - OpenSTA
+     - the SDC read on the hand-off netlist with no message at all, so no object is left unmatched
+
+Each read-back was seen to fail once on a bad input: a LEF with pipe_rx3_clk
+moved and one without fab_cpl_ready (for the LEF and GDS checks), a Liberty
+without fab_cpl_ready, and an SDC that names a port the block does not have.
+``make handoff-readback-selftest`` builds these inputs from the views and passes
+only when each check fails with the miss that was put in.
+
+On the views of the last routed database every read-back passes except the
+LEF's PHY pin heights. These differ from the document *PIPE pin order* for 548
+of the 566 PHY pins, by up to 1.1 um, because that document was generated from
+an earlier placement. Order and layers agree, and the LEF passes against a pin
+order generated from the current layout. The document must be generated again
+(``make pin-order``) before hand-off.
+
+.. list-table:: Liberty read-back, worst slack in the wrapper
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - 145.1 ps (fab_cpl_ready)
+     - 44.0 ps (fab_req_header[19])
+   * - FF
+     - 351.7 ps
+     - 24.6 ps (fab_req_data[241])
+
+The SS setup figure equals the flat timing of the routed netlist with the same
+budgets (145.2 ps), which was run once by hand as a cross-check.
+
+To read back views that are already built without making them again, give make
+``-o`` for each view, since the views follow the ECO stage, which runs on every
+call.

@@ -8,7 +8,14 @@ set sdc [input_file SDC]
 set bit_limit 600.0
 set spread_limit 100.0
 set word_limit 1250.0
-set pointer_buses 18
+set pointer_bits 4
+
+# Pointer buses of the design, each of which must be found
+set expected_pointers {u_transmit_fifo.wr_ptr_gray_q u_transmit_fifo.rd_ptr_gray_q}
+for {set lane 0} {$lane < 8} {incr lane} {
+    lappend expected_pointers "g_lane\[$lane\].u_lane_receiver.wr_ptr_gray_q" \
+        "g_lane\[$lane\].u_elastic_reader.rd_ptr_gray_q"
+}
 
 # Design at the slow corner
 read_timing_libraries SS
@@ -39,14 +46,17 @@ proc clock_pin_of {pin} {
     return [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
 }
 
-# Delay of the worst path, counted from the launching clock pin
+# Delay of the worst path, counted from the launching clock pin, and whether
+# a set_max_delay bounds it. A path that only a clock check or nothing at all
+# constrains is unbounded.
 proc path_delay {from to} {
     set ends [find_timing_paths -from $from -to $to -path_delay max]
     if {[llength $ends] == 0} {
-        return ""
+        return [list "" none]
     }
     set end [lindex $ends 0]
-    return [ps [expr {[$end data_arrival_time] - [$end source_clk_latency]}]]
+    set delay [ps [expr {[$end data_arrival_time] - [$end source_clk_latency]}]]
+    return [list $delay [expr {[$end is_path_delay] ? "bound" : "clock"}]]
 }
 
 # Crossing bits
@@ -69,15 +79,19 @@ foreach stage $first_stages {
         if {[llength $launch_clocks] == 0 || $launch_clocks eq $capture_clocks} {
             continue
         }
-        set delay [path_delay $launch_clock_pin $stage]
-        if {$delay eq ""} {
-            error "no timed path from [get_full_name $launch_clock_pin] to [get_full_name $stage]"
+        lassign [path_delay $launch_clock_pin $stage] delay bound
+        if {$bound ne "bound"} {
+            puts "unbounded ($bound): [get_full_name $launch_clock_pin] to [get_full_name $stage]"
         }
 
         # Arrival at the first stage as its own clock sees it
-        set arrival [expr {[get_property $launch_clock_pin arrival_max_rise] + $delay
-                           - [get_property $capture_clock_pin arrival_max_rise]}]
-        dict lappend bits [bus_of $start] [list $delay $arrival [join $launch_clocks ,] [join $capture_clocks ,]]
+        set arrival ""
+        if {$delay ne ""} {
+            set arrival [expr {[get_property $launch_clock_pin arrival_max_rise] + $delay
+                               - [get_property $capture_clock_pin arrival_max_rise]}]
+        }
+        dict lappend bits [bus_of $start] \
+            [list $delay $arrival [join $launch_clocks ,] [join $capture_clocks ,] $bound]
     }
 }
 
@@ -91,31 +105,41 @@ foreach register $gray_registers {
 
 # Bus table
 set misses 0
-set pointers 0
 puts ""
 puts "$netlist with $spef at SS"
 puts [format "%-56s %4s %-9s %-9s %9s %9s  %s" "Gray bus or flag" bits from to "worst ps" "spread ps" result]
 foreach bus [lsort -dictionary [dict keys $bits]] {
     set rows [dict get $bits $bus]
-    set delays [lmap row $rows {lindex $row 0}]
-    set arrivals [lmap row $rows {lindex $row 1}]
-    set worst [tcl::mathfunc::max {*}$delays]
-    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set bounded [lsearch -all -inline -exact -index 4 $rows bound]
+    set unbounded [expr {[llength $rows] - [llength $bounded]}]
+    set worst 0.0
+    set spread 0.0
+    if {[llength $bounded] > 0} {
+        set delays [lmap row $bounded {lindex $row 0}]
+        set arrivals [lmap row $bounded {lindex $row 1}]
+        set worst [tcl::mathfunc::max {*}$delays]
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    }
     set result pass
-    if {$worst > $bit_limit || $spread > $spread_limit} {
+    if {$unbounded > 0} {
+        set result "FAIL ($unbounded bits unbounded)"
+        incr misses
+    } elseif {$worst > $bit_limit || $spread > $spread_limit} {
         set result FAIL
         incr misses
-    }
-    if {[string match *_gray_q $bus]} {
-        incr pointers
     }
     puts [format "%-56s %4d %-9s %-9s %9.1f %9.1f  %s" $bus [llength $rows] \
         [lindex $rows 0 2] [lindex $rows 0 3] $worst $spread $result]
 }
 puts [format "limits: %.0f ps a bit, %.0f ps spread in a bus" $bit_limit $spread_limit]
-if {$pointers != $pointer_buses} {
-    puts "found $pointers Gray pointer buses, expected $pointer_buses"
-    incr misses
+foreach bus $expected_pointers {
+    if {![dict exists $bits $bus]} {
+        puts "missing Gray pointer bus $bus"
+        incr misses
+    } elseif {[llength [dict get $bits $bus]] != $pointer_bits} {
+        puts "Gray pointer bus $bus has [llength [dict get $bits $bus]] bits, expected $pointer_bits"
+        incr misses
+    }
 }
 
 # Buffer words to their read registers
@@ -134,11 +158,14 @@ foreach {pattern read_clock} {*buffer_q* core_clk *fifo_q* tx_clk} {
     }
     foreach group [lsort -dictionary [dict keys $groups]] {
         set pins [dict get $groups $group]
-        set worst [path_delay $pins [get_clocks $read_clock]]
+        lassign [path_delay $pins [get_clocks $read_clock]] worst bound
         set result pass
         if {$worst eq ""} {
             set worst -1
             set result "FAIL (no path)"
+            incr misses
+        } elseif {$bound ne "bound"} {
+            set result "FAIL (unbounded)"
             incr misses
         } elseif {$worst > $word_limit} {
             set result FAIL
@@ -155,4 +182,4 @@ if {$misses > 0} {
     puts "GRAY BUS REPORT FAIL: $misses misses"
     exit 1
 }
-puts "GRAY BUS REPORT PASS: [dict size $bits] buses and flags, $word_groups word groups"
+puts "GRAY BUS REPORT PASS: [dict size $bits] buses and flags ([llength $expected_pointers] pointer buses), $word_groups word groups"

@@ -48,14 +48,15 @@ proc read_parasitics {spef} {
         if {$name eq "" || [string match "Found*" $name]} {
             continue
         }
+        # An input port drives the net of its own name.
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-        }
-        if {$pin eq ""} {
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
             error "cannot read the parasitic annotation report line '$line'"
         }
-        set net [get_nets -quiet -of_objects $pin]
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
         if {[llength $loads] + [llength $outputs] > 0} {

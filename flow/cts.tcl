@@ -32,6 +32,10 @@ foreach clock [all_clocks] {
     set bterm [$block findBTerm [get_full_name $port]]
     set mux [clock_mux_of [$bterm getName]]
     dict set clock_muxes [get_name $clock] $mux
+    # The lane trees have 200 ps of insertion, so their muxes are SLVT.
+    if {[string match rx* [get_name $clock]]} {
+        $mux swapMaster [[ord::get_db] findMaster OA222x2_ASAP7_75t_SL]
+    }
     set master [$mux getMaster]
     lassign [$bterm getFirstPinLocation] found pin_x pin_y
     set x [expr {min(max($pin_x, $core_x0), $core_x1 - [$master getWidth])}]
@@ -46,6 +50,11 @@ foreach clock [all_clocks] {
                 set cell [$iterm getInst]
             }
         }
+        # A root placed earlier inside another lane's band belongs to it no
+        # more, and joins the band at its port, if any, when legalized.
+        if {[$cell getGroup] ne "NULL"} {
+            [$cell getGroup] removeInst $cell
+        }
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
         set net [[$cell findITerm Y] getNet]
@@ -54,7 +63,7 @@ foreach clock [all_clocks] {
     puts [format "%-8s root %-10s %-24s at %.2f %.2f, %d loads" [get_name $clock] [$mux getName] \
         [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {[$root getITermCount] - 1}]]
 }
-detailed_placement
+legalize
 
 # Scan clock
 # scan_clk now runs from its south pin to muxes on the west and north edges,
@@ -63,7 +72,7 @@ detailed_placement
 unset_case_analysis [get_ports scan_clk]
 repair_design
 set_case_analysis 0 [get_ports scan_clk]
-detailed_placement
+legalize
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked well before
@@ -186,7 +195,7 @@ dict for {name entries} $pins_of_sram {
     puts [format "%s: %d clock pins on %s, under %s at %.1f um" $name [llength $entries] [$buffer getName] \
         [$leaf_net getName] [ord::dbu_to_microns $best_distance]]
 }
-detailed_placement
+legalize
 
 # Constraints again
 # The port budgets count from the registers' mean clock arrival, which exists
@@ -195,6 +204,126 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 read_shift_mode
+estimate_parasitics -placement
+
+# SRAM taps
+# Hung on the leaf nearest its pins, an SRAM was clocked anywhere from 64 ps
+# before the registers to 42 ps after them (run 09), because the leaves near the
+# SRAMs sit at different depths and the SRAM's own buffer and wire come on top.
+# Each SRAM buffer now moves to the tree net, within 40 um, whose arrival plus
+# the buffer's own delay lands the SRAM nearest the registers' mean at SS. One
+# still early gets delay buffers in front of its own buffer.
+proc clock_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no $clock arrival at $pin"
+    }
+    return $late
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set core_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend core_pins [get_full_name $pin]
+    }
+}
+set step [expr {max(1, [llength $core_pins] / 300)}]
+set times {}
+for {set index 0} {$index < [llength $core_pins]} {incr index $step} {
+    lappend times [clock_arrival [lindex $core_pins $index] core_clk]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+puts [format "core_clk registers' mean at SS %.1f ps (%d pins sampled)" $register_mean [llength $times]]
+
+# Tree nets of core_clk ahead of any clock gate, with their driver
+set core_root [[[dict get $clock_muxes core_clk] findITerm Y] getNet]
+set tree_nets {}
+set pending [list $core_root]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [driver_of $net]
+    lappend tree_nets [list $net $driver]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_tree_buffer $inst] && ![string match sram_clock_* [$inst getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+set net_arrival [dict create]
+foreach entry $tree_nets {
+    lassign $entry net driver
+    dict set net_arrival [$net getName] [clock_arrival [pin_name [$driver findITerm Y]] core_clk]
+}
+
+proc sram_arrival {buffer} {
+    set times {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend times [clock_arrival [pin_name $iterm] core_clk]
+        }
+    }
+    return [tcl::mathfunc::max {*}$times]
+}
+
+set reach [ord::microns_to_dbu 40.0]
+set sram_delays {}
+for {set index 1} {$index <= $sram_count} {incr index} {
+    set buffer [$block findInst sram_clock_buffer_$index]
+    set input [$buffer findITerm A]
+    set at_sram [sram_arrival $buffer]
+    set own_delay [expr {$at_sram - [clock_arrival [pin_name $input] core_clk]}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set best ""
+    foreach entry $tree_nets {
+        lassign $entry net driver
+        lassign [$driver getLocation] x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
+            continue
+        }
+        set error [expr {abs([dict get $net_arrival [$net getName]] + $own_delay - $register_mean)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    if {$best ne "" && $best ne [$input getNet]} {
+        $input disconnect
+        $input connect $best
+    }
+    estimate_parasitics -placement
+    set before $at_sram
+    set at_sram [sram_arrival $buffer]
+    set added 0
+    while {$at_sram < $register_mean - 10.0} {
+        if {$added == 16} {
+            error "sram_clock_buffer_$index still [expr {$register_mean - $at_sram}] ps early after 16 delay buffers"
+        }
+        set delay [insert_buffer -load_pins [list [pin_name $input]] -buffer_cell BUFx2_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+            -buffer_name sram_clock_delay]
+        set delay [sta::sta_to_db_inst $delay]
+        lappend sram_delays $delay
+        set input [$delay findITerm A]
+        estimate_parasitics -placement
+        set at_sram [sram_arrival $buffer]
+        incr added
+    }
+    puts [format "sram_clock_buffer_%d on %s: %.1f ps before, %.1f ps now, %d delay buffers" $index \
+        [[[$buffer findITerm A] getNet] getName] $before $at_sram $added]
+}
+foreach delay $sram_delays {
+    $delay setDoNotTouch true
+}
+legalize
 estimate_parasitics -placement
 
 # Scan clock balance
@@ -304,7 +433,7 @@ dict for {clock scan_pins} $mux_pins {
 foreach buffer $delay_chain {
     set_dont_touch $buffer
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 proc report_trees {title} {
@@ -334,7 +463,7 @@ report_trees "before repair"
 repair_design
 repair_timing -setup -setup_margin 10
 repair_hold
-detailed_placement
+legalize
 check_placement
 
 estimate_parasitics -placement

@@ -31,7 +31,6 @@ proc count_failures {} {
     dict set failures slew [sta::max_slew_violation_count]
     dict set failures capacitance [sta::max_capacitance_violation_count]
     dict set failures fanout [sta::max_fanout_violation_count]
-    dict set failures scan_inputs [llength [scan_input_buffers]]
     return $failures
 }
 
@@ -40,38 +39,6 @@ proc count_failures {} {
 # own (run 09: 343 ps at a scan input's buffer that the flow read inside
 # 320 ps), so this round aims 10% inside the limit.
 set_max_transition 288 [current_design]
-
-# Scan inputs
-# The tester drives scan_in with no hold margin against scan_clk at the clock
-# muxes. Sign-off read the first flop of a chain 1 ps short of hold at the fast
-# corner, where the flow's port reference had it 10 ps clear. Each scan input's
-# port buffer becomes a hold buffer, about 20 ps more at the fast corner, well
-# inside the 5 ns shift budget.
-set hold_buffer [[ord::get_db] findMaster HB2xp67_ASAP7_75t_L]
-proc scan_input_buffers {} {
-    set buffers {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {![string match {scan_in*} [$bterm getName]]} {
-            continue
-        }
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
-                lappend buffers $inst
-            }
-        }
-    }
-    return $buffers
-}
-
-proc swap_scan_input_buffers {} {
-    global hold_buffer
-    foreach inst [scan_input_buffers] {
-        $inst setDoNotTouch false
-        $inst swapMaster $hold_buffer
-        $inst setDoNotTouch true
-    }
-}
 
 # The routing stage's extraction, so that the router's patches stay
 read_spef $::env(RESULTS_DIR)/10_routed.spef
@@ -89,9 +56,6 @@ proc repair_round {failures} {
     set results $::env(RESULTS_DIR)
     remove_fillers
     global_route -start_incremental
-    if {[dict get $failures scan_inputs] > 0} {
-        swap_scan_input_buffers
-    }
     if {[dict get $failures slew] + [dict get $failures capacitance] + [dict get $failures fanout] > 0} {
         repair_design
     }
@@ -101,7 +65,7 @@ proc repair_round {failures} {
     if {[dict get $failures hold]} {
         repair_hold
     }
-    detailed_placement
+    legalize
     check_placement
     global_route -end_incremental
 

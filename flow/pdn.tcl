@@ -26,21 +26,29 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
 # Straps from the top
-# M7 carries vertical straps at the M9 pitch, so that M6 reaches M8 through
-# strap crossings. A via stack straight from M6 to M8 left M7 landing pads
-# wider than M7's horizontal width limit and V6 cuts closer than their
-# spacing (run 07). Each M8 strap still lies over an M6 strap of its own net:
-# ground over the second M6 ground strap and power over the third M6 power
-# strap of every fourth pair. M9 runs at half the earlier pitch, since the
-# first sign-off run read up to 5.9% of drop on M9 straps 21.6 um apart.
+# Straight from M6 to M8, the via stacks left M7 landing pads wider than M7's
+# width limit and V6 cuts closer than their spacing (run 07), so M6 reaches M8
+# through crossings with M7 straps. Each M8 strap lies over an M6 strap of its
+# own net. A breakdown of run 09's drop by layer put 45% of the drop at the
+# staging SRAMs on M8 and a third on M9, where current ran up to 31 um sideways
+# along M8 straps 21.6 um apart for each net. M8 now runs at 10.8 um for each
+# net, and M9, which carries no signals, at twice its width. On the placed
+# stage that took the worst pin from 26.9 to 15.5 mV (VDD) and from 27.4 to
+# 16.0 mV (VSS). M7 at 10.8 um as well gave 12.3 and 9.7 mV, but its straps
+# overflowed global routing beside the lane bands (run 11), so M7 stays at
+# 21.6 um.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {10.8 - 0.544}] -pitch 21.6 -offset 4.0
+
+# A pair of M8 straps at 10.8 um is refused for its spacing (PDN-0175), so
+# each net gets its own.
 set m8_width 1.6
 set ground_center [expr {$m6_offset + $m6_width / 2.0 + $m6_pitch}]
-set power_center [expr {$m6_offset + 1.5 * $m6_width + $m6_spacing + 2.0 * $m6_pitch}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {4.0 * $m6_pitch}] \
-    -offset [expr {$ground_center - $m8_width / 2.0}] \
-    -spacing [expr {$power_center - $ground_center - $m8_width}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {5.4 - 1.6}] -pitch 10.8 -offset 2.0
+set power_center [expr {$m6_offset + 1.5 * $m6_width + $m6_spacing}]
+add_pdn_stripe -grid core -layer M8 -nets {VSS} -width $m8_width -pitch [expr {2.0 * $m6_pitch}] \
+    -offset [expr {$ground_center - $m8_width / 2.0}]
+add_pdn_stripe -grid core -layer M8 -nets {VDD} -width $m8_width -pitch [expr {2.0 * $m6_pitch}] \
+    -offset [expr {$power_center - $m8_width / 2.0}]
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing [expr {5.4 - 3.2}] -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

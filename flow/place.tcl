@@ -61,6 +61,7 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 puts "port buffers inserted by hand: $port_buffers"
+adopt_band_cells
 
 # Placement
 # The scan chains were stitched on the first placement, so this one goes on
@@ -69,7 +70,7 @@ global_placement -timing_driven -incremental -density 0.65
 
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 improve_placement
 check_placement
 

@@ -63,7 +63,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 repair_hold
-detailed_placement
+legalize
 check_placement
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report

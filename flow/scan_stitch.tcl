@@ -1,6 +1,7 @@
 # Scan chains stitched by location after a first global placement
 source [file dirname [info script]]/stage.tcl
 load_stage 5_pdn
+create_lane_bands
 
 global_placement -density 0.65
 
@@ -188,18 +189,33 @@ proc output_net {inst pin} {
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set hold_master [$db findMaster HB4xp67_ASAP7_75t_L]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
-    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+    # Chain head
+    # The tester drives scan_in with no hold margin against scan_clk at the
+    # clock muxes, and sign-off read the first flop of a chain 1 ps short of
+    # hold at the fast corner (run 09). A delay cell beside that flop gives it
+    # about 30 ps at the fast corner and leaves the port's own buffer strong.
+    # It is kept from the repairs, which would otherwise size it up.
+    set head [lindex $flops 0 0]
+    set hold_cell [odb::dbInst_create $block $hold_master "scan_in_hold_$chain"]
+    $hold_cell setLocation {*}[$head getLocation]
+    $hold_cell setPlacementStatus PLACED
+    [$hold_cell findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_net [output_net $hold_cell Y]
     set previous_domain ""
     set previous_clock NULL
     set index 0
     foreach entry $flops {
         lassign $entry inst domain
         if {$previous_domain ne "" && $domain ne $previous_domain} {
+            # Beside the launching flop, whose clock the latch takes, so that
+            # the latch does not stretch that clock's tree to the next domain.
             set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$index"]
-            $latch setLocation {*}[$inst getLocation]
+            $latch setLocation {*}[$previous_inst getLocation]
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $previous_net
             [$latch findITerm CLK] connect $previous_clock
@@ -210,6 +226,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous_net [output_net $inst QN]
         set previous_domain $domain
         set previous_clock [[$inst findITerm CLK] getNet]
+        set previous_inst $inst
         incr index
     }
 
@@ -237,6 +254,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm A] connect $previous_net
     [$buffer findITerm Y] connect $port_net
 
+    $hold_cell setDoNotTouch true
     puts [format "chain %2d: %3d flops, from %s to %s" $chain [llength $flops] \
         [[lindex $flops 0 0] getName] [[lindex $flops end 0] getName]]
 }

@@ -186,6 +186,71 @@ proc count_markers {report} {
     return $violations
 }
 
+# Lane bands
+# Each lane's receiver is fenced into a band of the west edge beside its own
+# pins, 29 rows (7.83 um, the pitch of the lanes' pin groups) tall and 36 um
+# wide, so that its clock tree stays short. Without it the placer spread a lane
+# over up to 52 um and rx2 reached 205.9 ps of insertion (run 09). The elastic
+# readers stay outside: inside the bands they made global routing overflow at
+# the bands' edges (run 12).
+proc create_lane_bands {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row [ord::microns_to_dbu 0.27]
+    set width [ord::microns_to_dbu 36.0]
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set region [odb::dbRegion_create $block lane_band_$lane]
+        $region setRegionType EXCLUSIVE
+        set y0 [expr {[$core yMin] + 29 * $lane * $row}]
+        odb::dbBox_create $region [$core xMin] $y0 [expr {[$core xMin] + $width}] [expr {$y0 + 29 * $row}]
+        set group [odb::dbGroup_create $region lane_group_$lane]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^g_lane\\?\[(\d)\\?\]\.(u_lane_receiver|u_rx_reset_sync)\.} [$inst getName] -> index]
+                    && $index == $lane} {
+                $group addInst $inst
+                incr members
+            }
+        }
+        if {$members == 0} {
+            error "lane $lane has no cells for its band"
+        }
+        puts "lane band $lane: $members cells"
+    }
+}
+
+# Cells that later steps add inside a band (port, tree, repair and hold
+# buffers) join its group, because the fence keeps every other cell out. So do
+# cells of other logic that the first placement left overlapping a band. Moved
+# out instead, they crowded the bands' east edges, where global routing
+# overflowed (run 14).
+proc adopt_band_cells {} {
+    set block [ord::get_db_block]
+    set adopted 0
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            foreach inst [$block getInsts] {
+                if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"
+                        || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr adopted
+                }
+            }
+        }
+    }
+    puts "cells joining a lane band: $adopted"
+}
+
+proc legalize {args} {
+    adopt_band_cells
+    detailed_placement {*}$args
+}
+
 proc load_stage {name} {
     read_db $::env(RESULTS_DIR)/$name.odb
     set_signal_layers

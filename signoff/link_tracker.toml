@@ -2,10 +2,13 @@ include = ["signoff/link_tracker.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/link_tracker.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

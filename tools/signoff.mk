@@ -9,6 +9,8 @@ HANDOFF_DIR  ?= $(BUILD)/handoff
 CONFIG       ?= signoff/link_tracker.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
+# The own checks run beside the sign-off command, a few at a time.
+CHECK_JOBS   ?= 3
 
 REPORT_DIR   ?= $(BUILD)/reports
 SCAN_DIR     ?= $(BUILD)/scan_shift
@@ -32,7 +34,7 @@ signoff:
 	$(MAKE) clean
 	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR)
 	$(MAKE) gds handoff
-	$(MAKE) -k -o $(RESULTS_DIR)/11_eco.odb signoff-checks; status=$$?; \
+	$(MAKE) -k -j $(CHECK_JOBS) -o $(RESULTS_DIR)/11_eco.odb signoff-checks; status=$$?; \
 	    $(MAKE) --no-print-directory signoff-summary; exit $$status
 
 signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \

@@ -36,7 +36,7 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [[crossing]]
 scheme = "other"
-from = ["g_lane[*].u_lane_receiver.*", "u_transmit_fifo.read_flit_q"]
+from = ["g_lane[*].u_lane_receiver.*", "u_transmit_*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the chain outputs show the last flop of each chain; in functional mode nothing reads them, and in shift mode all flops run on scan_clk"

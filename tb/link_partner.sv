@@ -803,12 +803,25 @@ module link_partner
 
     // lane clocks and words
 
+    // a new period and new skews take effect at a common restart, with every lane held in reset
+    int  clock_epoch = 0;
+    real clock_restart_ns = 0.0;
+    int  clock_restart_column = 0;
+
+    function automatic void restart_clocks();
+        clock_restart_ns = $realtime + 12.0;
+        clock_restart_column = generated + 8;
+        clock_epoch++;
+    endfunction
+
     for (genvar n = 0; n < 8; n++) begin : g_lane
         initial begin
             real     period;
             real     first_edge;
             real     edge_ns;
             int      count;
+            int      epoch;
+            int      column_base;
             column_t column;
 
             lane_clk[n] = 0;
@@ -821,7 +834,18 @@ module link_partner
             period = 2.0 * (1.0 + partner_ppm * 1.0e-6);
             first_edge = $realtime + 1.0 + partner_skew_ns[n];
             count = 0;
+            epoch = clock_epoch;
+            column_base = 0;
             forever begin
+                // the clock stays low from its last edge until the restart
+                if (epoch != clock_epoch) begin
+                    epoch = clock_epoch;
+                    period = 2.0 * (1.0 + partner_ppm * 1.0e-6);
+                    first_edge = clock_restart_ns + 1.0 + partner_skew_ns[n];
+                    column_base = clock_restart_column;
+                    lane_slip[n] = 0;
+                    count = 0;
+                end
                 edge_ns = first_edge + real'(count) * period;
                 #(edge_ns - $realtime);
                 if (!partner_lane_stop[n]) begin
@@ -832,13 +856,13 @@ module link_partner
                     partner_slip_lane = -1;
                     lane_slip[n]++;
                 end
-                column = column_at(count + 1 + lane_slip[n]);
+                column = column_at(column_base + count + 1 + lane_slip[n]);
                 lane_data[n] = (column.swap_lane == n) ? column.swap_word : column.data[32*n +: 32];
                 lane_valid[n] = column.valid;
                 lane_start[n] = column.start;
                 lane_sync[n] = (column.swap_lane == n) ? column.swap_sync : column.sync;
                 if (!partner_lane_stop[n]) begin
-                    note_column(count + 1 + lane_slip[n], $realtime);
+                    note_column(column_base + count + 1 + lane_slip[n], $realtime);
                 end
                 #(edge_ns + period / 2.0 - $realtime);
                 lane_clk[n] = 0;

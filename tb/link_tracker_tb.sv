@@ -734,6 +734,30 @@ module link_tracker_tb;
                  partner_skew_ns[4], partner_skew_ns[5], partner_skew_ns[6], partner_skew_ns[7], ppm);
     endtask
 
+    // new lane period and skews (partner_skew_ns), applied while every lane is held in reset
+    task automatic change_lane_clocks(real ppm);
+        // the fall is noted here too, since the reset window check may run first in this time step
+        for (int n = 0; n < 8; n++) begin
+            rx_rst_n[n] = 0;
+            domain_fall_ns[n] = $realtime;
+        end
+        wait_link_down(1000.0);
+        #(reset_length_ns(0));
+        partner_ppm = ppm;
+        lane_period_ns = 2.0 * (1.0 + ppm * 1.0e-6);
+        partner.restart_clocks();
+
+        // the restart is 12 ns away and the latest lane starts up to 6 ns after it
+        #(20.0 + reset_length_ns(0));
+        for (int n = 0; n < 8; n++) begin
+            rx_rst_n[n] = 1;
+        end
+        wait_link_up(20000.0);
+        $display("lane clocks changed at %0.1f ns, lane skews %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f ns, %0.0f ppm",
+                 $realtime, partner_skew_ns[0], partner_skew_ns[1], partner_skew_ns[2], partner_skew_ns[3],
+                 partner_skew_ns[4], partner_skew_ns[5], partner_skew_ns[6], partner_skew_ns[7], ppm);
+    endtask
+
     // idle link: every staging credit must come back
     task automatic finish_checks();
         drain(40000.0);
@@ -1481,6 +1505,41 @@ module link_tracker_tb;
             drain(20000.0);
         end
 
+        // credit_held_slot at DATA_CREDITS 1: the beat held at the port takes the whole grant, so the link must
+        // come up with no CREDIT slot, and the slot's credit follows when the fabric takes the beat
+        config_queue.push_back({4'd2, 16'd1});
+        #(300.0);
+        partner_hold = 1;
+        first = queue_request(2'b01, 2'd0, unique_address());
+        wait_held(1, 5000.0);
+        cpl_stall_after_header = 1;
+        partner_hold = 0;
+        partner_release = 1;
+        while (port_slots_held != 1) begin
+            @(posedge core_clk);
+        end
+        #(50.0);
+        pulse_reset(TX, reset_length_ns(TX));
+        wait_link_up(5000.0);
+        #(300.0);
+        if (partner.credits_available != 0) begin
+            bench_error($sformatf("%0d staging credits granted while the port holds the only slot",
+                                  partner.credits_available));
+        end
+        cpl_stall_after_header = 0;
+        cpl_ready_forced_low = 0;
+        drain(5000.0);
+        if (requests[first].completion_status != 0) begin
+            bench_error($sformatf("read %0d held at the port ended with status %0d", first,
+                                  requests[first].completion_status));
+        end
+        for (int k = 0; k < 8; k++) begin
+            void'(queue_request(2'b01, 2'(random_below(4)), unique_address()));
+        end
+        drain(10000.0);
+        config_queue.push_back({4'd2, 16'd0});
+        #(300.0);
+
         // lrst_ack_round: the link falls again in each cycle after the block has stopped LRST_REQ
         for (int step = 0; step < 16; step++) begin
             int ups;
@@ -1538,7 +1597,7 @@ module link_tracker_tb;
         for (int n = 0; n < 8; n++) begin
             partner_skew_ns[n] = 6.0 * real'(n) / 7.0;
         end
-        // skews take effect from the lane clocks' start, so restart alignment on them with a reset of every lane
+        change_lane_clocks(-300.0);
         traffic_on = 1;
 
         // lane 7 or lane 0 leaves reset at every word of a block
@@ -1579,7 +1638,73 @@ module link_tracker_tb;
         traffic_on = 1;
         #(1000.0);
         traffic_on = 0;
+        drain(20000.0);
+
+        latency_sweep();
         finish_checks();
+        $display("FIGURE completion_latency_cycles %0.2f", worst_latency_cycles);
+    endtask
+
+    // the latency bound with the latest lane at several positions, at 0 and 6 ns of skew and at both ppm limits
+    int  sweep_late_lane[8] = '{0, 0, 0, 0, 3, 3, 7, 7};
+    real sweep_skew_ns[8] = '{0.0, 0.0, 6.0, 6.0, 6.0, 6.0, 6.0, 6.0};
+    real sweep_ppm[8] = '{300.0, -300.0, 300.0, -300.0, 300.0, -300.0, 300.0, -300.0};
+
+    task automatic latency_sweep();
+        real run_worst = worst_latency_cycles;
+        int  run_bounded = bounded_completions;
+
+        partner_delay_ns = 40.0;
+        partner_delay_spread_ns = 200.0;
+        partner_idle_percent = 20;
+        partner_split_percent = 30;
+        fab_bubble_percent = 85;
+        foreach (sweep_ppm[i]) begin
+            for (int n = 0; n < 8; n++) begin
+                partner_skew_ns[n] = sweep_skew_ns[i] * real'((n - sweep_late_lane[i] + 7) % 8) / 7.0;
+            end
+            change_lane_clocks(sweep_ppm[i]);
+            worst_latency_cycles = 0.0;
+            bounded_completions = 0;
+            for (int k = 0; k < 160; k++) begin
+                void'(queue_traffic_request());
+                while (fab_queue.size() > 2) begin
+                    @(posedge core_clk);
+                end
+            end
+            drain(20000.0);
+
+            // a setting that sees few completions under the bound has not shown it
+            if (bounded_completions < 60) begin
+                bench_error($sformatf("only %0d completions under the latency bound at setting %0d", bounded_completions, i));
+            end
+            begin
+                string lanes = "lanes in step";
+                string offset = $sformatf("%0.0f", sweep_ppm[i]);
+                if (sweep_skew_ns[i] > 0.0) begin
+                    lanes = $sformatf("latest lane %0d", sweep_late_lane[i]);
+                end
+                if (sweep_ppm[i] > 0.0) begin
+                    offset = {"+", offset};
+                end
+                $display("latency: %s, skew %0.1f ns, %s ppm: worst %0.2f cycles over %0d completions", lanes,
+                         sweep_skew_ns[i], offset, worst_latency_cycles, bounded_completions);
+            end
+            run_worst = (worst_latency_cycles > run_worst) ? worst_latency_cycles : run_worst;
+            run_bounded += bounded_completions;
+        end
+        worst_latency_cycles = run_worst;
+        bounded_completions = run_bounded;
+        fab_bubble_percent = 0;
+    endtask
+
+    task automatic run_latency();
+        partner_idle_junk_percent = 40;
+        traffic_collide_percent = 10;
+        start_bench(300.0, 0.0);
+        latency_sweep();
+        finish_checks();
+        $display("FIGURE completion_latency_cycles %0.2f", worst_latency_cycles);
     endtask
 
     // run selection
@@ -1600,6 +1725,7 @@ module link_tracker_tb;
             "core_reset_edge": run_core_reset_edge();
             "response_burst": run_response_burst();
             "skew_align": run_skew_align();
+            "latency": run_latency();
             "meeting": run_meeting();
             "model_cases": run_model_cases();
             default: bench_error($sformatf("unknown run %s", test_name));

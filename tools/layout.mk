@@ -40,7 +40,7 @@ $(RESULTS_DIR)/%.odb:
 	@mkdir -p $(RESULTS_DIR)
 	$(LAYOUT_ENV) $(PNR) -log $(RESULTS_DIR)/$*.log $<
 
-.PHONY: floorplan place cts route eco gds layout layout-image check-floorplan pin-order eco-always
+.PHONY: floorplan place cts route eco gds layout layout-image routed-image check-floorplan pin-order eco-always
 
 floorplan: $(RESULTS_DIR)/5_pdn.odb
 
@@ -75,6 +75,14 @@ $(RESULTS_DIR)/7_placed.png: $(RESULTS_DIR)/7_placed.odb scripts/layout_image.tc
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS_DIR)/7_placed.def IMAGE=$(RESULTS_DIR)/7_placed_full.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) scripts/layout_image.tcl
 	convert $(RESULTS_DIR)/7_placed_full.png -resize 640x -colors 16 $@
+
+# The routed layout, drawn the same way
+routed-image: $(RESULTS_DIR)/final.png
+
+$(RESULTS_DIR)/final.png: $(RESULTS_DIR)/final.def scripts/layout_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS_DIR)/final.def IMAGE=$(RESULTS_DIR)/final_full.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) scripts/layout_image.tcl
+	convert $(RESULTS_DIR)/final_full.png -resize 640x -colors 16 $@
 
 check-floorplan: $(RESULTS_DIR)/7_placed.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/7_placed.def \

@@ -295,12 +295,12 @@ without fab_cpl_ready, and an SDC that names a port the block does not have.
 ``make handoff-readback-selftest`` builds these inputs from the views and passes
 only when each check fails with the miss that was put in.
 
-On the views of the last routed database every read-back passes except the
-LEF's PHY pin heights. These differ from the document *PIPE pin order* for 548
-of the 566 PHY pins, by up to 1.1 um, because that document was generated from
-an earlier placement. Order and layers agree, and the LEF passes against a pin
-order generated from the current layout. The document must be generated again
-(``make pin-order``) before hand-off.
+The document *PIPE pin order* is generated from the placed layout
+(``make pin-order``). Run 16 read the LEF back against a copy generated from an
+earlier placement and failed on 548 of the 566 PHY pin heights, by up to
+1.1 um, with order and layers in agreement. The document was then generated
+from run 16's layout, and the read-backs of the closing run are listed in the
+release note.
 
 .. list-table:: Liberty read-back, worst slack in the wrapper
    :header-rows: 1

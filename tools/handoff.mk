@@ -117,6 +117,8 @@ handoff-readback-selftest: $(READBACK_DIR)/link_tracker_chip.v $(HANDOFF_DIR)/li
 	sed '/^  PIN pipe_rx3_clk$$/,/^  END pipe_rx3_clk$$/ s/RECT .*/RECT  0 20.000 0.084 20.024 ;/' \
 	    $(HANDOFF_DIR)/link_tracker.lef > $(SELFTEST_DIR)/moved_pin.lef
 	sed '/^  PIN fab_cpl_ready$$/,/^  END fab_cpl_ready$$/d' $(HANDOFF_DIR)/link_tracker.lef > $(SELFTEST_DIR)/removed_pin.lef
+	awk '/^  OBS$$/ { obs = 1 } obs && /^  END$$/ { print "    LAYER M9 ;"; print "     RECT  0 0 192.402 128.25 ;"; obs = 0 } 1' \
+	    $(HANDOFF_DIR)/link_tracker.lef > $(SELFTEST_DIR)/covered_supply.lef
 	awk '/pin\("fab_cpl_ready"\)/ { skip = 1 } skip { depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth == 0) skip = 0; next } 1' \
 	    $(HANDOFF_DIR)/link_tracker_ss.lib > $(SELFTEST_DIR)/removed_pin_ss.lib
 	cat $(HANDOFF_DIR)/link_tracker_func.sdc tests/cases/readback_missing_port.sdc > $(SELFTEST_DIR)/missing_port.sdc
@@ -124,6 +126,8 @@ handoff-readback-selftest: $(READBACK_DIR)/link_tracker_chip.v $(HANDOFF_DIR)/li
 	grep -H 'pin pipe_rx3_clk at y' $(SELFTEST_DIR)/lef_moved_pin.log
 	! BLOCK_LEF=$(SELFTEST_DIR)/removed_pin.lef $(READBACK_LEF) > $(SELFTEST_DIR)/lef_removed_pin.log 2>&1
 	grep -H 'pin fab_cpl_ready is missing' $(SELFTEST_DIR)/lef_removed_pin.log
+	! BLOCK_LEF=$(SELFTEST_DIR)/covered_supply.lef $(READBACK_LEF) > $(SELFTEST_DIR)/lef_covered_supply.log 2>&1
+	grep -H 'M9 is obstructed over the supply pins' $(SELFTEST_DIR)/lef_covered_supply.log
 	! $(READBACK_GDS) --gds $(HANDOFF_DIR)/link_tracker.gds --lef $(SELFTEST_DIR)/moved_pin.lef \
 	    > $(SELFTEST_DIR)/gds_moved_pin.log 2>&1
 	grep -H 'pin pipe_rx3_clk: no M4 pin shape' $(SELFTEST_DIR)/gds_moved_pin.log

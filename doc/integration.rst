@@ -8,10 +8,11 @@ fabric's clocking, and each has its own PHY clocks, resets and scan ports.
 Nothing connects the two instances inside the blocks.
 
 The west edge faces the PHY and the east edge faces the fabric. The block
-routes its signals on M1 to M7 and its supply grid up to M9, and the abstract
-obstructs every metal layer over the whole outline, so the chip routes nothing
-across the block. It reaches the block only at the pins on the four edges and
-at the supply pins on M9.
+routes its signals on M1 to M7 and its supply grid up to M9. The abstract
+obstructs M1 to M8 over the whole outline, so the chip routes nothing across
+the block. M9 holds only the supply straps, which are the block's VDD and VSS
+pins, and is left open for the chip's bump vias. The chip reaches the block
+only at the pins on the four edges and at the supply pins on M9.
 
 Clocks
 ------
@@ -242,7 +243,7 @@ checkout and the installed tools.
    * - GDS
      - the routed layout, in which the SRAM placeholders stay abstract because the kit has no layout for them
    * - LEF
-     - the abstract, with the signal pins, VDD and VSS on M9, and obstructions over the outline on M1 to M9
+     - the abstract, with the signal pins, VDD and VSS on M9, and obstructions over the outline on M1 to M8
    * - Liberty
      - timing models at the SS and FF corners in the functional mode, with the clock tree paths of every clock
    * - Verilog netlist
@@ -278,7 +279,7 @@ check. ``make handoff-readback`` runs them all and writes its logs to
      - What is checked
    * - LEF
      - the router, with the kit's technology and cell LEFs
-     - the macro's class and size against the layout's die and the 3:2 outline, every signal pin on its edge and layer and in the order that the pin placement gives, every PHY pin at the height that the document *PIPE pin order* lists, VDD and VSS on M9 only with every bump feed point of the IR-drop analysis on a strap of its net, and obstructions over the whole outline on M1 to M7
+     - the macro's class and size against the layout's die and the 3:2 outline, every signal pin on its edge and layer and in the order that the pin placement gives, every PHY pin at the height that the document *PIPE pin order* lists, VDD and VSS on M9 only with every bump feed point of the IR-drop analysis on a strap of its net, obstructions over the whole outline on M1 to M7, and no obstruction on M9
    * - GDS
      - KLayout
      - a single top cell link_tracker whose die area equals the LEF outline, nothing outside it, and for every LEF pin a pin shape over the LEF shape and a label of its name inside it
@@ -290,7 +291,8 @@ check. ``make handoff-readback`` runs them all and writes its logs to
      - the SDC read on the hand-off netlist with no message at all, so no object is left unmatched
 
 Each read-back was seen to fail once on a bad input: a LEF with pipe_rx3_clk
-moved and one without fab_cpl_ready (for the LEF and GDS checks), a Liberty
+moved, one without fab_cpl_ready and one with M9 obstructed (for the LEF and
+GDS checks), a Liberty
 without fab_cpl_ready, and an SDC that names a port the block does not have.
 ``make handoff-readback-selftest`` builds these inputs from the views and passes
 only when each check fails with the miss that was put in.

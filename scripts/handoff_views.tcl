@@ -19,6 +19,18 @@ switch $view {
     layout {
         write_verilog $out/link_tracker.v
         write_abstract_lef -bloat_occupied_layers $out/link_tracker.lef
+
+        # M9 holds only the supply straps, which are the block's pins, so its
+        # obstruction comes out and the chip's bump vias can land on them.
+        set channel [open $out/link_tracker.lef]
+        set lef [read $channel]
+        close $channel
+        if {![regsub {(\n  OBS\n(?:    [^\n]*\n)*?)    LAYER M9 ;\n(?:     RECT[^\n]*\n)+} $lef {\1} lef]} {
+            error "no M9 obstruction in the abstract"
+        }
+        set channel [open $out/link_tracker.lef w]
+        puts -nonewline $channel $lef
+        close $channel
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
         write_spef $out/link_tracker.spef
     }

@@ -266,7 +266,8 @@ foreach name [dict keys $supplies] {
 
 # Obstructions
 # Chip routing must stay off M1 to M7 over the block, so each of those layers
-# must be covered. Coverage is sampled on a 1 um grid.
+# must be covered, and M9, which holds only the supply pins, must be open.
+# Coverage is sampled on a 1 um grid.
 set obstructions [dict create]
 foreach box [$master getObstructions] {
     dict lappend obstructions [[$box getTechLayer] getName] \
@@ -292,6 +293,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     puts [format "obstruction on %s: %d shapes, %.1f%% of the outline" $layer [llength $boxes] $share]
     if {$layer ni {M8 M9} && $share < 99.0} {
         miss "$layer is not obstructed over the block"
+    }
+    if {$layer eq "M9" && [llength $boxes] > 0} {
+        miss "M9 is obstructed over the supply pins"
     }
 }
 

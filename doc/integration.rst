@@ -52,13 +52,13 @@ lane clocks and pipe_tx_clk are asynchronous to core_clk, and the block needs
 no phase relation between any two of them.
 
 The Liberty views carry each tree as a shortest and a longest clock tree path
-from the clock pin. For core_clk these are 184.7 and 322.4 ps at SS and 113.0
-and 198.7 ps at FF. The chip's
-tree should balance core_clk so that the fabric's registers see it at the
+from the clock pin. For core_clk these are 237.8 and 299.1 ps at SS and 138.1
+and 186.3 ps at FF (run 17). The chip's tree should balance core_clk so that the fabric's registers see it at the
 block's mean register arrival. The timing arcs of the views already contain
 the trees, so the views must be timed with propagated clocks. With ideal clocks
 OpenSTA adds the clock tree path on top of the arcs, and the fabric ports then
-read about 190 ps worse at SS than the routed netlist shows.
+read worse by about that path than the routed netlist shows (about 190 ps at SS
+on the views of run 09).
 
 Port timing
 -----------
@@ -178,7 +178,7 @@ Supply pins and bumps
 ---------------------
 
 VDD and VSS are the block's only supply pins. Each is a set of vertical M9
-straps, 1.6 um wide, running from y = 1.07 to 127.18 um, every 10.8 um for each
+straps, 3.2 um wide, running from y = 0.52 to 127.18 um, every 10.8 um for each
 net (17 for VDD and 18 for VSS). The block's M8 and M9 straps carry the supply
 down to its own grid.
 
@@ -192,16 +192,16 @@ about the x axis the rows move to y = 28.25, 68.25 and 108.25 um.
 
 The limit is 2.5% of the supply per rail from those feed points down, with the
 SRAMs counted at 4 mW for each fakeram_256x128 and 2 mW for each
-fakeregfile_128x64. The last sign-off run measured 3.92% on VDD and 4.02% on
-VSS, so the block does not yet meet it. A chip whose bumps land elsewhere must
+fakeregfile_128x64. The closing sign-off run (run 17) measured 2.24% on VDD
+and 2.32% on VSS. A chip whose bumps land elsewhere must
 repeat the analysis with its own bump positions, and the chip's drop down to
 the bumps comes on top of the block's.
 
 Scan
 ----
 
-The block has 32 scan chains of at most 500 flops (491 to 492 in the last
-layout), from scan_in[k] to scan_out[k]. In shift mode scan_mode and scan_en are
+The block has 32 scan chains of at most 500 flops (491 to 492 in the layout
+of run 17), from scan_in[k] to scan_out[k]. In shift mode scan_mode and scan_en are
 high and scan_clk at 100 MHz reaches every clock root in the block. Lockup
 latches are placed inside the block wherever a chain passes from one clock tree
 to another. Only the functional and shift modes are timed, and the shift mode
@@ -311,14 +311,16 @@ release note.
      - Setup
      - Hold
    * - SS
-     - 145.1 ps (fab_cpl_ready)
-     - 44.0 ps (fab_req_header[19])
+     - 66.0 ps
+     - 82.1 ps
    * - FF
-     - 351.7 ps
-     - 24.6 ps (fab_req_data[241])
+     - 319.4 ps
+     - 42.5 ps
 
-The SS setup figure equals the flat timing of the routed netlist with the same
-budgets (145.2 ps), which was run once by hand as a cross-check.
+These are the figures of run 17's views. On the views of run 09 the SS setup
+figure of the wrapper (145.1 ps) equalled the flat timing of the routed netlist
+with the same budgets (145.2 ps), which was run once by hand as a cross-check;
+that cross-check was not repeated on run 17.
 
 To read back views that are already built without making them again, give make
 ``-o`` for each view, since the views follow the ECO stage, which runs on every

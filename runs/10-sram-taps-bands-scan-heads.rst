@@ -20,7 +20,7 @@ threads into ``build/layout_s2``, on the working tree after commit cee8c2e
 Results
 -------
 
-Global route ended with no edge over its tracks (320 edges in the 25%
+Global route ended with no edge over its tracks (231 edges in the 25%
 reserve), detailed routing with no violation, and the ECO round needed one
 slew repair. ``signoff run --only slack,electrical`` on the result
 (build/signoff/r10):

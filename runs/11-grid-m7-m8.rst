@@ -83,9 +83,10 @@ VSS. Grids laid anew on run 09's placed stage gave:
      - 16.0 (2.28%)
 
 Run 11 took the fourth grid with the flow of run 10 (``build/layout_s3``).
-Global route left one gcell edge over its tracks and stopped; most of its
-224 congested edges lay on the east edge of the lane bands (x 30 to 36 um),
+Global route left one gcell edge over its tracks, at the east edge of lane
+2's band, and stopped with 224 edges in its reserve. The densest groups of
+congested edges lay along the east edge of the lane bands (x 30 to 36 um),
 where the eight buffer words of each lane (288 wires) leave for the elastic
-reader, and a group around (130, 55) in the core. The M7 straps at 10.8 um take
+reader, along the top of the bands, and around (130, 55) in the core. The M7 straps at 10.8 um take
 about 11% of M7's tracks, and M6-M7 via arrays at twice as many crossings
 block M6 as well. Not routed further.

@@ -8,8 +8,8 @@ outside the bands, and the stitching step now puts each lockup latch beside
 the flop that launches into it, whose clock it takes, instead of beside the
 next domain's flop.
 
-Global route ended with no edge over its tracks and 221 edges in the 25%
-reserve (run 10: 320), detailed routing with no violation, and the flow read
+Global route ended with no edge over its tracks and 172 edges in the 25%
+reserve (run 10: 231), detailed routing with no violation, and the flow read
 setup +32.0 ps and hold +8.3 ps after the ECO round (cell area 15,370 um2).
 
 The flow's own latency table at SS still put rx0_clk at 177 to 230 ps. The

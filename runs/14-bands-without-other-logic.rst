@@ -7,7 +7,7 @@ mux at 1.08, 4.32 um), and the flow's latency table at SS put every lane
 between 113 and 200 ps, rx0 at 154 to 188 ps (run 13: 177 to 230 ps).
 
 Global route, however, left one gcell edge over its tracks and 620 in the
-reserve (run 13: none over, 221), the tightest at the east edge of lane 0's
+reserve (run 13: none over, 172), the tightest at the east edge of lane 0's
 band (115% of what detailed routing can fill). With the 250 to 400 cells of
 other logic per band moved out, the logic beside each band got denser just
 where the lanes' buffer words leave it. Not routed further.

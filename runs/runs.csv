@@ -11,3 +11,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 07-first-signoff,086a06d,eco,76.3,0,10.0,236,0,15546
 08-grid-and-chains,fb230d4,eco,71.2,0,8.9,176,0,15243
 09-sram-grid-and-eco,93026e3,eco,112.8,0,10.0,238,0,15475
+10-sram-taps-bands-scan-heads,cee8c2e,eco,15.7,0,7.6,231,0,15399
+11-grid-m7-m8,cee8c2e,global route,,,,224,,
+12-readers-in-bands,cee8c2e,global route,,,,602,,
+13-grid-m8-m9,cee8c2e,eco,32.0,0,8.3,172,0,15370
+14-bands-without-other-logic,cee8c2e,global route,,,,620,,
+15-lane-roots,2e80d16,eco,35.6,0,8.4,183,0,15443
+16-closing-attempt,08459b4,signoff,50.6,0,7.5,183,0,15443
+17-closing-run,9b49ff2,signoff,50.6,0,7.5,183,0,15443

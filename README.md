@@ -6,53 +6,58 @@ and deskew into the core clock. There a tracker of 124 transaction IDs orders fa
 and channel, sends them over the link, joins split responses with their data and replays retried requests. Eight
 SRAM macros hold headers, staged read data and write payloads. The block is signed off flat as one level.
 
-![placed layout](runs/09-placed.png)
+![placed layout](runs/17-placed.png)
 
-*Placed layout of run 09 (commit 93026e3): replay SRAMs against the north edge east of the west column, header SRAMs
-on the north edge, staging SRAMs on the south edge, receive lanes and the transmit domain in the west column.*
+*Placed layout of run 17 (commit 9b49ff2): replay SRAMs against the north edge east of the west column, header SRAMs
+on the north edge, staging SRAMs on the south edge, the eight lane bands in the south of the west column and the
+transmit domain above them. runs/17-routed.png shows the routed layout.*
 
-**It is not signed off.** The last whole run of the sign-off command (run 09, commit 93026e3, `build/signoff/full3`)
-ends SIGNOFF FAIL on static IR drop and on ten slew pins; signoff/pending lists every open item with its figure.
+**Signed off.** The closing run (run 17: `make signoff` on a fresh clone of commit 9b49ff2 with an empty build folder)
+ended `SIGNOFF PASS link_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every
+one of the project's own checks passed in the same run. signoff/pending is empty. `signoff run --release` on the same
+clone and build also ended SIGNOFF PASS (29 passed). doc/release.rst is the release note for release 1.0. One item of
+the project's own stays open: a surviving mutant (see Closed and open).
 
 ## Targets and results
 
-Figures from run 09 (commit 93026e3) unless the row names another run. The SRAM views are typical-only, so every
-figure that rests on them (timing through the SRAMs, power, IR drop) is an estimate.
+Figures from run 17, the closing `make signoff` from a clean clone of commit 9b49ff2 (runs/17-closing-run.rst). The
+SRAM views are typical-only, so every figure that rests on them (timing through the SRAMs, power, IR drop) is an
+estimate.
 
 | Target (specification) | Measured | Status |
 |---|---|---|
-| setup and hold, both modes, SS/TT/FF, 5% OCV | setup +126.0 ps, hold +2.1 ps worst (sign-off `slack` 36 of 36) | met |
-| 35 ps / 60 ps setup and 8 ps hold uncertainty, port budgets | sign-off `sdc`, `clocks`, `exceptions` pass | met |
-| Gray pointer bits at most 600 ps, spread at most 100 ps | worst bit 121 ps, worst spread 26 ps, at SS on extracted wires (own report) | met |
-| elastic-buffer and FIFO data within 1,250 ps | worst 270 ps (own report) | met |
-| rx insertion at most 200 ps, skew 80 ps | rx2 205.9 ps at SS; other lanes 153 to 193 ps; skew at most 17 ps (own report) | open |
-| core and tx insertion at most 350 ps, skew 80 ps | core 340 ps; core skew 133 ps with the SRAM clock pins, 27 ps over registers alone; tx 161 ps, 13 ps (own report) | open (core skew) |
-| static IR drop at most 2.5% per rail | VDD 3.92%, VSS 4.02% | open |
-| slew, capacitance, fanout | 10 pins up to 344 ps against 320 ps (sign-off `electrical`) | open |
+| setup and hold, both modes, SS/TT/FF, 5% OCV | setup +50.6 ps, hold +7.5 ps worst (sign-off `slack` 36 of 36) | met |
+| 35 ps / 60 ps setup and 8 ps hold uncertainty, port budgets | sign-off `sdc`, `clocks`, `exceptions`, `constrained` pass | met |
+| Gray pointer bits at most 600 ps, spread at most 100 ps | worst bit 157.4 ps, worst spread 34.1 ps, at SS on extracted wires (own report) | met |
+| elastic-buffer and FIFO data within 1,250 ps | worst 358.8 ps (own report) | met |
+| rx insertion at most 200 ps, skew 80 ps | latest register 167.7 to 193.1 ps by lane at SS, skew at most 17.3 ps (own report) | met |
+| core and tx insertion at most 350 ps, skew 80 ps | core 265.2 to 315.3 ps with the SRAM clock pins, skew 50.2 ps; tx 149.1 to 160.6 ps, 11.5 ps (own report) | met |
+| static IR drop at most 2.5% per rail | VDD 2.24%, VSS 2.32% at the bump plan of signoff/power_sources.toml | met |
+| slew, capacitance, fanout | sign-off `electrical` 13 of 13 | met |
 | one request (header and 64 bytes) every 4 cycles | 3.78 cycles | met |
-| one read completion every 4 cycles at a 620 ns round trip | 3.94 cycles at 622 ns | met |
-| latency at most 15 core cycles | 12.87 cycles worst, over lane skews up to 6 ns and +/-300 ppm | met |
-| SLVT at most 28% of cells | 1.87% of 71,161 cells in the routed design | met |
-| 3:2 outline, 53% starting utilization | die 192.40 x 128.25 um, 53.1% (floorplan check) | met |
-| 32 scan chains of at most 500 flops | 32 chains of 491 to 492, shift simulation passes on the final netlist | met |
+| one read completion every 4 cycles at a 620 ns round trip | 3.94 cycles at 622.1 ns | met |
+| latency at most 15 core cycles | 12.87 cycles in the workload; 14.61 cycles worst over the latency sweep (latest lane 0, 3 or 7, skew 0 or 6 ns, +/-300 ppm) | met |
+| SLVT at most 28% of cells | 1.58% of 69,962 standard cells in the routed design | met |
+| die area at most 24,700 um2, 3:2, 53% starting utilization | 192.40 x 128.25 um (24,676 um2), 53.1% | met |
+| 32 scan chains of at most 500 flops | 32 chains of 491 to 492 flops; the shift simulation of the final netlist passes | met |
 | about 50,000 instances | 49,860 at ENTRIES = 124 after synthesis (run 01); 52,652 in the sign-off netlist count | met |
 | DRC, LVS, routing, equivalence, crossings, gate simulation, coverage, mutants | pass in sign-off | met |
+| every mutant killed or shown equivalent | 49 of 50 caught; mutant 93 (the packer's tail flush) survives and was not proved equivalent (tb/README.rst) | open |
 
 ## Closed and open
 
-Closed: the RTL (frozen since commit 086a06d: no run after it called for an RTL change), the testbench with its
-reference model and link partner (twelve runs, coverage 96.9% of lines and 94.1% of branches, 29 of 30 and 19 of
-20 mutants caught), the protocol models, constraints for both modes, the flow from synthesis to GDS with an ECO
-stage, the hand-off views (`make handoff`), and CI (`make ci`, about 10 minutes on a clean clone).
+Closed: the RTL (frozen since commit 086a06d; no run since has called for an RTL change), the testbench with its
+reference model and link partner (twelve runs, coverage 97.2% of lines and 94.4% of branches, 49 of 50 mutants
+caught), the protocol models, constraints for both modes, the flow from synthesis to GDS with an ECO stage, the
+hand-off views with their read-backs, and CI. The misses of run 09 are closed: static IR drop (the layer breakdown of
+runs/11-grid-m7-m8.rst led to M8 straps at 10.8 um for each net and M9 straps twice as wide), core clock skew (SRAM
+clock taps balanced to the registers' mean), rx insertion (each lane fenced into a band beside its pins) and the ten
+slew pins (delay cells at the chain heads in place of weak port buffers). signoff/pending is empty.
 
-Open, with their figures in signoff/pending: static IR drop, core clock skew at the SRAM clock pins, rx2
-insertion delay, and the ten slew pins. The slew pins lie behind the scan inputs' port buffers, which the ECO
-stage turned into weak hold buffers; an ECO round aiming 10% inside the slew limit, checked with
-`signoff run --only electrical,slack,routing`, left the same ten pins. Two mutants survive
-(runs/ and tb/README.rst name them). Global route spends part of the router's 25% reserve at macro edges; the
-detailed router finishes clean there (runs 07 to 09). `make signoff` rebuilds everything from a clean checkout and
-runs the sign-off command and the project's own checks; in this form it has not been run end to end, but each of
-its steps has (runs 07 to 09).
+Open: mutant 93 (the packer's tail flush) survives the testbench and was not proved equivalent; tb/README.rst,
+section Mutation survivors, gives the case that would kill it and the proof attempts. rx7's latest register is
+6.9 ps inside its 200 ps limit, the smallest margin of the clock trees. Hold is +7.5 ps at its worst (shift mode, FF).
+The latency sweep runs inside the skew_align run, because the sign-off command allows twelve bench runs.
 
 ## Layout of the repository
 
@@ -60,14 +65,14 @@ its steps has (runs 07 to 09).
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/lib holds the SRAM, clock gate, clock mux and synchronizer wrappers |
 | tb/ | top-level testbench, link partner, reference model, scan shift bench |
-| doc/ | specification, interface, design review, integration notes, PIPE pin order |
+| doc/ | specification, interface, design review, integration notes, PIPE pin order, release note |
 | flow/ | constraints by mode and one layout script per stage |
 | tools/ | the make includes and scripts that name the tools, with their versions (tools/README.rst) |
-| scripts/ | the project's own checks and scripts (Gray bus and clock tree reports, floorplan check, SLVT share, bump points) |
+| scripts/ | the project's own checks and scripts (Gray bus and clock tree reports, hand-off read-backs, floorplan check, SLVT share, bump points, IR breakdown) |
 | signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
 | model/ | protocol models in Murphi (`make model`, outside CI; needs Debian's rumur) |
-| tests/cases/ | cases from the protocol models |
-| runs/ | run table (runs.csv), sign-off figures (signoff.csv) and run records |
+| tests/cases/ | cases from the protocol models, inputs for the self-tests of the own checks |
+| runs/ | run table (runs.csv), sign-off figures (signoff.csv), run records, layout pictures and report excerpts |
 
 ## Building and testing
 
@@ -79,4 +84,5 @@ installed `signoff` command, which alone signs the design off. `build/` may be a
     make handoff           # netlist, SPEF, LEF, Liberty at SS and FF, SDC for both modes
     make signoff           # everything from a clean build, then the sign-off command and the own checks
 
-`bash .ci/run` installs what it needs and runs `make ci`.
+`bash .ci/run` installs what it needs and runs `make ci`. On a clean clone of commit a2fd049 it passed in about 13
+minutes.

@@ -84,5 +84,5 @@ installed `signoff` command, which alone signs the design off. `build/` may be a
     make handoff           # netlist, SPEF, LEF, Liberty at SS and FF, SDC for both modes
     make signoff           # everything from a clean build, then the sign-off command and the own checks
 
-`bash .ci/run` installs what it needs and runs `make ci`. On a clean clone of commit a2fd049 it passed in about 13
+`bash .ci/run` installs what it needs and runs `make ci`. On a clean clone of commit 1e500c1 it passed in about 13
 minutes.

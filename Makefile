@@ -20,6 +20,7 @@ bench:
 
 include $(wildcard tools/*.mk)
 include $(wildcard model/*.mk)
+include $(wildcard tests/formal/*.mk)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff
@@ -27,10 +28,10 @@ clean:
 # continuous integration: each step has its own output folder
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-signoff ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-formal
 
 ci:
-	scripts/ci_steps.sh ci-signoff ci-place ci-equiv ci-early ci-floorplan
+	scripts/ci_steps.sh ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-formal
 
 ci-signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
@@ -43,6 +44,8 @@ ci-early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/layout/7_placed.def --out $(BUILD)/signoff/ci_early
 
 ci-floorplan: check-floorplan
+
+ci-formal: formal
 
 # bump feed points for the IR-drop analysis, from the supply grid
 .PHONY: power-sources

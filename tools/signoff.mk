@@ -38,7 +38,7 @@ signoff:
 	    $(MAKE) --no-print-directory signoff-summary; exit $$status
 
 signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
-        handoff-readback handoff-readback-selftest
+        handoff-readback handoff-readback-selftest formal-proofs formal-selftest
 
 signoff-run: $(RESULTS_DIR)/final.gds
 	@mkdir -p $(REPORT_DIR)
@@ -48,15 +48,16 @@ signoff-run: $(RESULTS_DIR)/final.gds
 # One line a check, from the reports of the last run
 SUMMARY_REPORTS = $(REPORT_DIR)/signoff.log $(REPORT_DIR)/gray_bus.rpt \
     $(addprefix $(READBACK_DIR)/,lef.log gds.log liberty_ss.log liberty_ff.log sdc_func.log sdc_shift.log) \
-    $(foreach run,$(CLOCK_TREE_RUNS),$(REPORT_DIR)/clock_tree_$(run).rpt) $(SCAN_DIR)/scan_shift.log
+    $(foreach run,$(CLOCK_TREE_RUNS),$(REPORT_DIR)/clock_tree_$(run).rpt) $(SCAN_DIR)/scan_shift.log \
+    $(FORMAL_DIR)/proofs/formal.log $(FORMAL_DIR)/selftest/formal.log
 
 signoff-summary:
 	@for report in $(SUMMARY_REPORTS); do \
 	    verdict="not run"; \
 	    if [ -f $$report ]; then \
-	        verdict="$$(grep -E '^(SIGNOFF|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK) ' $$report | tail -n 1)"; \
+	        verdict="$$(grep -E '^(SIGNOFF|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)) ' $$report | tail -n 1)"; \
 	    fi; \
-	    printf '%-28s %s\n' "$$(basename $$report)" "$${verdict:-no verdict}"; \
+	    printf '%-36s %s\n' "$$(basename $$(dirname $$report))/$$(basename $$report)" "$${verdict:-no verdict}"; \
 	done
 
 # Gray buses and buffer words at SS

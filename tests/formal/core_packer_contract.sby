@@ -1,5 +1,5 @@
 # The transaction core's sources keep to the packer's append contract, proved
-# from any state of the core: every input free, memories boxed.
+# from any power-up once a reset has been seen: every input free, memories boxed.
 [options]
 mode prove
 

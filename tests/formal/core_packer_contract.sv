@@ -1,6 +1,7 @@
 // The transaction core's sources keep to the transmit packer's append
-// contract (tests/cases/packer_contract.sv), with every input of the core
-// free and its memories left as black boxes whose outputs are free:
+// contract (tests/cases/packer_contract.sv) once a reset has been seen, from
+// any power-up, with every input of the core free and its memories left as
+// black boxes whose outputs are free:
 //   - an intake chunk is either the two request slots in a cycle of
 //     intake_grant, or an eight-slot beat while room_now;
 //   - a replay chunk is two or eight slots long, and comes while room_now.

@@ -2,16 +2,19 @@
 # the mutation draw), and their self-test.
 #
 #   formal-proofs    1. core_packer_contract.sby: the transaction core's sources
-#                       keep to the packer's append contract, from any state;
+#                       keep to the packer's append contract, from any power-up
+#                       once a reset has been seen;
 #                    2. packer_mutant_miter.sby: behind that contract, the packer
-#                       and mutant 93 agree at every output after a reset.
+#                       and mutant 93 agree at every output after a reset, each
+#                       from a power-up of its own.
 #                    Together: mutant 93 is equivalent inside the core.
 #   formal-selftest  each proof on a bad input must end in a counterexample:
-#                    a mutant that does show (the tail flush without the cut
-#                    flag), one that shows at an output first (room_now at
-#                    eight slots taken for a full window), mutant 93 behind a contract with the gating of the
-#                    intake's chunks taken out, and the core with a packer that
-#                    grants the replay unit with up to 12 slots in the window.
+#                    a mutant that shows (the tail flush without the cut flag),
+#                    one that shows at room_now first (room at seven slots in
+#                    place of eight), mutant 93 behind a contract without the
+#                    gating of the intake's chunks, and the core with a packer
+#                    that grants the replay unit with up to 12 slots in the
+#                    window.
 #
 # A proof passes only where SymbiYosys ends with DONE (PASS); a self-test case
 # passes only where it ends with DONE (FAIL), that is with a counterexample.

@@ -1,9 +1,11 @@
 // Equivalence of the transmit packer and a mutant of it, both behind sources
 // that keep to the packer's append contract (tests/cases/packer_contract.sv).
 // The mutant, packer_contract_mutant around transmit_packer_mutant, is made
-// from the RTL by the make target that runs this check. Both are held in one
-// and the same state, which is otherwise free, until a reset is seen; from
-// then on every output must agree in every cycle.
+// from the RTL by the make target that runs this check. The two power up each
+// in a state of its own; once a reset has been seen, every output must agree
+// in every cycle, the flit whenever it is valid. The clock input is held low
+// in every step of the checker, which opens each clock gate's latch before
+// the clock edge, as the gate does in the real clock's low phase.
 module packer_mutant_miter (
     input  logic         clk,
     input  logic         rst,
@@ -101,30 +103,15 @@ module packer_mutant_miter (
         .credit_taken      (mutant_credit_taken)
     );
 
-    // One state for both until the reset: every register and clock gate
-    // latch. The packer is disabled and no chunk comes until then, so that
-    // the two do not part on what they write while in reset; which state
-    // that leaves in the registers without a reset is free in any case.
     always_comb begin
-        if (!reset_seen) begin
-            assume (!enable && !intake_chunk_valid && !replay_chunk_valid);
-            assume (u_original.u_packer.count_q == u_mutant.u_packer.count_q);
-            assume (u_original.u_packer.idle_q == u_mutant.u_packer.idle_q);
-            assume (u_original.u_packer.split_q == u_mutant.u_packer.split_q);
-            assume (u_original.u_packer.emitted_q == u_mutant.u_packer.emitted_q);
-            assume (u_original.u_packer.output_valid_q == u_mutant.u_packer.output_valid_q);
-            assume (u_original.u_packer.tx_flit == u_mutant.u_packer.tx_flit);
-            assume (u_original.u_packer.u_window_gate.u_icg.enable_q == u_mutant.u_packer.u_window_gate.u_icg.enable_q);
-            assume (u_original.u_packer.u_output_gate.u_icg.enable_q == u_mutant.u_packer.u_output_gate.u_icg.enable_q);
-            for (int j = 0; j < 16; j++) begin
-                assume (u_original.u_packer.window_q[j] == u_mutant.u_packer.window_q[j]);
-            end
-        end
+        assume (!clk);
     end
 
-    // The outputs agree (the claim). The states agree, and the original never
-    // holds the flag of a cut message with an empty window nor more than 16
-    // slots; these make the claim provable one step at a time.
+    // The outputs agree (the claim). The control registers agree, so do the
+    // window slots below the fill level and the flit register while it holds
+    // a flit, and the original never holds the flag of a cut message with an
+    // empty window nor more than 16 slots; these make the claim provable one
+    // step at a time.
     always_comb begin
         if (reset_seen) begin
             assert (u_original.u_packer.count_q == u_mutant.u_packer.count_q);
@@ -132,16 +119,20 @@ module packer_mutant_miter (
             assert (u_original.u_packer.split_q == u_mutant.u_packer.split_q);
             assert (u_original.u_packer.emitted_q == u_mutant.u_packer.emitted_q);
             assert (u_original.u_packer.output_valid_q == u_mutant.u_packer.output_valid_q);
-            assert (u_original.u_packer.tx_flit == u_mutant.u_packer.tx_flit);
-            assert (u_original.u_packer.u_window_gate.u_icg.enable_q == u_mutant.u_packer.u_window_gate.u_icg.enable_q);
-            assert (u_original.u_packer.u_output_gate.u_icg.enable_q == u_mutant.u_packer.u_output_gate.u_icg.enable_q);
+            if (u_original.u_packer.output_valid_q) begin
+                assert (u_original.u_packer.tx_flit == u_mutant.u_packer.tx_flit);
+            end
             for (int j = 0; j < 16; j++) begin
-                assert (u_original.u_packer.window_q[j] == u_mutant.u_packer.window_q[j]);
+                if (5'(j) < u_original.u_packer.count_q) begin
+                    assert (u_original.u_packer.window_q[j] == u_mutant.u_packer.window_q[j]);
+                end
             end
             assert (!(u_original.u_packer.split_q && (u_original.u_packer.count_q == 5'd0)));
             assert (u_original.u_packer.count_q <= 5'd16);
             assert (original_flit_valid == mutant_flit_valid);
-            assert (original_flit == mutant_flit);
+            if (original_flit_valid) begin
+                assert (original_flit == mutant_flit);
+            end
             assert (original_intake_grant == mutant_intake_grant);
             assert (original_room_now == mutant_room_now);
             assert (original_replay_grant == mutant_replay_grant);

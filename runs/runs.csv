@@ -19,3 +19,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 15-lane-roots,2e80d16,eco,35.6,0,8.4,183,0,15443
 16-closing-attempt,08459b4,signoff,50.6,0,7.5,183,0,15443
 17-closing-run,9b49ff2,signoff,50.6,0,7.5,183,0,15443
+18-mutant-93-proof,658ed55,signoff,50.6,0,7.5,183,0,15443

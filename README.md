@@ -15,12 +15,17 @@ transmit domain above them. runs/17-routed.png shows the routed layout.*
 **Signed off.** The closing run (run 17: `make signoff` on a fresh clone of commit 9b49ff2 with an empty build folder)
 ended `SIGNOFF PASS link_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every
 one of the project's own checks passed in the same run. signoff/pending is empty. `signoff run --release` on the same
-clone and build also ended SIGNOFF PASS (29 passed). doc/release.rst is the release note for release 1.0. One item of
-the project's own stays open: a surviving mutant (see Closed and open).
+clone and build also ended SIGNOFF PASS (29 passed). doc/release.rst is the release note for release 1.0. Run 18
+(`make signoff` on a fresh clone of commit 658ed55, the same layout) added the formal proofs that the one mutant the
+benches leave alive, mutant 93, is equivalent inside the core. It ended `SIGNOFF PASS link_tracker: 27 passed`, with
+the lock not compared there (the clone had no copy of the locked limits beside it), and every own check passed.
+`signoff run --release` on the same clone and build, the lock included, ended `SIGNOFF PASS link_tracker: 29 passed`
+(runs/18-mutant-93-proof.rst).
 
 ## Targets and results
 
-Figures from run 17, the closing `make signoff` from a clean clone of commit 9b49ff2 (runs/17-closing-run.rst). The
+Figures from run 17, the closing `make signoff` from a clean clone of commit 9b49ff2 (runs/17-closing-run.rst); run 18
+built the same layout and recorded the same figures. The
 SRAM views are typical-only, so every figure that rests on them (timing through the SRAMs, power, IR drop) is an
 estimate.
 
@@ -42,22 +47,27 @@ estimate.
 | 32 scan chains of at most 500 flops | 32 chains of 491 to 492 flops; the shift simulation of the final netlist passes | met |
 | about 50,000 instances | 49,860 at ENTRIES = 124 after synthesis (run 01); 52,652 in the sign-off netlist count | met |
 | DRC, LVS, routing, equivalence, crossings, gate simulation, coverage, mutants | pass in sign-off | met |
-| every mutant killed or shown equivalent | 49 of 50 caught; mutant 93 (the packer's tail flush) survives and was not proved equivalent (tb/README.rst) | open |
+| every mutant killed or shown equivalent | 49 of 50 caught; mutant 93 (the packer's tail flush) proved equivalent inside the core by two formal proofs, run 18 (tb/README.rst) | met |
 
 ## Closed and open
 
 Closed: the RTL (frozen since commit 086a06d; no run since has called for an RTL change), the testbench with its
 reference model and link partner (twelve runs, coverage 97.2% of lines and 94.4% of branches, 49 of 50 mutants
-caught), the protocol models, constraints for both modes, the flow from synthesis to GDS with an ECO stage, the
-hand-off views with their read-backs, and CI. The misses of run 09 are closed: static IR drop (the layer breakdown of
+caught, and the 50th, mutant 93, proved equivalent inside the core), the protocol models, constraints for both
+modes, the flow from synthesis to GDS with an ECO stage, the hand-off views with their read-backs, and CI. The misses of run 09 are closed: static IR drop (the layer breakdown of
 runs/11-grid-m7-m8.rst led to M8 straps at 10.8 um for each net and M9 straps twice as wide), core clock skew (SRAM
 clock taps balanced to the registers' mean), rx insertion (each lane fenced into a band beside its pins) and the ten
 slew pins (delay cells at the chain heads in place of weak port buffers). signoff/pending is empty.
 
-Open: mutant 93 (the packer's tail flush) survives the testbench and was not proved equivalent; tb/README.rst,
-section Mutation survivors, gives the case that would kill it and the proof attempts. rx7's latest register is
-6.9 ps inside its 200 ps limit, the smallest margin of the clock trees. Hold is +7.5 ps at its worst (shift mode, FF).
-The latency sweep runs inside the skew_align run, because the sign-off command allows twelve bench runs.
+Mutant 93 (the packer's tail flush with its empty-window term stuck at 1) survives every bench run. The equivalence
+checker gave no answer on it in five attempts; two proofs with SymbiYosys and ABC's pdr (`make formal`, tests/formal/,
+part of `make signoff` and `make ci`) show that the core's sources keep to the packer's append contract and that
+behind that contract the mutant agrees with the packer at every port after a reset. The proofs say nothing of the
+flit while its valid is low, and the sign-off command's mutants check, which runs only the benches, still counts it
+as a survivor. tb/README.rst, section Mutation survivors, has the details and the self-test's counterexamples.
+
+Open: no item is open. Margins to watch: rx7's latest register is 6.9 ps inside its 200 ps limit, the smallest margin
+of the clock trees. Hold is +7.5 ps at its worst (shift mode, FF). The latency sweep runs inside the skew_align run, because the sign-off command allows twelve bench runs.
 
 ## Layout of the repository
 
@@ -71,18 +81,19 @@ The latency sweep runs inside the skew_align run, because the sign-off command a
 | scripts/ | the project's own checks and scripts (Gray bus and clock tree reports, hand-off read-backs, floorplan check, SLVT share, bump points, IR breakdown) |
 | signoff/ | the sign-off configuration, the specification's locked limits and the pending list |
 | model/ | protocol models in Murphi (`make model`, outside CI; needs Debian's rumur) |
-| tests/cases/ | cases from the protocol models, inputs for the self-tests of the own checks |
+| tests/cases/ | cases from the protocol models, inputs for the self-tests of the own checks, the packer's append contract |
+| tests/formal/ | formal proofs for mutant 93 and their self-test (`make formal`) |
 | runs/ | run table (runs.csv), sign-off figures (signoff.csv), run records, layout pictures and report excerpts |
 
 ## Building and testing
 
-The tools are those named in tools/README.rst, with OpenROAD, OpenSTA, Verilator, Yosys and KLayout, and the
+The tools are those named in tools/README.rst, with OpenROAD, OpenSTA, Verilator, Yosys, SymbiYosys and KLayout, and the
 installed `signoff` command, which alone signs the design off. `build/` may be a link to a cache folder.
 
-    make ci                # the test command: bench, coverage and mutants; placement; equivalence; early sign-off; floorplan check
+    make ci                # the test command: bench, coverage and mutants; placement; equivalence; early sign-off; floorplan check; formal proofs
     make gds               # synthesis, floorplan, placement, clock trees, routing, ECO and GDS
     make handoff           # netlist, SPEF, LEF, Liberty at SS and FF, SDC for both modes
     make signoff           # everything from a clean build, then the sign-off command and the own checks
 
-`bash .ci/run` installs what it needs and runs `make ci`. On a clean clone of commit 1e500c1 it passed in about 13
-minutes.
+`bash .ci/run` installs what it needs and runs `make ci`. On a clean clone of commit 5eff31d, with an empty HOME, it
+passed all six steps in about 17 minutes, beside another sign-off run.

@@ -516,6 +516,39 @@ All three wrappers register their read data, which is valid in the cycle after
 the read enable (for replay_store, after an enable with write low). A read of
 the address that is being written in the same cycle returns the old word.
 
+Every macro port has a clock gate of its own (clock_gate, placed beside the
+macro's clock pin), so that an idle port sees no clock edge. The gates follow
+the port's access as below. The macro's own enable pins keep the same signals,
+so the macro would also ignore an edge with its enable low.
+
+.. list-table:: SRAM port clock gates
+   :header-rows: 1
+
+   * - Macro pin
+     - Gate enable
+     - Gates
+   * - fakeregfile_128x64 wclk
+     - write enable and not scan_en
+     - 6
+   * - fakeregfile_128x64 rclk
+     - read enable and not scan_en
+     - 6
+   * - fakeram_256x128 clk
+     - enable (read or write) and not scan_en
+     - 2
+
+The read data is held while a port is idle, because the macro's output register
+takes no edge. It stays valid from the cycle after a read until the next read
+of the same port. The gate's latch is open while the clock is low, so an enable
+raised in one cycle gives an edge at the next rising edge. The enable therefore
+has to settle a setup time before the rising edge at the gate, which sees the
+clock about one gate delay (20 to 30 ps) before the macro does. The test enable
+of these gates is tied low and scan_en closes them, so no SRAM port is clocked
+while the chains shift and the contents survive a scan load. In capture
+(scan_mode high, scan_en low) the ports run on scan_clk under their functional
+enables. These gates keep the reset convention of the other gates trivially,
+because the SRAMs have no reset.
+
 Both macros are placeholders of the kit, with typical-corner Liberty only.
 Their figures are estimates. The read access is 218 ps and the setup 50 ps,
 which with the 10% derate that we apply to every path through them become 240
@@ -800,7 +833,10 @@ The cell counts and so the outline are estimates until the first synthesis.
 
 The floorplan derives the die from the netlist's cell and SRAM area at 53%,
 with a margin of four rows around the core, so the same rule sets the outline
-after every synthesis. The positions in the figure are in um and approximate.
+after every synthesis. When the synthesized area shrinks (release 1.1 removes
+the gated banks' muxes), the die shrinks with it, and 24,700 um2 stays the
+ceiling. The macros, bands and pins are placed from the core's edges, and the
+bump array keeps its pitch, so only the number of bumps follows the outline. The positions in the figure are in um and approximate.
 
 .. code-block:: text
 
@@ -1013,11 +1049,91 @@ is watched from the first tree.
 
 Clock gates (clock_gate, an ICG) cover the CAM entries, the elastic-buffer
 entries, the deskew buffers, the FIFO entries and the wide pipeline registers.
-Their test enable is scan_en, which lets every gated register shift in shift
-mode.
+Every other bank of four bits or more that loads under one enable also has a
+gate in place of a feedback mux per bit:
+
+.. list-table:: Register banks gated by their load enable
+   :header-rows: 1
+
+   * - Bank
+     - Bits
+     - Clock
+     - Loads when
+   * - u_transmit_framer.data_q
+     - 256
+     - tx_clk
+     - no gap cycle (64 of every 65 cycles)
+   * - u_transmit_fifo.read_flit_q
+     - 256
+     - tx_clk
+     - a flit is read from the FIFO
+   * - u_deskew_framer.rx_flit_q
+     - 256
+     - core_clk
+     - a flit is emitted
+   * - g_lane[n].u_elastic_reader.read_word_q
+     - 8 x 36
+     - core_clk
+     - a word is read from the lane's buffer
+   * - transaction table, each entry's slot_q
+     - 124 x 6
+     - core_clk
+     - read data for the entry is accepted into a staging slot
+   * - transaction table, each entry's retry_count_q
+     - 124 x 4
+     - core_clk
+     - the entry is allocated, or a retry below the limit arrives
+
+A bank whose enables differ bit by bit, or that is narrower than four bits,
+keeps its muxes, because a gate (0.26 um2) costs about as much as three of them.
+A gate's enable covers every condition that loads its bank, a synchronous reset
+or clear included, so a gate is open while its bank is reset. The test enable
+of every register gate is scan_en, which lets each gated register shift in
+shift mode.
+
+The SRAM port gates (see Memories) are taps of the core tree. Each drives one
+macro clock pin, and those pins count toward the core tree's limits as register
+pins do (insertion at most 350 ps, skew at most 80 ps).
 
 LVT is the base cell flavor. SLVT cells are allowed where timing needs them, up
 to 28% of all cells.
+
+Power
+-----
+
+The block's power is judged at the typical corner in the functional mode, with
+the activity of the sustained workload (the testbench's workload run on the
+final netlist). The budget is 55 mW, SRAMs included. In release 1.0 the block
+drew 65.3 mW, and 51.3 mW of that was in the SRAMs. The macros' typical-only
+views charge about 1.35 pJ on every edge of each clock pin whether the port is
+accessed or not, which came to 31.3 mW for the 14 clock pins, and the IR-drop
+analysis adds its own fixed figure of 20 mW for the eight macros.
+
+.. list-table:: Where the power goes, and what release 1.1 changes
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Change
+   * - SRAM clock pins (views)
+     - 31.3 mW
+     - a pin toggles only in cycles with an access, about 15% of cycles in the workload
+   * - SRAMs, fixed figure
+     - 20.0 mW
+     - none
+   * - flops and clock gates
+     - 6.7 mW
+     - about 2,300 more flops behind a gate
+   * - clock trees
+     - 4.0 mW
+     - fewer clock pins toggling behind the gates
+   * - logic and leakage
+     - 4.5 mW
+     - about 2,300 feedback muxes and most hold cells removed
+
+The saving on the SRAM clock pins is an estimate, because it rests on views
+that have only a typical corner and charge every clock edge alike. Scan shift
+power is not budgeted. The SRAM ports are not clocked while shifting.
 
 Power grid and IR drop
 ----------------------
@@ -1100,6 +1216,18 @@ shift on scan_clk at 100 MHz, with 5 ns input and output budgets in shift mode.
 A lockup latch is placed wherever a chain passes from one clock tree to
 another, because in shift mode the ten trees all carry scan_clk but with
 different insertion delays. No chain ends on the first stage of a synchronizer.
+
+Once the trees are built, the chains are ordered again after the tree. A hop's
+hold check in shift mode sees the part of the tree that the two flops do not
+share, with 5% OCV on it and 8 ps of uncertainty. Between two branches of a 270
+to 300 ps tree that costs several hold cells a hop. Within each domain the
+flops are therefore taken leaf net by leaf net, in the order of a walk through
+the tree that finishes each branch before the next, so that consecutive flops
+share a leaf net wherever they can. A hop between two leaf nets whose common
+point lies high in the tree gets a lockup latch, clocked by the launching
+flop's clock and placed beside it, which moves the bit on the falling edge and
+gives the hop half a shift period of hold. The chains keep their heads' delay
+cells and their lengths. The aim is at most 2,500 hold cells over both modes.
 
 In shift mode scan_clk reaches the core tree's mux last, over about 130 um of
 wire from the south edge, and the core tree is the longest, so the lane and tx
@@ -1241,6 +1369,9 @@ Figures still to be confirmed
    * - state without a reset cleared within 12 cycles, gates of registers with a reset open in reset
      - the reset length derivation
      - the RTL and the four-state simulation
+   * - power saved by the SRAM port gates
+     - the macros' typical-only views, which charge every clock edge alike
+     - an estimate until the macros have views of every corner
    * - IR drop split
      - the SRAM powers of the specification, standard-cell power still unknown
      - the power grid analysis with the workload's activity

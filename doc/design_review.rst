@@ -223,3 +223,108 @@ the block's registers, which leaves the fabric outputs more than that. The
 core tree from a pin on the north edge came out at 340 to 355 ps against its
 350 ps limit, too close to count either way, so it stays a risk until the
 first tree. These are estimates from the review, not results of a run.
+
+Release 1.1 review
+------------------
+
+Release 1.1 gates the SRAM port clocks and the widest enabled register banks,
+orders the scan chains after the clock tree and lets the outline follow the
+synthesized area. Before the RTL was changed, the new text of the clocking and
+power sections was given to a reviewer who had no part in it, with four cases
+to work through against the release 1.0 RTL, constraints and testbench: an
+SRAM read in the first cycle after its clock is enabled, a retry that reads
+the replay store while a write is pending, a reset of one domain with a gate
+closed, and scan shift through every gated register. The review ran short
+simulations of the release 1.0 RTL with the banks held open and one
+SymbiYosys proof. Its findings, and the changes they led to, are below.
+
+.. list-table:: Findings of the release 1.1 review
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R16
+     - No bench can see a gate's enable held high. With the macros' own
+       enables kept, an SRAM gate stuck open behaves as release 1.0, and the
+       benches hold scan_en at 0. With read_word_q, rx_flit_q and the framer's
+       data_q loaded in every cycle, all twelve bench runs passed. A mutant
+       drawn on such an enable survives.
+     - medium
+     - One net drives each SRAM gate's enable and the macro's enable pin, so a
+       fault there is a wrong access. The framer's data_q loads in every cycle
+       and has no enable left to fault. The read_word_q and rx_flit_q gates
+       save power only, and the specification (Clock trees) gives the reason
+       that no output can see them.
+     - the sign-off mutants check of the closing run; the SRAM clock power in
+       its power figures
+   * - R17
+     - A smaller die moves every pin. At 190.78 x 127.17 um the lane bands,
+       which are sized from the die height, move pipe_rx3_clk from 28.140 um
+       to about 27.91 um, and the fabric pins move with the east edge, so the
+       LEF no longer matches *PIPE pin order* or the die size and bump rows of
+       the integration notes.
+     - medium
+     - *PIPE pin order* and the integration notes are issued again with the
+       outline of each release (Floorplan).
+     - ``make pin-order`` and the hand-off read-backs of the closing run
+   * - R18
+     - The SRAM port gates' test enables are tied low, so a structural check
+       that every clock gate's test enable follows scan_en fails on all 14.
+     - medium
+     - The specification (Scan) names the SRAM port gates as the one class
+       with a tied test enable. The check accepts exactly the gates whose
+       output drives one macro clock pin and holds every other gate to
+       scan_en.
+     - ``make scan-proof`` and its self-test
+   * - R19
+     - The power table added up to 66.5 mW against the 65.3 mW stated, counted
+       leakage twice, and gave 31.3 mW for the SRAM clock pins, where 14 pins
+       at 1.345 pJ an edge and 800 MHz give 30.1 mW.
+     - low
+     - The table follows the sign-off power check's groups, with leakage
+       inside them, and the text says that the views and the fixed figure both
+       count the SRAMs.
+     - the power figures in the closing run's record
+   * - R20
+     - Ordering the chains cannot reach 2,500 hold cells on its own. Of the
+       12,697 hold cells of release 1.0, 7,478 fed only scan inputs, and the
+       rest sit on paths from input ports (2,808) and on functional paths.
+     - low
+     - The specification (Scan) says which hold cells the order removes and
+       which paths keep the rest. The aim stays.
+     - the hold cells by pass and endpoint in the closing run's record
+   * - R21
+     - replay_store's read data is not held until the next read. A read of
+       {5,0} followed by a write of {9,1} shows the old word at {9,1} in the
+       cycle after the write, because the macro loads its output on every
+       enabled cycle.
+     - low
+     - The text says the data holds until the next access, and that no unit
+       uses it later than the cycle after its own read.
+     - a statement of the specification, run by no test
+   * - R22
+     - The rule "every bank of four bits or more under one enable" did not
+       match the table, which left out select_id_q, current_id_q, the
+       replay unit's and intake's id_q and the decoder's order_value, among
+       others. The cost given for a gate was three muxes, where the
+       synthesized mux (AO32x1, 0.117 um2) makes it about two.
+     - low
+     - The table is the rule, and the text says why the other banks stay.
+     - a statement of the specification
+
+The four cases hold. A header or staging read in the first cycle after its
+gate opens gets its edge, because the gate's latch is open while the clock is
+low, and the worst setup slack to an SRAM enable in release 1.0 was 140 ps,
+more than the gate's earlier clock costs. A replay read never meets an intake
+write: SymbiYosys proved that payload_write and replay_busy are never high
+together (28 s), and a packer without that interlock fails in 51 steps. After
+a reset of any domain every new gate's enable is low from the first reset
+edge, none of the gated banks has a reset, and no unit uses SRAM read data
+across a reset. In shift mode the register gates pass the clock through their
+test enable, the SRAM gates stay closed, and the shift simulation of the final
+netlist follows every chain through lockup latches. Capture (scan_mode high,
+scan_en low) is neither timed nor simulated.

@@ -518,8 +518,9 @@ the address that is being written in the same cycle returns the old word.
 
 Every macro port has a clock gate of its own (clock_gate, placed beside the
 macro's clock pin), so that an idle port sees no clock edge. The gates follow
-the port's access as below. The macro's own enable pins keep the same signals,
-so the macro would also ignore an edge with its enable low.
+the port's access as below. One net drives both the gate's enable and the
+macro's own enable pin, so a fault on it shows as a missed or spurious access
+and not only as power.
 
 .. list-table:: SRAM port clock gates
    :header-rows: 1
@@ -538,8 +539,10 @@ so the macro would also ignore an edge with its enable low.
      - 2
 
 The read data is held while a port is idle, because the macro's output register
-takes no edge. It stays valid from the cycle after a read until the next read
-of the same port. The gate's latch is open while the clock is low, so an enable
+takes no edge. It stays valid from the cycle after a read until the next access
+of the same port (for replay_store a write also loads the old word at the
+written address). No unit uses read data later than the cycle after its own
+read, so the hold is not relied on. The gate's latch is open while the clock is low, so an enable
 raised in one cycle gives an edge at the next rising edge. The enable therefore
 has to settle a setup time before the rising edge at the gate, which sees the
 clock about one gate delay (20 to 30 ps) before the macro does. The test enable
@@ -836,7 +839,10 @@ with a margin of four rows around the core, so the same rule sets the outline
 after every synthesis. When the synthesized area shrinks (release 1.1 removes
 the gated banks' muxes), the die shrinks with it, and 24,700 um2 stays the
 ceiling. The macros, bands and pins are placed from the core's edges, and the
-bump array keeps its pitch, so only the number of bumps follows the outline. The positions in the figure are in um and approximate.
+bump array keeps its pitch, so the number of bumps follows the outline. The
+lane bands, and with them the PIPE pins, are sized from the die height, so
+every pin moves with the outline, and *PIPE pin order* and the integration
+notes are issued again with each release. The positions in the figure are in um and approximate.
 
 .. code-block:: text
 
@@ -1049,8 +1055,8 @@ is watched from the first tree.
 
 Clock gates (clock_gate, an ICG) cover the CAM entries, the elastic-buffer
 entries, the deskew buffers, the FIFO entries and the wide pipeline registers.
-Every other bank of four bits or more that loads under one enable also has a
-gate in place of a feedback mux per bit:
+The banks below also have a gate in place of a feedback mux (AO32x1, 0.117 um2)
+per bit, and these are the only ones added in release 1.1:
 
 .. list-table:: Register banks gated by their load enable
    :header-rows: 1
@@ -1059,10 +1065,6 @@ gate in place of a feedback mux per bit:
      - Bits
      - Clock
      - Loads when
-   * - u_transmit_framer.data_q
-     - 256
-     - tx_clk
-     - no gap cycle (64 of every 65 cycles)
    * - u_transmit_fifo.read_flit_q
      - 256
      - tx_clk
@@ -1084,12 +1086,23 @@ gate in place of a feedback mux per bit:
      - core_clk
      - the entry is allocated, or a retry below the limit arrives
 
-A bank whose enables differ bit by bit, or that is narrower than four bits,
-keeps its muxes, because a gate (0.26 um2) costs about as much as three of them.
-A gate's enable covers every condition that loads its bank, a synchronous reset
-or clear included, so a gate is open while its bank is reset. The test enable
-of every register gate is scan_en, which lets each gated register shift in
-shift mode.
+A gate (0.26 um2) costs about as much as two muxes. The other enabled banks
+have per-bit enables, as the table's flags do, sit behind a gate already, as
+the packer's window does, or are 16 bits or narrower, where a gate saves little.
+None of the listed banks has a reset or clear. A gate's enable covers every
+condition that loads its bank, so a bank with a synchronous reset would need
+the reset in its gate's enable. The test enable of every register gate is
+scan_en, which lets each gated register shift in shift mode.
+
+The transmit framer's word register (u_transmit_framer.data_q, 256 bits) gives
+up its enable instead and loads in every tx cycle. It loaded in 64 of every 65
+cycles, and the word it takes in the gap cycle is never sent, because
+pipe_tx_data_valid is low while it shows.
+
+The gates of read_word_q and rx_flit_q save power only. Each register is read
+only in the cycle after its own load (the deskew framer takes a lane word while
+read_valid is high, and the flit decoder takes rx_flit while rx_flit_valid is
+high), so a gate held open changes no output.
 
 The SRAM port gates (see Memories) are taps of the core tree. Each drives one
 macro clock pin, and those pins count toward the core tree's limits as register
@@ -1101,13 +1114,17 @@ to 28% of all cells.
 Power
 -----
 
-The block's power is judged at the typical corner in the functional mode, with
-the activity of the sustained workload (the testbench's workload run on the
-final netlist). The budget is 55 mW, SRAMs included. In release 1.0 the block
-drew 65.3 mW, and 51.3 mW of that was in the SRAMs. The macros' typical-only
-views charge about 1.35 pJ on every edge of each clock pin whether the port is
-accessed or not, which came to 31.3 mW for the 14 clock pins, and the IR-drop
-analysis adds its own fixed figure of 20 mW for the eight macros.
+The block's power is judged by the sign-off power check at the typical corner
+in the functional mode, with the activity of the sustained workload (the
+testbench's workload run on the final netlist). The budget is 55 mW, SRAMs
+included. In release 1.0 the block drew 65.3 mW, and 51.3 mW of that was in the
+SRAMs. The macros' typical-only views charge 1.345 pJ on each rise and fall of
+every clock pin whether the port is accessed or not, 30.1 mW for the 14 clock
+pins at 800 MHz, and with their leakage 31.3 mW. The check then adds the
+specification's fixed figure of 20 mW for the eight macros, the same figure as
+the IR-drop analysis uses, so the SRAMs are counted twice, once from their
+views and once from the fixed figure. Leakage (1.2 mW, 1.0 mW of it in the
+SRAMs) is inside the groups below.
 
 .. list-table:: Where the power goes, and what release 1.1 changes
    :header-rows: 1
@@ -1115,21 +1132,24 @@ analysis adds its own fixed figure of 20 mW for the eight macros.
    * - Group
      - Release 1.0
      - Change
-   * - SRAM clock pins (views)
+   * - SRAMs, from their views
      - 31.3 mW
-     - a pin toggles only in cycles with an access, about 15% of cycles in the workload
+     - a clock pin toggles only in cycles with an access, 16% of cycles in the workload
    * - SRAMs, fixed figure
      - 20.0 mW
      - none
-   * - flops and clock gates
+   * - sequential cells
      - 6.7 mW
-     - about 2,300 more flops behind a gate
+     - about 2,000 more flops behind a gate
    * - clock trees
      - 4.0 mW
      - fewer clock pins toggling behind the gates
-   * - logic and leakage
-     - 4.5 mW
-     - about 2,300 feedback muxes and most hold cells removed
+   * - combinational cells
+     - 3.3 mW
+     - about 2,300 feedback muxes and the chain hops' hold cells removed
+   * - total
+     - 65.3 mW
+     - about 40 mW expected
 
 The saving on the SRAM clock pins is an estimate, because it rests on views
 that have only a typical corner and charge every clock edge alike. Scan shift
@@ -1226,8 +1246,19 @@ the tree that finishes each branch before the next, so that consecutive flops
 share a leaf net wherever they can. A hop between two leaf nets whose common
 point lies high in the tree gets a lockup latch, clocked by the launching
 flop's clock and placed beside it, which moves the bit on the falling edge and
-gives the hop half a shift period of hold. The chains keep their heads' delay
-cells and their lengths. The aim is at most 2,500 hold cells over both modes.
+gives the hop half a shift period of hold. The chains stay 32 of at most 500
+flops and keep their heads' delay cells.
+
+The SRAM port gates are the one class of clock gate whose test enable is tied
+low. Each drives one macro clock pin, and scan_en closes it through its enable.
+
+The aim is at most 2,500 hold cells over both modes. In release 1.0, 7,500 of
+the 12,700 hold cells fed only scan inputs, which the order after the tree
+removes. The rest sit on paths from the input ports and into the SRAMs. In
+shift mode every functional input keeps its hold check against the mean
+scan_clk arrival with a minimum input delay of 0, and the 370 ps shift tree
+then needs 40 to 80 ps of delay on each such path at FF, so these paths alone
+may hold the count above the aim.
 
 In shift mode scan_clk reaches the core tree's mux last, over about 130 um of
 wire from the south edge, and the core tree is the longest, so the lane and tx

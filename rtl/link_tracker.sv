@@ -235,6 +235,7 @@ module link_tracker
         elastic_reader u_elastic_reader (
             .clk             (core_clock),
             .rst             (core_rst),
+            .scan_en         (scan_en),
             .buffer_words    (buffer_words),
             .wr_ptr_gray     (wr_ptr_gray),
             .overflow_flag   (overflow_flag),

@@ -410,6 +410,7 @@ module transaction_core #(
     // no completion is selected
     header_store u_header_store (
         .clk    (clk),
+        .scan_en(scan_en),
         .wr_en  (header_write),
         .wr_addr(header_write_id),
         .wr_data(header_write_data),
@@ -420,6 +421,7 @@ module transaction_core #(
 
     staging_store u_staging_store (
         .clk    (clk),
+        .scan_en(scan_en),
         .wr_en  (staging_write),
         .wr_addr(staging_write_address),
         .wr_data(staging_write_data),
@@ -431,6 +433,7 @@ module transaction_core #(
     // replay store: an intake write goes first
     replay_store u_replay_store (
         .clk    (clk),
+        .scan_en(scan_en),
         .enable (payload_write | payload_read),
         .write  (payload_write),
         .addr   (payload_write ? payload_write_address : payload_read_address),

@@ -244,14 +244,34 @@ module transaction_table #(
             end
         end
 
-        // status, retry count and slot number, meaningful only with their flags
-        always_ff @(posedge clk) begin
-            if (allocate) begin
-                retry_count_q <= 4'd0;
-            end else if (take_retry && !limit_reached) begin
-                retry_count_q <= retry_count_q + 4'd1;
-            end
+        // retry count and slot number, each behind a gate of its own
+        logic retry_clk;
+        logic slot_clk;
 
+        clock_gate u_retry_gate (
+            .clk        (clk),
+            .enable     (allocate | (take_retry & !limit_reached)),
+            .test_enable(scan_en),
+            .gated_clk  (retry_clk)
+        );
+
+        always_ff @(posedge retry_clk) begin
+            retry_count_q <= allocate ? 4'd0 : retry_count_q + 4'd1;
+        end
+
+        clock_gate u_slot_gate (
+            .clk        (clk),
+            .enable     (data_accept && data_accept_id == 7'(i)),
+            .test_enable(scan_en),
+            .gated_clk  (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            slot_q <= data_accept_slot;
+        end
+
+        // status and error, meaningful only with their flags
+        always_ff @(posedge clk) begin
             if (flush && valid_q && !done_q) begin
                 status_q <= 2'd3;
             end else if (take_retry && limit_reached) begin
@@ -262,10 +282,6 @@ module transaction_table #(
 
             if (take_response) begin
                 error_q <= error_hit;
-            end
-
-            if (data_accept && data_accept_id == 7'(i)) begin
-                slot_q <= data_accept_slot;
             end
         end
 

@@ -197,11 +197,18 @@ module deskew_framer
     end
 
     // flit register, striping undone: stream byte k is byte k/8 of lane k%8
-    always_ff @(posedge clk) begin
-        if (emit) begin
-            for (int stream_byte = 0; stream_byte < 32; stream_byte++) begin
-                rx_flit_q[8*stream_byte +: 8] <= word_out[stream_byte % 8][8*(stream_byte / 8) +: 8];
-            end
+    logic flit_clk;
+
+    clock_gate u_flit_gate (
+        .clk        (clk),
+        .enable     (emit),
+        .test_enable(scan_en),
+        .gated_clk  (flit_clk)
+    );
+
+    always_ff @(posedge flit_clk) begin
+        for (int stream_byte = 0; stream_byte < 32; stream_byte++) begin
+            rx_flit_q[8*stream_byte +: 8] <= word_out[stream_byte % 8][8*(stream_byte / 8) +: 8];
         end
     end
 

@@ -7,6 +7,7 @@ module elastic_reader
 (
     input  logic                        clk,
     input  logic                        rst,
+    input  logic                        scan_en,
 
     // elastic buffer in the lane's domain
     input  logic [7:0][ENTRY_WIDTH-1:0] buffer_words,
@@ -79,10 +80,17 @@ module elastic_reader
     end
 
     // read register, the first core register on the buffer words
-    always_ff @(posedge clk) begin
-        if (read) begin
-            read_word_q <= buffer_words[rd_ptr_q[2:0]];
-        end
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk        (clk),
+        .enable     (read),
+        .test_enable(scan_en),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_word_q <= buffer_words[rd_ptr_q[2:0]];
     end
 
     always_ff @(posedge clk) begin

@@ -137,10 +137,17 @@ module transmit_fifo
         end
     end
 
-    always_ff @(posedge tx_clk) begin
-        if (load) begin
-            read_flit_q <= entries[rd_ptr_q[2:0]];
-        end
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk        (tx_clk),
+        .enable     (load),
+        .test_enable(scan_en),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_flit_q <= entries[rd_ptr_q[2:0]];
     end
 
     always_ff @(posedge tx_clk) begin

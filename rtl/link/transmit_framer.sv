@@ -154,10 +154,12 @@ module transmit_framer
         end
     end
 
+    // The word register loads in the gap cycle too. The word it takes there is
+    // never sent, because pipe_tx_data_valid is low in the cycle that shows it,
+    // and the block state holds through the gap, so the next load is the word
+    // that the gap held back.
     always_ff @(posedge clk) begin
-        if (~gap) begin
-            data_q <= (kind == BLOCK_DATA) ? striped : {LANES{set_word}};
-        end
+        data_q <= (kind == BLOCK_DATA) ? striped : {LANES{set_word}};
     end
 
     assign pipe_tx_data        = data_q;

@@ -74,23 +74,39 @@ repair_design
 set_case_analysis 0 [get_ports scan_clk]
 legalize
 
-# SRAM clock pins
-# The tree builder would give the SRAMs a tree of their own, clocked well before
-# the registers and costing many hold buffers. Their clock pins are taken off
-# now and joined to the register tree once it stands.
-set sram_clocks {}
+# SRAM port gates
+# Every SRAM clock pin has a clock gate of its own, enabled by the port's
+# access. The tree builder would give those gates a tree of their own, clocked
+# well before the registers and costing many hold buffers, so their clock pins
+# are taken off now and joined to the register tree once it stands.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
-            lappend sram_clocks [list $iterm [$iterm getNet]]
-            $iterm disconnect
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || $net eq "NULL"} {
+            continue
         }
+        set gate [driver_of $net]
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]] || [$net getITermCount] != 2} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+        }
+        set clock_pin [$gate findITerm CLK]
+        lappend sram_gates [list $gate $iterm [$clock_pin getNet]]
+        $clock_pin disconnect
     }
 }
-puts "SRAM clock pins taken off: [llength $sram_clocks]"
+puts "SRAM port gates taken off the clock: [llength $sram_gates]"
 
 # Trees
 # Buffers only, so that every leaf net has the polarity of its root. The short
@@ -102,21 +118,14 @@ set_cts_config -skip_nets $port_nets
 set clock_buffers [lmap size {4 6f 8 12} {set name BUFx${size}_ASAP7_75t_SL}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers -max_skew 60 -max_slew 60
 
-# SRAMs onto the register tree
-# An SRAM clock pin loads as much as fifty register pins, so each SRAM gets a
-# buffer of its own beside its pins, driven by the leaf net nearest the SRAM.
-# Hung one level higher, the SRAMs were clocked 60 ps before the registers,
-# because leaves sit at different depths of the tree.
+# SRAM gates onto the register tree
+# An SRAM clock pin loads as much as fifty register pins, so each gate is made
+# strong enough to drive it, placed in the SRAM's pin channel beside the pin
+# and hung on the leaf net nearest to it. Hung one level higher, the SRAMs were
+# clocked 60 ps before the registers, because leaves sit at different depths
+# of the tree.
 proc is_tree_buffer {inst} {
     return [string match BUFx* [[$inst getMaster] getName]]
-}
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
 }
 proc leaf_buffers {root} {
     set leaves {}
@@ -144,23 +153,18 @@ proc leaf_buffers {root} {
     return $leaves
 }
 
-set pins_of_sram [dict create]
-foreach entry $sram_clocks {
-    lassign $entry iterm old_net
-    dict lappend pins_of_sram [[$iterm getInst] getName] $entry
-}
-set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set sram_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set leaves_of [dict create]
-set sram_count 0
-dict for {name entries} $pins_of_sram {
-    lassign [lindex $entries 0] iterm old_net
+set sram_taps {}
+foreach entry $sram_gates {
+    lassign $entry gate iterm old_net
     set old_name [$old_net getName]
     if {![dict exists $leaves_of $old_name]} {
         dict set leaves_of $old_name [leaf_buffers $old_net]
     }
     set leaves [dict get $leaves_of $old_name]
     if {[llength $leaves] == 0} {
-        error "no leaf buffer under $old_name for $name"
+        error "no leaf buffer under $old_name for [$gate getName]"
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
@@ -174,26 +178,20 @@ dict for {name entries} $pins_of_sram {
     }
     set leaf_net [[$best findITerm Y] getNet]
 
-    incr sram_count
-    set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$sram_count"]
-    set net [odb::dbNet_create $block "sram_clock_$sram_count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $leaf_net
-    [$buffer findITerm Y] connect $net
-    foreach entry $entries {
-        [lindex $entry 0] connect $net
-    }
+    $gate swapMaster $sram_gate_master
+    [$gate findITerm CLK] connect $leaf_net
     # In the SRAM's pin channel, on whichever side its pins face
     set box [[$iterm getInst] getBBox]
     set offset [ord::microns_to_dbu 3.0]
     if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
-        $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+        $gate setLocation [expr {$pin_x + $offset}] $pin_y
     } else {
-        $buffer setLocation [expr {$pin_x - $offset - [$sram_buffer_master getWidth]}] $pin_y
+        $gate setLocation [expr {$pin_x - $offset - [$sram_gate_master getWidth]}] $pin_y
     }
-    $buffer setPlacementStatus PLACED
-    puts [format "%s: %d clock pins on %s, under %s at %.1f um" $name [llength $entries] [$buffer getName] \
-        [$leaf_net getName] [ord::dbu_to_microns $best_distance]]
+    $gate setPlacementStatus PLACED
+    lappend sram_taps $gate
+    puts [format "%s/%s: gate %s under %s at %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$gate getName] [$leaf_net getName] [ord::dbu_to_microns $best_distance]]
 }
 legalize
 
@@ -210,9 +208,9 @@ estimate_parasitics -placement
 # Hung on the leaf nearest its pins, an SRAM was clocked anywhere from 64 ps
 # before the registers to 42 ps after them (run 09), because the leaves near the
 # SRAMs sit at different depths and the SRAM's own buffer and wire come on top.
-# Each SRAM buffer now moves to the tree net, within 40 um, whose arrival plus
-# the buffer's own delay lands the SRAM nearest the registers' mean at SS. One
-# still early gets delay buffers in front of its own buffer.
+# Each SRAM gate now moves to the tree net, within 40 um, whose arrival plus
+# the gate's own delay lands the SRAM nearest the registers' mean at SS. One
+# still early gets delay buffers in front of its gate.
 proc clock_arrival {pin clock} {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     set head "($clock ^) r "
@@ -253,7 +251,7 @@ while {[llength $pending] > 0} {
     lappend tree_nets [list $net $driver]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [is_tree_buffer $inst] && ![string match sram_clock_* [$inst getName]]} {
+        if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
             lappend pending [[$inst findITerm Y] getNet]
         }
     }
@@ -264,9 +262,9 @@ foreach entry $tree_nets {
     dict set net_arrival [$net getName] [clock_arrival [pin_name [$driver findITerm Y]] core_clk]
 }
 
-proc sram_arrival {buffer} {
+proc sram_arrival {gate} {
     set times {}
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
             lappend times [clock_arrival [pin_name $iterm] core_clk]
         }
@@ -276,17 +274,16 @@ proc sram_arrival {buffer} {
 
 set reach [ord::microns_to_dbu 40.0]
 set sram_delays {}
-for {set index 1} {$index <= $sram_count} {incr index} {
-    set buffer [$block findInst sram_clock_buffer_$index]
-    set input [$buffer findITerm A]
-    set at_sram [sram_arrival $buffer]
+foreach gate $sram_taps {
+    set input [$gate findITerm CLK]
+    set at_sram [sram_arrival $gate]
     set own_delay [expr {$at_sram - [clock_arrival [pin_name $input] core_clk]}]
-    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign [$gate getLocation] gate_x gate_y
     set best ""
     foreach entry $tree_nets {
         lassign $entry net driver
         lassign [$driver getLocation] x y
-        if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
             continue
         }
         set error [expr {abs([dict get $net_arrival [$net getName]] + $own_delay - $register_mean)}]
@@ -301,24 +298,24 @@ for {set index 1} {$index <= $sram_count} {incr index} {
     }
     estimate_parasitics -placement
     set before $at_sram
-    set at_sram [sram_arrival $buffer]
+    set at_sram [sram_arrival $gate]
     set added 0
     while {$at_sram < $register_mean - 10.0} {
         if {$added == 16} {
-            error "sram_clock_buffer_$index still [expr {$register_mean - $at_sram}] ps early after 16 delay buffers"
+            error "[$gate getName] still [expr {$register_mean - $at_sram}] ps early after 16 delay buffers"
         }
         set delay [insert_buffer -load_pins [list [pin_name $input]] -buffer_cell BUFx2_ASAP7_75t_L \
-            -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+            -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
             -buffer_name sram_clock_delay]
         set delay [sta::sta_to_db_inst $delay]
         lappend sram_delays $delay
         set input [$delay findITerm A]
         estimate_parasitics -placement
-        set at_sram [sram_arrival $buffer]
+        set at_sram [sram_arrival $gate]
         incr added
     }
-    puts [format "sram_clock_buffer_%d on %s: %.1f ps before, %.1f ps now, %d delay buffers" $index \
-        [[[$buffer findITerm A] getNet] getName] $before $at_sram $added]
+    puts [format "%s on %s: %.1f ps before, %.1f ps now, %d delay buffers" [$gate getName] \
+        [[[$gate findITerm CLK] getNet] getName] $before $at_sram $added]
 }
 foreach delay $sram_delays {
     $delay setDoNotTouch true
@@ -328,11 +325,15 @@ estimate_parasitics -placement
 
 # Scan clock balance
 # In the shift mode every register takes scan_clk through the mux of its own
-# tree, and the core tree is longer than the lane and transmit trees. Left so,
-# the paths from the lanes into the core's synchronizers missed hold by up to
-# 290 ps at SS. Each mux whose registers see scan_clk early gets a chain of
-# buffers on its scan_clk pin, beside it, until its registers' mean arrival at
-# SS reaches that of the latest tree.
+# tree, and the core tree is longer than the transmit tree. The transmit
+# outputs keep their hold check against the mean scan_clk arrival, so the
+# transmit mux gets a chain of buffers on its scan_clk pin, beside it, until
+# its registers' mean arrival at SS reaches that of the latest tree. The lane
+# trees are left early. They drive no outputs, their chains pass into the core
+# through lockup latches, and the shift mode times no other path between the
+# lanes and the core for hold. Balanced at this stage, where scan_clk's long
+# wires are still estimated slow, they came out 250 ps after the core tree once
+# routed, and their 288 input ports took 1,000 hold cells (release 1.1).
 proc shift_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene shift_slow -digits 3 $pin]
     set head "(scan_clk ^) r "
@@ -344,8 +345,14 @@ proc shift_arrival {pin} {
 }
 
 # Mean over up to 200 of a tree's register clock pins
+# The SRAM ports' gates are closed in this mode, so their pins take no clock.
 proc shift_mean {clock} {
-    set clock_pins [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+    set clock_pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend clock_pins $pin
+        }
+    }
     set step [expr {max(1, [llength $clock_pins] / 200)}]
     set sum 0.0
     set count 0
@@ -356,19 +363,29 @@ proc shift_mean {clock} {
     return [expr {$sum / $count}]
 }
 
-set scan_clock_nets {}
-set pending [list [[$block findBTerm scan_clk] getNet]]
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend scan_clock_nets $net
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
-            lappend pending [[$inst findITerm Y] getNet]
+# scan_clk's nets up to the muxes are clock nets, estimated and routed as the
+# trees are. Estimated as signal wires, scan_clk reached the core mux 200 ps
+# later than after routing, and the balance put every lane tree 250 ps after
+# the core tree.
+proc scan_clock_nets {} {
+    set nets {}
+    set pending [list [[[ord::get_db_block] findBTerm scan_clk] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        $net setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
         }
     }
+    return $nets
 }
+set scan_clock_nets [scan_clock_nets]
+estimate_parasitics -placement
 
 proc mean_arrival {pins} {
     set sum 0.0
@@ -404,6 +421,9 @@ dict for {clock mux} $clock_muxes {
 set delay_buffers 0
 set delay_chain {}
 dict for {clock scan_pins} $mux_pins {
+    if {[string match rx* $clock]} {
+        continue
+    }
     set mux [dict get $clock_muxes $clock]
     lassign [$mux getLocation] mux_x mux_y
     set location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
@@ -433,7 +453,10 @@ dict for {clock scan_pins} $mux_pins {
 foreach buffer $delay_chain {
     set_dont_touch $buffer
 }
+scan_clock_nets
 legalize
+
+source [file dirname [info script]]/scan_order.tcl
 estimate_parasitics -placement
 
 proc report_trees {title} {
@@ -462,7 +485,7 @@ report_trees "before repair"
 # hold repair takes back.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_hold
+repair_hold cts
 legalize
 check_placement
 

@@ -23,11 +23,12 @@ proc report_state {title} {
 }
 
 # A check fails under its margin. Setup keeps 10 ps, because sign-off has read
-# routed paths a few picoseconds worse than the flow.
+# routed paths a few picoseconds worse than the flow, and hold keeps 6 ps, the
+# most by which sign-off has read hold worse than the flow.
 proc count_failures {} {
     set failures [dict create]
     dict set failures setup [expr {[sta::worst_slack -max] < 10.0}]
-    dict set failures hold [expr {[sta::worst_slack -min] < 0.0}]
+    dict set failures hold [expr {[sta::worst_slack -min] < 6.0}]
     dict set failures slew [sta::max_slew_violation_count]
     dict set failures capacitance [sta::max_capacitance_violation_count]
     dict set failures fanout [sta::max_fanout_violation_count]
@@ -52,6 +53,7 @@ set results $::env(RESULTS_DIR)
 # The fillers come out so that new and resized cells find room. Each round
 # keeps the unchanged wires, and only the nets that the repair touched are
 # routed again.
+set eco_hold_passes 0
 proc repair_round {failures} {
     set results $::env(RESULTS_DIR)
     remove_fillers
@@ -63,7 +65,7 @@ proc repair_round {failures} {
         repair_timing -setup -setup_margin 10
     }
     if {[dict get $failures hold]} {
-        repair_hold
+        repair_hold eco_[incr ::eco_hold_passes]
     }
     legalize
     check_placement

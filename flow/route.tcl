@@ -62,7 +62,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_hold
+repair_hold global_route
 legalize
 check_placement
 file delete $congestion_report

@@ -47,11 +47,30 @@ proc read_corner_libraries {} {
 # are freed for hold, where a slow cell is wanted. With buffers alone the clock
 # tree stage put in about 12,200 hold cells, most on scan inputs, and with the
 # delay cells about 10,200, which leaves more room for the routes.
-proc repair_hold {} {
+#
+# The cells that each pass puts in are listed in hold_cells_PASS.tsv, for the
+# run records. HOLD_REPAIR_OPTIONS carries the router's own options for the
+# repair, from the make include of the layout.
+proc repair_hold {pass} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] 1
+    }
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 10 {*}$::env(HOLD_REPAIR_OPTIONS)
     set_dont_use $delay_cells
+    set channel [open $::env(RESULTS_DIR)/hold_cells_$pass.tsv w]
+    puts $channel "pass\tinstance"
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} {
+            puts $channel "$pass\t[$inst getName]"
+            incr count
+        }
+    }
+    close $channel
+    puts "hold cells put in by the $pass pass: $count"
 }
 
 # Functional constraints, in a mode of their own so that the shift mode can

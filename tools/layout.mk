@@ -18,17 +18,25 @@ SHIFT_SDC    ?= flow/constraints/link_tracker_shift.sdc
 
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Hold repair pads only the ends that miss its margin. By default it also pads
+# ends that meet the margin narrowly, which put one cell on each of about
+# 1,000 scan inputs at the routing stage (release 1.1, 1,433 cells for 166
+# ends that missed).
+HOLD_REPAIR_OPTIONS ?= -hold_missed_only
+
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILES="$(SDC_FILES)" \
-             SHIFT_SDC=$(SHIFT_SDC) RESULTS_DIR=$(RESULTS_DIR) THREADS=$(THREADS)
+             SHIFT_SDC=$(SHIFT_SDC) RESULTS_DIR=$(RESULTS_DIR) THREADS=$(THREADS) \
+             HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
 
 $(RESULTS_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/stage.tcl $(NETLIST) $(SDC_FILES)
 $(RESULTS_DIR)/2_macros.odb:    flow/macros.tcl flow/stage.tcl     $(RESULTS_DIR)/1_floorplan.odb
 $(RESULTS_DIR)/3_pins.odb:      flow/pins.tcl flow/stage.tcl       $(RESULTS_DIR)/2_macros.odb
 $(RESULTS_DIR)/4_scan.odb:      flow/scan_insert.tcl flow/stage.tcl $(RESULTS_DIR)/3_pins.odb
 $(RESULTS_DIR)/5_pdn.odb:       flow/pdn.tcl flow/stage.tcl        $(RESULTS_DIR)/4_scan.odb
-$(RESULTS_DIR)/6_stitched.odb:  flow/scan_stitch.tcl flow/stage.tcl $(RESULTS_DIR)/5_pdn.odb
+$(RESULTS_DIR)/6_stitched.odb:  flow/scan_stitch.tcl flow/stage.tcl flow/scan_common.tcl $(RESULTS_DIR)/5_pdn.odb
 $(RESULTS_DIR)/7_placed.odb:    flow/place.tcl flow/stage.tcl      $(RESULTS_DIR)/6_stitched.odb $(SDC_FILES)
-$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl flow/stage.tcl        $(RESULTS_DIR)/7_placed.odb $(SDC_FILES) $(SHIFT_SDC)
+$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl flow/stage.tcl        $(RESULTS_DIR)/7_placed.odb $(SDC_FILES) $(SHIFT_SDC) \
+                                flow/scan_order.tcl flow/scan_common.tcl
 $(RESULTS_DIR)/10_routed.odb:   flow/route.tcl flow/stage.tcl      $(RESULTS_DIR)/8_cts.odb $(SHIFT_SDC)
 
 # The routing script writes 9_global_route.odb on its way to 10_routed.odb. The

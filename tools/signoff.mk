@@ -35,10 +35,11 @@ signoff:
 	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR)
 	$(MAKE) gds handoff
 	$(MAKE) -k -j $(CHECK_JOBS) -o $(RESULTS_DIR)/11_eco.odb signoff-checks; status=$$?; \
+	    $(MAKE) --no-print-directory -o $(RESULTS_DIR)/11_eco.odb release-figures || status=1; \
 	    $(MAKE) --no-print-directory signoff-summary; exit $$status
 
 signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
-        handoff-readback handoff-readback-selftest formal-proofs formal-selftest
+        handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof scan-proof-selftest
 
 signoff-run: $(RESULTS_DIR)/final.gds
 	@mkdir -p $(REPORT_DIR)
@@ -49,13 +50,14 @@ signoff-run: $(RESULTS_DIR)/final.gds
 SUMMARY_REPORTS = $(REPORT_DIR)/signoff.log $(REPORT_DIR)/gray_bus.rpt \
     $(addprefix $(READBACK_DIR)/,lef.log gds.log liberty_ss.log liberty_ff.log sdc_func.log sdc_shift.log) \
     $(foreach run,$(CLOCK_TREE_RUNS),$(REPORT_DIR)/clock_tree_$(run).rpt) $(SCAN_DIR)/scan_shift.log \
-    $(FORMAL_DIR)/proofs/formal.log $(FORMAL_DIR)/selftest/formal.log
+    $(FORMAL_DIR)/proofs/formal.log $(FORMAL_DIR)/selftest/formal.log \
+    $(SCAN_PROOF_DIR)/proof/scan_proof.log $(SCAN_PROOF_DIR)/selftest/scan_selftest.log
 
 signoff-summary:
 	@for report in $(SUMMARY_REPORTS); do \
 	    verdict="not run"; \
 	    if [ -f $$report ]; then \
-	        verdict="$$(grep -E '^(SIGNOFF|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)) ' $$report | tail -n 1)"; \
+	        verdict="$$(grep -E '^(SIGNOFF|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)|SCAN PATH (PROOF|SELFTEST)) ' $$report | tail -n 1)"; \
 	    fi; \
 	    printf '%-36s %s\n' "$$(basename $$(dirname $$report))/$$(basename $$report)" "$${verdict:-no verdict}"; \
 	done

@@ -147,6 +147,9 @@ if {[llength $lockup_latches] > 0} {
 # The cells' Liberty still carries an unconditional SI hold check, which would
 # have repair pad every chain link with delay cells in the functional mode.
 # Setup on SI stays timed, and the shift mode keeps both checks.
+# Proof: make scan-proof (tests/formal/scan_paths.mk) shows that every SE pin
+# follows scan_en through buffers alone and that no SI pin reaches a flop's
+# next state with scan_en at 0.
 set scan_inputs [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_inputs] > 0} {
     set_false_path -hold -to $scan_inputs

@@ -52,6 +52,9 @@ set_output_delay {*}$tester -min 0 [all_outputs]
 # would have repair pad functional paths for the shift clock. Only paths from
 # registers are cut: a path from a port keeps its hold check, as every clocked
 # port must. Lockup latches keep their checks, since they are on the chains.
+# Proof: make scan-proof (tests/formal/scan_paths.mk) shows that every SE pin
+# follows scan_en through buffers alone and that no D pin reaches a flop's
+# next state with scan_en at 1.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops] > 0} {
     set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "name == D"]

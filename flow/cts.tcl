@@ -110,8 +110,19 @@ puts "SRAM port gates taken off the clock: [llength $sram_gates]"
 
 # Trees
 # Buffers only, so that every leaf net has the polarity of its root. The short
-# nets from the ports to the muxes get none.
-set_cts_config -skip_nets $port_nets
+# nets from the ports to the muxes get none, and neither do the nets behind the
+# lane receivers' entry gates: an ICGx8 drives its entry's 36 flops alone. With
+# two buffer levels behind each gate, rx3 and rx7 reached 196 ps against their
+# 200 ps limit; without them the latest lane register came to 175 ps at SS
+# (release 1.1, trial run I).
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[string match {g_lane*.u_lane_receiver.g_entry*.u_gate.u_icg} [$inst getName]]} {
+        lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+puts "lane entry gate nets left to their gates: [llength $gate_nets]"
+set_cts_config -skip_nets [concat $port_nets $gate_nets]
 # SLVT buffers keep the rx trees under 200 ps. The slew aim at the registers is
 # eased from the libraries' 33 ps to 60 ps at the slow corner, which took 27 ps
 # off the core tree.
@@ -334,6 +345,13 @@ estimate_parasitics -placement
 # lanes and the core for hold. Balanced at this stage, where scan_clk's long
 # wires are still estimated slow, they came out 250 ps after the core tree once
 # routed, and their 288 input ports took 1,000 hold cells (release 1.1).
+# Each balanced tree, the core tree too, is aimed 40 ps after the latest
+# tree's mean. Aimed at that mean, the transmit outputs missed hold at FF in
+# this stage's estimate and took 490 hold cells that the routed design did not
+# need (it met hold on them by 130 ps without them). Aimed 40 ps after it, the
+# core mux also gets a buffer at its scan_clk pins, and this stage put in
+# 1,224 hold cells in place of 2,233 (release 1.1, trial runs E and G).
+set balance_lead 40.0
 proc shift_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene shift_slow -digits 3 $pin]
     set head "(scan_clk ^) r "
@@ -432,9 +450,9 @@ dict for {clock scan_pins} $mux_pins {
     set added 0
     # A buffer adds about 16 ps at SS, and the chain stops within half a buffer.
     set half_buffer 8.0
-    while {$mean < $latest - $half_buffer} {
+    while {$mean < $latest + $balance_lead - $half_buffer} {
         if {$added == 40} {
-            error "$clock is still [expr {$latest - $mean}] ps early after 40 delay buffers"
+            error "$clock is still [expr {$latest + $balance_lead - $mean}] ps early after 40 delay buffers"
         }
         set buffer [insert_buffer -load_pins $loads -load_pins_on_diff_nets -buffer_cell BUFx2_ASAP7_75t_L \
             -location $location -buffer_name scan_clock_delay]
@@ -448,7 +466,7 @@ dict for {clock scan_pins} $mux_pins {
     }
     incr delay_buffers $added
     puts [format "shift mode, %-8s %2d delay buffers, registers' mean now %.1f ps against %.1f" \
-        $clock $added $mean $latest]
+        $clock $added $mean [expr {$latest + $balance_lead}]]
 }
 foreach buffer $delay_chain {
     set_dont_touch $buffer
@@ -484,7 +502,7 @@ report_trees "before repair"
 # the 3 ps by which sign-off read a routed path worse than the flow, and what
 # hold repair takes back.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_setup cts_setup
 repair_hold cts
 legalize
 check_placement

@@ -29,7 +29,7 @@ proc count_failures {} {
     set failures [dict create]
     dict set failures setup [expr {[sta::worst_slack -max] < 10.0}]
     dict set failures hold [expr {[sta::worst_slack -min] < 6.0}]
-    dict set failures slew [sta::max_slew_violation_count]
+    dict set failures slew [with_scan_enable_free { sta::max_slew_violation_count }]
     dict set failures capacitance [sta::max_capacitance_violation_count]
     dict set failures fanout [sta::max_fanout_violation_count]
     return $failures
@@ -54,15 +54,16 @@ set results $::env(RESULTS_DIR)
 # keeps the unchanged wires, and only the nets that the repair touched are
 # routed again.
 set eco_hold_passes 0
+set eco_setup_passes 0
 proc repair_round {failures} {
     set results $::env(RESULTS_DIR)
     remove_fillers
     global_route -start_incremental
     if {[dict get $failures slew] + [dict get $failures capacitance] + [dict get $failures fanout] > 0} {
-        repair_design
+        with_scan_enable_free { repair_design }
     }
     if {[dict get $failures setup]} {
-        repair_timing -setup -setup_margin 10
+        repair_setup eco_setup_[incr ::eco_setup_passes]
     }
     if {[dict get $failures hold]} {
         repair_hold eco_[incr ::eco_hold_passes]

@@ -61,8 +61,11 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
+repair_setup global_route_setup
 repair_hold global_route
+# Setup repair had put an INVx1 into the scan_en tree, and sign-off read 340 ps
+# of slew at its SE pins against 320 (release 1.1).
+with_scan_enable_free { repair_design }
 legalize
 check_placement
 file delete $congestion_report

@@ -181,7 +181,8 @@ set chains [cut_chains $sequence]
 # Lockup latches inside a domain
 # A hop whose two flops part more than this many levels up the tree sees
 # enough of the tree's spread under OCV to need several hold cells, so it gets
-# a latch instead, which gives it half a shift period.
+# a latch instead, which gives it half a shift period. A synchronizer's first
+# stage gets none behind it, since it must feed one flop and nothing else.
 set lockup_levels 3
 set hops [dict create]
 set chains [lmap chain $chains {
@@ -195,8 +196,10 @@ set chains [lmap chain $chains {
             set levels domain
         }
         dict incr hops $levels
+        set previous_entry $previous
         set previous $entry
-        list $inst $domain [expr {$levels ne "domain" && $levels >= $lockup_levels}] $path
+        list $inst $domain [expr {$levels ne "domain" && $levels >= $lockup_levels
+            && ![is_first_stage [lindex $previous_entry 0]]}] $path
     }
 }]
 puts "hops by levels of the tree not shared: [lsort -stride 2 -index 0 $hops]"

@@ -52,14 +52,30 @@ proc read_corner_libraries {} {
 # run records. HOLD_REPAIR_OPTIONS carries the router's own options for the
 # repair, from the make include of the layout.
 proc repair_hold {pass} {
-    set before [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set before [$inst getName] 1
-    }
+    set before [instance_names]
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 10 {*}$::env(HOLD_REPAIR_OPTIONS)
     set_dont_use $delay_cells
+    list_hold_cells $pass $before
+}
+
+# Setup repair mends hold on the way, so its hold cells are listed too.
+proc repair_setup {pass} {
+    set before [instance_names]
+    repair_timing -setup -setup_margin 10
+    list_hold_cells $pass $before
+}
+
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc list_hold_cells {pass before} {
     set channel [open $::env(RESULTS_DIR)/hold_cells_$pass.tsv w]
     puts $channel "pass\tinstance"
     set count 0
@@ -71,6 +87,21 @@ proc repair_hold {pass} {
     }
     close $channel
     puts "hold cells put in by the $pass pass: $count"
+}
+
+# scan_en is constant in both modes, so no repair and no report sees the slew on
+# its nets; sign-off measures it all the same. The body runs with scan_en free.
+proc with_scan_enable_free {body} {
+    foreach mode {shift func} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set result [uplevel 1 $body]
+    foreach {mode value} {shift 1 func 0} {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
+    }
+    return $result
 }
 
 # Functional constraints, in a mode of their own so that the shift mode can

@@ -1104,7 +1104,9 @@ only in the cycle after its own load (the deskew framer takes a lane word while
 read_valid is high, and the flit decoder takes rx_flit while rx_flit_valid is
 high), so a gate held open changes no output.
 
-The SRAM port gates (see Memories) are taps of the core tree. Each drives one
+Each lane receiver's entry gate (an ICGx8) drives its entry's 36 flops without
+buffers, which keeps the latest rx register near 175 ps at SS. The SRAM port
+gates (see Memories) are taps of the core tree. Each drives one
 macro clock pin, and those pins count toward the core tree's limits as register
 pins do (insertion at most 350 ps, skew at most 80 ps).
 
@@ -1262,12 +1264,16 @@ may hold the count above the aim.
 
 In shift mode scan_clk reaches the core tree's mux last, over about 130 um of
 wire from the south edge, and the core tree is the longest, so the lane and tx
-registers would see scan_clk up to 300 ps before the core's. Data crossing from
-a lane into the core's synchronizers then misses hold. We balance this with a
-chain of buffers in front of the scan_clk pins of every other mux, sized after
-the trees are built until each tree's mean register arrival at SS is within
-half a buffer (about 8 ps) of the core tree's. Hold is then repaired in both
-modes at both corners.
+registers see scan_clk before the core's. The shift mode times no hold path
+from a register into a D pin, and the chains cross from one tree to another
+only through lockup latches, so the trees need not be balanced for the chains.
+The ports still keep their hold checks against the mean scan_clk arrival. The
+tx registers drive the transmit outputs, so the tx tree gets a chain of buffers
+in front of its mux's scan_clk pins, sized after the trees are built until its
+mean register arrival at SS is 40 ps after the core tree's, within half a
+buffer (about 8 ps). The core tree's own mux is given buffers to the same aim. The lane trees drive no outputs and are left early, which only widens
+the hold margin of their inputs. Hold is then repaired in both modes at both
+corners.
 The RTL drives scan_out low and leaves the chains to scan insertion.
 
 Sizes and margins

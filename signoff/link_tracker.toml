@@ -36,10 +36,10 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [[crossing]]
 scheme = "other"
-from = ["g_lane[*].u_lane_receiver.*", "u_transmit_*"]
+from = ["g_lane[*].u_lane_receiver.*", "g_lane[*].u_rx_reset_sync.*", "u_transmit_*", "u_tx_reset_sync.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the chain outputs show the last flop of each chain; in functional mode nothing reads them, and in shift mode all flops run on scan_clk"
+reason = "the chain outputs show the last flop of each chain, which for the chains of the lane and transmit domains may be any register of those domains; in functional mode nothing reads them, and in shift mode all flops run on scan_clk"
 
 [[crossing]]
 scheme = "reset"

@@ -24,9 +24,14 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # ends that missed).
 HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 
+# Global route may leave this many gcell edges over their tracks for the
+# detailed router, which cleared three such edges without a violation in
+# release 1.1's trial run I.
+ROUTE_OVERFLOW_LIMIT ?= 5
+
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILES="$(SDC_FILES)" \
              SHIFT_SDC=$(SHIFT_SDC) RESULTS_DIR=$(RESULTS_DIR) THREADS=$(THREADS) \
-             HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
+             HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)
 
 $(RESULTS_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/stage.tcl $(NETLIST) $(SDC_FILES)
 $(RESULTS_DIR)/2_macros.odb:    flow/macros.tcl flow/stage.tcl     $(RESULTS_DIR)/1_floorplan.odb

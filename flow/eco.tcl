@@ -35,14 +35,36 @@ proc count_failures {} {
     return $failures
 }
 
+# The routing stage's extraction, so that the router's patches stay
+read_spef $::env(RESULTS_DIR)/10_routed.spef
+
+# Port budgets on the extracted wires
+# Each mode's constraints time the ports against the register nearest its
+# clock's mean arrival, and pick that register when they are read. Read before
+# the extracted wires, they picked one whose arrival then moved, and sign-off,
+# which reads the wires first, saw shift-mode hold at the ports up to 11.6 ps
+# worse than this stage did (release 1.1, the trial of run 19). Both modes are
+# read again, so that the register is picked on the extracted arrivals.
+proc read_port_budgets_again {} {
+    set muxes [lmap clock [all_clocks] {clock_mux_of [get_full_name [lindex [get_property $clock sources] 0]]}]
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    foreach mux $muxes {
+        set_disable_inferred_clock_gating [get_cells [$mux getName]]
+    }
+    set_mode func
+}
+read_port_budgets_again
+
 # Margins for the last picoseconds
 # Sign-off extracts the wires afresh and read slews up to 7% above the flow's
 # own (run 09: 343 ps at a scan input's buffer that the flow read inside
 # 320 ps), so this round aims 10% inside the limit.
 set_max_transition 288 [current_design]
 
-# The routing stage's extraction, so that the router's patches stay
-read_spef $::env(RESULTS_DIR)/10_routed.spef
 report_state "routed design, extracted"
 set failures [count_failures]
 puts "failing checks: $failures"

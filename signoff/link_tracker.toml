@@ -36,10 +36,10 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [[crossing]]
 scheme = "other"
-from = ["g_lane[*].u_lane_receiver.*", "g_lane[*].u_rx_reset_sync.*", "u_transmit_*", "u_tx_reset_sync.*"]
+from = ["g_lane[*].u_*", "u_t*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the chain outputs show the last flop of each chain, which for the chains of the lane and transmit domains may be any register of those domains; in functional mode nothing reads them, and in shift mode all flops run on scan_clk"
+reason = "the chain outputs show the last flop of each chain; the chains are ordered after the clock tree, lane domains first, then the transmit domain, then the core, so a chain that ends outside the core ends on any register of a lane's modules or of the transmit modules (u_transmit_framer, u_transmit_fifo, u_tx_reset_sync, which u_t* names, with the core's u_table, whose chain ends are no crossing); in functional mode nothing reads the chain outputs, and in shift mode all flops run on scan_clk"
 
 [[crossing]]
 scheme = "reset"

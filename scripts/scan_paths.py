@@ -543,6 +543,59 @@ def run_walk(arguments):
         lines += [f"  {cell:28s} {count:6d}" for cell, count in sorted(walk.unknown_cells.items())]
     lines.append(f"SRAM port gates with a tied test pin, each driving one SRAM clock pin: {len(sram_gates)}")
     lines += [f"  {instance.name}" for instance in sram_gates]
+    # Lockup latches: the functional mode's hold exception from them stands
+    # only while every path out of a latch ends on scan inputs, which the
+    # functional mode deselects. Each latch's output is followed through
+    # buffers, inverters and assigns (repair puts inverter pairs on chain
+    # links); any other load fails.
+    latch_sinks = []
+    latch_count = 0
+    sources = defaultdict(list)
+    for target, source in netlist.assigns:
+        sources[source].append(target)
+    for instance in netlist.instances:
+        if not instance.name.startswith(arguments.lockup_prefix):
+            continue
+        latch_count += 1
+        cell = library.lookup(instance.cell)
+        if cell is None or not cell.latch or cell.gating:
+            failures.append(("lockup latch", instance, "-", "not a latch cell"))
+            continue
+        pending = [net for pin in cell.outputs() for net in instance.pins.get(pin, [])]
+        if not pending:
+            failures.append(("lockup latch", instance, "-", "output unconnected"))
+            continue
+        seen = set()
+        scan_inputs = 0
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                failures.append(("lockup latch", instance, "-", f"loop through net {net}"))
+                break
+            seen.add(net)
+            if netlist.ports.get(net) in ("output", "inout"):
+                failures.append(("lockup latch", instance, "-", f"reaches port {net}"))
+            pending.extend(sources.get(net, []))
+            for other, pin in loads[net]:
+                if other is instance:
+                    continue
+                other_cell = library.lookup(other.cell)
+                if other_cell is not None and pin in other_cell.outputs():
+                    continue
+                if other_cell is None:
+                    failures.append(("lockup latch", instance, "-",
+                                     f"reaches {other.cell} {other.name} pin {pin}, which has no Liberty model"))
+                elif other_cell.is_scan_flop() and pin == "SI":
+                    scan_inputs += 1
+                elif other_cell.kind() in ("buffer", "inverter") and pin in other_cell.inputs():
+                    pending.extend(net for out in other_cell.outputs() for net in other.pins.get(out, []))
+                else:
+                    failures.append(("lockup latch", instance, "-",
+                                     f"reaches {other.cell} {other.name} pin {pin}, not a scan input"))
+        if scan_inputs == 0:
+            failures.append(("lockup latch", instance, "-", "reaches no scan input"))
+        latch_sinks.append(scan_inputs)
+
     flop_total = sum(flops.values())
     gate_total = sum(gates.values()) - len(sram_gates)
     by_reason = Counter(reason for _, _, _, reason in failures)
@@ -551,6 +604,10 @@ def run_walk(arguments):
                  f"{len(failures)} do not")
     if depths:
         lines.append(f"cells between {arguments.port} and a pin: {min(depths) - 1} to {max(depths) - 1}")
+    latch_failures = sum(1 for role, _, _, _ in failures if role == "lockup latch")
+    lines.append(f"lockup latches ({arguments.lockup_prefix}*): {latch_count}, "
+                 f"{sum(latch_sinks)} scan inputs reached through buffers and inverters, "
+                 f"{latch_failures} failures")
     for role, instance, pin, reason in failures[:50]:
         lines.append(f"FAIL {role} {instance.cell} {instance.name} pin {pin} (line {instance.line}): {reason}")
     if len(failures) > 50:
@@ -983,6 +1040,8 @@ def main():
     parser.add_argument("--port", default="scan_en")
     parser.add_argument("--sram-cells", default="fakeregfile_128x64,fakeram_256x128",
                         help="macros whose clock pin may take a gate with a tied test pin")
+    parser.add_argument("--lockup-prefix", default="scan_lockup_",
+                        help="instance names of the lockup latches that the functional constraints except")
     parser.add_argument("--harness", default="tests/formal/scan_cell_select.sv")
     parser.add_argument("--out", default=".")
     parser.add_argument("--timeout", type=int, default=300)

@@ -137,6 +137,10 @@ if {[llength $lockup_latches] > 0} {
     # each latch starts a crossing. scan_en = 0 deselects every scan input in
     # this mode and the latch output is never captured. The bound of one core
     # cycle keeps these endpoints timed, and hold means nothing on them.
+    # Proof: make scan-proof (tests/formal/scan_paths.mk) follows each lockup
+    # latch's output through buffers and inverters and fails on any load but
+    # a scan input, and shows that no SI pin reaches a flop's next state with
+    # scan_en at 0.
     set_max_delay 1250 -ignore_clock_latency -from $lockup_latches
     set_false_path -hold -from $lockup_latches
 }

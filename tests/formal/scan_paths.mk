@@ -1,4 +1,6 @@
-# Proof behind the hold false paths on SI (func mode) and D (shift mode) of the scan flops
+# Proof behind the hold false paths on SI (func mode) and D (shift mode) of the
+# scan flops, and from the lockup latches (func mode): the walk also follows
+# each lockup latch's output and fails on any load other than a scan input
 
 SCAN_PROOF_DIR ?= $(BUILD)/formal/scan
 SCAN_PROOF_NETLIST ?= $(FINAL_NETLIST)
@@ -71,6 +73,11 @@ scan-proof-selftest: $(SCAN_PROOF_NETLIST) $(SCAN_PROOF_SOURCES)
 	$(call scan_rewire,floating,SDFH,SE,scan_selftest_floating,)
 	$(call scan_rewire,gate_tied,ICG.*entry_gate,SE,scan_selftest_low,$(SCAN_TIE))
 	$(call scan_rewire,unreadable,SDFH,SE,scan_en,$(SCAN_PROCESS))
+	net=$$(grep -m 1 -o 'scan_lockup_[0-9_]*_Q' $(SCAN_PROOF_NETLIST)); test -n "$$net"; \
+	    awk -v net="$$net" '!done && /^ SDFH/ { inside = 1 } \
+	    inside && !done && sub(/\.D\([^)]*\)/, ".D(" net ")") { done = 1 } { print }' \
+	    $(SCAN_PROOF_NETLIST) > $(SCAN_SELFTEST_DIR)/latch_load.v
+	! cmp -s $(SCAN_PROOF_NETLIST) $(SCAN_SELFTEST_DIR)/latch_load.v
 	sed '0,/^ SDFHx1_ASAP7_75t_L /s// SDFHx9_ASAP7_75t_L /' $(SCAN_PROOF_NETLIST) > $(SCAN_SELFTEST_DIR)/unknown_cell.v
 	! cmp -s $(SCAN_PROOF_NETLIST) $(SCAN_SELFTEST_DIR)/unknown_cell.v
 	sed 's/next_state : $(SCAN_NEXT_STATE)/next_state : $(SCAN_LEAK_FUNC)/' $(SCAN_SEQ_LVT) \
@@ -87,6 +94,7 @@ scan-proof-selftest: $(SCAN_PROOF_NETLIST) $(SCAN_PROOF_SOURCES)
 	$(call scan_refuted,loop,walk,--netlist $(SCAN_SELFTEST_DIR)/loop.v,1,loop through net scan_selftest_loop)
 	$(call scan_refuted,floating,walk,--netlist $(SCAN_SELFTEST_DIR)/floating.v,1,has no driver)
 	$(call scan_refuted,gate_tied,walk,--netlist $(SCAN_SELFTEST_DIR)/gate_tied.v,1,FAIL clock gate)
+	$(call scan_refuted,latch_load,walk,--netlist $(SCAN_SELFTEST_DIR)/latch_load.v,1,pin D$(scan_comma) not a scan input)
 	$(call scan_refuted,unreadable,walk,--netlist $(SCAN_SELFTEST_DIR)/unreadable.v,2,cannot run)
 	$(call scan_refuted,missing,walk,--netlist $(SCAN_SELFTEST_DIR)/missing.v,2,cannot run)
 	$(call scan_refuted,unknown_cell,cells,--netlist $(SCAN_SELFTEST_DIR)/unknown_cell.v,2,no Liberty model)

@@ -167,8 +167,8 @@ def read_settings(flow):
         "aspect": ("floorplan.tcl", r"^set aspect\s+(\S+)"),
         "halo": ("macros.tcl", r"^set halo\s+(\S+)"),
         "channel": ("macros.tcl", r"^set channel\s+(\S+)"),
-        "chain_count": ("scan_stitch.tcl", r"^set chain_count\s+(\S+)"),
-        "chain_limit": ("scan_stitch.tcl", r"^set chain_limit\s+(\S+)"),
+        "chain_count": ("scan_common.tcl", r"^set scan_chain_count\s+(\S+)"),
+        "chain_limit": ("scan_common.tcl", r"^set scan_chain_limit\s+(\S+)"),
         "signal_layers": ("stage.tcl", r"set_routing_layers\s+-signal\s+(\S+)"),
         "grid_layers": ("pdn.tcl", r"add_pdn_stripe\s.*-layer\s+(M\d)"),
     }

@@ -38,7 +38,7 @@ Fixes, in commit 36de691: the tree builder leaves the lane entry gates' nets
 alone, so each gate drives its flops directly; no lockup latch goes behind a
 synchronizer's first stage; scan_en's slew is repaired with its case lifted
 (route and ECO stages). The crossing entry was widened (49bf504, and again in
-f5143ee, run 20).
+f5143ee).
 
 Layout trials
 -------------
@@ -125,5 +125,5 @@ against the register nearest the clock's mean arrival, which is picked when
 the constraints are read. The ECO stage read them before the extracted wires,
 and so picked a register whose arrival then moved; sign-off reads the wires
 first. The fix (commit e9f64f7) reads both modes again after the extracted
-wires in the ECO stage, which then repairs those ports. Run 20 is the layout
-with that fix and its closing sign-off.
+wires in the ECO stage, which then repairs those ports. Runs 20 and 21 build
+the layout with that fix; run 21 is the closing sign-off of release 1.1.

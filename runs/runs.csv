@@ -20,3 +20,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 16-closing-attempt,08459b4,signoff,50.6,0,7.5,183,0,15443
 17-closing-run,9b49ff2,signoff,50.6,0,7.5,183,0,15443
 18-mutant-93-proof,658ed55,signoff,50.6,0,7.5,183,0,15443
+19-release-1.1-trials,6dc27be,signoff (partial),,,-11.6,,,14391
+20-first-clean-signoff,67ce8b4,signoff,62.4,0,7.8,127,0,14407
+21-closing-run,0b26b51,signoff,62.4,0,7.8,127,0,14407

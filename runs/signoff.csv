@@ -8,16 +8,16 @@ link_tracker,bench_request_interval_cycles,3.78
 link_tracker,bench_round_trip_ns,622.1
 link_tracker,bench_transmit_latency_ns,14
 link_tracker,bench_transmit_latency_worst_ns,16.8
-link_tracker,cell_area_um2,10803.8
-link_tracker,core_area_um2,23987.6
-link_tracker,die_area_um2,24675.6
-link_tracker,excepted_endpoints,32358
+link_tracker,cell_area_um2,9767.74
+link_tracker,core_area_um2,23377
+link_tracker,die_area_um2,24056.2
+link_tracker,excepted_endpoints,32346
 link_tracker,exceptions,24
-link_tracker,hold_slack_ns,0.007519
+link_tracker,hold_slack_ns,0.007797
 link_tracker,max_delays_ns,1.85
 link_tracker,period_ns,1.25
-link_tracker,power_mw,65.2622
-link_tracker,setup_slack_ns,0.050608
-link_tracker,synth_cells,52652
-link_tracker,timed_endpoints,66148
-link_tracker,wire_length_um,569163
+link_tracker,power_mw,37.5332
+link_tracker,setup_slack_ns,0.062429
+link_tracker,synth_cells,48334
+link_tracker,timed_endpoints,65942
+link_tracker,wire_length_um,565853

@@ -1,7 +1,7 @@
 Integration notes for link_tracker
 ==================================
 
-link_tracker is a hard block of 192.4 x 128.25 um in ASAP7, signed off flat at
+link_tracker is a hard block of 189.972 x 126.630 um in ASAP7, signed off flat at
 800 MHz on the slow corner. The chip uses two instances, one for each x8 half
 of the bifurcated x16 host link. The two instances share core_clk and the
 fabric's clocking, and each has its own PHY clocks, resets and scan ports.
@@ -52,8 +52,8 @@ lane clocks and pipe_tx_clk are asynchronous to core_clk, and the block needs
 no phase relation between any two of them.
 
 The Liberty views carry each tree as a shortest and a longest clock tree path
-from the clock pin. For core_clk these are 237.8 and 299.1 ps at SS and 138.1
-and 186.3 ps at FF (run 17). The chip's tree should balance core_clk so that the fabric's registers see it at the
+from the clock pin. For core_clk these are 242.0 and 300.6 ps at SS and 139.8
+and 187.4 ps at FF (run 21, release 1.1). The chip's tree should balance core_clk so that the fabric's registers see it at the
 block's mean register arrival. The timing arcs of the views already contain
 the trees, so the views must be timed with propagated clocks. With ideal clocks
 OpenSTA adds the clock tree path on top of the arcs, and the fabric ports then
@@ -178,8 +178,8 @@ Supply pins and bumps
 ---------------------
 
 VDD and VSS are the block's only supply pins. Each is a set of vertical M9
-straps, 3.2 um wide, running from y = 0.52 to 127.18 um, every 10.8 um for each
-net (17 for VDD and 18 for VSS). The block's M8 and M9 straps carry the supply
+straps, 3.2 um wide, every 10.8 um for each net (17 for VDD and 18 for VSS),
+running from y = 0.52 to 125.56 um for VDD and from 1.07 to 125.94 um for VSS. The block's M8 and M9 straps carry the supply
 down to its own grid.
 
 The static IR-drop figure of the block assumes a flip-chip bump array fixed to
@@ -188,12 +188,12 @@ with pad centres at x = 8.0 + 43.2k um (k = 0 to 4) and y = 20, 60 and 100 um.
 A pad carries VDD where its row and column numbers add up to an even number, so
 the block has 8 VDD and 7 VSS pads. Each pad feeds every M9 strap of its net
 that runs under it, at five points along its 16 um. For an instance mirrored
-about the x axis the rows move to y = 28.25, 68.25 and 108.25 um.
+about the x axis the rows move to y = 26.63, 66.63 and 106.63 um.
 
 The limit is 2.5% of the supply per rail from those feed points down, with the
 SRAMs counted at 4 mW for each fakeram_256x128 and 2 mW for each
-fakeregfile_128x64. The closing sign-off run (run 17) measured 2.24% on VDD
-and 2.32% on VSS. A chip whose bumps land elsewhere must
+fakeregfile_128x64. The closing sign-off run of release 1.1 (run 21) measured
+1.14% on VDD and 1.00% on VSS. A chip whose bumps land elsewhere must
 repeat the analysis with its own bump positions, and the chip's drop down to
 the bumps comes on top of the block's.
 
@@ -201,7 +201,7 @@ Scan
 ----
 
 The block has 32 scan chains of at most 500 flops (491 to 492 in the layout
-of run 17), from scan_in[k] to scan_out[k]. In shift mode scan_mode and scan_en are
+of run 21), from scan_in[k] to scan_out[k]. In shift mode scan_mode and scan_en are
 high and scan_clk at 100 MHz reaches every clock root in the block. Lockup
 latches are placed inside the block wherever a chain passes from one clock tree
 to another. Only the functional and shift modes are timed, and the shift mode
@@ -301,8 +301,10 @@ The document *PIPE pin order* is generated from the placed layout
 (``make pin-order``). Run 16 read the LEF back against a copy generated from an
 earlier placement and failed on 548 of the 566 PHY pin heights, by up to
 1.1 um, with order and layers in agreement. The document was then generated
-from run 16's layout, and the read-backs of the closing run are listed in the
-release note.
+from run 16's layout. Release 1.1's smaller die moved 554 of the pins by up to
+1.63 um, and the document was generated again from its placed layout before
+the closing run. The read-backs of each closing run are listed in the release
+note.
 
 .. list-table:: Liberty read-back, worst slack in the wrapper
    :header-rows: 1
@@ -311,16 +313,16 @@ release note.
      - Setup
      - Hold
    * - SS
-     - 66.0 ps
-     - 82.1 ps
+     - 80.1 ps
+     - 84.0 ps
    * - FF
-     - 319.4 ps
-     - 42.5 ps
+     - 326.9 ps
+     - 44.4 ps
 
-These are the figures of run 17's views. On the views of run 09 the SS setup
+These are the figures of run 21's views (release 1.1). On the views of run 09 the SS setup
 figure of the wrapper (145.1 ps) equalled the flat timing of the routed netlist
 with the same budgets (145.2 ps), which was run once by hand as a cross-check;
-that cross-check was not repeated on run 17.
+that cross-check was not repeated on runs 17 or 21.
 
 To read back views that are already built without making them again, give make
 ``-o`` for each view, since the views follow the ECO stage, which runs on every

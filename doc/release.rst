@@ -1,3 +1,180 @@
+Release 1.1 of link_tracker
+===========================
+
+Release 1.1 of link_tracker is built from commit 0b26b51. It takes back power
+and area that release 1.0 spent, with the testbench locked as released: the
+SRAM port clocks are gated by their own access, the wide enabled register
+banks are clock-gated in place of feedback muxes, the scan chains are ordered
+after the clock tree, the die follows the smaller synthesized area, and the
+scan constraints' hold exceptions inside one clock are proved. Every figure
+below comes from one ``make signoff`` run on a fresh clone of that commit with
+an empty build folder and the locked files beside the clone (run 21,
+runs/21-closing-run.rst). The layout was built with 8 threads and the sign-off
+command ran with 8 cores. The commits after 0b26b51 add this note, the run
+records, the pictures and the README's figures, and a repair of the floorplan
+check that CI runs (commit 1ceb331); they change no file that ``make signoff``
+reads.
+
+Verdict
+-------
+
+The sign-off command ended::
+
+   SIGNOFF PASS link_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the lock check comparing 3 of 3 items. The project's own checks of the
+same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Gray bus report at SS on the extracted layout
+     - pass: 18 pointer buses, worst bit 189.3 ps, worst spread 75.0 ps; buffer words at most 807.5 ps
+   * - Gray bus report on broken inputs
+     - each failed with its own miss
+   * - clock tree report, SS, TT and FF, func and shift
+     - pass at every corner and mode; at SS core_clk 275.7 to 317.6 ps (skew 41.9 ps), the lanes at most 172.0 ps, tx_clk at most 191.7 ps
+   * - scan shift simulation of the final netlist
+     - pass: 32 chains of 491 to 492 flops
+   * - four-state simulation
+     - pass
+   * - read-back of the LEF, GDS, Liberty (SS, FF) and SDC (func, shift)
+     - pass; the Liberty wrapper read setup +80.1 ps and hold +84.0 ps at SS, +326.9 ps and +44.4 ps at FF
+   * - read-backs on broken views
+     - each failed with its own miss
+   * - formal proofs for mutant 93, and their self-test
+     - pass; each bad input ended in a counterexample
+   * - scan path proof (SE pins, SI and D in each mode, lockup latch loads), and its self-test
+     - pass; each bad input failed with its own miss
+
+Nothing stood in signoff/pending, so ``signoff run --release --out
+build/signoff/release`` was run next on the same clone and build folder. It
+ended::
+
+   SIGNOFF PASS link_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check comparing the figures that run 21 had written to
+runs/signoff.csv (24 of 24 within their bounds). The main lines of both runs
+are in runs/21-signoff-excerpt.txt, runs/21-release-excerpt.txt and
+runs/21-own-checks-excerpt.txt.
+
+``bash .ci/run`` on a clean clone of commit 1ceb331, with an empty HOME,
+passed all six steps of ``make ci``. On commit 0b26b51 it had failed the
+floorplan step, whose check still looked for the scan chain count where the
+scan refactor of this release no longer keeps it.
+
+Against release 1.0
+-------------------
+
+Release 1.0's figures are those of run 17 (runs/release-1.0-figures.json);
+release 1.1's are run 21's (runs/release-1.1-figures.json, with the full tables
+in runs/21-release-figures.rst). Power is the sign-off command's, for the
+workload run at TT in the functional mode.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack, worst over modes and corners
+     - +50.6 ps
+     - +62.4 ps
+   * - hold slack, worst
+     - +7.5 ps (shift mode, FF)
+     - +7.8 ps (functional mode, FF)
+   * - power, total
+     - 65.26 mW
+     - 37.53 mW
+   * - macros from the SRAM views, and the fixed 20 mW
+     - 31.29 mW, 20.00 mW
+     - 6.04 mW, 20.00 mW
+   * - sequential, clock, combinational (leakage within each)
+     - 6.70, 3.96, 3.32 mW
+     - 5.24, 3.48, 2.78 mW
+   * - leakage
+     - 1.15 mW
+     - 1.14 mW
+   * - standard-cell area
+     - 10,803.8 um2
+     - 9,767.7 um2 (-9.6%)
+   * - hold cells, both modes
+     - 12,697 (shift 7,497, functional 5,182, both 18)
+     - 2,426 (shift 77, functional 2,349)
+   * - flops behind a clock gate
+     - 10,911 of 15,734 (69.3%)
+     - 12,951 of 15,734 (82.3%)
+   * - die
+     - 192.40 x 128.25 um (24,676 um2)
+     - 189.972 x 126.630 um (24,056 um2)
+   * - static IR drop, VDD and VSS
+     - 2.24%, 2.32%
+     - 1.14%, 1.00%
+   * - core_clk at SS, with the SRAM clock pins
+     - 265.2 to 315.3 ps, skew 50.2 ps
+     - 275.7 to 317.6 ps, skew 41.9 ps
+   * - latest rx register at SS, margin to 200 ps
+     - 193.1 ps (rx7), 6.9 ps
+     - 172.0 ps (rx4), 28.0 ps; rx7 143.7 ps
+   * - tx_clk at SS
+     - 149.1 to 160.6 ps
+     - 183.9 to 191.7 ps
+   * - request and completion intervals
+     - 3.78 and 3.94 cycles
+     - 3.78 and 3.94 cycles
+   * - completion latency, workload and latency sweep
+     - 12.87 and 14.61 cycles
+     - 12.87 and 14.61 cycles
+   * - mutants caught (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+   * - coverage, lines and branches
+     - 97.2%, 94.4%
+     - 97.1%, 94.2%
+
+The SRAM views charge every edge of a port's clock, so gating the idle ports
+took 25.25 mW of the 27.73 mW saved. That saving rests on the typical-only
+views and is an estimate. The hold cells by repair pass are in run 21's
+record.
+
+Hand-off views
+--------------
+
+``make signoff`` leaves the same views as in release 1.0 in
+``build/handoff`` (layout, abstract, timing models at SS and FF, netlist and
+parasitics, constraints of both modes); they are not committed, and ``make
+signoff`` on commit 0b26b51 makes them again. *PIPE pin order* was generated
+again from release 1.1's placed layout, since the smaller die moved 554 of the
+566 PHY pins by up to 1.63 um, and *Integration notes for link_tracker* gives
+the new die size, strap extents, mirrored bump rows and IR-drop figures.
+
+Open items
+----------
+
+signoff/pending is empty. Items of the project's own that stay open:
+
+- Mutant 109 of run 21's draw (the flit decoder's ORDER configuration write
+  from message slot 3 stuck off) survives the twelve bench runs. The case it
+  needs is a CONFIG flit that carries the ORDER register in slot 3, with a
+  value that changes the order seen at the fabric. The testbench is locked
+  for this release, so no test was added. The mutants check passes (18 of 20
+  control mutants caught, at least 70% asked). Release 1.0's records name
+  mutant 93 as its only survivor; whether 109 was in that draw was not
+  recorded.
+- Mutant 93 stays proved equivalent inside the core, as at release 1.0.
+- The gates on read_word_q and rx_flit_q save power only; no bench or mutant
+  can see them (*Design review of link_tracker*, section Release 1.1 review, R16).
+- Capture mode (scan_mode high, scan_en low) is neither timed nor simulated.
+
+Estimates
+---------
+
+The SRAM macros have typical-only timing views and power models, which stand in
+at every corner. Timing through the SRAMs, the power figure, the SRAM clock
+saving and the IR drop therefore rest on those views and are estimates.
+
 Release 1.0 of link_tracker
 ===========================
 

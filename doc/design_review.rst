@@ -328,3 +328,137 @@ across a reset. In shift mode the register gates pass the clock through their
 test enable, the SRAM gates stay closed, and the shift simulation of the final
 netlist follows every chain through lockup latches. Capture (scan_mode high,
 scan_en low) is neither timed nor simulated.
+
+Release 1.2 review
+------------------
+
+Release 1.2 returns the staging credit of a DATA that the block ignores because
+of its ID (an ID that is not outstanding, a second DATA for one ID, DATA for a
+write, or an ID at or above ENTRIES). Release 1.1 kept such a credit until the
+next link up. The change is one patch to the match unit, and its statement gives
+seven rules, which are cited below by number. The statement and the patch were
+given to a reviewer who had no part in them, with the release 1.1 RTL, its
+documents and its bench, and five cases to work: a stray DATA of each kind with
+all 64 credits out, a stray DATA in the cycle that staging slots free, a
+DATA_CREDITS write while a return is gathered, a link reset with a return
+gathered, and a remote that breaks the credit rule. The reviewer applied the
+patch to a copy of the RTL and ran the twelve bench runs of release 1.1 on the
+release 1.1 RTL, where all passed, and on the copy, in the simulator with
+four-state values. A short harness of the transaction core alone
+(ENTRIES = 124), which is not kept in the repository, drove receive flits,
+decoded the CREDIT slots and the completions, and compared the match unit's
+two credit counters in every cycle with what rules 1 to 3 give. Its fifteen
+cases ran on release 1.1 and on the patched copy. The comparison failed on
+release 1.1 once for every ignored DATA that found the count above zero, and
+never on the patch.
+
+These cases hold on the patch. With all 64 credits at the remote, a DATA for ID
+50 (never allocated), a second DATA for an open read, a DATA for an open write
+and DATA for IDs 124 and 127 were each ignored. Each credit joined the gathered
+credits in the cycle after the DATA slot left the decoder and went out in a
+CREDIT slot of 1 three cycles later, and the remote held 64 credits again, where
+release 1.1 left it with 59. The payloads of these DATA, made of error RESPONSE
+slots for the open reads with one DATA slot among them, were skipped, with no
+staging write and no RESPONSE taken. With 63 reads staged, a stray DATA sent
+with the remote's last credit got that credit back, and the 64th read's DATA was
+staged without waiting for a completion. On release 1.1 it had to wait for one.
+
+A stray DATA in the cycle of a port release and a replay drop, and again in the
+cycle of a lookup drop (an error RESPONSE after staged data) and a replay drop,
+gathered three credits in that cycle, sent as a CREDIT slot of 3 (2 on release
+1.1). A stray DATA decoded in the cycle in which the packer took a port
+release's credit was sent in the next CREDIT slot, so each credit came back
+once. DATA_CREDITS was written to 8 in the flit of a stray DATA and to 20 while
+that credit was held, with the transmit FIFO taking no flits. After a link reset
+the grant was 20 and the held credit was never sent. With the link kept, the
+credit left in a CREDIT slot of 1 once the FIFO took flits again.
+
+Thirty stray DATA with the transmit FIFO held left 13 credits gathered and 17 in
+CREDIT slots still inside the packer, while a read's data beat waited at the
+port. None of these credits reached the new link. The grant was 63, and the
+beat's credit followed when the fabric took it, which brought the remote to 64.
+With the link falling one or two cycles after a stray DATA, no CREDIT slot
+carried its credit and the grant was 64. With DATA_CREDITS at 2 and both
+credits spent, a stray DATA and a DATA for an open read were ignored with no
+credit returned and no staging write, as on release 1.1. During link up a DATA
+reaches the match unit only in the CREDIT state, because the decoder starts in
+the last cycle of ALIGN. There it found the count at zero and returned nothing.
+
+The counters stay within their width. In every case the gathered credits, the
+count of the remote's credits and the slots in use each stayed at most 64, and
+their sum did not change between one link up and the next, also under the flood
+of R24. Sixty-four stray DATA with the transmit FIFO held gathered exactly 64
+credits, which left in one CREDIT slot whose 7-bit count read 64. Rule 4's DATA
+that finds no free staging slot while the count is above zero never occurred.
+It cannot occur, because the slots in use and the count add up to at most 64.
+Nine of the twelve bench runs passed on the patched copy with release 1.1's
+figures, for example 3.78 cycles between requests and 3.95 between completions
+in ``+test=workload``. The other three are R23. The patch's logic needs no
+change, and its comment on a DATA sent without a credit changes with R24.
+
+.. list-table:: Findings of the release 1.2 review
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R23
+     - The release 1.1 bench fails on the patched RTL in three of its twelve
+       runs. ``+test=meeting`` stops at "0 credits out after 5 ignored DATA
+       messages", and ``+test=traffic`` with seeds 1 and 2 stops at "0 staging
+       credits out with the link idle, 3 DATA ignored since link up". The bench
+       follows *Interface of link_tracker* (Where requests meet, and Staging
+       credits), which still says that an ignored DATA's credit comes back only
+       with the grant at the next link up. Sign-off runs the bench, so release
+       1.2 cannot sign off as it stands.
+     - medium
+     - The interface's row for an ignored DATA will say that its credit
+       returns in the CREDIT slots when the block's count of the remote's
+       credits was above zero, and Staging credits will count it with the
+       freed slots. The two bench checks will then expect every credit back.
+       Both changes are planned.
+     - ``+test=meeting`` and ``+test=traffic`` of the release 1.2 bench, once
+       changed (planned)
+   * - R24
+     - A DATA sent before a CREDIT slot reaches the remote is counted against
+       that credit, and its credit now comes back as well. With DATA_CREDITS
+       at 1 and the grant 200 cycles on its way, the remote sent a DATA for ID
+       100 before it held a credit. The block's count was 1, so the DATA spent
+       it and the credit was returned. The remote then held 2 credits where the
+       block counted 1, its DATA for the second of two reads was ignored with
+       no credit, and that read had no completion until the next link reset.
+       Release 1.1 ignores such a DATA and completes both reads. A hundred such
+       DATA against a grant of 64 on its way left the remote with 115 credits
+       for 64 slots (15 on release 1.1).
+     - low
+     - None in the RTL, because the block cannot tell a credit on its way from
+       one that the remote holds. Only a remote that breaks the credit rule
+       sees it, and the counters stay at most 64. Release 1.1 counts an early
+       DATA that the table accepts in the same way, and there the remote ended
+       with 2 credits where the block counted 1. Rule 4 and the patch's
+       comment will say that a DATA returns no credit when it finds the
+       block's count at zero, and that one sent while a CREDIT slot is on its
+       way spends that credit. The interface's row for all 64 staging slots in
+       use will say the same.
+     - a case of the release 1.2 bench in which the link partner sends DATA
+       ahead of its grant (planned)
+   * - R25
+     - Rule 7 bounds the gathered credits, the remote's credits and the slots
+       in use by the grant, and an assertion written from it fails on the
+       patch. A read's data beat held at the port through a link reset gave a
+       grant of 63, while the sum was 63 + 0 + 1 = 64 from the cycle after the
+       grant was set.
+     - low
+     - Rule 7 will say that the sum equals the DATA_CREDITS value applied at
+       link up, with 0 and values above 64 read as 64. At most one slot, that
+       of a data beat at the port, is in use at link up, and the value is at
+       least 1. The sum equalled DATA_CREDITS at all 24 link ups of the
+       harness (64, 20, 2 and 1). The 7-bit counters and the CREDIT slot's
+       count field hold 64 either way.
+     - the messages model's invariant that gathered, held and in-flight
+       credits with the slots in use equal DATA_CREDITS, with a remote that
+       may send a stray DATA (planned), and the same check in the release 1.2
+       bench (planned)

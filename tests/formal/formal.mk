@@ -20,6 +20,9 @@
 # passes only where it ends with DONE (FAIL), that is with a counterexample.
 
 FORMAL_DIR ?= $(BUILD)/formal
+# RTL folder that the proofs read, rtl or a patched copy of it
+FORMAL_RTL ?= rtl
+FORMAL_RTL_EDIT := s\#^rtl/\#$(FORMAL_RTL)/\#
 FORMAL_SOURCES := tb/cells/ICGx1_ASAP7_75t_L.sv rtl/lib/clock_gate.sv rtl/core/transmit_packer.sv \
     tests/cases/packer_contract.sv $(wildcard tests/formal/*.sv) $(wildcard tests/formal/*.sby) \
     $(sort $(wildcard rtl/core/*.sv)) rtl/lib/sync_cell.sv rtl/lib/header_store.sv rtl/lib/staging_store.sv \
@@ -64,9 +67,9 @@ formal-proofs: $(FORMAL_SOURCES)
 	rm -rf $(FORMAL_DIR)/proofs
 	mkdir -p $(FORMAL_DIR)/proofs
 	rm -f $(FORMAL_DIR)/proofs/formal.log
-	cp tests/formal/core_packer_contract.sby $(FORMAL_DIR)/proofs/core_contract.sby
+	sed "$(FORMAL_RTL_EDIT)" tests/formal/core_packer_contract.sby > $(FORMAL_DIR)/proofs/core_contract.sby
 	$(call formal_mutant,$(FORMAL_DIR)/proofs/m93,$(FORMAL_TERM_93))
-	sed "s#MUTANT_DIR#$(FORMAL_DIR)/proofs/m93#" tests/formal/packer_mutant_miter.sby \
+	sed "s#MUTANT_DIR#$(FORMAL_DIR)/proofs/m93#; $(FORMAL_RTL_EDIT)" tests/formal/packer_mutant_miter.sby \
 	    > $(FORMAL_DIR)/proofs/miter_93.sby
 	$(MAKE) --no-print-directory FORMAL_DIR=$(FORMAL_DIR)/proofs formal-proof-core_contract formal-proof-miter_93
 	echo "FORMAL PROOFS PASS: mutant 93 is equivalent inside the core" | tee -a $(FORMAL_DIR)/proofs/formal.log
@@ -75,21 +78,21 @@ formal-selftest: $(FORMAL_SOURCES)
 	rm -rf $(FORMAL_DIR)/selftest
 	mkdir -p $(FORMAL_DIR)/selftest
 	$(call formal_mutant,$(FORMAL_DIR)/selftest/shown,$(FORMAL_TERM_SHOWN))
-	sed "s#MUTANT_DIR#$(FORMAL_DIR)/selftest/shown#" tests/formal/packer_mutant_miter.sby \
+	sed "s#MUTANT_DIR#$(FORMAL_DIR)/selftest/shown#; $(FORMAL_RTL_EDIT)" tests/formal/packer_mutant_miter.sby \
 	    > $(FORMAL_DIR)/selftest/miter_shown.sby
 	$(call formal_mutant,$(FORMAL_DIR)/selftest/room,$(FORMAL_TERM_ROOM))
-	sed "s#MUTANT_DIR#$(FORMAL_DIR)/selftest/room#" tests/formal/packer_mutant_miter.sby \
+	sed "s#MUTANT_DIR#$(FORMAL_DIR)/selftest/room#; $(FORMAL_RTL_EDIT)" tests/formal/packer_mutant_miter.sby \
 	    > $(FORMAL_DIR)/selftest/miter_room.sby
 	$(call formal_mutant,$(FORMAL_DIR)/selftest/ungated,$(FORMAL_TERM_93))
 	sed "$(FORMAL_NO_GATING)" tests/cases/packer_contract.sv > $(FORMAL_DIR)/selftest/ungated/packer_contract.sv
 	sed -i "$(FORMAL_NO_GATING)" $(FORMAL_DIR)/selftest/ungated/packer_contract_mutant.sv
 	! cmp -s tests/cases/packer_contract.sv $(FORMAL_DIR)/selftest/ungated/packer_contract.sv
-	sed "s#MUTANT_DIR#$(FORMAL_DIR)/selftest/ungated#; s#^tests/cases/packer_contract.sv#$(FORMAL_DIR)/selftest/ungated/packer_contract.sv#" \
+	sed "s#MUTANT_DIR#$(FORMAL_DIR)/selftest/ungated#; s#^tests/cases/packer_contract.sv#$(FORMAL_DIR)/selftest/ungated/packer_contract.sv#; $(FORMAL_RTL_EDIT)" \
 	    tests/formal/packer_mutant_miter.sby > $(FORMAL_DIR)/selftest/miter_ungated.sby
 	mkdir -p $(FORMAL_DIR)/selftest/grant
 	sed "$(FORMAL_TERM_GRANT)" rtl/core/transmit_packer.sv > $(FORMAL_DIR)/selftest/grant/transmit_packer.sv
 	! cmp -s rtl/core/transmit_packer.sv $(FORMAL_DIR)/selftest/grant/transmit_packer.sv
-	sed "s#^rtl/core/transmit_packer.sv#$(FORMAL_DIR)/selftest/grant/transmit_packer.sv#" \
+	sed "s#^rtl/core/transmit_packer.sv#$(FORMAL_DIR)/selftest/grant/transmit_packer.sv#; $(FORMAL_RTL_EDIT)" \
 	    tests/formal/core_packer_contract.sby > $(FORMAL_DIR)/selftest/core_grant.sby
 	$(MAKE) --no-print-directory FORMAL_DIR=$(FORMAL_DIR)/selftest \
 	    formal-refuted-miter_shown formal-refuted-miter_room formal-refuted-miter_ungated formal-refuted-core_grant

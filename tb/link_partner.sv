@@ -635,7 +635,7 @@ module link_partner
 
         if (state == PARTNER_UP && config_queue.size() > 0) begin
             bit [19:0] entry = config_queue.pop_front();
-            push_slot({4'h7, entry[19:16], 8'h00, entry[15:0]}, -1, 0);
+            push_slot({4'h7, entry[19:16], 8'h00, entry[15:0]}, -1, 0, 0, config_position);
             case (entry[19:16])
                 4'd0: order_config_sent(entry[15:0], now);
                 4'd1: retry_limit = int'(entry[3:0]);

@@ -195,6 +195,10 @@ module link_tracker_tb;
     longint core_cycles = 0;
 
     function automatic void finish_run();
+        if (replay_store_checked) begin
+            $display("replay store: %0d reads and %0d writes checked, read data held up to %0d idle cycles",
+                     replay_store_reads, replay_store_writes, replay_store_longest_hold);
+        end
         $display("FIGURE cycles %0d", core_cycles);
         if (error_count == 0) begin
             $display("BENCH PASS");
@@ -1050,6 +1054,23 @@ module link_tracker_tb;
         end
         drain(20000.0);
         partner_retry_percent = 0;
+
+        // ORDER from the fourth slot of a flit, with no other CONFIG slot beside it: channel 1 waits for channel 0
+        $display("%0.1f ns: ORDER written from slot 3", $realtime);
+        config_position = 3;
+        config_queue.push_back({4'd0, 16'h0010});
+        #(400.0);
+        config_position = -1;
+        partner_hold = 1;
+        void'(queue_request(2'b01, 2'd0, unique_address()));
+        void'(queue_request(2'b01, 2'd1, unique_address()));
+        wait_held(2, 3000.0, 1);
+        if (partner_held_count != 1) begin
+            bench_error("channel 1 passed channel 0 after ORDER 16'h0010 arrived in slot 3");
+        end
+        partner_hold = 0;
+        partner_release = 1;
+        drain(5000.0);
         finish_checks();
     endtask
 

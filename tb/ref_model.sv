@@ -186,8 +186,9 @@ package link_tracker_ref_pkg;
     int  port_slots_held = 0;
     real port_slot_free_ns = -1000.0;
 
-    // configuration slots waiting to be sent, {register, value}
+    // configuration slots waiting to be sent, {register, value}, at a chosen flit slot when not negative
     bit [19:0] config_queue[$];
+    int        config_position = -1;
 
     // registers as the remote knows them
     int  retry_limit = 3;
@@ -219,6 +220,12 @@ package link_tracker_ref_pkg;
     endfunction
 
     bit partner_debug = 0;
+
+    // replay store accesses seen by the read data check, when it is bound in
+    bit replay_store_checked = 0;
+    int replay_store_reads = 0;
+    int replay_store_writes = 0;
+    int replay_store_longest_hold = 0;
 
     // requests and their state
     request_t  requests [MAX_REQUESTS];

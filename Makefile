@@ -29,13 +29,17 @@ clean:
 # continuous integration: each step has its own output folder
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-formal
+.PHONY: ci ci-signoff ci-eco ci-place ci-equiv ci-early ci-floorplan ci-formal
 
 ci:
-	scripts/ci_steps.sh ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-formal
+	scripts/ci_steps.sh ci-signoff ci-eco ci-place ci-equiv ci-early ci-floorplan ci-formal
 
 ci-signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
+
+# the release 1.2 configuration's lock, design and bench checks on the patched copies
+ci-eco: eco-sources
+	signoff run signoff/link_tracker_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
 
 ci-place: place check-placed
 

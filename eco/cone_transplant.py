@@ -323,6 +323,8 @@ def main():
     parser.add_argument("--nand-cell", default="NAND2x1_ASAP7_75t_L")
     parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_L")
     parser.add_argument("--nor-cell", default="NOR2x1_ASAP7_75t_L")
+    parser.add_argument("--leave-out-rewire", action="store_true",
+                        help="self-test: leave the first changed pin on its old net, which the check must catch")
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="output ports that the layout added or rewired (scan outputs), not compared")
     args = parser.parse_args()
@@ -541,6 +543,9 @@ def main():
         for pin in library[new.instances[register][0]]["inputs"]:
             if (register, pin) in new_points:
                 connections[pin] = realize(new_points[(register, pin)])
+
+    if args.leave_out_rewire:
+        rewires = rewires[1:]
 
     chain_rewires = []
     for register, anchor in anchors.items():

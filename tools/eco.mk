@@ -89,5 +89,16 @@ eco-lef-equal: eco-handoff
 	cmp $(BUILD)/handoff/link_tracker.lef $(ECO_HANDOFF)/link_tracker.lef
 	echo "LEF EQUAL: the release 1.2 abstract equals release 1.1's"
 
-eco-checks: eco-handoff
+eco-checks: eco-handoff eco-transplant-selftest
 	$(ECO_MAKE) -k -j $(CHECK_JOBS) signoff-checks
+
+# The patch's own check on a bad input: with one changed pin left on its old
+# net, the simulation of the patched netlist must find the difference.
+.PHONY: eco-transplant-selftest
+eco-transplant-selftest: $(ECO_LAYOUT)/0_start.v $(ECO_NETLIST) eco/cone_transplant.py
+	@mkdir -p $(ECO_DIR)/selftest
+	! python3 eco/cone_transplant.py --start $(ECO_LAYOUT)/0_start.v --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
+	    --prefix eco_r12 --inserted 'scan_out*' --leave-out-rewire --tcl $(ECO_DIR)/selftest/patch.tcl \
+	    --report $(ECO_DIR)/selftest/patch.tsv > $(ECO_DIR)/selftest/patch.log 2>&1
+	grep -H 'the patched netlist differs from the new one at 1 data pins' $(ECO_DIR)/selftest/patch.log
+	echo "PATCH SELFTEST PASS: the left-out pin was found"

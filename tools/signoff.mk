@@ -27,16 +27,20 @@ CLOCK_TREE_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(corner)_
 
 .PHONY: signoff signoff-run signoff-checks signoff-summary gray-bus-report clock-tree-report scan-shift
 
-# Everything is rebuilt, then every check runs even where an earlier one failed.
-# The ECO stage runs on every call of make, so the checks take its database as
-# it stands (-o) rather than running it again.
+# Everything is rebuilt: the release 1.1 layout exactly as it was, then the
+# release 1.2 ECO on it. The sign-off command runs on both configurations, and
+# the own checks on the ECO database, which gives the hand-off views. Every
+# check runs even where an earlier one failed. The base flow's ECO stage runs
+# on every call of make, so the checks take its database as it stands (-o).
+# The two sign-off runs and the own checks share the cores.
 signoff:
 	$(MAKE) clean
-	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR)
-	$(MAKE) gds handoff
-	$(MAKE) -k -j $(CHECK_JOBS) -o $(RESULTS_DIR)/11_eco.odb signoff-checks; status=$$?; \
-	    $(MAKE) --no-print-directory -o $(RESULTS_DIR)/11_eco.odb release-figures || status=1; \
-	    $(MAKE) --no-print-directory signoff-summary; exit $$status
+	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR) $(ECO_DIR)
+	$(MAKE) gds
+	$(MAKE) eco-handoff
+	$(MAKE) -k -j 3 -o $(RESULTS_DIR)/11_eco.odb SIGNOFF_JOBS=6 signoff-run eco-checks eco-lef-equal; status=$$?; \
+	    echo "release 1.1 layout:"; $(MAKE) --no-print-directory signoff-summary | head -n 1; \
+	    echo "release 1.2 ECO:"; $(ECO_MAKE) signoff-summary; exit $$status
 
 signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
         handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof scan-proof-selftest

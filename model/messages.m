@@ -10,11 +10,15 @@ const
   LINK_RESETS: 1;
   CONFIG_WRITES: 1;
   CREDIT_MAX: 4;
+  -- DATA messages with a credit that the block must ignore
+  STRAY_DATA: 1;
   -- channel 0 waits for older channel 1 requests
   ORDER_SAMPLE: 2;
 
 type
   id_t: 0..ID_COUNT-1;
+  -- ID_COUNT itself stands for an ID at or above ENTRIES
+  message_id_t: 0..ID_COUNT;
   line_t: 0..LINE_COUNT-1;
   channel_t: 0..CHANNEL_COUNT-1;
   slot_t: 0..SLOT_COUNT-1;
@@ -35,10 +39,12 @@ type
     MSG_LRST_REQ, MSG_LRST_ACK, MSG_START
   };
 
-  -- stale, line and channel ride along for the checks only
+  -- Stale, line, channel, credited and stray ride along for the checks only. Stray
+  -- marks a DATA that the remote meant to be ignored, and a CREDIT that carries the
+  -- credit of an ignored DATA.
   message_t: record
     kind: kind_t;
-    id: id_t;
+    id: message_id_t;
     stale: boolean;
     line: line_t;
     channel: channel_t;
@@ -47,6 +53,8 @@ type
     count: credit_t;
     register: register_t;
     value: order_t;
+    credited: boolean;
+    stray: boolean;
   end;
 
   queue_t: record
@@ -101,6 +109,7 @@ var
   port_busy: boolean;
   port_slot: slot_t;
   credits_pending: credit_t;
+  remote_count: credit_t;
   order: order_t;
   order_pending: boolean;
   order_next: order_t;
@@ -112,6 +121,10 @@ var
   resets_left: 0..LINK_RESETS;
   configs_left: 0..CONFIG_WRITES;
   quiet: boolean;
+  -- DATA_CREDITS as applied at the last link up
+  applied_credits: 0..SLOT_COUNT;
+  strays_left: 0..STRAY_DATA;
+  stray_gathered: boolean;
 
   -- remote
   remote_link: remote_link_t;
@@ -178,6 +191,41 @@ end;
 
 -- staging and credits
 
+function slots_in_use(): 0..SLOT_COUNT;
+var count: 0..SLOT_COUNT;
+begin
+  count := 0;
+  for s: slot_t do
+    if staging[s].owner != OWNER_NONE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- Credits that the remote holds, that are on their way in either direction, that the
+-- block has gathered, or that sit in a staging slot. A DATA without a credit counts none.
+function credits_out(): 0..24;
+var count: 0..24;
+begin
+  count := credits_pending + remote_credits + slots_in_use();
+  for i: queue_index_t do
+    if i < to_remote.count then
+      if to_remote.slots[i].kind = MSG_CREDIT then
+        count := count + to_remote.slots[i].count;
+      end;
+    end;
+    if i < to_block.count then
+      if to_block.slots[i].kind = MSG_DATA then
+        if to_block.slots[i].credited then
+          count := count + 1;
+        end;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 procedure return_credit();
 begin
   assert credits_pending < CREDIT_MAX "credit counter overflow";
@@ -227,27 +275,67 @@ end;
 procedure receive_data(message: message_t);
 var id: id_t;
 var found: boolean;
+var slot: slot_t;
+var waiting: boolean;
+var spent: boolean;
+var pending_before: credit_t;
 begin
-  id := message.id;
-  assert !message.stale "DATA of an earlier request";
-  assert entries[id].state = ENTRY_SENT & entries[id].op = OP_READ & !entries[id].staged
-    "DATA the entry does not expect";
+  pending_before := credits_pending;
   found := false;
   for s: slot_t do
     if !found & staging[s].owner = OWNER_NONE then
       found := true;
-      staging[s].owner := OWNER_ENTRY;
-      staging[s].id := id;
-      staging[s].stale := message.stale;
-      entries[id].staged := true;
-      entries[id].slot := s;
+      slot := s;
     end;
   end;
-  assert found "DATA with every staging slot in use";
-  cover "DATA after RESPONSE" entries[id].response;
-  if entries[id].response then
-    finish(id, STATUS_DONE);
+
+  -- An entry waits for data from allocation on, as the table's data_ready does.
+  waiting := false;
+  if message.id < ID_COUNT then
+    id := message.id;
+    if entries[id].state = ENTRY_NEW | entries[id].state = ENTRY_SENT then
+      waiting := entries[id].op = OP_READ & !entries[id].staged;
+    end;
   end;
+
+  assert waiting | message.stray "DATA the entry does not expect";
+  spent := remote_count > 0 & found;
+  if spent then
+    remote_count := remote_count - 1;
+  end;
+
+  if spent & waiting then
+    assert !message.stale "DATA of an earlier request";
+    staging[slot].owner := OWNER_ENTRY;
+    staging[slot].id := id;
+    staging[slot].stale := message.stale;
+    entries[id].staged := true;
+    entries[id].slot := slot;
+    cover "DATA after RESPONSE" entries[id].response;
+    if entries[id].response then
+      finish(id, STATUS_DONE);
+    end;
+
+  elsif spent then
+    -- ignored, and the credit that the remote spent on it goes back
+    return_credit();
+    stray_gathered := true;
+    if message.id = ID_COUNT then
+      cover "ignored DATA for an ID outside the table" true;
+    elsif entries[id].state = ENTRY_SENT then
+      cover "ignored DATA for a write" entries[id].op = OP_WRITE;
+      cover "ignored DATA for a read that has its data" entries[id].staged;
+    end;
+    cover "ignored DATA's credit gathered with a freed slot's" credits_pending > 1;
+
+  else
+    assert !(message.credited & waiting) "DATA refused although the remote holds a credit";
+    cover "ignored DATA without a credit" true;
+    cover "ignored DATA without a credit before the grant" grant_due;
+  end;
+
+  assert message.credited | credits_pending = pending_before "credit returned for DATA sent without a credit";
+  assert credits_out() <= applied_credits "credit returned twice";
 end;
 
 procedure receive_retry(message: message_t);
@@ -363,28 +451,22 @@ ruleset id: id_t do
   end;
 end;
 
--- The grant leaves out staging slots still in use from before the link went down, and
--- credits gathered before it are dropped, because the remote lost its own.
+-- The first CREDIT after link up carries the grant and any credit freed since. A
+-- DATA_CREDITS write that arrives after link up waits for the next one.
 
 rule "block grants credits"
   link = LINK_UP & grant_due & room(to_remote)
 ==>
 var message: message_t;
-var held_slots: 0..SLOT_COUNT;
 begin
-  held_slots := 0;
-  for s: slot_t do
-    if staging[s].owner != OWNER_NONE then
-      held_slots := held_slots + 1;
-    end;
-  end;
-  cover "grant with a slot still held" held_slots > 0;
-  if data_credits > held_slots then
+  if credits_pending > 0 then
     undefine message;
     message.kind := MSG_CREDIT;
-    message.count := data_credits - held_slots;
+    message.count := credits_pending;
+    message.stray := false;
     push(to_remote, message);
   end;
+  remote_count := credits_pending;
   credits_pending := 0;
   grant_due := false;
 end;
@@ -397,8 +479,11 @@ begin
   undefine message;
   message.kind := MSG_CREDIT;
   message.count := credits_pending;
+  message.stray := stray_gathered;
   push(to_remote, message);
+  remote_count := remote_count + credits_pending;
   credits_pending := 0;
+  stray_gathered := false;
 end;
 
 rule "block sends LRST_REQ"
@@ -426,14 +511,35 @@ end;
 
 -- block receive
 
-rule "block receives"
-  to_block.count > 0
-==>
-var message: message_t;
-begin
-  message := to_block.slots[0];
-  pop(to_block);
+-- The grant leaves out staging slots still in use from before the link went down, and
+-- credits gathered before it are dropped, because the remote lost its own.
 
+procedure grant_credits();
+var held_slots: 0..SLOT_COUNT;
+begin
+  held_slots := 0;
+  for s: slot_t do
+    if staging[s].owner != OWNER_NONE then
+      held_slots := held_slots + 1;
+    end;
+  end;
+  cover "grant with a slot still held" held_slots > 0;
+  cover "ignored DATA's credit dropped at the grant" stray_gathered;
+  cover "ignored DATA before a DATA_CREDITS write takes effect" strays_left = 0 & data_credits != applied_credits;
+  if data_credits > held_slots then
+    credits_pending := data_credits - held_slots;
+  else
+    credits_pending := 0;
+  end;
+  stray_gathered := false;
+  remote_count := 0;
+
+  applied_credits := data_credits;
+  assert credits_pending + slots_in_use() = applied_credits "grant is not DATA_CREDITS less the slots in use";
+end;
+
+procedure block_receive(message: message_t);
+begin
   switch link
   case LINK_UP:
     switch message.kind
@@ -461,12 +567,23 @@ begin
     case MSG_START:
       link := LINK_UP;
       grant_due := true;
+      grant_credits();
     case MSG_LRST_ACK:
       -- the remote answers every LRST_REQ still in flight
     else
       error "old-link message after LRST_ACK";
     end;
   end;
+end;
+
+rule "block receives"
+  to_block.count > 0
+==>
+var message: message_t;
+begin
+  message := to_block.slots[0];
+  pop(to_block);
+  block_receive(message);
 end;
 
 -- configuration
@@ -526,6 +643,7 @@ rule "link goes down"
 begin
   resets_left := resets_left - 1;
   cover "link down with a request at the remote" exists j: id_t do held[j].busy endexists;
+  cover "ignored DATA's credit gathered at link down" stray_gathered;
 
   -- A fall after an LRST_ACK was taken starts a new round, so that the remote's late
   -- LRST_ACKs for the old one are ignored.
@@ -534,6 +652,7 @@ begin
   end;
   link := LINK_DOWN;
   grant_due := false;
+  remote_count := 0;
   for i: id_t do
     if entries[i].state != ENTRY_FREE then
       finish(i, STATUS_RESET);
@@ -576,6 +695,7 @@ begin
     assert remote_link = REMOTE_UP "CREDIT before the link is up";
     assert remote_credits + message.count <= SLOT_COUNT "credits beyond the staging slots";
     remote_credits := remote_credits + message.count;
+    cover "ignored DATA's credit back and all of DATA_CREDITS at the remote" message.stray & remote_credits = applied_credits;
 
   case MSG_LRST_REQ:
     for j: id_t do
@@ -637,6 +757,10 @@ begin
   if kind = MSG_RESPONSE then
     message.failed := failed;
   end;
+  if kind = MSG_DATA then
+    message.credited := true;
+    message.stray := false;
+  end;
   message.stale := held[id].stale;
   push(to_block, message);
 end;
@@ -685,10 +809,54 @@ ruleset id: id_t do
   end;
 end;
 
+-- The remote may also send a DATA that the block will ignore: a second DATA for a read,
+-- DATA for a write or DATA for an ID outside the table.
+
+function stray_target(id: message_id_t): boolean;
+begin
+  if id = ID_COUNT then
+    return true;
+  end;
+  return held[id].busy & (held[id].op = OP_WRITE | held[id].phase = PHASE_DATA_SENT);
+end;
+
+-- A DATA without a credit is decoded before anything else moves, so that the block's
+-- count of the remote's credits is still zero. With a CREDIT on its way the block
+-- cannot tell such a DATA from one that spends a credit.
+
+ruleset id: message_id_t; credited: boolean do
+  rule "remote sends a stray DATA"
+    remote_link = REMOTE_UP & stray_target(id)
+    & (credited & strays_left > 0 & remote_credits > 0 & room(to_block)
+       | !credited & STRAY_DATA > 0 & remote_credits = 0 & to_block.count = 0 & remote_count = 0)
+  ==>
+  var message: message_t;
+  begin
+    undefine message;
+    message.kind := MSG_DATA;
+    message.id := id;
+    message.stale := false;
+    if id < ID_COUNT then
+      if held[id].busy then
+        message.stale := held[id].stale;
+      end;
+    end;
+    message.credited := credited;
+    message.stray := true;
+    if credited then
+      strays_left := strays_left - 1;
+      remote_credits := remote_credits - 1;
+      push(to_block, message);
+    else
+      block_receive(message);
+    end;
+  end;
+end;
+
 ruleset register: register_t; value: order_t do
   rule "remote sends CONFIG"
     !quiet & remote_link = REMOTE_UP & room(to_block) & configs_left > 0
-    & (register = REG_ORDER & value = ORDER_SAMPLE
+    & (register = REG_ORDER & value = ORDER_SAMPLE & CHANNEL_COUNT > 1
        | register = REG_RETRY_LIMIT & value = 0
        | register = REG_DATA_CREDITS & value = 1)
   ==>
@@ -724,6 +892,7 @@ begin
   port_busy := false;
   undefine port_slot;
   credits_pending := 0;
+  remote_count := 0;
   order := 0;
   order_pending := false;
   undefine order_next;
@@ -732,6 +901,9 @@ begin
   resets_left := LINK_RESETS;
   configs_left := CONFIG_WRITES;
   quiet := false;
+  applied_credits := 0;
+  strays_left := STRAY_DATA;
+  stray_gathered := false;
 
   remote_link := REMOTE_UP;
   remote_round := false;
@@ -760,6 +932,16 @@ invariant "staging slot has one owner"
     entries[i].state != ENTRY_FREE & entries[i].staged
       -> staging[entries[i].slot].owner = OWNER_ENTRY & staging[entries[i].slot].id = i
   endforall;
+
+invariant "credits beyond DATA_CREDITS"
+  credits_out() <= applied_credits;
+
+-- While the link is up every credit of DATA_CREDITS is somewhere.
+invariant "credit lost"
+  link = LINK_UP -> credits_out() = applied_credits;
+
+invariant "block counts beyond DATA_CREDITS"
+  credits_pending + remote_count + slots_in_use() <= applied_credits;
 
 cover "ORDER write held" order_pending & !table_empty();
 cover "every staging slot in use" forall s: slot_t do staging[s].owner != OWNER_NONE endforall;

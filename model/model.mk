@@ -13,11 +13,18 @@ CC ?= cc
 # The pipeline's clock always fires, so a dead state there shows as one that only
 # steps back to itself.
 MODEL_DEADLOCK_messages := stuck
+MODEL_DEADLOCK_credits := stuck
 MODEL_DEADLOCK_pipeline := stuttering
+
+# messages.m whole takes about 580 s, so it runs in two cuts. The messages cut keeps
+# every size and leaves out the ignored DATA. The credits cut sends one ignored DATA
+# and has one channel, so ORDER is never written. Each drops the covers of the other.
+MODEL_CUT_messages := s/^  STRAY_DATA: 1;$$/  STRAY_DATA: 0;/; /cover "ignored DATA/d
+MODEL_CUT_credits := s/^  CHANNEL_COUNT: 2;$$/  CHANNEL_COUNT: 1;/; /cover "ORDER write held"/d
 
 .PHONY: model model-mutants
 
-model: model-run-messages model-run-pipeline
+model: model-run-messages model-run-credits model-run-pipeline
 
 $(MODEL_BUILD):
 	mkdir -p $@
@@ -29,7 +36,11 @@ $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
-$(MODEL_BUILD)/messages.m $(MODEL_BUILD)/pipeline.m: $(MODEL_BUILD)/%.m: $(MODEL_DIR)/%.m | $(MODEL_BUILD)
+$(MODEL_BUILD)/messages.m $(MODEL_BUILD)/credits.m: $(MODEL_BUILD)/%.m: $(MODEL_DIR)/messages.m $(MODEL_DIR)/model.mk | $(MODEL_BUILD)
+	sed '$(MODEL_CUT_$*)' $< > $@
+	! cmp -s $@ $<
+
+$(MODEL_BUILD)/pipeline.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)
 	cp $< $@
 
 # A run passes only when the verifier exits 0 within the time limit and says so.
@@ -46,29 +57,63 @@ model-run-%: $(MODEL_BUILD)/%.verifier
 	@echo "model $*: passed"
 
 # Broken variants, each of which must fail with its own message
-#   messages_grant    the link-up grant counts every slot as free
-#   messages_round    an LRST_ACK of the last round is taken
-#   pipeline_compare  the CAM compare misses an entry until it has been sent
-#   pipeline_sweep    the link-reset sweep does not wait for the replay unit
+#   messages_grant      the link-up grant counts every slot as free
+#   messages_round      an LRST_ACK of the last round is taken
+#   credits_release11   an ignored DATA spends no credit and returns none (release 1.1)
+#   credits_uncredited  a DATA without a credit returns one as well
+#   credits_unspent     an ignored DATA returns its credit but stays in the count of
+#                       the remote's credits
+#   credits_double      an ignored DATA returns two credits
+#   credits_carry       credits gathered before the link went down join the grant
+#   credits_rewrite     the grant ignores a DATA_CREDITS write
+#   credits_blind       the remote also sends DATA without a credit while a CREDIT is on
+#                       its way, which the block cannot tell from a spent credit
+#   credits_reuse       the remote may send DATA for an ID that it does not hold, which
+#                       the block takes if the ID has been given to a new read
+#   pipeline_compare    the CAM compare misses an entry until it has been sent
+#   pipeline_sweep      the link-reset sweep does not wait for the replay unit
 
 MUTANT_messages_grant := s/^  if data_credits > held_slots then/  held_slots := 0;\n&/
 MUTANT_messages_round := s/ & message.round = round then/ then/
+MUTANT_credits_release11 := s/^  spent := remote_count > 0 & found;$$/  spent := remote_count > 0 \& found \& waiting;/
+MUTANT_credits_uncredited := s/^    cover "ignored DATA without a credit" true;$$/&\n    return_credit();/
+MUTANT_credits_unspent := s/^  if spent then$$/  if spent \& waiting then/
+MUTANT_credits_double := s/^    stray_gathered := true;$$/&\n    return_credit();/
+MUTANT_credits_carry := s/^    credits_pending := data_credits - held_slots;$$/    credits_pending := credits_pending + data_credits - held_slots;/
+MUTANT_credits_rewrite := /^procedure grant_credits/,/^end;/s/data_credits \([->]\) held_slots/SLOT_COUNT \1 held_slots/
+MUTANT_credits_blind := s/ & to_block.count = 0 & remote_count = 0)$$/ \& room(to_block))/; s/^      block_receive(message);$$/      push(to_block, message);/
+MUTANT_credits_reuse := s/^  return held\[id\].busy & (\(.*\));$$/  return !held[id].busy | \1;/
 MUTANT_pipeline_compare := s/^        if now_cam\[i\].valid$$/& \& now_entries[i].phase != PHASE_TX/
 MUTANT_pipeline_sweep := s/^    if now_link = LINK_SWEEP & .*then$$/    if now_link = LINK_SWEEP then/
 
-EXPECT_messages_grant := credits beyond the staging slots
+EXPECT_messages_grant := grant is not DATA_CREDITS less the slots in use
 EXPECT_messages_round := link message while the link is up\|old-link message after LRST_ACK
+EXPECT_credits_release11 := credit lost
+EXPECT_credits_uncredited := credit returned for DATA sent without a credit
+EXPECT_credits_unspent := block counts beyond DATA_CREDITS
+EXPECT_credits_double := credit returned twice
+EXPECT_credits_carry := grant is not DATA_CREDITS less the slots in use
+EXPECT_credits_rewrite := grant is not DATA_CREDITS less the slots in use
+EXPECT_credits_blind := credit returned for DATA sent without a credit
+EXPECT_credits_reuse := DATA of an earlier request
 EXPECT_pipeline_compare := two requests to one line at the remote
 EXPECT_pipeline_sweep := two writes to one entry
 
-MUTANTS := messages_grant messages_round pipeline_compare pipeline_sweep
+MUTANTS := messages_grant messages_round \
+  credits_release11 credits_uncredited credits_unspent credits_double credits_carry \
+  credits_rewrite credits_blind credits_reuse \
+  pipeline_compare pipeline_sweep
 
 model-mutants: $(addprefix model-mutant-,$(MUTANTS))
 
-.SECONDARY: $(foreach m,messages pipeline $(MUTANTS),$(MODEL_BUILD)/$(m).m $(MODEL_BUILD)/$(m).c $(MODEL_BUILD)/$(m).verifier)
+.SECONDARY: $(foreach m,messages credits pipeline $(MUTANTS),$(MODEL_BUILD)/$(m).m $(MODEL_BUILD)/$(m).c $(MODEL_BUILD)/$(m).verifier)
 
-$(MODEL_BUILD)/messages_%.m: $(MODEL_DIR)/messages.m | $(MODEL_BUILD)
+$(MODEL_BUILD)/messages_%.m: $(MODEL_BUILD)/messages.m
 	sed '$(MUTANT_messages_$*)' $< > $@
+	! cmp -s $@ $<
+
+$(MODEL_BUILD)/credits_%.m: $(MODEL_BUILD)/credits.m
+	sed '$(MUTANT_credits_$*)' $< > $@
 	! cmp -s $@ $<
 
 $(MODEL_BUILD)/pipeline_%.m: $(MODEL_DIR)/pipeline.m | $(MODEL_BUILD)

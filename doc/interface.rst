@@ -8,6 +8,10 @@ format, the message encodings, the configuration registers, and the outcome
 wherever two requests or events can meet on one address or resource. A
 testbench can be written from it alone.
 
+This text describes release 1.2. Release 1.2 differs from release 1.1 only in
+the staging credit of a DATA that the block ignores, and wherever the two
+releases differ the text gives both.
+
 Ports
 -----
 
@@ -365,9 +369,47 @@ DATA message uses one. When the link comes up the block drops the credits it
 has gathered and sends one CREDIT slot with the DATA_CREDITS register's value
 less the staging slots still in use, or no CREDIT slot if that is zero. A slot
 can still be in use when a read completion offered before the link fell waits
-at the port. Each staging slot that is freed after that returns one credit;
-returned credits are gathered and sent in CREDIT slots when the transmit stream
-has room, at most 64 in one slot.
+at the port, and at most one slot can be. A staging slot returns its credit
+when its completion's data beat is taken at the port, or when its data is
+dropped by a RETRY, by an error RESPONSE or by a link reset. Returned credits
+are gathered and sent in CREDIT slots when the transmit stream has room, at most
+64 in one slot.
+
+The block keeps its own count of the remote's credits: the credits in the
+CREDIT slots it has sent, less every DATA that spent one. A DATA spends a credit
+when, in the cycle its DATA slot is decoded, that count is not zero and a
+staging slot is free. A DATA that spends a credit and whose ID waits for data is
+staged. A DATA that spends no credit is ignored, its payload slots are skipped,
+and it returns no credit. The block cannot tell a credit that is still on its
+way to the remote from one that the remote holds, so a DATA sent while a CREDIT
+slot is on its way spends one of that slot's credits.
+
+Release 1.2 returns the credit of a DATA that spends one but is ignored by the
+table (see Where requests meet). Such a DATA is not staged, and its credit joins
+the gathered credits one core cycle after its DATA slot is decoded, which is
+also the cycle in which the credit of a slot freed in the decode cycle joins
+them. It leaves in the next CREDIT slot that the block sends after that cycle,
+and that slot's count includes it. Up to three credits can join in one cycle:
+one for a slot freed at the port or dropped on its way there, one for a slot
+dropped by a RETRY, and one for an ignored DATA. In release 1.1 a DATA spends a
+credit only when the table takes it, so an ignored DATA leaves the count as it
+is, and the credit that the remote used on it comes back only with the grant at
+the next link up.
+
+Gathered credits are dropped while the link is down, and a returned credit that
+has not yet been sent is dropped with them. An ignored DATA holds no staging
+slot, so its credit is part of the grant at the next link up. A write of
+DATA_CREDITS takes effect at the next link up, also while a returned credit is
+gathered.
+
+While the link is up, the gathered credits, the block's count of the remote's
+credits and the staging slots in use add up to the DATA_CREDITS value applied
+at the last link up, with 0 and values over 64 read as 64. None of them can
+therefore exceed 64, and neither can the count of a CREDIT slot. An ignored DATA
+that spends a credit moves it from the count of the remote's credits to the
+gathered credits. A remote that keeps to its credits holds exactly the block's
+count, less the credits on their way to it and less its DATA on their way to
+the block.
 
 Configuration registers
 -----------------------
@@ -518,8 +560,16 @@ Where requests meet
      - each is recorded in the cycle it arrives; completions leave one at a time
    * - RETRY for a read whose DATA has arrived but not its RESPONSE
      - the staged data is dropped, its staging slot is freed and its credit returned, and the request is sent again
-   * - RETRY, RESPONSE or DATA for an ID that is not outstanding, a second RESPONSE or DATA for one ID, or DATA for a write
-     - ignored; a DATA's payload slots are skipped, and the staging credit that the remote spent on an ignored DATA comes back only with the grant at the next link up
+   * - RETRY, RESPONSE or DATA for an ID that is not outstanding (including an ID at or above ENTRIES), a second RESPONSE or DATA for one ID, or DATA for a write
+     - ignored, and a DATA's payload slots are skipped. From release 1.2 an ignored DATA that spends a credit returns it in a CREDIT slot (see Staging credits), and one that spends none returns none. In release 1.1 the credit that the remote spent on an ignored DATA comes back only with the grant at the next link up
+   * - DATA meant for an earlier request on an ID that has been given to a new read
+     - taken as the new read's data, because a read waits for its DATA from the cycle after it takes its ID, even before its READ has been sent. The new read's own DATA is then a second DATA for the ID and is ignored
+   * - DATA ignored in a cycle in which staging slots are freed at the port, dropped on their way there or dropped by a RETRY
+     - from release 1.2 every credit of that cycle is gathered in the next one, up to three, and they leave together in one CREDIT slot
+   * - DATA ignored in the cycle in which the block sends a CREDIT slot
+     - from release 1.2 its credit leaves in the next CREDIT slot
+   * - link goes down with the credit of an ignored DATA gathered but not sent
+     - the credit is dropped with the other gathered credits and is part of the grant at the next link up
    * - two RESPONSE slots for one ID in one flit
      - the first in slot order gives the status; the second is ignored
    * - RETRY and RESPONSE (or the end of a DATA) for one ID in one flit
@@ -537,6 +587,8 @@ Where requests meet
    * - all IDs in use
      - fab_req_ready low until a completion's header beat is taken
    * - all 64 staging slots in use
-     - cannot happen with a remote that keeps to its credits; a DATA without a credit is ignored
+     - cannot happen with a remote that keeps to its credits. A DATA that finds the block's count of the remote's credits at zero, or no free staging slot, spends no credit, returns none and is ignored. A DATA sent while a CREDIT slot is on its way spends one of that slot's credits (see Staging credits)
+   * - DATA sent without a credit while a CREDIT slot is on its way (a remote that breaks the credit rule)
+     - a DATA that the table takes spends one of the credits on their way, which leaves the remote one credit more than the block counts. From release 1.2 an ignored DATA does the same, because its credit is returned. A later DATA that finds the count at zero is then ignored even when its read waits for it, and that read has no completion until the next link reset ends it with status 3. In release 1.1 an ignored DATA of this kind changes nothing
    * - fab_cpl_ready low with many completions waiting
      - each ID keeps its state in the table; nothing is lost, and the link is not stopped

@@ -217,7 +217,7 @@ Units
    * - inside u_transaction_core
      - match_unit
      - core_clk
-     - joins RESPONSE and DATA, stages data, builds completions, returns credits
+     - joins RESPONSE and DATA, stages data, builds completions, counts and returns credits
      - staging_store, 64 staging slots
    * - inside u_transaction_core
      - replay_unit
@@ -416,8 +416,8 @@ a first send never reads the replay SRAM.
 
 The transmit packer builds the slot stream in a two-flit window. It sends the
 requests in the order in which they were accepted, with replays between them,
-and it adds a CREDIT slot whenever freed staging slots are waiting and the
-stream has room. A full flit moves to the output register whenever the transmit
+and it adds a CREDIT slot whenever gathered credits are waiting and the stream
+has room. A full flit moves to the output register whenever the transmit
 FIFO can take one. A flit that is only partly filled is sent with idle slots
 after two cycles in which nothing was appended and no message is open, which
 keeps writes at full rate packed. The payload rotator moves each payload to its
@@ -462,13 +462,38 @@ Completions and retry
 The flit decoder presents up to eight slots each cycle. Every RESPONSE slot in
 a flit sets its ID's response flag and status bit in that same cycle, and the
 table takes eight RESPONSE slots from one flit without any queue. A DATA slot
-takes the lowest free one of the 64 staging slots, and its payload is written
-into the staging SRAM as two beats, after which the ID's data flag is set. A
+whose ID waits for data takes the lowest free one of the 64 staging slots, and
+its payload is written into the staging SRAM as two beats, after which the ID's
+data flag is set. A read waits for data from the cycle after it takes its ID
+until a DATA has been staged for it, except between a RETRY and its replay. A
 read is finished when both flags are set or when its RESPONSE carries error
 status. A write is finished with its RESPONSE. The match unit picks one
 finished ID at a time, reads its header and, for a read, its staged data, and
 sends the completion. Once the last staged beat has been read the staging slot
-is marked free again and a credit is queued for the packer.
+is free for a new DATA, and its credit is gathered when the completion's data
+beat is taken at the port.
+
+The match unit keeps two 7-bit credit counters: the credits gathered for the
+packer (pending_q) and its count of the credits that the remote holds
+(remote_credit_q), which grows by each CREDIT slot that the packer takes and
+falls by each DATA that spends a credit. A DATA spends one when the count is not
+zero and a staging slot is free, and the slots in use are counted apart
+(slots_used_q). At link up the gathered credits are set to the grant and the
+count to zero, and while the link is down both stay at zero. From then on the
+three add up to the DATA_CREDITS value applied at link up, which is at most 64.
+We cannot tell a credit on its way to the remote from one it holds, so a DATA
+sent ahead of its CREDIT slot is counted against that slot. *Interface of
+link_tracker*, section Staging credits, gives the outcome for such a remote.
+
+Release 1.2 changes the match unit alone. A DATA that spends a credit but that
+the table ignores (its ID is not outstanding or is at or above ENTRIES, already
+has its data, or is a write) is not staged, and its credit is added to the
+gathered credits in the next cycle, together with the credits of the slots
+freed in its decode cycle. One cycle can thus gather up to three credits, one
+each from the port or the lookup, from a replay and from an ignored DATA.
+Release 1.1 takes a DATA off the count only when the table stages it, so that
+the credit of an ignored DATA stays counted at the remote until the next link
+up.
 
 The retry path runs from a RETRY slot through the entry's status to a replay
 SRAM read. The decoder gives the ID, the table reads the entry's replay count

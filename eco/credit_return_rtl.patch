@@ -10,7 +10,7 @@
  module match_unit #(
      parameter int ENTRIES = 128
  ) (
-@@ -81,6 +82,15 @@
+@@ -81,6 +82,17 @@
      logic [6:0]   remote_credit_q;
      logic [6:0]   pending_q;
      logic [1:0]   freed_count;
@@ -23,10 +23,12 @@
 +    logic         keep_freed;
 +    logic         keep_stray;
 +    logic [6:0]   pending_next;
++    logic [6:0]   remote_kept;
++    logic [6:0]   remote_next;
      logic [6:0]   initial_credits;
      logic [6:0]   slots_used_q;
      logic [6:0]   used_after;
-@@ -191,6 +201,30 @@
+@@ -191,6 +203,36 @@
      assign freed_count = {1'b0, stage_drop | port_release} + {1'b0, replay_free};
      assign credit_pending = pending_q;
  
@@ -54,13 +56,25 @@
 +    assign pending_next = ({7{keep_freed}} & pending_freed) | ({7{keep_stray}} & pending_stray)
 +                        | ({7{credit_init}} & grant);
 +
++    // The remote's count is formed with and without the spent credit in the
++    // same way, since a staging slot is found late in the cycle.
++    assign remote_kept = remote_credit_q + (credit_taken ? pending_q : 7'd0);
++    assign remote_next = ({7{credit_enable & !credit_init & !data_spent}} & remote_kept)
++                       | ({7{credit_enable & !credit_init & data_spent}} & (remote_kept - 7'd1));
++
      always_ff @(posedge clk) begin
          if (rst) begin
              slots_used_q <= 7'd0;
-@@ -209,16 +243,18 @@
+@@ -209,16 +251,16 @@
      always_ff @(posedge clk) begin
          if (rst) begin
              pending_q <= 7'd0;
+-            remote_credit_q <= 7'd0;
+-        end else if (credit_init) begin
+-            pending_q <= grant;
+-            remote_credit_q <= 7'd0;
+-        end else if (!credit_enable) begin
+-            pending_q <= 7'd0;
 +        end else begin
 +            pending_q <= pending_next;
 +        end
@@ -69,17 +83,10 @@
 +    always_ff @(posedge clk) begin
 +        if (rst) begin
              remote_credit_q <= 7'd0;
--        end else if (credit_init) begin
--            pending_q <= grant;
--            remote_credit_q <= 7'd0;
--        end else if (!credit_enable) begin
--            pending_q <= 7'd0;
-+        end else if (credit_init || !credit_enable) begin
-             remote_credit_q <= 7'd0;
          end else begin
 -            pending_q <= (credit_taken ? 7'd0 : pending_q) + {5'd0, freed_count};
 -            remote_credit_q <= remote_credit_q + (credit_taken ? pending_q : 7'd0) - {6'd0, data_accept};
-+            remote_credit_q <= remote_credit_q + (credit_taken ? pending_q : 7'd0) - {6'd0, data_spent};
++            remote_credit_q <= remote_next;
          end
      end
  

@@ -396,6 +396,16 @@ figures, for example 3.78 cycles between requests and 3.95 between completions
 in ``+test=workload``. The other three are R23. The patch's logic needs no
 change, and its comment on a DATA sent without a credit changes with R24.
 
+After the review the patch was written anew for timing, not for function. The
+layout ECO of its first form missed setup by 101 ps on the gathered count,
+because the returned credit and the freed slots shared one adder behind the
+port's late fab_cpl_ready. The final form builds the gathered count and the
+remote's count with and without the credit in question, and the late signals
+only select, in one AND-OR level. The fifteen harness cases were run again on
+the final form and gave logs identical to those of the reviewed form, line for
+line. The sign-off equivalence check of release 1.2 compares the layout with
+the final form.
+
 .. list-table:: Findings of the release 1.2 review
    :header-rows: 1
    :widths: 4 34 7 33 22

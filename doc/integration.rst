@@ -233,7 +233,10 @@ Hand-off views
 --------------
 
 One clean run of make signoff builds every view below from the repository's own
-checkout and the installed tools.
+checkout and the installed tools. From release 1.2 the views come from the
+database of the release 1.2 ECO, which is made on the release 1.1 routed
+database (see Release 1.2 ECO below). The LEF of release 1.2 equals release
+1.1's byte for byte, and make signoff fails if it does not.
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +330,26 @@ that cross-check was not repeated on runs 17 or 21.
 To read back views that are already built without making them again, give make
 ``-o`` for each view, since the views follow the ECO stage, which runs on every
 call.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes one function of the block (the staging credit of an ignored
+DATA is returned, *Interface of link_tracker*) and keeps its layout. The change
+was made as a functional ECO on the routed database of release 1.1, not by a
+new layout. The outline, the pins and their order, the power grid, the
+placement of every cell that release 1.1 kept and the clock trees are those of
+release 1.1, and sign-off checks each of them against the release 1.1 database
+(the frozen check of the release 1.2 configuration). For the chip this means:
+
+- the LEF, the pin order and the bump plan of release 1.1 stay valid;
+- the GDS, the netlist, the SPEF and the Liberty views change, and must be
+  taken again from release 1.2;
+- the clock tree paths in the Liberty views move by less than a picosecond, because
+  no clock buffer or clock sink changed.
+
+The layout had no spare cells, so this is an all-layer ECO. The new cells stand
+in free sites of the rows next to the logic they join, and their nets were
+routed afresh on every layer that the router uses, M2 to M7. A metal-only change
+of a later release would need spare cells, which this layout does not have.
+

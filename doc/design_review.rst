@@ -397,9 +397,9 @@ in ``+test=workload``. The other three are R23. The patch's logic needs no
 change, and its comment on a DATA sent without a credit changes with R24.
 
 After the review the patch was written anew for timing, not for function. The
-layout ECO of its first form missed setup by 101 ps on the gathered count,
-because the returned credit and the freed slots shared one adder behind the
-port's late fab_cpl_ready. The final form builds the gathered count and the
+layout ECO of its first form read -99 ps of setup slack on the gathered count
+before repair and +9 ps after it, because the returned credit and the freed
+slots shared one adder behind the port's late fab_cpl_ready. The final form builds the gathered count and the
 remote's count with and without the credit in question, and the late signals
 only select, in one AND-OR level. The fifteen harness cases were run again on
 the final form and gave logs identical to those of the reviewed form, line for

@@ -28,3 +28,10 @@ $(ECO_SRC)/sources.sha: FORCE
 	rm -rf $(ECO_DIR)/src.new
 	(cd $(ECO_SRC) && find . -type f ! -name 'sources.sha*' | LC_ALL=C sort | xargs sha256sum) | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The ECO starts from the release 1.1 layout, which must rebuild byte for byte
+# at the pinned thread count.
+.PHONY: base-def-check
+base-def-check:
+	test "$$(sha256sum < $(BUILD)/layout/final.def | cut -d' ' -f1)" = "$$(cat eco/release_1.1_final_def.sha256)"
+	echo "BASE DEF PASS: the final DEF is release 1.1's"

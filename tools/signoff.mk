@@ -36,7 +36,11 @@ CLOCK_TREE_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(corner)_
 signoff:
 	$(MAKE) clean
 	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR) $(ECO_DIR)
-	$(MAKE) gds
+	start=$$(date +%s); $(MAKE) gds && echo "release 1.1 rebuild, synthesis to GDS: $$(( $$(date +%s) - start )) s" \
+	    | tee $(BUILD)/rebuild_time.txt
+	$(MAKE) base-def-check
+	start=$$(date +%s); $(MAKE) eco-synth && $(MAKE) $(ECO_LAYOUT)/final.gds && echo "release 1.2 ECO, synthesis of the patch to GDS: $$(( $$(date +%s) - start )) s" \
+	    | tee $(BUILD)/eco_time.txt
 	$(MAKE) eco-handoff
 	$(MAKE) -k -j 3 -o $(RESULTS_DIR)/11_eco.odb SIGNOFF_JOBS=6 signoff-run eco-checks eco-lef-equal; status=$$?; \
 	    echo "release 1.1 layout:"; $(MAKE) --no-print-directory signoff-summary | head -n 1; \

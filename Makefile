@@ -29,10 +29,10 @@ clean:
 # continuous integration: each step has its own output folder
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-signoff ci-eco ci-place ci-equiv ci-early ci-floorplan ci-formal
+.PHONY: ci ci-signoff ci-eco ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal
 
 ci:
-	scripts/ci_steps.sh ci-signoff ci-eco ci-place ci-equiv ci-early ci-floorplan ci-formal
+	scripts/ci_steps.sh ci-signoff ci-eco ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal
 
 ci-signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
@@ -40,6 +40,13 @@ ci-signoff:
 # the release 1.2 configuration's lock, design and bench checks on the patched copies
 ci-eco: eco-sources
 	signoff run signoff/link_tracker_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
+
+# the replay store's read data check over the twelve bench runs
+ci-store: store-check
+
+.PHONY: store-check
+store-check:
+	OUT=$(BUILD)/store_check tb/run_store_check.sh
 
 ci-place: place check-placed
 

@@ -305,7 +305,12 @@ SymbiYosys proof. Its findings, and the changes they led to, are below.
      - low
      - The text says the data holds until the next access, and that no unit
        uses it later than the cycle after its own read.
-     - a statement of the specification, run by no test
+     - ``make store-check`` (tb/run_store_check.sh), part of CI and of make
+       signoff: the twelve bench runs with a check bound to replay_store,
+       which compares its read data from the cycle after each access until
+       the next access with the old word at the accessed address, for reads
+       and writes; the reference model compares the payload of every replayed
+       write on the link with the fabric's data
    * - R22
      - The rule "every bank of four bits or more under one enable" did not
        match the table, which left out select_id_q, current_id_q, the

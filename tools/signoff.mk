@@ -42,7 +42,7 @@ signoff:
 	start=$$(date +%s); $(MAKE) eco-synth && $(MAKE) $(ECO_LAYOUT)/final.gds && echo "release 1.2 ECO, synthesis of the patch to GDS: $$(( $$(date +%s) - start )) s" \
 	    | tee $(BUILD)/eco_time.txt
 	$(MAKE) eco-handoff
-	$(MAKE) -k -j 3 -o $(RESULTS_DIR)/11_eco.odb SIGNOFF_JOBS=6 signoff-run eco-checks eco-lef-equal; status=$$?; \
+	$(MAKE) -k -j 3 -o $(RESULTS_DIR)/11_eco.odb SIGNOFF_JOBS=6 signoff-run eco-checks eco-lef-equal store-check; status=$$?; \
 	    echo "release 1.1 layout:"; $(MAKE) --no-print-directory signoff-summary | head -n 1; \
 	    echo "release 1.2 ECO:"; $(ECO_MAKE) signoff-summary; exit $$status
 

@@ -458,8 +458,8 @@ the final form.
        block's count at zero, and that one sent while a CREDIT slot is on its
        way spends that credit. The interface's row for all 64 staging slots in
        use will say the same.
-     - a case of the release 1.2 bench in which the link partner sends DATA
-       ahead of its grant (planned)
+     - credits_blind in ``+test=model_cases`` of the release 1.2 bench, in
+       which the link partner sends a DATA ahead of its grant
    * - R25
      - Rule 7 bounds the gathered credits, the remote's credits and the slots
        in use by the grant, and an assertion written from it fails on the

@@ -337,10 +337,12 @@ Release 1.2 ECO
 Release 1.2 changes one function of the block (the staging credit of an ignored
 DATA is returned, *Interface of link_tracker*) and keeps its layout. The change
 was made as a functional ECO on the routed database of release 1.1, not by a
-new layout. The outline, the pins and their order, the power grid, the
-placement of every cell that release 1.1 kept and the clock trees are those of
-release 1.1, and sign-off checks each of them against the release 1.1 database
-(the frozen check of the release 1.2 configuration). For the chip this means:
+new layout. The outline, the pins and their order, the power grid and the
+clock trees are those of release 1.1, and so is the placement of every cell
+that release 1.1 kept, except 34 that the timing repair resized or pushed aside
+by at most 3.1 um. Sign-off checks each of them against the release 1.1
+database (the frozen check of the release 1.2 configuration), with those 34
+cells and the 41 removed ones listed by name. For the chip this means:
 
 - the LEF, the pin order and the bump plan of release 1.1 stay valid;
 - the GDS, the netlist, the SPEF and the Liberty views change, and must be

@@ -275,6 +275,30 @@ def simulate(netlist, salt=""):
     return values
 
 
+def logic_levels(netlist):
+    """Gates between each net and the nearest register or port, as a stand-in
+    for its arrival time."""
+    levels = {}
+    for net in netlist.driver:
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in levels:
+                continue
+            instance, pin = netlist.driver.get(current, ("", ""))
+            if instance == "" or netlist.kind(instance) != "comb":
+                levels[current] = 0
+                continue
+            cell, pins = netlist.instances[instance]
+            inputs = [pins[name] for name in netlist.library[cell]["inputs"] if name in pins]
+            if expanded:
+                levels[current] = 1 + max((levels[name] for name in inputs), default=0)
+                continue
+            stack.append((current, True))
+            stack.extend((name, False) for name in inputs if name not in levels)
+    return levels
+
+
 def evaluate(netlist, net, values):
     if net in values:
         return values[net]
@@ -374,6 +398,11 @@ def main():
         raise SystemExit("no data pin changed its function")
 
     # nets of the layout by signature
+    # Of nets with one signature, a register or port output comes first, then
+    # a gate, a buffer and a hold cell, and then the net fewest gates deep,
+    # which is likely to arrive first. Ties go by name, so that every run
+    # takes the same net.
+    levels = logic_levels(start)
     by_signature = {}
     for net, value in start_values.items():
         instance = start.driver[net][0]
@@ -382,8 +411,9 @@ def main():
             rank = 2
         if instance.startswith("hold"):
             rank = 3
-        if value not in by_signature or rank < by_signature[value][0]:
-            by_signature[value] = (rank, net)
+        key = (rank, levels.get(net, 0), net)
+        if value not in by_signature or key < by_signature[value][0]:
+            by_signature[value] = (key, net)
 
     # the old cone of each changed pin, for the sweep
     def cone(netlist, net, seen):
@@ -411,12 +441,12 @@ def main():
     def vectors(values, more, net):
         return [values[net]] + [extra[net] for extra in more]
 
+    # The pool is searched fewest gates deep first.
+    candidates = {net for instance in old_cone for net in start.instances[instance][1].values()}
     pool = {}
-    for instance in old_cone:
-        cell, pins = start.instances[instance]
-        for net in pins.values():
-            if net in start_values and net not in pool and max(map(activity, vectors(start_values, start_more, net))) >= RARE:
-                pool[net] = vectors(start_values, start_more, net)
+    for net in sorted(candidates, key=lambda net: (levels.get(net, 0), net)):
+        if net in start_values and max(map(activity, vectors(start_values, start_more, net))) >= RARE:
+            pool[net] = vectors(start_values, start_more, net)
 
     def find_pair(target, union):
         """Two pool nets whose AND (or OR) equals the target in every simulation."""

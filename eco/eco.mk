@@ -35,3 +35,10 @@ $(ECO_SRC)/sources.sha: FORCE
 base-def-check:
 	test "$$(sha256sum < $(BUILD)/layout/final.def | cut -d' ' -f1)" = "$$(cat eco/release_1.1_final_def.sha256)"
 	echo "BASE DEF PASS: the final DEF is release 1.1's"
+
+# Figures of the ECO against release 1.1, from the sign-off runs and the ECO's reports
+.PHONY: eco-figures
+eco-figures:
+	@mkdir -p $(ECO_DIR)/reports
+	python3 eco/eco_figures.py --build $(BUILD) --out $(ECO_DIR)/reports/eco_figures.json \
+	    --rst $(ECO_DIR)/reports/eco_figures.rst

@@ -8,7 +8,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # Start cells, as the start database has them
-# The repair may resize a start cell in place, but only new cells are moved.
+# The repair may resize a start cell and shift its neighbours by a few sites,
+# but the legalizer below moves only new and resized cells.
 set start_masters [dict create]
 set channel [open $::env(RESULTS_DIR)/start_cells.tsv]
 foreach line [lrange [split [read $channel] \n] 1 end] {

@@ -75,15 +75,22 @@ start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The 41 cells of the old credit counters' next-state logic that the patch
 # leaves without loads are removed. The setup repair on the extracted wires
-# gave 5 cells on the path from fab_cpl_ready to the gathered count (its
-# port buffer and delay cell among them) other sizes, and the legalizer moved
-# them by a few micrometres.
-except = ["_069761_", "_069762_", "_069763_", "_069766_", "_069769_", "_069773_", "_069776_", "_069780_", "_078343_",
-          "_078344_", "_078345_", "_078347_", "_078348_", "_078349_", "_078350_", "_078351_", "_078352_",
-          "_078353_", "_078354_", "_078355_", "_078357_", "_078358_", "_078359_", "_078360_", "_078361_",
-          "_078362_", "_078363_", "_078364_", "_078365_", "_078366_", "_078367_", "_078368_", "_078369_",
-          "_078370_", "_078371_", "_078372_", "_078373_", "_078374_", "_078375_", "_078376_", "_078377_",
-          "_067078_", "_069756_", "hold8340", "input2", "u_transaction_core.u_match_unit.pending_q[2]$_DFF_P_"]
+# moved 34 start cells by 0.054 to 3.132 um: 15 that it gave another size, and
+# 19 of the same size that it pushed aside to make room for them or for its
+# buffers. The list is that of the deterministic ECO run of make.
+except = ["_069761_", "_069762_", "_069763_", "_069766_", "_069769_", "_069773_", "_069776_", "_069780_",
+          "_078343_", "_078344_", "_078345_", "_078347_", "_078348_", "_078349_", "_078350_", "_078351_",
+          "_078352_", "_078353_", "_078354_", "_078355_", "_078357_", "_078358_", "_078359_", "_078360_",
+          "_078361_", "_078362_", "_078363_", "_078364_", "_078365_", "_078366_", "_078367_", "_078368_",
+          "_078369_", "_078370_", "_078371_", "_078372_", "_078373_", "_078374_", "_078375_", "_078376_",
+          "_078377_", "_051270_", "_052333_", "_052334_", "_052337_", "_054257_", "_055586_", "_064884_",
+          "_067071_", "_067074_", "_067078_", "_070608_", "_075908_", "_075926_", "_077253_", "hold6072",
+          "hold6274", "hold6324", "hold6357", "hold8340", "input2", "input277", "input289", "input354",
+          "rebuffer1845", "rebuffer3075", "rebuffer3118", "rebuffer3136", "rebuffer3948", "rebuffer7526",
+          "rebuffer7564", "u_transaction_core.u_match_unit.pending_q[2]$_DFF_P_",
+          "u_transaction_core.u_request_intake.g_entry[2].entry_header_q[23]$_DFF_P_",
+          "u_transaction_core.u_transaction_table.g_entry[19].retry_count_q[1]$_DFF_P_",
+          "u_transaction_core.u_transaction_table.g_entry[78].hash_q[12]$_DFF_P_"]
 reason = "release 1.2 is a functional ECO on the release 1.1 routed layout: new cells go into free sites beside their logic, every other start cell keeps its place, and the cells listed under except were removed as dead logic or resized and moved by the setup repair"
 
 # Targets of release 1.2

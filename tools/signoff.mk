@@ -43,7 +43,8 @@ signoff:
 	    | tee $(BUILD)/eco_time.txt
 	$(MAKE) eco-handoff
 	$(MAKE) -k -j 3 -o $(RESULTS_DIR)/11_eco.odb SIGNOFF_JOBS=6 signoff-run eco-checks eco-lef-equal store-check; status=$$?; \
-	    echo "release 1.1 layout:"; $(MAKE) --no-print-directory signoff-summary | head -n 1; \
+	    $(MAKE) --no-print-directory eco-figures || status=1; \
+	    echo "release 1.1 layout:"; $(MAKE) --no-print-directory signoff-summary | awk 'NR == 1'; \
 	    echo "release 1.2 ECO:"; $(ECO_MAKE) signoff-summary; exit $$status
 
 signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \

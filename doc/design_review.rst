@@ -434,9 +434,8 @@ the final form.
        returns in the CREDIT slots when the block's count of the remote's
        credits was above zero, and Staging credits will count it with the
        freed slots. The two bench checks will then expect every credit back.
-       Both changes are planned.
-     - ``+test=meeting`` and ``+test=traffic`` of the release 1.2 bench, once
-       changed (planned)
+       Both changes were made for release 1.2.
+     - ``+test=meeting`` and ``+test=traffic`` of the release 1.2 bench
    * - R24
      - A DATA sent before a CREDIT slot reaches the remote is counted against
        that credit, and its credit now comes back as well. With DATA_CREDITS
@@ -473,7 +472,7 @@ the final form.
        least 1. The sum equalled DATA_CREDITS at all 24 link ups of the
        harness (64, 20, 2 and 1). The 7-bit counters and the CREDIT slot's
        count field hold 64 either way.
-     - the messages model's invariant that gathered, held and in-flight
-       credits with the slots in use equal DATA_CREDITS, with a remote that
-       may send a stray DATA (planned), and the same check in the release 1.2
-       bench (planned)
+     - the messages model's invariants "credit lost" and "credits beyond
+       DATA_CREDITS", with a remote that may send a stray DATA, and the
+       release 1.2 bench's check that on an idle link the partner holds
+       exactly the DATA_CREDITS value applied at the last link up

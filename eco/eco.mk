@@ -42,3 +42,11 @@ eco-figures:
 	@mkdir -p $(ECO_DIR)/reports
 	python3 eco/eco_figures.py --build $(BUILD) --out $(ECO_DIR)/reports/eco_figures.json \
 	    --rst $(ECO_DIR)/reports/eco_figures.rst
+
+# Map of the ECO: new cells red, moved start cells blue
+.PHONY: eco-map
+eco-map:
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/eco_map.py --start $(BUILD)/layout/final.def --eco $(ECO_DIR)/layout/final.def \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    --out $(ECO_DIR)/reports/eco_map.png

@@ -10,14 +10,32 @@ SIGNOFF_FIGURES = [
     ("setup_slack_func_SS_ns", "setup slack, functional, SS", "ns", 1000, "ps"),
     ("setup_slack_ns", "setup slack, worst of all scenes", "ns", 1000, "ps"),
     ("hold_slack_ns", "hold slack, worst of all scenes", "ns", 1000, "ps"),
+    ("hold_slack_func_FF_ns", "hold slack, functional, FF", "ns", 1000, "ps"),
+    ("hold_slack_shift_FF_ns", "hold slack, shift, FF", "ns", 1000, "ps"),
     ("power_mw", "workload power", "mW", 1, "mW"),
+    ("macro_power_mw", "macro power, with the fixed 20 mW", "mW", 1, "mW"),
+    ("sequential_power_mw", "sequential power", "mW", 1, "mW"),
+    ("clock_power_mw", "clock power", "mW", 1, "mW"),
+    ("combinational_power_mw", "combinational power", "mW", 1, "mW"),
+    ("leakage_power_mw", "leakage power", "mW", 1, "mW"),
     ("cell_area_um2", "standard-cell area", "um2", 1, "um2"),
+    ("utilisation_pct", "core utilization", "%", 1, "%"),
     ("placed_cells", "placed standard cells", "", 1, ""),
     ("synth_cells", "cells of the synthesized netlist", "", 1, ""),
     ("registers", "registers", "", 1, ""),
     ("wire_length_um", "wire length", "um", 1, "um"),
     ("vias", "vias", "", 1, ""),
     ("ir_drop_pct", "static IR drop, worst rail", "%", 1, "%"),
+    ("clock_arrival_rx4_clk_func_SS_ns", "rx4 clock arrival, SS", "ns", 1000, "ps"),
+    ("clock_arrival_rx7_clk_func_SS_ns", "rx7 clock arrival, SS", "ns", 1000, "ps"),
+    ("clock_arrival_core_clk_func_SS_ns", "core clock arrival, SS", "ns", 1000, "ps"),
+    ("bench_request_interval_cycles", "request interval (cycles)", "", 1, ""),
+    ("bench_completion_interval_cycles", "completion interval (cycles)", "", 1, ""),
+    ("bench_completion_latency_cycles", "completion latency (cycles)", "", 1, ""),
+    ("mutants_percent", "mutants caught", "%", 1, "%"),
+    ("control_mutants_percent", "control mutants caught", "%", 1, "%"),
+    ("lines_percent", "line coverage", "%", 1, "%"),
+    ("branches_percent", "branch coverage", "%", 1, "%"),
 ]
 FROZEN_FIGURES = ["cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
 

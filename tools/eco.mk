@@ -29,7 +29,11 @@ ECO_LIBERTY    = $(foreach flavor,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ 
 eco-start:
 	$(MAKE) --no-print-directory gds
 
-eco-layout: eco-start eco-synth
+# make signoff builds both layouts first and then passes this empty, so that
+# no later step rebuilds a database while the checks read it.
+ECO_PREREQUISITES ?= eco-start eco-synth
+
+eco-layout: $(ECO_PREREQUISITES)
 	$(MAKE) --no-print-directory $(ECO_LAYOUT)/final.gds
 
 $(ECO_LAYOUT)/0_start.v: $(ECO_START_ODB) eco/start_netlist.tcl

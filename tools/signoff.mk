@@ -31,7 +31,9 @@ CLOCK_TREE_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(corner)_
 # release 1.2 ECO on it. The sign-off command runs on both configurations, and
 # the own checks on the ECO database, which gives the hand-off views. Every
 # check runs even where an earlier one failed. The base flow's ECO stage runs
-# on every call of make, so the checks take its database as it stands (-o).
+# on every call of make and writes the final database again, so the checks
+# take it as it stands (-o), and the ECO's targets skip their rebuild of both
+# layouts (ECO_PREREQUISITES empty).
 # The two sign-off runs and the own checks share the cores.
 signoff:
 	$(MAKE) clean
@@ -41,8 +43,8 @@ signoff:
 	$(MAKE) base-def-check
 	start=$$(date +%s); $(MAKE) eco-synth && $(MAKE) $(ECO_LAYOUT)/final.gds && echo "release 1.2 ECO, synthesis of the patch to GDS: $$(( $$(date +%s) - start )) s" \
 	    | tee $(BUILD)/eco_time.txt
-	$(MAKE) eco-handoff
-	$(MAKE) -k -j 3 -o $(RESULTS_DIR)/11_eco.odb SIGNOFF_JOBS=6 signoff-run eco-checks eco-lef-equal store-check; status=$$?; \
+	$(MAKE) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-handoff
+	$(MAKE) -k -j 3 -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= SIGNOFF_JOBS=6 signoff-run eco-checks eco-lef-equal store-check; status=$$?; \
 	    $(MAKE) --no-print-directory eco-figures || status=1; \
 	    echo "release 1.1 layout:"; $(MAKE) --no-print-directory signoff-summary | awk 'NR == 1'; \
 	    echo "release 1.2 ECO:"; $(ECO_MAKE) signoff-summary; exit $$status

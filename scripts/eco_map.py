@@ -71,7 +71,7 @@ def main():
     print(f"new cells {len(red)}, moved start cells {len(blue)}, removed start cells {removed}")
     mvg = args.out + ".mvg"
     open(mvg, "w").write("\n".join(draw) + "\n")
-    subprocess.run(["convert", "-size", f"{args.width}x{height}", f"mvg:{mvg}", "-colors", "16", args.out], check=True)
+    subprocess.run(["convert", "-size", f"{args.width}x{height}", f"mvg:{mvg}", "-colors", "8", f"PNG8:{args.out}"], check=True)
 
 
 if __name__ == "__main__":

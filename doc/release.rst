@@ -1,3 +1,181 @@
+Release 1.2 of link_tracker
+===========================
+
+Release 1.2 returns the staging credit of a DATA that the block ignores
+because of its ID (an ID that is not outstanding, a second DATA for one ID, or
+DATA for a write), through the CREDIT slots that return freed staging slots.
+Release 1.1 kept such a credit until the next link up, so a remote that sent a
+DATA twice lost read rate until the link was reset. *Interface of
+link_tracker*, section Staging credits, gives the new behaviour, and the
+release 1.2 section of *Design review of link_tracker* the review with its
+worked cases.
+
+The change is a functional ECO on the routed database of release 1.1, not a
+new layout. rtl/ and flow/ stay at release 1.1 (commit 32122ca), and release
+1.2 is built from two patches in eco/, one of the match unit and one of the
+testbench, which make applies to copies. The outline, pins, pin order, power
+grid and clock trees are release 1.1's, and so is the placement of every cell
+that release 1.1 kept but 34 that the timing repair resized or pushed aside.
+The LEF equals release 1.1's byte for byte; the GDS, netlist, SPEF, Liberty
+and SDC views are new (*Integration notes for link_tracker*, section Release
+1.2 ECO).
+
+Every figure below comes from one ``make signoff`` run on a fresh clone of
+commit 17be5bd with an empty build folder and the locked files beside the
+clone (run 22, runs/22-release-1.2-eco.rst). It rebuilt release 1.1 exactly,
+made the ECO on it and signed off both. The commits after 17be5bd add this
+note, the run record, the ECO map and the README's figures, and change no
+file that ``make signoff`` reads.
+
+Verdict
+-------
+
+The sign-off command ended::
+
+   SIGNOFF PASS link_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS link_tracker_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+for release 1.1 as rebuilt and for release 1.2. The frozen check of release
+1.2 compared the ports, pins, pin order, outline, placement and clock tree
+with the release 1.1 DEF and passed, with the 41 removed and 34 moved cells
+listed by name. The project's own checks on the release 1.2 database all
+passed: the Gray bus report, the clock tree report at SS, TT and FF in both
+modes, the scan shift simulation of all 32 chains, the four-state simulation,
+the read-backs of the hand-off views with their self-test, the formal proofs
+for mutant 93 with their self-test, the scan path proof with its self-test and
+the patch's self-test. The replay store check passed in all twelve bench runs.
+
+Nothing stood in signoff/pending, so ``signoff run --release`` was run next
+on the same clone and build for each configuration, with its own output
+folder. They ended::
+
+   SIGNOFF PASS link_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS link_tracker_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check comparing 24 of 24 figures in each against those that
+run 22 had written to runs/signoff.csv. The main lines are in
+runs/22-signoff-excerpt.txt, runs/22-release-excerpt.txt and
+runs/22-own-checks-excerpt.txt.
+
+``bash .ci/run`` on a clean clone of commit b17dc29, with an empty HOME and
+without the locked files beside it, passed all eight steps of ``make ci``
+(among them the release 1.2 configuration's design and bench checks, and the
+replay store check) in 25.3 minutes, while both release runs shared the
+machine. On a clean clone of commit
+c9957f8, run alone in the same way, it passed all eight steps in 22.6
+minutes.
+
+The ECO
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 22)
+     - Goal
+   * - cells added (patch 109, timing repair 22)
+     - 131
+     - at most 300
+   * - start cells moved
+     - 34
+     - at most 50
+   * - start cells removed, resized
+     - 41, 141
+     -
+   * - nets rerouted
+     - 739 of 56,790 (1.3%)
+     - at most 1,135 (2%)
+   * - run time, synthesis of the patch to GDS
+     - 184 s, against 283 s for the release 1.1 rebuild
+     -
+
+Against release 1.1
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Goal of release 1.2
+   * - setup slack, worst over modes and corners
+     - +62.4 ps
+     - +64.8 ps
+     - at least +50 ps
+   * - hold slack, worst
+     - +7.8 ps
+     - +7.7 ps
+     - above 0
+   * - smallest rx insertion margin at SS
+     - 28.0 ps (rx4)
+     - 28.0 ps (rx4)
+     - at least 20 ps
+   * - workload power
+     - 37.53 mW
+     - 37.55 mW
+     - at most 55 mW
+   * - standard-cell area
+     - 9,767.7 um2
+     - 9,775.7 um2
+     -
+   * - static IR drop, worst rail
+     - 1.14%
+     - 1.14%
+     - at most 2.5%
+   * - core_clk at SS
+     - 275.7 to 317.6 ps
+     - 275.7 to 317.6 ps
+     -
+   * - request and completion intervals
+     - 3.78 and 3.94 cycles
+     - 3.78 and 3.94 cycles
+     -
+   * - mutants caught (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     -
+
+Release 1.1's figures here are those of the same run's base configuration,
+which equal run 21's. runs/22-eco-figures.rst has the full comparison, and
+runs/release-1.2-figures.json the same figures as data.
+
+Hand-off views
+--------------
+
+``make signoff`` writes the release 1.2 views into ``build/eco/handoff``:
+GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes. They
+are not committed, and ``make signoff`` on commit 17be5bd makes them again.
+``make eco-lef-equal`` compares the LEF with release 1.1's.
+
+Open items
+----------
+
+signoff/pending is empty. Items of the project's own that stay open:
+
+- Mutant 93 survives the benches and stays proved equivalent inside the core
+  by the formal proofs. Mutant 109, which survived release 1.1, is now caught
+  by a CONFIG flit that writes ORDER from slot 3.
+- The release 1.2 bench sees a returned credit within 200 ns, not in its
+  exact cycle. Which sweep steps gather two or three credits in one cycle was
+  seen only by a probe outside the bench. Two model cases keep 5 and 6 core
+  cycles of margin, and one a single cycle (tb/README.rst, Weaknesses).
+- The bench's twelve runs took 44 s in run 22, over the 40 s that the sign-off
+  command advises.
+- The replay store check judges only the replay store, and runs on the
+  release 1.1 RTL and bench, not on the patched copies.
+- The gates on read_word_q and rx_flit_q save power only; no bench or mutant
+  can see them (*Design review of link_tracker*, section Release 1.1 review,
+  R16).
+- Capture mode (scan_mode high, scan_en low) is neither timed nor simulated.
+
+Estimates
+---------
+
+As in release 1.1, timing through the SRAMs, the power figure and the IR
+drop rest on the SRAMs' typical-only views and are estimates.
+
 Release 1.1 of link_tracker
 ===========================
 

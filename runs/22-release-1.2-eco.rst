@@ -32,6 +32,14 @@ for mutant 93 with their self-test, the scan path proof with its self-test, and
 the patch's own self-test. The ECO's LEF equals release 1.1's, and the replay
 store check passed in all twelve bench runs.
 
+``signoff run --release`` then ran on the same clone and build for each
+configuration, with its own output folder, and ended ``SIGNOFF PASS
+link_tracker: 29 passed`` and ``SIGNOFF PASS link_tracker_eco: 30 passed``,
+the record check comparing 24 of 24 figures in each. ``bash .ci/run`` with an
+empty HOME passed all eight steps on a clean clone of commit b17dc29 in 25.3
+minutes beside the two release runs, and on one of commit c9957f8 in 22.6
+minutes alone.
+
 The ECO
 -------
 

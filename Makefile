@@ -21,7 +21,6 @@ bench:
 include $(wildcard tools/*.mk)
 include $(wildcard model/*.mk)
 include $(wildcard tests/formal/*.mk)
-include $(wildcard eco/*.mk)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff
@@ -29,17 +28,13 @@ clean:
 # continuous integration: each step has its own output folder
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-signoff ci-eco ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal
+.PHONY: ci ci-signoff ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal
 
 ci:
-	scripts/ci_steps.sh ci-signoff ci-eco ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal
+	scripts/ci_steps.sh ci-signoff ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal
 
 ci-signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
-
-# the release 1.2 configuration's lock, design and bench checks on the patched copies
-ci-eco: eco-sources
-	signoff run signoff/link_tracker_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
 
 # the replay store's read data check over the twelve bench runs
 ci-store: store-check

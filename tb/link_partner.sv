@@ -114,6 +114,7 @@ module link_partner
     int             credits_available = 0;
     int             credits_consumed = 0;
     bit             grant_pending = 0;
+    int             data_credits_applied = 64;
 
     // lane offsets for injected slips
     int             lane_slip [8];
@@ -176,6 +177,9 @@ module link_partner
         credits_available = 0;
         credits_consumed = 0;
         partner_ignored_since_grant = 0;
+        partner_data_without_credit = 0;
+        partner_blind_data = 0;
+        partner_config_before_grant = 0;
         grant_pending = 0;
         partner_up = 0;
         partner_held_count = 0;
@@ -260,11 +264,13 @@ module link_partner
         endcase
     endfunction
 
-    // a DATA that the block must ignore; its payload looks like error RESPONSE slots of open IDs
-    function automatic bit queue_ignored_data(int kind);
+    // A DATA that the block must ignore; its payload looks like error RESPONSE slots of open IDs. Kind 3, for a
+    // read held here with no answer yet, is sent only without a credit. A blind one is sent without a credit while
+    // the link-up grant is on its way.
+    function automatic bit queue_ignored_data(int kind, bit spend = 1, bit blind = 0);
         int id = -1;
         bit [511:0] payload;
-        if (credits_available <= 0) begin
+        if (spend && credits_available <= 0) begin
             return 0;
         end
         for (int n = 0, i = random_below(ID_COUNT); n < ID_COUNT; n++, i = (i + 1) % ID_COUNT) begin
@@ -274,6 +280,9 @@ module link_partner
                 id = i;
             end else if (kind == 2 && id_request[i] >= 0 && !id_write_open[i] && id_data_sent[i] &&
                          parts_left[id_request[i]] > 0) begin
+                id = i;
+            end else if (kind == 3 && id_request[i] >= 0 && !id_write_open[i] && !id_data_sent[i] &&
+                         parts_left[id_request[i]] == 0 && !spend) begin
                 id = i;
             end
             if (id >= 0) begin
@@ -294,13 +303,85 @@ module link_partner
         end
         partner_ignored_data_sent++;
         partner_ignored_since_grant++;
-        credits_available--;
-        credits_consumed++;
-        push_slot({4'h5, 2'b0, 7'(id), 19'b0}, -1, 0);
+        if (spend) begin
+            credits_available--;
+            credits_consumed++;
+        end else begin
+            partner_data_without_credit++;
+        end
+        if (kind == 3) begin
+            id_data_sent[id] = 1;
+        end
+        push_slot({4'h5, 2'b0, 7'(id), 19'b0}, -1, blind ? 6 : 5);
         for (int i = 0; i < 16; i++) begin
             push_slot(payload[32*i +: 32], -1, 0, i == 0);
         end
         return 1;
+    endfunction
+
+    // requests held here, handed to the run, which answers them itself
+    function automatic void take_held(output int taken[$]);
+        taken = held;
+        held.delete();
+        partner_held_count = 0;
+    endfunction
+
+    // DATA of a read with no answer event, so that a later RETRY or send_response decides the read
+    function automatic void send_data(int index, bit [511:0] data);
+        part_t part;
+        final_data[index] = data;
+        part.request = index;
+        part.id = requests[index].id;
+        part.due_ns = $realtime;
+        part.kind = PART_DATA;
+        part.status = -1;
+        part.data = data;
+        part.position = -1;
+        part.shape = SHAPE_PLAIN;
+        part.gap = 0;
+        pending.push_back(part);
+    endfunction
+
+    // the RESPONSE that ends a read whose DATA send_data has sent
+    function automatic void send_response(int index);
+        part_t part;
+        parts_left[index] = 1;
+        final_status[index] = 0;
+        part.request = index;
+        part.id = requests[index].id;
+        part.due_ns = $realtime;
+        part.kind = PART_RESPONSE;
+        part.status = 0;
+        part.data = '0;
+        part.position = -1;
+        part.shape = SHAPE_PLAIN;
+        part.gap = 0;
+        pending.push_back(part);
+    endfunction
+
+    // DATA with a credit for an ID that the partner does not hold
+    function automatic bit queue_data_for_id(int id, bit [511:0] payload);
+        if (credits_available <= 0) begin
+            return 0;
+        end
+        credits_available--;
+        credits_consumed++;
+        push_slot({4'h5, 2'b0, 7'(id), 19'b0}, -1, 5);
+        for (int i = 0; i < 16; i++) begin
+            push_slot(payload[32*i +: 32], -1, 0, i == 0);
+        end
+        return 1;
+    endfunction
+
+    // RETRY for a read, gap idle slots, then a stray DATA for an ID that is not in use
+    function automatic void send_retry_then_stray(int index, int gap);
+        push_slot({4'h6, 2'b0, 7'(requests[index].id), 19'b0}, index, 2);
+        for (int i = 0; i < gap; i++) begin
+            push_slot(32'h0, -1, 0);
+        end
+        if (!queue_ignored_data(1)) begin
+            bench_error("no credit left for a stray DATA");
+        end
     endfunction
 
     function automatic void queue_junk();
@@ -633,8 +714,19 @@ module link_partner
             pending = rest;
         end
 
+        if (state == PARTNER_UP && grant_pending && partner_blind_gap >= 0) begin
+            for (int i = 0; i < partner_blind_gap; i++) begin
+                push_slot(32'h0, -1, 0);
+            end
+            partner_blind_gap = -1;
+            void'(queue_ignored_data(1, 0, 1));
+        end
+
         if (state == PARTNER_UP && config_queue.size() > 0) begin
             bit [19:0] entry = config_queue.pop_front();
+            if (grant_pending) begin
+                partner_config_before_grant++;
+            end
             push_slot({4'h7, entry[19:16], 8'h00, entry[15:0]}, -1, 0, 0, config_position);
             case (entry[19:16])
                 4'd0: order_config_sent(entry[15:0], now);
@@ -684,6 +776,18 @@ module link_partner
                 end
                 if (entry.event_kind >= 1 && entry.event_kind <= 3) begin
                     note_position(entry.value, s);
+                end
+                // events 5 and 6 mark a stray DATA, whose column the runs time their events from; 6 must leave
+                // while the link-up grant is on its way
+                if (entry.event_kind == 5 || entry.event_kind == 6) begin
+                    partner_stray_column = column;
+                end
+                if (entry.event_kind == 6) begin
+                    if (grant_pending) begin
+                        partner_blind_data++;
+                    end else begin
+                        bench_error("a DATA meant to meet the grant on its way left after the grant arrived");
+                    end
                 end
                 slot_sent(entry, column);
             end else if (partner_idle_junk_percent > 0 && state == PARTNER_UP &&
@@ -974,8 +1078,8 @@ module link_partner
                 if (slot[27:7] != 0 || value < 1 || value > 64) begin
                     decode_error($sformatf("malformed CREDIT slot %h", slot));
                 end else if (grant_pending) begin
-                    int expected = (data_credits_register == 0 || data_credits_register > 64) ? 64 :
-                                   data_credits_register;
+                    int expected = (data_credits_applied == 0 || data_credits_applied > 64) ? 64 :
+                                   data_credits_applied;
                     // a slot held at the port through the link reset is not granted; the grant is read
                     // some 40 ns after the block decided it, so a slot freed in that time may count either way
                     bit recent = $realtime - port_slot_free_ns < 40.0;
@@ -985,13 +1089,21 @@ module link_partner
                         decode_error($sformatf("link-up CREDIT grants %0d, DATA_CREDITS gives %0d and the port holds %0d slots",
                                                value, expected, port_slots_held));
                     end
+                    // a blind DATA spent one of the granted credits before they arrived
                     credits_available = value;
-                    credits_consumed = expected - value;
+                    credits_consumed = expected - value + partner_blind_data;
+                    partner_credits_peak = value;
                 end else begin
+                    // a DATA sent without a credit spends none, so its return would show here as a surplus
+                    partner_credit_slots++;
                     credits_consumed -= value;
                     credits_available += value;
+                    if (credits_available > partner_credits_peak) begin
+                        partner_credits_peak = credits_available;
+                    end
                     if (credits_consumed < 0) begin
-                        decode_error($sformatf("CREDIT returns %0d, more than the DATA messages sent", value));
+                        decode_error($sformatf("CREDIT returns %0d, more than the credits spent (%0d DATA sent without one)",
+                                               value, partner_data_without_credit));
                         credits_consumed = 0;
                     end
                 end
@@ -1041,6 +1153,10 @@ module link_partner
                 decode_payload_left = 0;
                 decode_second = 0;
                 grant_pending = 1;
+
+                // The grant was set before any slot that the partner sends from here can reach the block, so a
+                // DATA_CREDITS write sent after this point applies at the next link up.
+                data_credits_applied = data_credits_register;
                 if (state == PARTNER_ACK || state == PARTNER_STALE) begin
                     slot_queue.delete();
                     state = PARTNER_UP_START;

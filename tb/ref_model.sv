@@ -115,6 +115,7 @@ package link_tracker_ref_pkg;
 
     // times at which each column of the partner's stream reached the pins on its latest lane
     real column_ns [COLUMN_RING];
+    real column_first_ns [COLUMN_RING];
     int  column_tag [COLUMN_RING];
 
     function automatic void note_column(int column, real now);
@@ -122,6 +123,7 @@ package link_tracker_ref_pkg;
         if (column_tag[slot] != column) begin
             column_tag[slot] = column;
             column_ns[slot] = now;
+            column_first_ns[slot] = now;
         end else if (now > column_ns[slot]) begin
             column_ns[slot] = now;
         end
@@ -133,6 +135,15 @@ package link_tracker_ref_pkg;
             return -1.0;
         end
         return column_ns[slot];
+    endfunction
+
+    // the time at which the earliest lane showed the column
+    function automatic real column_first_time(int column);
+        int slot = column % COLUMN_RING;
+        if (column < 0 || column_tag[slot] != column) begin
+            return -1.0;
+        end
+        return column_first_ns[slot];
     endfunction
 
     // knobs set by the test and read by the link partner
@@ -169,6 +180,13 @@ package link_tracker_ref_pkg;
     int  partner_ignored_data_sent = 0;
     int  partner_ignored_since_grant = 0;
     int  partner_ignored_data_queue[$];
+    int  partner_data_without_credit = 0;
+    int  partner_stray_column = -1;
+    int  partner_credit_slots = 0;
+    int  partner_credits_peak = 0;
+    int  partner_blind_gap = -1;
+    int  partner_blind_data = 0;
+    int  partner_config_before_grant = 0;
     int  partner_mark_swap_lane = -1;
 
     // answer plans that place every message at a chosen slot position

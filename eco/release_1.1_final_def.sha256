@@ -1,1 +1,0 @@
-f92dd03075b2c0e2ffa35af0f286933716b817d7376996035e4d0fac1facaeaf

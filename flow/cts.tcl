@@ -129,6 +129,20 @@ set_cts_config -skip_nets [concat $port_nets $gate_nets]
 set clock_buffers [lmap size {4 6f 8 12} {set name BUFx${size}_ASAP7_75t_SL}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers -max_skew 60 -max_slew 60
 
+# Spare flops
+# They joined the trees as ungated leaves. The tree builder refuses sinks kept
+# from change, so only now are they kept from sizing and repair, like the
+# other spares since their stage.
+source [file dirname [info script]]/spare_plan.tcl
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setDoNotTouch true
+        incr spare_flops
+    }
+}
+puts "spare flops kept from change: $spare_flops"
+
 # SRAM gates onto the register tree
 # An SRAM clock pin loads as much as fifty register pins, so each gate is made
 # strong enough to drive it, placed in the SRAM's pin channel beside the pin

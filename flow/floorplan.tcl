@@ -21,6 +21,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     set netlist_area [expr {$netlist_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
+# Spare cells take sites like any other cell, so the outline counts them: the
+# plan's nominal groups of each kind, tie cells included.
+source [file dirname [info script]]/spare_plan.tcl
+set spare_area 0.0
+dict for {kind groups} $spare_groups_nominal {
+    set spare_area [expr {$spare_area + $groups * [spare_group_area $kind]}]
+}
+puts [format "spare cells: %.1f um2 in %d groups" $spare_area [tcl::mathop::+ {*}[dict values $spare_groups_nominal]]]
+set netlist_area [expr {$netlist_area + $spare_area}]
+
 # Outline
 # The die is 3:2 with the long side west to east. The margin is four rows and
 # twenty sites, so the rows start on the M1 and M2 track pattern.
@@ -46,7 +56,7 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "outline: netlist %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um (%d rows), utilization %.1f%%" \
+puts [format "outline: netlist and spares %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um (%d rows), utilization %.1f%%" \
     $netlist_area $die_width $die_height $core_width $core_height $rows \
     [expr {100.0 * $netlist_area / ($core_width * $core_height)}]]
 

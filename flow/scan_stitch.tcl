@@ -1,7 +1,6 @@
 # Scan chains stitched by location after a first global placement
 source [file dirname [info script]]/stage.tcl
-load_stage 5_pdn
-create_lane_bands
+load_stage 5_spares
 
 global_placement -density 0.65
 

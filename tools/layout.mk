@@ -33,14 +33,15 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILES="$(SDC_FI
              SHIFT_SDC=$(SHIFT_SDC) RESULTS_DIR=$(RESULTS_DIR) THREADS=$(THREADS) \
              HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)
 
-$(RESULTS_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/stage.tcl $(NETLIST) $(SDC_FILES)
+$(RESULTS_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/spare_plan.tcl flow/stage.tcl $(NETLIST) $(SDC_FILES)
 $(RESULTS_DIR)/2_macros.odb:    flow/macros.tcl flow/stage.tcl     $(RESULTS_DIR)/1_floorplan.odb
 $(RESULTS_DIR)/3_pins.odb:      flow/pins.tcl flow/stage.tcl       $(RESULTS_DIR)/2_macros.odb
 $(RESULTS_DIR)/4_scan.odb:      flow/scan_insert.tcl flow/stage.tcl $(RESULTS_DIR)/3_pins.odb
 $(RESULTS_DIR)/5_pdn.odb:       flow/pdn.tcl flow/stage.tcl        $(RESULTS_DIR)/4_scan.odb
-$(RESULTS_DIR)/6_stitched.odb:  flow/scan_stitch.tcl flow/stage.tcl flow/scan_common.tcl $(RESULTS_DIR)/5_pdn.odb
+$(RESULTS_DIR)/5_spares.odb:    flow/spares.tcl flow/spare_plan.tcl flow/stage.tcl $(RESULTS_DIR)/5_pdn.odb
+$(RESULTS_DIR)/6_stitched.odb:  flow/scan_stitch.tcl flow/stage.tcl flow/scan_common.tcl $(RESULTS_DIR)/5_spares.odb
 $(RESULTS_DIR)/7_placed.odb:    flow/place.tcl flow/stage.tcl      $(RESULTS_DIR)/6_stitched.odb $(SDC_FILES)
-$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl flow/stage.tcl        $(RESULTS_DIR)/7_placed.odb $(SDC_FILES) $(SHIFT_SDC) \
+$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl flow/stage.tcl flow/spare_plan.tcl $(RESULTS_DIR)/7_placed.odb $(SDC_FILES) $(SHIFT_SDC) \
                                 flow/scan_order.tcl flow/scan_common.tcl
 $(RESULTS_DIR)/10_routed.odb:   flow/route.tcl flow/stage.tcl      $(RESULTS_DIR)/8_cts.odb $(SHIFT_SDC)
 

@@ -31,7 +31,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-signoff ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal
 
 ci:
-	scripts/ci_steps.sh ci-signoff ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal
+	scripts/ci_steps.sh ci-signoff+ci-store+ci-formal ci-place ci-equiv ci-early ci-floorplan
 
 ci-signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function

@@ -859,8 +859,9 @@ A 3:2 rectangle of 25,460 um2 has a height of sqrt(25,460 / 1.5) = 130.3 um and
 a width of 195.4 um. We use 195 x 130 um, at which the utilization is 53.2%.
 The cell counts and so the outline are estimates until the first synthesis.
 
-The floorplan derives the die from the netlist's cell and SRAM area at 53%,
-with a margin of four rows around the core, so the same rule sets the outline
+The floorplan derives the die from the netlist's cell and SRAM area and the
+spare cells' area (section Spare cells) at 53%, with a margin of four rows
+around the core, so the same rule sets the outline
 after every synthesis. When the synthesized area shrinks (release 1.1 removes
 the gated banks' muxes), the die shrinks with it, and 24,700 um2 stays the
 ceiling. The macros, bands and pins are placed from the core's edges, and the
@@ -1300,6 +1301,177 @@ buffer (about 8 ps). The core tree's own mux is given buffers to the same aim. T
 the hold margin of their inputs. Hold is then repaired in both modes at both
 corners.
 The RTL drives scan_out low and leaves the chains to scan insertion.
+
+Spare cells
+-----------
+
+A block that goes to chip integration carries spare cells, so that a late fix
+can be made in metal alone, with every cell and base layer left in place. The
+spares stand in groups on a grid over the standard-cell area. Each group holds
+flops and a mix of gates, their inputs tied low by tie cells of the group's
+own, their outputs open. A fix then rewires the pins it needs on the upper
+metal and via layers and removes the ties from them.
+
+The spares are added by the layout, not the RTL. They take no part in the
+design's function, the synthesized netlist does not hold them, and the planned
+size of about 50,000 instances counts no spare. The layout places them in a
+stage of its own after the supply grid, fixed, before the first placement of
+the design, and keeps them from sizing, buffering, timing repair and hold
+fixing. Every spare instance and tie net is named with the prefix ``spare_``,
+then its group (``spare_c07_NAND2x1_1``, net ``spare_c07_tie3``).
+
+Cell mix
+~~~~~~~~
+
+The gates are those that synthesis picks most and those that the release 1.2
+fix used, in the base flavor (LVT). The table gives the design's own mapped
+gates (release 1.3 synthesis, 32,184 gates besides its 15,724 flops, clock
+gates and buffers) and the 109 cells of the release 1.2 patch. Inverters and
+buffers come in two strengths, and every group has two-input NAND and NOR,
+AND-OR and OR-AND cells, XOR and XNOR. The full adder is the one type that
+synthesis seldom picks (87 in the design) but the release 1.2 patch used seven
+times, for the credit count.
+
+.. list-table:: Gate mix of a core or transmit group
+   :header-rows: 1
+
+   * - Type
+     - Design
+     - Release 1.2 patch
+     - In a group
+   * - INVx1, INVx2
+     - 8,595 and 36 (26.8%)
+     - 19 and 1
+     - 2 and 1
+   * - BUFx2, BUFx4
+     - 44 and 21 (buffers are mostly the layout's)
+     - none
+     - 1 and 1
+   * - NAND2x1, NOR2x1
+     - 886 and 653 (4.8%)
+     - 6 and 1
+     - 2 and 1
+   * - AND2x2, OR2x2
+     - 1,448 and 740 (6.8%)
+     - 20 and 8
+     - 2 and 1
+   * - AND3x1, OR3x1
+     - 1,330 and 1,355 (8.3%)
+     - 4 and 3
+     - 1 and 1
+   * - AO21x1, OA21x2, OAI21x1
+     - 951, 848 and 711 (7.8%)
+     - 2, 2 and none
+     - 1 each
+   * - AO32x1, AO221x1, OA211x2
+     - 4,546, 699 and 631 (18.3%)
+     - 9, 4 and 3
+     - 2, 1 and 1
+   * - OA332x1, AO332x1
+     - 2,202 and 375 (8.0%)
+     - none and 7
+     - 1 and 1
+   * - XOR2x2, XNOR2x2
+     - 858 and 744 (5.0%)
+     - 1 and none
+     - 1 and 1
+   * - FAx1
+     - 87 (0.3%)
+     - 7
+     - 1
+   * - total
+     -
+     - 109 with the types not listed
+     - 25 gates
+
+The patch's other cells (AND4x1, AND5x1, OR5x1, OA331x1, AO331x1, AO33x2, 12 in
+all) can each be built from two or three gates of the mix. The flops are DFFHQNx1, the
+flop that synthesis maps every register to before the scan flops replace them.
+They have no reset pin, as no register of the design has one: a fix resets a
+spare flop synchronously through an AND gate in front of its D pin.
+
+Groups
+~~~~~~
+
+.. list-table:: Kinds of group
+   :header-rows: 1
+
+   * - Kind
+     - Where
+     - Flops
+     - Gates
+     - Ties
+     - Cells
+   * - core
+     - on a staggered grid over the core
+     - 2 on core_clk
+     - the mix above, 25
+     - 10
+     - 37
+   * - transmit
+     - the west column north of the bands, a grid of two by three
+     - 2 on pipe_tx_clk, 1 on core_clk
+     - the mix above, 25
+     - 10
+     - 38
+   * - lane
+     - the middle of each lane band
+     - 1 on its lane's pipe_rx<n>_clk
+     - each type of the mix once, 21
+     - 9
+     - 31
+
+Every standard cell outside the pin channels and the kept-free strips must lie
+within 25 um (x plus y, from its centre to the group's box) of a group that
+holds a flop of each clock of its region and every gate type of the mix. A
+cell's region is where it stands: a lane band (pipe_rx<n>_clk), the transmit
+region (pipe_tx_clk and core_clk, because the transmit FIFO's storage, written
+on core_clk, stands there too) or the core (core_clk). The channels and strips
+hold only buffers and taps and get no spares.
+
+The grid aims at 24 um, 1 um inside the rule, and the layout measures every
+point of each region on a 1 um grid against the placed groups. In the core the
+groups stand in rows 24 um apart, 48 um apart within a row, every other row
+shifted by 24 um, so that the diamonds of 24 um around them tile the plane. A
+grid point that falls on a macro, a channel or a strip moves to the nearest
+free place within 12 um, groups are added where points are still out of
+reach, and groups that others make redundant are dropped. The phase of the
+grid is chosen for the fewest groups. The transmit region (45.0 x 62.4 um) is a
+rectangle, so it is divided into the fewest equal cells whose half width and
+half height add to 24 um or less, two by three of 22.5 x 20.8 um, with a group
+in the middle of each. A lane band (36.0 x 7.8 um) takes one group at its
+middle, 21.9 um from its farthest corner. That gives 20 core groups, 6
+transmit groups and 8 lane groups on release 1.3's outline.
+
+A group is packed into its region's rows nearest its grid point, in a window
+80 sites (4.32 um) wide, west to east and then row by row outward, clear of
+the taps. A core group takes four rows, about 4.3 x 1.1 um. Each tie cell
+stands just ahead of the cells whose pins it drives, and drives at most eight
+spare input pins.
+
+Clocks, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop's clock pin is joined to the root of its region's clock tree,
+the net behind the clock mux, before the tree is built. The tree builder then
+takes it as an ungated leaf and balances it with the other registers, and a
+fix that uses it changes no clock net. The spare flops are plain flops off the
+scan chains. The chains stay 32 of at most 500 flops, the scan path proof
+sees no new SE or SI pin, and the reasons of the shift constraints' exceptions
+still hold. A spare flop that a fix uses is not scanned. The tree builder
+refuses sinks that are kept from change, so the spare flops are kept from
+sizing and repair only once the trees stand, and the other spares from their
+own stage on.
+
+Outline
+~~~~~~~
+
+Spares take sites like any other cell, so the outline counts them at 53%
+starting utilization with the design's cells and SRAMs. The floorplan counts
+the plan's 34 groups (1,216 cells, 332 of them ties, 121.8 um2). That adds 230
+um2 to the core. With the release 1.2 fix, which synthesis now maps with the
+rest, the die is 191.160 x 127.440 um (24,361 um2) against release 1.2's 189.972
+x 126.630 um, so the bands and every pin move with it (*PIPE pin order*).
 
 Sizes and margins
 -----------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed design and layout settings against the floorplan and scan targets."""
+"""Placed design and layout settings against the floorplan, scan and spare-cell targets."""
 
 import argparse
 import glob
@@ -17,6 +17,24 @@ HALO_UM = 2.0
 CHANNEL_UM = 10.0
 SCAN_ENABLE_FANOUT = 64
 RECEIVE_ORDER = ["pipe_rx%d_" % lane for lane in range(8)]
+
+# Spare plan (Specification of link_tracker, section Spare cells)
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"spare_(c\d+|t\d+|l\d+(?:_\d+)?)_([A-Z][A-Za-z0-9]*)_(\d+)$")
+SPARE_TIE_NET = re.compile(r"spare_(c\d+|t\d+|l\d+(?:_\d+)?)_tie(\d+)$")
+SPARE_FLAVOR = "_ASAP7_75t_L"
+SPARE_GATES = {
+    "INVx1": 2, "INVx2": 1, "BUFx2": 1, "BUFx4": 1,
+    "NAND2x1": 2, "NOR2x1": 1, "AND2x2": 2, "OR2x2": 1, "AND3x1": 1, "OR3x1": 1,
+    "AO21x1": 1, "OA21x2": 1, "OAI21x1": 1, "AO32x1": 2, "AO221x1": 1, "OA211x2": 1,
+    "OA332x1": 1, "AO332x1": 1, "XOR2x2": 1, "XNOR2x2": 1, "FAx1": 1,
+}
+SPARE_FLOP = "DFFHQNx1"
+SPARE_TIE = "TIELOx1"
+SPARE_TIE_FANOUT = 8
+SPARE_REACH_UM = 25.0
+SPARE_SHARE = (0.015, 0.03)
+LANES = 8
 
 failures = []
 
@@ -44,6 +62,7 @@ def read_lef_masters(paths):
     masters = {}
     for path in paths:
         name = None
+        pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -51,11 +70,17 @@ def read_lef_masters(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": None, "class": "", "pins": set()}
+                    masters[name] = {"size": None, "class": "", "pins": set(), "directions": {}}
                 elif name and words[0] == "CLASS":
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif name and words[0] == "PIN" and words[1] not in ("VDD", "VSS"):
-                    masters[name]["pins"].add(words[1])
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                    if pin not in ("VDD", "VSS"):
+                        masters[name]["pins"].add(pin)
+                elif name and pin and words[0] == "DIRECTION":
+                    masters[name]["directions"][pin] = words[1]
+                elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -83,7 +108,7 @@ def unescape(name):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [],
-              "special_layers": set()}
+              "special_layers": set(), "regions": {}}
     with open(path) as def_file:
         lines = def_file.read().splitlines()
     section = None
@@ -99,13 +124,19 @@ def read_def(path):
                 design["die"] = [float(words[i]) for i in (2, 3, 6, 7)]
             elif words[0] == "ROW":
                 design["rows"].append(words)
-            elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS"):
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS", "REGIONS"):
                 section = words[0]
                 body = []
+                net, terminals_open = None, False
             continue
         if words[0] == "END" and len(words) > 1 and words[1] == section:
+            if net is not None:
+                raise Unreadable("net %s has no end" % net)
             parse_section(design, section, body)
             section = None
+            continue
+        if section == "NETS":
+            net, terminals_open = read_net_line(design, net, terminals_open, words)
             continue
         body.append(line)
     if section is not None:
@@ -114,6 +145,31 @@ def read_def(path):
         if key not in design:
             raise Unreadable("no %s in %s" % (key, path))
     return design
+
+
+# A routed net's wiring follows its terminals after the first "+", so only the
+# words ahead of it are kept, to avoid holding the routes of a final DEF.
+def read_net_line(design, net, terminals_open, words):
+    if net is None:
+        if words[0] != "-" or len(words) < 2:
+            raise Unreadable("NETS: unexpected line %s" % " ".join(words)[:80])
+        net = unescape(words[1])
+        design["nets"][net] = []
+        terminals_open = True
+        words = words[2:]
+    if terminals_open:
+        terminals = design["nets"][net]
+        i = 0
+        while i < len(words) and words[i] == "(":
+            if i + 3 >= len(words) or words[i + 3] != ")":
+                raise Unreadable("net %s: terminal %s" % (net, " ".join(words[i:i + 4])))
+            terminals.append((unescape(words[i + 1]), words[i + 2]))
+            i += 4
+        if i < len(words) and words[i] != ";":
+            terminals_open = False
+    if words and words[-1].endswith(";"):
+        return None, False
+    return net, terminals_open
 
 
 def parse_section(design, section, body):
@@ -128,28 +184,33 @@ def parse_section(design, section, body):
         if section == "COMPONENTS":
             name, master = unescape(words[1]), words[2]
             place = None
-            for status in ("PLACED", "FIXED", "FIRM", "COVER"):
-                if status in words:
-                    i = words.index(status)
+            status = None
+            for word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                if word in words:
+                    i = words.index(word)
                     place = (float(words[i + 2]), float(words[i + 3]), words[i + 5])
-            design["components"][name] = {"master": master, "place": place}
+                    status = word
+            design["components"][name] = {"master": master, "place": place, "status": status}
         elif section == "PINS":
             name = unescape(words[1])
-            pin = {"layers": [], "place": None}
+            pin = {"layers": [], "place": None, "direction": None}
             for i, word in enumerate(words):
                 if word == "LAYER":
                     pin["layers"].append(words[i + 1])
+                elif word == "DIRECTION":
+                    pin["direction"] = words[i + 1]
                 elif word in ("PLACED", "FIXED", "COVER"):
                     pin["place"] = (float(words[i + 2]), float(words[i + 3]))
             design["pins"][name] = pin
-        elif section == "NETS":
-            name = unescape(words[1])
-            terminals = []
-            i = 2
-            while i < len(words) and words[i] == "(":
-                terminals.append((unescape(words[i + 1]), words[i + 2]))
-                i += 4
-            design["nets"][name] = terminals
+        elif section == "REGIONS":
+            numbers = [float(word) for word in words[2:words.index("+") if "+" in words else -1]
+                       if word not in ("(", ")")]
+            if not numbers or len(numbers) % 4:
+                raise Unreadable("region %s" % words[1])
+            design["regions"][words[1]] = [
+                [min(numbers[i], numbers[i + 2]), min(numbers[i + 1], numbers[i + 3]),
+                 max(numbers[i], numbers[i + 2]), max(numbers[i + 1], numbers[i + 3])]
+                for i in range(0, len(numbers), 4)]
         elif section == "BLOCKAGES":
             if "RECT" in words:
                 i = words.index("RECT")
@@ -222,10 +283,18 @@ def check_outline(design, floorplan, masters, settings):
         if master is None or master["size"] is None:
             raise Unreadable("no LEF size for %s" % component["master"])
         cell_area += master["size"][0] * master["size"][1]
-    utilization = cell_area / core_area
+
+    # The spares are added after the floorplan stage, which counts them in
+    # the outline all the same, so their area is taken from the placed DEF.
+    spare_area = 0.0
+    for name, component in design["components"].items():
+        if name.startswith(SPARE_PREFIX) and name not in floorplan["components"]:
+            size = masters[component["master"]]["size"]
+            spare_area += size[0] * size[1]
+    utilization = (cell_area + spare_area) / core_area
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          "starting utilization %.1f%% (netlist %.0f um2 in a core of %.0f um2)"
-          % (100 * utilization, cell_area, core_area))
+          "starting utilization %.1f%% (netlist %.0f um2 and spares %.0f um2 in a core of %.0f um2)"
+          % (100 * utilization, cell_area, spare_area, core_area))
     check(abs(float(settings["utilization"]) - UTILIZATION) < 1e-9,
           "floorplan utilization setting %s" % settings["utilization"])
     return core
@@ -461,6 +530,437 @@ def check_layers(design, settings, limits):
           "supply wires on %s" % " ".join(used))
 
 
+# Spare cells
+def spare_kind(group):
+    if group.startswith("c"):
+        return "core"
+    if group.startswith("t"):
+        return "transmit"
+    return "lane%d" % int(group[1:].split("_")[0])
+
+
+def plan_flops(group):
+    kind = spare_kind(group)
+    if kind == "core":
+        return {"core_clk": 2}
+    if kind == "transmit":
+        return {"pipe_tx_clk": 2, "core_clk": 1}
+    return {"pipe_rx%s_clk" % kind[4:]: 1}
+
+
+def region_clocks(region):
+    if region == "core":
+        return {"core_clk"}
+    if region == "transmit":
+        return {"pipe_tx_clk", "core_clk"}
+    return {"pipe_rx%s_clk" % region[4:]}
+
+
+def spare_type(master):
+    return master[:-len(SPARE_FLAVOR)] if master.endswith(SPARE_FLAVOR) else master
+
+
+def input_pins(master):
+    return sorted(pin for pin, direction in master["directions"].items()
+                  if direction == "INPUT" and pin not in ("CLK", "VDD", "VSS"))
+
+
+def output_pins(master):
+    return sorted(pin for pin, direction in master["directions"].items() if direction == "OUTPUT")
+
+
+def inside(box, outer):
+    return (box[0] >= outer[0] - 1e-6 and box[1] >= outer[1] - 1e-6
+            and box[2] <= outer[2] + 1e-6 and box[3] <= outer[3] + 1e-6)
+
+
+def overlaps(box, other):
+    return (box[0] < other[2] - 1e-6 and box[2] > other[0] + 1e-6
+            and box[1] < other[3] - 1e-6 and box[3] > other[1] + 1e-6)
+
+
+def contains(box, x, y):
+    return box[0] <= x < box[2] and box[1] <= y < box[3]
+
+
+# Lane bands are the fenced regions lane_band_<n>. The transmit region is the
+# west column north of the bands, up to the westmost macro. Pin channels and
+# kept-free strips are the soft placement blockages.
+def spare_regions(design, masters, core):
+    dbu = design["dbu"]
+    bands = {}
+    for name, boxes in design["regions"].items():
+        match = re.fullmatch(r"lane_band_(\d+)", name)
+        if match:
+            if len(boxes) != 1:
+                raise Unreadable("region %s has %d rectangles" % (name, len(boxes)))
+            bands[int(match.group(1))] = [value / dbu for value in boxes[0]]
+    if sorted(bands) != list(range(LANES)):
+        raise Unreadable("lane bands %s in the DEF" % sorted(bands))
+    core_um = [value / dbu for value in core]
+    macro_west = min((macro_box(component, masters, dbu)[0] for component in design["components"].values()
+                      if masters[component["master"]]["class"].startswith("BLOCK") and component["place"]),
+                     default=None)
+    if macro_west is None:
+        raise Unreadable("no placed macro to bound the transmit region")
+    transmit = [core_um[0], max(box[3] for box in bands.values()), macro_west, core_um[3]]
+    channels = [[value / dbu for value in blockage["box"]] for blockage in design["blockages"] if blockage["soft"]]
+    return {"core": core_um, "bands": bands, "transmit": transmit, "channels": channels}
+
+
+def region_at(regions, x, y):
+    if any(contains(box, x, y) for box in regions["channels"]):
+        return None
+    for lane, box in regions["bands"].items():
+        if contains(box, x, y):
+            return "lane%d" % lane
+    if contains(regions["transmit"], x, y):
+        return "transmit"
+    return "core"
+
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        self.drivers = {}
+        for net, terminals in design["nets"].items():
+            for inst, pin in terminals:
+                self.net_of[(inst, pin)] = net
+                if self.direction(inst, pin) == "OUTPUT":
+                    self.drivers.setdefault(net, []).append((inst, pin))
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            port = self.design["pins"].get(pin)
+            if port is None:
+                raise Unreadable("net terminal on unknown port %s" % pin)
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(port["direction"], port["direction"])
+        component = self.design["components"].get(inst)
+        if component is None:
+            raise Unreadable("net terminal on unknown instance %s" % inst)
+        return self.masters[component["master"]]["directions"].get(pin)
+
+    def master(self, inst):
+        return self.design["components"][inst]["master"]
+
+    def is_buffer(self, inst):
+        return inst != "PIN" and self.master(inst).startswith("BUF")
+
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.design["nets"].get(net, [])
+                if self.direction(inst, pin) == "INPUT"]
+
+    # Cells that a port feeds through buffers
+    def fed_from_port(self, port):
+        pending, seen, cells = [self.net_of.get(("PIN", port))], set(), set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.loads(net):
+                if inst == "PIN":
+                    continue
+                if self.is_buffer(inst):
+                    pending.append(self.net_of.get((inst, "Y")))
+                else:
+                    cells.add(inst)
+        return cells
+
+    # The clock mux of a port is the one cell that the port reaches through
+    # buffers and that scan_clk reaches as well.
+    def clock_muxes(self, ports):
+        scan_fed = self.fed_from_port("scan_clk")
+        muxes = {}
+        for port in ports:
+            cells = self.fed_from_port(port)
+            if len(cells) == 1 and cells <= scan_fed:
+                muxes[cells.pop()] = port
+        return muxes
+
+    # Walks back from a pin through buffers alone: the first other driver, and
+    # the number of buffers passed
+    def source(self, inst, pin):
+        net = self.net_of.get((inst, pin))
+        buffers = 0
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return "%d drivers on %s" % (len(drivers), net), buffers
+            cell, _ = drivers[0]
+            if cell == "PIN" or not self.is_buffer(cell):
+                return cell, buffers
+            net = self.net_of.get((cell, "A"))
+            buffers += 1
+        return "no net", buffers
+
+
+def spare_groups(design, masters, netlist):
+    dbu = design["dbu"]
+    ports = ["core_clk", "pipe_tx_clk"] + ["pipe_rx%d_clk" % lane for lane in range(LANES)]
+    muxes = netlist.clock_muxes(ports)
+    groups = {}
+    misnamed = []
+    for name, component in sorted(design["components"].items()):
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        match = SPARE_NAME.match(name)
+        master = component["master"]
+        if not match or match.group(2) + SPARE_FLAVOR != master:
+            misnamed.append("%s (%s)" % (name, master))
+            continue
+        group = groups.setdefault(match.group(1), {
+            "region": spare_kind(match.group(1)), "cells": [], "types": {}, "clocks": {}, "sources": {},
+            "buffers": 0, "box": None})
+        group["cells"].append(name)
+        kind = spare_type(master)
+        group["types"][kind] = group["types"].get(kind, 0) + 1
+        if component["place"] is not None:
+            box = macro_box(component, masters, dbu)
+            group["box"] = box if group["box"] is None else [
+                min(group["box"][0], box[0]), min(group["box"][1], box[1]),
+                max(group["box"][2], box[2]), max(group["box"][3], box[3])]
+        if kind == SPARE_FLOP:
+            source, buffers = netlist.source(name, "CLK")
+            port = muxes.get(source)
+            if port is None:
+                label = source if source not in design["components"] else "%s %s" % (netlist.master(source), source)
+                port = "not a clock (%s)" % label
+            group["clocks"][port] = group["clocks"].get(port, 0) + 1
+            group["sources"][name] = port
+            group["buffers"] = max(group["buffers"], buffers)
+    return groups, misnamed, muxes
+
+
+def spare_group_plan(group, masters):
+    gates = SPARE_GATES if spare_kind(group)[:4] != "lane" else {kind: 1 for kind in SPARE_GATES}
+    plan = dict(gates)
+    plan[SPARE_FLOP] = sum(plan_flops(group).values())
+    inputs = sum(count * len(input_pins(masters[kind + SPARE_FLAVOR])) for kind, count in plan.items())
+    plan[SPARE_TIE] = -(-inputs // SPARE_TIE_FANOUT)
+    return plan
+
+
+def few(items, count=4):
+    items = list(items)
+    return ", ".join(items[:count]) + (" and %d more" % (len(items) - count) if len(items) > count else "")
+
+
+def check_spares(design, masters, core):
+    dbu = design["dbu"]
+    regions = spare_regions(design, masters, core)
+    netlist = Netlist(design, masters)
+    groups, misnamed, muxes = spare_groups(design, masters, netlist)
+    spares = {name: component for name, component in design["components"].items() if name.startswith(SPARE_PREFIX)}
+    group_of = {name: SPARE_NAME.match(name).group(1) for name in spares if SPARE_NAME.match(name)}
+
+    # Names
+    tie_nets = {}
+    for net in design["nets"]:
+        if not net.startswith(SPARE_PREFIX):
+            continue
+        match = SPARE_TIE_NET.match(net)
+        if match:
+            tie_nets[net] = match.group(1)
+        else:
+            misnamed.append("net " + net)
+    for net in tie_nets:
+        misnamed += ["%s on %s" % (inst, net) for inst, _ in design["nets"][net]
+                     if not inst.startswith(SPARE_PREFIX)]
+    check(not misnamed, "spare names: %d cells spare_<group>_<type>_<index>, %d tie nets spare_<group>_tie<k>"
+          % (len(group_of), len(tie_nets)) + ("" if not misnamed else ", not so: " + few(misnamed)))
+
+    # Group ids
+    core_ids = sorted(int(group[1:]) for group in groups if group.startswith("c"))
+    transmit_ids = sorted(int(group[1:]) for group in groups if group.startswith("t"))
+    lane_ids = sorted(group for group in groups if group.startswith("l"))
+    bands = sorted({int(group[1:].split("_")[0]) for group in lane_ids})
+    in_sequence = (core_ids == list(range(len(core_ids))) and transmit_ids == list(range(len(transmit_ids)))
+                   and all(("l%d" % lane) in groups for lane in bands)
+                   and all(int(group.split("_")[1]) <= 1 or "%s_%d" % (group.split("_")[0], int(group.split("_")[1]) - 1)
+                           in groups for group in lane_ids if "_" in group))
+    check(in_sequence and bool(core_ids) and bool(transmit_ids) and bands == list(range(LANES)),
+          "spare groups: %d core, %d transmit, %d lane, ids in sequence, a group in every lane band (bands %s)"
+          % (len(core_ids), len(transmit_ids), len(lane_ids), " ".join(str(lane) for lane in bands)))
+
+    # Contents
+    wrong = []
+    sizes = {}
+    for group, info in sorted(groups.items()):
+        plan = spare_group_plan(group, masters)
+        sizes["lane" if info["region"].startswith("lane") else info["region"]] = sum(plan.values())
+        if info["types"] != plan:
+            missing = ["-%d %s" % (plan[kind] - info["types"].get(kind, 0), kind) for kind in sorted(plan)
+                       if info["types"].get(kind, 0) < plan[kind]]
+            extra = ["+%d %s" % (count - plan.get(kind, 0), kind) for kind, count in sorted(info["types"].items())
+                     if count > plan.get(kind, 0)]
+            wrong.append("%s %s" % (group, " ".join(missing + extra)))
+    check(bool(groups) and not wrong, "spare group contents: %d groups hold the plan's gates, flops and ties "
+          "(%s cells a group)" % (len(groups), ", ".join("%s %d" % item for item in sorted(sizes.items())))
+          + ("" if not wrong else ": " + few(wrong)))
+
+    # Placement
+    loose = sorted(name for name, component in spares.items() if component["status"] != "FIXED")
+    check(not loose, "spares fixed: %d of %d FIXED" % (len(spares) - len(loose), len(spares))
+          + ("" if not loose else ", not so: " + few("%s %s" % (name, spares[name]["status"]) for name in loose)))
+    astray = []
+    in_channel = []
+    for name, component in sorted(spares.items()):
+        if component["place"] is None:
+            astray.append(name + " unplaced")
+            continue
+        box = macro_box(component, masters, dbu)
+        if any(overlaps(box, channel) for channel in regions["channels"]):
+            in_channel.append("%s at %.3f %.3f" % (name, box[0], box[1]))
+        group = group_of.get(name)
+        if group is None:
+            continue
+        region = spare_kind(group)
+        if region == "core":
+            fenced = list(regions["bands"].values()) + [regions["transmit"]] + regions["channels"]
+            home = inside(box, regions["core"]) and not any(overlaps(box, other) for other in fenced)
+        elif region == "transmit":
+            home = inside(box, regions["transmit"])
+        else:
+            home = inside(box, regions["bands"][int(region[4:])])
+        if not home:
+            astray.append("%s at %.3f %.3f" % (name, box[0], box[1]))
+    check(not astray, "spares in their groups' regions (core, transmit region, lane bands)"
+          + ("" if not astray else ": " + few(astray)))
+    check(not in_channel, "spares clear of the %d pin channels and kept-free strips" % len(regions["channels"])
+          + ("" if not in_channel else ": " + few(in_channel)))
+
+    # Ties
+    overloaded = []
+    loads_seen = []
+    for net, group in sorted(tie_nets.items()):
+        drivers = netlist.drivers.get(net, [])
+        loads = [terminal for terminal in design["nets"][net] if terminal not in drivers]
+        loads_seen.append(len(loads))
+        driven = (len(drivers) == 1 and group_of.get(drivers[0][0]) == group
+                  and spare_type(netlist.master(drivers[0][0])) == SPARE_TIE)
+        if len(loads) > SPARE_TIE_FANOUT or not driven:
+            overloaded.append("%s (%d loads%s)" % (net, len(loads), "" if driven else ", not driven by a tie of " + group))
+    check(bool(tie_nets) and not overloaded, "spare tie fanout: %d tie nets of %d to %d loads, at most %d, each "
+          "driven by a tie cell of its own group" % (len(tie_nets), min(loads_seen, default=0), max(loads_seen, default=0),
+                                                      SPARE_TIE_FANOUT) + ("" if not overloaded else ": " + few(overloaded)))
+    untied = []
+    idle_ties = []
+    pins = 0
+    for name, group in sorted(group_of.items()):
+        master = masters[spares[name]["master"]]
+        if spare_type(spares[name]["master"]) == SPARE_TIE:
+            net = netlist.net_of.get((name, "L"))
+            if tie_nets.get(net) != group:
+                idle_ties.append("%s on %s" % (name, net))
+            continue
+        for pin in input_pins(master):
+            pins += 1
+            net = netlist.net_of.get((name, pin))
+            if tie_nets.get(net) != group:
+                untied.append("%s/%s on %s" % (name, pin, net))
+    foreign = ["%s/%s on %s" % (inst, pin, net) for net, group in tie_nets.items()
+               for inst, pin in design["nets"][net]
+               if group_of.get(inst) != group or (spare_type(netlist.master(inst)) != SPARE_TIE
+                                                  and pin not in input_pins(masters[netlist.master(inst)]))]
+    check(not untied and not foreign and not idle_ties,
+          "spare inputs tied: %d input pins, each on a tie net of its own group, nothing else on the tie nets"
+          % pins + ("" if not (untied or foreign or idle_ties) else ": " + few(untied + foreign + idle_ties)))
+
+    # Outputs
+    driving = []
+    outputs = 0
+    for name, group in sorted(group_of.items()):
+        master = spares[name]["master"]
+        if spare_type(master) == SPARE_TIE:
+            continue
+        for pin in output_pins(masters[master]):
+            outputs += 1
+            net = netlist.net_of.get((name, pin))
+            if net is not None and len(design["nets"][net]) > 1:
+                driving.append("%s/%s drives %s" % (name, pin, net))
+    check(not driving, "spare outputs open: %d output pins with no load" % outputs
+          + ("" if not driving else ": " + few(driving)))
+
+    # Clocks
+    misclocked = []
+    flops = 0
+    depth = 0
+    for group, info in sorted(groups.items()):
+        flops += sum(info["clocks"].values())
+        depth = max(depth, info["buffers"])
+        if info["clocks"] != plan_flops(group):
+            misclocked += ["%s CLK %s" % (name, port) for name, port in sorted(info["sources"].items())]
+            misclocked.append("%s wants %s" % (group, " ".join("%d %s" % (count, port) for port, count in
+                                                           sorted(plan_flops(group).items()))))
+    check(len(muxes) == 2 + LANES and flops > 0 and not misclocked,
+          "spare flop clocks: %d flops on their region's clocks, walking back through buffers alone (up to %d) "
+          "to the clock mux of the port, %d muxes found" % (flops, depth, len(muxes))
+          + ("" if not misclocked else ": " + few(misclocked, 6)))
+
+    # Reach
+    full = set(SPARE_GATES)
+    served = {}
+    for group, info in groups.items():
+        if info["box"] is not None and full <= set(info["types"]):
+            served[group] = (set(port for port in info["clocks"] if not port.startswith("not ")), info["box"])
+    candidates = {}
+    far = []
+    farthest = 0.0
+    counted = 0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if name.startswith(SPARE_PREFIX) or not master["class"].startswith("CORE") or is_filler(component, master):
+            continue
+        if "WELLTAP" in master["class"] or component["place"] is None:
+            continue
+        box = macro_box(component, masters, dbu)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        region = region_at(regions, x, y)
+        if region is None:
+            continue
+        if region not in candidates:
+            clocks = region_clocks(region)
+            candidates[region] = [box for clocks_held, box in served.values() if clocks <= clocks_held]
+        distance = min((max(group[0] - x, 0.0, x - group[2]) + max(group[1] - y, 0.0, y - group[3])
+                        for group in candidates[region]), default=float("inf"))
+        counted += 1
+        farthest = max(farthest, distance)
+        if distance > SPARE_REACH_UM:
+            far.append((distance, "%s (%s) %.1f um" % (name, region, distance)))
+    far.sort(reverse=True)
+    check(counted > 0 and not far, "spare reach: %d cells outside the channels and strips, each within %.0f um "
+          "of a group with the full mix and its region's clocks, farthest %.1f um"
+          % (counted, SPARE_REACH_UM, farthest) + ("" if not far else ", %d beyond: " % len(far)
+                                                    + few(text for _, text in far)))
+
+    # Count
+    taps = 0
+    others = 0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if (name.startswith(SPARE_PREFIX) or not master["class"].startswith("CORE")
+                or is_filler(component, master) or component["place"] is None):
+            continue
+        others += 1
+        taps += "WELLTAP" in master["class"]
+    share = len(spares) / others if others else 0.0
+    check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+          "spare count: %d spares (%d ties), %d other placed standard cells with taps (%d without), "
+          "spare share %.2f%% (%.2f%% without taps), %.1f%% to %.1f%% allowed"
+          % (len(spares), sum(1 for component in spares.values() if spare_type(component["master"]) == SPARE_TIE),
+             others, others - taps, 100 * share, 100 * len(spares) / max(others - taps, 1),
+             100 * SPARE_SHARE[0], 100 * SPARE_SHARE[1]))
+
+
+def is_filler(component, master):
+    return "SPACER" in master["class"] or component["master"].startswith(("FILLER", "DECAP"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
@@ -488,6 +988,7 @@ def main():
         check_pins(placed)
         check_scan(placed, masters, settings)
         check_layers(placed, settings, limits)
+        check_spares(placed, masters, core)
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
         fail("cannot check: %s: %s" % (type(error).__name__, error))
 

@@ -768,9 +768,9 @@ def check_spares(design, masters, core):
             tie_nets[net] = match.group(1)
         else:
             misnamed.append("net " + net)
-    for net in tie_nets:
-        misnamed += ["%s on %s" % (inst, net) for inst, _ in design["nets"][net]
-                     if not inst.startswith(SPARE_PREFIX)]
+    for net in sorted(tie_nets):
+        misnamed += sorted({"%s on %s" % (inst, net) for inst, _ in design["nets"][net]
+                            if not inst.startswith(SPARE_PREFIX)})
     check(not misnamed, "spare names: %d cells spare_<group>_<type>_<index>, %d tie nets spare_<group>_tie<k>"
           % (len(group_of), len(tie_nets)) + ("" if not misnamed else ", not so: " + few(misnamed)))
 

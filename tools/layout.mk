@@ -54,7 +54,7 @@ $(RESULTS_DIR)/%.odb:
 	@mkdir -p $(RESULTS_DIR)
 	$(LAYOUT_ENV) $(PNR) -log $(RESULTS_DIR)/$*.log $<
 
-.PHONY: floorplan place cts route eco gds layout layout-image routed-image check-floorplan pin-order eco-always
+.PHONY: floorplan place cts route eco gds layout layout-image routed-image check-floorplan check-floorplan-selftest pin-order eco-always
 
 floorplan: $(RESULTS_DIR)/5_pdn.odb
 
@@ -101,6 +101,12 @@ $(RESULTS_DIR)/final.png: $(RESULTS_DIR)/final.def scripts/layout_image.tcl
 check-floorplan: $(RESULTS_DIR)/7_placed.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/7_placed.def \
 	    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits signoff/link_tracker.limits.toml
+
+# Bad copies of the placed DEF, each of which must fail its own spare line
+check-floorplan-selftest: $(RESULTS_DIR)/7_placed.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 tests/floorplan_selftest.py --def $(RESULTS_DIR)/7_placed.def \
+	    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits signoff/link_tracker.limits.toml \
+	    --work $(BUILD)/floorplan_selftest
 
 pin-order: $(RESULTS_DIR)/7_placed.odb
 	python3 scripts/pin_order.py $(RESULTS_DIR)/7_placed.def doc/pin_order.rst

@@ -50,7 +50,7 @@ ci-equiv: equiv-placed
 ci-early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/layout/7_placed.def --out $(BUILD)/signoff/ci_early
 
-ci-floorplan: check-floorplan
+ci-floorplan: check-floorplan check-floorplan-selftest
 
 ci-formal: formal
 

@@ -104,12 +104,12 @@ def overload_tie(layout, group):
     for name, (first, last) in sorted(layout.nets.items()):
         if not name.startswith("spare_%s_tie" % group):
             continue
-        text = " ".join(layout.lines[first:last + 1])
-        count = text.count("( ")
-        if count == 9 and full is None:
+        text = " ".join(layout.lines[first:last + 1]).split(" + ")[0]
+        terminals = re.findall(r"\( (spare_\S+) (\S+) \)", text)
+        if len(terminals) == 9 and full is None:
             full = name
         elif other is None:
-            other = (name, re.findall(r"\( (spare_\S+) (\S+) \)", text)[-1])
+            other = (name, terminals[-1])
     if full is None or other is None:
         raise SystemExit("group %s has no full tie net beside another" % group)
     name, (inst, pin) = other

@@ -54,7 +54,7 @@ $(RESULTS_DIR)/%.odb:
 	@mkdir -p $(RESULTS_DIR)
 	$(LAYOUT_ENV) $(PNR) -log $(RESULTS_DIR)/$*.log $<
 
-.PHONY: floorplan place cts route eco gds layout layout-image routed-image check-floorplan check-floorplan-selftest pin-order eco-always
+.PHONY: floorplan place cts route eco gds layout layout-image routed-image check-floorplan check-floorplan-selftest pin-order spare-table eco-always
 
 floorplan: $(RESULTS_DIR)/5_pdn.odb
 
@@ -110,3 +110,7 @@ check-floorplan-selftest: $(RESULTS_DIR)/7_placed.odb
 
 pin-order: $(RESULTS_DIR)/7_placed.odb
 	python3 scripts/pin_order.py $(RESULTS_DIR)/7_placed.def doc/pin_order.rst
+
+# The spare groups' table in the documents, from the final layout
+spare-table: $(RESULTS_DIR)/final.def scripts/spare_table.py scripts/check_floorplan.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/spare_table.py --def $(RESULTS_DIR)/final.def --output doc/spare_groups.rst

@@ -31,6 +31,7 @@ AREA_ORIGINS = [
     ("scan_clock_delay", "scan clock delay buffers"),
     ("clock_gate", "clock gates"),
     ("tie", "tie cells"),
+    ("spare", "spare cells and their ties"),
     ("other", "other"),
 ]
 NAME_ORIGINS = [
@@ -324,6 +325,8 @@ def power_figures(report, instances_path, limits_path, masters):
 
 # Standard-cell area by origin
 def origin_of(instance, master):
+    if instance.startswith("spare_"):
+        return "spare"
     if master.startswith("ICG"):
         return "clock_gate"
     if master.startswith("TIE"):

@@ -63,6 +63,11 @@ scheme = "qualified"
 from = ["g_lane[*].u_lane_receiver.g_entry[*].buffer_q", "u_transmit_fifo.g_entry[*].fifo_q"]
 reason = "elastic-buffer and transmit-FIFO words, read only where the synchronized write pointer shows them written and stable"
 
+# The spare cells (instances spare_*) need no entry here. Their outputs drive
+# nothing and their inputs are tied, and structure, equiv, rtl and crossings
+# passed on the release 1.3 layout without one; their flops are plain sinks of
+# the clock trees.
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -680,6 +680,7 @@ def main():
     lane_boxes = {int(name.rsplit("_", 1)[1]): layout.box(box) for name, box in layout.regions.items()}
     worst = defaultdict(lambda: (0.0, None))
     beyond = Counter()
+    near_groups = Counter()
     channel = Counter()
     channel_beyond = Counter()
     channel_worst = {}
@@ -706,6 +707,8 @@ def main():
         candidates = [group for group in boxes if (group == f"l{lane}" if lane is not None else not group.startswith("l"))]
         gap = min(distance_to_box(point, boxes[group]) for group in candidates)
         region = f"lane{lane}" if lane is not None else "other"
+        if lane is None:
+            near_groups[sum(distance_to_box(point, boxes[group]) <= REACH for group in candidates)] += 1
         if gap > worst[region][0]:
             worst[region] = (gap, name)
         beyond[region] += gap > REACH
@@ -718,6 +721,9 @@ def main():
             beyond[key] += gap > REACH
     for region in sorted(worst):
         print(f"    {region}: farthest {worst[region][0]:.1f} um ({worst[region][1]}), {beyond[region]} beyond {REACH:.0f} um")
+    print("  full groups within reach of each standard cell outside the bands, channels and strips: " + ", ".join(
+        f"{count} for {100 * share:.0f}%" for count, share in sorted(
+            (count, number / sum(near_groups.values())) for count, number in near_groups.items())))
     print("  cells in the pin channels and kept-free strips, against the nearest core or transmit group:")
     for kind in sorted(channel):
         print(f"    {kind}: {channel[kind]}, {channel_beyond[kind]} beyond {REACH:.0f} um, farthest {channel_worst[kind][0]:.1f} um ({channel_worst[kind][1]})")
@@ -752,18 +758,20 @@ def main():
         fail(f"{flop_master} not in the Liberty files given")
     energy, capacitance = clock_pin_energy(library[flop_master]["block"], "(!D * QN)", 2)
     frequency = {"core_clk": 0.8e9}
-    total = 0.0
-    for port, names in flops_by_clock.items():
+    totals = Counter()
+    for port, names in sorted(flops_by_clock.items()):
         rate = frequency.get(port, 0.5e9)
-        power = len(names) * rate * (sum(energy.values()) * 1e-15 + capacitance * 1e-15 * args.voltage ** 2)
-        total += power
-        print(f"  {port}: {len(names)} spare flops, {power * 1e6:.1f} uW at the clock pins")
+        totals["VDD"] += len(names) * rate * energy["VDD"] * 1e-15
+        totals["both"] += len(names) * rate * sum(energy.values()) * 1e-15
+        totals["pins"] += len(names) * rate * capacitance * 1e-15 * args.voltage ** 2
+        print(f"  {port}: {len(names)} spare flops at {rate / 1e6:.0f} MHz")
     leakage = sum(library.get(spare["master"], {"leakage_pw": 0.0})["leakage_pw"] for spare in spares.values()) * 1e-12
     unknown = sorted({spare["master"] for spare in spares.values() if spare["master"] not in library})
-    print(f"  clock pin energy {energy} fJ a cycle at 20 ps slew (D low, QN high), pin {capacitance} fF; "
-          f"all spare flops {total * 1e6:.1f} uW; spare leakage {leakage * 1e6:.2f} uW"
+    print(f"  clock pin energy a cycle at 20 ps slew with D low: {energy['VDD']:.3f} fJ (VDD tables), {sum(energy.values()):.3f} fJ with the VSS tables; "
+          f"pin {capacitance:.3f} fF at {args.voltage} V")
+    print(f"  every spare flop: internal {totals['VDD'] * 1e6:.1f} uW from the VDD tables, {totals['both'] * 1e6:.1f} uW with the VSS tables, "
+          f"and {totals['pins'] * 1e6:.1f} uW switching their clock pins; leakage of every spare {leakage * 1e6:.2f} uW"
           + (f" (no Liberty for {', '.join(unknown)})" if unknown else ""))
-
 
 if __name__ == "__main__":
     main()

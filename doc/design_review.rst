@@ -476,3 +476,225 @@ the final form.
        DATA_CREDITS", with a remote that may send a stray DATA, and the
        release 1.2 bench's check that on an idle link the partner holds
        exactly the DATA_CREDITS value applied at the last link up
+
+Release 1.3 review
+------------------
+
+Release 1.3 is a new base layout that carries 1,216 spare cells in 34 groups
+(20 core, 6 transmit and 8 lane groups), placed and fixed before the design, so
+that a later fix can be made in metal alone (*Specification of link_tracker*,
+section Spare cells). The plan and its layout stage were given to a reviewer
+who had no part in them, with release 1.3's placed, routed and final layouts,
+the final layout of the release 1.2 ECO with its patch table, and release 1.1's
+final layout. Four cases were worked on these layouts with
+``scripts/spare_cases.py``, which reads the DEFs and gives each needed cell a
+spare of its own (a matching, so that no spare serves two cells). A spare
+serves a cell of the same function, whatever its drive and flavor. Distances
+are x plus y, from the centre of the needed cell to the centre of the spare,
+which is up to about 5 um stricter than the plan's rule (to the group's box).
+The script stops with a message and a non-zero exit on an unreadable or
+incomplete DEF and on a layout without spares, as it did on release 1.2's final
+DEF.
+
+The groups stand as the plan says. Every spare input is tied, the 332 tie nets
+drive one to eight pins each, and no spare output has a load. Each of the 66
+spare flops traces back through clock buffers to its region's clock mux with no
+clock gate on the way. The 46 core_clk flops (two in each core group, one in
+each transmit group) are five buffer levels below the core mux, as the other
+core_clk registers are (five or six). The twelve tx flops are three levels
+below the tx mux (the others three or four), and each lane's flop is two levels
+below its lane's mux, at the same depth as the lane's other 356 registers (a
+clock gate counted as a level). The own clock tree report at SS in the
+functional mode names spare_t4_DFFHQNx1_0 as the earliest tx_clk flop, at 167.3
+ps against 173.9 ps for the latest. It names no spare as the earliest or latest
+sink of core_clk or of an rx clock, so those spares arrive inside the ranges of
+the other flops (290.9 to 327.4 ps on core_clk). The FF and TT reports name no
+spare at all. The reports give only the extremes, so the spares' own arrivals
+were not read out. The reach holds on the final layout for every standard cell
+outside the pin channels and kept-free strips. The farthest is 21.8 um from the
+box of a core or transmit group and 19.5 um from its own lane group in a band.
+The farthest register from a spare flop of its own clock is 24.1 um away on
+core_clk, 23.2 um on an rx clock and 19.3 um on tx_clk. Of the cells outside
+the bands, 29% have one full group within 25 um, 47% two and 25% three or more.
+
+The release 1.2 patch was remade from spares alone. Its 109 cells hold no flop
+(it changed the D pins of 14 existing flops), and 12 of them are of types
+outside the mix (AND4x1, AND5x1, two OR5x1, three OA331x1, three AO331x1, two
+AO33x2). The release 1.3 outline is 0.6% larger and the design was placed
+afresh, so each patch cell was moved by the median shift of the eight nearest
+flops that both layouts hold by name (15,747 flops). The 14 flops whose D pins
+the patch changed moved from a median of (94.8, 42.4) um to (101.5, 42.4) um,
+and the patch's median point from (87.1, 41.2) um to (94.5, 41.7) um. The case
+was worked again with coordinates scaled by the two outlines alone. The patch
+did not fit either way (R26). With the same functions alone and no limit on
+distance, the farthest spare it needs is 56.1 um away (48.6 um by the outline
+scale). Note that the release 1.2 ECO had put 32 of its cells in the channels
+and strips, where the plan has no spares (R28).
+
+For a fix of eight new flops on core_clk in the configuration registers and
+thirty gates in the transaction table's allocation logic, a programmable cap on
+outstanding IDs was taken as the example. Its gates were counted as four INV,
+two NAND2, one NOR2, six AND2, two OR2, two AND3, one OR3, two AO21, one OA21,
+two AO32, one AO221, two XOR2, two XNOR2 and two FA, placed at the median point
+of the allocation logic. That logic was found as the 813 cells between the
+entries' valid flops and the enables of their entry gates, with its median at
+(147.4, 67.9) um and 80% of it within x = 138.3 to 173.3 um and y = 64.1 to
+78.7 um. Three groups lie within 25 um of it. With the same functions, 28 gates
+find a spare within 25 um, and two AND2 come from 26.4 um. With a pin tied low
+or two pins joined (an AO21 with B low serves as an AND2, for example) all
+thirty are found within 18.0 um. The 44 configuration registers are spread
+wider, 80% of them within x = 65.0 to 119.1 um and y = 36.0 to 72.0 um, with
+their median at (114.7, 67.6) um. The eight flops do not fit there (R27).
+
+A fix of two gates and one flop on the lane clock, inside one lane's band, is
+served by every band's group. The farthest cell of a band is 22.5 to 23.5 um
+from the lane's spare flop and 23.2 to 24.3 um from the farthest gate type of
+the group. Two gates of one type (two AND2) are found within 20.4 um, the
+second from another group, since gates need no clock.
+
+.. list-table:: Cost of the spares
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - spare area (flops, gates, ties)
+     - none
+     - 121.8 um2 (19.2, 88.0, 14.5)
+   * - core area
+     - 23,377 um2
+     - 23,678 um2
+   * - utilization of the final layout, cells with taps and SRAMs
+     - 61.66% (release 1.1 61.62%)
+     - 61.26%, 60.74% without the spares
+   * - utilization of the placed layout
+     -
+     - 59.76%, 59.25% without the spares
+   * - hold cells in the final layout
+     - 2,427 (release 1.1 2,426)
+     - 1,937, none on a spare's net
+   * - spare power, own estimate from the typical LVT Liberty
+     -
+     - 39.7 to 68.1 uW for the clock pins of the 66 flops, 1.2 uW leakage
+   * - spare power, sign-off per instance
+     -
+     - 57.4 uW in the flops, 1.0 uW in the gates
+   * - workload power, sign-off (clock, sequential)
+     - 37.55 mW (3.48, 5.24)
+     - 37.63 mW (3.54, 5.30)
+   * - static IR drop, worst rail
+     - 1.14%
+     - 1.12% (VDD), 1.05% (VSS)
+   * - core_clk insertion at SS, latest and margin to 350 ps
+     - 317.6 ps, 32.4 ps
+     - 333.9 ps, 16.1 ps
+   * - smallest rx insertion margin at SS (rx4_clk)
+     - 28.0 ps
+     - 21.5 ps
+   * - clock arrival at SS in the sign-off, core_clk and rx4_clk
+     - 266.0 ps, 152.4 ps
+     - 283.3 ps, 159.3 ps
+   * - worst setup and hold slack, sign-off
+     - +64.8 ps, +7.7 ps
+     - +85.3 ps, +6.7 ps
+   * - routed wire length
+     - 567,743 um
+     - 579,928 um
+
+The sign-off figures of release 1.3 come from its full sign-off run, which
+passed every check but its record, where the excepted endpoints (32,320 against
+32,346) and the wire length (579,928 um against 565,850 um) no longer match the
+recorded values, so it ended SIGNOFF FAIL. The own estimate takes the clock
+pin's internal energy of DFFHQNx1 with D low at a 20 ps slew (0.608 fJ a cycle
+in the VDD tables, twice that with the VSS tables as well) and its 0.49 fF pin
+at 0.7 V, at 800 MHz on core_clk and 500 MHz on the others. That gives 28.5 uW
+of internal power from the VDD tables, 56.9 uW with the VSS tables, and 11.2 uW
+for switching the pins. The sign-off books 57.4 uW of internal power to the
+spare flops and the pins' switching to the clock buffers, so it counts both
+tables, and the spares cost about 0.07 mW. The block's power rose by 0.09 mW
+over release 1.2, 0.06 mW of it in the clock group.
+
+The spares add no hold cells, since their inputs are tied and their outputs
+open. Release 1.3 has 490 fewer hold cells than release 1.2 (the flow's pass
+lists give 1,313 at the clock tree, 244 in the setup repair after it, 213 at
+global routing, 105 in its setup repair and 62 in the ECO pass), and where they
+went was not looked into. The latest core_clk sink is a staging SRAM's read
+clock (the latest flop is at 327.4 ps), and the latest rx register is in lane 4
+at 178.5 ps. Both limits hold. How much of the two insertion shifts comes from
+the spares cannot be told without a build of release 1.3 without them, which
+was not run.
+
+No fix was made from spares on release 1.3, so the timing of such a fix was not
+checked. In its own final layout the release 1.2 patch had 14 cells resized and
+24 in SLVT after repair, and a spare is an LVT cell of the smallest drive that
+a metal fix cannot resize. Also unchecked are the routing of metal-only wires
+to spares up to 52 um away and fixes in the transmit region.
+
+.. list-table:: Findings of the release 1.3 review
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R26
+     - The release 1.2 patch cannot be remade from spares. Placed by the shift
+       of its neighbouring flops, 62 of its 97 cells of mix types find a spare
+       of their function within 25 um. AND2 is short by 10, OR2 and INV by 5,
+       AO332 and FA by 4, and six more types by 1 or 2. The twelve cells
+       outside the mix are built from 16 gates of the mix (for example AND4 as
+       AND3 and AND2, AO331 as AO332 with its C pins joined), and with tied or
+       joined pins allowed, 80 of the 113 gates then needed find a spare within
+       25 um. With no limit the farthest needed spare is 52.1 um away, and the
+       patch draws on 14 groups. The patch needs 20 AND2, which is every AND2
+       of the ten groups within 25 um of any of its cells, and only two groups
+       (c07 and c09) lie within 25 um of its median point. Placed by the
+       outline scale, 75 of 97 and 95 of 113 fit, with the farthest at 48.6 um.
+     - high
+     - The plan will state the size of fix that the spares serve, one or two
+       groups' mix near a point (one full group lies within 25 um of 29% of the
+       cells, two of 47%), and that a fix of the release 1.2 patch's size, 109
+       cells in one unit, is made as an all-layer ECO, as release 1.2 was. The
+       cell mix table will no longer imply that the spares can take that patch.
+       If the owner wants such a patch to fit in metal, the groups need three
+       to four times their gates (all but one cell then fit within 25 um),
+       which costs about 200 to 310 um2 more with their tie cells, to be
+       counted in the outline.
+     - ``scripts/spare_cases.py`` on the final DEFs of release 1.3 and of the
+       release 1.2 ECO, case (a), with both mappings
+   * - R27
+     - A fix of eight new core_clk flops in the configuration registers finds
+       four spare flops within 25 um of the registers' median point (114.7,
+       67.6) um. The nearest eight are at 14.3 to 42.6 um, and from the best
+       placed configuration register six are within 25 um and the eighth is at
+       37.3 um. A core group holds two flops, so across the 12,360 core_clk
+       registers the median sees two within 25 um, 37.1% see four or more and
+       0.5% see eight.
+     - medium
+     - The plan will state the flop capacity of the grid (two core_clk flops
+       within 25 um of 96.7% of the core_clk registers, four for 37.1%) and
+       that a fix needing a bank of eight bits takes flops from up to about 43
+       um, whose wires the fix must time. Four times the core_clk flops in
+       every group (138 more flops, about 41 um2 and 0.16 mW) would let 97% of
+       the core_clk registers see eight.
+     - ``scripts/spare_cases.py``, case (b)
+   * - R28
+     - The plan exempts the pin channels and kept-free strips from the reach
+       because they hold only buffers and taps, but in release 1.3 they hold
+       2,096 standard cells, among them 303 logic gates and 42 registers. Of
+       these, 139 gates and 2 registers lie more than 25 um from any group. The
+       farthest gate is 37.8 um away (an AO32x1 at x = 65.2 um in the replay
+       SRAMs' channel) and the farthest register 41.4 um
+       (u_transaction_core.u_request_intake.g_entry[0].entry_data_q[107]). The
+       release 1.2 ECO placed 32 of its 109 cells in the channels.
+     - medium
+     - The plan will say that timing repair and detailed placement put logic in
+       the channels, and its layout stage will measure the reach on the placed
+       and on the final layout over every standard cell that is not a buffer,
+       hold cell, tie or tap, channels included, and the spare stage will add
+       groups at the edges of the channels where that fails, the replay SRAMs'
+       84 um channel first.
+     - ``scripts/spare_cases.py``, the reach of the cells in the channels and
+       strips

@@ -36,7 +36,7 @@ set spare_gates_lane [concat {*}[lmap {type count} $spare_gates_full {list $type
 # The transmit region also holds the transmit FIFO's core_clk storage, so its
 # groups carry a core_clk flop beside the two on pipe_tx_clk. A lane group's
 # flop is on its lane's pipe_rx<n>_clk.
-set spare_flops_core {core_clk 2}
+set spare_flops_core {core_clk 4}
 set spare_flops_transmit {pipe_tx_clk 2 core_clk 1}
 set spare_flops_lane 1
 

@@ -1,12 +1,4 @@
-# Spare cells, placed and fixed (FIRM, FIXED in DEF) before the rest of the design is placed
-#
-# Groups of spare gates and flops stand on a grid over the standard-cell area,
-# so that a later fix can be made in metal alone (Specification of link_tracker,
-# section Spare cells). Rows, macros, pin channels, kept-free strips and lane
-# bands are all found by query. Each lane band gets one group at its middle;
-# the core and the transmit region get groups on a staggered grid whose every
-# point of the region lies within the reach of a group, with groups added
-# where the macros and channels leave a gap.
+# Spare cell groups, placed and fixed (FIRM, FIXED in DEF) before the design is placed
 source [file dirname [info script]]/stage.tcl
 source [file dirname [info script]]/spare_plan.tcl
 load_stage 5_pdn
@@ -25,7 +17,8 @@ set core_y1 [um [$core yMax]]
 
 # Areas by query
 # Pin channels and kept-free strips are the soft placement blockages that the
-# macro stage drew; they hold only buffers and taps, never a spare.
+# macro stage drew. They take no spare, and the reach is not asked of them: the
+# channels between SRAMs are walled on three sides, up to 42 um deep.
 set kept_free {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {

@@ -542,7 +542,7 @@ def spare_kind(group):
 def plan_flops(group):
     kind = spare_kind(group)
     if kind == "core":
-        return {"core_clk": 2}
+        return {"core_clk": 4}
     if kind == "transmit":
         return {"pipe_tx_clk": 2, "core_clk": 1}
     return {"pipe_rx%s_clk" % kind[4:]: 1}

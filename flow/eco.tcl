@@ -22,12 +22,11 @@ proc report_state {title} {
     report_design_area
 }
 
-# A check fails under its margin. Setup keeps 10 ps, because sign-off has read
-# routed paths a few picoseconds worse than the flow, and hold keeps 6 ps, the
-# most by which sign-off has read hold worse than the flow.
+# A check fails under its margin. Setup keeps the repairs' margin, and hold
+# keeps 6 ps, the most by which sign-off has read hold worse than the flow.
 proc count_failures {} {
     set failures [dict create]
-    dict set failures setup [expr {[sta::worst_slack -max] < 10.0}]
+    dict set failures setup [expr {[sta::worst_slack -max] < $::setup_margin}]
     dict set failures hold [expr {[sta::worst_slack -min] < 6.0}]
     dict set failures slew [with_scan_enable_free { sta::max_slew_violation_count }]
     dict set failures capacitance [sta::max_capacitance_violation_count]

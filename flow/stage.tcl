@@ -51,11 +51,17 @@ proc read_corner_libraries {} {
 # The cells that each pass puts in are listed in hold_cells_PASS.tsv, for the
 # run records. HOLD_REPAIR_OPTIONS carries the router's own options for the
 # repair, from the make include of the layout.
+#
+# Both repairs keep 50 ps of setup slack, the specification's aim at sign-off.
+# With 10 ps the ECO stage's hold repair made fab_cpl_ready's port buffer a
+# delay cell, which took 50 ps from the worst setup path and left +30.3 ps at
+# sign-off (run 24).
+set setup_margin 50
 proc repair_hold {pass} {
     set before [instance_names]
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 10 {*}$::env(HOLD_REPAIR_OPTIONS)
+    repair_timing -hold -hold_margin 10 -setup_margin $::setup_margin {*}$::env(HOLD_REPAIR_OPTIONS)
     set_dont_use $delay_cells
     list_hold_cells $pass $before
 }
@@ -63,7 +69,7 @@ proc repair_hold {pass} {
 # Setup repair mends hold on the way, so its hold cells are listed too.
 proc repair_setup {pass} {
     set before [instance_names]
-    repair_timing -setup -setup_margin 10
+    repair_timing -setup -setup_margin $::setup_margin
     list_hold_cells $pass $before
 }
 

@@ -43,7 +43,8 @@ signoff:
 	    $(MAKE) --no-print-directory signoff-summary; exit $$status
 
 signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
-        handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof scan-proof-selftest
+        handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof scan-proof-selftest \
+        floorplan-reports
 
 signoff-run: $(RESULTS_DIR)/final.gds
 	@mkdir -p $(REPORT_DIR)
@@ -52,6 +53,7 @@ signoff-run: $(RESULTS_DIR)/final.gds
 
 # One line a check, from the reports of the last run
 SUMMARY_REPORTS = $(REPORT_DIR)/signoff.log $(REPORT_DIR)/gray_bus.rpt \
+    $(REPORT_DIR)/floorplan_placed.rpt $(REPORT_DIR)/floorplan_final.rpt $(REPORT_DIR)/floorplan_selftest.rpt \
     $(addprefix $(READBACK_DIR)/,lef.log gds.log liberty_ss.log liberty_ff.log sdc_func.log sdc_shift.log) \
     $(foreach run,$(CLOCK_TREE_RUNS),$(REPORT_DIR)/clock_tree_$(run).rpt) $(SCAN_DIR)/scan_shift.log \
     $(FORMAL_DIR)/proofs/formal.log $(FORMAL_DIR)/selftest/formal.log \
@@ -61,10 +63,30 @@ signoff-summary:
 	@for report in $(SUMMARY_REPORTS); do \
 	    verdict="not run"; \
 	    if [ -f $$report ]; then \
-	        verdict="$$(grep -E '^(SIGNOFF|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)|SCAN PATH (PROOF|SELFTEST)) ' $$report | tail -n 1)"; \
+	        verdict="$$(grep -E '^(SIGNOFF|floorplan check|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)|SCAN PATH (PROOF|SELFTEST)) ' $$report | tail -n 1)"; \
 	    fi; \
 	    printf '%-36s %s\n' "$$(basename $$(dirname $$report))/$$(basename $$report)" "$${verdict:-no verdict}"; \
 	done
+
+# The floorplan and spare-cell plan on the placed and final layouts, and the
+# check's self-test on bad copies of the placed one
+.PHONY: floorplan-reports
+floorplan-reports: $(REPORT_DIR)/floorplan_placed.rpt $(REPORT_DIR)/floorplan_final.rpt $(REPORT_DIR)/floorplan_selftest.rpt
+
+FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py \
+    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits signoff/link_tracker.limits.toml
+
+$(REPORT_DIR)/floorplan_placed.rpt: $(RESULTS_DIR)/7_placed.odb scripts/check_floorplan.py
+	@mkdir -p $(REPORT_DIR)
+	$(FLOORPLAN_CHECK) --def $(RESULTS_DIR)/7_placed.def > $@.new 2>&1; status=$$?; tail -n 20 $@.new; mv $@.new $@; exit $$status
+
+$(REPORT_DIR)/floorplan_final.rpt: $(RESULTS_DIR)/11_eco.odb scripts/check_floorplan.py
+	@mkdir -p $(REPORT_DIR)
+	$(FLOORPLAN_CHECK) --def $(RESULTS_DIR)/final.def > $@.new 2>&1; status=$$?; tail -n 20 $@.new; mv $@.new $@; exit $$status
+
+$(REPORT_DIR)/floorplan_selftest.rpt: $(RESULTS_DIR)/7_placed.odb scripts/check_floorplan.py tests/floorplan_selftest.py
+	@mkdir -p $(REPORT_DIR)
+	$(MAKE) --no-print-directory check-floorplan-selftest > $@.new 2>&1; status=$$?; tail -n 10 $@.new; mv $@.new $@; exit $$status
 
 # Gray buses and buffer words at SS
 gray-bus-report: $(REPORT_DIR)/gray_bus.pass

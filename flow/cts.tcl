@@ -143,6 +143,58 @@ foreach inst [$block getInsts] {
 }
 puts "spare flops kept from change: $spare_flops"
 
+# Lane trees inside their bands
+# The tree builder's legalizer moves every new buffer out of the fenced bands,
+# east of them or up to 30 um north of them, so lane 4's leaves drove its
+# registers from y = 64 um and its latest register came at 181.8 ps (run 24).
+# Each lane tree buffer goes back to the middle of its loads, inside its band,
+# and joins the band's group, the deepest first.
+set lane_buffers 0
+foreach region [$block getRegions] {
+    if {![regexp {^lane_band_(\d+)$} [$region getName] -> lane]} {
+        continue
+    }
+    set band [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    set mux [dict get $clock_muxes rx${lane}_clk]
+    set buffers {}
+    set pending [list [[$mux findITerm Y] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    foreach buffer [lreverse $buffers] {
+        set xs {}
+        set ys {}
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        set x [expr {min(max($x, [$band xMin]), [$band xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max($y, [$band yMin]), [$band yMax] - $row)}]
+        if {[$buffer getGroup] ne "NULL"} {
+            [$buffer getGroup] removeInst $buffer
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $group addInst $buffer
+        incr lane_buffers
+    }
+}
+puts "lane tree buffers moved into their bands: $lane_buffers"
+
 # SRAM gates onto the register tree
 # An SRAM clock pin loads as much as fifty register pins, so each gate is made
 # strong enough to drive it, placed in the SRAM's pin channel beside the pin

@@ -480,11 +480,13 @@ the final form.
 Release 1.3 review
 ------------------
 
-Release 1.3 is a new base layout that carries 1,216 spare cells in 34 groups
-(20 core, 6 transmit and 8 lane groups), placed and fixed before the design, so
+Release 1.3 is a new base layout that carries spare cells in 34 groups (20
+core, 6 transmit and 8 lane groups), placed and fixed before the design, so
 that a later fix can be made in metal alone (*Specification of link_tracker*,
 section Spare cells). The plan and its layout stage were given to a reviewer
-who had no part in them, with release 1.3's placed, routed and final layouts,
+who had no part in them. The review was worked on the plan's first layout,
+whose core groups held two flops each (1,216 spare cells), with its placed,
+routed and final layouts,
 the final layout of the release 1.2 ECO with its patch table, and release 1.1's
 final layout. Four cases were worked on these layouts with
 ``scripts/spare_cases.py``, which reads the DEFs and gives each needed cell a
@@ -653,15 +655,12 @@ to spares up to 52 um away and fixes in the transmit region.
        (c07 and c09) lie within 25 um of its median point. Placed by the
        outline scale, 75 of 97 and 95 of 113 fit, with the farthest at 48.6 um.
      - high
-     - The plan will state the size of fix that the spares serve, one or two
-       groups' mix near a point (one full group lies within 25 um of 29% of the
-       cells, two of 47%), and that a fix of the release 1.2 patch's size, 109
-       cells in one unit, is made as an all-layer ECO, as release 1.2 was. The
-       cell mix table will no longer imply that the spares can take that patch.
-       If the owner wants such a patch to fit in metal, the groups need three
-       to four times their gates (all but one cell then fit within 25 um),
-       which costs about 200 to 310 um2 more with their tie cells, to be
-       counted in the outline.
+          - The plan states the size of fix that the spares serve, about one
+       group's mix and four flops near a point, and that a change of the
+       release 1.2 patch's size, 109 cells in one unit, is made as an
+       all-layer ECO, as release 1.2 was. The groups keep their mix, because
+       three to four times their gates would cost about 200 to 310 um2 more
+       with their ties, against the plan's 2% of the cells.
      - ``scripts/spare_cases.py`` on the final DEFs of release 1.3 and of the
        release 1.2 ECO, case (a), with both mappings
    * - R27
@@ -673,12 +672,11 @@ to spares up to 52 um away and fixes in the transmit region.
        registers the median sees two within 25 um, 37.1% see four or more and
        0.5% see eight.
      - medium
-     - The plan will state the flop capacity of the grid (two core_clk flops
-       within 25 um of 96.7% of the core_clk registers, four for 37.1%) and
-       that a fix needing a bank of eight bits takes flops from up to about 43
-       um, whose wires the fix must time. Four times the core_clk flops in
-       every group (138 more flops, about 41 um2 and 0.16 mW) would let 97% of
-       the core_clk registers see eight.
+          - Fixed. Each core group now holds four core_clk flops (40 more flops,
+       about 12 um2), so every configuration register has at least eight spare
+       flops within 25 um (run 25's layout, below). A bank wider than eight
+       bits elsewhere still takes flops from farther away, and its wires must
+       be timed.
      - ``scripts/spare_cases.py``, case (b)
    * - R28
      - The plan exempts the pin channels and kept-free strips from the reach
@@ -690,11 +688,12 @@ to spares up to 52 um away and fixes in the transmit region.
        (u_transaction_core.u_request_intake.g_entry[0].entry_data_q[107]). The
        release 1.2 ECO placed 32 of its 109 cells in the channels.
      - medium
-     - The plan will say that timing repair and detailed placement put logic in
-       the channels, and its layout stage will measure the reach on the placed
-       and on the final layout over every standard cell that is not a buffer,
-       hold cell, tie or tap, channels included, and the spare stage will add
-       groups at the edges of the channels where that fails, the replay SRAMs'
-       84 um channel first.
+          - The plan now says that the legalizer and the repairs put logic in the
+       channels. The exemption stays: a trial of the spare stage that reached
+       every point of the channels it could from outside them needed 103
+       groups (8% of the cells, most at the mouths of the staging channels)
+       and still left 570 um2 of the channels out of reach, because the channels
+       between SRAMs are walled on three sides, up to 42 um deep. A fix in a channel takes its
+       spares from the channel's mouth.
      - ``scripts/spare_cases.py``, the reach of the cells in the channels and
        strips

@@ -1402,12 +1402,12 @@ Groups
      - Gates
      - Ties
      - Cells
-   * - core
+      * - core
      - on a staggered grid over the core
-     - 2 on core_clk
+     - 4 on core_clk
      - the mix above, 25
      - 10
-     - 37
+     - 39
    * - transmit
      - the west column north of the bands, a grid of two by three
      - 2 on pipe_tx_clk, 1 on core_clk
@@ -1443,9 +1443,27 @@ in the middle of each. A lane band (36.0 x 7.8 um) takes one group at its
 middle, 21.9 um from its farthest corner. That gives 20 core groups, 6
 transmit groups and 8 lane groups on release 1.3's outline.
 
+The grid is sized for small fixes. One full group lies within 25 um of about a
+third of the cells and two or more of the rest, so a fix of up to about 25
+gates and four flops near one point finds its cells within reach. A core group
+holds four core_clk flops, so that a new 8-bit register, as a programmable cap
+on outstanding IDs would need in the configuration registers, finds eight
+spare flops within 25 um of every configuration register. A change the size of
+the release 1.2 patch (109 cells in the match unit, 20 of them AND2) exhausts
+the groups near it and is made as an all-layer ECO, as release 1.2 was
+(*Design review of link_tracker*, R26).
+
+The pin channels and kept-free strips get no spares and are left out of the
+reach. They are kept free of the global placer's cells, but the legalizer and
+the timing repairs put logic there as well as buffers. In release 1.3 about 650
+inverters, 430 tie cells, 300 other gates and 70 registers stand in them, and
+some of that logic lies beyond 25 um of a group. The channels between SRAMs are walled on three sides, up to 42 um deep,
+so a grid that reached into them took 103 groups in a trial, 8% of the cells.
+A fix in a channel takes its spares from the channel's mouth (R28).
+
 A group is packed into its region's rows nearest its grid point, in a window
 80 sites (4.32 um) wide, west to east and then row by row outward, clear of
-the taps. A core group takes four rows, about 4.3 x 1.1 um. Each tie cell
+the taps. A core group takes four or five rows, about 4.3 x 1.2 um. Each tie cell
 stands just ahead of the cells whose pins it drives, and drives at most eight
 spare input pins.
 
@@ -1468,7 +1486,7 @@ Outline
 
 Spares take sites like any other cell, so the outline counts them at 53%
 starting utilization with the design's cells and SRAMs. The floorplan counts
-the plan's 34 groups (1,216 cells, 332 of them ties, 121.8 um2). That adds 230
+the plan's 34 groups (1,256 cells, 332 of them ties, 133.5 um2). That adds 252
 um2 to the core. With the release 1.2 fix, which synthesis now maps with the
 rest, the die is 191.160 x 127.440 um (24,361 um2) against release 1.2's 189.972
 x 126.630 um, so the bands and every pin move with it (*PIPE pin order*).

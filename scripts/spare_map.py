@@ -9,6 +9,7 @@ COMPONENT = re.compile(r"^\s+- (\S+) (\S+)(?: \+ SOURCE \S+)? \+ (?:PLACED|FIXED
 BLOCKAGE = re.compile(r"^\s+- PLACEMENT \+ SOFT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", re.M)
 FILL = ("FILL", "DECAP", "TAPCELL")
 COLOURS = {"c": "red", "t": "#ff8c00", "l": "#008000"}
+REACH_COLOURS = {"c": "#f4a0a0", "t": "#f8c890", "l": "#90c890"}
 
 
 def read(path):
@@ -73,7 +74,7 @@ def main():
     # Each group's reach as a diamond round its box, then the group itself
     reach = args.reach * 1000
     for group, (x0, y0, x1, y1) in sorted(groups.items()):
-        colour = COLOURS[group[0]]
+        colour = REACH_COLOURS[group[0]]
         points = [(x0 - reach, (y0 + y1) / 2), ((x0 + x1) / 2, y1 + reach), (x1 + reach, (y0 + y1) / 2), ((x0 + x1) / 2, y0 - reach)]
         draw += [f"stroke {colour}", "stroke-width 1", "fill none",
                  "polygon " + " ".join(f"{px * scale:.1f},{height - py * scale:.1f}" for px, py in points)]

@@ -673,8 +673,10 @@ to spares up to 52 um away and fixes in the transmit region.
        0.5% see eight.
      - medium
           - Fixed. Each core group now holds four core_clk flops (40 more flops,
-       about 12 um2), so every configuration register has at least eight spare
-       flops within 25 um (run 25's layout, below). A bank wider than eight
+       about 12 um2), so 41 of the 44 configuration registers have eight or more
+       spare core_clk flops within 25 um of them and the other three four,
+       and 33.3% of all core_clk registers see eight, against 0.5% before
+       (run 25's layout). A bank wider than eight
        bits elsewhere still takes flops from farther away, and its wires must
        be timed.
      - ``scripts/spare_cases.py``, case (b)

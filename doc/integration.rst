@@ -1,7 +1,7 @@
 Integration notes for link_tracker
 ==================================
 
-link_tracker is a hard block of 189.972 x 126.630 um in ASAP7, signed off flat at
+link_tracker is a hard block of 191.160 x 127.440 um in ASAP7, signed off flat at
 800 MHz on the slow corner. The chip uses two instances, one for each x8 half
 of the bifurcated x16 host link. The two instances share core_clk and the
 fabric's clocking, and each has its own PHY clocks, resets and scan ports.
@@ -52,8 +52,8 @@ lane clocks and pipe_tx_clk are asynchronous to core_clk, and the block needs
 no phase relation between any two of them.
 
 The Liberty views carry each tree as a shortest and a longest clock tree path
-from the clock pin. For core_clk these are 242.0 and 300.6 ps at SS and 139.8
-and 187.4 ps at FF (run 21, release 1.1). The chip's tree should balance core_clk so that the fabric's registers see it at the
+from the clock pin. For core_clk these are 269.8 and 321.3 ps at SS and 151.6
+and 195.0 ps at FF (run 25, release 1.3). The chip's tree should balance core_clk so that the fabric's registers see it at the
 block's mean register arrival. The timing arcs of the views already contain
 the trees, so the views must be timed with propagated clocks. With ideal clocks
 OpenSTA adds the clock tree path on top of the arcs, and the fabric ports then
@@ -179,7 +179,7 @@ Supply pins and bumps
 
 VDD and VSS are the block's only supply pins. Each is a set of vertical M9
 straps, 3.2 um wide, every 10.8 um for each net (17 for VDD and 18 for VSS),
-running from y = 0.52 to 125.56 um for VDD and from 1.07 to 125.94 um for VSS. The block's M8 and M9 straps carry the supply
+running from y = 0.52 to 126.37 um for VDD and from 1.07 to 126.37 um for VSS. The block's M8 and M9 straps carry the supply
 down to its own grid.
 
 The static IR-drop figure of the block assumes a flip-chip bump array fixed to
@@ -188,20 +188,19 @@ with pad centres at x = 8.0 + 43.2k um (k = 0 to 4) and y = 20, 60 and 100 um.
 A pad carries VDD where its row and column numbers add up to an even number, so
 the block has 8 VDD and 7 VSS pads. Each pad feeds every M9 strap of its net
 that runs under it, at five points along its 16 um. For an instance mirrored
-about the x axis the rows move to y = 26.63, 66.63 and 106.63 um.
+about the x axis the rows move to y = 27.44, 67.44 and 107.44 um.
 
 The limit is 2.5% of the supply per rail from those feed points down, with the
 SRAMs counted at 4 mW for each fakeram_256x128 and 2 mW for each
-fakeregfile_128x64. The closing sign-off run of release 1.1 (run 21) measured
-1.14% on VDD and 1.00% on VSS. A chip whose bumps land elsewhere must
+fakeregfile_128x64. The closing sign-off run of release 1.3 (run 25) measured
+1.12% on the worse rail. A chip whose bumps land elsewhere must
 repeat the analysis with its own bump positions, and the chip's drop down to
 the bumps comes on top of the block's.
 
 Scan
 ----
 
-The block has 32 scan chains of at most 500 flops (491 to 492 in the layout
-of run 21), from scan_in[k] to scan_out[k]. In shift mode scan_mode and scan_en are
+The block has 32 scan chains of at most 500 flops (491 to 492 in the layout of run 25), from scan_in[k] to scan_out[k]. In shift mode scan_mode and scan_en are
 high and scan_clk at 100 MHz reaches every clock root in the block. Lockup
 latches are placed inside the block wherever a chain passes from one clock tree
 to another. Only the functional and shift modes are timed, and the shift mode
@@ -233,10 +232,10 @@ Hand-off views
 --------------
 
 One clean run of make signoff builds every view below from the repository's own
-checkout and the installed tools. From release 1.2 the views come from the
-database of the release 1.2 ECO, which is made on the release 1.1 routed
-database (see Release 1.2 ECO below). The LEF of release 1.2 equals release
-1.1's byte for byte, and make signoff fails if it does not.
+checkout and the installed tools. From release 1.3 they come again from the
+final database of one layout. The release 1.2 views came from the ECO on
+release 1.1's routed database (see Release 1.2 ECO below), and none of them
+stays valid for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +304,9 @@ The document *PIPE pin order* is generated from the placed layout
 earlier placement and failed on 548 of the 566 PHY pin heights, by up to
 1.1 um, with order and layers in agreement. The document was then generated
 from run 16's layout. Release 1.1's smaller die moved 554 of the pins by up to
-1.63 um, and the document was generated again from its placed layout before
-the closing run. The read-backs of each closing run are listed in the release
+1.63 um, and release 1.3's larger one moves the west pins north by up to
+0.83 um. Each time the document was generated again from the placed layout
+before the closing run. The read-backs of each closing run are listed in the release
 note.
 
 .. list-table:: Liberty read-back, worst slack in the wrapper
@@ -316,20 +316,82 @@ note.
      - Setup
      - Hold
    * - SS
-     - 80.1 ps
-     - 84.0 ps
+          - 110.0 ps
+     - 81.4 ps
    * - FF
-     - 326.9 ps
-     - 44.4 ps
+          - 351.4 ps
+     - 20.3 ps
 
-These are the figures of run 21's views (release 1.1). On the views of run 09 the SS setup
+These are the figures of run 25's views (release 1.3). On the views of run 09 the SS setup
 figure of the wrapper (145.1 ps) equalled the flat timing of the routed netlist
 with the same budgets (145.2 ps), which was run once by hand as a cross-check;
-that cross-check was not repeated on runs 17 or 21.
+that cross-check was not repeated on later runs.
 
 To read back views that are already built without making them again, give make
 ``-o`` for each view, since the views follow the ECO stage, which runs on every
 call.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells for a later fix in metal alone.
+They stand in 34 groups: 20 on a staggered grid over the core, six in the
+transmit region (the west column north of the lane bands) and one in the
+middle of each lane band. Every standard cell outside the pin channels and the
+kept-free strips lies within 25 um (x plus y) of a group that holds a flop of
+its region's clock and every gate type of the mix. The document *Spare cell groups* lists each group with its place and content, and
+*Specification of link_tracker*, section Spare cells, gives the plan.
+
+.. list-table:: Content of a group
+   :header-rows: 1
+
+   * - Group
+     - Flops (DFFHQNx1)
+     - Gates
+     - Tie cells (TIELOx1)
+      * - core, c00 to c19
+     - 4 on core_clk
+     - INVx1 2, INVx2, BUFx2, BUFx4, NAND2x1 2, NOR2x1, AND2x2 2, OR2x2,
+       AND3x1, OR3x1, AO21x1, OA21x2, OAI21x1, AO32x1 2, AO221x1, OA211x2,
+       OA332x1, AO332x1, XOR2x2, XNOR2x2, FAx1 (25)
+     - 10
+   * - transmit, t0 to t5
+     - 2 on pipe_tx_clk, 1 on core_clk
+     - as a core group
+     - 10
+   * - lane, l0 to l7
+     - 1 on its lane's pipe_rx<n>_clk
+     - each type of a core group once (21)
+     - 9
+
+All gates are LVT. Every spare is named ``spare_<group>_<type>_<index>``, for
+example ``spare_c07_NAND2x1_1``, and is placed FIXED. Every input pin of a spare,
+flops' D pins included, is tied low by a tie cell of the same group, which
+drives at most eight pins on the net ``spare_<group>_tie<k>``. The gates'
+outputs and the flops' QN pins are left open.
+
+Each spare flop's CLK pin is an ungated leaf of the clock tree of its region,
+balanced with the other registers, so using one changes no clock net. The flops
+have no reset pin and are not on the scan chains: a fix that needs a reset
+builds it from a spare AND gate in front of D, and a spare flop that a fix
+uses is not scanned. No SE or SI pin, chain or lockup latch changes.
+
+A metal-only fix must keep every cell where it stands and may change only the
+signal wiring: the routing layers M2 to M7 and the vias V1 to V6. M1 holds the
+cells' pins and the supply rails, and M8 and M9 the supply grid, and neither
+changes. For each spare pin that the fix uses, the tie net's wire to that pin
+is removed and the new net is routed to it. A tie cell whose last load is
+taken keeps driving an open net.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout with the spares. Its RTL is that of release 1.2,
+whose fix is now synthesized with the rest. The spares take sites, so the outline
+counts them, and the die grows from 189.972 x 126.630 um to 191.160 x 127.440
+um. The lane bands and every pin move with it, so the LEF, the document *PIPE
+pin order* and the bump positions under Supply pins and bumps are issued again.
+Every view of release 1.2 is replaced.
 
 Release 1.2 ECO
 ---------------

@@ -1448,7 +1448,8 @@ third of the cells and two or more of the rest, so a fix of up to about 25
 gates and four flops near one point finds its cells within reach. A core group
 holds four core_clk flops, so that a new 8-bit register, as a programmable cap
 on outstanding IDs would need in the configuration registers, finds eight
-spare flops within 25 um of every configuration register. A change the size of
+spare flops within 25 um of 41 of the 44 configuration registers (four for the
+other three) in release 1.3's layout. A change the size of
 the release 1.2 patch (109 cells in the match unit, 20 of them AND2) exhausts
 the groups near it and is made as an all-layer ECO, as release 1.2 was
 (*Design review of link_tracker*, R26).

@@ -8,38 +8,16 @@ link_tracker,bench_request_interval_cycles,3.78
 link_tracker,bench_round_trip_ns,622.1
 link_tracker,bench_transmit_latency_ns,14
 link_tracker,bench_transmit_latency_worst_ns,16.8
-link_tracker,cell_area_um2,9767.74
-link_tracker,core_area_um2,23377
-link_tracker,die_area_um2,24056.2
-link_tracker,excepted_endpoints,32346
+link_tracker,cell_area_um2,9884.22
+link_tracker,core_area_um2,23677.9
+link_tracker,die_area_um2,24361.4
+link_tracker,excepted_endpoints,32340
 link_tracker,exceptions,24
-link_tracker,hold_slack_ns,0.007797
+link_tracker,hold_slack_ns,0.002045
 link_tracker,max_delays_ns,1.85
 link_tracker,period_ns,1.25
-link_tracker,power_mw,37.5332
-link_tracker,setup_slack_ns,0.062429
-link_tracker,synth_cells,48334
-link_tracker,timed_endpoints,65942
-link_tracker,wire_length_um,565853
-link_tracker_eco,bench_completion_interval_cycles,3.94
-link_tracker_eco,bench_completion_latency_cycles,12.87
-link_tracker_eco,bench_completion_wait_cycles,16.02
-link_tracker_eco,bench_cycles,11176
-link_tracker_eco,bench_random_completion_interval_cycles,5.52
-link_tracker_eco,bench_request_interval_cycles,3.78
-link_tracker_eco,bench_round_trip_ns,622.1
-link_tracker_eco,bench_transmit_latency_ns,14
-link_tracker_eco,bench_transmit_latency_worst_ns,16.8
-link_tracker_eco,cell_area_um2,9775.67
-link_tracker_eco,core_area_um2,23377
-link_tracker_eco,die_area_um2,24056.2
-link_tracker_eco,excepted_endpoints,32346
-link_tracker_eco,exceptions,24
-link_tracker_eco,hold_slack_ns,0.007664
-link_tracker_eco,max_delays_ns,1.85
-link_tracker_eco,period_ns,1.25
-link_tracker_eco,power_mw,37.5462
-link_tracker_eco,setup_slack_ns,0.064781
-link_tracker_eco,synth_cells,48552
-link_tracker_eco,timed_endpoints,65942
-link_tracker_eco,wire_length_um,567743
+link_tracker,power_mw,37.702
+link_tracker,setup_slack_ns,0.093156
+link_tracker,synth_cells,48552
+link_tracker,timed_endpoints,65938
+link_tracker,wire_length_um,574819

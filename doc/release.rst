@@ -1,3 +1,206 @@
+Release 1.3 of link_tracker
+===========================
+
+Release 1.3 is a new layout of the block with spare cells, so that a later fix
+can be made in metal alone. Its RTL is release 1.2's: the credit return of
+release 1.2, which was an ECO on the release 1.1 layout, is now merged into
+rtl/ and tb/ and synthesized with the rest, so the function is unchanged. The
+layout carries 1,256 spare cells in 34 groups (20 on a grid over the core, six
+in the transmit region and one in each lane band), placed and fixed before the
+design, their inputs tied and their flops on the clock trees as ungated
+leaves (*Specification of link_tracker*, section Spare cells, and *Integration
+notes for link_tracker*, section Spare cells). The spares take sites, so the
+die grows from 189.972 x 126.630 um to 191.160 x 127.440 um, the pins move with
+it, and every hand-off view is issued again. The release 1.3 section of *Design
+review of link_tracker* gives the review of the spare plan with its worked
+cases.
+
+Every figure below comes from one ``make signoff`` run on a fresh clone of
+commit be69540 with an empty build folder and the locked files beside the
+clone (run 25, runs/25-closing-run.rst). Releases 1.0, 1.1 and 1.2 rebuild from
+commits 9b49ff2, 32122ca and bda0e02. The commits after be69540 add this note,
+the run records, the pictures, the generated group table and the README's
+figures, and change no file that ``make signoff`` reads but the committed
+sign-off figures (runs/signoff.csv).
+
+Verdict
+-------
+
+The sign-off command ended::
+
+   SIGNOFF PASS link_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and every one of the project's own checks passed: the Gray bus report and
+its self-test, the clock tree report at SS, TT and FF in both modes, the scan
+shift simulation of all 32 chains, the four-state simulation, the read-backs
+of the hand-off views with their self-test, the formal proofs for mutant 93
+with their self-test, the scan path proof with its self-test, the floorplan
+and spare-plan check on the placed and final layouts with its self-test, and
+the replay store check in all twelve bench runs. The spare cells needed no
+entry in the sign-off configuration.
+
+Nothing stood in signoff/pending, so ``signoff run --release`` was run next
+on the same clone and build, with its own output folder. It ended::
+
+   SIGNOFF PASS link_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check comparing 24 of 24 figures against those that run 25
+had written to runs/signoff.csv. The main lines are in
+runs/25-signoff-excerpt.txt, runs/25-release-excerpt.txt and
+runs/25-own-checks-excerpt.txt.
+
+``bash .ci/run`` on a clean clone of commit 5e240b8, with an empty HOME and
+without the locked files beside it, run alone, passed all seven steps of
+``make ci`` in 17.2 minutes, against 22.6 for release 1.2. The release 1.2
+steps are gone, and the function checks, the replay store check and the
+formal proofs now run side by side. An earlier clone (commit 7a89d5a) passed
+in 18.7 minutes while run 24 shared the machine.
+
+Spare cells
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 25)
+     - Target
+   * - spare cells, ties included
+     - 1,256 in 34 groups (106 flops, 818 gates, 332 ties), 133.5 um2
+     - about 2% of the placed standard cells
+   * - share of the other placed standard cells
+     - 2.18% of 57,532 with taps, 2.39% of 52,581 without
+     - about 2%
+   * - farthest standard cell outside the channels and strips from a full group of its region
+     - 21.8 um
+     - at most 25 um
+   * - tie cell fanout
+     - 1 to 8 spare pins, each tie in its own group
+     - at most 8
+   * - spare flops
+     - every one an ungated leaf of its region's clock, at the depth of the clock's other registers
+     - ungated, balanced
+   * - instances, synthesized netlist (sign-off size count)
+     - 48,436, no spare among them
+     - about 50,000
+   * - standard cells in the final layout, besides taps, fillers and decaps
+     - 56,302 with the spares, 55,046 without
+     -
+
+Against release 1.2
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 22)
+     - Release 1.3 (run 25)
+     - Target
+   * - setup slack, functional, SS
+     - +64.8 ps
+     - +93.2 ps
+     - at least +50 ps
+   * - hold slack, worst of both modes at FF
+     - +7.7 ps
+     - +2.0 ps (shift), +7.8 ps (functional)
+     - above 0
+   * - smallest rx insertion margin at SS
+     - 28.0 ps (rx4)
+     - 30.9 ps (rx4, 169.1 ps)
+     - at least 20 ps
+   * - core_clk at SS, SRAM clock pins included
+     - 275.7 to 317.6 ps, skew 41.9 ps
+     - 302.4 to 338.8 ps, skew 36.4 ps
+     - at most 350 ps, 80 ps
+   * - tx_clk at SS
+     - 183.9 to 191.7 ps, skew 7.8 ps
+     - 170.1 to 175.7 ps, skew 5.6 ps
+     - at most 350 ps, 80 ps
+   * - workload power
+     - 37.55 mW
+     - 37.70 mW
+     - at most 55 mW
+   * - static IR drop, worst rail
+     - 1.14%
+     - 1.12%
+     - at most 2.5%
+   * - die
+     - 189.972 x 126.630 um (24,056 um2)
+     - 191.160 x 127.440 um (24,361 um2)
+     - at most 24,700 um2
+   * - instances, sign-off size count of the synthesized netlist
+     - 48,436
+     - 48,436
+     - about 50,000
+   * - standard cells in the final layout
+     - 55,454
+     - 56,302 (55,046 without the spares)
+     -
+   * - SLVT share of the standard cells
+     - 1.67%
+     - 1.72%
+     - at most 28%
+   * - scan chains
+     - 32 of 491 to 492 flops
+     - 32 of 491 to 492 flops
+     - 32 of at most 500
+   * - mutants caught (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     -
+
+The latest lane registers come at 145.2 to 169.1 ps by lane, against 143.7
+to 172.0 ps in release 1.2, now that the clock tree stage moves the lane tree
+buffers back into their bands. The core tree is about 20 ps later, with less
+skew, and the tx tree about 15 ps earlier. runs/25-release-figures.rst compares power, cell
+area by origin, hold cells and the trees with release 1.1, whose layout
+release 1.2 kept but for its ECO's 131 cells.
+
+Hand-off views
+--------------
+
+``make signoff`` writes the views into ``build/handoff``: GDS, LEF, Liberty at
+SS and FF, netlist, SPEF and the SDC of both modes. They are not committed,
+and ``make signoff`` on commit be69540 makes them again. Against release 1.2
+the outline, every pin position, the M9 straps' length and the bump rows of a
+mirrored instance changed (*Integration notes for link_tracker*, sections
+Supply pins and bumps and Release 1.3), and *PIPE pin order* was issued again.
+
+Open items
+----------
+
+signoff/pending is empty. Items of the project's own that stay open:
+
+- Mutant 93 survives the benches and stays proved equivalent inside the core
+  by the formal proofs.
+- The release 1.2 bench sees a returned credit within 200 ns, not in its
+  exact cycle, and three model cases keep small margins seen only by probes
+  (tb/README.rst, Weaknesses). The bench files are locked for this release.
+- The bench's twelve runs took 44 s in run 23 and 32 s in run 25, against the
+  40 s that the sign-off command advises. Shortening them would change the
+  locked bench files.
+- The spares serve small fixes. The release 1.2 patch could not be remade
+  from them within 25 um, and 3 of the 44 configuration registers have four
+  spare core_clk flops within 25 um rather than eight (*Design review of
+  link_tracker*, R26 and R27).
+- The pin channels and kept-free strips hold about 1,450 cells besides
+  buffers and taps, some of them beyond 25 um of a spare group, and stay out
+  of the reach rule (R28).
+- No fix was made from the spares, so the timing of a metal-only fix, which
+  cannot resize the LVT spares, is untried.
+- Hold in shift mode at FF is +2.0 ps on fab_req_data inputs, about 8 ps
+  under the flow's own reading.
+- The replay store check judges only the replay store. The gates on
+  read_word_q and rx_flit_q save power only, and no bench or mutant can see
+  them (R16). Capture mode is neither timed nor simulated.
+
+Estimates
+---------
+
+As before, timing through the SRAMs, the power figure and the IR drop rest on
+the SRAMs' typical-only views and are estimates.
+
 Release 1.2 of link_tracker
 ===========================
 

@@ -655,7 +655,7 @@ to spares up to 52 um away and fixes in the transmit region.
        (c07 and c09) lie within 25 um of its median point. Placed by the
        outline scale, 75 of 97 and 95 of 113 fit, with the farthest at 48.6 um.
      - high
-          - The plan states the size of fix that the spares serve, about one
+     - The plan states the size of fix that the spares serve, about one
        group's mix and four flops near a point, and that a change of the
        release 1.2 patch's size, 109 cells in one unit, is made as an
        all-layer ECO, as release 1.2 was. The groups keep their mix, because
@@ -672,7 +672,7 @@ to spares up to 52 um away and fixes in the transmit region.
        registers the median sees two within 25 um, 37.1% see four or more and
        0.5% see eight.
      - medium
-          - Fixed. Each core group now holds four core_clk flops (40 more flops,
+     - Fixed. Each core group now holds four core_clk flops (40 more flops,
        about 12 um2), so 41 of the 44 configuration registers have eight or more
        spare core_clk flops within 25 um of them and the other three four,
        and 33.3% of all core_clk registers see eight, against 0.5% before
@@ -690,7 +690,7 @@ to spares up to 52 um away and fixes in the transmit region.
        (u_transaction_core.u_request_intake.g_entry[0].entry_data_q[107]). The
        release 1.2 ECO placed 32 of its 109 cells in the channels.
      - medium
-          - The plan now says that the legalizer and the repairs put logic in the
+     - The plan now says that the legalizer and the repairs put logic in the
        channels. The exemption stays: a trial of the spare stage that reached
        every point of the channels it could from outside them needed 103
        groups (8% of the cells, most at the mouths of the staging channels)

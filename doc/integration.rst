@@ -316,10 +316,10 @@ note.
      - Setup
      - Hold
    * - SS
-          - 110.0 ps
+     - 110.0 ps
      - 81.4 ps
    * - FF
-          - 351.4 ps
+     - 351.4 ps
      - 20.3 ps
 
 These are the figures of run 25's views (release 1.3). On the views of run 09 the SS setup
@@ -349,7 +349,7 @@ its region's clock and every gate type of the mix. The document *Spare cell grou
      - Flops (DFFHQNx1)
      - Gates
      - Tie cells (TIELOx1)
-      * - core, c00 to c19
+   * - core, c00 to c19
      - 4 on core_clk
      - INVx1 2, INVx2, BUFx2, BUFx4, NAND2x1 2, NOR2x1, AND2x2 2, OR2x2,
        AND3x1, OR3x1, AO21x1, OA21x2, OAI21x1, AO32x1 2, AO221x1, OA211x2,

@@ -1402,7 +1402,7 @@ Groups
      - Gates
      - Ties
      - Cells
-      * - core
+   * - core
      - on a staggered grid over the core
      - 4 on core_clk
      - the mix above, 25

@@ -28,10 +28,10 @@ clean:
 # continuous integration: each step has its own output folder
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-signoff ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal
+.PHONY: ci ci-signoff ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal ci-docs
 
 ci:
-	scripts/ci_steps.sh ci-signoff+ci-store+ci-formal ci-place ci-equiv ci-early ci-floorplan
+	scripts/ci_steps.sh ci-signoff+ci-store+ci-formal ci-place ci-equiv ci-early ci-floorplan+ci-docs
 
 ci-signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
@@ -53,6 +53,21 @@ ci-early: place
 ci-floorplan: check-floorplan check-floorplan-selftest
 
 ci-formal: formal
+
+# every document of doc/ rendered by docutils with warnings as errors, and
+# the check's self-test on a copy with a broken list-table
+ci-docs: docs-check docs-check-selftest
+
+# a python3 that has docutils: the one on the path, else the system's
+# (where .ci/run installs Debian's python3-docutils)
+DOCS_PYTHON = $(firstword $(foreach p,python3 /usr/bin/python3,$(shell $(p) -c 'import docutils' 2>/dev/null && echo $(p))) python3)
+
+.PHONY: docs-check docs-check-selftest
+docs-check:
+	@$(DOCS_PYTHON) scripts/docs_check.py $(sort $(wildcard doc/*.rst))
+
+docs-check-selftest:
+	@tests/docs_check_selftest.sh $(DOCS_PYTHON) doc/integration.rst
 
 # bump feed points for the IR-drop analysis, from the supply grid
 .PHONY: power-sources

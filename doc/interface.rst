@@ -215,7 +215,8 @@ fab_req_ready is low while any of these hold:
 
 - the link is not up (fab_link_up low), which includes every cycle in which the
   core, tx or any lane is in reset or in its reset handshake;
-- all ENTRIES transaction IDs are in use;
+- all ENTRIES transaction IDs are in use, or the ID limit holds (see
+  Ordering);
 - the request at the head of the intake hits the CAM (see Ordering);
 - a write of the ORDER register is waiting for the table to drain;
 - the intake's skid buffer is full.
@@ -439,10 +440,30 @@ CONFIG slots write the block's registers. There is no read path.
      - 6:0
      - 64
      - staging credits granted at the next link up; 0 and values over 64 are taken as 64
+   * - 3
+     - ID_LIMIT
+     - 6:0
+     - 0
+     - a new request takes an ID only below this value; 0 means no limit
 
-Writes to other register numbers are ignored. A write of RETRY_LIMIT takes
+Writes to register numbers 4 to 15 are ignored. A write of RETRY_LIMIT takes
 effect for the next RETRY that arrives. A write of DATA_CREDITS takes effect at
-the next link up. ORDER changes the meaning of entries already in the table, so
+the next link up.
+
+DATA_CREDITS and ID_LIMIT take their value through one value register. Of the
+CONFIG slots of one flit that write either of them, the last one gives the
+value. If any of those slots writes ID_LIMIT, ID_LIMIT takes that value and
+DATA_CREDITS keeps its old one. Otherwise DATA_CREDITS takes it as before. A
+remote that writes both registers therefore sends them in different flits.
+
+A flit is decoded in the core cycle in which the receive path hands it to the
+decoder (cycle d). An ID_LIMIT write from that flit holds the new value from
+cycle d + 2, the cycle in which a DATA_CREDITS write from the same flit would
+be held, and the ID limit (see Ordering) uses it from cycle d + 3. A write is
+applied whatever else is going on: a held ORDER write, a CAM hold, a link reset
+or a request being allocated in the same cycle. It does not change an ID that
+is already in use. Values of ENTRIES (124 in this build) and above allow every
+ID. ORDER changes the meaning of entries already in the table, so
 a write of ORDER is held: fab_req_ready goes low, and the new value is applied
 in the cycle after the table is empty. Requests accepted after that see the new
 value. Registers take their reset values on a core reset only.
@@ -466,6 +487,32 @@ at the fabric port; it is then free for reuse.
 A request that is not held takes the lowest free transaction ID and is sent on
 the link. Requests are sent in the order in which they were accepted, with
 replays between them (see Retry).
+
+With ID_LIMIT set to L (not 0), the lowest free ID is taken only where it is
+below L. The ID limit is decided one cycle ahead: it holds in cycle t when, in
+cycle t - 1, L was not 0 and either no ID was free or the lowest free ID was L
+or more. While it holds, the table counts as full. The request at the head of
+the intake gets no ID and waits, and fab_req_ready is low from the next cycle,
+as when all ENTRIES IDs are in use. Two allocations are always at least two
+cycles apart, so the decision one cycle ahead never lets an ID of L or more
+through. An ID below L that frees up in cycle t can be taken from cycle t + 1,
+one cycle later than without a limit.
+
+Since IDs are taken lowest first, at most L IDs are in flight once those of L
+and above have finished. Lowering L below IDs in use lets them finish
+normally, and raising it frees the waiting request from the next decision. A
+replay keeps its ID and is never held by the limit. The limit holds whatever
+the link does, and a link reset, which frees every valid ID, clears it one
+cycle after the IDs are free. A core reset sets ID_LIMIT to 0 and clears the
+hold, and the intake loses its requests, as on any core reset.
+
+An ID's life T is counted from the cycle in which it is allocated to the cycle
+in which its completion header is taken at the fabric port. With a read
+always waiting at the head of the intake and L binding, each ID is taken again
+two cycles after its completion header, so reads are allocated at one every
+max(4, (T + 2) / L) core cycles on average. The bench checks the measured
+interval against max(4, T / (L x 1.25 ns)), with T in ns, within 2% plus one
+cycle.
 
 Retry
 -----
@@ -558,6 +605,20 @@ Where requests meet
      - one completion, with the RESPONSE's status and the DATA's payload
    * - several RESPONSE slots in one flit, up to eight
      - each is recorded in the cycle it arrives; completions leave one at a time
+   * - ID_LIMIT write and a request allocated in the same cycle
+     - the request was decided on the limit of the cycle before; the new value applies from the next cycle's decision
+   * - ID_LIMIT lowered while IDs at or above it are in flight
+     - they finish normally; new requests wait until an ID below the limit is free
+   * - an ID below the limit freed while the limit holds
+     - the waiting request takes it one cycle after it is free
+   * - ID_LIMIT write while an ORDER write is held
+     - the limit is written at once; requests still wait for the ORDER hold to end and then see both
+   * - ID_LIMIT and DATA_CREDITS written in one flit
+     - ID_LIMIT takes the value of the later of the two slots; DATA_CREDITS keeps its value
+   * - link reset with ID_LIMIT set and IDs in flight
+     - the entries end with status 3 as usual, ID_LIMIT keeps its value, and the next link starts with the limit set
+   * - core reset with ID_LIMIT set
+     - ID_LIMIT returns to 0 and the hold clears
    * - RETRY for a read whose DATA has arrived but not its RESPONSE
      - the staged data is dropped, its staging slot is freed and its credit returned, and the request is sent again
    * - RETRY, RESPONSE or DATA for an ID that is not outstanding (including an ID at or above ENTRIES), a second RESPONSE or DATA for one ID, or DATA for a write

@@ -450,6 +450,18 @@ as one compact group next to the intake to keep it short. The path is estimated
 at about 1.0 ns on LVT cells against 1.215 ns (1.25 ns less the 35 ps
 uncertainty).
 
+The ID limit (*Interface of link_tracker*, section Ordering) is a register
+beside the table, not part of this loop. Its decision, the lowest free ID
+against ID_LIMIT, comes from the free-ID select's index, which settles well
+before the stall, and is registered. The register output then only gates the
+table's free-ID flag, which feeds the allocation enable and fab_req_ready. A
+decision one cycle old cannot let an ID at or above the limit through, because
+the intake needs two cycles per request and so never allocates in two cycles
+in a row. The cost is that an ID freed below a binding limit is reused one
+cycle later. The limit was added in release 1.4 by a metal-only change built
+from spare cells (see Spare cells), which is why it sits outside the
+allocation path and shares the DATA_CREDITS value register.
+
 A stall costs read rate only on a hash hit. With 128 random lines outstanding
 and a 15-bit hash, a request hits with a chance of 128 / 32,768, one in 256,
 and then waits out the older entry's remaining life. The full read rate is

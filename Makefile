@@ -21,6 +21,7 @@ bench:
 include $(wildcard tools/*.mk)
 include $(wildcard model/*.mk)
 include $(wildcard tests/formal/*.mk)
+include $(wildcard eco/*.mk)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff

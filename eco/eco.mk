@@ -18,6 +18,7 @@ $(ECO_SRC)/sources.sha: FORCE
 	rm -rf $(ECO_DIR)/src.new
 	mkdir -p $(ECO_DIR)/src.new
 	cp -r rtl tb $(ECO_DIR)/src.new/
+	cp rtl/files.f $(ECO_DIR)/src.new/files.f
 	cd $(ECO_DIR)/src.new && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$(ECO_RTL_PATCH)
 	$(if $(ECO_TB_PATCH),cd $(ECO_DIR)/src.new && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$(ECO_TB_PATCH))
 	python3 eco/design_json.py --base design.json --sources $(ECO_SRC) --output $(ECO_DIR)/src.new/design.json

@@ -1,0 +1,63 @@
+# Release 1.4 metal-only ECO: synthesis of the patched RTL with gatesyn for the
+# equivalence reference, and the ECO on the release 1.3 routed database with
+# laypnr, each step in a session of its own
+
+ECO_DIR       ?= $(BUILD)/eco
+ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/link_tracker.v
+ECO_LAYOUT    ?= $(ECO_DIR)/layout
+ECO_START_ODB ?= $(BUILD)/layout/final.odb
+ECO_START_DEF ?= $(BUILD)/layout/final.def
+ECO_THREADS   ?= 8
+ECO_PNR        = laypnr -threads $(ECO_THREADS) -no_splash -exit
+ECO_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+ECO_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) START_ODB=$(ECO_START_ODB) RESULTS_DIR=$(ECO_LAYOUT) \
+                 EDITS=$(ECO_LAYOUT)/edits.tsv FIX_NETS=$(ECO_LAYOUT)/fix_nets.txt LEF_FILES="$(ECO_LEFS)"
+
+.PHONY: eco-synth eco-start eco-layout
+
+# The same script, constraints and ENTRIES as the base, on the patched copies
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth RTL_FILE_LIST=$(ECO_SRC)/files.f SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+eco-start:
+	$(MAKE) --no-print-directory gds
+
+# make signoff builds the release 1.3 layout first and then passes this empty,
+# so that no later step rebuilds a database while the checks read it.
+ECO_PREREQUISITES ?= eco-start eco-synth
+
+eco-layout: $(ECO_PREREQUISITES)
+	$(MAKE) --no-print-directory $(ECO_LAYOUT)/final.gds
+
+# The fix, mapped onto the spares of the start layout
+$(ECO_LAYOUT)/edits.tsv $(ECO_LAYOUT)/fix_nets.txt $(ECO_LAYOUT)/fix_cells.rst &: $(ECO_START_DEF) \
+        eco/id_limit_fix.py eco/netlist_query.py
+	@mkdir -p $(ECO_LAYOUT)
+	python3 eco/id_limit_fix.py --def $(ECO_START_DEF) --platform $(PLATFORM_DIR) --edits $(ECO_LAYOUT)/edits.tsv \
+	    --nets $(ECO_LAYOUT)/fix_nets.txt --report $(ECO_LAYOUT)/fix_cells.rst > $(ECO_LAYOUT)/fix.log 2>&1 \
+	    || { tail -n 20 $(ECO_LAYOUT)/fix.log; rm -f $(ECO_LAYOUT)/edits.tsv; exit 1; }
+	tail -n 3 $(ECO_LAYOUT)/fix.log
+
+$(ECO_LAYOUT)/1_edited.def: $(ECO_LAYOUT)/edits.tsv $(ECO_START_ODB) eco/apply.tcl
+	$(ECO_ENV) $(ECO_PNR) -log $(ECO_LAYOUT)/apply.log eco/apply.tcl > /dev/null 2>&1 \
+	    || { tail -n 20 $(ECO_LAYOUT)/apply.log; exit 1; }
+
+$(ECO_LAYOUT)/2_routed_fix.def: $(ECO_LAYOUT)/1_edited.def eco/route.tcl
+	$(ECO_ENV) $(ECO_PNR) -log $(ECO_LAYOUT)/route.log eco/route.tcl > /dev/null 2>&1 \
+	    || { tail -n 30 $(ECO_LAYOUT)/route.log; exit 1; }
+	grep -E 'held as special|routed:' $(ECO_LAYOUT)/route.log
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/2_routed_fix.def eco/splice_def.py eco/finish.tcl
+	python3 eco/splice_def.py --edited $(ECO_LAYOUT)/1_edited.def --routed $(ECO_LAYOUT)/2_routed_fix.def \
+	    --nets $(ECO_LAYOUT)/fix_nets.txt --output $(ECO_LAYOUT)/3_spliced.def
+	$(ECO_ENV) $(ECO_PNR) -log $(ECO_LAYOUT)/finish.log eco/finish.tcl > /dev/null 2>&1 \
+	    || { tail -n 20 $(ECO_LAYOUT)/finish.log; exit 1; }
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_LAYOUT)/final.def --platform $(PLATFORM_DIR) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $(ECO_LAYOUT)/final_partial.gds > $(ECO_LAYOUT)/final_gds.log 2>&1 \
+	    || { tail -n 20 $(ECO_LAYOUT)/final_gds.log; rm -f $(ECO_LAYOUT)/final_partial.gds; exit 1; }
+	mv $(ECO_LAYOUT)/final_partial.gds $@

@@ -71,3 +71,41 @@ reason = "elastic-buffer and transmit-FIFO words, read only where the synchroniz
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock domains; in functional mode they feed only scan inputs, which scan_en deselects"
+
+# The release 1.3 layout, which the metal-only ECO of release 1.4 starts from
+[frozen]
+start = "build/layout/final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "release 1.4 is a metal-only ECO on the release 1.3 routed layout: every cell keeps its master and place, spare cells are rewired in M1 to M7 and their vias, and M8 and M9 carry no signal"
+
+# Targets of release 1.4
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.050
+
+[[goal]]
+figure = "power_mw"
+max = 55
+
+# the nets that the mapped fix names (eco/id_limit_fix.py): its new nets, the
+# existing nets whose pins change and the spare tie nets that lose pins
+[[goal]]
+figure = "nets_rerouted"
+max = 135

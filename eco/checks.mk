@@ -33,10 +33,55 @@ base-def-check-selftest:
 	    > $(SELFTEST)/base/missing.log
 	grep -H 'BASE DEF HASH FAIL: cannot read' $(SELFTEST)/base/missing.log
 
+# Rerouted nets, cells, pins and supply
+ECO_DEF     ?= $(ECO_DIR)/layout/final.def
+FIX_NETS    ?= $(ECO_DIR)/fix_nets.txt
+DEF_COMPARE  = python3 scripts/eco_def_compare.py --start $(START_DEF)
+
+.PHONY: eco-def-compare eco-def-compare-selftest
+
+eco-def-compare:
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(DEF_COMPARE) --fix $(ECO_DEF) --fix-nets $(FIX_NETS) --list $(ECO_CHECK_DIR)/rerouted_nets.txt
+
+eco-def-compare-selftest:
+	rm -rf $(SELFTEST)/def
+	mkdir -p $(SELFTEST)/def
+	$(BAD_INPUT) net $(START_DEF) $(SELFTEST)/def/moved_net.def --prefix _0 --list spare_c00_tie0 \
+	    --fix-nets $(SELFTEST)/def/other_net.txt --fix-nets-with $(SELFTEST)/def/moved_net.txt
+	$(BAD_INPUT) net $(START_DEF) $(SELFTEST)/def/clock_net.def --prefix clknet_leaf_ \
+	    --fix-nets-with $(SELFTEST)/def/clock_net.txt
+	$(BAD_INPUT) component $(START_DEF) $(SELFTEST)/def/moved_cell.def --name spare_c00_AND2x2_0
+	$(BAD_INPUT) supply $(START_DEF) $(SELFTEST)/def/supply.def
+	head -c 40000000 $(START_DEF) > $(SELFTEST)/def/truncated.def
+	printf 'clknet_0 clknet_1\n' > $(SELFTEST)/def/two_names.txt
+	! $(DEF_COMPARE) --fix $(SELFTEST)/def/moved_net.def --fix-nets $(SELFTEST)/def/other_net.txt \
+	    > $(SELFTEST)/def/unlisted.log
+	grep -H 'FAIL net _000001_ differs and is not in the fix list' $(SELFTEST)/def/unlisted.log
+	$(DEF_COMPARE) --fix $(SELFTEST)/def/moved_net.def --fix-nets $(SELFTEST)/def/moved_net.txt \
+	    > $(SELFTEST)/def/listed.log
+	grep -H 'DEF COMPARE PASS: 1 of' $(SELFTEST)/def/listed.log
+	! $(DEF_COMPARE) --fix $(SELFTEST)/def/clock_net.def --fix-nets $(SELFTEST)/def/clock_net.txt \
+	    > $(SELFTEST)/def/clock.log
+	grep -H 'FAIL clock net clknet_leaf_.* differs' $(SELFTEST)/def/clock.log
+	! $(DEF_COMPARE) --fix $(SELFTEST)/def/moved_cell.def --fix-nets $(SELFTEST)/def/other_net.txt \
+	    > $(SELFTEST)/def/cell.log
+	grep -H 'FAIL component spare_c00_AND2x2_0 changed' $(SELFTEST)/def/cell.log
+	! $(DEF_COMPARE) --fix $(SELFTEST)/def/supply.def --fix-nets $(SELFTEST)/def/other_net.txt \
+	    > $(SELFTEST)/def/supply.log
+	grep -H 'FAIL supply net VDD changed' $(SELFTEST)/def/supply.log
+	! $(DEF_COMPARE) --fix $(SELFTEST)/def/truncated.def --fix-nets $(SELFTEST)/def/other_net.txt \
+	    > $(SELFTEST)/def/truncated.log
+	grep -H 'DEF COMPARE FAIL: cannot compare: .*no NETS section' $(SELFTEST)/def/truncated.log
+	! $(DEF_COMPARE) --fix $(START_DEF) --fix-nets $(SELFTEST)/def/two_names.txt > $(SELFTEST)/def/list_line.log
+	grep -H 'DEF COMPARE FAIL: cannot compare: .*is not one net name' $(SELFTEST)/def/list_line.log
+	! $(DEF_COMPARE) --fix $(START_DEF) --fix-nets $(SELFTEST)/def/none.txt > $(SELFTEST)/def/missing.log
+	grep -H 'DEF COMPARE FAIL: cannot compare: FileNotFoundError' $(SELFTEST)/def/missing.log
+
 # All checks
 .PHONY: eco-checks eco-checks-selftest
 
-eco-checks: base-def-check
+eco-checks: base-def-check eco-def-compare
 
-eco-checks-selftest: base-def-check-selftest
+eco-checks-selftest: base-def-check-selftest eco-def-compare-selftest
 	@echo "metal-only fix checks self-test: each check failed on every bad input with its own message"

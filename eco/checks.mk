@@ -78,10 +78,42 @@ eco-def-compare-selftest:
 	! $(DEF_COMPARE) --fix $(START_DEF) --fix-nets $(SELFTEST)/def/none.txt > $(SELFTEST)/def/missing.log
 	grep -H 'DEF COMPARE FAIL: cannot compare: FileNotFoundError' $(SELFTEST)/def/missing.log
 
+# Layers of the GDS
+# The compare takes about 80 s for two identical layouts and up to two
+# minutes with a few routing layers changed.
+START_GDS   ?= $(BUILD)/layout/final.gds
+ECO_GDS     ?= $(ECO_DIR)/layout/final.gds
+ECO_THREADS ?= 4
+GDS_COMPARE  = $(PYTHON_EXE) scripts/eco_gds_compare.py --start $(START_GDS) --platform $(PLATFORM_DIR) \
+    --threads $(ECO_THREADS)
+
+.PHONY: eco-gds-compare eco-gds-compare-selftest
+
+eco-gds-compare:
+	$(GDS_COMPARE) --fix $(ECO_GDS)
+
+eco-gds-compare-selftest:
+	rm -rf $(SELFTEST)/gds
+	mkdir -p $(SELFTEST)/gds
+	$(BAD_INPUT) gds-via $(START_GDS) $(SELFTEST)/gds/via.gds --cell spare_c00_NAND2x1_0 --pin A
+	$(BAD_INPUT) gds-shape $(START_GDS) $(SELFTEST)/gds/m1.gds --layer 19/0 --box 100 60 101 60.1
+	$(BAD_INPUT) gds-shape $(START_GDS) $(SELFTEST)/gds/m8.gds --layer 80/0 --box 60 62 61 62.1
+	$(BAD_INPUT) gds-base $(START_GDS) $(SELFTEST)/gds/base.gds --layer 7/0
+	$(GDS_COMPARE) --fix $(SELFTEST)/gds/via.gds > $(SELFTEST)/gds/via.log
+	grep -H 'GDS LAYER COMPARE PASS: .* differ (19/0, 20/0, 21/0)' $(SELFTEST)/gds/via.log
+	! $(GDS_COMPARE) --fix $(SELFTEST)/gds/m1.gds > $(SELFTEST)/gds/m1.log
+	grep -H 'FAIL M1 differs outside pin-access vias' $(SELFTEST)/gds/m1.log
+	! $(GDS_COMPARE) --fix $(SELFTEST)/gds/m8.gds > $(SELFTEST)/gds/m8.log
+	grep -H 'FAIL layer 80/0 .*(top supply)' $(SELFTEST)/gds/m8.log
+	! $(GDS_COMPARE) --fix $(SELFTEST)/gds/base.gds > $(SELFTEST)/gds/base.log
+	grep -H 'FAIL layer 7/0 .*(base)' $(SELFTEST)/gds/base.log
+	! $(GDS_COMPARE) --fix $(SELFTEST)/gds/none.gds > $(SELFTEST)/gds/missing.log
+	grep -H 'GDS LAYER COMPARE FAIL: cannot compare: .*no GDS' $(SELFTEST)/gds/missing.log
+
 # All checks
 .PHONY: eco-checks eco-checks-selftest
 
-eco-checks: base-def-check eco-def-compare
+eco-checks: base-def-check eco-def-compare eco-gds-compare
 
-eco-checks-selftest: base-def-check-selftest eco-def-compare-selftest
+eco-checks-selftest: base-def-check-selftest eco-def-compare-selftest eco-gds-compare-selftest
 	@echo "metal-only fix checks self-test: each check failed on every bad input with its own message"

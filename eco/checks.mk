@@ -110,10 +110,34 @@ eco-gds-compare-selftest:
 	! $(GDS_COMPARE) --fix $(SELFTEST)/gds/none.gds > $(SELFTEST)/gds/missing.log
 	grep -H 'GDS LAYER COMPARE FAIL: cannot compare: .*no GDS' $(SELFTEST)/gds/missing.log
 
+# Spare table with the used spares
+FIX_CELLS       ?= $(ECO_DIR)/fix_cells.txt
+ECO_SPARE_TABLE ?= $(ECO_CHECK_DIR)/spare_groups.rst
+SPARE_TABLE      = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/spare_table.py
+
+.PHONY: eco-spare-table eco-spare-table-selftest
+
+eco-spare-table:
+	@mkdir -p $(dir $(ECO_SPARE_TABLE))
+	$(SPARE_TABLE) --def $(ECO_DEF) --used $(FIX_CELLS) --output $(ECO_SPARE_TABLE)
+
+eco-spare-table-selftest:
+	rm -rf $(SELFTEST)/spare
+	mkdir -p $(SELFTEST)/spare
+	$(BAD_INPUT) spare-pin $(START_DEF) $(SELFTEST)/spare/used.def --cell spare_c00_NAND2x1_0 --pin A
+	printf 'spare_c00_NAND2x1_0\n' > $(SELFTEST)/spare/used.txt
+	: > $(SELFTEST)/spare/none.txt
+	$(SPARE_TABLE) --def $(SELFTEST)/spare/used.def --used $(SELFTEST)/spare/used.txt \
+	    --output $(SELFTEST)/spare/listed.rst > $(SELFTEST)/spare/listed.log
+	grep -H '^   \* - spare_c00_NAND2x1_0' $(SELFTEST)/spare/listed.rst
+	! $(SPARE_TABLE) --def $(SELFTEST)/spare/used.def --used $(SELFTEST)/spare/none.txt \
+	    --output $(SELFTEST)/spare/unlisted.rst > $(SELFTEST)/spare/unlisted.log
+	grep -H 'spare_c00_NAND2x1_0 used but not listed' $(SELFTEST)/spare/unlisted.log
+
 # All checks
 .PHONY: eco-checks eco-checks-selftest
 
-eco-checks: base-def-check eco-def-compare eco-gds-compare
+eco-checks: base-def-check eco-def-compare eco-gds-compare eco-spare-table
 
-eco-checks-selftest: base-def-check-selftest eco-def-compare-selftest eco-gds-compare-selftest
+eco-checks-selftest: base-def-check-selftest eco-def-compare-selftest eco-gds-compare-selftest eco-spare-table-selftest
 	@echo "metal-only fix checks self-test: each check failed on every bad input with its own message"

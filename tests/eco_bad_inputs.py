@@ -77,6 +77,19 @@ def supply(args):
     print("supply stripe %s shortened to %s" % (match.group(0), shortened))
 
 
+# Moves one spare input pin from its tie net to the first signal net
+def spare_pin(args):
+    text = read(args.input)
+    terminal = "( %s %s )" % (args.cell, args.pin)
+    at = text.index(terminal, text.index("\nNETS "))
+    text = text[:at] + text[at + len(terminal) + 1:]
+    name, start, _ = net_span(text, "_0")
+    header_end = text.index(" + USE", start)
+    text = text[:header_end] + " " + terminal + text[header_end:]
+    write(args.output, text)
+    print("%s moved from its tie net to net %s" % (terminal, name))
+
+
 # GDS copies
 def gds_layout(path):
     import klayout.db as db
@@ -189,9 +202,10 @@ def main():
     for name, function in (("gds-shape", gds_shape), ("gds-base", gds_base)):
         command(name, function).add_argument("--layer", required=True)
     commands.choices["gds-shape"].add_argument("--box", type=float, nargs=4, required=True)
-    copy = command("gds-via", gds_via)
-    copy.add_argument("--cell", required=True)
-    copy.add_argument("--pin", required=True)
+    for name, function in (("gds-via", gds_via), ("spare-pin", spare_pin)):
+        copy = command(name, function)
+        copy.add_argument("--cell", required=True)
+        copy.add_argument("--pin", required=True)
 
     args = parser.parse_args()
     args.function(args)

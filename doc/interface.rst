@@ -495,7 +495,10 @@ or more. While it holds, the table counts as full. The request at the head of
 the intake gets no ID and waits, and fab_req_ready is low from the next cycle,
 as when all ENTRIES IDs are in use. Two allocations are always at least two
 cycles apart, so the decision one cycle ahead never lets an ID of L or more
-through. An ID below L that frees up in cycle t can be taken from cycle t + 1,
+through, L being the value that the decision used. Around a write, the
+allocations up to cycle d + 2 follow the old value and those from d + 3 the
+new one. A lowered limit can therefore still give one ID between the new and
+the old value in cycle d + 2. An ID below L that frees up in cycle t can be taken from cycle t + 1,
 one cycle later than without a limit.
 
 Since IDs are taken lowest first, at most L IDs are in flight once those of L
@@ -507,7 +510,9 @@ cycle after the IDs are free. A core reset sets ID_LIMIT to 0 and clears the
 hold, and the intake loses its requests, as on any core reset.
 
 An ID's life T is counted from the cycle in which it is allocated to the cycle
-in which its completion header is taken at the fabric port. With a read
+in which its completion header is taken at the fabric port. It leaves out the
+time a request waits in the intake before it gets its ID, so it differs from
+the round trip seen at the port. With a read
 always waiting at the head of the intake and L binding, each ID is taken again
 two cycles after its completion header, so reads are allocated at one every
 max(4, (T + 2) / L) core cycles on average. The bench checks the measured

@@ -452,15 +452,18 @@ uncertainty).
 
 The ID limit (*Interface of link_tracker*, section Ordering) is a register
 beside the table, not part of this loop. Its decision, the lowest free ID
-against ID_LIMIT, comes from the free-ID select's index, which settles well
-before the stall, and is registered. The register output then only gates the
-table's free-ID flag, which feeds the allocation enable and fab_req_ready. A
-decision one cycle old cannot let an ID at or above the limit through, because
-the intake needs two cycles per request and so never allocates in two cycles
-in a row. The cost is that an ID freed below a binding limit is reused one
-cycle later. The limit was added in release 1.4 by a metal-only change built
-from spare cells (see Spare cells), which is why it sits outside the
-allocation path and shares the DATA_CREDITS value register.
+against ID_LIMIT, is registered, and the register output only gates the
+table's free-ID flag, which feeds the allocation enable and fab_req_ready. The
+free-ID select's index is late (about 1.08 ns into the cycle at SS, clock
+latency included), so the compare behind it is a carry-lookahead tree of four
+gate levels rather than a ripple chain, which missed by 183 ps in the first
+layout of the fix. A decision one cycle old cannot let an ID at or above the
+limit in force through, because the intake needs two cycles per request and
+so never allocates in two cycles in a row. The cost is that an ID freed below
+a binding limit is reused one cycle later. The limit was added in release 1.4
+by a metal-only change built from spare cells (see Spare cells), which is why
+it sits outside the allocation path and shares the DATA_CREDITS value
+register.
 
 A stall costs read rate only on a hash hit. With 128 random lines outstanding
 and a 15-bit hash, a request hits with a chance of 128 / 32,768, one in 256,

@@ -699,3 +699,243 @@ to spares up to 52 um away and fixes in the transmit region.
        spares from the channel's mouth.
      - ``scripts/spare_cases.py``, the reach of the cells in the channels and
        strips
+
+Release 1.4 review
+------------------
+
+Release 1.4 adds ID_LIMIT (register 3), which keeps new requests off the IDs
+at and above its value, as a metal-only ECO on the release 1.3 layout
+(*Interface of link_tracker*, sections Configuration registers, Ordering and
+Where requests meet, and *Specification of link_tracker*, sections Ordering
+and Spare cells). The register shares the decoder's DATA_CREDITS value
+register, and the table holds a request one cycle ahead when the lowest free
+ID was at or above the limit. The fix takes 42 spare cells (nine flops) and
+moves 18 pins of existing cells. The specification, the RTL patch applied to
+a copy of the RTL, the fix map with its table of spares, the layouts of release
+1.3 and of the ECO, and the ECO's first sign-off run were given to one
+reviewer who had no part in them.
+
+The cases were run in the simulator on a harness of the patched
+config_registers, request_intake and transaction_table (ENTRIES = 124), which
+is not kept in the repository. It writes ID_LIMIT as the decoder hands it
+over, offers a read to a new line in every cycle, and takes each ID's
+completion header a set number of cycles after its allocation. The packer
+always grants, so allocations can come two cycles apart, where the link allows
+one read every four. The spare and wire figures come from
+``scripts/id_limit_cases.py`` on the release 1.3 and ECO final DEFs, and the
+timing from the sign-off run of the ECO.
+
+**(a) The rate at L = 8 with IDs that live 300 ns.** T is 240 cycles. Every
+ID is taken again two cycles after its completion header. ID 6's header was
+taken in cycle 1001, its valid bit was clear in 1002, the decision made in
+1002 let the request through, and ID 6 was allocated again in 1003. Without
+the limit it would have been taken in 1002. Each ID thus comes round every 242
+cycles, and eight of them give one read every 30.25 cycles (37.8 ns). The
+bench formula gives 300 / (8 x 1.25) = 30.00 cycles, 0.25 cycles away and
+inside its tolerance of 1.60 cycles. At most eight IDs were in flight, the
+highest was 7, and no allocation took an ID of 8 or more. In the harness the
+eight allocations came in bursts two cycles apart with 228 idle cycles
+between. When the header was taken 300 ns after the request's acceptance
+instead of its allocation, the interval fell to 22.2 cycles (R31).
+
+**(b) L written from no limit to 4 with 100 IDs in flight.** Reads were taken
+every two cycles and lived 200 cycles. The write was handed over in cycle 1021,
+L = 4 held from 1022, and the request allocated in 1022 (ID 96) had been
+decided without a limit. The hold and fab_req_ready were low from 1023. The
+100 requests in flight went on and finished normally. The first new ID was ID
+0, taken in 1032, two cycles after its header. IDs 1 to 3 followed as they
+finished, and 200 cycles later four IDs were in flight with none above 3. The
+first new ID waits for the first of IDs 0 to 3 to finish, up to one ID life.
+
+**(c) A write in the cycle of an allocation and of a release.** With IDs 0 to
+5 in flight and no limit, L = 2 held from the cycle in which ID 6 was
+allocated. That allocation had been decided on the old value, and the hold
+started in the next cycle, as the interface states. With L = 8 binding, ID 6's
+header was taken in the cycle in which a write of L = 4 was decoded (cycle
+59). The decision of cycle 60 saw ID 6 free against L = 8, and ID 6 was
+allocated in cycle 61, when L = 4 already held (R32). ID 2, freed later,
+was taken again two cycles after its header.
+
+**(d) L = 1 with an ORDER write held and a replay pending.** ID 0 was in
+flight, a RETRY for it set its resend flag and ORDER was written in the same
+cycle. The ORDER hold and the limit hold were both high. The replay was
+issued while both held, since replays take no ID. ID 0's header was taken in
+cycle 41, the table was empty in 42, and in 43 the ORDER hold cleared, the new
+ORDER applied and ID 0 was allocated again. fab_req_ready rose in 45.
+
+**(e) Resets.** With L = 8 binding, a link-reset sweep that retired IDs 0 to 7
+one a cycle cleared the hold two cycles after ID 0 was free, and L stayed 8.
+The intake takes no request while the link is down, so the next link starts
+with the limit set and the hold clear. A core reset with eight IDs in flight
+gave, within three cycles, ID_LIMIT 0, the hold clear, no valid entry and
+fab_req_ready low. In the fix both are reset through gates on the core
+reset's buffered nets, since spare flops have no reset pin.
+
+**(f) The mapped fix against the spares.** The fix has three sites:
+
+.. list-table:: Sites of the ID_LIMIT fix
+   :header-rows: 1
+
+   * - Site
+     - Gates and flops
+     - Spares taken
+     - Beyond 25 um
+   * - decoder (register 3 decode and id_limit_write)
+     - NOR2, three AO332 as OR of AND pairs (pins joined), OA21, flop, INV
+     - c03, c06, c07, c08
+     - slot1 (NOR2 of c08) at 30.4 um, since the NOR2 of c03, c06 and c07 went to the register
+   * - register (seven ID_LIMIT bits, DATA_CREDITS hold)
+     - seven flops, three AO221 and four AO32 (A2 and A3 joined) selects, three INV and four NOR2, OR2
+     - c02, c03, c06, c07
+     - limit3_select and limit5_select at 25.5 um, limit6_select (AO32 of c02) at 30.4 um
+   * - hold decision (compare, hold flop, free-ID flag)
+     - OR2, five AO332 or OA332 as majority gates (pins joined), FAx1 (CON), two AND3, AO32, NOR2, flop, AND2
+     - c09, c10, c12, c15
+     - carry6 (AO332 of c15) at 25.2 um, since c10 and c12 hold one AO332 and one OA332 each
+
+The fix took every AO332 of c03, c06, c07, c10, c12 and c15, every OA332 of
+c10 and c12, the only NOR2 of c02, c03, c06, c07, c08 and c12, the AO221 of
+c03, c06 and c07, both AO32 of c03 and the FA, OR2 and AND3 of c10. A second
+fix near the table or the decoder finds none of these types within reach.
+The table's distances are from the cells' lower-left corners, which can differ
+from the centres by about 1 um. The register stands beside the decoder (c02
+to c07, x = 37 to 100 um) and the decision beside the table (c10 to c15, x =
+126 to 148 um), so every ID_LIMIT bit crosses about 100 um. Their routed
+lengths in the ECO are 104.1 to 116.8 um and 169.8 um for bit 6 (R30). The
+chain also alternates between c10 and c12, which are 40 um apart, with 44.6,
+33.3, 26.9 and 41.9 um on carry3, carry5, carry6 and carry7.
+
+**(g) Timing.** The ECO's sign-off run (setup at SS in the functional mode)
+gives -182.8 ps on the hold decision (R29). The lowest free ID, bit 1, reaches
+the chain at 1,084.0 ps, and the hold flop's D pin at 1,694.3 ps against a
+required 1,511.5 ps:
+
+.. code-block:: text
+
+     3   11.2008    0.1526    0.0955    1.2492 ^ spare_c10_AO332x1_0/Y (AO332x1_ASAP7_75t_L)
+     1    8.9572    0.2558    0.1049    1.5879 v spare_c10_FAx1_0/CON (FAx1_ASAP7_75t_L)
+     1    1.0230    0.0264    0.0915    1.6793 v spare_c12_AO32x1_1/Y (AO32x1_ASAP7_75t_L)
+                                        1.6943   data arrival time
+                                        1.5115   data required time
+                                       -0.1828   slack (VIOLATED)
+
+The eight spare gates take 610 ps. Even with no wire, 50 ps of slack would
+leave 377 ps after the ID arrives, about six gates of this kind. The free-ID
+flag's AND2 costs the allocation enables little. Against release 1.3 the
+intake's state register went from +355.5 to +337.4 ps and an entry's clock
+gate enable from +181.6 to +179.6 ps, while fab_req_ready's register stayed at
++341 ps. The wires that the chain adds to the lowest-free-ID nets cost the
+packer window 46.6 ps (+153.6 to +107.0 ps on window_q[1][21]). The other
+ends of the fix have slack to spare: +469.2 ps into the id_limit_write flop
+and +713.0 ps from it to DATA_CREDITS.
+
+.. list-table:: Findings of the release 1.4 review
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R29
+     - The hold decision misses setup by 182.8 ps at SS. The lowest free ID
+       leaves the free-ID select at 1,084 ps, so the specification's "settles
+       well before the stall" does not hold, and the carry chain of eight LVT
+       spares of the smallest drive, four of its hops 27 to 45 um long, adds
+       610 ps. Release 1.4 cannot sign off (the sign-off slack check and the
+       50 ps goal).
+     - high
+     - Not fixed here. Moving gates closer leaves about 400 ps for eight
+       gates, so the decision must change. One way is to register the lowest
+       free ID in spare flops by the table (c10, c12 and c15 hold eleven free)
+       and decide one cycle later, holding also in the two cycles after each
+       allocation. An ID would then be reused three cycles after its header,
+       and the interface and the rate formula would change with it. Failing
+       that, the change is an all-layer ECO, as the plan states for fixes
+       beyond about one group's mix.
+     - the sign-off slack check at SS (setup of spare_c12_DFFHQNx1_2) and
+       the setup goal of the ECO configuration
+   * - R30
+     - The ID_LIMIT bits cross from the register by the decoder to the
+       decision by the table on DFFHQNx1 outputs. Bit 6 runs 169.8 um from c02
+       and reaches spare_c10_FAx1_0/B with a 434.6 ps slew and
+       spare_c12_AO32x1_1/A3 with 429.8 ps, against 320 ps. Four pins are
+       over in each mode, and the sign-off electrical check fails.
+     - high
+     - The register should stand by the decision. Its flops and selects can
+       come from c10, c12 and c15, and then the long wires carry the shared
+       value register's outputs and id_limit_write, which are loaded a cycle
+       before they are used (+469 ps at the write flop). This has to be
+       mapped together with R29, since those groups' selects and NOR2 are
+       also what the compare uses.
+     - the sign-off electrical check (max slew, both modes)
+   * - R31
+     - The rate formula holds only for an ID life counted from allocation.
+       The bench's read phase answers at a set time after acceptance. With
+       L = 8 and 300 ns from acceptance, three reads wait in the intake while
+       eight hold IDs, so 11 reads share each 244 cycles and the interval is
+       22.2 cycles, 26% under the 30.0 that the check expects. The bench has
+       no ID_LIMIT run yet.
+     - medium
+     - The bench's run with a binding limit must set the link partner's delay
+       from the READ slot, not from acceptance, and give T from allocation.
+       For example, it can take the READ's send time less the block's fixed
+       transmit latency, or read the ID from the slot. The specification
+       should say that T excludes the wait in the intake.
+     - to be covered by the bench's ID_LIMIT run (the bench change is being
+       written). Until then, the harness figures of case (a)
+   * - R32
+     - A write that lowers the limit lets one more request through above it.
+       With L = 8 binding, ID 6 was freed in the cycle in which L = 4 was
+       decoded (cycle d), and ID 6 was allocated in d + 2 with L = 4 held.
+       Ordering says that the decision one cycle ahead never lets an ID of L
+       or more through.
+     - low
+     - Ordering and the row of Where requests meet will say that an
+       allocation in cycle d + 2 is decided on the old value and can take an
+       ID at or above the new one, at most one such request, and that it
+       finishes like the IDs already in flight. A check that no allocated ID
+       is at or above ID_LIMIT must count the limit from cycle d + 3.
+     - the harness case (c), and the bench's ID_LIMIT run once it has the
+       write landing on a freed ID
+
+These points are settled by this work, each by the check named:
+
+.. list-table:: Points settled in the release 1.4 review
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Check
+   * - M1 cannot be frozen
+     - Every pin access is a VIA12 whose M1 rectangle the DEF records on M1,
+       so a moved pin changes M1. The sign-off frozen check holds the base
+       layers, clock tree, pins, outline, M8 and M9 (7 of 7 on the ECO), and
+       ``make eco-gds-compare`` allows M1 to change only inside the VIA12
+       rectangles of changed V1 cuts, with its self-test
+   * - the decoder's share of the fix
+     - The fix map's simulation of the patched netlist against the wanted
+       next state of every changed register (12 functions on 4,096 random
+       vectors), and the sign-off equivalence check of the ECO
+   * - the ID life in the rate formula
+     - T counts from allocation to the header, and an ID comes round every
+       T + 2 cycles. Case (a) gives 30.25 cycles against the check's 30.00 at
+       L = 8 and 300 ns. The bench's run must set T that way (R31)
+   * - planted faults
+     - Not settled. The ECO's sign-off configuration lists no fault, so no
+       check of the ID limit has been seen to fail on one, for example a hold
+       decision with ``>`` for ``>=``
+   * - room in CI and the bench
+     - The bench's runs took 46 s on the patched RTL, over the 40 s that the
+       sign-off advises, and CI took 17.2 of its 20 minutes in release 1.3.
+       A binding-limit run of 200 reads at 30 cycles each is about 6,000
+       cycles, which fits
+
+The ECO's sign-off run had not finished when this was written. Its slack,
+electrical, frozen and crossings results are used above, and its
+equivalence, bench, power and goal results are not. The hold check at FF was
+not read for the fix's paths. The sharing of the value register was read in
+the RTL and not run. A flit that writes ID_LIMIT = 8 and then DATA_CREDITS = 0
+leaves ID_LIMIT at 0, so no limit, and DATA_CREDITS unchanged, as the
+interface states.

@@ -35,7 +35,7 @@ base-def-check-selftest:
 
 # Rerouted nets, cells, pins and supply
 ECO_DEF     ?= $(ECO_DIR)/layout/final.def
-FIX_NETS    ?= $(ECO_DIR)/fix_nets.txt
+FIX_NETS    ?= $(ECO_DIR)/layout/fix_nets.txt
 DEF_COMPARE  = python3 scripts/eco_def_compare.py --start $(START_DEF)
 
 .PHONY: eco-def-compare eco-def-compare-selftest
@@ -111,7 +111,7 @@ eco-gds-compare-selftest:
 	grep -H 'GDS LAYER COMPARE FAIL: cannot compare: .*no GDS' $(SELFTEST)/gds/missing.log
 
 # Spare table with the used spares
-FIX_CELLS       ?= $(ECO_DIR)/fix_cells.txt
+FIX_CELLS       ?= $(ECO_DIR)/layout/fix_cells.txt
 ECO_SPARE_TABLE ?= $(ECO_CHECK_DIR)/spare_groups.rst
 SPARE_TABLE      = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/spare_table.py
 
@@ -135,9 +135,9 @@ eco-spare-table-selftest:
 	grep -H 'spare_c00_NAND2x1_0 used but not listed' $(SELFTEST)/spare/unlisted.log
 
 # All checks
-.PHONY: eco-checks eco-checks-selftest
+.PHONY: eco-own-checks eco-own-checks-selftest
 
-eco-checks: base-def-check eco-def-compare eco-gds-compare eco-spare-table
+eco-own-checks: base-def-check eco-def-compare eco-gds-compare eco-spare-table
 
-eco-checks-selftest: base-def-check-selftest eco-def-compare-selftest eco-gds-compare-selftest eco-spare-table-selftest
+eco-own-checks-selftest: base-def-check-selftest eco-def-compare-selftest eco-gds-compare-selftest eco-spare-table-selftest
 	@echo "metal-only fix checks self-test: each check failed on every bad input with its own message"

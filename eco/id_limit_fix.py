@@ -186,6 +186,14 @@ class Spares:
         cell = min(self.free[kind], key=lambda c: (abs(self.design.where(c)[0] - x) + abs(self.design.where(c)[1] - y), c))
         return cell
 
+    def group_middle(self, x, y):
+        groups = collections.defaultdict(list)
+        for cell, (master, cx, cy, _) in self.design.cells.items():
+            if cell.startswith("spare_"):
+                groups[cell.split("_")[1]].append((cx, cy))
+        middles = [(sum(p[0] for p in v) / len(v), sum(p[1] for p in v) / len(v)) for v in groups.values()]
+        return min(middles, key=lambda m: abs(m[0] - x) + abs(m[1] - y))
+
     def nearest_cells(self, kind, x, y, count):
         where = self.design.where
         return sorted(self.free[kind], key=lambda c: (abs(where(c)[0] - x) + abs(where(c)[1] - y), c))[:count]
@@ -224,9 +232,16 @@ class Fix:
         return PREFIX + name
 
     def site(self, gate, known):
+        if "near" in gate:
+            owner = self.by_name[gate["near"]].get("cell")
+            return self.design.where(owner) if owner else None
         if gate["anchor"]:
+            # the middle of the spare group nearest to the nets it joins, so
+            # that a cluster of the fix's gates fills one group before the next
             points = [self.design.where(self.design.driver[net][0]) for net in gate["anchor"]]
-            return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
+            x = sum(p[0] for p in points) / len(points)
+            y = sum(p[1] for p in points) / len(points)
+            return self.spares.group_middle(x, y)
         points = []
         for net in list(gate["pins"].values()) + [gate["net"]]:
             if net.startswith(PREFIX):
@@ -406,31 +421,75 @@ def build(design, query):
         fix.gates[-1]["stage"] = 2
         limit_n[bit] = fix.gate(f"limit{bit}", ["DFFHQNx1"], {"D": nxt}, "QN", f"ID_LIMIT bit {bit}, inverted")
 
-    # 4. Hold decision: the lowest free ID against the limit, by a carry chain
-    # of alloc_id + ~limit + 1, registered
-    carry = fix.gate("carry1", ["OR2x2"], {"A": q.alloc_id[0][0], "B": limit_n[0]}, "Y", "alloc_id[0] >= limit[0]", anchor=decision_anchor, stage=1)
-    for bit in range(1, 6):
-        a = q.alloc_id[bit][0]
-        carry = fix.gate(f"carry{bit + 1}", ["OA332x1", "AO332x1"],
-                         {"A1": a, "A2": limit_n[bit], "A3": limit_n[bit], "B1": a, "B2": carry, "B3": carry,
-                          "C1": limit_n[bit], "C2": carry},
-                         "Y", f"alloc_id[{bit}:0] >= limit[{bit}:0]", anchor=decision_anchor, stage=1)
-    below = fix.gate("carry7", ["FAx1"], {"A": q.alloc_id[6][0], "B": limit_n[6], "CI": carry}, "CON",
-                     "alloc_id < limit", anchor=decision_anchor, stage=1)
-    low = fix.gate("limit_low", ["AND3x1"], {"A": limit_n[0], "B": limit_n[1], "C": limit_n[2]}, "Y",
+    # The limit bits cross about 100 um to the hold decision, each through a
+    # spare buffer next to its flop, since a spare flop alone drives that
+    # wire too slowly for the slew limit.
+    far = {}
+    for bit in range(7):
+        far[bit] = fix.gate(f"limit{bit}_far", ["BUFx4", "BUFx2"], {"A": limit_n[bit]}, "Y",
+                            f"ID_LIMIT bit {bit}, inverted, towards the hold decision", stage=3)
+        fix.gates[-1]["near"] = f"limit{bit}"
+
+    # 4. Hold decision: the lowest free ID against the limit, as the carry out
+    # of alloc_id + ~limit + 1 in a carry-lookahead tree of four levels, so
+    # that the free-ID select's late index has the fewest gates behind it
+    a = {bit: q.alloc_id[bit][0] for bit in range(7)}
+    n = far
+
+    def majority(name, x, y, z, function):
+        gate = fix.gate(name, ["AO332x1", "OA332x1"],
+                        {"A1": x, "A2": y, "A3": y, "B1": x, "B2": z, "B3": z, "C1": y, "C2": z},
+                        "Y", function, anchor=decision_anchor, stage=1)
+        return gate
+
+    def pair_generate(name, high, low):
+        # g[high] | p[high] & g[low], from the bits themselves
+        return fix.gate(name, ["AO332x1"],
+                        {"A1": a[high], "A2": a[low], "A3": n[low], "B1": n[high], "B2": a[low], "B3": n[low],
+                         "C1": a[high], "C2": n[high]},
+                        "Y", f"bits {high}:{low} generate a carry", anchor=decision_anchor, stage=1)
+
+    def pair_propagate(name, high, low):
+        return fix.gate(name, ["OA332x1"],
+                        {"A1": a[high], "A2": n[high], "A3": n[high], "B1": a[low], "B2": n[low], "B3": n[low],
+                         "C1": a[high], "C2": n[high]},
+                        "Y", f"bits {high}:{low} pass a carry", anchor=decision_anchor, stage=1)
+
+    def generate_or(name, propagate, lower, generate, function):
+        gate = fix.gate(name, ["AO21x1", "AO32x1", "AO221x1"], {"A1": propagate, "A2": lower, "B": generate},
+                        "Y", function, anchor=decision_anchor, stage=1)
+        fix.gates[-1]["variants"] = {
+            "AO32x1": {"A1": propagate, "A2": lower, "A3": lower, "B1": generate, "B2": generate},
+            "AO221x1": {"A1": propagate, "A2": lower, "B1": generate, "B2": generate, "C": generate}}
+        return gate
+
+    carry0 = fix.gate("carry0", ["OR2x2", "OR3x1"], {"A": a[0], "B": n[0]}, "Y", "alloc_id[0] >= limit[0]",
+                      anchor=decision_anchor, stage=1)
+    fix.gates[-1]["variants"] = {"OR3x1": {"A": a[0], "B": n[0], "C": n[0]}}
+    carry1 = majority("carry1", a[1], n[1], carry0, "alloc_id[1:0] >= limit[1:0]")
+    generate32 = pair_generate("generate32", 3, 2)
+    propagate32 = pair_propagate("propagate32", 3, 2)
+    generate54 = pair_generate("generate54", 5, 4)
+    propagate54 = pair_propagate("propagate54", 5, 4)
+    generate64 = majority("generate64", a[6], n[6], generate54, "bits 6:4 generate a carry")
+    propagate64 = fix.gate("propagate64", ["OA21x2"], {"A1": a[6], "A2": n[6], "B": propagate54}, "Y",
+                           "bits 6:4 pass a carry", anchor=decision_anchor, stage=1)
+    carry3 = generate_or("carry3", propagate32, carry1, generate32, "alloc_id[3:0] >= limit[3:0]")
+    carry6 = generate_or("carry6", propagate64, carry3, generate64, "alloc_id >= limit")
+
+    low = fix.gate("limit_low", ["AND3x1"], {"A": n[0], "B": n[1], "C": n[2]}, "Y",
                    "limit bits 2:0 clear", anchor=decision_anchor, stage=1)
-    high = fix.gate("limit_high", ["AND3x1"], {"A": limit_n[3], "B": limit_n[4], "C": limit_n[5]}, "Y",
+    high = fix.gate("limit_high", ["AND3x1"], {"A": n[3], "B": n[4], "C": n[5]}, "Y",
                     "limit bits 5:3 clear", anchor=decision_anchor, stage=1)
-    open_n = fix.gate("hold_next_n", ["AO332x1", "AO32x1"],
-                      {"A1": low, "A2": high, "A3": limit_n[6], "B1": q.free_found, "B2": below, "B3": below,
-                       "C1": "rst", "C2": "rst"},
-                      "Y", "no ID limit in the next cycle (AO32: before the reset)", anchor=decision_anchor, stage=1)
-    fix.gates[-1]["variants"] = {"AO32x1": {"A1": low, "A2": high, "A3": limit_n[6], "B1": q.free_found, "B2": below}}
-    fix.gates[-1]["partner_kinds"] = {"AO332x1": ["INVx1", "INVx2"], "AO32x1": ["NOR2x1"]}
-    hold_next = fix.gate("hold_next", ["INVx1", "INVx2", "NOR2x1"], {"A": open_n}, "Y", "ID limit holds in the next cycle")
-    fix.gates[-1]["variants"] = {"NOR2x1": {"A": open_n, "B": "rst"}}
-    fix.gates[-1]["pairs"] = {"AO332x1": ["INVx1", "INVx2"], "AO32x1": ["NOR2x1"]}
-    fix.gates[-1]["pair_of"] = "hold_next_n"
+    off = fix.gate("limit_off", ["AND3x1", "AO32x1"], {"A": low, "B": high, "C": n[6]}, "Y",
+                   "ID_LIMIT is 0", anchor=decision_anchor, stage=1)
+    fix.gates[-1]["variants"] = {"AO32x1": {"A1": low, "A2": high, "A3": n[6], "B1": low, "B2": high}}
+    on = fix.gate("limit_on", ["INVx1", "INVx2"], {"A": off}, "Y", "ID_LIMIT is not 0",
+                  anchor=decision_anchor, stage=1)
+    full = fix.gate("ids_full", ["INVx1", "INVx2"], {"A": q.free_found}, "Y", "no ID is free",
+                    anchor=decision_anchor, stage=1)
+    hold_next = fix.gate("hold_next", ["OA211x2"], {"A1": full, "A2": carry6, "B": on, "C": "nrst"}, "Y",
+                         "ID limit holds in the next cycle", anchor=decision_anchor, stage=1)
     hold_n = fix.gate("hold", ["DFFHQNx1"], {"D": hold_next}, "QN", "limit_hold_q, inverted")
     free = fix.gate("free", ["AND2x2"], {"A": q.free_found, "B": hold_n}, "Y", "a free ID that the limit allows")
     for cell, pin in design.loads[q.free_found]:
@@ -579,6 +638,9 @@ def write_outputs(args, design, fix, edits, touched):
     with open(args.nets, "w") as handle:
         for net in sorted(touched):
             handle.write(net + "\n")
+    with open(args.cells, "w") as handle:
+        for gate in sorted(fix.gates, key=lambda g: g["cell"]):
+            handle.write(gate["cell"] + "\n")
     joined = {}
     for gate in fix.gates:
         points = []
@@ -611,6 +673,7 @@ def main():
     parser.add_argument("--edits", required=True, help="edit list for the layout script")
     parser.add_argument("--nets", required=True, help="nets that the fix touches, one a line")
     parser.add_argument("--report", required=True, help="reStructuredText table of the mapped fix")
+    parser.add_argument("--cells", required=True, help="spare cells that the fix uses, one a line")
     args = parser.parse_args()
 
     design = nq.Design(args.layout, args.platform)

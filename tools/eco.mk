@@ -33,11 +33,13 @@ eco-layout: $(ECO_PREREQUISITES)
 	$(MAKE) --no-print-directory $(ECO_LAYOUT)/final.gds
 
 # The fix, mapped onto the spares of the start layout
-$(ECO_LAYOUT)/edits.tsv $(ECO_LAYOUT)/fix_nets.txt $(ECO_LAYOUT)/fix_cells.rst &: $(ECO_START_DEF) \
+$(ECO_LAYOUT)/edits.tsv $(ECO_LAYOUT)/fix_nets.txt $(ECO_LAYOUT)/fix_cells.txt $(ECO_LAYOUT)/fix_cells.rst &: \
+        $(ECO_START_DEF) \
         eco/id_limit_fix.py eco/netlist_query.py
 	@mkdir -p $(ECO_LAYOUT)
 	python3 eco/id_limit_fix.py --def $(ECO_START_DEF) --platform $(PLATFORM_DIR) --edits $(ECO_LAYOUT)/edits.tsv \
-	    --nets $(ECO_LAYOUT)/fix_nets.txt --report $(ECO_LAYOUT)/fix_cells.rst > $(ECO_LAYOUT)/fix.log 2>&1 \
+	    --nets $(ECO_LAYOUT)/fix_nets.txt --cells $(ECO_LAYOUT)/fix_cells.txt --report $(ECO_LAYOUT)/fix_cells.rst \
+	    > $(ECO_LAYOUT)/fix.log 2>&1 \
 	    || { tail -n 20 $(ECO_LAYOUT)/fix.log; rm -f $(ECO_LAYOUT)/edits.tsv; exit 1; }
 	tail -n 3 $(ECO_LAYOUT)/fix.log
 
@@ -61,3 +63,43 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb scripts/gds_merge.py
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $(ECO_LAYOUT)/final_partial.gds > $(ECO_LAYOUT)/final_gds.log 2>&1 \
 	    || { tail -n 20 $(ECO_LAYOUT)/final_gds.log; rm -f $(ECO_LAYOUT)/final_partial.gds; exit 1; }
 	mv $(ECO_LAYOUT)/final_partial.gds $@
+
+# Hand-off views and own checks of the ECO database
+# The base targets run with the ECO's folders. Its final database stands in for
+# the base flow's ECO stage (11_eco.odb), and the stitched database of the base
+# layout gives the chains that scan shift expects, since the ECO adds no flop.
+ECO_HANDOFF    ?= $(ECO_DIR)/handoff
+ECO_CONFIG     ?= signoff/link_tracker_eco.toml
+ECO_SIM_RTL     = $(shell find $(ECO_SRC)/rtl -name '*.sv' | sort)
+ECO_SIM_BENCH   = $(ECO_SRC)/tb/cells/ICGx1_ASAP7_75t_L.sv $(ECO_SRC)/tb/ref_model.sv $(ECO_SRC)/tb/link_partner.sv \
+                  $(ECO_SRC)/tb/link_tracker_tb.sv
+ECO_MAKE_VARS   = CONFIG=$(ECO_CONFIG) RESULTS_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) \
+                  REPORT_DIR=$(ECO_DIR)/reports SCAN_DIR=$(ECO_DIR)/scan_shift READBACK_DIR=$(ECO_DIR)/handoff_readback \
+                  FORMAL_DIR=$(ECO_DIR)/formal SCAN_PROOF_DIR=$(ECO_DIR)/formal/scan SIM_DIR=$(ECO_DIR)/sim \
+                  FORMAL_RTL=$(ECO_SRC)/rtl SIM_RTL="$(ECO_SIM_RTL)" SIM_BENCH="$(ECO_SIM_BENCH)"
+ECO_MAKE        = $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/11_eco.odb -o $(ECO_LAYOUT)/6_stitched.odb $(ECO_MAKE_VARS)
+
+.PHONY: eco-handoff eco-checks eco-lef-equal
+
+$(ECO_LAYOUT)/11_eco.odb $(ECO_LAYOUT)/6_stitched.odb $(ECO_LAYOUT)/6_stitched.def: $(ECO_LAYOUT)/final.odb
+	ln -sfn final.odb $(ECO_LAYOUT)/11_eco.odb
+	ln -sfn ../../layout/6_stitched.odb $(ECO_LAYOUT)/6_stitched.odb
+	ln -sfn ../../layout/6_stitched.def $(ECO_LAYOUT)/6_stitched.def
+
+eco-handoff: eco-layout $(ECO_LAYOUT)/11_eco.odb
+	$(ECO_MAKE) handoff
+
+# The ECO keeps every pin, so its abstract must equal release 1.3's.
+eco-lef-equal: eco-handoff
+	$(MAKE) --no-print-directory $(BUILD)/handoff/link_tracker.lef -o $(RESULTS_DIR)/11_eco.odb
+	cmp $(BUILD)/handoff/link_tracker.lef $(ECO_HANDOFF)/link_tracker.lef
+	echo "LEF EQUAL: the release 1.4 abstract equals release 1.3's"
+
+# The own checks of the base flow, on the ECO's database. The floorplan check
+# reads its final layout only, since its placement is release 1.3's.
+ECO_OWN_CHECKS = signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
+                 handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof scan-proof-selftest \
+                 $(ECO_DIR)/reports/floorplan_final.rpt
+
+eco-checks: eco-handoff
+	$(ECO_MAKE) -k -j $(CHECK_JOBS) $(ECO_OWN_CHECKS)

@@ -27,20 +27,30 @@ CLOCK_TREE_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(corner)_
 
 .PHONY: signoff signoff-run signoff-checks signoff-summary gray-bus-report clock-tree-report scan-shift
 
-# Everything is rebuilt from the checkout: the layout to GDS and the hand-off
-# views, then the sign-off command, every own check and the replay store check,
-# each even where an earlier one failed. The ECO stage runs on every call of
-# make and could write the final database again, so the checks take it as it
-# stands (-o). The sign-off run and the own checks share the cores.
+# Everything is rebuilt: the release 1.3 layout exactly as it was, then the
+# release 1.4 metal-only ECO on it. The sign-off command runs on both
+# configurations, and the own checks on the ECO database, which gives the
+# hand-off views. Every check runs even where an earlier one failed. The base
+# flow's ECO stage runs on every call of make and writes the final database
+# again, so the checks take it as it stands (-o), and the ECO's targets skip
+# their rebuild of both layouts (ECO_PREREQUISITES empty). The two sign-off
+# runs and the own checks share the cores.
 signoff:
 	$(MAKE) clean
-	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR)
-	start=$$(date +%s); $(MAKE) gds && echo "synthesis to GDS: $$(( $$(date +%s) - start )) s" \
-	    | tee $(BUILD)/build_time.txt
+	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR) $(ECO_DIR) $(ECO_CHECK_DIR)
+	start=$$(date +%s); $(MAKE) gds && echo "release 1.3 rebuild, synthesis to GDS: $$(( $$(date +%s) - start )) s" \
+	    | tee $(BUILD)/rebuild_time.txt
+	$(MAKE) base-def-check
+	start=$$(date +%s); $(MAKE) eco-synth && $(MAKE) $(ECO_LAYOUT)/final.gds && \
+	    echo "release 1.4 ECO, synthesis of the patch and the layout steps: $$(( $$(date +%s) - start )) s" \
+	    | tee $(BUILD)/eco_time.txt
 	$(MAKE) -o $(RESULTS_DIR)/11_eco.odb handoff
-	$(MAKE) -k -j $(CHECK_JOBS) -o $(RESULTS_DIR)/11_eco.odb SIGNOFF_JOBS=6 signoff-checks store-check; status=$$?; \
-	    $(MAKE) --no-print-directory -o $(RESULTS_DIR)/11_eco.odb release-figures || status=1; \
-	    $(MAKE) --no-print-directory signoff-summary; exit $$status
+	$(MAKE) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-handoff
+	$(MAKE) -k -j $(CHECK_JOBS) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= SIGNOFF_JOBS=6 \
+	    signoff-run floorplan-reports eco-checks eco-lef-equal eco-own-checks store-check; status=$$?; \
+	    $(MAKE) --no-print-directory -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-figures || status=1; \
+	    echo "release 1.3 layout:"; $(MAKE) --no-print-directory signoff-summary | awk 'NR == 1 || /floorplan/'; \
+	    echo "release 1.4 ECO:"; $(ECO_MAKE) signoff-summary; exit $$status
 
 signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
         handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof scan-proof-selftest \

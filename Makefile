@@ -29,13 +29,19 @@ clean:
 # continuous integration: each step has its own output folder
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-signoff ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal ci-docs
+.PHONY: ci ci-signoff ci-eco ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal ci-docs
 
 ci:
-	scripts/ci_steps.sh ci-signoff+ci-store+ci-formal ci-place ci-equiv ci-early ci-floorplan+ci-docs
+	scripts/ci_steps.sh ci-eco+ci-store+ci-formal ci-signoff+ci-place ci-equiv ci-early ci-floorplan+ci-docs
 
+# release 1.3, whose RTL is locked: the lock and its bench
 ci-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+
+# release 1.4 on the patched copies: the bench, its coverage, mutants and planted faults
+ci-eco: eco-sources
+	signoff run signoff/link_tracker_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults \
+	    --out $(BUILD)/signoff/ci_eco
 
 # the replay store's read data check over the twelve bench runs
 ci-store: store-check

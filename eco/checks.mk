@@ -20,7 +20,9 @@ BASE_DEF_HASH ?= eco/release_1.3_final_def.sha256
 .PHONY: base-def-check base-def-check-selftest
 
 base-def-check:
-	python3 scripts/check_base_def.py --def $(START_DEF) --hash $(BASE_DEF_HASH)
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/check_base_def.py --def $(START_DEF) --hash $(BASE_DEF_HASH) > $(ECO_CHECK_DIR)/base_def.rpt 2>&1; \
+	    status=$$?; cat $(ECO_CHECK_DIR)/base_def.rpt; exit $$status
 
 base-def-check-selftest:
 	rm -rf $(SELFTEST)/base
@@ -42,7 +44,8 @@ DEF_COMPARE  = python3 scripts/eco_def_compare.py --start $(START_DEF)
 
 eco-def-compare:
 	@mkdir -p $(ECO_CHECK_DIR)
-	$(DEF_COMPARE) --fix $(ECO_DEF) --fix-nets $(FIX_NETS) --list $(ECO_CHECK_DIR)/rerouted_nets.txt
+	$(DEF_COMPARE) --fix $(ECO_DEF) --fix-nets $(FIX_NETS) --list $(ECO_CHECK_DIR)/rerouted_nets.txt \
+	    > $(ECO_CHECK_DIR)/def_compare.rpt 2>&1; status=$$?; tail -n 5 $(ECO_CHECK_DIR)/def_compare.rpt; exit $$status
 
 eco-def-compare-selftest:
 	rm -rf $(SELFTEST)/def
@@ -90,7 +93,9 @@ GDS_COMPARE  = $(PYTHON_EXE) scripts/eco_gds_compare.py --start $(START_GDS) --p
 .PHONY: eco-gds-compare eco-gds-compare-selftest
 
 eco-gds-compare:
-	$(GDS_COMPARE) --fix $(ECO_GDS)
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(GDS_COMPARE) --fix $(ECO_GDS) > $(ECO_CHECK_DIR)/gds_compare.rpt 2>&1; status=$$?; \
+	    cat $(ECO_CHECK_DIR)/gds_compare.rpt; exit $$status
 
 eco-gds-compare-selftest:
 	rm -rf $(SELFTEST)/gds
@@ -134,10 +139,26 @@ eco-spare-table-selftest:
 	    --output $(SELFTEST)/spare/unlisted.rst > $(SELFTEST)/spare/unlisted.log
 	grep -H 'spare_c00_NAND2x1_0 used but not listed' $(SELFTEST)/spare/unlisted.log
 
+# The floorplan check's list of the spares that the fix uses: the ECO DEF
+# without the list, and with an unwired spare added to it, must fail.
+FLOORPLAN_ECO_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py \
+    --floorplan-def $(BUILD)/layout/1_floorplan.def --flow flow --limits signoff/link_tracker.limits.toml --def $(ECO_DEF)
+
+.PHONY: floorplan-used-selftest
+floorplan-used-selftest:
+	rm -rf $(SELFTEST)/floorplan
+	mkdir -p $(SELFTEST)/floorplan
+	! $(FLOORPLAN_ECO_CHECK) > $(SELFTEST)/floorplan/unlisted.log
+	grep -H '^FAIL spare inputs tied' $(SELFTEST)/floorplan/unlisted.log
+	{ cat $(FIX_CELLS); echo spare_c00_AND2x2_0; } > $(SELFTEST)/floorplan/used.txt
+	! $(FLOORPLAN_ECO_CHECK) --used $(SELFTEST)/floorplan/used.txt > $(SELFTEST)/floorplan/idle.log
+	grep -H 'spare_c00_AND2x2_0 drives nothing' $(SELFTEST)/floorplan/idle.log
+
 # All checks
 .PHONY: eco-own-checks eco-own-checks-selftest
 
 eco-own-checks: base-def-check eco-def-compare eco-gds-compare eco-spare-table
 
-eco-own-checks-selftest: base-def-check-selftest eco-def-compare-selftest eco-gds-compare-selftest eco-spare-table-selftest
+eco-own-checks-selftest: base-def-check-selftest eco-def-compare-selftest eco-gds-compare-selftest eco-spare-table-selftest \
+        floorplan-used-selftest
 	@echo "metal-only fix checks self-test: each check failed on every bad input with its own message"

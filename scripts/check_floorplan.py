@@ -750,7 +750,7 @@ def few(items, count=4):
     return ", ".join(items[:count]) + (" and %d more" % (len(items) - count) if len(items) > count else "")
 
 
-def check_spares(design, masters, core):
+def check_spares(design, masters, core, used=()):
     dbu = design["dbu"]
     regions = spare_regions(design, masters, core)
     netlist = Netlist(design, masters)
@@ -848,11 +848,18 @@ def check_spares(design, masters, core):
     check(bool(tie_nets) and not overloaded, "spare tie fanout: %d tie nets of %d to %d loads, at most %d, each "
           "driven by a tie cell of its own group" % (len(tie_nets), min(loads_seen, default=0), max(loads_seen, default=0),
                                                       SPARE_TIE_FANOUT) + ("" if not overloaded else ": " + few(overloaded)))
+    # A metal-only fix wires the spares it uses, so only the others keep
+    # their ties and open outputs. Each listed spare must show it is wired.
+    unknown = sorted(set(used) - set(group_of))
+    check(not unknown, "spares that the fix uses: %d listed" % len(used)
+          + ("" if not unknown else ", not spares: " + few(unknown)))
     untied = []
     idle_ties = []
     pins = 0
     for name, group in sorted(group_of.items()):
         master = masters[spares[name]["master"]]
+        if name in used:
+            continue
         if spare_type(spares[name]["master"]) == SPARE_TIE:
             net = netlist.net_of.get((name, "L"))
             if tie_nets.get(net) != group:
@@ -867,16 +874,28 @@ def check_spares(design, masters, core):
                for inst, pin in design["nets"][net]
                if group_of.get(inst) != group or (spare_type(netlist.master(inst)) != SPARE_TIE
                                                   and pin not in input_pins(masters[netlist.master(inst)]))]
+    idle = []
+    for name in sorted(used):
+        if name not in group_of:
+            continue
+        master = masters[spares[name]["master"]]
+        wired = [pin for pin in output_pins(master) if netlist.net_of.get((name, pin)) is not None
+                 and len(design["nets"][netlist.net_of[(name, pin)]]) > 1]
+        if not wired:
+            idle.append(name + " drives nothing")
     check(not untied and not foreign and not idle_ties,
           "spare inputs tied: %d input pins, each on a tie net of its own group, nothing else on the tie nets"
           % pins + ("" if not (untied or foreign or idle_ties) else ": " + few(untied + foreign + idle_ties)))
+    if used:
+        check(not idle, "spares that the fix uses drive a load: %d of %d" % (len(used) - len(idle), len(used))
+              + ("" if not idle else ": " + few(idle)))
 
     # Outputs
     driving = []
     outputs = 0
     for name, group in sorted(group_of.items()):
         master = spares[name]["master"]
-        if spare_type(master) == SPARE_TIE:
+        if spare_type(master) == SPARE_TIE or name in used:
             continue
         for pin in output_pins(masters[master]):
             outputs += 1
@@ -968,9 +987,14 @@ def main():
     parser.add_argument("--flow", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
+    parser.add_argument("--used", help="spare cells that a metal-only fix uses, one a line")
     args = parser.parse_args()
 
     try:
+        used = set()
+        if args.used:
+            with open(args.used) as handle:
+                used = {line.strip() for line in handle if line.strip()}
         if not args.platform:
             raise Unreadable("no platform folder (PLATFORM_DIR)")
         lefs = [path for path in glob.glob(os.path.join(args.platform, "lef", "*.lef"))
@@ -988,7 +1012,7 @@ def main():
         check_pins(placed)
         check_scan(placed, masters, settings)
         check_layers(placed, settings, limits)
-        check_spares(placed, masters, core)
+        check_spares(placed, masters, core, used)
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
         fail("cannot check: %s: %s" % (type(error).__name__, error))
 

@@ -28,3 +28,31 @@ $(ECO_SRC)/sources.sha: FORCE
 	(cd $(ECO_SRC) && find . -type f ! -name 'sources.sha*' | LC_ALL=C sort | xargs sha256sum) | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+
+# Setup at SS and hold at FF through the fix's cells, on the ECO's hand-off
+# netlist and parasitics
+ECO_REPORTS ?= $(ECO_DIR)/reports
+
+.PHONY: fix-timing eco-figures fix-map
+
+fix-timing: $(ECO_REPORTS)/fix_timing_SS.rpt $(ECO_REPORTS)/fix_timing_FF.rpt
+
+$(ECO_REPORTS)/fix_timing_%.rpt: $(ECO_DIR)/handoff/link_tracker.v $(ECO_DIR)/handoff/link_tracker.spef \
+        $(ECO_DIR)/layout/fix_cells.txt scripts/fix_timing.tcl
+	@mkdir -p $(ECO_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(ECO_DIR)/handoff/link_tracker.v SPEF=$(ECO_DIR)/handoff/link_tracker.spef \
+	    SDC=flow/constraints/link_tracker_func.sdc FIX_CELLS=$(ECO_DIR)/layout/fix_cells.txt CORNER=$* \
+	    sta -no_splash -exit scripts/fix_timing.tcl > $@.new 2>&1; status=$$?; \
+	    grep -v '^Warning' $@.new | sed -n '/^Endpoint/,/^$$/p' | head -n 16; mv $@.new $@; exit $$status
+
+# Figures of the ECO against release 1.3, from the sign-off runs and the reports
+eco-figures: fix-timing
+	python3 eco/eco_figures.py --build $(BUILD) --out $(ECO_REPORTS)/eco_figures.json --rst $(ECO_REPORTS)/eco_figures.rst
+
+# Picture of the fix over the release 1.3 layout
+fix-map:
+	@mkdir -p $(ECO_REPORTS)
+	python3 scripts/fix_map.py --start $(BUILD)/layout/final.def --fix $(ECO_DIR)/layout/final.def \
+	    --nets $(ECO_DIR)/layout/fix_nets.txt --cells $(ECO_DIR)/layout/fix_cells.txt \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    --out $(ECO_REPORTS)/fix_map.png

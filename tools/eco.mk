@@ -76,13 +76,15 @@ ECO_SIM_BENCH   = $(ECO_SRC)/tb/cells/ICGx1_ASAP7_75t_L.sv $(ECO_SRC)/tb/ref_mod
 ECO_MAKE_VARS   = CONFIG=$(ECO_CONFIG) RESULTS_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) \
                   REPORT_DIR=$(ECO_DIR)/reports SCAN_DIR=$(ECO_DIR)/scan_shift READBACK_DIR=$(ECO_DIR)/handoff_readback \
                   FORMAL_DIR=$(ECO_DIR)/formal SCAN_PROOF_DIR=$(ECO_DIR)/formal/scan SIM_DIR=$(ECO_DIR)/sim \
-                  FORMAL_RTL=$(ECO_SRC)/rtl SIM_RTL="$(ECO_SIM_RTL)" SIM_BENCH="$(ECO_SIM_BENCH)"
+                  FORMAL_RTL=$(ECO_SRC)/rtl SIM_RTL="$(ECO_SIM_RTL)" SIM_BENCH="$(ECO_SIM_BENCH)" \
+                  FLOORPLAN_USED="--used $(ECO_LAYOUT)/fix_cells.txt"
 ECO_MAKE        = $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/11_eco.odb -o $(ECO_LAYOUT)/6_stitched.odb $(ECO_MAKE_VARS)
 
 .PHONY: eco-handoff eco-checks eco-lef-equal
 
 $(ECO_LAYOUT)/11_eco.odb $(ECO_LAYOUT)/6_stitched.odb $(ECO_LAYOUT)/6_stitched.def: $(ECO_LAYOUT)/final.odb
 	ln -sfn final.odb $(ECO_LAYOUT)/11_eco.odb
+	ln -sfn ../../layout/1_floorplan.def $(ECO_LAYOUT)/1_floorplan.def
 	ln -sfn ../../layout/6_stitched.odb $(ECO_LAYOUT)/6_stitched.odb
 	ln -sfn ../../layout/6_stitched.def $(ECO_LAYOUT)/6_stitched.def
 

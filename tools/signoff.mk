@@ -83,8 +83,9 @@ signoff-summary:
 .PHONY: floorplan-reports
 floorplan-reports: $(REPORT_DIR)/floorplan_placed.rpt $(REPORT_DIR)/floorplan_final.rpt $(REPORT_DIR)/floorplan_selftest.rpt
 
+FLOORPLAN_USED ?=
 FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py \
-    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits signoff/link_tracker.limits.toml
+    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits signoff/link_tracker.limits.toml $(FLOORPLAN_USED)
 
 $(REPORT_DIR)/floorplan_placed.rpt: $(RESULTS_DIR)/7_placed.odb scripts/check_floorplan.py
 	@mkdir -p $(REPORT_DIR)

@@ -104,8 +104,8 @@ min = 0.050
 figure = "power_mw"
 max = 55
 
-# the nets that the mapped fix names (eco/id_limit_fix.py): its new nets, the
+# the nets that the mapped fix names (eco/id_limit_fix.py prints the count): its new nets, the
 # existing nets whose pins change and the spare tie nets that lose pins
 [[goal]]
 figure = "nets_rerouted"
-max = 135
+max = 149

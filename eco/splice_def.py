@@ -30,6 +30,23 @@ def net_entries(path):
     return entries, lines
 
 
+def supply_pins_last(lines):
+    """The DEF lists the supply pins first, but the release 1.3 database made
+    them after the signal pins. A database read from the DEF keeps the file's
+    order, which the abstract's pin order follows, so they move to the end."""
+    start = next(i for i, line in enumerate(lines) if line.startswith("PINS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END PINS"))
+    entries = []
+    for line in lines[start + 1:end]:
+        if line.lstrip().startswith("- "):
+            entries.append([])
+        entries[-1].append(line)
+    supply = [entry for entry in entries if "+ SPECIAL" in entry[0] or "USE POWER" in "".join(entry)
+              or "USE GROUND" in "".join(entry)]
+    signal = [entry for entry in entries if entry not in supply]
+    return lines[:start + 1] + [line for entry in signal + supply for line in entry] + lines[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--edited", required=True)
@@ -60,6 +77,7 @@ def main():
         else:
             out.append(edited_lines[index])
             index += 1
+    out = supply_pins_last(out)
     with open(args.output, "w") as handle:
         handle.writelines(out)
     print(f"splice: {len(fix_nets)} nets taken from the routed DEF")

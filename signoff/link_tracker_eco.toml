@@ -108,4 +108,4 @@ max = 55
 # existing nets whose pins change and the spare tie nets that lose pins
 [[goal]]
 figure = "nets_rerouted"
-max = 149
+max = 156

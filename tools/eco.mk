@@ -99,9 +99,14 @@ eco-lef-equal: eco-handoff
 
 # The own checks of the base flow, on the ECO's database. The floorplan check
 # reads its final layout only, since its placement is release 1.3's.
-ECO_OWN_CHECKS = signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
+ECO_OWN_CHECKS = gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
                  handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof scan-proof-selftest \
                  $(ECO_DIR)/reports/floorplan_final.rpt
 
 eco-checks: eco-handoff
+	$(ECO_MAKE) -k -j $(CHECK_JOBS) signoff-run $(ECO_OWN_CHECKS)
+
+# the same without the sign-off command, while working
+.PHONY: eco-check-reports
+eco-check-reports: eco-handoff
 	$(ECO_MAKE) -k -j $(CHECK_JOBS) $(ECO_OWN_CHECKS)

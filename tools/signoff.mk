@@ -47,8 +47,9 @@ signoff:
 	$(MAKE) -o $(RESULTS_DIR)/11_eco.odb handoff
 	$(MAKE) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-handoff
 	$(MAKE) -k -j $(CHECK_JOBS) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= SIGNOFF_JOBS=6 \
-	    signoff-run floorplan-reports eco-checks eco-lef-equal eco-own-checks store-check; status=$$?; \
-	    $(MAKE) --no-print-directory -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-figures || status=1; \
+	    signoff-run floorplan-reports eco-checks eco-lef-equal eco-own-checks eco-own-checks-selftest store-check; \
+	    status=$$?; \
+	    $(MAKE) --no-print-directory -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-figures fix-map || status=1; \
 	    echo "release 1.3 layout:"; $(MAKE) --no-print-directory signoff-summary | awk 'NR == 1 || /floorplan/'; \
 	    echo "release 1.4 ECO:"; $(ECO_MAKE) signoff-summary; exit $$status
 

@@ -186,14 +186,6 @@ class Spares:
         cell = min(self.free[kind], key=lambda c: (abs(self.design.where(c)[0] - x) + abs(self.design.where(c)[1] - y), c))
         return cell
 
-    def group_middle(self, x, y):
-        groups = collections.defaultdict(list)
-        for cell, (master, cx, cy, _) in self.design.cells.items():
-            if cell.startswith("spare_"):
-                groups[cell.split("_")[1]].append((cx, cy))
-        middles = [(sum(p[0] for p in v) / len(v), sum(p[1] for p in v) / len(v)) for v in groups.values()]
-        return min(middles, key=lambda m: abs(m[0] - x) + abs(m[1] - y))
-
     def nearest_cells(self, kind, x, y, count):
         where = self.design.where
         return sorted(self.free[kind], key=lambda c: (abs(where(c)[0] - x) + abs(where(c)[1] - y), c))[:count]
@@ -232,16 +224,19 @@ class Fix:
         return PREFIX + name
 
     def site(self, gate, known):
-        if "near" in gate:
-            owner = self.by_name[gate["near"]].get("cell")
-            return self.design.where(owner) if owner else None
+        if "between" in gate:
+            # a repeater halfway between its driver and the cluster it feeds
+            owner = self.by_name[gate["between"][0]].get("cell")
+            if owner is None:
+                return None
+            x, y = self.design.where(owner)
+            tx, ty = gate["between"][1]
+            return (x + tx) / 2, (y + ty) / 2
         if gate["anchor"]:
-            # the middle of the spare group nearest to the nets it joins, so
-            # that a cluster of the fix's gates fills one group before the next
-            points = [self.design.where(self.design.driver[net][0]) for net in gate["anchor"]]
-            x = sum(p[0] for p in points) / len(points)
-            y = sum(p[1] for p in points) / len(points)
-            return self.spares.group_middle(x, y)
+            # the anchor, pulled towards the fix's gates that feed this one
+            points = [self.anchor_point(gate["anchor"])]
+            points += [self.design.where(known[net]) for net in gate["pins"].values() if net in known]
+            return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
         points = []
         for net in list(gate["pins"].values()) + [gate["net"]]:
             if net.startswith(PREFIX):
@@ -255,6 +250,10 @@ class Fix:
                 points.append(self.design.where(cell))
         if not points:
             return None
+        return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
+
+    def anchor_point(self, nets):
+        points = [self.design.where(self.design.driver[net][0]) for net in nets]
         return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
 
     def map(self):
@@ -422,13 +421,13 @@ def build(design, query):
         limit_n[bit] = fix.gate(f"limit{bit}", ["DFFHQNx1"], {"D": nxt}, "QN", f"ID_LIMIT bit {bit}, inverted")
 
     # The limit bits cross about 100 um to the hold decision, each through a
-    # spare buffer next to its flop, since a spare flop alone drives that
-    # wire too slowly for the slew limit.
+    # spare buffer halfway, since a spare flop alone drives that wire too
+    # slowly for the slew limit.
     far = {}
     for bit in range(7):
         far[bit] = fix.gate(f"limit{bit}_far", ["BUFx4", "BUFx2"], {"A": limit_n[bit]}, "Y",
                             f"ID_LIMIT bit {bit}, inverted, towards the hold decision", stage=3)
-        fix.gates[-1]["near"] = f"limit{bit}"
+        fix.gates[-1]["between"] = (f"limit{bit}", fix.anchor_point(decision_anchor))
 
     # 4. Hold decision: the lowest free ID against the limit, as the carry out
     # of alloc_id + ~limit + 1 in a carry-lookahead tree of four levels, so
@@ -674,6 +673,7 @@ def main():
     parser.add_argument("--nets", required=True, help="nets that the fix touches, one a line")
     parser.add_argument("--report", required=True, help="reStructuredText table of the mapped fix")
     parser.add_argument("--cells", required=True, help="spare cells that the fix uses, one a line")
+    parser.add_argument("--avoid", help="spare cells to leave aside, one a line (from the routing check)")
     args = parser.parse_args()
 
     design = nq.Design(args.layout, args.platform)
@@ -691,7 +691,18 @@ def main():
           " ".join(f"{b}:{p}/{n}" for b, (p, n) in query.alloc_id.items()))
     print("DATA_CREDITS selects " + " ".join(f"{k}:{v[0]}{v[1]}" if v else f"{k}:none" for k, v in query.select.items()))
 
+    avoid = set()
+    if args.avoid:
+        with open(args.avoid) as handle:
+            avoid = {line.strip() for line in handle if line.strip()}
     fix, spares = build(design, query)
+    for cell in sorted(avoid):
+        kind = design.master(cell).split("_ASAP7")[0]
+        if cell not in spares.free.get(kind, []):
+            fail(f"cannot leave aside {cell}: no such free spare")
+        spares.use(kind, cell)
+    if avoid:
+        print(f"left aside: {' '.join(sorted(avoid))}")
     fix.map()
     fix.resolve_resets()
     edits, touched = edit_list(design, fix)

@@ -32,25 +32,34 @@ ECO_PREREQUISITES ?= eco-start eco-synth
 eco-layout: $(ECO_PREREQUISITES)
 	$(MAKE) --no-print-directory $(ECO_LAYOUT)/final.gds
 
-# The fix, mapped onto the spares of the start layout
-$(ECO_LAYOUT)/edits.tsv $(ECO_LAYOUT)/fix_nets.txt $(ECO_LAYOUT)/fix_cells.txt $(ECO_LAYOUT)/fix_cells.rst &: \
-        $(ECO_START_DEF) \
-        eco/id_limit_fix.py eco/netlist_query.py
+# The fix, mapped onto the spares of the start layout, its pins moved and its
+# nets routed. Where the routing check of the read-back finds two fix nets in
+# a violation, the spare of the second is left aside and the fix is mapped and
+# routed again, at most three times.
+ECO_ROUND = python3 eco/id_limit_fix.py --def $(ECO_START_DEF) --platform $(PLATFORM_DIR) \
+    --edits $(ECO_LAYOUT)/edits.tsv --nets $(ECO_LAYOUT)/fix_nets.txt --cells $(ECO_LAYOUT)/fix_cells.txt \
+    --report $(ECO_LAYOUT)/fix_cells.rst --avoid $(ECO_LAYOUT)/avoid.txt > $(ECO_LAYOUT)/fix.log 2>&1 \
+    || { tail -n 20 $(ECO_LAYOUT)/fix.log; exit 1; }; \
+    $(ECO_ENV) $(ECO_PNR) -log $(ECO_LAYOUT)/apply.log eco/apply.tcl > /dev/null 2>&1 \
+    || { tail -n 20 $(ECO_LAYOUT)/apply.log; exit 1; }; \
+    $(ECO_ENV) $(ECO_PNR) -log $(ECO_LAYOUT)/route.log eco/route.tcl > /dev/null 2>&1 \
+    || { tail -n 30 $(ECO_LAYOUT)/route.log; exit 1; }; \
+    $(ECO_ENV) $(ECO_PNR) -log $(ECO_LAYOUT)/route_check.log eco/route_check.tcl > /dev/null 2>&1 \
+    || { tail -n 20 $(ECO_LAYOUT)/route_check.log; exit 1; }
+
+$(ECO_LAYOUT)/2_routed_fix.def $(ECO_LAYOUT)/1_edited.def $(ECO_LAYOUT)/edits.tsv $(ECO_LAYOUT)/fix_nets.txt \
+        $(ECO_LAYOUT)/fix_cells.txt $(ECO_LAYOUT)/fix_cells.rst &: $(ECO_START_DEF) $(ECO_START_ODB) \
+        eco/id_limit_fix.py eco/netlist_query.py eco/apply.tcl eco/route.tcl eco/route_check.tcl
 	@mkdir -p $(ECO_LAYOUT)
-	python3 eco/id_limit_fix.py --def $(ECO_START_DEF) --platform $(PLATFORM_DIR) --edits $(ECO_LAYOUT)/edits.tsv \
-	    --nets $(ECO_LAYOUT)/fix_nets.txt --cells $(ECO_LAYOUT)/fix_cells.txt --report $(ECO_LAYOUT)/fix_cells.rst \
-	    > $(ECO_LAYOUT)/fix.log 2>&1 \
-	    || { tail -n 20 $(ECO_LAYOUT)/fix.log; rm -f $(ECO_LAYOUT)/edits.tsv; exit 1; }
-	tail -n 3 $(ECO_LAYOUT)/fix.log
-
-$(ECO_LAYOUT)/1_edited.def: $(ECO_LAYOUT)/edits.tsv $(ECO_START_ODB) eco/apply.tcl
-	$(ECO_ENV) $(ECO_PNR) -log $(ECO_LAYOUT)/apply.log eco/apply.tcl > /dev/null 2>&1 \
-	    || { tail -n 20 $(ECO_LAYOUT)/apply.log; exit 1; }
-
-$(ECO_LAYOUT)/2_routed_fix.def: $(ECO_LAYOUT)/1_edited.def eco/route.tcl
-	$(ECO_ENV) $(ECO_PNR) -log $(ECO_LAYOUT)/route.log eco/route.tcl > /dev/null 2>&1 \
-	    || { tail -n 30 $(ECO_LAYOUT)/route.log; exit 1; }
-	grep -E 'held as special|routed:' $(ECO_LAYOUT)/route.log
+	: > $(ECO_LAYOUT)/avoid.txt
+	for round in 1 2 3; do \
+	    $(ECO_ROUND); \
+	    tail -n 2 $(ECO_LAYOUT)/fix.log; grep -E 'held as special|routed:|routing check' $(ECO_LAYOUT)/route.log \
+	        $(ECO_LAYOUT)/route_check.log; \
+	    if [ ! -s $(ECO_LAYOUT)/2_avoid.txt ]; then exit 0; fi; \
+	    cat $(ECO_LAYOUT)/2_avoid.txt >> $(ECO_LAYOUT)/avoid.txt; \
+	done; \
+	echo "the fix's routing still breaks a rule after three mappings"; rm -f $(ECO_LAYOUT)/2_routed_fix.def; exit 1
 
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/2_routed_fix.def eco/splice_def.py eco/finish.tcl
 	python3 eco/splice_def.py --edited $(ECO_LAYOUT)/1_edited.def --routed $(ECO_LAYOUT)/2_routed_fix.def \

@@ -72,6 +72,8 @@ model-run-%: $(MODEL_BUILD)/%.verifier
 #                       the block takes if the ID has been given to a new read
 #   pipeline_compare    the CAM compare misses an entry until it has been sent
 #   pipeline_sweep      the link-reset sweep does not wait for the replay unit
+#   pipeline_beat       the link-reset sweep passes over an ID whose last completion's
+#                       data beat waits at the port, though a new request holds it
 
 MUTANT_messages_grant := s/^  if data_credits > held_slots then/  held_slots := 0;\n&/
 MUTANT_messages_round := s/ & message.round = round then/ then/
@@ -85,6 +87,7 @@ MUTANT_credits_blind := s/ & to_block.count = 0 & remote_count = 0)$$/ \& room(t
 MUTANT_credits_reuse := s/^  return held\[id\].busy & (\(.*\));$$/  return !held[id].busy | \1;/
 MUTANT_pipeline_compare := s/^        if now_cam\[i\].valid$$/& \& now_entries[i].phase != PHASE_TX/
 MUTANT_pipeline_sweep := s/^    if now_link = LINK_SWEEP & .*then$$/    if now_link = LINK_SWEEP then/
+MUTANT_pipeline_beat := s/ & now_port.beat = BEAT_HEADER) then$$/) then/
 
 EXPECT_messages_grant := grant is not DATA_CREDITS less the slots in use
 EXPECT_messages_round := link message while the link is up\|old-link message after LRST_ACK
@@ -98,11 +101,12 @@ EXPECT_credits_blind := credit returned for DATA sent without a credit
 EXPECT_credits_reuse := DATA of an earlier request
 EXPECT_pipeline_compare := two requests to one line at the remote
 EXPECT_pipeline_sweep := two writes to one entry
+EXPECT_pipeline_beat := deadlock
 
 MUTANTS := messages_grant messages_round \
   credits_release11 credits_uncredited credits_unspent credits_double credits_carry \
   credits_rewrite credits_blind credits_reuse \
-  pipeline_compare pipeline_sweep
+  pipeline_compare pipeline_sweep pipeline_beat
 
 model-mutants: $(addprefix model-mutant-,$(MUTANTS))
 

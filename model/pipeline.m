@@ -236,6 +236,7 @@ ruleset action0: action_t; action1: action_t do
   rule "remote fills the flit"
     !flit_chosen
     & (link = LINK_UP | action0 = ACT_NONE & action1 = ACT_NONE)
+    & !(quiet & action0 = ACT_NONE & action1 = ACT_NONE)
     & !(sends_data(action0) & sends_data(action1))
     & !(sends_retry(action0) & sends_retry(action1))
     & allowed(0, action0, stream_free(action0, action1))
@@ -307,9 +308,11 @@ end;
 
 -- core clock
 
+-- Once the environment is quiet, a cycle whose flit is empty runs without the remote's
+-- rule, so a pipeline that has stopped steps back to itself.
 ruleset offered: boolean; line: line_t; cpl_ready: boolean do
   rule "clock"
-    flit_chosen & (offered | line = 0) & (!quiet | !offered & cpl_ready)
+    (flit_chosen | quiet) & (offered | line = 0) & (!quiet | !offered & cpl_ready)
   ==>
   var now_intake_count: intake_count_t;
   var now_intake: array [intake_index_t] of line_t;
@@ -348,7 +351,12 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
     now_retry_read := retry_read;
     now_retry_write := retry_write;
     now_link := link;
-    build_flit(flit);
+    if flit_chosen then
+      build_flit(flit);
+    else
+      undefine flit;
+      flit.count := 0;
+    end;
     flit_chosen := false;
     undefine flit_actions;
     for i: id_t do
@@ -637,13 +645,18 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
     end;
 
     -- Link reset. The table is swept one ID a cycle, and every entry except the one
-    -- offered at the port ends with status 3. The sweep waits for the replay unit to
-    -- drain, since a replay write landing on a swept entry would send it again.
+    -- whose header is offered at the port ends with status 3. A data beat at the port
+    -- belongs to an ID already freed, which a new request may hold. The sweep waits for
+    -- the replay unit to drain, since a replay write landing on a swept entry would send
+    -- it again.
     if now_link = LINK_SWEEP & !now_retry_read.valid & !now_retry_write.valid then
       id := sweep_id;
-      if now_entries[id].phase != PHASE_FREE & !(now_port.valid & now_port.id = id) then
+      if now_entries[id].phase != PHASE_FREE
+         & !(now_port.valid & now_port.id = id & now_port.beat = BEAT_HEADER) then
         cover "sweep frees a slot whose payload was cut" now_entries[id].slot_valid & !now_entries[id].data;
         cover "sweep ends a picked entry" now_entries[id].phase = PHASE_QUEUED;
+        cover "sweep ends an ID whose last completion still sends data"
+          now_port.valid & now_port.id = id;
         assert !touched[id] "two writes to one entry";
         touched[id] := true;
         if now_entries[id].phase != PHASE_QUEUED then
@@ -781,7 +794,7 @@ cover "retry limit reached" exists i: id_t do entries[i].phase = PHASE_READY & e
 
 -- Deadlock. The fabric stops sending and always takes completions, the remote keeps
 -- answering, and the link stays up. The verifier then flags any state whose only moves
--- lead back to itself.
+-- lead back to itself, which is a stopped pipeline with nothing left at the remote.
 
 rule "environment goes quiet"
   !flit_chosen & !quiet

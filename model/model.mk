@@ -99,7 +99,7 @@ EXPECT_credits_carry := grant is not DATA_CREDITS less the slots in use
 EXPECT_credits_rewrite := grant is not DATA_CREDITS less the slots in use
 EXPECT_credits_blind := credit returned for DATA sent without a credit
 EXPECT_credits_reuse := DATA of an earlier request
-EXPECT_pipeline_compare := two requests to one line at the remote
+EXPECT_pipeline_compare := two requests to one line at the remote\|request overtakes an older request of an ordered channel
 EXPECT_pipeline_sweep := two writes to one entry
 EXPECT_pipeline_beat := deadlock
 

@@ -6,7 +6,7 @@ const
   CHANNEL_COUNT: 2;
   SLOT_COUNT: 2;
   RETRY_LIMIT: 1;
-  INTAKE_DEPTH: 2;
+  INTAKE_DEPTH: 1;
   FLIT_MESSAGES: 4;
   LINK_RESETS: 1;
   -- ORDER: channel 0 waits for older channel 1 requests
@@ -117,6 +117,7 @@ var
   -- intake and transaction table
   intake_count: intake_count_t;
   intake: array [intake_index_t] of line_t;
+  intake_header: boolean;
   cam: array [id_t] of cam_t;
   entries: array [id_t] of entry_t;
 
@@ -316,6 +317,7 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
   ==>
   var now_intake_count: intake_count_t;
   var now_intake: array [intake_index_t] of line_t;
+  var now_intake_header: boolean;
   var now_cam: array [id_t] of cam_t;
   var now_entries: array [id_t] of entry_t;
   var now_staging: array [slot_t] of staging_t;
@@ -556,8 +558,11 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
       end;
     end;
 
-    -- intake: the CAM compare sees an entry written at the last edge and nothing newer
-    if now_link = LINK_UP & now_intake_count > 0 then
+    -- Intake. The cycle after an allocation writes the header store, so two allocations
+    -- are at least two cycles apart.
+    now_intake_header := intake_header;
+    intake_header := false;
+    if now_link = LINK_UP & now_intake_count > 0 & !now_intake_header then
       request := now_intake[0];
       hit := false;
       for i: id_t do
@@ -581,11 +586,14 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
         endexists;
       cover "line held behind an ordered channel"
         hit & forall i: id_t do !(now_cam[i].valid & now_cam[i].hash = hash(request)) endforall;
+      cover "CAM hit on an entry not yet sent"
+        hit & exists i: id_t do
+          now_cam[i].valid & now_entries[i].phase = PHASE_TX & now_cam[i].hash = hash(request)
+        endexists;
       if !hit & found then
-        cover "next request compares against this allocation"
-          now_intake_count = 2 & hash(now_intake[1]) = hash(request);
         cover "ID taken while its last completion still sends data"
           now_port.valid & now_port.beat = BEAT_DATA & now_port.id = id;
+        intake_header := true;
         cam[id].valid := true;
         cam[id].hash := hash(request);
         cam[id].channel := line_channel(request);
@@ -611,8 +619,10 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
       end;
     end;
 
-    -- fab_req_ready is low while the link is down or the intake is full
-    if offered & now_link = LINK_UP & now_intake_count < INTAKE_DEPTH then
+    -- The intake takes a request while the link is up and it has room after this cycle's
+    -- allocation. A request taken with the head's allocation is the next head, so one
+    -- place gives every compare that a longer queue would.
+    if offered & now_link = LINK_UP & intake_count < INTAKE_DEPTH then
       intake[intake_count] := line;
       intake_count := intake_count + 1;
     end;
@@ -728,6 +738,7 @@ startstate
 begin
   intake_count := 0;
   undefine intake;
+  intake_header := false;
   for i: id_t do
     undefine cam[i];
     cam[i].valid := false;

@@ -74,6 +74,13 @@ model-run-%: $(MODEL_BUILD)/%.verifier
 #   pipeline_sweep      the link-reset sweep does not wait for the replay unit
 #   pipeline_beat       the link-reset sweep passes over an ID whose last completion's
 #                       data beat waits at the port, though a new request holds it
+#   pipeline_full       the ID limit's hold leaves out the cycles with no free ID
+#   pipeline_gap        the intake allocates in consecutive cycles
+#   pipeline_below      the ID limit's hold compares the lowest free ID with the limit
+#                       less one
+#   pipeline_replay     a replay of an ID at or above the limit waits while it holds
+#   pipeline_unheld     the intake ignores the hold, and the allocation's own check is
+#                       taken out, so that the drained-limit invariant must catch it
 
 MUTANT_messages_grant := s/^  if data_credits > held_slots then/  held_slots := 0;\n&/
 MUTANT_messages_round := s/ & message.round = round then/ then/
@@ -88,6 +95,11 @@ MUTANT_credits_reuse := s/^  return held\[id\].busy & (\(.*\));$$/  return !held
 MUTANT_pipeline_compare := s/^        if now_cam\[i\].valid$$/& \& now_entries[i].phase != PHASE_TX/
 MUTANT_pipeline_sweep := s/^    if now_link = LINK_SWEEP & .*then$$/    if now_link = LINK_SWEEP then/
 MUTANT_pipeline_beat := s/ & now_port.beat = BEAT_HEADER) then$$/) then/
+MUTANT_pipeline_full := s/(!free_found | free_id >= id_limit)/(free_found \& free_id >= id_limit)/
+MUTANT_pipeline_gap := s/ & !now_intake_header then$$/ then/
+MUTANT_pipeline_below := s/(!free_found | free_id >= id_limit)/(!free_found | free_id + 1 >= id_limit)/
+MUTANT_pipeline_replay := s/^        if !found & now_entries\[i\].phase = PHASE_TX$$/& \& !(now_limit_hold \& now_entries[i].retries > 0 \& i >= id_limit)/
+MUTANT_pipeline_unheld := s/^      if !hit & found & !now_limit_hold then$$/      if !hit \& found then/; /"ID at or above the limit allocated";$$/d
 
 EXPECT_messages_grant := grant is not DATA_CREDITS less the slots in use
 EXPECT_messages_round := link message while the link is up\|old-link message after LRST_ACK
@@ -102,11 +114,17 @@ EXPECT_credits_reuse := DATA of an earlier request
 EXPECT_pipeline_compare := two requests to one line at the remote\|request overtakes an older request of an ordered channel
 EXPECT_pipeline_sweep := two writes to one entry
 EXPECT_pipeline_beat := deadlock
+EXPECT_pipeline_full := ID at or above the limit allocated
+EXPECT_pipeline_gap := ID at or above the limit allocated
+EXPECT_pipeline_below := deadlock
+EXPECT_pipeline_replay := replay held back
+EXPECT_pipeline_unheld := at most ID_LIMIT IDs in flight once those above it have drained
 
 MUTANTS := messages_grant messages_round \
   credits_release11 credits_uncredited credits_unspent credits_double credits_carry \
   credits_rewrite credits_blind credits_reuse \
-  pipeline_compare pipeline_sweep pipeline_beat
+  pipeline_compare pipeline_sweep pipeline_beat pipeline_full pipeline_gap pipeline_below \
+  pipeline_replay pipeline_unheld
 
 model-mutants: $(addprefix model-mutant-,$(MUTANTS))
 

@@ -9,6 +9,8 @@ const
   INTAKE_DEPTH: 1;
   FLIT_MESSAGES: 4;
   LINK_RESETS: 1;
+  -- ID_LIMIT values 0 and 1 (2 would stand for ENTRIES and above)
+  LIMIT_MAX: 1;
   -- ORDER: channel 0 waits for older channel 1 requests
   ORDER: 2;
 
@@ -23,6 +25,7 @@ type
   retry_count_t: 0..RETRY_LIMIT;
   intake_index_t: 0..INTAKE_DEPTH-1;
   intake_count_t: 0..INTAKE_DEPTH;
+  limit_t: 0..LIMIT_MAX;
   flit_index_t: 0..FLIT_MESSAGES-1;
   flit_count_t: 0..FLIT_MESSAGES;
 
@@ -121,6 +124,10 @@ var
   cam: array [id_t] of cam_t;
   entries: array [id_t] of entry_t;
 
+  -- ID limit and its hold, decided a cycle ahead
+  id_limit: limit_t;
+  limit_hold: boolean;
+
   -- match unit and completion port
   staging: array [slot_t] of staging_t;
   slot_write: slot_write_t;
@@ -145,6 +152,8 @@ var
 
   -- checks only
   older: array [id_t] of array [id_t] of boolean;
+  hold_limit: limit_t;
+  limit_drained: boolean;
   resets_left: 0..LINK_RESETS;
   quiet: boolean;
 
@@ -318,6 +327,10 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
   var now_intake_count: intake_count_t;
   var now_intake: array [intake_index_t] of line_t;
   var now_intake_header: boolean;
+  var now_limit_hold: boolean;
+  var now_hold_limit: limit_t;
+  var free_found: boolean;
+  var free_id: id_t;
   var now_cam: array [id_t] of cam_t;
   var now_entries: array [id_t] of entry_t;
   var now_staging: array [slot_t] of staging_t;
@@ -353,6 +366,8 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
     now_retry_read := retry_read;
     now_retry_write := retry_write;
     now_link := link;
+    now_limit_hold := limit_hold;
+    now_hold_limit := hold_limit;
     if flit_chosen then
       build_flit(flit);
     else
@@ -558,6 +573,22 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
       end;
     end;
 
+    -- ID limit, decided on this cycle's free IDs for the next cycle
+    free_found := false;
+    for i: id_t do
+      if !free_found & !now_cam[i].valid then
+        free_found := true;
+        free_id := i;
+      end;
+    end;
+    limit_hold := id_limit != 0 & (!free_found | free_id >= id_limit);
+    hold_limit := id_limit;
+
+    -- Limit drained: unchanged for two cycles and no ID at or above it in flight. From
+    -- then on every allocation was decided on this limit.
+    limit_drained := id_limit != 0 & now_hold_limit = id_limit
+      & (limit_drained | forall i: id_t do i >= id_limit -> !now_cam[i].valid endforall);
+
     -- Intake. The cycle after an allocation writes the header store, so two allocations
     -- are at least two cycles apart.
     now_intake_header := intake_header;
@@ -590,7 +621,13 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
         hit & exists i: id_t do
           now_cam[i].valid & now_entries[i].phase = PHASE_TX & now_cam[i].hash = hash(request)
         endexists;
-      if !hit & found then
+      cover "request held by the ID limit" !hit & found & now_limit_hold;
+      cover "ID below the limit freed for a held request"
+        !hit & now_limit_hold & !limit_hold & now_hold_limit = id_limit;
+      if !hit & found & !now_limit_hold then
+        assert now_hold_limit = 0 | id < now_hold_limit "ID at or above the limit allocated";
+        cover "ID at or above a new limit taken in the write's first cycle"
+          id_limit != 0 & id >= id_limit;
         cover "ID taken while its last completion still sends data"
           now_port.valid & now_port.beat = BEAT_DATA & now_port.id = id;
         intake_header := true;
@@ -637,7 +674,15 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
           id := i;
         end;
       end;
+      for i: id_t do
+        assert !(now_entries[i].phase = PHASE_TX & now_entries[i].retries > 0
+                 & forall j: id_t do !(now_entries[j].phase = PHASE_TX & older[j][i]) endforall)
+          | found & id = i
+          "replay held back";
+      end;
       if found then
+        cover "replay of an ID at or above the limit sent while the limit holds"
+          now_entries[id].retries > 0 & now_limit_hold & id_limit != 0 & id >= id_limit;
         assert !touched[id] "two writes to one entry";
         touched[id] := true;
         entries[id].phase := PHASE_OUT;
@@ -696,6 +741,20 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
   end;
 end;
 
+-- ID_LIMIT written by a CONFIG slot, held from the next cycle
+
+ruleset value: limit_t do
+  rule "remote writes ID_LIMIT"
+    !flit_chosen & !quiet & value != id_limit
+  ==>
+  begin
+    cover "limit written while an ID at or above it is in flight"
+      value != 0 & exists i: id_t do cam[i].valid & i >= value endexists;
+    id_limit := value;
+    limit_drained := false;
+  end;
+end;
+
 -- link reset and link up
 
 rule "link goes down"
@@ -705,6 +764,7 @@ begin
   resets_left := resets_left - 1;
   cover "link down with a RETRY in the replay unit" retry_read.valid | retry_write.valid;
   cover "link down with a completion at the port" port.valid;
+  cover "link down with the ID limit set and IDs in flight" id_limit != 0 & !table_empty();
   link := LINK_SWEEP;
   sweep_id := 0;
   for i: id_t do
@@ -776,6 +836,11 @@ begin
   flit_chosen := false;
   undefine flit_actions;
 
+  id_limit := 0;
+  limit_hold := false;
+  hold_limit := 0;
+  limit_drained := false;
+
   resets_left := LINK_RESETS;
   quiet := false;
 end;
@@ -799,13 +864,17 @@ invariant "CAM and table agree"
     cam[i].valid = (entries[i].phase != PHASE_FREE)
   endforall;
 
+invariant "at most ID_LIMIT IDs in flight once those above it have drained"
+  limit_drained -> forall i: id_t do cam[i].valid -> i < id_limit endforall;
+
 cover "both IDs at the remote" forall i: id_t do held[i].busy endforall;
 cover "every staging slot in use" forall s: slot_t do staging[s].owner != OWNER_NONE endforall;
 cover "retry limit reached" exists i: id_t do entries[i].phase = PHASE_READY & entries[i].status = STATUS_LIMIT endexists;
 
 -- Deadlock. The fabric stops sending and always takes completions, the remote keeps
--- answering, and the link stays up. The verifier then flags any state whose only moves
--- lead back to itself, which is a stopped pipeline with nothing left at the remote.
+-- answering and writes no ID_LIMIT, and the link stays up. The verifier then flags
+-- any state whose only moves lead back to itself, which is a stopped pipeline with
+-- nothing left at the remote.
 
 rule "environment goes quiet"
   !flit_chosen & !quiet

@@ -465,6 +465,13 @@ by a metal-only change built from spare cells (see Spare cells), which is why
 it sits outside the allocation path and shares the DATA_CREDITS value
 register.
 
+The protocol models check the limit in the pipeline model, with two IDs and
+ID_LIMIT at 0 or 1, written at any time (*Protocol models*, section Pipeline
+model). The messages model has no limit. With the limit a request either waits
+or takes the lowest free ID, which is the ID that the messages model gives it
+at that moment, so every run with the limit is a run without it in which the
+fabric offers the request later.
+
 A stall costs read rate only on a hash hit. With 128 random lines outstanding
 and a 15-bit hash, a request hits with a chance of 128 / 32,768, one in 256,
 and then waits out the older entry's remaining life. The full read rate is

@@ -56,3 +56,10 @@ fix-map:
 	    --nets $(ECO_DIR)/layout/fix_nets.txt --cells $(ECO_DIR)/layout/fix_cells.txt \
 	    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 	    --out $(ECO_REPORTS)/fix_map.png
+
+# The document of the spare groups, from the ECO's final DEF, with the spares
+# that the fix uses marked
+.PHONY: spare-table-eco
+spare-table-eco:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/spare_table.py --def $(ECO_DIR)/layout/final.def \
+	    --used $(ECO_DIR)/layout/fix_cells.txt --output doc/spare_groups.rst

@@ -846,16 +846,15 @@ and +713.0 ps from it to DATA_CREDITS.
        610 ps. Release 1.4 cannot sign off (the sign-off slack check and the
        50 ps goal).
      - high
-     - Not fixed here. Moving gates closer leaves about 400 ps for eight
-       gates, so the decision must change. One way is to register the lowest
-       free ID in spare flops by the table (c10, c12 and c15 hold eleven free)
-       and decide one cycle later, holding also in the two cycles after each
-       allocation. An ID would then be reused three cycles after its header,
-       and the interface and the rate formula would change with it. Failing
-       that, the change is an all-layer ECO, as the plan states for fixes
-       beyond about one group's mix.
-     - the sign-off slack check at SS (setup of spare_c12_DFFHQNx1_2) and
-       the setup goal of the ECO configuration
+     - Fixed in the mapping. The compare is now a carry-lookahead tree of
+       four gate levels (AO332 and OA332 spares as two-bit generate and
+       propagate terms and as majority gates), pulled into c10 and c15 next to
+       the free-ID select. The decision flop spare_c10_DFFHQNx1_3 has +109.9 ps
+       at SS in run 26c, and the design's worst setup stays on the release 1.3
+       path. The specification's Ordering section now gives the index's late
+       arrival.
+     - the sign-off slack check at SS and the setup goal of the ECO
+       configuration (run 26, runs/26-first-metal-fix.rst)
    * - R30
      - The ID_LIMIT bits cross from the register by the decoder to the
        decision by the table on DFFHQNx1 outputs. Bit 6 runs 169.8 um from c02
@@ -863,13 +862,11 @@ and +713.0 ps from it to DATA_CREDITS.
        spare_c12_AO32x1_1/A3 with 429.8 ps, against 320 ps. Four pins are
        over in each mode, and the sign-off electrical check fails.
      - high
-     - The register should stand by the decision. Its flops and selects can
-       come from c10, c12 and c15, and then the long wires carry the shared
-       value register's outputs and id_limit_write, which are loaded a cycle
-       before they are used (+469 ps at the write flop). This has to be
-       mapped together with R29, since those groups' selects and NOR2 are
-       also what the compare uses.
-     - the sign-off electrical check (max slew, both modes)
+     - Fixed with a spare buffer halfway along each limit bit's run (groups
+       c05, c07, c09 and c13), placed by the mapping between the bit's flop and
+       the decision's group. The register stays by the decoder, whose groups
+       hold its selects. No pin is over the slew limit in run 26c.
+     - the sign-off electrical check (max slew, both modes), run 26
    * - R31
      - The rate formula holds only for an ID life counted from allocation.
        The bench's read phase answers at a set time after acceptance. With

@@ -160,5 +160,5 @@ floorplan-used-selftest:
 eco-own-checks: base-def-check eco-def-compare eco-gds-compare eco-spare-table
 
 eco-own-checks-selftest: base-def-check-selftest eco-def-compare-selftest eco-gds-compare-selftest eco-spare-table-selftest \
-        floorplan-used-selftest
+        floorplan-used-selftest fix-check-selftest
 	@echo "metal-only fix checks self-test: each check failed on every bad input with its own message"

@@ -63,3 +63,15 @@ fix-map:
 spare-table-eco:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/spare_table.py --def $(ECO_DIR)/layout/final.def \
 	    --used $(ECO_DIR)/layout/fix_cells.txt --output doc/spare_groups.rst
+
+# The mapping's own check on a bad input: an AO32 that stands in for an AND3
+# with its B term wired must fail the simulation of the patched netlist.
+.PHONY: fix-check-selftest
+fix-check-selftest:
+	@mkdir -p $(ECO_DIR)/selftest
+	! python3 eco/id_limit_fix.py --def $(ECO_START_DEF) --platform $(PLATFORM_DIR) --edits $(ECO_DIR)/selftest/edits.tsv \
+	    --nets $(ECO_DIR)/selftest/fix_nets.txt --cells $(ECO_DIR)/selftest/fix_cells.txt \
+	    --report $(ECO_DIR)/selftest/fix_cells.rst --avoid $(ECO_DIR)/layout/avoid.txt --plant limit_off_b_term \
+	    > $(ECO_DIR)/selftest/fix.log 2>&1
+	grep -H '^MISS .*next state differs' $(ECO_DIR)/selftest/fix.log
+	echo "FIX CHECK SELFTEST PASS: the planted AND3 fault was found"

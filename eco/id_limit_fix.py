@@ -209,6 +209,9 @@ class Fix:
         self.moves = []       # (cell, pin, old net, new net, reason)
         self.placed = {}      # gate name -> spare cell
 
+    def fix_nets(self):
+        return {gate["net"] for gate in self.gates}
+
     def net_place(self, net):
         design = self.design
         cells = []
@@ -218,10 +221,11 @@ class Fix:
         points = [design.where(c) for c in cells if c in design.cells]
         return points
 
-    def gate(self, name, kinds, pins, output, function, anchor=None, stage=9):
+    def gate(self, name, kinds, pins, output, function, anchor=None, stage=9, net=None):
+        net = net or PREFIX + name
         self.gates.append({"name": name, "kinds": kinds, "pins": pins, "output": output,
-                           "net": PREFIX + name, "function": function, "anchor": anchor, "stage": stage})
-        return PREFIX + name
+                           "net": net, "function": function, "anchor": anchor, "stage": stage})
+        return net
 
     def site(self, gate, known):
         if "between" in gate:
@@ -239,7 +243,7 @@ class Fix:
             return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
         points = []
         for net in list(gate["pins"].values()) + [gate["net"]]:
-            if net.startswith(PREFIX):
+            if net in self.fix_nets():
                 owner = known.get(net)
                 if owner:
                     points.append(self.design.where(owner))
@@ -482,7 +486,10 @@ def build(design, query):
                     "limit bits 5:3 clear", anchor=decision_anchor, stage=1)
     off = fix.gate("limit_off", ["AND3x1", "AO32x1"], {"A": low, "B": high, "C": n[6]}, "Y",
                    "ID_LIMIT is 0", anchor=decision_anchor, stage=1)
-    fix.gates[-1]["variants"] = {"AO32x1": {"A1": low, "A2": high, "A3": n[6], "B1": low, "B2": high}}
+    # an AO32 as an AND3: its B term stays on the tie
+    fix.gates[-1]["variants"] = {"AO32x1": {"A1": low, "A2": high, "A3": n[6]}}
+    if "limit_off_b_term" in query.planted:
+        fix.gates[-1]["variants"]["AO32x1"].update({"B1": low, "B2": high})
     on = fix.gate("limit_on", ["INVx1", "INVx2"], {"A": off}, "Y", "ID_LIMIT is not 0",
                   anchor=decision_anchor, stage=1)
     full = fix.gate("ids_full", ["INVx1", "INVx2"], {"A": q.free_found}, "Y", "no ID is free",
@@ -530,7 +537,7 @@ def edit_list(design, fix):
     for gate in fix.gates:
         cell = gate["cell"]
         for pin, net in sorted(gate["pins"].items()):
-            if net.startswith(PREFIX) and net not in {g["net"] for g in fix.gates}:
+            if net.startswith(PREFIX) and net not in fix.fix_nets():
                 fail(f"{gate['name']}: pin {pin} names the unknown net {net}")
             edits.append(("connect", cell, pin, net))
             touched.add(net)
@@ -572,9 +579,28 @@ def apply_edits(design, edits):
 def check(design, query, fix, edits):
     """The patched netlist's new and changed registers against their wanted next states."""
     patched = apply_edits(design, edits)
-    simulation = nq.Simulation(patched, state=query.base.state)
-    state = simulation.flop_value
     gates = {g["name"]: g for g in fix.gates}
+    # The hold decision matters where the lowest free ID lies near the
+    # limit, so half of the vectors are drawn so: IDs below a random first
+    # free one in use, and the limit within two of it.
+    biased = dict(query.base.state)
+    generator = nq.random.Random(17)
+    first = [ENTRIES if generator.random() < 0.2 else generator.randrange(ENTRIES) for _ in range(nq.VECTORS)]
+    near = [0 if generator.random() < 0.1 else max(0, min(127, first[v] + generator.randint(-2, 2)))
+            for v in range(nq.VECTORS)]
+    pick = generator.getrandbits(nq.VECTORS)
+    for entry in range(ENTRIES):
+        flop = design.flop(f"{TABLE}g_entry[{entry}].valid_q")
+        value = 0
+        for vector, free in enumerate(first):
+            value |= (1 if entry < free else 0 if entry == free else generator.getrandbits(1)) << vector
+        biased[flop] = (value & pick) | (query.base.flop_value(flop) & ~pick & MASK)
+    for bit in range(7):
+        flop = gates[f"limit{bit}"]["cell"]
+        value = sum(((near[v] >> bit) & 1) << v for v in range(nq.VECTORS))
+        biased[flop] = (value & pick) | (nq.random.Random(bit).getrandbits(nq.VECTORS) & ~pick & MASK)
+    simulation = nq.Simulation(patched, state=biased)
+    state = simulation.flop_value
     nrst = state(design.flop("u_core_reset_sync.stage2_q"))
 
     def field_in(slot, registers):
@@ -644,7 +670,7 @@ def write_outputs(args, design, fix, edits, touched):
     for gate in fix.gates:
         points = []
         for net in gate["pins"].values():
-            if not net.startswith(PREFIX):
+            if net not in fix.fix_nets():
                 points += fix.net_place(net)
         x, y = design.where(gate["cell"])
         joined[gate["name"]] = min((abs(px - x) + abs(py - y) for px, py in points), default=None)
@@ -674,10 +700,13 @@ def main():
     parser.add_argument("--report", required=True, help="reStructuredText table of the mapped fix")
     parser.add_argument("--cells", required=True, help="spare cells that the fix uses, one a line")
     parser.add_argument("--avoid", help="spare cells to leave aside, one a line (from the routing check)")
+    parser.add_argument("--plant", action="append", default=[],
+                        help="for the self-test: limit_off_b_term wires an AO32 used as an AND3 with its B term on")
     args = parser.parse_args()
 
     design = nq.Design(args.layout, args.platform)
     query = Query(design)
+    query.planted = set(args.plant)
     query.allocation()
     query.credits_cone = cones(design, register_inputs(design, ["credits_write"] +
                                                         [f"credits_value[{b}]" for b in range(7)]))

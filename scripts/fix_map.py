@@ -54,7 +54,7 @@ def main():
 
     nets = {line.strip() for line in open(args.nets) if line.strip()}
     used = {line.strip() for line in open(args.cells) if line.strip()}
-    (die_x, die_y), start, _ = read_layout(args.start, set())
+    (die_x, die_y), start, old_wires = read_layout(args.start, nets)
     _, cells, wires = read_layout(args.fix, nets)
     if set(start) != set(cells):
         sys.exit("the fix DEF has other cells than the start DEF")
@@ -93,8 +93,9 @@ def main():
     draw += ["fill none", "stroke black", "stroke-width 1"] + [f"rectangle {item}" for item in macros]
     new_count = 0
     for name, segments in sorted(wires.items()):
-        colour = "#1f4fd0" if name.startswith("eco_") else "#e07000"
-        new_count += name.startswith("eco_")
+        new = name not in old_wires
+        colour = "#1f4fd0" if new else "#e07000"
+        new_count += new
         draw += [f"stroke {colour}", "stroke-width 1.2"] + [line(*segment) for segment in segments]
     draw += ["stroke none", "fill red"] + [f"rectangle {item}" for item in red]
     print(f"used spares {len(red)}, new nets {new_count}, rerouted existing nets {len(wires) - new_count}")

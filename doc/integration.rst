@@ -377,11 +377,41 @@ builds it from a spare AND gate in front of D, and a spare flop that a fix
 uses is not scanned. No SE or SI pin, chain or lockup latch changes.
 
 A metal-only fix must keep every cell where it stands and may change only the
-signal wiring: the routing layers M2 to M7 and the vias V1 to V6. M1 holds the
-cells' pins and the supply rails, and M8 and M9 the supply grid, and neither
-changes. For each spare pin that the fix uses, the tie net's wire to that pin
+signal wiring: the routing layers M2 to M7 and the vias V1 to V6, and on M1
+only the rectangles under the VIA12s of the pins that it reaches or frees. M8
+and M9 hold the supply grid and do not change. For each spare pin that the fix uses, the tie net's wire to that pin
 is removed and the new net is routed to it. A tie cell whose last load is
 taken keeps driving an open net.
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 adds one configuration register, ID_LIMIT (register 3), which caps
+the transaction IDs in flight (*Interface of link_tracker*, sections
+Configuration registers and Ordering). Software that writes DATA_CREDITS and
+ID_LIMIT must use separate flits: they share one value register, and a flit
+that writes both leaves DATA_CREDITS as it was. At reset, and with ID_LIMIT at
+0, the block behaves as release 1.3.
+
+The change is made in metal alone on the release 1.3 layout. Every cell keeps
+its master, name and place, and the base layers, M8, M9, the clock tree, the
+pins and the outline are unchanged. So the LEF is release 1.3's byte for byte,
+and the PIPE pin order, the bump positions and the supply pins stand. The
+netlist, SPEF, Liberty at SS and FF and the two SDCs are issued again, since
+54 spares now carry logic. The fix's cells keep their spare names
+(``spare_<group>_<type>_<index>``). Equivalence matches them to the RTL's new
+registers by function, so no cell was renamed.
+
+The spares used are listed with their function in the ECO's reports
+(``fix_cells.rst``), and the document *Spare cell groups* marks them per
+group. 1,202 spares are left for a later fix. The groups nearest the flit
+decoder (c02, c03, c06 and c07) and the free-ID select (c10, c12 and c15) have
+given up most of their complex gates and flops, so a second fix there should
+first check what those groups still hold.
+
+M1 changes only where a wire reaches a spare pin or leaves a tie: the VIA12 of
+each pin access has its M1 rectangle on M1. The routing layers M2 to M7 and the
+vias up to V6 change along the fix's nets.
 
 Release 1.3
 -----------

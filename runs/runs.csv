@@ -28,3 +28,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 24-first-spare-layout,5f286ac,signoff,30.3,0,8.1,,0,
 25-closing-run,be69540,signoff,93.2,0,2.0,,0,
 26-first-metal-fix,4bec562,eco-layout,93.6,0,2.0,,,
+27-fix-equivalence,4bec562,signoff-eco,93.6,0,2.0,,3,

@@ -109,3 +109,20 @@ max = 55
 [[goal]]
 figure = "nets_rerouted"
 max = 156
+
+# Planted faults in the ID_LIMIT logic, which the sign-off mutants seldom hit:
+# each patches the RTL patch, and make eco-sources builds the copies again
+[[fault]]
+patch = "eco/faults/limit_never_holds.patch"
+build = "make eco-sources"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "eco/faults/limit_decode_removed.patch"
+build = "make eco-sources"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "eco/faults/limit_reset_removed.patch"
+build = "make eco-sources"
+fails = "bench:run/test=config"

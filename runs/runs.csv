@@ -29,3 +29,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 25-closing-run,be69540,signoff,93.2,0,2.0,,0,
 26-first-metal-fix,4bec562,eco-layout,93.6,0,2.0,,,
 27-fix-equivalence,4bec562,signoff-eco,93.6,0,2.0,,3,
+28-closing-run,6b1a326,signoff,93.4,0,3.1,,0,

@@ -21,3 +21,25 @@ link_tracker,setup_slack_ns,0.093156
 link_tracker,synth_cells,48552
 link_tracker,timed_endpoints,65938
 link_tracker,wire_length_um,574819
+link_tracker_eco,bench_completion_interval_cycles,3.94
+link_tracker_eco,bench_completion_latency_cycles,12.87
+link_tracker_eco,bench_completion_wait_cycles,16.02
+link_tracker_eco,bench_cycles,11176
+link_tracker_eco,bench_random_completion_interval_cycles,5.52
+link_tracker_eco,bench_request_interval_cycles,3.78
+link_tracker_eco,bench_round_trip_ns,622.1
+link_tracker_eco,bench_transmit_latency_ns,14
+link_tracker_eco,bench_transmit_latency_worst_ns,16.8
+link_tracker_eco,cell_area_um2,9884.22
+link_tracker_eco,core_area_um2,23677.9
+link_tracker_eco,die_area_um2,24361.4
+link_tracker_eco,excepted_endpoints,32340
+link_tracker_eco,exceptions,24
+link_tracker_eco,hold_slack_ns,0.003122
+link_tracker_eco,max_delays_ns,1.85
+link_tracker_eco,period_ns,1.25
+link_tracker_eco,power_mw,37.71
+link_tracker_eco,setup_slack_ns,0.093369
+link_tracker_eco,synth_cells,48484
+link_tracker_eco,timed_endpoints,65956
+link_tracker_eco,wire_length_um,576900

@@ -880,8 +880,11 @@ and +713.0 ps from it to DATA_CREDITS.
        For example, it can take the READ's send time less the block's fixed
        transmit latency, or read the ID from the slot. The specification
        should say that T excludes the wait in the intake.
-     - to be covered by the bench's ID_LIMIT run (the bench change is being
-       written). Until then, the harness figures of case (a)
+     - the bench's config run: T is measured from the cycle in which an ID
+       is taken again, two cycles after the last header, and the read stream
+       at ID_LIMIT 8 gives a read every 30.40 cycles against the formula's
+       30.04 (run 28). The specification's Ordering section now says that T
+       leaves out the intake's wait
    * - R32
      - A write that lowers the limit lets one more request through above it.
        With L = 8 binding, ID 6 was freed in the cycle in which L = 4 was
@@ -894,8 +897,10 @@ and +713.0 ps from it to DATA_CREDITS.
        ID at or above the new one, at most one such request, and that it
        finishes like the IDs already in flight. A check that no allocated ID
        is at or above ID_LIMIT must count the limit from cycle d + 3.
-     - the harness case (c), and the bench's ID_LIMIT run once it has the
-       write landing on a freed ID
+     - the harness case (c), and the bench's meeting run, whose write landing
+       on a released ID takes the freed ID in one sweep step and waits in the
+       next; the specification's Ordering section and Where requests meet
+       state the old value up to d + 2
 
 These points are settled by this work, each by the check named:
 

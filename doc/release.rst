@@ -1,3 +1,219 @@
+Release 1.4 of link_tracker
+===========================
+
+Release 1.4 adds a configuration register, ID_LIMIT (register 3), that caps
+the transaction IDs in flight. A new request takes the lowest free ID only
+where it is below the limit, and the decision is made one cycle ahead
+(*Interface of link_tracker*, sections Configuration registers and Ordering).
+It is the block's first metal-only change. The release 1.3 routed database is
+rebuilt byte for byte, and the change is made on it from 54 of its 1,256
+spare cells: every cell keeps its master, name and place, the base layers,
+M8, M9, the clock tree, the pins and the outline stay, and only the fix's 156
+nets are routed again. The RTL and bench changes are the patches
+eco/id_limit_rtl.patch and eco/id_limit_tb.patch, which make applies to
+copies of rtl/ and tb/; those folders, and flow/, stay release 1.3's. The
+release 1.4 section of *Design review of link_tracker* gives the review with
+its worked cases.
+
+Every figure below comes from one ``make signoff`` run on a fresh clone of
+commit 6b1a326 with an empty build folder and the locked files beside the
+clone (run 28, runs/28-closing-run.rst). It took 60.8 minutes, 347 s of them
+to rebuild release 1.3 from synthesis to GDS and 140 s for the ECO, from the
+synthesis of the patched RTL to the ECO's GDS. Releases 1.0, 1.1, 1.2 and 1.3
+rebuild from commits 9b49ff2, 32122ca, bda0e02 and 90795bd. The commits after
+6b1a326 add this note, the run records, the picture and the README's figures,
+and change no file that ``make signoff`` reads but the committed sign-off
+figures (runs/signoff.csv).
+
+Verdicts
+--------
+
+The sign-off command ended::
+
+   SIGNOFF PASS link_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS link_tracker_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The first is release 1.3 rebuilt, whose final DEF the project's base DEF
+check found equal to run 25's (sha256 e0e83b1f...). The second is the ECO,
+with frozen passing all seven items against the release 1.3 DEF and the goals
+11 of 11: no cell added, removed, resized or moved, 156 nets rerouted against
+the 156 that the mapping names, setup +93.4 ps and 37.71 mW. The three
+planted ID_LIMIT faults each failed the bench's config run, so faults passed
+3 of 3. Equivalence and rtl passed with the spares under their own names.
+
+The project's own checks passed on the ECO database: the DEF compare (156 of
+56,857 nets differ, all named by the fix, no clock net, no cell, pin or supply
+change), the GDS layer compare (12 of 46 layers differ, M2 to M7 and V1 to V6;
+M1, M8, M9 and every base layer are unchanged), the spare table with the used
+spares, the floorplan and spare-plan check on the final layout with the fix's
+spare list, the LEF equal to release 1.3's, the read-backs of every hand-off
+view, the Gray bus report, the clock tree report at SS, TT and FF in both
+modes, the scan shift simulation of all 32 chains, the four-state simulation,
+the formal proofs and the scan path proof with their self-tests, the fix
+checks' self-tests (including the mapping's own simulation on a planted
+fault), and the replay store check in all twelve bench runs. The main lines
+are in runs/28-signoff-excerpt.txt and runs/28-own-checks-excerpt.txt.
+
+Nothing stood in signoff/pending, so ``signoff run --release`` was run next
+on the same clone and build for each configuration, with its own output
+folder. They ended::
+
+   SIGNOFF PASS link_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS link_tracker_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+with the record check comparing 24 of 24 figures in each against those that
+run 28 had written to runs/signoff.csv (runs/28-release-excerpt.txt).
+
+``bash .ci/run`` on a clean clone of commit 6b1a326, with an empty HOME and
+without the locked files beside it, passed all nine steps of ``make ci`` in
+19.7 minutes while run 28 shared the machine. CI now runs the lock, design and
+bench checks on release 1.3, and the bench, coverage, mutants and planted
+faults on the release 1.4 copies.
+
+The fix
+-------
+
+The change has three sites, each built from the spare groups nearest to it
+(runs/28-fix-map.png):
+
+- The flit decoder's DATA_CREDITS value select is widened to register 2 or 3
+  by moving one input pin of one gate per slot (eight pins, no cell), and a
+  register 3 strobe is built from the slots' selects (four spares in c06, c07
+  and c08, a flop in c06).
+- The ID_LIMIT register, seven spare flops in c02, c03, c06 and c07, each with
+  a select and a reset gate, and a buffer halfway along each bit's 100 um run
+  to the decision. A synchronous reset goes in front of each D pin, since the
+  spare flops have none.
+- The hold decision: a carry-lookahead compare of the free-ID select's index
+  with the limit, its registered result in a spare flop of c10, and an AND
+  gate that takes the free-ID flag's two loads (the allocation enable and
+  fab_req_ready).
+
+Of the 54 spare cells, 9 are flops and 45 gates. Fifteen gates have two or
+more pins joined to serve another function (AO332 and OA332 as majority gates
+and two-bit carry terms, AO32 and AO221 as smaller AND-OR gates), and one AO32
+serves as an AND3 with its B term left on its tie. 18 pins of existing cells
+moved to new nets. Eleven cells stand more than 25 um from the site that the
+mapping aimed at: four of them are the halfway buffers, placed there by
+design, and seven are gates whose type the groups in reach had run out of.
+eco/id_limit_fix.py writes each cell with its distances
+(``fix_cells.rst`` in the ECO's folder). The
+first routing of the fix broke an M2 line-end rule where two fix nets met at
+abutting spares of c10; the ECO's routing check then left that spare aside
+and mapped and routed again, and the second round was clean.
+
+Against release 1.3
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 25)
+     - Release 1.4 (run 28)
+     - Target
+   * - setup slack, functional, SS
+     - +93.2 ps
+     - +93.4 ps; the hold decision +76.0 ps in the project's timing of the fix's cells
+     - at least +50 ps
+   * - hold slack at FF, shift and functional
+     - +2.0 ps, +7.8 ps
+     - +3.1 ps, +6.3 ps; the fix's cells +38.3 ps at worst
+     - above 0
+   * - smallest rx insertion margin at SS
+     - 30.9 ps (rx4, 169.1 ps)
+     - 28.7 ps (rx4, 171.3 ps)
+     - at least 20 ps
+   * - core_clk at SS, SRAM clock pins included
+     - 302.4 to 338.8 ps, skew 36.4 ps
+     - 304.0 to 347.0 ps, skew 43.0 ps
+     - at most 350 ps, 80 ps
+   * - tx_clk at SS
+     - 170.1 to 175.7 ps, skew 5.6 ps
+     - 171.3 to 177.7 ps, skew 6.4 ps
+     - at most 350 ps, 80 ps
+   * - workload power
+     - 37.70 mW
+     - 37.71 mW
+     - at most 55 mW
+   * - static IR drop, worst rail
+     - 1.12%
+     - 1.12%
+     - at most 2.5%
+   * - read completions at no limit, 620 ns round trip
+     - one every 3.94 cycles at 622.1 ns
+     - the same
+     - one every 4 cycles
+   * - reads at a binding limit (ID_LIMIT 8, IDs living 300 ns)
+     -
+     - one every 30.40 cycles against the formula's 30.04, at most 8 IDs in flight
+     - within 2% plus one cycle
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+     - 0
+   * - nets rerouted, of them clock nets
+     -
+     - 156, 0
+     - the 156 that the mapping names, no clock net
+   * - layers changed
+     -
+     - M2 to M7 and V1 to V6
+     - no base layer, M8 or M9; M1 only at the fix's pin accesses
+   * - mutants caught (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20; 3 of 3 planted faults caught
+     -
+
+The core tree's latest pin, an SRAM write clock, reads 8.2 ps later in the
+ECO's clock tree report than in run 25's, while the sign-off command's mean
+core arrival moved by 0.9 ps. No clock net was rerouted, so the difference
+comes from the extraction of the new wires beside it; it was not traced
+further. runs/28-eco-figures.rst has the generated comparison with the
+release 1.3 rebuild of the same run, and the worst paths through the fix.
+
+Hand-off views
+--------------
+
+``make signoff`` writes the ECO's views into ``build/eco/handoff``: GDS, LEF,
+Liberty at SS and FF, netlist, SPEF and the SDC of both modes. The LEF equals
+release 1.3's byte for byte, so the outline, pins and the document *PIPE pin
+order* stand; the netlist, SPEF, Liberty and SDC are issued again. The views
+are not committed, and ``make signoff`` on commit 6b1a326 makes them again.
+
+Open items
+----------
+
+signoff/pending is empty. Items of the project's own that stay open:
+
+- Mutant 93 survives the benches and stays proved equivalent inside the core
+  by the formal proofs.
+- The bench sees allocation and the decode cycle only through the ports: it
+  allows 18 cycles from a write's flit to its effect, where the design takes
+  about 7, and its sweeps resolve about one cycle. Slow reuse of an ID at a
+  binding limit is seen only with a 4-cycle allowance. No case writes
+  ID_LIMIT as the link goes down (Testbench notes in the bench patch).
+- The pipeline model's three new cases (tests/cases/model_*.txt) are written
+  up but not yet driven by the bench.
+- A flit that writes both DATA_CREDITS and ID_LIMIT loses the DATA_CREDITS
+  write, as the interface states; the spares could not give the decoder a
+  second value path.
+- Seven of the fix's gates stand beyond 25 um of their site, and the groups
+  by the decoder (c02, c03, c06, c07) and the free-ID select (c10, c12, c15)
+  have given up most of their complex gates and flops, so a later fix there
+  has fewer spares to draw on.
+- The release 1.3 items stand: the spares serve small fixes (R26, R27), the
+  channels hold logic beyond the reach (R28), hold in shift mode is small
+  (+3.1 ps), the replay store check judges only the replay store, the R16
+  gates are invisible to bench and mutants, and capture mode is neither timed
+  nor simulated.
+
+Estimates
+---------
+
+As before, timing through the SRAMs, the power figure and the IR drop rest on
+the SRAMs' typical-only views and are estimates.
+
 Release 1.3 of link_tracker
 ===========================
 

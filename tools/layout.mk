@@ -18,6 +18,10 @@ SHIFT_SDC    ?= flow/constraints/link_tracker_shift.sdc
 
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Outline settings of the layout: link_tracker's by default, link_tracker_south's
+# for the derivative (flow/outlines)
+OUTLINE ?= flow/outlines/link_tracker.tcl
+
 # Hold repair pads only the ends that miss its margin. By default it also pads
 # ends that meet the margin narrowly, which put one cell on each of about
 # 1,000 scan inputs at the routing stage (release 1.1, 1,433 cells for 166
@@ -30,25 +34,25 @@ HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 ROUTE_OVERFLOW_LIMIT ?= 5
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILES="$(SDC_FILES)" \
-             SHIFT_SDC=$(SHIFT_SDC) RESULTS_DIR=$(RESULTS_DIR) THREADS=$(THREADS) \
+             SHIFT_SDC=$(SHIFT_SDC) RESULTS_DIR=$(RESULTS_DIR) THREADS=$(THREADS) OUTLINE=$(OUTLINE) \
              HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)
 
-$(RESULTS_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/spare_plan.tcl flow/stage.tcl $(NETLIST) $(SDC_FILES)
-$(RESULTS_DIR)/2_macros.odb:    flow/macros.tcl flow/stage.tcl     $(RESULTS_DIR)/1_floorplan.odb
-$(RESULTS_DIR)/3_pins.odb:      flow/pins.tcl flow/stage.tcl       $(RESULTS_DIR)/2_macros.odb
-$(RESULTS_DIR)/4_scan.odb:      flow/scan_insert.tcl flow/stage.tcl $(RESULTS_DIR)/3_pins.odb
-$(RESULTS_DIR)/5_pdn.odb:       flow/pdn.tcl flow/stage.tcl        $(RESULTS_DIR)/4_scan.odb
-$(RESULTS_DIR)/5_spares.odb:    flow/spares.tcl flow/spare_plan.tcl flow/stage.tcl $(RESULTS_DIR)/5_pdn.odb
-$(RESULTS_DIR)/6_stitched.odb:  flow/scan_stitch.tcl flow/stage.tcl flow/scan_common.tcl $(RESULTS_DIR)/5_spares.odb
-$(RESULTS_DIR)/7_placed.odb:    flow/place.tcl flow/stage.tcl      $(RESULTS_DIR)/6_stitched.odb $(SDC_FILES)
-$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl flow/stage.tcl flow/spare_plan.tcl $(RESULTS_DIR)/7_placed.odb $(SDC_FILES) $(SHIFT_SDC) \
+$(RESULTS_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/spare_plan.tcl flow/stage.tcl $(OUTLINE) $(NETLIST) $(SDC_FILES)
+$(RESULTS_DIR)/2_macros.odb:    flow/macros.tcl flow/stage.tcl $(OUTLINE)     $(RESULTS_DIR)/1_floorplan.odb
+$(RESULTS_DIR)/3_pins.odb:      flow/pins.tcl flow/stage.tcl $(OUTLINE)       $(RESULTS_DIR)/2_macros.odb
+$(RESULTS_DIR)/4_scan.odb:      flow/scan_insert.tcl flow/stage.tcl $(OUTLINE) $(RESULTS_DIR)/3_pins.odb
+$(RESULTS_DIR)/5_pdn.odb:       flow/pdn.tcl flow/stage.tcl $(OUTLINE)        $(RESULTS_DIR)/4_scan.odb
+$(RESULTS_DIR)/5_spares.odb:    flow/spares.tcl flow/spare_plan.tcl flow/stage.tcl $(OUTLINE) $(RESULTS_DIR)/5_pdn.odb
+$(RESULTS_DIR)/6_stitched.odb:  flow/scan_stitch.tcl flow/stage.tcl $(OUTLINE) flow/scan_common.tcl $(RESULTS_DIR)/5_spares.odb
+$(RESULTS_DIR)/7_placed.odb:    flow/place.tcl flow/stage.tcl $(OUTLINE)      $(RESULTS_DIR)/6_stitched.odb $(SDC_FILES)
+$(RESULTS_DIR)/8_cts.odb:       flow/cts.tcl flow/stage.tcl $(OUTLINE) flow/spare_plan.tcl $(RESULTS_DIR)/7_placed.odb $(SDC_FILES) $(SHIFT_SDC) \
                                 flow/scan_order.tcl flow/scan_common.tcl
-$(RESULTS_DIR)/10_routed.odb:   flow/route.tcl flow/stage.tcl      $(RESULTS_DIR)/8_cts.odb $(SHIFT_SDC)
+$(RESULTS_DIR)/10_routed.odb:   flow/route.tcl flow/stage.tcl $(OUTLINE)      $(RESULTS_DIR)/8_cts.odb $(SHIFT_SDC)
 
 # The routing script writes 9_global_route.odb on its way to 10_routed.odb. The
 # ECO stage runs on every call and rewrites its outputs, final.odb and final.def
 # among them, only when it changed the design.
-$(RESULTS_DIR)/11_eco.odb:      flow/eco.tcl flow/stage.tcl        $(RESULTS_DIR)/10_routed.odb eco-always
+$(RESULTS_DIR)/11_eco.odb:      flow/eco.tcl flow/stage.tcl $(OUTLINE)        $(RESULTS_DIR)/10_routed.odb eco-always
 
 $(RESULTS_DIR)/%.odb:
 	@mkdir -p $(RESULTS_DIR)
@@ -75,10 +79,13 @@ eco-always:
 # GDS merge with KLayout: the cells' and SRAMs' layouts under the final DEF.
 # The SRAMs are the kit's abstracts with no layout, so they stay empty cells.
 GDS_ALLOW_EMPTY ?= fake.*
+# A prefix for the cells that the merge makes (the vias), empty for link_tracker
+GDS_CELL_PREFIX ?=
 
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/11_eco.odb scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS_DIR)/final.def --platform $(PLATFORM_DIR) \
-	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $(RESULTS_DIR)/final_partial.gds > $(RESULTS_DIR)/final_gds.log 2>&1 \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' $(if $(GDS_CELL_PREFIX),--cell-prefix $(GDS_CELL_PREFIX)) \
+	    --output $(RESULTS_DIR)/final_partial.gds > $(RESULTS_DIR)/final_gds.log 2>&1 \
 	    || { tail -n 20 $(RESULTS_DIR)/final_gds.log; rm -f $(RESULTS_DIR)/final_partial.gds; exit 1; }
 	mv $(RESULTS_DIR)/final_partial.gds $@
 

@@ -10,7 +10,9 @@ SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_THREADS ?= 8
 SLVT_LIMIT ?= 28
 
-SYNTH_NETLIST := $(SYNTH_DIR)/link_tracker.v
+# the top module, which names the netlist
+SYNTH_TOP ?= link_tracker
+SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 # The list's paths may count from its own folder or from the checkout.
 SYNTH_LISTED := $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+/d' $(RTL_FILE_LIST) 2>/dev/null)
 SYNTH_SOURCES := $(wildcard $(SYNTH_LISTED) $(addprefix $(dir $(RTL_FILE_LIST)),$(SYNTH_LISTED)))
@@ -36,7 +38,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)/reports
 	touch $(SYNTH_DIR)/reports/start.stamp
 	gatesyn --run-record $(SYNTH_DIR)/reports/run.json tools/synth.tcl \
-	    $(RTL_FILE_LIST) $(SYNTH_DIR) $(ENTRIES) $(FUNC_SDC) $(SYNTH_THREADS) $(PLATFORM_DIR) \
+	    $(RTL_FILE_LIST) $(SYNTH_DIR) $(ENTRIES) $(FUNC_SDC) $(SYNTH_THREADS) $(PLATFORM_DIR) $(SYNTH_TOP) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log || true
 	changed="$$(find $(SYNTH_SOURCES) $(FUNC_SDC) -newer $(SYNTH_DIR)/reports/start.stamp)"; \

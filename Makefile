@@ -22,6 +22,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard model/*.mk)
 include $(wildcard tests/formal/*.mk)
 include $(wildcard eco/*.mk)
+include $(wildcard south/*.mk)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff

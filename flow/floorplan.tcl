@@ -1,4 +1,4 @@
-# Outline, rows and routing tracks of link_tracker
+# Outline, rows and routing tracks, from the outline settings (flow/outlines)
 source [file dirname [info script]]/stage.tcl
 
 set platform $::env(PLATFORM_DIR)
@@ -11,7 +11,7 @@ foreach sram {fakeram_256x128 fakeregfile_128x64} {
 }
 read_libraries
 read_verilog $::env(NETLIST)
-link_design link_tracker
+link_design $design_name
 read_constraints
 
 # Netlist area, SRAMs included
@@ -32,11 +32,12 @@ puts [format "spare cells: %.1f um2 in %d groups" $spare_area [tcl::mathop::+ {*
 set netlist_area [expr {$netlist_area + $spare_area}]
 
 # Outline
-# The die is 3:2 with the long side west to east. The margin is four rows and
-# twenty sites, so the rows start on the M1 and M2 track pattern.
-set utilization 0.53
-set aspect 1.5
-set margin 1.08
+# The die has the settings' aspect (3:2 with the long side west to east for
+# link_tracker, 2:3 for link_tracker_south). The margin is four rows and twenty
+# sites, so the rows start on the M1 and M2 track pattern.
+set utilization $outline_utilization
+set aspect $outline_aspect
+set margin $outline_margin
 set row_height 0.27
 set site_width 0.054
 

@@ -55,13 +55,14 @@ proc up_to_grid {value pitch origin} {
 }
 set site_width 0.054
 set m4_pitch 0.048
-set channel 10.0
+set channel [dict get $macro_settings replay_channel]
 set halo 2.0
 # The register files' channels are wider. At 10 um the global route overflowed
 # in and below the channel of the second header bank, where the request stream
 # from the east pins turns north to the pins, and at the pins of the first
-# staging bank, where the completion data enter the row.
-set regfile_channel 16.0
+# staging bank, where the completion data enter the row (link_tracker).
+set regfile_channel [dict get $macro_settings regfile_channel]
+set below_header [dict get $macro_settings below_header]
 
 # Pin phase of the west-facing SRAMs
 # The router left up to 378 violations at the pins of a register file whose
@@ -94,48 +95,111 @@ set ram_height [height_of [lindex $replay 0]]
 set regfile_width [width_of [lindex $header 0]]
 set regfile_height [height_of [lindex $header 0]]
 
-# Replay pair
-# East of the 45 um west column, flush with the north edge, pins east (MY),
-# each with its pin channel on its east side.
-set west_column 45.0
-set x [up_to_grid [expr {$core_x0 + $west_column}] $site_width $core_x0]
-set y [on_grid [expr {$core_y1 - $ram_height}] $m4_pitch 0.0]
-foreach inst [by_name $replay] {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-    lappend channels [list [expr {$x + $ram_width}] $y [expr {$x + $ram_width + $channel}] $core_y1]
-    set x [up_to_grid [expr {$x + $ram_width + $channel}] $site_width $core_x0]
-}
+set channels {}
+if {$macro_plan eq "pipe_west"} {
+    # link_tracker
 
-# Header pair
-# On the north edge with the table and intake east of it, pins west (R0)
-# towards the packer.
-set table_column 40.0
-set x [on_grid [expr {$core_x1 - $table_column - 2 * $regfile_width - $regfile_channel}] $site_width $core_x0]
-set y [on_grid [expr {$core_y1 - $regfile_height}] $m4_pitch 0.0]
-set header_x0 ""
-foreach inst [by_name $header] {
-    set x [on_pin_phase $x]
-    if {$header_x0 eq ""} {
-        set header_x0 $x
+    # Replay pair
+    # East of the 45 um west column, flush with the north edge, pins east (MY),
+    # each with its pin channel on its east side.
+    set west_column [dict get $macro_settings west_column]
+    set x [up_to_grid [expr {$core_x0 + $west_column}] $site_width $core_x0]
+    set y [on_grid [expr {$core_y1 - $ram_height}] $m4_pitch 0.0]
+    foreach inst [by_name $replay] {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+        lappend channels [list [expr {$x + $ram_width}] $y [expr {$x + $ram_width + $channel}] $core_y1]
+        set x [up_to_grid [expr {$x + $ram_width + $channel}] $site_width $core_x0]
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-    lappend channels [list [expr {$x - $regfile_channel}] $y $x $core_y1]
-    set x [up_to_grid [expr {$x + $regfile_width + $regfile_channel}] $site_width $core_x0]
-}
-set header_x1 [expr {$x - $regfile_channel}]
-set header_y0 $y
 
-# Staging SRAMs
-# On the south edge in one row, pins west (R0) towards the match unit. The
-# completion output register keeps the last 20 um at the east edge.
-set output_column 20.0
-set x [on_grid [expr {$core_x1 - $output_column - 4 * $regfile_width - 3 * $regfile_channel}] $site_width $core_x0]
-set y [up_to_grid $core_y0 $m4_pitch 0.0]
-foreach inst [by_name $staging] {
-    set x [on_pin_phase $x]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-    lappend channels [list [expr {$x - $regfile_channel}] $core_y0 $x [expr {$y + $regfile_height}]]
-    set x [up_to_grid [expr {$x + $regfile_width + $regfile_channel}] $site_width $core_x0]
+    # Header pair
+    # On the north edge with the table and intake east of it, pins west (R0)
+    # towards the packer.
+    set table_column [dict get $macro_settings table_column]
+    set x [on_grid [expr {$core_x1 - $table_column - 2 * $regfile_width - $regfile_channel}] $site_width $core_x0]
+    set y [on_grid [expr {$core_y1 - $regfile_height}] $m4_pitch 0.0]
+    set header_x0 ""
+    foreach inst [by_name $header] {
+        set x [on_pin_phase $x]
+        if {$header_x0 eq ""} {
+            set header_x0 $x
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+        lappend channels [list [expr {$x - $regfile_channel}] $y $x $core_y1]
+        set x [up_to_grid [expr {$x + $regfile_width + $regfile_channel}] $site_width $core_x0]
+    }
+    set header_x1 [expr {$x - $regfile_channel}]
+    set header_y0 $y
+
+    # Staging SRAMs
+    # On the south edge in one row, pins west (R0) towards the match unit. The
+    # completion output register keeps the last 20 um at the east edge.
+    set output_column [dict get $macro_settings output_column]
+    set x [on_grid [expr {$core_x1 - $output_column - 4 * $regfile_width - 3 * $regfile_channel}] $site_width $core_x0]
+    set y [up_to_grid $core_y0 $m4_pitch 0.0]
+    foreach inst [by_name $staging] {
+        set x [on_pin_phase $x]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+        lappend channels [list [expr {$x - $regfile_channel}] $core_y0 $x [expr {$y + $regfile_height}]]
+        set x [up_to_grid [expr {$x + $regfile_width + $regfile_channel}] $site_width $core_x0]
+    }
+
+} elseif {$macro_plan eq "pipe_south"} {
+    # link_tracker_south: the request stream runs north to south on the west
+    # side, from the request pins to the transmit bus, and the completion
+    # stream south to north on the east side, from the lane bands to the
+    # completion pins.
+
+    # Replay pair
+    # North of the transmit row in the southwest corner, pins east (MY)
+    # towards the packer, each with its pin channel on its east side. A strip
+    # at the west edge stays free for the core clock's root by its pin at the
+    # middle of that edge.
+    set transmit_row [dict get $macro_settings transmit_row]
+    set west_strip [dict get $macro_settings replay_west_strip]
+    set x [up_to_grid [expr {$core_x0 + $west_strip}] $site_width $core_x0]
+    set y [up_to_grid [expr {$core_y0 + $transmit_row}] $m4_pitch 0.0]
+    foreach inst [by_name $replay] {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+        lappend channels [list [expr {$x + $ram_width}] $y [expr {$x + $ram_width + $channel}] [expr {$y + $ram_height}]]
+        set x [up_to_grid [expr {$x + $ram_width + $channel}] $site_width $core_x0]
+    }
+
+    # Header pair
+    # The west half cannot hold it in line with the transmit row, the replay
+    # pair and the table's logic at the request pins, so it stands at the
+    # north edge across the middle, its two banks and their channels centred.
+    set span [expr {2 * ($regfile_width + $regfile_channel)}]
+    set x [on_grid [expr {($core_x0 + $core_x1 - $span) / 2.0 + $regfile_channel}] $site_width $core_x0]
+    set y [on_grid [expr {$core_y1 - $regfile_height}] $m4_pitch 0.0]
+    set header_x0 ""
+    foreach inst [by_name $header] {
+        set x [on_pin_phase $x]
+        if {$header_x0 eq ""} {
+            set header_x0 $x
+        }
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+        lappend channels [list [expr {$x - $regfile_channel}] $y $x $core_y1]
+        set x [up_to_grid [expr {$x + $regfile_width + $regfile_channel}] $site_width $core_x0]
+    }
+    set header_x1 [expr {$x - $regfile_channel}]
+    set header_y0 $y
+
+    # Staging SRAMs
+    # Stacked at the east edge, flush with the north edge, bank 0 southmost,
+    # pins west (R0) towards the match unit, with one channel along the stack.
+    # The completion output register stands west of the stack's top, under
+    # its pins. The stack's foot leaves room above the lane bands for lane 0's
+    # reader and the scan ports.
+    set x [on_pin_phase [on_grid [expr {$core_x1 - $regfile_width - 7 * $site_width}] $site_width $core_x0]]
+    set y [on_grid [expr {$core_y1 - 4 * $regfile_height}] $m4_pitch 0.0]
+    set stack_y0 $y
+    foreach inst [by_name $staging] {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+        set y [expr {$y + $regfile_height}]
+    }
+    lappend channels [list [expr {$x - $regfile_channel}] $stack_y0 $x $core_y1]
+} else {
+    error "macro plan $macro_plan is not known"
 }
 
 foreach inst [concat $replay $header $staging] {
@@ -154,11 +218,10 @@ foreach box $channels {
 }
 
 # Below the header pair
-# The request headers and data run west under the pair and turn north into its
+# The request headers and data run under the pair and turn north into its
 # channels, across the table's logic. A soft blockage keeps the global placer's
 # cells out of a strip below the pair and its channels, so that these wires find
 # tracks. It is soft because the taps stand in it.
-set below_header 20.0
 create_blockage -region [list [expr {$header_x0 - $regfile_channel}] [expr {$header_y0 - $below_header}] \
     $header_x1 $header_y0] -soft
 

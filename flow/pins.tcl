@@ -1,15 +1,37 @@
 # Port placement by interface
+# Positions are worked out in the frame of link_tracker, whose PIPE interface
+# lies on the west edge, and turned into the layout's own outline by the
+# settings' pin_frame_turn: 0 for link_tracker, 90 for link_tracker_south,
+# whose edges lie 90 degrees counterclockwise of it (west to south, north to
+# west, east to north, south to east). A frame coordinate along an edge is the
+# die's y on the west and east edges and its x on the north and south edges.
 source [file dirname [info script]]/stage.tcl
 load_stage 2_macros
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die xMax]]
-set die_height [ord::dbu_to_microns [$die yMax]]
 set core [$block getCoreArea]
-set core_x0 [ord::dbu_to_microns [$core xMin]]
-set core_y0 [ord::dbu_to_microns [$core yMin]]
-set core_y1 [ord::dbu_to_microns [$core yMax]]
+set die_x1 [ord::dbu_to_microns [$die xMax]]
+set die_y1 [ord::dbu_to_microns [$die yMax]]
+switch $pin_frame_turn {
+    0 {
+        set die_width $die_x1
+        set die_height $die_y1
+        set core_x0 [ord::dbu_to_microns [$core xMin]]
+        set core_y0 [ord::dbu_to_microns [$core yMin]]
+        set core_y1 [ord::dbu_to_microns [$core yMax]]
+    }
+    90 {
+        set die_width $die_y1
+        set die_height $die_x1
+        set core_x0 [ord::dbu_to_microns [$core yMin]]
+        set core_y0 [expr {$die_x1 - [ord::dbu_to_microns [$core xMax]]}]
+        set core_y1 [expr {$die_x1 - [ord::dbu_to_microns [$core xMin]]}]
+    }
+    default {
+        error "pin frame turn $pin_frame_turn is not planned"
+    }
+}
 
 proc bits {name width} {
     set names {}
@@ -19,10 +41,10 @@ proc bits {name width} {
     return $names
 }
 
-# Spreads ports evenly along one edge between two coordinates, in list order,
-# taking the layers in turn.
+# Spreads ports evenly along one edge of the frame between two coordinates, in
+# list order, taking the layers in turn.
 proc spread_pins {ports edge layers from to} {
-    global die_width die_height
+    global die_width die_height die_x1 pin_frame_turn pin_layer_map
     set count [llength $ports]
     set step [expr {($to - $from) / $count}]
     set index 0
@@ -31,12 +53,21 @@ proc spread_pins {ports edge layers from to} {
             error "port $port not found"
         }
         set position [expr {$from + ($index + 0.5) * $step}]
-        set layer [lindex $layers [expr {$index % [llength $layers]}]]
-        switch $edge {
-            west  { set location [list 0 $position] }
-            east  { set location [list $die_width $position] }
-            south { set location [list $position 0] }
-            north { set location [list $position $die_height] }
+        set layer [dict get $pin_layer_map [lindex $layers [expr {$index % [llength $layers]}]]]
+        if {$pin_frame_turn == 0} {
+            switch $edge {
+                west  { set location [list 0 $position] }
+                east  { set location [list $die_width $position] }
+                south { set location [list $position 0] }
+                north { set location [list $position $die_height] }
+            }
+        } else {
+            switch $edge {
+                west  { set location [list [expr {$die_x1 - $position}] 0] }
+                east  { set location [list [expr {$die_x1 - $position}] $die_width] }
+                south { set location [list $die_x1 $position] }
+                north { set location [list 0 $position] }
+            }
         }
         place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
         incr index
@@ -81,23 +112,44 @@ set x [expr {$die_width / 2.0}]
 spread_pins {core_rst_n core_clk} north {M5} [expr {$x - 1.0}] [expr {$x + 1.0}]
 
 # Scan ports
-# South edge between the west column and the staging SRAMs, each chain's input
-# next to its output.
+# Each chain's input sits next to its output. In link_tracker they lie on the
+# south edge between the west column and the staging SRAMs. In
+# link_tracker_south that edge is the east edge, where the staging SRAMs stand
+# from the north edge down, so the ports lie between the lane bands' top and
+# the lowest SRAM of the east edge.
 set ports {scan_clk scan_mode scan_en}
 for {set chain 0} {$chain < 32} {incr chain} {
     lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set staging_west $die_width
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-        set macro_y0 [ord::dbu_to_microns [[$inst getBBox] yMin]]
-        set macro_x0 [ord::dbu_to_microns [[$inst getBBox] xMin]]
-        if {$macro_y0 < $core_y0 + 1.0 && $macro_x0 < $staging_west} {
-            set staging_west $macro_x0
+if {$pin_frame_turn == 0} {
+    set staging_west $die_width
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+            set macro_y0 [ord::dbu_to_microns [[$inst getBBox] yMin]]
+            set macro_x0 [ord::dbu_to_microns [[$inst getBBox] xMin]]
+            if {$macro_y0 < $core_y0 + 1.0 && $macro_x0 < $staging_west} {
+                set staging_west $macro_x0
+            }
         }
     }
+    spread_pins $ports south {M5} [expr {$core_x0 + 45.0}] [expr {$staging_west - 10.0}]
+} else {
+    set row 0.27
+    set bands_top [expr {$core_x0 + floor($lane_band_depth_um / $row + 1e-6) * $row}]
+    set east_macros_bottom $die_width
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {[ord::dbu_to_microns [$box xMax]] > $die_x1 - $core_y0 - 1.0} {
+                set east_macros_bottom [expr {min($east_macros_bottom, [ord::dbu_to_microns [$box yMin]])}]
+            }
+        }
+    }
+    if {$east_macros_bottom - $bands_top < 10.0} {
+        error "only [expr {$east_macros_bottom - $bands_top}] um for the scan ports on the east edge"
+    }
+    spread_pins $ports south {M5} [expr {$bands_top + 1.0}] [expr {$east_macros_bottom - 1.0}]
 }
-spread_pins $ports south {M5} [expr {$core_x0 + 45.0}] [expr {$staging_west - 10.0}]
 
 # Every port must now have a place.
 set unplaced 0

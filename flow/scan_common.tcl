@@ -76,20 +76,28 @@ proc flops_by_domain {} {
     return $flops_of_domain
 }
 
-proc centroid_y {insts} {
+# Mean place of a domain's flops along the settings' scan axis: y (south to
+# north) or -x (east to west)
+proc centroid_along {insts} {
+    switch $::scan_domain_axis {
+        y { set index 1; set sign 1.0 }
+        -x { set index 0; set sign -1.0 }
+        default { error "scan domain axis $::scan_domain_axis is not planned" }
+    }
     set sum 0.0
     foreach inst $insts {
-        set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
+        set sum [expr {$sum + [lindex [$inst getLocation] $index]}]
     }
-    return [expr {$sum / [llength $insts]}]
+    return [expr {$sign * $sum / [llength $insts]}]
 }
 
-# Small domains first from south to north, so the lanes follow each other up
-# the west edge, then the largest domain.
+# Small domains first in their order along the PIPE edge, so the lanes follow
+# each other along it (up the west edge in link_tracker, westward along the
+# south edge in link_tracker_south), then the largest domain.
 proc domain_order {flops_of_domain} {
     set domains {}
     dict for {domain insts} $flops_of_domain {
-        lappend domains [list $domain [llength $insts] [centroid_y $insts]]
+        lappend domains [list $domain [llength $insts] [centroid_along $insts]]
     }
     set domains [lsort -integer -decreasing -index 1 $domains]
     set order [lmap entry [lsort -real -index 2 [lrange $domains 1 end]] {lindex $entry 0}]

@@ -37,16 +37,34 @@ foreach region [$block getRegions] {
 if {[dict size $lane_boxes] != 8} {
     error "expected eight lane bands, found [dict size $lane_boxes]"
 }
-# The transmit region is the west column north of the bands: from the core's
-# west edge to the westmost macro, and from the bands' top to the core's top.
-set macro_west $core_x1
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set macro_west [expr {min($macro_west, [um [[$inst getBBox] xMin]])}]
+# The transmit region is the rest of the PIPE edge's strip beside the bands.
+# With the PIPE pins on the west edge it is the west column north of the
+# bands: from the core's west edge to the westmost macro, and from the bands'
+# top to the core's top. On the south edge it is the south row west of the
+# bands: from the core's south edge to the southmost macro, and from the
+# core's west edge to the bands' west edge.
+switch $lane_band_edge {
+    west {
+        set macro_west $core_x1
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set macro_west [expr {min($macro_west, [um [[$inst getBBox] xMin]])}]
+            }
+        }
+        set bands_top [tcl::mathfunc::max {*}[lmap box [dict values $lane_boxes] {lindex $box 3}]]
+        set transmit_box [list $core_x0 $bands_top $macro_west $core_y1]
+    }
+    south {
+        set macro_south $core_y1
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set macro_south [expr {min($macro_south, [um [[$inst getBBox] yMin]])}]
+            }
+        }
+        set bands_west [tcl::mathfunc::min {*}[lmap box [dict values $lane_boxes] {lindex $box 0}]]
+        set transmit_box [list $core_x0 $core_y0 $bands_west $macro_south]
     }
 }
-set bands_top [tcl::mathfunc::max {*}[lmap box [dict values $lane_boxes] {lindex $box 3}]]
-set transmit_box [list $core_x0 $bands_top $macro_west $core_y1]
 puts [format "transmit region: x %.3f .. %.3f, y %.3f .. %.3f" {*}[lmap i {0 2 1 3} {lindex $transmit_box $i}]]
 
 proc in_box {x y box} {

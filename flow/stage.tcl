@@ -1,5 +1,13 @@
 # Shared by every stage script
 
+# The outline settings of the layout being built: link_tracker's unless
+# OUTLINE names another file of flow/outlines
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+    source $::env(OUTLINE)
+} else {
+    source [file join [file dirname [info script]] outlines link_tracker.tcl]
+}
+
 proc read_libraries {} {
     set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
     foreach flavor {LVT RVT SLVT} {
@@ -243,22 +251,37 @@ proc count_markers {report} {
 }
 
 # Lane bands
-# Each lane's receiver is fenced into a band of the west edge beside its own
-# pins, 29 rows (7.83 um, the pitch of the lanes' pin groups) tall and 36 um
-# wide, so that its clock tree stays short. Without it the placer spread a lane
-# over up to 52 um and rx2 reached 205.9 ps of insertion (run 09). The elastic
-# readers stay outside: inside the bands they made global routing overflow at
-# the bands' edges (run 12).
+# Each lane's receiver is fenced into a band of the PIPE edge beside its own
+# pins, as wide as the pitch of the lanes' pin groups (29 rows or 145 sites,
+# 7.83 um) and 36 um deep, so that its clock tree stays short. Without it the
+# placer spread a lane over up to 52 um and rx2 reached 205.9 ps of insertion
+# (run 09). The elastic readers stay outside: inside the bands they made global
+# routing overflow at the bands' edges (run 12). On the west edge lane 0 is
+# southmost; on the south edge, the west edge turned, lane 0 is eastmost and a
+# band is a whole number of rows deep.
 proc create_lane_bands {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set row [ord::microns_to_dbu 0.27]
-    set width [ord::microns_to_dbu 36.0]
+    set site [ord::microns_to_dbu 0.054]
+    set depth [ord::microns_to_dbu $::lane_band_depth_um]
     for {set lane 0} {$lane < 8} {incr lane} {
         set region [odb::dbRegion_create $block lane_band_$lane]
         $region setRegionType EXCLUSIVE
-        set y0 [expr {[$core yMin] + 29 * $lane * $row}]
-        odb::dbBox_create $region [$core xMin] $y0 [expr {[$core xMin] + $width}] [expr {$y0 + 29 * $row}]
+        switch $::lane_band_edge {
+            west {
+                set y0 [expr {[$core yMin] + 29 * $lane * $row}]
+                odb::dbBox_create $region [$core xMin] $y0 [expr {[$core xMin] + $depth}] [expr {$y0 + 29 * $row}]
+            }
+            south {
+                set x1 [expr {[$core xMax] - 145 * $lane * $site}]
+                set rows [expr {$depth / $row}]
+                odb::dbBox_create $region [expr {$x1 - 145 * $site}] [$core yMin] $x1 [expr {[$core yMin] + $rows * $row}]
+            }
+            default {
+                error "lane bands on the $::lane_band_edge edge are not planned"
+            }
+        }
         set group [odb::dbGroup_create $region lane_group_$lane]
         set members 0
         foreach inst [$block getInsts] {

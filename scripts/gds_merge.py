@@ -38,6 +38,9 @@ def main():
     parser.add_argument("--allow-empty", default="",
                         help="regular expression of cells that may have no layout")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--cell-prefix", default="",
+                        help="prefix for the cells that the DEF reader makes (the vias), so that two blocks' "
+                             "layouts share no cell name but the kit's")
     args = parser.parse_args()
 
     platform = args.platform
@@ -65,6 +68,17 @@ def main():
         if cell.is_ghost_cell() or cell.is_empty():
             used[cell.name] = cell
     print("design %s: %d cell masters" % (top.name, len(used)))
+
+    # The vias are the cells that the DEF itself gave shapes. A second block
+    # of the same kit names its own, so that both can be read into one chip.
+    if args.cell_prefix:
+        renamed = 0
+        for index in top.each_child_cell():
+            cell = layout.cell(index)
+            if not (cell.is_ghost_cell() or cell.is_empty()):
+                cell.name = args.cell_prefix + cell.name
+                renamed += 1
+        print("cells made by the DEF reader, renamed with prefix %s: %d" % (args.cell_prefix, renamed))
 
     # Cell layouts
     # Each library is read into a layout of its own, and only the masters that

@@ -1,0 +1,55 @@
+# Release 1.5: link_tracker_south, a second layout of the release 1.4 design
+# with its PIPE interface on the south edge (Specification of link_tracker,
+# section Derivative link_tracker_south). The same targets as link_tracker's
+# run here with the derivative's folders, top module and outline settings.
+
+SOUTH_TOP     := link_tracker_south
+SOUTH_DIR     ?= $(BUILD)/south
+SOUTH_SRC     := $(SOUTH_DIR)/src
+SOUTH_DESIGN  := $(SOUTH_SRC)/design.json
+SOUTH_SYNTH   := $(SOUTH_DIR)/synth
+SOUTH_NETLIST := $(SOUTH_SYNTH)/$(SOUTH_TOP).v
+SOUTH_LAYOUT  ?= $(SOUTH_DIR)/layout
+SOUTH_OUTLINE := flow/outlines/link_tracker_south.tcl
+SOUTH_CONFIG  ?= signoff/link_tracker_south.toml
+SOUTH_POWER_SOURCES := signoff/power_sources_south.toml
+
+.PHONY: south-sources south-synth south-place south-cts south-route south-layout south-power-sources
+
+# The copies of release 1.4's RTL and bench (make eco-sources) with the top
+# renamed, made afresh each time and synced by content
+south-sources: $(SOUTH_SRC)/sources.sha
+
+$(SOUTH_SRC)/sources.sha: eco-sources scripts/south_sources.py FORCE
+	python3 scripts/south_sources.py --release $(ECO_SRC) --sources $(SOUTH_SRC) --output $(SOUTH_DIR)/src.new \
+	    --top $(SOUTH_TOP)
+	mkdir -p $(SOUTH_SRC)
+	rsync -rc --delete --exclude sources.sha $(SOUTH_DIR)/src.new/ $(SOUTH_SRC)/
+	rm -rf $(SOUTH_DIR)/src.new
+	(cd $(SOUTH_SRC) && find . -type f ! -name 'sources.sha*' | LC_ALL=C sort | xargs sha256sum) | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The same synthesis script, constraints and ENTRIES as link_tracker's
+south-synth: south-sources
+	$(MAKE) --no-print-directory synth RTL_FILE_LIST=$(SOUTH_SRC)/files.f SYNTH_DIR=$(SOUTH_SYNTH) SYNTH_TOP=$(SOUTH_TOP)
+
+# The layout stages of link_tracker with the derivative's outline settings
+SOUTH_LAYOUT_VARS = NETLIST=$(SOUTH_NETLIST) RESULTS_DIR=$(SOUTH_LAYOUT) OUTLINE=$(SOUTH_OUTLINE) \
+                    GDS_CELL_PREFIX=$(SOUTH_TOP)_
+SOUTH_LAYOUT_MAKE = $(MAKE) --no-print-directory $(SOUTH_LAYOUT_VARS)
+
+south-place: south-synth
+	$(SOUTH_LAYOUT_MAKE) $(SOUTH_LAYOUT)/7_placed.odb
+
+south-cts: south-synth
+	$(SOUTH_LAYOUT_MAKE) $(SOUTH_LAYOUT)/8_cts.odb
+
+south-route: south-synth
+	$(SOUTH_LAYOUT_MAKE) $(SOUTH_LAYOUT)/10_routed.odb
+
+south-layout: south-synth
+	$(SOUTH_LAYOUT_MAKE) $(SOUTH_LAYOUT)/final.gds
+
+# Bump feed points of the derivative's grid
+south-power-sources: $(SOUTH_LAYOUT)/5_pdn.def scripts/power_sources.py $(SOUTH_OUTLINE)
+	python3 scripts/power_sources.py --outline $(SOUTH_OUTLINE) $(SOUTH_LAYOUT)/5_pdn.def $(SOUTH_POWER_SOURCES)

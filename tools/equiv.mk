@@ -7,7 +7,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILE_LIST ?= rtl/files.f
 SYNTH_DIR ?= $(BUILD)/synth
 
-EQUIV_NETLIST ?= $(SYNTH_DIR)/link_tracker.v
+# the top module on both sides: link_tracker, or link_tracker_south on its copies
+EQUIV_TOP ?= link_tracker
+EQUIV_NETLIST ?= $(SYNTH_DIR)/$(EQUIV_TOP).v
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_SCAN ?= 0
@@ -52,12 +54,12 @@ equiv: $(EQUIV_DIR)/equiv.pass
 $(EQUIV_DIR)/equiv.pass: $(EQUIV_NETLIST) $(EQUIV_RTL) $(RTL_FILE_LIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
-	gatesyn ref --top link_tracker -G ENTRIES=$(ENTRIES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	gatesyn ref --top $(EQUIV_TOP) -G ENTRIES=$(ENTRIES) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    $(addprefix -I ,$(EQUIV_INCDIRS)) $(EQUIV_REF_FLAGS) \
 	    --findings $(EQUIV_DIR)/inputs/ref.findings -o $(EQUIV_DIR)/inputs/ref.v $(EQUIV_RTL) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 ifeq ($(EQUIV_SCAN),1)
-	perl -0pe 's/(\bmodule\s+link_tracker\b[^;]*?)\bscan_out\s*,\s*/$$1/s or s/(\bmodule\s+link_tracker\b[^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput\s+(\[31:0\]\s+)?scan_out\s*;/wire $$1scan_out;/' \
+	perl -0pe 's/(\bmodule\s+$(EQUIV_TOP)\b[^;]*?)\bscan_out\s*,\s*/$$1/s or s/(\bmodule\s+$(EQUIV_TOP)\b[^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput\s+(\[31:0\]\s+)?scan_out\s*;/wire $$1scan_out;/' \
 	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/net.v
 	! grep -qE 'output\s.*\bscan_out\b' $(EQUIV_DIR)/inputs/net.v
 else
@@ -73,8 +75,8 @@ endif
 	    "input_paths:" \
 	    "  - ['inputs/ref.v', 'inputs/ref.v.boxes']" \
 	    "  - ['inputs/net.v', 'inputs/ref.v.boxes']" \
-	    "verilog_design1_top: 'link_tracker'" \
-	    "verilog_design2_top: 'link_tracker'" \
+	    "verilog_design1_top: '$(EQUIV_TOP)'" \
+	    "verilog_design2_top: '$(EQUIV_TOP)'" \
 	    "liberty_files: $(call equiv_list,$(abspath $(EQUIV_LIBS)))" \
 	    "mode: replace" \
 	    "golden_x: $$golden_x" \
@@ -95,11 +97,12 @@ endif
 
 # The placed netlist, with scan, against the RTL
 PLACED_DEF ?= $(BUILD)/layout/7_placed.def
+EQUIV_PLACED_DIR ?= $(BUILD)/equiv_placed
 
 .PHONY: equiv-placed
 equiv-placed: $(PLACED_DEF) scripts/def_to_verilog.tcl
-	mkdir -p $(BUILD)/equiv_placed
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACED_DEF) VERILOG=$(BUILD)/equiv_placed/link_tracker.v \
-	    openroad -no_splash -exit scripts/def_to_verilog.tcl > $(BUILD)/equiv_placed/write.log 2>&1
-	$(MAKE) equiv EQUIV_SCAN=1 EQUIV_NETLIST=$(BUILD)/equiv_placed/link_tracker.v \
-	    EQUIV_DIR=$(BUILD)/equiv_placed/proof
+	mkdir -p $(EQUIV_PLACED_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACED_DEF) VERILOG=$(EQUIV_PLACED_DIR)/$(EQUIV_TOP).v \
+	    openroad -no_splash -exit scripts/def_to_verilog.tcl > $(EQUIV_PLACED_DIR)/write.log 2>&1
+	$(MAKE) equiv EQUIV_SCAN=1 EQUIV_NETLIST=$(EQUIV_PLACED_DIR)/$(EQUIV_TOP).v \
+	    EQUIV_DIR=$(EQUIV_PLACED_DIR)/proof

@@ -23,6 +23,7 @@ include $(wildcard model/*.mk)
 include $(wildcard tests/formal/*.mk)
 include $(wildcard eco/*.mk)
 include $(wildcard south/*.mk)
+include $(wildcard releases/*.mk)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff

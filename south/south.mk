@@ -53,3 +53,16 @@ south-layout: south-synth
 # Bump feed points of the derivative's grid
 south-power-sources: $(SOUTH_LAYOUT)/5_pdn.def scripts/power_sources.py $(SOUTH_OUTLINE)
 	python3 scripts/power_sources.py --outline $(SOUTH_OUTLINE) $(SOUTH_LAYOUT)/5_pdn.def $(SOUTH_POWER_SOURCES)
+
+# The placed netlist, with scan, against the derivative's RTL copies
+SOUTH_EQUIV_VARS = EQUIV_TOP=$(SOUTH_TOP) RTL_FILE_LIST=$(SOUTH_SRC)/files.f SYNTH_DIR=$(SOUTH_SYNTH) \
+                   PLACED_DEF=$(SOUTH_LAYOUT)/7_placed.def EQUIV_PLACED_DIR=$(SOUTH_DIR)/equiv_placed
+
+.PHONY: south-equiv-placed south-early
+south-equiv-placed: south-place
+	$(MAKE) --no-print-directory equiv-placed $(SOUTH_EQUIV_VARS)
+
+# Constraints and taps of the placed derivative, by the sign-off command
+south-early: south-place
+	signoff run $(SOUTH_CONFIG) -j $(SIGNOFF_JOBS) --early $(SOUTH_LAYOUT)/7_placed.def \
+	    --out $(SOUTH_DIR)/signoff/ci_early

@@ -1,0 +1,103 @@
+# link_tracker_south: release 1.5, the release 1.4 design laid out again with
+# its PIPE interface on the south edge (Specification of link_tracker, section
+# Derivative link_tracker_south). The same limits, modes, constraints and
+# crossings as link_tracker; its own outline, sources with the top renamed,
+# layout and bump feed points.
+include = ["signoff/link_tracker_south.limits.toml", "signoff/power_sources_south.toml"]
+design = "build/south/src/design.json"
+patience = 3
+
+[vars]
+layout = "build/south/layout"
+
+[files]
+synth = "build/south/synth/link_tracker_south.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/south/src/rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/south/src/rtl/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/link_tracker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/link_tracker_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].u_*", "u_transmit_framer.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the chain outputs show the last flop of each chain; the chains are ordered after the clock tree, lane domains first, then the transmit domain, then the core, so a chain that ends outside the core ends on a register of a lane's modules or of the transmit framer, whose instances are named here (in the routed layout chains 0 to 4 end in lanes 1, 2, 4, 5 and 6 and chain 5 in u_transmit_framer; every other chain ends in the core and is no crossing); in functional mode nothing reads the chain outputs, and in shift mode all flops run on scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pipe_tx_rst_n", "pipe_rx*_rst_n"]
+modes = ["func"]
+reason = "each domain's reset pin, synchronized on both edges by two plain flops in its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_receiver.wr_ptr_gray_q", "g_lane[*].u_elastic_reader.rd_ptr_gray_q", "u_transmit_fifo.wr_ptr_gray_q", "u_transmit_fifo.rd_ptr_gray_q", "g_lane[*].u_lane_receiver.overflow_flag_q"]
+gated_by = ["g_lane[*].u_lane_receiver.u_handshake.u_flag_sync.stage2_q", "g_lane[*].u_lane_receiver.u_handshake.down_flag_q", "g_lane[*].u_elastic_reader.u_handshake.u_flag_sync.stage2_q", "g_lane[*].u_elastic_reader.u_handshake.down_flag_q", "u_transmit_fifo.u_core_handshake.u_flag_sync.stage2_q", "u_transmit_fifo.u_core_handshake.down_flag_q", "u_transmit_fifo.u_tx_handshake.u_flag_sync.stage2_q", "u_transmit_fifo.u_tx_handshake.down_flag_q"]
+reason = "Gray-coded pointers and the overflow flag; the receiving side's reset handshake clears the synchronizer while the far side is down"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_receiver.u_handshake.down_flag_q", "g_lane[*].u_lane_receiver.u_handshake.ack_flag_q", "g_lane[*].u_elastic_reader.u_handshake.down_flag_q", "g_lane[*].u_elastic_reader.u_handshake.ack_flag_q", "u_transmit_fifo.u_core_handshake.down_flag_q", "u_transmit_fifo.u_core_handshake.ack_flag_q", "u_transmit_fifo.u_tx_handshake.down_flag_q", "u_transmit_fifo.u_tx_handshake.ack_flag_q", "u_transaction_core.u_link_control.tx_send_lrst", "u_transaction_core.u_link_control.lrst_round"]
+reason = "reset handshake flags the link-reset request level and its round bit, which never change together, each a single bit that holds for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_receiver.g_entry[*].buffer_q", "u_transmit_fifo.g_entry[*].fifo_q"]
+reason = "elastic-buffer and transmit-FIFO words, read only where the synchronized write pointer shows them written and stable"
+
+# The spare cells (instances spare_*) need no entry here, as in link_tracker.
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock domains; in functional mode they feed only scan inputs, which scan_en deselects"
+
+# Targets of release 1.5
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.050
+
+[[goal]]
+figure = "power_mw"
+max = 55
+
+# Planted faults in the ID_LIMIT logic, which the sign-off mutants seldom hit:
+# each patches release 1.4's RTL patch, and make south-sources builds release
+# 1.4's copies and the derivative's from them again
+[[fault]]
+patch = "eco/faults/limit_never_holds.patch"
+build = "make south-sources"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "eco/faults/limit_decode_removed.patch"
+build = "make south-sources"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "eco/faults/limit_reset_removed.patch"
+build = "make south-sources"
+fails = "bench:run/test=config"

@@ -18,7 +18,10 @@ EQUIV_WALL_S ?= 3600
 
 EQUIV_CLOCKS := core_clk $(foreach lane,0 1 2 3 4 5 6 7,pipe_rx$(lane)_clk) pipe_tx_clk scan_clk
 EQUIV_LISTED := $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^+/d' $(RTL_FILE_LIST) 2>/dev/null)
-EQUIV_RTL := $(filter-out %/models/%,$(wildcard $(EQUIV_LISTED) $(addprefix $(dir $(RTL_FILE_LIST)),$(EQUIV_LISTED))))
+# A listed path counts from the list's own folder where the file is there (the
+# patched copies), else from the checkout.
+EQUIV_RTL := $(filter-out %/models/%,$(foreach file,$(EQUIV_LISTED),\
+    $(firstword $(wildcard $(dir $(RTL_FILE_LIST))$(file)) $(wildcard $(file)))))
 EQUIV_INCDIRS := $(patsubst +incdir+%,%,$(shell grep -o '^+incdir+[^ ]*' $(RTL_FILE_LIST) 2>/dev/null))
 EQUIV_LIBS := $(foreach flavor,LVT RVT SLVT,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \

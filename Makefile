@@ -32,9 +32,16 @@ clean:
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-signoff ci-eco ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal ci-docs
+.PHONY: ci-south-place ci-south-equiv ci-south-early ci-south-floorplan
 
+# Steps joined by '+' run side by side. link_tracker_south's flow runs beside
+# link_tracker's, each through placement, with its early sign-off, equivalence
+# and floorplan check. Left to make signoff: both layouts' clock trees,
+# routing, hand-off views and full sign-off runs, release 1.4's ECO layout,
+# and every check that reads them.
 ci:
-	scripts/ci_steps.sh ci-eco+ci-store+ci-formal ci-signoff+ci-place ci-equiv ci-early ci-floorplan+ci-docs
+	scripts/ci_steps.sh ci-eco+ci-store+ci-formal ci-signoff+ci-place+ci-south-place ci-equiv+ci-south-equiv \
+	    ci-early+ci-south-early ci-floorplan+ci-south-floorplan+ci-docs
 
 # release 1.3, whose RTL is locked: the lock and its bench
 ci-signoff:
@@ -52,7 +59,18 @@ ci-store: store-check
 store-check:
 	OUT=$(BUILD)/store_check tb/run_store_check.sh
 
-ci-place: place check-placed
+# release 1.3's flow through placement; its pin and placed DEFs must equal
+# release 1.3's
+ci-place: place check-placed placed-def-check
+
+# link_tracker_south: synthesis of its copies and its flow through placement
+ci-south-place: south-place
+
+ci-south-equiv: south-equiv-placed
+
+ci-south-early: south-early
+
+ci-south-floorplan: south-check-floorplan south-check-floorplan-selftest
 
 ci-equiv: equiv-placed
 

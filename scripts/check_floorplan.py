@@ -6,15 +6,22 @@ import glob
 import os
 import re
 import sys
+from fractions import Fraction
+
+from outline_settings import Outline, OutlineError
 
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.005
+# Width over height in link_tracker's frame; an outline turned by 90 degrees
+# takes its inverse.
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 CHAINS = 32
 CHAIN_LIMIT = 500
 HALO_UM = 2.0
 CHANNEL_UM = 10.0
+REGFILE_CHANNEL_UM = 16.0
+BELOW_HEADER_UM = 20.0
 SCAN_ENABLE_FANOUT = 64
 RECEIVE_ORDER = ["pipe_rx%d_" % lane for lane in range(8)]
 
@@ -70,7 +77,7 @@ def read_lef_masters(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": None, "class": "", "pins": set(), "directions": {}}
+                    masters[name] = {"size": None, "class": "", "pins": set(), "directions": {}, "pin_x": []}
                 elif name and words[0] == "CLASS":
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name and words[0] == "PIN":
@@ -79,6 +86,9 @@ def read_lef_masters(paths):
                         masters[name]["pins"].add(pin)
                 elif name and pin and words[0] == "DIRECTION":
                     masters[name]["directions"][pin] = words[1]
+                elif name and pin and words[0] == "RECT" and pin not in ("VDD", "VSS"):
+                    numbers = [float(word) for word in words[-5:-1]]
+                    masters[name]["pin_x"] += [numbers[0], numbers[2]]
                 elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
                 elif name and words[0] == "SIZE":
@@ -88,6 +98,24 @@ def read_lef_masters(paths):
     if not masters:
         raise Unreadable("no LEF macros read")
     return masters
+
+
+# Routing direction of each metal layer, from the technology LEF
+def read_layer_directions(path):
+    directions = {}
+    layer = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                layer = words[1]
+            elif layer and words[:1] == ["DIRECTION"]:
+                directions[layer] = words[1]
+            elif layer and words == ["END", layer]:
+                layer = None
+    if not directions:
+        raise Unreadable("no layer directions in %s" % path)
+    return directions
 
 
 # DEF sections
@@ -118,7 +146,9 @@ def read_def(path):
         if not words:
             continue
         if section is None:
-            if words[0] == "UNITS":
+            if words[0] == "DESIGN":
+                design["name"] = words[1]
+            elif words[0] == "UNITS":
                 design["dbu"] = float(words[3])
             elif words[0] == "DIEAREA":
                 design["die"] = [float(words[i]) for i in (2, 3, 6, 7)]
@@ -141,7 +171,7 @@ def read_def(path):
         body.append(line)
     if section is not None:
         raise Unreadable("section %s has no end" % section)
-    for key in ("dbu", "die"):
+    for key in ("name", "dbu", "die"):
         if key not in design:
             raise Unreadable("no %s in %s" % (key, path))
     return design
@@ -221,25 +251,51 @@ def parse_section(design, section, body):
 
 
 # Flow settings
-def read_settings(flow):
+# A stage script may take a figure from the outline settings, as $name or as a
+# key of macro_settings, or set it as a number.
+def read_settings(flow, outline):
     settings = {}
     patterns = {
-        "utilization": ("floorplan.tcl", r"^set utilization\s+(\S+)"),
-        "aspect": ("floorplan.tcl", r"^set aspect\s+(\S+)"),
-        "halo": ("macros.tcl", r"^set halo\s+(\S+)"),
-        "channel": ("macros.tcl", r"^set channel\s+(\S+)"),
+        "utilization": ("floorplan.tcl", r"^set utilization\s+(.+?)\s*$"),
+        "aspect": ("floorplan.tcl", r"^set aspect\s+(.+?)\s*$"),
+        "halo": ("macros.tcl", r"^set halo\s+(.+?)\s*$"),
+        "channel": ("macros.tcl", r"^set channel\s+(.+?)\s*$"),
+        "regfile_channel": ("macros.tcl", r"^set regfile_channel\s+(.+?)\s*$"),
+        "below_header": ("macros.tcl", r"^set below_header\s+(.+?)\s*$"),
         "chain_count": ("scan_common.tcl", r"^set scan_chain_count\s+(\S+)"),
         "chain_limit": ("scan_common.tcl", r"^set scan_chain_limit\s+(\S+)"),
         "signal_layers": ("stage.tcl", r"set_routing_layers\s+-signal\s+(\S+)"),
         "grid_layers": ("pdn.tcl", r"add_pdn_stripe\s.*-layer\s+(M\d)"),
     }
+    figures = ("utilization", "aspect", "halo", "channel", "regfile_channel", "below_header")
     for key, (name, pattern) in patterns.items():
         with open(os.path.join(flow, name)) as script:
             found = re.findall(pattern, script.read(), re.MULTILINE)
         if not found:
             raise Unreadable("no %s setting in %s" % (key, name))
-        settings[key] = found if key == "grid_layers" else found[0]
+        if key == "grid_layers":
+            settings[key] = found
+        elif key in figures:
+            if len(found) != 1:
+                raise Unreadable("%s is set %d times in %s" % (key, len(found), name))
+            settings[key] = flow_figure(found[0], outline, name)
+        else:
+            settings[key] = found[0]
     return settings
+
+
+def flow_figure(value, outline, script):
+    reference = re.fullmatch(r"\$(\w+)", value)
+    if reference:
+        if reference.group(1) not in outline.values:
+            raise Unreadable("%s takes %s, which %s does not set" % (script, value, outline.path))
+        return outline.number(reference.group(1))
+    entry = re.fullmatch(r"\[dict get \$macro_settings (\w+)\]", value)
+    if entry:
+        return outline.macro_setting(entry.group(1))
+    if not re.fullmatch(r"-?\d+(?:\.\d*)?", value):
+        raise Unreadable("%s: %s is neither a number nor an outline setting" % (script, value))
+    return float(value)
 
 
 def read_limits(path):
@@ -267,13 +323,17 @@ def layer_number(layer):
 
 
 # Checks
-def check_outline(design, floorplan, masters, settings):
+def check_outline(design, floorplan, masters, settings, frame):
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
-    check(width > height and abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-          "outline %.2f x %.2f um is 3:2 with the long axis west to east" % (width, height))
-    check(abs(float(settings["aspect"]) - ASPECT) < 1e-9, "floorplan aspect setting %s" % settings["aspect"])
+    aspect = ASPECT if frame.turn % 180 == 0 else 1.0 / ASPECT
+    ratio = Fraction(aspect).limit_denominator(10)
+    check((width > height) == (aspect > 1.0) and abs(width / height - aspect) <= aspect * ASPECT_TOLERANCE,
+          "outline %.2f x %.2f um is %d:%d with the long axis %s" % (
+              width, height, ratio.numerator, ratio.denominator,
+              "west to east" if aspect > 1.0 else "south to north"))
+    check(abs(settings["aspect"] - aspect) < 1e-9, "floorplan aspect setting %g" % settings["aspect"])
 
     core = core_box(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
@@ -295,8 +355,8 @@ def check_outline(design, floorplan, masters, settings):
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
           "starting utilization %.1f%% (netlist %.0f um2 and spares %.0f um2 in a core of %.0f um2)"
           % (100 * utilization, cell_area, spare_area, core_area))
-    check(abs(float(settings["utilization"]) - UTILIZATION) < 1e-9,
-          "floorplan utilization setting %s" % settings["utilization"])
+    check(abs(settings["utilization"] - UTILIZATION) < 1e-9,
+          "floorplan utilization setting %g" % settings["utilization"])
     return core
 
 
@@ -322,7 +382,34 @@ def macro_box(component, masters, dbu):
     return [x / dbu, y / dbu, x / dbu + width, y / dbu + height]
 
 
-def check_macros(design, masters, core, settings):
+# link_tracker's frame
+# The pin and lane rules are written for link_tracker, whose PIPE interface
+# lies on the west edge. An outline turned by 90 degrees counterclockwise puts
+# the frame's point (x, y) at (die width - y, x), so its points are turned back.
+class Frame:
+    def __init__(self, outline, design):
+        self.outline = outline
+        self.turn = outline.turn
+        self.die = [value / design["dbu"] for value in design["die"]]
+        x0, y0, x1, y1 = self.die
+        self.width, self.height = (x1 - x0, y1 - y0) if self.turn == 0 else (y1 - y0, x1 - x0)
+
+    def point(self, x, y):
+        x0, y0, x1, _ = self.die
+        return (x - x0, y - y0) if self.turn == 0 else (y - y0, x1 - x)
+
+    def box(self, box):
+        (ax, ay), (bx, by) = self.point(box[0], box[1]), self.point(box[2], box[3])
+        return [min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)]
+
+    def edge(self, frame_edge):
+        return self.outline.edge(frame_edge)
+
+    def layer(self, frame_layer):
+        return self.outline.layer(frame_layer)
+
+
+def check_macros(design, masters, core, settings, outline):
     dbu = design["dbu"]
     core_um = [value / dbu for value in core]
     macros = {name: component for name, component in design["components"].items()
@@ -338,22 +425,31 @@ def check_macros(design, masters, core, settings):
         check(component["place"][2] in ("N", "FN"), "%s is unrotated (%s)" % (name, component["place"][2]))
 
     boxes = {name: macro_box(component, masters, dbu) for name, component in macros.items()}
-    north = [name for name in regfiles if abs(boxes[name][3] - core_um[3]) < 0.1]
-    south = [name for name in regfiles if abs(boxes[name][1] - core_um[1]) < 0.1]
-    check(len(north) == 2 and len(south) == 4, "header pair on the north edge, staging SRAMs on the south edge")
-    for name in replay:
-        check(abs(boxes[name][3] - core_um[3]) < 0.1 and macros[name]["place"][2] == "FN",
-              "replay SRAM %s flush north with its pins east" % name)
-    check(all(boxes[name][0] - core_um[0] >= 40.0 for name in replay),
-          "replay pair east of the west column (%.1f um)" % min(boxes[name][0] - core_um[0] for name in replay))
-    for name in north:
-        check(macros[name]["place"][2] == "N", "header SRAM %s has its pins west" % name)
+    outside = sorted(name for name, box in boxes.items() if not inside(box, core_um))
+    overlapping = sorted("%s and %s" % (name, other) for name in boxes for other in boxes
+                         if name < other and overlaps(boxes[name], boxes[other]))
+    check(not outside and not overlapping, "SRAMs inside the core, none overlapping another"
+          + ("" if not outside else ", outside: " + few(outside)) + ("" if not overlapping else ", overlapping: "
+                                                                      + few(overlapping)))
+
+    header, staging = regfile_groups(regfiles)
+    orient = {name: component["place"][2] for name, component in macros.items()}
+    if outline.macro_plan == "pipe_west":
+        check_pipe_west_plan(boxes, orient, replay, regfiles, core_um, outline)
+    elif outline.macro_plan == "pipe_south":
+        check_pipe_south_plan(boxes, orient, replay, header, staging, core_um, outline)
+    else:
+        raise Unreadable("SRAM plan %s is not known to the check" % outline.macro_plan)
 
     # Keep-outs: nothing but taps within the halo, and a free channel on the pin side
-    halo = float(settings["halo"])
-    channel = float(settings["channel"])
+    halo = settings["halo"]
+    channel = settings["channel"]
     check(abs(halo - HALO_UM) < 1e-9 and abs(channel - CHANNEL_UM) < 1e-9,
-          "halo %s um and pin channel %s um settings" % (settings["halo"], settings["channel"]))
+          "halo %.1f um and pin channel %.1f um settings" % (halo, channel))
+    check(abs(settings["regfile_channel"] - REGFILE_CHANNEL_UM) < 1e-9
+          and abs(settings["below_header"] - BELOW_HEADER_UM) < 1e-9,
+          "register file channel %.1f um and strip below the header pair %.1f um settings"
+          % (settings["regfile_channel"], settings["below_header"]))
     intruders = 0
     for component in design["components"].values():
         master = masters[component["master"]]
@@ -366,20 +462,104 @@ def check_macros(design, masters, core, settings):
                 intruders += 1
                 break
     check(intruders == 0, "no cell within %.1f um of an SRAM (%d found)" % (halo, intruders))
+
+    # Each SRAM's channel is a soft blockage on its pin side, as deep as the
+    # SRAM is tall and as wide as its kind's setting.
     soft = [[value / dbu for value in blockage["box"]] for blockage in design["blockages"] if blockage["soft"]]
     for name, box in sorted(boxes.items()):
-        pins_east = macros[name]["place"][2] == "FN"
+        master = macros[name]["master"]
+        pins_east = (pin_side(masters[master], master) == "east") != (orient[name] == "FN")
+        width = channel if name in replay else settings["regfile_channel"]
         edge = box[2] if pins_east else box[0]
-        covered = any(abs((b[0] if pins_east else b[2]) - edge) < 0.01 and b[2] - b[0] > channel - 0.01
-                      for b in soft)
+        covered = any(abs((b[0] if pins_east else b[2]) - edge) < 0.01 and b[2] - b[0] > width - 0.01
+                      and b[1] <= box[1] + 0.01 and b[3] >= box[3] - 0.01 for b in soft)
         check(covered, "%s has a pin channel of %.0f um or more on its %s side"
-              % (name, channel, "east" if pins_east else "west"))
+              % (name, width, "east" if pins_east else "west"))
         for other, other_box in boxes.items():
             if other == name or other_box[3] <= box[1] or other_box[1] >= box[3]:
                 continue
             gap = other_box[0] - box[2] if pins_east else box[0] - other_box[2]
-            if 0 <= gap < channel - 0.01:
+            if 0 <= gap < width - 0.01:
                 fail("%s leaves only %.1f um before %s" % (name, gap, other))
+
+    # The strip below the header pair and its channels
+    below = settings["below_header"]
+    header_x0 = min(boxes[name][0] for name in header) - settings["regfile_channel"]
+    header_x1 = max(boxes[name][2] for name in header)
+    header_y0 = min(boxes[name][1] for name in header)
+    strip = any(b[0] <= header_x0 + 0.01 and b[2] >= header_x1 - 0.01 and abs(b[3] - header_y0) < 0.01
+                and b[1] <= header_y0 - below + 0.01 for b in soft)
+    check(strip, "strip of %.0f um below the header pair and its channels kept free (x %.1f to %.1f um)"
+          % (below, header_x0, header_x1))
+
+
+# The edge of an SRAM's abstract that holds its signal pins
+def pin_side(master, name):
+    if not master["pin_x"]:
+        raise Unreadable("no signal pin shapes in the LEF of %s" % name)
+    if max(master["pin_x"]) < 0.5:
+        return "west"
+    if min(master["pin_x"]) > master["size"][0] - 0.5:
+        return "east"
+    raise Unreadable("the signal pins of %s lie on neither the west nor the east edge" % name)
+
+
+# The register files' wrappers tell them apart, as in the SRAM stage: without
+# the bank indexes the two header banks share one name and the four staging
+# banks another. Each list is in bank order.
+def regfile_groups(regfiles):
+    groups = {}
+    for name in regfiles:
+        groups.setdefault(re.sub(r"\d+", "", name), []).append(name)
+    sizes = sorted(len(names) for names in groups.values())
+    if sizes != [2, 4]:
+        raise Unreadable("register files in groups of %s, not a pair and four banks" % sizes)
+    by_size = {len(names): sorted(names, key=bank_order) for names in groups.values()}
+    return by_size[2], by_size[4]
+
+
+def bank_order(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def check_pipe_west_plan(boxes, orient, replay, regfiles, core_um, outline):
+    north = [name for name in regfiles if abs(boxes[name][3] - core_um[3]) < 0.1]
+    south = [name for name in regfiles if abs(boxes[name][1] - core_um[1]) < 0.1]
+    check(len(north) == 2 and len(south) == 4, "header pair on the north edge, staging SRAMs on the south edge")
+    for name in replay:
+        check(abs(boxes[name][3] - core_um[3]) < 0.1 and orient[name] == "FN",
+              "replay SRAM %s flush north with its pins east" % name)
+    west_column = outline.macro_setting("west_column")
+    check(all(boxes[name][0] - core_um[0] >= west_column - 0.01 for name in replay),
+          "replay pair east of the west column (%.1f um)" % min(boxes[name][0] - core_um[0] for name in replay))
+    for name in north:
+        check(orient[name] == "N", "header SRAM %s has its pins west" % name)
+
+
+# The header pair stands at the north edge across the middle, and the staging
+# banks are stacked at the east edge from the north edge down, bank 0
+# southmost. The pin phase moves a bank up to seven sites east.
+def check_pipe_south_plan(boxes, orient, replay, header, staging, core_um, outline):
+    middle = (core_um[0] + core_um[2]) / 2
+    across = (all(abs(boxes[name][3] - core_um[3]) < 0.1 for name in header)
+              and min(boxes[name][0] for name in header) < middle < max(boxes[name][2] for name in header))
+    stack = [boxes[name] for name in staging]
+    stacked = (len({round(box[0], 3) for box in stack}) == 1 and 0 <= core_um[2] - stack[0][2] < 1.0
+               and all(abs(upper[1] - lower[3]) < 0.01 for lower, upper in zip(stack, stack[1:]))
+               and abs(stack[-1][3] - core_um[3]) < 0.1)
+    check(across and stacked, "header pair on the north edge across the middle, staging SRAMs stacked at the "
+          "east edge from the north edge down, bank 0 southmost")
+    transmit_row = outline.macro_setting("transmit_row")
+    for name in replay:
+        check(boxes[name][1] - core_um[1] >= transmit_row - 0.01 and orient[name] == "FN",
+              "replay SRAM %s north of the %.0f um transmit row with its pins east" % (name, transmit_row))
+    west_strip = outline.macro_setting("replay_west_strip")
+    check(all(boxes[name][0] - core_um[0] >= west_strip - 0.01 for name in replay),
+          "replay pair east of the %.0f um west strip (%.1f um)"
+          % (west_strip, min(boxes[name][0] - core_um[0] for name in replay)))
+    for name in header:
+        check(orient[name] == "N", "header SRAM %s has its pins west" % name)
+    check(all(orient[name] == "N" for name in staging), "staging SRAMs have their pins west")
 
 
 def expected_side(port):
@@ -398,12 +578,47 @@ def expected_side(port):
     return None, None
 
 
-def check_pins(design):
+def bits(name, width):
+    return ["%s[%d]" % (name, index) for index in range(width)]
+
+
+# Ports along each edge of link_tracker's frame, in the order of the
+# coordinate along it (y on the west and east edges, x on the others), each on
+# its layer in that frame, as the pin stage spreads them. The layers restart
+# with every group.
+def pin_plan():
+    def spread(ports, layers):
+        return [(port, layers[index % len(layers)]) for index, port in enumerate(ports)]
+
+    west = []
+    for lane in range(LANES):
+        prefix = "pipe_rx%d_" % lane
+        data = bits(prefix + "data", 32)
+        west += spread(data[:16] + [prefix + "clk", prefix + "rst_n"] + data[16:]
+                       + [prefix + "data_valid", prefix + "start_block"] + bits(prefix + "sync_header", 2),
+                       ["M4", "M6"])
+    data = bits("pipe_tx_data", 256)
+    west += spread(data[:128] + ["pipe_tx_clk", "pipe_tx_rst_n", "pipe_tx_data_valid", "pipe_tx_start_block"]
+                   + bits("pipe_tx_sync_header", 2) + data[128:], ["M4", "M6"])
+    request = (["fab_req_valid", "fab_req_ready", "fab_req_last", "fab_link_up"]
+               + bits("fab_req_header", 96) + bits("fab_req_data", 256))
+    completion = (["fab_cpl_valid", "fab_cpl_ready", "fab_cpl_last"]
+                  + bits("fab_cpl_header", 96) + bits("fab_cpl_data", 256))
+    east = spread(completion[::-1], ["M4", "M6"]) + spread(request, ["M4", "M6"])
+    north = spread(["core_rst_n", "core_clk"], ["M5"])
+    scan = ["scan_clk", "scan_mode", "scan_en"]
+    for chain in range(CHAINS):
+        scan += ["scan_in[%d]" % chain, "scan_out[%d]" % chain]
+    south = spread(scan, ["M5"])
+    return {"west": west, "east": east, "north": north, "south": south}
+
+
+def check_pins(design, frame, outline, directions):
     dbu = design["dbu"]
-    x0, y0, x1, y1 = [value / dbu for value in design["die"]]
-    middle_y, middle_x = (y0 + y1) / 2, (x0 + x1) / 2
+    middle_y, middle_x = frame.height / 2, frame.width / 2
     misplaced = []
-    layers = {"west": set(), "east": set()}
+    layers = {"west": set(), "east": set(), "north": set(), "south": set()}
+    along = {edge: [] for edge in layers}
     lane_span = {}
     for port, pin in sorted(design["pins"].items()):
         if port in ("VDD", "VSS"):
@@ -416,23 +631,92 @@ def check_pins(design):
             misplaced.append(port + " (unplaced)")
             continue
         x, y = pin["place"][0] / dbu, pin["place"][1] / dbu
-        on_edge = {"west": abs(x - x0) < 0.2, "east": abs(x - x1) < 0.2,
-                   "south": abs(y - y0) < 0.2, "north": abs(y - y1) < 0.2}[edge]
-        in_part = {"north": y >= middle_y, "south": y < middle_y,
-                   "middle": abs(x - middle_x) < 0.1 * (x1 - x0), None: True}[part]
+        fx, fy = frame.point(x, y)
+        distances = {"west": abs(fx), "east": abs(fx - frame.width), "south": abs(fy), "north": abs(fy - frame.height)}
+        on_edge = distances[edge] < 0.2
+        in_part = {"north": fy >= middle_y, "south": fy < middle_y,
+                   "middle": abs(fx - middle_x) < 0.1 * frame.width, None: True}[part]
         if not (on_edge and in_part):
             misplaced.append("%s at %.2f %.2f" % (port, x, y))
-        if edge in layers:
-            layers[edge].update(pin["layers"])
+        layers[edge].update(pin["layers"])
+        for side, distance in distances.items():
+            if distance < 0.2:
+                along[side].append((fy if side in ("west", "east") else fx, port, " ".join(pin["layers"])))
         for lane, prefix in enumerate(RECEIVE_ORDER):
             if port.startswith(prefix):
-                low, high = lane_span.get(lane, (y, y))
-                lane_span[lane] = (min(low, y), max(high, y))
+                low, high = lane_span.get(lane, (fy, fy))
+                lane_span[lane] = (min(low, fy), max(high, fy))
     check(not misplaced, "every port on its interface's edge" + ("" if not misplaced else ": " + ", ".join(misplaced[:5])))
-    for edge, used in layers.items():
-        check(used == {"M4", "M6"}, "%s pins alternate M4 and M6 (%s)" % (edge, " ".join(sorted(used))))
+    for edge in ("west", "east"):
+        planned = [frame.layer("M4"), frame.layer("M6")]
+        used = layers[edge]
+        check(used == set(planned), "%s pins alternate %s and %s (%s)"
+              % (frame.edge(edge), planned[0], planned[1], " ".join(sorted(used))))
     ordered = all(lane_span[lane][1] < lane_span[lane + 1][0] for lane in range(7)) if len(lane_span) == 8 else False
-    check(ordered, "receive lanes in bands, lane 0 southmost, each lane's pins together")
+    check(ordered, "receive lanes in bands, lane 0 %smost, each lane's pins together" % frame.edge("south"))
+    for edge in ("north", "south"):
+        planned = frame.layer("M5")
+        check(layers[edge] == {planned}, "%s pins on %s (%s)"
+              % (frame.edge(edge), planned, " ".join(sorted(layers[edge]))))
+
+    # A pin's layer runs across its edge, whatever the outline's layer map says.
+    x0, y0, x1, y1 = frame.die
+    across = []
+    counted = 0
+    for port, pin in sorted(design["pins"].items()):
+        if port in ("VDD", "VSS") or pin["place"] is None:
+            continue
+        x, y = pin["place"][0] / dbu, pin["place"][1] / dbu
+        if min(abs(x - x0), abs(x - x1)) < 0.2:
+            wanted = "HORIZONTAL"
+        elif min(abs(y - y0), abs(y - y1)) < 0.2:
+            wanted = "VERTICAL"
+        else:
+            continue
+        counted += 1
+        for layer in pin["layers"]:
+            if layer not in directions:
+                raise Unreadable("pin %s on %s, a layer of no direction" % (port, layer))
+            if directions[layer] != wanted:
+                across.append("%s on %s" % (port, layer))
+    check(counted > 0 and not across, "pins on layers across their edge, horizontal on the west and east edges and "
+          "vertical on the south and north edges (%d pins)" % counted + ("" if not across else ": " + few(across)))
+
+    # Order and layer of every pin along each edge
+    plan = pin_plan()
+    counts = []
+    differences = []
+    for edge in ("west", "east", "north", "south"):
+        placed = [(port, layer) for _, port, layer in sorted(along[edge])]
+        planned = [(port, frame.layer(layer)) for port, layer in plan[edge]]
+        counts.append("%s %d" % (frame.edge(edge), len(placed)))
+        if placed != planned:
+            index = next((i for i, (a, b) in enumerate(zip(placed, planned)) if a != b), min(len(placed), len(planned)))
+            found = "%s on %s" % placed[index] if index < len(placed) else "no pin"
+            wanted = "%s on %s" % planned[index] if index < len(planned) else "no pin"
+            differences.append("%s pin %d is %s, planned %s" % (frame.edge(edge), index + 1, found, wanted))
+    check(not differences, "pin order and layers along every edge as the pin stage plans them (%s pins)"
+          % ", ".join(counts) + ("" if not differences else ": " + "; ".join(differences)))
+
+    # Lane bands: fenced at the PIPE edge, as deep as the setting to a row,
+    # and each across its own lane's pins
+    depth = outline.number("lane_band_depth_um")
+    bands = {}
+    for name, boxes in design["regions"].items():
+        match = re.fullmatch(r"lane_band_(\d+)", name)
+        if match and len(boxes) == 1:
+            bands[int(match.group(1))] = frame.box([value / dbu for value in boxes[0]])
+    core = frame.box([value / dbu for value in core_box(design)])
+    astray = []
+    for lane in range(LANES):
+        band = bands.get(lane)
+        if band is None:
+            astray.append("no band %d" % lane)
+        elif (abs(band[0] - core[0]) > 0.01 or abs(band[2] - band[0] - depth) >= 0.27
+              or lane not in lane_span or lane_span[lane][0] < band[1] or lane_span[lane][1] > band[3]):
+            astray.append("band %d" % lane)
+    check(not astray, "lane bands on the %s edge, %.1f um deep, each across its own lane's pins"
+          % (frame.edge("west"), depth) + ("" if not astray else ": " + few(astray)))
 
 
 def check_scan(design, masters, settings):
@@ -584,9 +868,11 @@ def contains(box, x, y):
 
 
 # Lane bands are the fenced regions lane_band_<n>. The transmit region is the
-# west column north of the bands, up to the westmost macro. Pin channels and
+# rest of the PIPE edge's strip beside the bands: with the bands on the west
+# edge, the west column north of them up to the westmost macro; on the south
+# edge, the south row west of them up to the southmost macro. Pin channels and
 # kept-free strips are the soft placement blockages.
-def spare_regions(design, masters, core):
+def spare_regions(design, masters, core, band_edge="west"):
     dbu = design["dbu"]
     bands = {}
     for name, boxes in design["regions"].items():
@@ -598,12 +884,16 @@ def spare_regions(design, masters, core):
     if sorted(bands) != list(range(LANES)):
         raise Unreadable("lane bands %s in the DEF" % sorted(bands))
     core_um = [value / dbu for value in core]
-    macro_west = min((macro_box(component, masters, dbu)[0] for component in design["components"].values()
-                      if masters[component["master"]]["class"].startswith("BLOCK") and component["place"]),
-                     default=None)
-    if macro_west is None:
+    macro_boxes = [macro_box(component, masters, dbu) for component in design["components"].values()
+                   if masters[component["master"]]["class"].startswith("BLOCK") and component["place"]]
+    if not macro_boxes:
         raise Unreadable("no placed macro to bound the transmit region")
-    transmit = [core_um[0], max(box[3] for box in bands.values()), macro_west, core_um[3]]
+    if band_edge == "west":
+        transmit = [core_um[0], max(box[3] for box in bands.values()), min(box[0] for box in macro_boxes), core_um[3]]
+    elif band_edge == "south":
+        transmit = [core_um[0], core_um[1], min(box[0] for box in bands.values()), min(box[1] for box in macro_boxes)]
+    else:
+        raise Unreadable("lane bands on the %s edge are not known to the check" % band_edge)
     channels = [[value / dbu for value in blockage["box"]] for blockage in design["blockages"] if blockage["soft"]]
     return {"core": core_um, "bands": bands, "transmit": transmit, "channels": channels}
 
@@ -750,9 +1040,9 @@ def few(items, count=4):
     return ", ".join(items[:count]) + (" and %d more" % (len(items) - count) if len(items) > count else "")
 
 
-def check_spares(design, masters, core, used=()):
+def check_spares(design, masters, core, used=(), band_edge="west"):
     dbu = design["dbu"]
-    regions = spare_regions(design, masters, core)
+    regions = spare_regions(design, masters, core, band_edge)
     netlist = Netlist(design, masters)
     groups, misnamed, muxes = spare_groups(design, masters, netlist)
     spares = {name: component for name, component in design["components"].items() if name.startswith(SPARE_PREFIX)}
@@ -986,6 +1276,8 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--flow", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--outline", default="flow/outlines/link_tracker.tcl",
+                        help="outline settings of the layout (flow/outlines)")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--used", help="spare cells that a metal-only fix uses, one a line")
     args = parser.parse_args()
@@ -1000,20 +1292,30 @@ def main():
         lefs = [path for path in glob.glob(os.path.join(args.platform, "lef", "*.lef"))
                 if re.search(r"(_28_(L|R|SL)_1x_|fakeram_256x128|fakeregfile_128x64)", path)]
         masters = read_lef_masters(lefs)
-        settings = read_settings(args.flow)
+        technology = glob.glob(os.path.join(args.platform, "lef", "asap7_tech_*.lef"))
+        if len(technology) != 1:
+            raise Unreadable("%d technology LEFs in %s" % (len(technology), args.platform))
+        directions = read_layer_directions(technology[0])
+        outline = Outline(args.outline)
+        settings = read_settings(args.flow, outline)
         limits = read_limits(args.limits)
         placed = read_def(args.placed)
         floorplan = read_def(args.floorplan_def)
+        for design in (placed, floorplan):
+            if design["name"] != outline.design:
+                raise Unreadable("DEF of %s, outline settings of %s (%s)"
+                                 % (design["name"], outline.design, args.outline))
         for name, component in placed["components"].items():
             if component["master"] not in masters:
                 raise Unreadable("no LEF for %s (%s)" % (component["master"], name))
-        core = check_outline(placed, floorplan, masters, settings)
-        check_macros(placed, masters, core, settings)
-        check_pins(placed)
+        frame = Frame(outline, placed)
+        core = check_outline(placed, floorplan, masters, settings, frame)
+        check_macros(placed, masters, core, settings, outline)
+        check_pins(placed, frame, outline, directions)
         check_scan(placed, masters, settings)
         check_layers(placed, settings, limits)
-        check_spares(placed, masters, core, used)
-    except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
+        check_spares(placed, masters, core, used, outline.word("lane_band_edge"))
+    except (OSError, Unreadable, OutlineError, ValueError, IndexError, KeyError) as error:
         fail("cannot check: %s: %s" % (type(error).__name__, error))
 
     if failures:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan check on bad copies of a placed DEF: each copy must fail its own spare-cell line."""
+"""Floorplan check on bad copies of a placed DEF and of its outline settings: each copy must fail its own line."""
 
 import argparse
 import os
@@ -17,17 +17,22 @@ class Layout:
         with open(path) as def_file:
             self.lines = def_file.read().split("\n")
         self.sections = {}
+        self.die = None
         start = None
         for index, line in enumerate(self.lines):
             words = line.split()
-            if words and words[0] in ("COMPONENTS", "NETS", "BLOCKAGES") and start is None:
+            if words and words[0] == "DIEAREA" and start is None:
+                self.die = [int(words[i]) for i in (2, 3, 6, 7)]
+            elif words and words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES") and start is None:
                 start = (words[0], index)
             elif start and words[:2] == ["END", start[0]]:
                 self.sections[start[0]] = (start[1], index)
                 start = None
-        for name in ("COMPONENTS", "NETS", "BLOCKAGES"):
+        for name in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES"):
             if name not in self.sections:
                 raise SystemExit("no %s section in %s" % (name, path))
+        if self.die is None:
+            raise SystemExit("no DIEAREA in %s" % path)
 
         # Net statements by name: their first and last line
         self.nets = {}
@@ -46,6 +51,16 @@ class Layout:
             words = self.lines[index].split()
             if words and words[0] == "-":
                 self.components[words[1]] = index
+
+        # Pins by name: the line of their place
+        self.pins = {}
+        name = None
+        for index in self.section_lines("PINS"):
+            words = self.lines[index].split()
+            if words and words[0] == "-":
+                name = words[1].replace("\\", "")
+            if name and ("FIXED" in words or "PLACED" in words):
+                self.pins[name] = index
 
     def section_lines(self, name):
         first, last = self.sections[name]
@@ -148,6 +163,97 @@ def into_channel(layout, cell):
     return {index: re.sub(r"\( -?\d+ -?\d+ \)", "( %d %d )" % (x, y), layout.lines[index])}
 
 
+def pin_place(layout, port):
+    if port not in layout.pins:
+        raise SystemExit("no pin %s" % port)
+    index = layout.pins[port]
+    x, y = [int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", layout.lines[index]).groups()]
+    return index, x, y
+
+
+def move_pin(layout, port, x, y):
+    index = layout.pins[port]
+    return {index: re.sub(r"\( -?\d+ -?\d+ \)", "( %d %d )" % (x, y), layout.lines[index])}
+
+
+# The pin is moved to the point across the die's centre, which lies on the
+# opposite edge.
+def opposite_edge(layout, port):
+    _, x, y = pin_place(layout, port)
+    return move_pin(layout, port, layout.die[0] + layout.die[2] - x, layout.die[1] + layout.die[3] - y)
+
+
+def swap_pins(layout, port, other):
+    _, x, y = pin_place(layout, port)
+    _, other_x, other_y = pin_place(layout, other)
+    edits = move_pin(layout, port, other_x, other_y)
+    edits.update(move_pin(layout, other, x, y))
+    return edits
+
+
+def macro_named(layout, pattern):
+    names = sorted(name for name, index in layout.components.items()
+                   if re.search(pattern, name.replace("\\", ""))
+                   and re.match(r"\s*- \S+ fake(ram|regfile)_", layout.lines[index]))
+    if not names:
+        raise SystemExit("no macro matches %s" % pattern)
+    return names[0]
+
+
+def rotate(layout, macro, orientation):
+    index = layout.components[macro]
+    return {index: re.sub(r"\) (N|FN) ;", ") %s ;" % orientation, layout.lines[index])}
+
+
+def move_macro(layout, macro, dx, dy):
+    index = layout.components[macro]
+    x, y = [int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", layout.lines[index]).groups()]
+    return {index: layout.lines[index].replace("( %d %d )" % (x, y), "( %d %d )" % (x + dx, y + dy))}
+
+
+# The pin's shape is on the line ahead of its place.
+def change_layer(layout, port, layer):
+    index = pin_place(layout, port)[0] - 1
+    if "+ LAYER" not in layout.lines[index]:
+        raise SystemExit("no layer line ahead of the place of %s" % port)
+    return {index: re.sub(r"\+ LAYER \S+", "+ LAYER " + layer, layout.lines[index])}
+
+
+# The pin moves to the layer above or below, which runs the other way.
+def turn_layer(layout, port):
+    index = pin_place(layout, port)[0] - 1
+    layer = re.search(r"\+ LAYER M(\d)", layout.lines[index])
+    if not layer:
+        raise SystemExit("no layer line ahead of the place of %s" % port)
+    number = int(layer.group(1))
+    return change_layer(layout, port, "M%d" % (number + 1 if number % 2 == 0 else number - 1))
+
+
+# The strip below the header pair is the soft blockage that ends at the
+# pair's south edge and starts below it; its south half is dropped.
+def shorten_strip(layout, header):
+    header_y = int(re.search(r"\( -?\d+ (-?\d+) \)", layout.lines[layout.components[header]]).group(1))
+    for index in layout.section_lines("BLOCKAGES"):
+        numbers = [int(value) for value in re.findall(r"-?\d+", layout.lines[index].split("RECT", 1)[-1])]
+        if "SOFT" in layout.lines[index] and len(numbers) == 4 and numbers[3] == header_y and numbers[1] < header_y:
+            middle = (numbers[1] + numbers[3]) // 2
+            return {index: layout.lines[index].replace("( %d %d )" % (numbers[0], numbers[1]),
+                                                       "( %d %d )" % (numbers[0], middle))}
+    raise SystemExit("no strip ends at the south edge of %s" % header)
+
+
+# The west-facing SRAM's channel is the soft blockage whose east edge meets
+# the SRAM's west edge; it is cut 2 um narrower.
+def narrow_channel(layout, macro):
+    x = int(re.search(r"\( (-?\d+) -?\d+ \)", layout.lines[layout.components[macro]]).group(1))
+    for index in layout.section_lines("BLOCKAGES"):
+        numbers = [int(value) for value in re.findall(r"-?\d+", layout.lines[index].split("RECT", 1)[-1])]
+        if "SOFT" in layout.lines[index] and len(numbers) == 4 and numbers[2] == x:
+            return {index: layout.lines[index].replace("( %d %d )" % (numbers[0], numbers[1]),
+                                                       "( %d %d )" % (numbers[0] + 2000, numbers[1]))}
+    raise SystemExit("no channel ends at the west edge of %s" % macro)
+
+
 def unfix(layout, cell):
     index = layout.components[cell]
     return {index: layout.lines[index].replace("+ FIXED", "+ PLACED")}
@@ -162,9 +268,9 @@ def rename(layout, cell, name):
     return edits
 
 
-def run_check(args, def_path, log_path):
+def run_check(args, def_path, outline, log_path):
     command = [sys.executable, CHECK, "--def", def_path, "--floorplan-def", args.floorplan_def,
-               "--flow", args.flow, "--limits", args.limits]
+               "--flow", args.flow, "--limits", args.limits, "--outline", outline]
     with open(log_path, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     with open(log_path) as log:
@@ -177,6 +283,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--flow", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--outline", default="flow/outlines/link_tracker.tcl")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -191,36 +298,85 @@ def main():
     flop = "spare_%s_DFFHQNx1_0" % group
     gate = "spare_%s_NAND2x1_1" % group
 
-    cases = [
-        ("group_removed", "spare groups", remove_group(layout, group)),
-        ("tie_ninth_load", "spare tie fanout", overload_tie(layout, group)),
-        ("clock_moved", "spare flop clocks", move_clock(layout, flop, "spare_l0_DFFHQNx1_0")),
-        ("in_channel", "spares clear of", into_channel(layout, gate)),
-        ("placed_not_fixed", "spares fixed", unfix(layout, gate)),
-        ("prefix_dropped", "spare names", rename(layout, gate, gate[len("spare_"):])),
-    ]
-    paths = {}
-    for name, _, edits in cases:
-        paths[name] = os.path.join(args.work, name + ".def")
-        layout.write(paths[name], edits)
-    print("%d bad copies of %s (group %s) written in %.1f s" % (len(cases), args.placed, group, time.time() - start))
+    header = macro_named(layout, r"header_store\.g_bank\[0\]")
+    replay = macro_named(layout, r"replay_store\.g_bank\[0\]")
+    staging = macro_named(layout, r"staging_store\.g_bank\[1\]")
+    header_name = re.escape(header.replace("\\", ""))
+    replay_name = re.escape(replay.replace("\\", ""))
+    staging_name = re.escape(staging.replace("\\", ""))
 
-    runs = [("unchanged", args.placed)] + [(name, paths[name]) for name, _, _ in cases]
+    # Each case: its name, a pattern for the start of the line it must fail,
+    # the DEF's edits and the outline settings' edits (a pattern and its
+    # replacement, which must match exactly once)
+    cases = [
+        ("group_removed", "spare groups", remove_group(layout, group), []),
+        ("tie_ninth_load", "spare tie fanout", overload_tie(layout, group), []),
+        ("clock_moved", "spare flop clocks", move_clock(layout, flop, "spare_l0_DFFHQNx1_0"), []),
+        ("in_channel", "spares clear of", into_channel(layout, gate), []),
+        ("placed_not_fixed", "spares fixed", unfix(layout, gate), []),
+        ("prefix_dropped", "spare names", rename(layout, gate, gate[len("spare_"):]), []),
+        ("pin_on_opposite_edge", "every port on its interface's edge", opposite_edge(layout, "pipe_rx0_clk"), []),
+        ("pins_swapped", "pin order and layers", swap_pins(layout, "pipe_rx0_data[0]", "pipe_rx0_data[1]"), []),
+        ("pin_layer_changed", r"(north|west) pins on M", change_layer(layout, "core_clk", "M3"), []),
+        ("pin_layer_turned", "pins on layers across their edge", turn_layer(layout, "pipe_rx0_data[0]"), []),
+        ("macro_turned_r90", header_name + " is unrotated", rotate(layout, header, "W"), []),
+        ("staging_mirrored", "(staging SRAMs have their pins west|%s has a pin channel)" % staging_name,
+         rotate(layout, staging, "FN"), []),
+        ("replay_lowered", "replay SRAM %s (flush north|north of the)" % replay_name,
+         move_macro(layout, replay, 0, -10000), []),
+        ("replay_moved_west", "replay pair east of the", move_macro(layout, replay, -2000, 0), []),
+        ("channel_narrowed", header_name + " has a pin channel", narrow_channel(layout, header), []),
+        ("strip_shortened", "strip of 20 um below the header pair", shorten_strip(layout, header), []),
+        ("outline_turn_missing", "cannot check: OutlineError", {}, [(r"^set pin_frame_turn .*\n", "")]),
+        ("outline_of_other_design", "cannot check: Unreadable: DEF of", {},
+         [(r"^set design_name .*$", "set design_name other")]),
+        ("outline_aspect_changed", "floorplan aspect setting", {},
+         [(r"^set outline_aspect .*$", "set outline_aspect 1.0")]),
+        ("regfile_channel_setting", "register file channel", {},
+         [(r"\bregfile_channel 16\.0\b", "regfile_channel 12.0")]),
+    ]
+    with open(args.outline) as handle:
+        outline_text = handle.read()
+    paths = {}
+    outlines = {}
+    for name, _, edits, outline_edits in cases:
+        paths[name] = args.placed
+        outlines[name] = args.outline
+        if edits:
+            paths[name] = os.path.join(args.work, name + ".def")
+            layout.write(paths[name], edits)
+        if outline_edits:
+            outlines[name] = os.path.join(args.work, name + ".tcl")
+            copy = outline_text
+            for pattern, replacement in outline_edits:
+                copy, count = re.subn(pattern, replacement, copy, flags=re.MULTILINE)
+                if count != 1:
+                    raise SystemExit("%s: %d matches of %s" % (args.outline, count, pattern))
+            with open(outlines[name], "w") as handle:
+                handle.write(copy)
+    print("%d bad copies of %s (group %s) and of %s written in %.1f s"
+          % (len(cases), args.placed, group, args.outline, time.time() - start))
+
+    runs = [("unchanged", args.placed, args.outline)] + [(name, paths[name], outlines[name]) for name, _, _, _ in cases]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = dict(zip([name for name, _ in runs], pool.map(
-            lambda run: run_check(args, run[1], os.path.join(args.work, run[0] + ".log")), runs)))
+        results = dict(zip([name for name, _, _ in runs], pool.map(
+            lambda run: run_check(args, run[1], run[2], os.path.join(args.work, run[0] + ".log")), runs)))
 
     # The unchanged copy must pass every line that a bad copy is to fail, so
-    # that each failure comes from its own edit.
+    # that each failure comes from its own edit, and must be checked at all.
     failed = 0
     _, lines = results["unchanged"]
-    for name, expected, _ in cases:
-        if not any(line.startswith("ok   " + expected) for line in lines):
+    for name, expected, _, _ in cases:
+        if expected.startswith("cannot check"):
+            if any(line.startswith("FAIL cannot check") for line in lines):
+                print("FAIL unchanged DEF: cannot check")
+                failed += 1
+        elif not any(re.match("ok   " + expected, line) for line in lines):
             print("FAIL unchanged DEF: no ok line for %s" % expected)
             failed += 1
-    for name, expected, _ in cases:
+    for name, expected, _, _ in cases:
         status, lines = results[name]
-        hits = [line for line in lines if line.startswith("FAIL " + expected)]
+        hits = [line for line in lines if re.match("FAIL " + expected, line)]
         others = [line for line in lines if line.startswith("FAIL ") and line not in hits]
         if status != 0 and hits:
             print("ok   %s: %s" % (name, hits[0][:160]))
@@ -229,7 +385,9 @@ def main():
         else:
             print("FAIL %s: exit %d, no line FAIL %s" % (name, status, expected))
             failed += 1
-        os.remove(paths[name])
+        for copy in (paths[name], outlines[name]):
+            if copy.startswith(args.work):
+                os.remove(copy)
 
     print("floorplan check self-test: %d passed, %d failed (%.1f s)" % (len(cases) - failed, failed, time.time() - start))
     return 1 if failed else 0

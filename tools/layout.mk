@@ -105,15 +105,20 @@ $(RESULTS_DIR)/final.png: $(RESULTS_DIR)/final.def scripts/layout_image.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) scripts/layout_image.tcl
 	convert $(RESULTS_DIR)/final_full.png -resize 640x -colors 16 $@
 
+# The floorplan check takes the layout's limits and outline settings.
+FLOORPLAN_LIMITS       ?= signoff/link_tracker.limits.toml
+FLOORPLAN_SELFTEST_DIR ?= $(BUILD)/floorplan_selftest
+
 check-floorplan: $(RESULTS_DIR)/7_placed.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/7_placed.def \
-	    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits signoff/link_tracker.limits.toml
+	    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits $(FLOORPLAN_LIMITS) --outline $(OUTLINE)
 
-# Bad copies of the placed DEF, each of which must fail its own spare line
+# Bad copies of the placed DEF and the outline settings, each of which must
+# fail its own line
 check-floorplan-selftest: $(RESULTS_DIR)/7_placed.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 tests/floorplan_selftest.py --def $(RESULTS_DIR)/7_placed.def \
-	    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits signoff/link_tracker.limits.toml \
-	    --work $(BUILD)/floorplan_selftest
+	    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits $(FLOORPLAN_LIMITS) \
+	    --outline $(OUTLINE) --work $(FLOORPLAN_SELFTEST_DIR)
 
 pin-order: $(RESULTS_DIR)/7_placed.odb
 	python3 scripts/pin_order.py $(RESULTS_DIR)/7_placed.def doc/pin_order.rst

@@ -86,17 +86,19 @@ floorplan-reports: $(REPORT_DIR)/floorplan_placed.rpt $(REPORT_DIR)/floorplan_fi
 
 FLOORPLAN_USED ?=
 FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py \
-    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits signoff/link_tracker.limits.toml $(FLOORPLAN_USED)
+    --floorplan-def $(RESULTS_DIR)/1_floorplan.def --flow flow --limits $(FLOORPLAN_LIMITS) --outline $(OUTLINE) \
+    $(FLOORPLAN_USED)
+FLOORPLAN_SCRIPTS = scripts/check_floorplan.py scripts/outline_settings.py $(OUTLINE)
 
-$(REPORT_DIR)/floorplan_placed.rpt: $(RESULTS_DIR)/7_placed.odb scripts/check_floorplan.py
+$(REPORT_DIR)/floorplan_placed.rpt: $(RESULTS_DIR)/7_placed.odb $(FLOORPLAN_SCRIPTS)
 	@mkdir -p $(REPORT_DIR)
 	$(FLOORPLAN_CHECK) --def $(RESULTS_DIR)/7_placed.def > $@.new 2>&1; status=$$?; tail -n 20 $@.new; mv $@.new $@; exit $$status
 
-$(REPORT_DIR)/floorplan_final.rpt: $(RESULTS_DIR)/11_eco.odb scripts/check_floorplan.py
+$(REPORT_DIR)/floorplan_final.rpt: $(RESULTS_DIR)/11_eco.odb $(FLOORPLAN_SCRIPTS)
 	@mkdir -p $(REPORT_DIR)
 	$(FLOORPLAN_CHECK) --def $(RESULTS_DIR)/final.def > $@.new 2>&1; status=$$?; tail -n 20 $@.new; mv $@.new $@; exit $$status
 
-$(REPORT_DIR)/floorplan_selftest.rpt: $(RESULTS_DIR)/7_placed.odb scripts/check_floorplan.py tests/floorplan_selftest.py
+$(REPORT_DIR)/floorplan_selftest.rpt: $(RESULTS_DIR)/7_placed.odb $(FLOORPLAN_SCRIPTS) tests/floorplan_selftest.py
 	@mkdir -p $(REPORT_DIR)
 	$(MAKE) --no-print-directory check-floorplan-selftest > $@.new 2>&1; status=$$?; tail -n 10 $@.new; mv $@.new $@; exit $$status
 

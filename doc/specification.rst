@@ -4,7 +4,9 @@ Specification of link_tracker
 link_tracker is the transaction end of an x8, 16 GT/s cache-coherent host link.
 It is built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C). Our
 accelerator splits its x16 host link into two x8 endpoints, and each of them is
-one instance of this block. The west edge faces the PHY, with eight PIPE
+one instance of this design. The endpoint whose PHY lanes come up from the
+chip's south edge takes a second layout of it, link_tracker_south (section
+Derivative link_tracker_south). The west edge faces the PHY, with eight PIPE
 receive lanes on their own recovered clocks and one 256-bit transmit bus. The
 east edge faces the on-chip fabric, with a request channel coming in and a
 completion channel going out, both valid/ready with a 96-bit header and 256-bit
@@ -1619,6 +1621,302 @@ transmit figure is an estimate until the testbench measures it.
    * - link rate, each direction
      - 18 slots every 4 cycles
      - 19.1 to 19.2 slots available
+
+Derivative link_tracker_south
+-----------------------------
+
+Our accelerator's second x8 endpoint sits where the PHY's lanes come up from
+the chip's south edge. A hard block cannot be turned by 90 degrees in ASAP7,
+because its rows and fins must stay horizontal, and a mirror only swaps west
+and east. Nor can the chip route the 566 PIPE signals around a corner of
+link_tracker, because the block keeps M1 to M7 for itself. Release 1.5
+therefore lays the same design out a second time, as link_tracker_south, in an
+outline turned to match.
+
+The design is that of release 1.4, the RTL of release 1.3 with the ID_LIMIT
+change, synthesized as ordinary logic instead of built from spare cells. Its
+ports, clocks, modes, constraints, registers and behaviour are link_tracker's,
+and every section above holds for it unless this section says otherwise. The
+locked RTL and testbench name their top link_tracker, so ``make south-sources``
+writes the derivative's copies with the top module, the testbench's
+``link_tracker dut`` line and the design description's top renamed to
+link_tracker_south. The derivative is synthesized, laid out and signed off
+under that name, with a limits file of its own that holds link_tracker's
+figures.
+
+Requirements of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline and edges are requirements of link_tracker_south
+alone. link_tracker keeps the outline and edges of requirements 1 and 4.
+
+.. list-table:: Where link_tracker_south differs from link_tracker
+   :header-rows: 1
+
+   * - Item
+     - link_tracker
+     - link_tracker_south
+   * - outline
+     - 3:2, long axis west to east
+     - 2:3, long axis south to north
+   * - PIPE interface
+     - west edge, receive lanes in the south half with lane 0 southmost, transmit bus in the north half
+     - south edge, receive lanes in the east half with lane 0 eastmost, transmit bus in the west half
+   * - fabric channels
+     - east edge, request in the north half, completion in the south half
+     - north edge, request in the west half, completion in the east half
+   * - core_clk and core_rst_n
+     - middle of the north edge, M5
+     - middle of the west edge, M4
+   * - scan ports
+     - south edge, M5
+     - east edge, between the lane bands and the staging SRAMs, M4
+   * - PIPE and fabric pin layers
+     - M4 and M6, alternating
+     - M5 and M7, alternating
+
+Each edge of the derivative is the edge of link_tracker that lies 90 degrees
+clockwise of it, so the west edge turns to face south, north to west, east to
+north and south to east. Pins on the south and north edges need vertical
+layers, and M5 and M7 have the pitches of M4 and M6 (48 and 64 nm), so every
+pin keeps the spacing that it has in link_tracker.
+
+Everything else is the same, because the function and the ports' timing do not
+change: the starting utilization of 53% with the spares counted, the margin
+around the core, the die ceiling of 24,700 um2, the signal layers M1 to M7 with
+the supply on M8 and M9, the IR-drop limit of 2.5% per rail with the SRAMs at 4
+and 2 mW, every clock, uncertainty and port budget, the tree limits, the Gray
+bus bounds, the 15-cycle latency, the one-cycle CAM, the SLVT share and the 32
+chains of at most 500 flops.
+
+Outline and edges
+~~~~~~~~~~~~~~~~~
+
+The floorplan sizes the die from the netlist's and the spares' area at 53%,
+with the aspect 2:3, so the same rule as in section Floorplan gives the
+derivative link_tracker's die turned. The first floorplan (run 29, commit
+cf0ceec) counted 12,533.2 um2 of netlist and spares and gave a die of 127.440 x
+191.160 um (24,361 um2) with a core of 125.280 x 189.000 um in 700 rows, at
+52.9%.
+
+The pin positions are worked out in link_tracker's frame and turned, so the
+PIPE pin order is link_tracker's read along the south edge from east to west.
+Each lane takes a group of 7.83 um, lane 0 at the east end, with its 38 pins in
+the order of section PIPE pin order and its clock at position 17 among its data
+bits. The transmit bus fills the west half, with pipe_tx_data[0] next to the
+middle and the clock and block-wide bits between bit 127 and bit 128. The
+fabric request channel and fab_link_up take the west half of the north edge and
+the completion channel the east half, each with its handshake next to the
+middle.
+
+.. list-table:: Pins of link_tracker_south (run 29)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Spacing on one layer
+   * - south, east half
+     - eight receive lanes, lane 0 eastmost
+     - 304 (38 per lane)
+     - M5 and M7
+     - 0.384 um or more (8 M5 or 6 M7 tracks)
+   * - south, west half
+     - transmit bus
+     - 262
+     - M5 and M7
+     - as above
+   * - north, west half
+     - fab_req_* and fab_link_up
+     - 356
+     - M5 and M7
+     - 0.192 um or more (4 M5 tracks where the halves meet, 0.35 um on average)
+   * - north, east half
+     - fab_cpl_*
+     - 355
+     - M5 and M7
+     - as above
+   * - west, middle
+     - core_rst_n, core_clk
+     - 2
+     - M4
+     - 0.96 um
+   * - east, from 1 um above the bands to 1 um below the staging SRAMs
+     - scan_clk, scan_mode, scan_en, then scan_in[k] beside scan_out[k]
+     - 67
+     - M4
+     - 0.240 um (5 tracks)
+
+The layer and position of every PIPE pin of the placed layout will be listed in
+*PIPE pin order of link_tracker_south*, generated from the layout as *PIPE pin
+order* is for link_tracker.
+
+Lane bands
+~~~~~~~~~~
+
+Each lane's receiver and reset synchronizer are fenced in a band over the
+lane's own pins at the south edge, 145 sites (7.83 um) wide and 133 rows (35.91
+um) deep, lane 0 from x = 118.53 to 126.36 um and lane 7 from 63.72 to 71.55
+um. A band is 281.2 um2, against 281.9 um2 in link_tracker, where it is 29 rows
+high and 36 um deep. In run 29's placement each band held 484 to 508 cells with
+the port buffers and other cells that join it, 142 to 145 um2 or 51% of the
+band. The elastic readers stay outside the bands, since readers inside them
+made global routing overflow at the bands' edges (run 12). In run 29 the
+readers of lanes 0 to 3 stood just north of their bands and those of lanes 4 to
+7 west of the band row, in the transmit row, with their farthest cells 13 to 35
+um from their bands.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The request stream runs north to south on the west side, from the request pins
+through the intake, the CAM and the table to the header and replay writes, the
+packer, the transmit FIFO and the framer at the transmit pins. The completion
+stream runs south to north on the east side, from the lane bands through the
+readers, the deskew framer and the flit decoder to the staging writes, the
+match unit and the completion pins. The SRAMs keep R0 or MY, so their pins face
+west or east (M4), and they stand along the stream that uses them.
+
+The request side's SRAMs do not fit one half of the die in line. Under the
+transmit row of 45 um a replay macro (84 um), a header bank (33.6 um) and the
+table's logic at the request pins (about 40 um) would need about 202 um of the
+core's 189 um. The header pair, which both streams read, therefore stands at
+the north edge across the middle.
+
+.. list-table:: Regions of link_tracker_south (x and y in um)
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Place and size
+   * - transmit row
+     - transmit FIFO and framer, the foot of the packer
+     - x 1.08 to 63.72, y 1.08 to 46.08, 62.64 x 45.00 um, link_tracker's transmit region turned
+   * - lane bands
+     - lane receivers and their reset synchronizers
+     - x 63.72 to 126.36, y 1.08 to 36.99
+   * - replay pair
+     - replay_store, two fakeram_256x128, MY with pins east
+     - x 11.12 to 27.84 and 37.85 to 54.57, y 46.08 to 130.08, each with a 10 um channel on its east side
+   * - west strip
+     - core clock root beside core_clk, and logic
+     - x 1.08 to 11.12, y 46.08 to 130.08, 10 um wide
+   * - northwest block
+     - request intake, CAM and table at the request pins
+     - x 1.08 to 39.57, y 130.08 to 190.08, 38.5 x 60.0 um
+   * - header pair
+     - header_store, two fakeregfile_128x64, R0 with pins west, flush with the north edge
+     - x 55.57 to 63.93 and 80.19 to 88.55, y 156.48 to 190.08, each with a 16 um channel on its west side, and a 20 um strip below the pair and its channels
+   * - middle column
+     - deskew framer, flit decoder, table status, replay unit
+     - x 64.57 to 101.77, y 36.99 to 136.48, 37.2 x 99.5 um
+   * - completion output
+     - match unit's read and output registers, under the completion pins
+     - x 88.55 to 101.77, y 136.48 to 190.08
+   * - staging stack
+     - staging_store, four fakeregfile_128x64, R0 with pins west towards the match unit, bank 0 southmost
+     - x 117.77 to 126.13, y 55.68 to 190.08, flush with the north edge, one 16 um channel along the stack
+
+The channel widths are link_tracker's: 10 um for the replay SRAMs and 16 um for
+the register files, whose 10 um channels overflowed global routing in
+link_tracker. The staging stack's one channel of 16 x 134.4 um has the area of
+link_tracker's four staging channels. The stack's foot leaves 18.7 um above the
+lane bands for lane 0's reader and the scan ports. Each register file's west
+edge keeps its pin phase of 0.018 um east of an M5 track, as in section
+Floorplan.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid has link_tracker's layers, widths and pitches. On this outline M9
+holds 11 VDD and 12 VSS straps of 3.2 um. The bump array is the same, 16 um
+pads 43.2 um apart in x from x = 8 um and 40 um apart in y from y = 20 um,
+fixed to the die, and the pads that fall on the outline lie on the rows at y =
+20, 60, 100, 140 and 180 um and the columns at x = 8.0, 51.2 and 94.4 um. That
+gives 15 pads, 8 VDD and 7 VSS, as link_tracker's five columns by three rows.
+The columns end at x = 102.4 um, so the east 25 um of the die, with the staging
+stack and lanes 0 to 2, has no pad of its own. In link_tracker no core point
+lies more than 59.7 um from a VDD feed point or 61.5 um from a VSS one, and in
+the derivative the farthest lie 63.1 um and 76.7 um away, at the east edge
+(*Design review of link_tracker*, section Release 1.5 review). The SRAM powers
+and the 2.5% limit are unchanged, and the derivative's IR-drop analysis takes
+its feed points from ``make south-power-sources``.
+
+Clock roots
+~~~~~~~~~~~
+
+Each clock mux is moved next to its pin, as in link_tracker. The core tree's
+root therefore stands at the middle of the west edge, in the strip west of
+replay bank 0, and run 29 placed the core clock mux at (1.08, 95.85) um. The
+turn keeps the root in the middle of its edge, so the far corners of the die
+are about 222 um from it in both blocks. The farthest SRAM clock pins are those
+of staging bank 3 at the north-east corner, up to 211 um from the root, and the
+farthest core register stands 190 um away. The lane roots stand at their clock
+pins on the south edge and the tx root at pipe_tx_clk. The limits are those of
+section Clock trees.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare plan is unchanged: the same kinds of group and contents, the reach of
+25 um, lane groups in the bands and the transmit groups in the transmit region,
+which here is the south row west of the bands (x 1.08 to 63.72 um, y 1.08 to
+46.08 um). The first floorplan gave 19 core groups, 6 transmit groups and 8
+lane groups, 33 groups of 1,217 cells, 2.51% of the 48,482 standard cells. The
+outline counts the area of the plan's 34 groups.
+
+The chains are 32 of at most 500 flops, stitched by location. The small domains
+are taken in their order along the PIPE edge, from east to west, so lane 0
+comes first and lane 7 and the tx domain last, and the core follows. Run 29
+stitched 15,743 flops into chains of 491 and 492.
+
+What the layout must show
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of the plan and of run 29's floorplan, placement
+and clock tree stage. The sign-off run of link_tracker_south must show each
+target met on its own final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Plan or run 29
+   * - die
+     - 2:3, at most 24,700 um2
+     - 127.440 x 191.160 um, 24,361 um2
+   * - setup slack at SS
+     - at least 0 ps in sign-off
+     - +40.6 ps at placement with ideal clocks
+   * - latest rx register at SS
+     - 200 ps, with at least 20 ps of margin
+     - 175.2 ps (lane 4) at the tree stage, placement parasitics
+   * - core_clk at SS
+     - 350 ps, skew 80 ps
+     - registers 222.4 to 312.3 ps (early and late arrivals) and SRAM pins 277.1 to 319.7 ps (late arrivals) at the tree stage
+   * - tx_clk at SS
+     - 350 ps, skew 80 ps
+     - 157.8 to 192.0 ps at the tree stage
+   * - Gray pointer bits and buffer words
+     - 600 ps and 1,250 ps
+     - every bounded path at least 202.4 ps inside its bound at the tree stage
+   * - arrival spread within a Gray bus
+     - 100 ps
+     - not measured
+   * - static IR drop
+     - 2.5% per rail
+     - not estimated
+   * - spare reach outside the channels and strips
+     - 25 um
+     - 22.3 um at placement
+   * - scan chains
+     - 32, at most 500 flops
+     - 491 to 492 flops
+   * - latency, latest lane to completion header
+     - 15 cycles
+     - 12.87 cycles for release 1.4 (run 28), whose RTL the derivative copies
 
 Figures still to be confirmed
 -----------------------------

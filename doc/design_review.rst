@@ -941,3 +941,342 @@ not read for the fix's paths. The sharing of the value register was read in
 the RTL and not run. A flit that writes ID_LIMIT = 8 and then DATA_CREDITS = 0
 leaves ID_LIMIT at 0, so no limit, and DATA_CREDITS unchanged, as the
 interface states.
+
+Release 1.5 review
+------------------
+
+Release 1.5 adds link_tracker_south, a second layout of the release 1.4 design
+for the endpoint whose PHY lanes come up from the chip's south edge
+(*Specification of link_tracker*, section Derivative link_tracker_south). Its
+outline is link_tracker's turned by 90 degrees, and its SRAM plan, lane bands,
+bump points, clock root, spare groups and scan order are derived again for that
+outline. The plan, the outline settings of both blocks with the flow scripts
+that read them (commit cf0ceec), and the first layout of the derivative were
+given to one reviewer who had no part in them. That layout is run 29: its
+floorplan, placement and scan stitch, its clock tree stage and its first global
+route, which is where the run stopped.
+
+The cases were worked by reading and by measuring run 29's placed DEF.
+``scripts/south_cases.py`` prints every layout figure below that is not a log
+line of run 29, from that DEF, the logs of the scan stitch and the clock tree
+stage, the synthesized netlist and the outline settings. Distances are x plus
+y. Figures of link_tracker come from runs 21, 25 and 28 and serve as the base
+for estimates, which are marked as such. Nothing here rests on a routed,
+extracted or signed-off layout of the derivative.
+
+**(a) Pins per edge.** The south edge holds the 566 PIPE pins and the north
+edge the 711 fabric pins, each on 127.44 um, as link_tracker's west and east
+edges do. With M5 and M7 alternating, the pins of one layer stand at least
+0.384 um apart on the south edge (8 M5 or 6 M7 tracks) and at least 0.192 um
+apart on the north edge, where fab_req_valid and fab_cpl_valid meet on M5 at
+the middle (4 tracks), 0.35 um on average. Each lane's 38 pins take 7.64 um of
+its 7.83 um group (lane 0 from x = 118.61 to 126.25 um). The 67 scan pins share
+16.4 um of the east edge on M4, 0.240 um apart (5 tracks). Pin access differs
+from link_tracker in two ways. 143 fabric pins face a macro flush with the
+north edge (the header pair and the staging stack) and 272 more face the pin
+channel of one, so 415 of the 711 reach their logic over an SRAM on M5 to M7,
+which the SRAMs leave free, or along the 1.08 um margin. No fabric pin of
+link_tracker faces a macro. The first global route of run 29 left 41 gcell
+edges over their adjusted capacity by 43 tracks in all, each with free tracks,
+and its tightest area was at the top of lane band 1 (106% at x = 111.7 to 114.0
+um, y = 35.3 to 37.6 um), not at the north edge. Also, 17 pins on M7 stand on
+the track of a supply strap of their own layer that ends 0.52 um (VDD, south
+edge) or 0.42 um (VSS, north edge) inside the die, because the outermost M8
+straps lie partly in the margin and the M7 straps run on to them (R38).
+
+**(b) Lane bands, rx trees and Gray buses.** A band is 145 sites by 133 rows,
+7.83 x 35.91 um or 281.2 um2, against 281.9 um2 in link_tracker. In run 29's
+placement the bands held 484 to 508 cells each, 142.0 to 144.6 um2 (50.5 to
+51.4%). At the tree stage, with placement parasitics and early and late
+arrivals at SS, the latest rx registers were at 151.5 to 175.2 ps, lanes 3 and
+4 the latest at 171.3 and 175.2 ps. Lane 4 then has 24.8 ps of margin to 200
+ps, 4.8 ps more than the 20 ps that the target asks for (R35). In link_tracker
+rx4 was the latest lane too, at 171.3 ps in sign-off (run 28) and at 181.8 ps
+in run 24, before the lane tree buffers went back into the bands. The review
+has no figure of link_tracker at the tree stage to scale from, so the margin
+after routing is not estimated.
+
+The readers of lanes 0 to 3 stand just north of their bands and lane 7's just
+west of its band, with Gray pointer wires of 7.9 to 15.9 um from register to
+first synchronizer stage. Those of lanes 4 to 6 were placed farther west, in
+the transmit row, with Gray wires of 17.1 to 43.3 um, lane 4's the longest at
+37.2 to 43.3 um. Buffer words run up to 59.5 um (lane 3) to their read
+registers, and transmit FIFO words up to 59.2 um. At placement with ideal
+clocks the five lane 4 pointer bits in the timing report arrive at 150.4 to
+164.8 ps against 600 ps, and at the tree stage every path under a set_max_delay
+bound (pointer bits at 600 ps, buffer words at 1,250 ps, reset inputs) was at
+least 202.4 ps inside it at SS. The arrival spread within a bus (100 ps) was
+not measured. Within lane 4's read pointer the wires differ by 6.1 um.
+link_tracker's closing figures were at most 189.3 ps per bit, 75.0 ps of spread
+and 807.5 ps per word (run 21). The Gray bus report measures all three on
+extracted parasitics, but it does not run on the derivative yet (R34).
+
+**(c) Macros against the die.** The eight SRAMs stand as planned, R0 or MY, and
+the plan's reason for the header pair holds: under a transmit row of 45 um the
+request side in line would need 45 + 84 + 33.6 + about 40 = 202.6 um of the
+core's 189 um. The regions between the macros and their fill in run 29's
+placement are:
+
+.. list-table:: Regions of run 29 (cell area over region area)
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Fill
+   * - transmit row, x 1.08 to 63.72 um, y 1.08 to 46.08 um
+     - 62.6 x 45.0 um
+     - 11,322 cells, 76.7%
+   * - west strip beside replay bank 0
+     - 10.0 x 84.0 um
+     - 3,199 cells, 63.7%
+   * - northwest block at the request pins
+     - 38.5 x 60.0 um
+     - 10,000 cells, 79.0%
+   * - middle column between the replay channels and the staging channel
+     - 37.2 x 99.5 um
+     - 20,286 cells, 78.4%
+   * - completion output, east of header bank 1
+     - 13.2 x 53.6 um
+     - 3,383 cells, 72.0%
+   * - lane bands
+     - 62.6 x 35.9 um
+     - 4,306 cells, 51.4%
+
+The placer's target density over the area outside macros and channels was 0.78
+to 0.82 in run 29's log, and the busiest regions, at 78 to 79%, sit at that
+target. The channels are as planned: 10 um east of each replay bank, 16 um west
+of each header bank with a 20 um strip below the pair, and one channel of 16 x
+134.4 um west of the staging stack, the area of link_tracker's four. The
+staging pins face the match unit, whose read registers stand 17 to 27 um west
+of the stack, across the channel. The replay pins face channels that run from
+the intake above the pair to the packer below it. The stack's foot leaves 18.7
+um above the bands, and the scan pins and lane 0's reader fit there.
+
+**(d) Flit, completion and request paths.** Each stream now crosses the core's
+189 um height where link_tracker's crossed its width. Between the medians of
+the registers, the deskew framer's flit register is 41.2 um from the flit
+decoder. The decoder's payload register is 24.9 um from staging bank 0's pins
+and 117.3 um from bank 3's, and the read data of bank 0 runs 115.9 um to the
+match unit's hold register (bank 3's 27.4 um). The completion register stands
+13.5 um further, and at most 47.5 um from its pins. On the request side the
+intake's entries are 147.6 um from the packer's window, which is 18.3 um from
+the transmit FIFO, and the transmit output registers are at most 18.4 um from
+their pins. So the longest single-cycle wires are the staging slices, about 115
+um, and the request from the intake to the packer, about 150 um between
+medians. At placement with ideal clocks the worst core setup path was a port
+path, fab_cpl_ready to u_match_unit.pending_q[2] at +40.6 ps (link_tracker's
+worst in run 24 ran from the same port into the same register, at +30.3 ps), so
+each of these paths had more. After the tree stage's repair the worst setup
+slack was +62.5 ps, and +61.2 ps at the first global route, both at SS with
+estimated parasitics. The latency in cycles is the RTL's and cannot change with
+the layout, and release 1.4 measured 12.87 cycles against 15 (run 28). A path
+that missed 1.25 ns would fail setup in sign-off instead.
+
+**(e) CAM broadcast and retry path.** The intake's head hash register stands at
+(18.1, 174.7) um at the request pins. The 1,860 CAM hash bits were placed in a
+column 27 um wide and 88 um tall along the west edge (x = 1.2 to 28.2 um, y =
+96.9 to 184.9 um), which reaches down into the west strip, and the entries'
+valid bits around (63.9, 131.8) um. The broadcast reaches 26.6 um at the
+median, 68.8 um at 90% and 94.7 um at most. In link_tracker the CAM stood in
+the 40 um table column beside the request pins. The loop is estimated at about
+1.0 ns on LVT against 1.215 ns. Its own slack was not reported, but every core
+path had at least +40.6 ps at placement and +62.5 ps after the tree stage. The
+retry path runs from the decoder to the entry status (95.1 um between medians),
+to the replay unit (34.3 um) and to the replay pins (47.9 um to bank 1, 74.6 um
+to bank 0). It has no latency bound and is pipelined over two or three cycles.
+
+**(f) Grid, bump points and IR drop.** The grid is link_tracker's, with 11 VDD
+and 12 VSS M9 straps on this outline. The 15 pads give 40 VDD feed points, one
+strap under each VDD pad, and 70 VSS points, two straps under each VSS pad. The
+pad columns end at x = 102.4 um, so the staging stack (8 mW, 11.4 mA at 0.7 V)
+and lanes 0 to 2 lie in a strip of 25 um without a pad. Their current runs 17
+to 31 um sideways on M8 from the last fed straps (VDD at x = 94.88 um, VSS at
+100.28 um). The staging banks' centres are 22.0 to 58.8 um from the nearest
+feed point of one net or the other and their corners up to 67.9 um (bank 3,
+VSS), while the replay pair's centres are at most 25.7 um and the header pair's
+at most 33.3 um from one. No core point lies more than 63.1 um from a VDD feed
+or 76.7 um from a VSS feed, the latter at the south-east corner, against 59.7
+um and 61.5 um on link_tracker's outline. A breakdown of run 09's drop put 45%
+of it at the staging SRAMs on M8, whose current ran up to 31 um sideways along
+M8 straps 21.6 um apart for each net. The straps are 10.8 um apart now, and
+link_tracker read 1.12% in run 28. The drop of the derivative was not estimated
+(R37).
+
+**(g) Core tree.** The root stood at (1.08, 95.85) um, beside core_clk in the
+west strip. The far corners of the die are about 222 um from it, as in
+link_tracker, and the farthest core register 190.0 um (99% within 180.4 um).
+Staging bank 3's pins are up to 210.9 um from the root and header bank 1's up
+to 173.3 um. At the tree stage at SS the core registers read 222.4 to 312.3 ps
+(early and late arrivals with OCV), with a sampled mean late arrival of 286.0
+ps, and the SRAM clock pins 277.1 to 319.7 ps. Staging banks 0 and 1 came out
+24 to 34 ps after that mean (310.3 to 319.7 ps). The SRAM taps move a gate only
+to a tree net within 40 um and only delay a gate that is early, so the best net
+within reach left these two late (R36). In link_tracker the latest core sink
+was also a staging SRAM pin, at 338.8 ps in run 25 and 347.0 ps in run 28, 3.0
+ps under the limit. The flow's table gives a spread of 89.9 ps, but it takes
+the earliest early arrival against the latest late one, and it is not the skew
+of the clock tree report, which was not run.
+
+**(h) Spare coverage.** The spare stage placed 33 groups (19 core, 6 transmit,
+8 lane) of 1,217 cells. Every standard cell outside the channels and strips
+lies within 22.3 um of a core or transmit group, within 20.6 um of a transmit
+group in the transmit row and within 19.4 um of its own lane group in a band.
+The channels and strips held 1,468 cells, 373 gates and 37 registers among them
+besides buffers, inverters and ties. 193 of those gates and 8 registers lie
+beyond 25 um of a group, and the farthest cell is 39.0 um away, in the channel
+between the replay banks, which is 84 um long and open only at its ends (R39).
+The transmit row held 3,471 core_clk flops, among them the FIFO's storage, the
+packer's foot and the readers of lanes 4 to 7, besides 540 on tx_clk, and its
+six groups hold one core_clk flop each.
+
+**(i) Chains.** Run 29 stitched 15,743 flops (8 lanes of 355, 562 on tx_clk,
+12,341 on core_clk) into 32 chains of 491 and 492. Chain 0 starts in lane 0,
+and chain 5 runs from lane 6 into the tx domain, as the order from east to west
+asks. The stitch placed 9 lockup latches, one at each change of domain, and the
+order after the tree 67. The scan pins stand on the east edge, so a chain's
+ends lie up to 241.5 um from its scan_in and 255.2 um from its scan_out
+(medians 104.5 and 115.8 um, at the stitch). At 100 MHz with 5 ns budgets such
+a wire costs well under 1 ns once buffered, which is an estimate. The scan
+shift simulation and shift-mode timing of the sign-off run cover the chains.
+
+**(j) Names.** The synthesized netlist holds one module, link_tracker_south,
+and 110 cell masters, every one a kit cell or one of the two SRAM macros, as
+does the placed layout. The layout defined 17 vias by run 29's placement, named
+after their layers and sizes, for example via8_9_3200_1600_14_28_114_114 for
+the grid's M8 to M9 via. link_tracker's grid has the same widths and makes the
+same vias, so the GDS merge gives the derivative's via cells the prefix
+link_tracker_south\_. The hand-off step writes the Liberty views with the cell
+name link_tracker, in libraries link_tracker_ss and link_tracker_ff, so as it
+stands the derivative's Liberty would clash with link_tracker's in one chip
+(R34).
+
+.. list-table:: Findings of the release 1.5 review
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R33
+     - The floorplan check cannot run at commit cf0ceec, on either block.
+       It reads the aspect, utilization and channel settings from
+       flow/floorplan.tcl and flow/macros.tcl, which now take them from the
+       outline settings, so it gets "$outline_aspect" and "[dict" and stops
+       with "cannot check: ValueError". It did so on run 29's placed DEF, and
+       it is a step of CI. Beyond that it holds every layout to
+       link_tracker's plan: 3:2, PIPE pins on the west edge on M4 and M6, the
+       replay pair flush with the north edge and the transmit region as the
+       west column.
+     - serious
+     - The check must read the outline settings of the layout that it is
+       given and hold each block to its own plan (aspect, edges and pin
+       layers, bands on the PIPE edge, the transmit region, the SRAM plan and
+       its channels), with self-test cases of the derivative, and CI must run
+       it on both placements.
+     - the floorplan check and its self-test on both layouts. Open: the
+       check does not take the derivative yet
+   * - R34
+     - The project's own checks and the hand-off steps take the name
+       link_tracker. The clock tree report and the Gray bus report link
+       link_tracker and stop on the derivative's netlist, so neither the rx
+       margin of case (b), nor the core tree of case (g), nor the Gray bus
+       figures that exit criterion 1 asks for can be measured on it. The
+       hand-off step writes the Liberty cell link_tracker (case (j)), the
+       read-backs look for the macro and top cell link_tracker, the scan
+       shift setup for the module link_tracker, and the pin order generator
+       stops when a PIPE pin is off the west edge. The repository holds no sign-off configuration
+       of link_tracker_south and no feed file for its bumps, and no check
+       compares the names in both blocks' views.
+     - serious
+     - Each step takes the top and the outline settings from make. The
+       derivative gets a sign-off configuration with its locked limits and a
+       feed file from ``make south-power-sources``. A check of the names in
+       both blocks' views (modules, LEF macro, Liberty libraries and cells,
+       GDS cells with the vias) is added, with a self-test that plants a
+       shared name.
+     - the sign-off run of link_tracker_south with the clock tree report,
+       the Gray bus report, the read-backs and the scan shift simulation.
+       Open: none of these runs on the derivative yet, and the view-name
+       check does not exist
+   * - R35
+     - The rx margin is thin. At the tree stage lane 4's latest register
+       read 175.2 ps at SS, 24.8 ps under 200 ps, so routing may take only
+       4.8 ps before the 20 ps margin is lost. link_tracker's rx4 moved from
+       181.8 to 169.1 ps between runs 24 and 25 with the tree buffers in the
+       bands, which the derivative's flow already has.
+     - medium
+     - None in the plan. If the sign-off layout misses the margin, the fix
+       is in lane 4's band tree, as in run 25.
+     - the clock tree report at SS on the derivative's final layout (R34)
+   * - R36
+     - Two staging banks are clocked late. At the tree stage the pins of
+       banks 0 and 1 read 310.3 to 319.7 ps at SS against a register mean of
+       286.0 ps and a latest register of 312.3 ps. The taps look for a tree
+       net only within 40 um and only delay early gates. link_tracker's
+       latest core sink, also a staging SRAM pin, came to 347.0 ps in
+       sign-off (run 28), while the derivative's stack reaches 210.9 um
+       from the root at bank 3.
+     - medium
+     - None before the sign-off layout. If a staging pin passes 350 ps, the
+       taps of the stack search farther for an earlier net or the stack gets
+       a branch of its own from the root.
+     - the clock tree report at SS on the derivative's final layout (R34)
+   * - R37
+     - The staging stack stands outside the bump array. With pad columns
+       ending at x = 102.4 um, its 8 mW run 17 to 31 um sideways on M8, its
+       banks' corners lie up to 67.9 um from a feed point of their net, and
+       the worst core point is 76.7 um from a VSS feed against 61.5 um in
+       link_tracker. The drop was not estimated.
+     - medium
+     - None before the analysis. If the drop passes 2.5%, the M8 straps over
+       the east strip can be made denser, as they were for link_tracker's
+       staging SRAMs after run 09.
+     - the power grid and IR-drop check of the derivative's sign-off run,
+       with its own feed points (R34)
+   * - R38
+     - 17 PIPE and fabric pins on M7 stand on the track of an M7 supply strap
+       that ends 0.42 or 0.52 um inside the die edge, for example
+       pipe_rx0_data[11] and fab_req_data[233]. Each must leave its pin
+       sideways within that gap. Every other supply strap on a pin layer
+       ends at the core edge, 1.06 um or more inside the die.
+     - low
+     - None before the detailed route. If these pins fail it, the M7 straps
+       end at the core edge or the pins skip the strap tracks.
+     - the routing and DRC checks of the derivative's sign-off run
+   * - R39
+     - More logic in the channels lies beyond the spares' reach than in
+       link_tracker: 193 gates and 8 registers beyond 25 um at placement,
+       the farthest 39.0 um in the channel between the replay banks, against
+       139 gates and 2 registers in link_tracker's final layout (R28).
+     - low
+     - None. The exemption of R28 stands, and a fix in a channel takes its
+       spares from the channel's mouth.
+     - ``scripts/south_cases.py``, case (h), again on the final layout
+   * - R40
+     - The plan called the 10 um strip west of the replay pair free for the
+       core clock root, and put the readers beside their bands in the core
+       region. In run 29 the strip held 3,199 cells (63.7% of it), CAM bits
+       among them, and the readers of lanes 4 to 7 stood in the transmit row.
+       The root did stand beside its pin.
+     - low
+     - The specification now calls the strip one without macros, which
+       holds the root and logic, and says where run 29 placed the readers.
+     - the specification, section Derivative link_tracker_south, and run
+       29's placement picture
+
+Checked and found to hold on the plan and run 29: the die of 24,361 um2 at
+52.9% under the ceiling of 24,700 um2; the pin counts and spacings of every
+edge; the bands' size and fill; the header pair across the middle with the
+region sizes and channel widths of the table above; the spare reach outside the
+channels and strips; the chains within 500 flops in the order along the PIPE
+edge; every path under a set_max_delay bound at the tree stage; setup at
+placement and at the tree stage; and a netlist that holds no name but
+link_tracker_south, the kit's cells and the two SRAM macros.
+
+Not checked, because run 29 stopped at global routing: detailed routing,
+extraction, DRC and LVS, hold at FF after routing, the clock trees and Gray
+buses on extracted parasitics, the arrival spread of the Gray buses, the IR
+drop, power, and the hand-off views and their names. The testbench was not run
+on the derivative's copies, and the latency rests on release 1.4's figure.

@@ -2,10 +2,13 @@ Integration notes for link_tracker
 ==================================
 
 link_tracker is a hard block of 191.160 x 127.440 um in ASAP7, signed off flat at
-800 MHz on the slow corner. The chip uses two instances, one for each x8 half
-of the bifurcated x16 host link. The two instances share core_clk and the
-fabric's clocking, and each has its own PHY clocks, resets and scan ports.
-Nothing connects the two instances inside the blocks.
+800 MHz on the slow corner. The chip uses two blocks of this design, one for
+each x8 half of the bifurcated x16 host link: link_tracker for the half whose
+PHY lanes arrive from the west, and its second layout link_tracker_south
+(section link_tracker_south) for the half whose lanes come up from the chip's
+south edge. The two blocks share core_clk and the fabric's clocking, and each
+has its own PHY clocks, resets and scan ports. Nothing connects the two
+blocks.
 
 The west edge faces the PHY and the east edge faces the fabric. The block
 routes its signals on M1 to M7 and its supply grid up to M9. The abstract
@@ -225,7 +228,8 @@ The chip must provide the following:
   low there too, because the functional constraints assume it;
 - VDD and VSS bumps on the block's M9 straps, placed as under Supply pins and
   bumps;
-- no routing over the block, and orientation R0 or MX only;
+- no routing over the block, and orientation R0 or MX only (R0 or MY for
+  link_tracker_south);
 - a remote link end that follows the link reset handshake.
 
 Hand-off views
@@ -382,6 +386,117 @@ only the rectangles under the VIA12s of the pins that it reaches or frees. M8
 and M9 hold the supply grid and do not change. For each spare pin that the fix uses, the tie net's wire to that pin
 is removed and the new net is routed to it. A tie cell whose last load is
 taken keeps driving an open net.
+
+link_tracker_south
+------------------
+
+The endpoint whose PHY lanes come up from the chip's south edge uses
+link_tracker_south, a second layout of the same design in an outline turned by
+90 degrees (*Specification of link_tracker*, section Derivative
+link_tracker_south). It is a hard block of 127.440 x 191.160 um with the
+function of release 1.4, ID_LIMIT included (section Release 1.4 ECO). Its
+ports, clocks, port budgets, resets, link bring-up, scan and supply rules are
+link_tracker's, so every section above holds for it except where this section
+says otherwise. It carries spare cells by the plan of section Spare cells, in
+33 groups in its first placement. The views of link_tracker_south come from its
+own sign-off run, and the positions given here are those of its first placement
+(run 29).
+
+Edges and pins
+~~~~~~~~~~~~~~
+
+Each edge of link_tracker_south carries what the edge of link_tracker 90
+degrees clockwise of it carries, so the PHY pins face south and the fabric pins
+north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - south
+     - the eight receive lanes in the east half, lane 0 eastmost, each in a group of 7.83 um with its clock among its data bits; the transmit bus in the west half, pipe_tx_data[0] next to the middle
+     - M5 and M7, alternating
+   * - north
+     - the fabric request channel and fab_link_up in the west half, the completion channel in the east half, each with its handshake next to the middle
+     - M5 and M7, alternating
+   * - west
+     - core_clk and core_rst_n at the middle (y = 96.06 and 95.10 um)
+     - M4
+   * - east
+     - the scan ports, from y = 38.1 to 54.5 um, between the lane bands and the staging SRAMs
+     - M4
+
+The PIPE pin order is link_tracker's, read from east to west along the south
+edge, and the layer and position of every PHY pin will be listed in the
+document *PIPE pin order of link_tracker_south*, generated from the layout in
+the same way as *PIPE pin order*. The order is given for the block unrotated.
+An instance mirrored about the y axis (MY) keeps its PHY pins on the south edge
+with lane 0 at the west end, and its core_clk pin moves to the east edge. A
+mirror about the x axis would turn the PHY pins away from the PHY and is not
+used.
+
+The clock roots follow the pins: u_core_clk_mux at the middle of the west edge,
+each lane's mux at its clock pin on the south edge and u_tx_clk_mux at
+pipe_tx_clk, in the west half of the south edge. The tree limits are
+link_tracker's. The clock tree paths in the Liberty views are the derivative's
+own, so the chip balances core_clk to each block's own mean register arrival.
+
+Supply pins and bumps
+~~~~~~~~~~~~~~~~~~~~~
+
+VDD and VSS are vertical M9 straps, 3.2 um wide, every 10.8 um for each net, 11
+for VDD and 12 for VSS, running the height of the die. The IR-drop figure
+assumes link_tracker's bump array on this outline: pad centres at x = 8.0, 51.2
+and 94.4 um and y = 20, 60, 100, 140 and 180 um, with VDD where the row and
+column numbers add up to an even number, so 8 VDD and 7 VSS pads. The east 25
+um of the die, over the staging SRAMs and lanes 0 to 2, has no pad. For an
+instance mirrored about the y axis the columns move to x = 119.44, 76.24 and
+33.04 um. A chip whose bumps land elsewhere must repeat the analysis.
+
+Views and names
+~~~~~~~~~~~~~~~
+
+The hand-off comprises the same views as link_tracker's, built from the
+derivative's own final layout, and each carries the derivative's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Names that it holds
+   * - GDS
+     - top cell link_tracker_south, the kit's cells, and the via cells that the GDS merge makes, each with the prefix link_tracker_south\_
+   * - LEF
+     - macro link_tracker_south
+   * - Liberty, SS and FF
+     - libraries link_tracker_south_ss and link_tracker_south_ff, cell link_tracker_south
+   * - Verilog netlist
+     - one flat module link_tracker_south, instantiating only kit cells, fakeram_256x128 and fakeregfile_128x64
+   * - SPEF
+     - design link_tracker_south
+   * - SDC, func and shift
+     - link_tracker's constraints, written out on the derivative's layout
+   * - PIPE pin order
+     - *PIPE pin order of link_tracker_south*
+
+The locked RTL and testbench name their top link_tracker, so make writes the
+derivative's copies with three names changed: the top module, the testbench's
+``link_tracker dut`` instance and the top in the design description. The
+instance and net names inside the block are the same as link_tracker's, which
+is harmless, since each block's names are local to it.
+
+Both blocks stand in one chip, so their views share no cell or module name but
+the kit's: the ASAP7 standard cells and the SRAM macros fakeram_256x128 and
+fakeregfile_128x64, which both blocks use as the kit defines them. The layout
+names each via that it generates after its layers and sizes (for example
+via8_9_3200_1600_14_28_114_114, the M8 to M9 via of the supply grid), so both
+layouts define vias of the same name. The GDS merge therefore gives every cell
+that it makes from the derivative's DEF the prefix link_tracker_south\_, and
+link_tracker's GDS keeps its names unchanged. The steps that write and read
+back the views still take the name link_tracker, and no check yet compares the
+names in both blocks' views (*Design review of link_tracker*, R34).
 
 Release 1.4 ECO
 ---------------

@@ -9,8 +9,8 @@ link_tracker*. A second review of the changed plan added R12 to R15.
 
 Every finding is covered by a run of the top-level testbench, named by its
 plusarg (``+test=<name>``), or by a flow or sign-off run. Every check named
-here exists. The results of the runs are kept with the run
-records, not here.
+here exists, except those that a finding marks as open. The results of the
+runs are kept with the run records, not here.
 
 .. list-table:: Findings
    :header-rows: 1

@@ -92,18 +92,23 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/11_eco.odb scripts/gds_merge.py
 layout-image: $(RESULTS_DIR)/7_placed.png
 
 # The picture is drawn at full size, which shows every cell, and then reduced.
-$(RESULTS_DIR)/7_placed.png: $(RESULTS_DIR)/7_placed.odb scripts/layout_image.tcl
+# The SRAMs and lane bands are labelled (scripts/layout_labels.py).
+$(RESULTS_DIR)/7_placed.png: $(RESULTS_DIR)/7_placed.odb scripts/layout_image.tcl scripts/layout_labels.py
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS_DIR)/7_placed.def IMAGE=$(RESULTS_DIR)/7_placed_full.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) scripts/layout_image.tcl
-	convert $(RESULTS_DIR)/7_placed_full.png -resize 640x -colors 16 $@
+	python3 scripts/layout_labels.py --def $(RESULTS_DIR)/7_placed.def --image $(RESULTS_DIR)/7_placed_full.png \
+	    --output $(RESULTS_DIR)/7_placed_labelled.png
+	convert $(RESULTS_DIR)/7_placed_labelled.png -resize 640x -colors 16 $@
 
 # The routed layout, drawn the same way
 routed-image: $(RESULTS_DIR)/final.png
 
-$(RESULTS_DIR)/final.png: $(RESULTS_DIR)/final.def scripts/layout_image.tcl
+$(RESULTS_DIR)/final.png: $(RESULTS_DIR)/final.def scripts/layout_image.tcl scripts/layout_labels.py
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS_DIR)/final.def IMAGE=$(RESULTS_DIR)/final_full.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) scripts/layout_image.tcl
-	convert $(RESULTS_DIR)/final_full.png -resize 640x -colors 16 $@
+	python3 scripts/layout_labels.py --def $(RESULTS_DIR)/final.def --image $(RESULTS_DIR)/final_full.png \
+	    --output $(RESULTS_DIR)/final_labelled.png
+	convert $(RESULTS_DIR)/final_labelled.png -resize 640x -colors 16 $@
 
 # The floorplan check takes the layout's limits and outline settings.
 FLOORPLAN_LIMITS       ?= signoff/link_tracker.limits.toml

@@ -9,7 +9,10 @@ foreach sram {fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(DEF)
 
-# Cells, SRAMs and pins; the power grid would hide them.
-save_image -width 800 \
+# Cells, SRAMs and pins; the power grid would hide them. The picture shows the
+# die alone, so that scripts/layout_labels.py can map DEF coordinates onto it.
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -area $area -width 800 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE)

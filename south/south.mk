@@ -66,3 +66,9 @@ south-equiv-placed: south-place
 south-early: south-place
 	signoff run $(SOUTH_CONFIG) -j $(SIGNOFF_JOBS) --early $(SOUTH_LAYOUT)/7_placed.def \
 	    --out $(SOUTH_DIR)/signoff/ci_early
+
+# Pictures of the placed and routed derivative, the SRAMs and lane bands labelled
+.PHONY: south-images
+south-images:
+	$(SOUTH_LAYOUT_MAKE) -o $(SOUTH_LAYOUT)/7_placed.odb -o $(SOUTH_LAYOUT)/11_eco.odb \
+	    $(SOUTH_LAYOUT)/7_placed.png $(SOUTH_LAYOUT)/final.png

@@ -18,7 +18,7 @@ set functional_clocks {core_clk tx_clk rx0_clk rx1_clk rx2_clk rx3_clk rx4_clk r
 # Design at this corner
 read_timing_libraries $corner
 read_verilog $netlist
-link_design link_tracker
+link_design [design_top]
 read_parasitics $spef
 
 # Constraints

@@ -9,7 +9,7 @@ set corner $::env(CORNER)
 
 read_timing_libraries $corner
 read_verilog $netlist
-link_design link_tracker
+link_design [design_top]
 read_parasitics $spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -20,7 +20,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # Design at the slow corner
 read_timing_libraries SS
 read_verilog $netlist
-link_design link_tracker
+link_design [design_top]
 read_parasitics $spef
 set ::clock_tree_built 1
 read_sdc $sdc

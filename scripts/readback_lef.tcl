@@ -1,13 +1,33 @@
 # Abstract LEF of the block read back into the router
+source [file join [file dirname [info script]] timing_setup.tcl]
+
 set platform $::env(PLATFORM_DIR)
 set block_lef $::env(BLOCK_LEF)
 set pin_order $::env(PIN_ORDER)
 set layout_def $::env(LAYOUT_DEF)
 set power_sources $::env(POWER_SOURCES)
-foreach path [list $block_lef $pin_order $layout_def $power_sources] {
+set outline flow/outlines/link_tracker.tcl
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+    set outline $::env(OUTLINE)
+}
+foreach path [list $block_lef $pin_order $layout_def $power_sources $outline] {
     if {![file readable $path]} {
         error "cannot read $path"
     }
+}
+
+# The outline settings give the aspect and how the layout's edges and pin
+# layers lie against link_tracker's, in whose frame the pin plan below is
+# written.
+set top [design_top]
+source $outline
+if {$design_name ne $top} {
+    error "$outline is the outline of $design_name, not of $top"
+}
+switch $pin_frame_turn {
+    0  { set edge_map {west west east east north north south south} }
+    90 { set edge_map {west south east north north west south east} }
+    default { error "pin frame turn $pin_frame_turn is not planned" }
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -16,9 +36,9 @@ foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
 }
 read_lef $block_lef
 
-set master [[ord::get_db] findMaster link_tracker]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-    error "no macro link_tracker in $block_lef"
+    error "no macro $top in $block_lef"
 }
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set misses 0
@@ -59,16 +79,19 @@ puts [format "macro size %.3f x %.3f um, layout die %.3f x %.3f um, aspect %.3f"
 if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
     miss "macro size differs from the layout's die"
 }
-if {abs($width / $height - 1.5) > 0.015} {
-    miss "outline is not 3:2 with the long axis west to east"
+if {abs($width / $height - $outline_aspect) > 0.01 * $outline_aspect} {
+    miss [format "outline aspect %.3f differs from the outline settings' %.3f" \
+        [expr {$width / $height}] $outline_aspect]
 }
 if {[$master getType] ne "BLOCK"} {
     miss "macro class is [$master getType], not BLOCK"
 }
 
 # Expected signal pins
-# PIPE pins take their layer and height from the published pin order. The
-# other groups are listed in the order in which the pin script spreads them.
+# PIPE pins take their layer and place along the edge from the pin order,
+# whose last column is the die's x or y. The other groups are listed in the
+# order in which the pin script spreads them, with edges and layers in
+# link_tracker's frame.
 proc bits {name width} {
     set names {}
     for {set i 0} {$i < $width} {incr i} {
@@ -78,13 +101,18 @@ proc bits {name width} {
 }
 
 set pipe_pins [dict create]
+set order_axis ""
 set order_file [open $pin_order]
 while {[gets $order_file line] >= 0} {
-    if {[regexp {^(\d+)\s+(pipe_\S+)\s+.*\s(M\d)\s+([0-9.]+)\s*$} $line -> order name layer y]} {
-        dict set pipe_pins $name [list $layer $y]
+    regexp {^Order\s+Port\s+.*\sLayer\s+([xy]) \(um\)\s*$} $line -> order_axis
+    if {[regexp {^(\d+)\s+(pipe_\S+)\s+.*\s(M\d)\s+([0-9.]+)\s*$} $line -> order name layer place]} {
+        dict set pipe_pins $name [list $layer $place]
     }
 }
 close $order_file
+if {$order_axis eq ""} {
+    error "no table header with an x or y column in $pin_order"
+}
 if {[dict size $pipe_pins] != 566} {
     miss "$pin_order lists [dict size $pipe_pins] PIPE pins, expected 566"
 }
@@ -107,12 +135,13 @@ set groups [dict create \
     scan       [list south {M5}    x $scan]]
 set expected [dict create]
 dict for {name place} $pipe_pins {
-    dict set expected $name [list pipe west [lindex $place 0]]
+    dict set expected $name [list pipe [dict get $edge_map west] [lindex $place 0]]
 }
 dict for {group entry} $groups {
     lassign $entry edge layers axis names
+    set layers [lmap layer $layers {dict get $pin_layer_map $layer}]
     foreach name $names {
-        dict set expected $name [list $group $edge $layers]
+        dict set expected $name [list $group [dict get $edge_map $edge] $layers]
     }
 }
 
@@ -168,11 +197,16 @@ dict for {name want} $expected {
     }
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
-    dict set centres $name [list $x $y]
+    if {$pin_frame_turn == 0} {
+        dict set centres $name [list $x $y]
+    } else {
+        dict set centres $name [list $y [expr {$width - $x}]]
+    }
     if {$group eq "pipe"} {
-        set listed_y [lindex [dict get $pipe_pins $name] 1]
-        if {abs($y - $listed_y) > $tolerance} {
-            miss [format "pin %s at y = %.3f, the pin order gives %.3f" $name $y $listed_y]
+        set place [expr {$order_axis eq "x" ? $x : $y}]
+        set listed [lindex [dict get $pipe_pins $name] 1]
+        if {abs($place - $listed) > $tolerance} {
+            miss [format "pin %s at %s = %.3f, the pin order gives %.3f" $name $order_axis $place $listed]
         }
     }
 }
@@ -182,11 +216,12 @@ dict for {name shapes} $found {
     }
 }
 
-# Order along each edge and the halves of the east edge
-set middle [expr {$height / 2.0}]
+# Order along each edge and the halves of the east edge, in the frame
+set middle [expr {($pin_frame_turn == 0 ? $height : $width) / 2.0}]
 dict for {group entry} $groups {
     lassign $entry edge layers axis names
     set index [expr {$axis eq "x" ? 0 : 1}]
+    set edge [dict get $edge_map $edge]
     set previous ""
     foreach name $names {
         if {![dict exists $centres $name]} {
@@ -199,10 +234,10 @@ dict for {group entry} $groups {
         }
         set previous [list $name $position]
         if {$group eq "request" && $position < $middle} {
-            miss "pin $name is in the south half"
+            miss "pin $name is in the [dict get $edge_map south] half"
         }
         if {$group eq "completion" && $position > $middle} {
-            miss "pin $name is in the north half"
+            miss "pin $name is in the [dict get $edge_map north] half"
         }
     }
 }

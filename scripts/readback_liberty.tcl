@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 set corner $::env(CORNER)
+set top [design_top]
 set liberty [input_file LIBERTY]
 set wrapper [input_file WRAPPER]
 set misses 0
@@ -18,20 +19,20 @@ read_timing_libraries $corner
 sta::redirect_string_begin
 read_liberty $liberty
 read_verilog $wrapper
-set linked [link_design link_tracker_chip]
+set linked [link_design ${top}_chip]
 set messages [string trim [sta::redirect_string_end]]
 if {$messages ne ""} {
     puts $messages
     miss "reading $liberty and the wrapper gave warnings"
 }
 if {!$linked} {
-    puts "LIBERTY READBACK FAIL: link_tracker_chip does not link against $liberty"
+    puts "LIBERTY READBACK FAIL: ${top}_chip does not link against $liberty"
     exit 1
 }
 set block [get_cells u_block]
 set model [get_lib_cells -quiet -of_objects $block]
-if {$model eq "" || ![string match */link_tracker [get_full_name $model]]} {
-    miss "u_block is not bound to a Liberty cell link_tracker"
+if {$model eq "" || ![string match */$top [get_full_name $model]]} {
+    miss "u_block is not bound to a Liberty cell $top"
 } else {
     puts "u_block bound to [get_full_name $model]"
 }

@@ -10,7 +10,7 @@ read_timing_libraries SS
 # Any other cell without one is a netlist that does not link.
 sta::redirect_string_begin
 read_verilog $netlist
-set linked [link_design link_tracker]
+set linked [link_design [design_top]]
 set link_messages [split [string trim [sta::redirect_string_end]] \n]
 set unlinked {}
 foreach line $link_messages {

@@ -12,13 +12,13 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign",
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, top):
         with open(path) as handle:
             text = handle.read()
         text = re.sub(r"//[^\n]*", "", text)
-        match = re.search(r"\bmodule\s+link_tracker\b(.*?)\bendmodule\b", text, re.S)
+        match = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, re.S)
         if not match:
-            raise SystemExit(f"{path}: no module link_tracker")
+            raise SystemExit(f"{path}: no module {top}")
         self.path = path
         self.ports = []
         self.master = {}
@@ -148,13 +148,14 @@ def main():
     parser.add_argument("--chains", required=True, help="SystemVerilog include with the expected chains")
     parser.add_argument("--cells", required=True, help="models of the clock gates and physical cells")
     parser.add_argument("--wrapper", required=True, help="test wrapper around the netlist")
+    parser.add_argument("--top", default="link_tracker", help="top module of both netlists")
     args = parser.parse_args()
 
     # Expected chains
     # They are traced in the netlist that the scan stitch wrote, so that a chain
     # broken later (by repair, the clock tree, routing or an ECO) shows up as a
     # mismatch in the netlist under test.
-    stitched = Netlist(args.stitched)
+    stitched = Netlist(args.stitched, args.top)
     lengths = []
     inverts = []
     members = set()
@@ -173,7 +174,7 @@ def main():
         raise SystemExit(f"a chain holds {max(lengths)} flops, over {CHAIN_LIMIT}")
 
     # Netlist under test
-    netlist = Netlist(args.netlist)
+    netlist = Netlist(args.netlist, args.top)
     if netlist.count("SDF") != total:
         raise SystemExit(f"{args.netlist} has {netlist.count('SDF')} scan flops, the stitched netlist {total}")
 
@@ -213,7 +214,7 @@ def main():
             f"    input  logic [{CHAINS - 1}:0] scan_in,\n"
             f"    output logic [{CHAINS - 1}:0] scan_out\n"
             ");\n\n"
-            "    link_tracker u_dut (\n" + ",\n".join(connections) + "\n    );\n\nendmodule\n"
+            f"    {args.top} u_dut (\n" + ",\n".join(connections) + "\n    );\n\nendmodule\n"
         )
 
     print(f"{CHAINS} chains, {total} scan flops, {min(lengths)} to {max(lengths)} a chain")

@@ -22,6 +22,14 @@ proc read_timing_libraries {corner} {
     }
 }
 
+# Top module of the block, link_tracker unless TOP names another layout's
+proc design_top {} {
+    if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
+        return $::env(TOP)
+    }
+    return link_tracker
+}
+
 # An input named by an environment variable, which must be set and readable
 proc input_file {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -17,10 +17,11 @@ SCAN_DIR     ?= $(BUILD)/scan_shift
 SCAN_THREADS ?= 4
 CORNERS      ?= SS TT FF
 MODES        ?= func shift
+TOP          ?= link_tracker
 
-FINAL_NETLIST = $(HANDOFF_DIR)/link_tracker.v
-FINAL_SPEF    = $(HANDOFF_DIR)/link_tracker.spef
-TIMING_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF)
+FINAL_NETLIST = $(HANDOFF_DIR)/$(TOP).v
+FINAL_SPEF    = $(HANDOFF_DIR)/$(TOP).spef
+TIMING_ENV    = TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF)
 TIMING_INPUTS = $(FINAL_NETLIST) $(FINAL_SPEF) scripts/timing_setup.tcl
 
 CLOCK_TREE_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(corner)_$(mode)))
@@ -149,7 +150,7 @@ $(SCAN_DIR)/cells.v: $(SCAN_LIBERTY)
 	    -p 'read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $@' > /dev/null
 
 $(SCAN_GENERATED) &: $(FINAL_NETLIST) $(SCAN_DIR)/stitched.v scripts/scan_shift_setup.py
-	python3 scripts/scan_shift_setup.py --netlist $(FINAL_NETLIST) --stitched $(SCAN_DIR)/stitched.v \
+	python3 scripts/scan_shift_setup.py --top $(TOP) --netlist $(FINAL_NETLIST) --stitched $(SCAN_DIR)/stitched.v \
 	    --chains $(SCAN_DIR)/scan_chains.svh --cells $(SCAN_DIR)/extra_cells.sv --wrapper $(SCAN_DIR)/scan_shift_dut.sv
 
 # Every flop starts unknown in the simulator's four states, and the first pass
@@ -166,7 +167,7 @@ $(SCAN_DIR)/scan_shift.pass: $(SCAN_SOURCES) $(SCAN_DIR)/scan_chains.svh
 # netlist and its parasitics, one pointer bit without its bound, and a SPEF cut
 # after its first net. Each run must fail with its own miss.
 GRAY_SELFTEST_DIR ?= $(REPORT_DIR)/gray_selftest
-GRAY_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/gray_bus_report.tcl
+GRAY_REPORT = TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/gray_bus_report.tcl
 GRAY_SELFTESTS = $(addprefix $(GRAY_SELFTEST_DIR)/, missing_bus.fails unbounded_bit.fails no_parasitics.fails)
 
 .PHONY: gray-bus-report-selftest

@@ -5,6 +5,7 @@ SIM_BENCH = tb/cells/ICGx1_ASAP7_75t_L.sv tb/ref_model.sv tb/link_partner.sv tb/
 SIM_RUN ?= +test=reset_sweep
 SIM_SEED ?= 7
 SIM_DIR ?= build/sim
+TOP ?= link_tracker
 
 .PHONY: sim-fourstate sim-random-start
 
@@ -22,7 +23,7 @@ sim-fourstate: | $(SIM_DIR)
 # the design's state starts random in two states, the bench stays in four
 sim-random-start: | $(SIM_DIR)
 	poppy sim $(SIM_RTL) $(SIM_BENCH) --top link_tracker_tb --threads 1 \
-		--two-state=random:$(SIM_SEED) --two-state-module link_tracker $(SIM_RUN) +period_ns=1.25 \
+		--two-state=random:$(SIM_SEED) --two-state-module $(TOP) $(SIM_RUN) +period_ns=1.25 \
 		> $(SIM_DIR)/random_start.log 2>&1
 	tail -n 3 $(SIM_DIR)/random_start.log
 	grep -q '^BENCH PASS' $(SIM_DIR)/random_start.log

@@ -29,30 +29,44 @@ CLOCK_TREE_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(corner)_
 .PHONY: signoff signoff-run signoff-checks signoff-summary gray-bus-report clock-tree-report scan-shift
 
 # Everything is rebuilt: the release 1.3 layout exactly as it was, then the
-# release 1.4 metal-only ECO on it. The sign-off command runs on both
-# configurations, and the own checks on the ECO database, which gives the
-# hand-off views. Every check runs even where an earlier one failed. The base
+# release 1.4 metal-only ECO on it, each final DEF checked against the one that
+# was released, then release 1.5's link_tracker_south from its own copies. The
+# sign-off command runs on all three configurations, and the own checks on the
+# ECO database (which gives release 1.4's hand-off views) and on the
+# derivative's. Every check runs even where an earlier one failed. The base
 # flow's ECO stage runs on every call of make and writes the final database
-# again, so the checks take it as it stands (-o), and the ECO's targets skip
-# their rebuild of both layouts (ECO_PREREQUISITES empty). The two sign-off
-# runs and the own checks share the cores.
+# again, so the checks take it as it stands (-o), and the ECO's and the
+# derivative's targets skip their rebuilds (ECO_PREREQUISITES and
+# SOUTH_CHECK_PREREQUISITES empty). The three sign-off runs and the own checks
+# share the cores.
 signoff:
+	mkdir -p $(BUILD); date +%s > $(BUILD)/signoff_start.txt
 	$(MAKE) clean
-	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR) $(ECO_DIR) $(ECO_CHECK_DIR)
+	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR) $(ECO_DIR) $(ECO_CHECK_DIR) $(SOUTH_DIR)
 	start=$$(date +%s); $(MAKE) gds && echo "release 1.3 rebuild, synthesis to GDS: $$(( $$(date +%s) - start )) s" \
 	    | tee $(BUILD)/rebuild_time.txt
 	$(MAKE) base-def-check
 	start=$$(date +%s); $(MAKE) eco-synth && $(MAKE) $(ECO_LAYOUT)/final.gds && \
 	    echo "release 1.4 ECO, synthesis of the patch and the layout steps: $$(( $$(date +%s) - start )) s" \
 	    | tee $(BUILD)/eco_time.txt
+	$(MAKE) eco-def-check
+	start=$$(date +%s); $(MAKE) south-layout && \
+	    echo "release 1.5 link_tracker_south, its copies, synthesis and layout to GDS: $$(( $$(date +%s) - start )) s" \
+	    | tee $(BUILD)/south_time.txt
 	$(MAKE) -o $(RESULTS_DIR)/11_eco.odb handoff
 	$(MAKE) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-handoff
-	$(MAKE) -k -j $(CHECK_JOBS) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= SIGNOFF_JOBS=6 \
-	    signoff-run floorplan-reports eco-checks eco-lef-equal eco-own-checks eco-own-checks-selftest store-check; \
+	$(MAKE) SOUTH_CHECK_PREREQUISITES= south-handoff
+	$(MAKE) -k -j $(CHECK_JOBS) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= SOUTH_CHECK_PREREQUISITES= \
+	    SIGNOFF_JOBS=5 VIEW_NAMES_BASE=$(ECO_HANDOFF) \
+	    signoff-run floorplan-reports eco-checks eco-lef-equal eco-own-checks eco-own-checks-selftest store-check \
+	    south-signoff-run south-own-checks; \
 	    status=$$?; \
 	    $(MAKE) --no-print-directory -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-figures fix-map || status=1; \
 	    echo "release 1.3 layout:"; $(MAKE) --no-print-directory signoff-summary | awk 'NR == 1 || /floorplan/'; \
-	    echo "release 1.4 ECO:"; $(ECO_MAKE) signoff-summary; exit $$status
+	    echo "release 1.4 ECO:"; $(ECO_MAKE) signoff-summary; \
+	    echo "release 1.5 link_tracker_south:"; $(MAKE) --no-print-directory SOUTH_CHECK_PREREQUISITES= south-signoff-summary; \
+	    echo "make signoff: $$(( ($$(date +%s) - $$(cat $(BUILD)/signoff_start.txt)) / 60 )) min" | tee $(BUILD)/signoff_time.txt; \
+	    exit $$status
 
 signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
         handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof scan-proof-selftest \

@@ -7,7 +7,6 @@
 
 SOUTH_CHECK_PREREQUISITES ?= south-layout
 SOUTH_HANDOFF    = $(SOUTH_DIR)/handoff
-SOUTH_PIN_ORDER  = $(SOUTH_DIR)/pin_order.rst
 SOUTH_SIM_RTL    = $(shell find $(SOUTH_SRC)/rtl -name '*.sv' | sort)
 SOUTH_SIM_BENCH  = $(SOUTH_SRC)/tb/cells/ICGx1_ASAP7_75t_L.sv $(SOUTH_SRC)/tb/ref_model.sv \
                    $(SOUTH_SRC)/tb/link_partner.sv $(SOUTH_SRC)/tb/link_tracker_tb.sv
@@ -29,25 +28,19 @@ SOUTH_CHECK_MAKE = $(MAKE) --no-print-directory -o $(SOUTH_LAYOUT)/11_eco.odb -o
 SOUTH_VIEW_CHECKS = handoff-readback handoff-readback-selftest clock-tree-report gray-bus-report \
                     gray-bus-report-selftest scan-shift scan-proof scan-proof-selftest
 
-.PHONY: south-handoff south-pin-order south-handoff-readback south-handoff-readback-selftest \
+.PHONY: south-handoff south-handoff-readback south-handoff-readback-selftest \
         south-clock-tree-report south-gray-bus-report south-gray-bus-report-selftest south-scan-shift \
         south-sim-fourstate south-formal south-scan-proof south-scan-proof-selftest south-own-checks
 
 south-handoff: $(SOUTH_CHECK_PREREQUISITES)
 	$(SOUTH_CHECK_MAKE) handoff
 
-# The PIPE pin order of the placed layout, which the LEF read-back holds the
-# abstract to
-south-pin-order:
-	@mkdir -p $(SOUTH_DIR)
-	python3 scripts/pin_order.py --outline $(SOUTH_OUTLINE) $(SOUTH_LAYOUT)/7_placed.def $(SOUTH_PIN_ORDER).new
-	if cmp -s $(SOUTH_PIN_ORDER).new $(SOUTH_PIN_ORDER); then rm $(SOUTH_PIN_ORDER).new; \
-	else mv $(SOUTH_PIN_ORDER).new $(SOUTH_PIN_ORDER); fi
-
-south-handoff-readback: south-handoff south-pin-order
+# The LEF read-back holds the abstract to the PIPE pin order document of the
+# derivative, doc/pin_order_south.rst (make south-pin-order).
+south-handoff-readback: south-handoff
 	$(SOUTH_CHECK_MAKE) handoff-readback
 
-south-handoff-readback-selftest: south-handoff south-pin-order
+south-handoff-readback-selftest: south-handoff
 	$(SOUTH_CHECK_MAKE) handoff-readback-selftest
 
 south-clock-tree-report: south-handoff
@@ -131,8 +124,22 @@ view-names-selftest: south-handoff
 # where another fails. The floorplan reports are defined with the floorplan
 # check.
 .PHONY: south-view-checks
-south-view-checks: south-handoff south-pin-order south-sources
+south-view-checks: south-handoff south-sources
 	$(SOUTH_CHECK_MAKE) $(SOUTH_SIM_VARS) -k -j $(CHECK_JOBS) $(SOUTH_VIEW_CHECKS) sim-fourstate formal-proofs \
 	    formal-selftest
 
 south-own-checks: south-view-checks view-names view-names-selftest south-floorplan-reports
+
+# The sign-off command on link_tracker_south, and one line a check from its
+# reports, the view names and the floorplan reports included
+.PHONY: south-signoff-run south-signoff-summary
+south-signoff-run: $(SOUTH_CHECK_PREREQUISITES)
+	$(SOUTH_CHECK_MAKE) CONFIG=$(SOUTH_CONFIG) signoff-run
+
+south-signoff-summary:
+	@$(SOUTH_CHECK_MAKE) signoff-summary
+	@for report in $(VIEW_NAMES_DIR)/view_names.log; do \
+	    verdict="not run"; \
+	    if [ -f $$report ]; then verdict="$$(grep -E '^VIEW NAMES (PASS|FAIL)' $$report | tail -n 1)"; fi; \
+	    printf '%-36s %s\n' "view_names/$$(basename $$report)" "$${verdict:-no verdict}"; \
+	done

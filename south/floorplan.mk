@@ -5,7 +5,7 @@
 SOUTH_LIMITS       := signoff/link_tracker_south.limits.toml
 SOUTH_REPORT_DIR   ?= $(SOUTH_DIR)/reports
 SOUTH_PIN_ORDER    := doc/pin_order_south.rst
-SOUTH_FLOORPLAN_MAKE = $(SOUTH_LAYOUT_MAKE) FLOORPLAN_LIMITS=$(SOUTH_LIMITS) REPORT_DIR=$(SOUTH_REPORT_DIR) \
+SOUTH_FLOORPLAN_MAKE = $(SOUTH_LAYOUT_MAKE) -o $(SOUTH_LAYOUT)/11_eco.odb FLOORPLAN_LIMITS=$(SOUTH_LIMITS) REPORT_DIR=$(SOUTH_REPORT_DIR) \
                        FLOORPLAN_SELFTEST_DIR=$(SOUTH_DIR)/floorplan_selftest
 
 .PHONY: south-check-floorplan south-check-floorplan-selftest south-floorplan-reports south-pin-order

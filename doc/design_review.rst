@@ -1175,8 +1175,13 @@ stands the derivative's Liberty would clash with link_tracker's in one chip
        layers, bands on the PIPE edge, the transmit region, the SRAM plan and
        its channels), with self-test cases of the derivative, and CI must run
        it on both placements.
-     - the floorplan check and its self-test on both layouts. Open: the
-       check does not take the derivative yet
+     - the floorplan check and its self-test on both layouts. Answered:
+       the check reads the outline settings of the layout it is given and
+       holds each block to its own plan; on run 29 it passed 65 lines on the
+       derivative's placed and final layouts, link_tracker kept every verdict,
+       and the self-test's 20 bad copies (a pin on the wrong edge and an SRAM
+       turned R90 among them) each failed their own line on both layouts. CI
+       runs it on both placements.
    * - R34
      - The project's own checks and the hand-off steps take the name
        link_tracker. The clock tree report and the Gray bus report link
@@ -1198,8 +1203,13 @@ stands the derivative's Liberty would clash with link_tracker's in one chip
        shared name.
      - the sign-off run of link_tracker_south with the clock tree report,
        the Gray bus report, the read-backs and the scan shift simulation.
-       Open: none of these runs on the derivative yet, and the view-name
-       check does not exist
+       Answered: every own check and hand-off step takes the top module and
+       the outline settings from make (south/checks.mk); on run 29's layout
+       the read-backs, the clock tree report at SS, TT and FF in both modes,
+       the Gray bus report, scan shift through 32 chains, the four-state
+       bench and the proofs passed, the sign-off configuration and feed file
+       exist, and the view-name check found 165 names in both blocks' views,
+       all the kit's, and failed on views left unrenamed
    * - R35
      - The rx margin is thin. At the tree stage lane 4's latest register
        read 175.2 ps at SS, 24.8 ps under 200 ps, so routing may take only
@@ -1209,7 +1219,8 @@ stands the derivative's Liberty would clash with link_tracker's in one chip
      - medium
      - None in the plan. If the sign-off layout misses the margin, the fix
        is in lane 4's band tree, as in run 25.
-     - the clock tree report at SS on the derivative's final layout (R34)
+     - the clock tree report at SS on the derivative's final layout.
+       Run 29: lane 4's latest register 168.9 ps, a margin of 31.1 ps
    * - R36
      - Two staging banks are clocked late. At the tree stage the pins of
        banks 0 and 1 read 310.3 to 319.7 ps at SS against a register mean of
@@ -1222,7 +1233,10 @@ stands the derivative's Liberty would clash with link_tracker's in one chip
      - None before the sign-off layout. If a staging pin passes 350 ps, the
        taps of the stack search farther for an earlier net or the stack gets
        a branch of its own from the root.
-     - the clock tree report at SS on the derivative's final layout (R34)
+     - the clock tree report at SS on the derivative's final layout.
+       Run 29: the latest core_clk pin is staging bank 0's wclk at 317.8 ps,
+       the tree 263.4 to 317.8 ps with a skew of 54.4 ps, within 350 ps and
+       80 ps
    * - R37
      - The staging stack stands outside the bump array. With pad columns
        ending at x = 102.4 um, its 8 mW run 17 to 31 um sideways on M8, its
@@ -1234,7 +1248,9 @@ stands the derivative's Liberty would clash with link_tracker's in one chip
        the east strip can be made denser, as they were for link_tracker's
        staging SRAMs after run 09.
      - the power grid and IR-drop check of the derivative's sign-off run,
-       with its own feed points (R34)
+       with its own feed points. Run 29: 1.40% on VDD and 1.98% on VSS, both
+       worst at the staging banks, within 2.5%; the M8 straps were left as
+       they are
    * - R38
      - 17 PIPE and fabric pins on M7 stand on the track of an M7 supply strap
        that ends 0.42 or 0.52 um inside the die edge, for example
@@ -1244,7 +1260,8 @@ stands the derivative's Liberty would clash with link_tracker's in one chip
      - low
      - None before the detailed route. If these pins fail it, the M7 straps
        end at the core edge or the pins skip the strap tracks.
-     - the routing and DRC checks of the derivative's sign-off run
+     - the routing and DRC checks of the derivative's sign-off run. Run 29:
+       0 routing violations and the DRC check passed
    * - R39
      - More logic in the channels lies beyond the spares' reach than in
        link_tracker: 193 gates and 8 registers beyond 25 um at placement,
@@ -1275,8 +1292,11 @@ edge; every path under a set_max_delay bound at the tree stage; setup at
 placement and at the tree stage; and a netlist that holds no name but
 link_tracker_south, the kit's cells and the two SRAM macros.
 
-Not checked, because run 29 stopped at global routing: detailed routing,
-extraction, DRC and LVS, hold at FF after routing, the clock trees and Gray
-buses on extracted parasitics, the arrival spread of the Gray buses, the IR
-drop, power, and the hand-off views and their names. The testbench was not run
-on the derivative's copies, and the latency rests on release 1.4's figure.
+The review worked on run 29's placement. The rest of run 29 (routing, the
+sign-off run and the own checks on its final layout, runs/29-south-first-layout.rst)
+then settled what the review could not: detailed routing with no violation,
+DRC and LVS, hold at FF (+4.5 ps in shift mode, +8.4 ps functional), the clock
+trees and Gray buses on extracted parasitics, the IR drop, power (37.54 mW), the
+hand-off views and their names, and the testbench on the derivative's copies
+(completion latency 12.87 cycles, at most 14.61 over the sweep). R39 was not
+measured again on the final layout.

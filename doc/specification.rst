@@ -1875,48 +1875,72 @@ What the layout must show
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are those of the plan and of run 29's floorplan, placement
-and clock tree stage. The sign-off run of link_tracker_south must show each
-target met on its own final layout.
+and clock tree stage, and then of run 29's final layout as the sign-off
+command and the own checks read it (runs/29-south-first-layout.rst). The
+sign-off run of link_tracker_south must show each target met on its own final
+layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Plan or run 29
+     - Plan or run 29 before routing
+     - Run 29, final layout
    * - die
      - 2:3, at most 24,700 um2
      - 127.440 x 191.160 um, 24,361 um2
+     - the same
    * - setup slack at SS
-     - at least 0 ps in sign-off
+     - at least +50 ps in sign-off
      - +40.6 ps at placement with ideal clocks
+     - +77.6 ps
+   * - hold slack at FF
+     - above 0 in both modes
+     - +10.2 ps at the tree stage
+     - +4.5 ps (shift), +8.4 ps (functional)
    * - latest rx register at SS
      - 200 ps, with at least 20 ps of margin
      - 175.2 ps (lane 4) at the tree stage, placement parasitics
+     - 168.9 ps (lane 4), a margin of 31.1 ps; skew at most 19.7 ps
    * - core_clk at SS
      - 350 ps, skew 80 ps
-     - registers 222.4 to 312.3 ps (early and late arrivals) and SRAM pins 277.1 to 319.7 ps (late arrivals) at the tree stage
+     - registers 222.4 to 312.3 ps (early and late arrivals) and SRAM pins
+       277.1 to 319.7 ps (late arrivals) at the tree stage
+     - 263.4 to 317.8 ps with the SRAM pins, skew 54.4 ps
    * - tx_clk at SS
      - 350 ps, skew 80 ps
      - 157.8 to 192.0 ps at the tree stage
+     - 183.9 to 189.3 ps, skew 5.3 ps
    * - Gray pointer bits and buffer words
      - 600 ps and 1,250 ps
      - every bounded path at least 202.4 ps inside its bound at the tree stage
+     - within bounds (Gray bus report: 64 buses and flags, 18 pointer buses,
+       9 word groups)
    * - arrival spread within a Gray bus
      - 100 ps
      - not measured
+     - within 100 ps (Gray bus report)
    * - static IR drop
      - 2.5% per rail
      - not estimated
+     - 1.40% VDD, 1.98% VSS, at the staging banks
+   * - workload power
+     - 55 mW
+     - 
+     - 37.54 mW
    * - spare reach outside the channels and strips
      - 25 um
      - 22.3 um at placement
+     - floorplan check passed on the final layout
    * - scan chains
      - 32, at most 500 flops
      - 491 to 492 flops
+     - 32 chains shifted in simulation
    * - latency, latest lane to completion header
      - 15 cycles
      - 12.87 cycles for release 1.4 (run 28), whose RTL the derivative copies
+     - 12.87 cycles, at most 14.61 over the skew and ppm sweep
 
 Figures still to be confirmed
 -----------------------------

@@ -1915,12 +1915,12 @@ layout.
    * - Gray pointer bits and buffer words
      - 600 ps and 1,250 ps
      - every bounded path at least 202.4 ps inside its bound at the tree stage
-     - within bounds (Gray bus report: 64 buses and flags, 18 pointer buses,
-       9 word groups)
+     - worst pointer or flag bit 182.4 ps; worst buffer word 779.3 ps (Gray bus
+       report: 64 buses and flags, 18 pointer buses, 9 word groups)
    * - arrival spread within a Gray bus
      - 100 ps
      - not measured
-     - within 100 ps (Gray bus report)
+     - at most 49.4 ps (Gray bus report)
    * - static IR drop
      - 2.5% per rail
      - not estimated

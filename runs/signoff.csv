@@ -43,3 +43,25 @@ link_tracker_eco,setup_slack_ns,0.093369
 link_tracker_eco,synth_cells,48484
 link_tracker_eco,timed_endpoints,65956
 link_tracker_eco,wire_length_um,576900
+link_tracker_south,bench_completion_interval_cycles,3.94
+link_tracker_south,bench_completion_latency_cycles,12.87
+link_tracker_south,bench_completion_wait_cycles,16.02
+link_tracker_south,bench_cycles,11176
+link_tracker_south,bench_random_completion_interval_cycles,5.52
+link_tracker_south,bench_request_interval_cycles,3.78
+link_tracker_south,bench_round_trip_ns,622.1
+link_tracker_south,bench_transmit_latency_ns,14
+link_tracker_south,bench_transmit_latency_worst_ns,16.8
+link_tracker_south,cell_area_um2,9910.27
+link_tracker_south,core_area_um2,23677.9
+link_tracker_south,die_area_um2,24361.4
+link_tracker_south,excepted_endpoints,32396
+link_tracker_south,exceptions,24
+link_tracker_south,hold_slack_ns,0.004504
+link_tracker_south,max_delays_ns,1.85
+link_tracker_south,period_ns,1.25
+link_tracker_south,power_mw,37.5384
+link_tracker_south,setup_slack_ns,0.077589
+link_tracker_south,synth_cells,48484
+link_tracker_south,timed_endpoints,66012
+link_tracker_south,wire_length_um,588817

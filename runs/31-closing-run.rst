@@ -12,8 +12,8 @@ took 72 minutes.
 Run 30 was the same command on commit 46a9fdc. It rebuilt both released
 layouts and the derivative, but the machine's disk filled while its three
 sign-off runs wrote their folders ("No space left on device"), and the
-link_tracker_south run failed in thirteen checks, the link_tracker run in two
-and the replay store check, all on that error. Old build folders were removed
+sign-off runs of link_tracker_south (thirteen checks) and link_tracker, the
+replay store check and the ECO figures failed on that error. Old build folders were removed
 and the run made again as run 31; commit bf9c806 differs from 46a9fdc only in
 documents and the run table.
 

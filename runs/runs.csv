@@ -31,3 +31,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 27-fix-equivalence,4bec562,signoff-eco,93.6,0,2.0,,3,
 28-closing-run,6b1a326,signoff,93.4,0,3.1,,0,
 29-south-first-layout,cf0ceec,signoff-south,77.6,0,4.5,0,0,9910
+30-closing-attempt,46a9fdc,signoff-disk-full,,,,,,
+31-closing-run,bf9c806,signoff-south,77.6,0,4.5,0,0,9910

@@ -1,3 +1,183 @@
+Release 1.5 of link_tracker
+===========================
+
+Release 1.5 adds link_tracker_south, a second layout of the release 1.4 design
+for the accelerator's second endpoint, whose PHY lanes come up from the chip's
+south edge (*Specification of link_tracker*, section Derivative
+link_tracker_south). A hard block cannot be turned by 90 degrees in this kit,
+and the chip cannot route the 566 PIPE signals around link_tracker's corner, so
+the derivative is laid out again in an outline turned to match: 2:3 with the
+long axis south to north, the PIPE interface on the south edge (receive lanes in
+the east half, lane 0 eastmost), the fabric channels on the north edge, core_clk
+and core_rst_n at the middle of the west edge and the scan ports on the east
+edge. Its function is release 1.4's: ``make south-sources`` writes the copies of
+release 1.4's RTL and bench with the top module, the bench's instance line and
+the design description renamed to link_tracker_south, and ID_LIMIT is ordinary
+synthesized logic. Ports, registers, clocks, modes, constraints and limits are
+link_tracker's. link_tracker is unchanged: release 1.3 and the release 1.4 ECO
+rebuild byte for byte.
+
+The flow serves both outlines, with every setting that differs in one file per
+layout (flow/outlines): top, aspect, the turn of the edges and the pin layers,
+the PIPE edge of the lane bands, the SRAM plan and its region sizes, the scan
+domain order and the bump rows and columns. The SRAMs keep R0 or MY and were
+placed again from the data flow: the replay pair north of a 45 um transmit row
+in the southwest corner, pins east; the header pair at the north edge across
+the middle, pins west; the four staging banks stacked at the east edge, flush
+with the north edge, pins west, with one 16 um channel. *Design review of
+link_tracker*, section Release 1.5 review, gives the review of the plan with
+its worked cases (a) to (j) and findings R33 to R40.
+
+Every figure below comes from one ``make signoff`` run on a fresh clone of
+commit bf9c806 with an empty build folder and the locked files beside the
+clone (run 31, runs/31-closing-run.rst). It took 72 minutes: 214 s to rebuild
+release 1.3 from synthesis to GDS, 123 s for the ECO, 186 s for
+link_tracker_south from its copies to GDS, and the rest for the hand-off
+views, the three sign-off runs and the own checks side by side. Releases 1.0,
+1.1, 1.2, 1.3 and 1.4 rebuild from commits 9b49ff2, 32122ca, bda0e02, 90795bd
+and 077771f. The commits after bf9c806 add this note, the run records and the
+README's figures, and change no file that ``make signoff`` reads but the
+committed sign-off figures (runs/signoff.csv).
+
+Verdicts
+--------
+
+The sign-off command ended::
+
+   SIGNOFF PASS link_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS link_tracker_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS link_tracker_south: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The first is release 1.3 rebuilt, whose final DEF the base DEF check found
+equal to run 25's (sha256 e0e83b1f...); the second the release 1.4 ECO, whose
+final DEF the release DEF check found equal to run 28's (sha256 dc9f3145...),
+with frozen 7 of 7, goals 11 of 11 and faults 3 of 3 as in release 1.4; the
+third the derivative, with goals 6 of 6 (setup at least 50 ps, power at most
+55 mW and the limits file's) and the three planted ID_LIMIT faults each failing
+the bench's config run. Every own check passed (runs/31-own-checks-excerpt.txt).
+On the derivative: the floorplan and spare-plan check on its placed and final
+layouts and its self-test, 20 bad copies each failing its own line (a pin on the
+wrong edge and an SRAM turned R90 among them); the read-backs of its views
+against its PIPE pin order (*PIPE pin order of link_tracker_south*) and its bump
+points, with their self-test; the clock tree report at SS, TT and FF in both
+modes; the Gray bus report and its self-test; the scan shift simulation of all
+32 chains; the four-state simulation of its copies; the formal proofs and the
+scan path proof with their self-tests; and the view-name check, which found 165
+names in both blocks' views, all the kit's, and failed on views left unrenamed,
+on a GDS merged without the via prefix, on a missing SPEF and on a cut GDS.
+
+Nothing stood in signoff/pending, so ``signoff run --release`` was run next
+on the same clone and build for each configuration, with its own output
+folder. They ended::
+
+   SIGNOFF PASS link_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS link_tracker_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS link_tracker_south: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the record check comparing 24 of 24 figures in each against those that
+runs 28 and 31 had written to runs/signoff.csv (runs/31-release-excerpt.txt).
+
+``bash .ci/run`` on a clean clone of commit bf9c806, with an empty HOME and
+nothing else running, passed all 13 steps of ``make ci`` in 17.2 minutes. CI
+now runs link_tracker_south's synthesis and flow through placement beside
+link_tracker's, with its placed equivalence, early sign-off and floorplan check
+beside link_tracker's, and checks link_tracker's pin and placed DEFs against
+release 1.3's. Both layouts' clock trees, routing and hand-off views, the
+release 1.4 ECO layout, the full sign-off runs and every check that reads them
+are left to ``make signoff``.
+
+link_tracker_south against link_tracker
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - link_tracker, release 1.4
+     - link_tracker_south
+     - Target
+   * - outline
+     - 3:2, 191.160 x 127.440 um, 24,361 um2
+     - 2:3, 127.440 x 191.160 um, 24,361 um2
+     - 53% starting utilization, at most 24,700 um2
+   * - worst setup slack, functional, SS
+     - +93.4 ps
+     - +77.6 ps
+     - at least +50 ps
+   * - worst hold slack, FF
+     - +3.1 ps (shift), +6.3 ps (functional)
+     - +4.5 ps (shift), +8.4 ps (functional)
+     - above 0
+   * - latest rx register at SS
+     - 171.3 ps (rx4), margin 28.7 ps
+     - 168.9 ps (rx4), margin 31.1 ps
+     - margin at least 20 ps
+   * - core_clk at SS
+     - 304.0 to 347.0 ps, skew 43.0 ps
+     - 263.4 to 317.8 ps, skew 54.4 ps
+     - at most 350 ps, 80 ps
+   * - tx_clk at SS
+     - 171.3 to 177.7 ps, skew 6.4 ps
+     - 183.9 to 189.3 ps, skew 5.3 ps
+     - at most 350 ps, 80 ps
+   * - Gray buses (worst bit, spread, buffer word)
+     - pass
+     - 182.4 ps, 49.4 ps, 779.3 ps
+     - 600 ps, 100 ps, 1,250 ps
+   * - workload power
+     - 37.71 mW
+     - 37.54 mW
+     - at most 55 mW
+   * - static IR drop
+     - 1.12%
+     - 1.98% (VSS, at the staging stack)
+     - at most 2.5%
+   * - latency and rates
+     - 12.87 cycles (14.61 worst in the sweep); 3.78 and 3.94 cycles
+     - the same
+     - 15 cycles; 4 cycles
+   * - spare groups
+     - 34 (20 core, 6 transmit, 8 lane), 54 spares used by the ECO
+     - 33 (19 core, 6 transmit, 8 lane), none used
+     - the spare plan
+
+The derivative's IR drop is higher because its staging stack lies east of the
+last bump column on this outline (R37); its core tree is earlier and wider
+because its root is at the west middle and its latest pin a staging SRAM at the
+east edge. Its setup figure is a fabric input into the intake, on a layout of
+its own; link_tracker's is the release 1.4 fix on the release 1.3 layout.
+
+Found on the way
+----------------
+
+Run 29, the derivative's first layout, met every target at its first try
+(runs/29-south-first-layout.rst): +40.6 ps at placement, no gcell edge over
+its tracks at global route, no routing violation, and a sign-off run with only
+the record check missing. The review's serious findings were the project's own
+checks: the floorplan check read settings that had moved into the outline files
+and held every layout to link_tracker's plan (R33), and the hand-off steps and
+own checks took the name link_tracker (R34); both were fixed before run 31. The
+equivalence proof read both the checkout's RTL and the copies' until each listed
+file was taken from the list's own folder. Run 30, the first closing attempt,
+was lost to a full disk.
+
+CI checks release 1.3's pin DEF against the sha256 of run 28's own file
+(d047ba5d6af0...), which is the value that a clean run of commit 077771f gives.
+
+Open items
+----------
+
+- The derivative's channel logic beyond the spares' reach was measured at
+  placement only (193 gates and 8 registers beyond 25 um, R39); the exemption
+  of R28 covers it.
+- The derivative's IR drop of 1.98% leaves 0.5 points; a denser M8 over the
+  east strip would lower it and was not needed.
+- Release 1.4's open items hold for both blocks, since the derivative keeps
+  release 1.4's function: mutant 93, the bench's view of ID_LIMIT at the ports
+  only, the model cases not driven by the bench, and the DATA_CREDITS write
+  lost when one flit writes both registers. The ECO's own items (gates beyond
+  25 um, the late SRAM write clock) are link_tracker's alone.
+
 Release 1.4 of link_tracker
 ===========================
 

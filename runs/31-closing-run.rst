@@ -88,3 +88,11 @@ runs/29-south-routed.png) show this layout.
 The derivative's figures were written to runs/signoff.csv for the record
 check of ``signoff run --release``; those of link_tracker and
 link_tracker_eco came out as run 28 had written them.
+
+``signoff run --release`` on the same clone and build, one output folder per
+configuration, then ended ``SIGNOFF PASS link_tracker: 29 passed``,
+``SIGNOFF PASS link_tracker_eco: 31 passed`` and ``SIGNOFF PASS
+link_tracker_south: 30 passed``, the record check comparing 24 of 24 figures in
+each (runs/31-release-excerpt.txt). ``bash .ci/run`` on a clean clone of
+bf9c806 with an empty HOME, run alone afterwards, passed 13 of 13 steps in 17.2
+minutes.

@@ -464,8 +464,14 @@ limit in force through, because the intake needs two cycles per request and
 so never allocates in two cycles in a row. The cost is that an ID freed below
 a binding limit is reused one cycle later. The limit was added in release 1.4
 by a metal-only change built from spare cells (see Spare cells), which is why
-it sits outside the allocation path and shares the DATA_CREDITS value
-register.
+it sits outside the allocation path. That change also shared the DATA_CREDITS
+value register, so a flit that wrote both registers lost its DATA_CREDITS
+write. Release 1.6 builds the limit into the RTL and gives ID_LIMIT a value
+register of its own in the flit decoder, beside those of the other three
+registers. Each register then follows one rule: of the CONFIG slots of a flit
+that write it, the last one gives its value, and every register written in the
+flit takes its value. The write's timing is unchanged (*Interface of
+link_tracker*, section Configuration registers).
 
 The protocol models check the limit in the pipeline model, with two IDs and
 ID_LIMIT at 0 or 1, written at any time (*Protocol models*, section Pipeline
@@ -1160,6 +1166,25 @@ gates (see Memories) are taps of the core tree. Each drives one
 macro clock pin, and those pins count toward the core tree's limits as register
 pins do (insertion at most 350 ps, skew at most 80 ps).
 
+From release 1.6 the layout aims the core tree at 335 ps of insertion at SS,
+counted over every register and SRAM clock pin, in both blocks. A later
+metal-only change moves the tree a little (release 1.4's moved a staging SRAM's
+write clock by 8.2 ps, to 347.0 ps), and 15 ps below the limit leaves room for
+it. The project's clock tree report fails the build above 335 ps. The sign-off
+command's clock latency figures are means over the registers and do not hold
+this target. In release 1.3's layout the latest core sinks were the staging
+SRAMs' write clocks, whose taps hang on leaves near the SRAMs' pin channels. The
+cause of their lateness (the tap's reach, the branch from the root or the
+SRAMs' placement) is traced with the clock tree report, and fixed there.
+
+Above the leaf level the core and tx clock nets are routed with a non-default
+rule of double spacing at single width. A signal wire routed later beside a
+trunk then couples to it less and moves the tree less. Double width is not
+possible, because the kit's width table allows no other width on M5 to M7. A
+double-spaced wire takes three tracks. The sign-off routing check holds these
+nets to the LEF's spacing only, so a project check measures the spacing of
+every routed segment of them on the final layout against the rule.
+
 LVT is the base cell flavor. SLVT cells are allowed where timing needs them, up
 to 28% of all cells.
 
@@ -1445,13 +1470,12 @@ Groups
      - 9
      - 31
 
-Every standard cell outside the pin channels and the kept-free strips must lie
+Every standard cell of a region must lie
 within 25 um (x plus y, from its centre to the group's box) of a group that
 holds a flop of each clock of its region and every gate type of the mix. A
 cell's region is where it stands: a lane band (pipe_rx<n>_clk), the transmit
 region (pipe_tx_clk and core_clk, because the transmit FIFO's storage, written
-on core_clk, stands there too) or the core (core_clk). The channels and strips
-hold only buffers and taps and get no spares.
+on core_clk, stands there too) or the core (core_clk).
 
 The grid aims at 24 um, 1 um inside the rule, and the layout measures every
 point of each region on a 1 um grid against the placed groups. In the core the
@@ -1478,13 +1502,21 @@ the release 1.2 patch (109 cells in the match unit, 20 of them AND2) exhausts
 the groups near it and is made as an all-layer ECO, as release 1.2 was
 (*Design review of link_tracker*, R26).
 
-The pin channels and kept-free strips get no spares and are left out of the
-reach. They are kept free of the global placer's cells, but the legalizer and
-the timing repairs put logic there as well as buffers. In release 1.3 about 650
+Up to release 1.5 the pin channels and kept-free strips got no spares and were
+left out of the reach. They are kept free of the global placer's cells, but the
+legalizer and the timing repairs put logic there as well as buffers. In release 1.3 about 650
 inverters, 430 tie cells, 300 other gates and 70 registers stand in them, and
 some of that logic lies beyond 25 um of a group. The channels between SRAMs are walled on three sides, up to 42 um deep,
 so a grid that reached into them took 103 groups in a trial, 8% of the cells.
-A fix in a channel takes its spares from the channel's mouth (R28).
+A fix in a channel took its spares from the channel's mouth (R28).
+
+From release 1.6 every standard cell of the core and transmit regions must lie
+within 25 um of a group of its clock's kinds, channels and strips included.
+Rather than a grid over them, groups are added in the channels and strips that
+hold logic, where the cells stand, with the kinds and counts of a core group.
+Where a channel is too narrow for a group, the floorplan check names the cells
+beyond reach, and this section gives the reason. The starting utilization with
+these groups must stay within 0.5 points of 53% in the fixed die.
 
 A group is packed into its region's rows nearest its grid point, in a window
 80 sites (4.32 um) wide, west to east and then row by row outward, clear of
@@ -1633,8 +1665,11 @@ link_tracker, because the block keeps M1 to M7 for itself. Release 1.5
 therefore lays the same design out a second time, as link_tracker_south, in an
 outline turned to match.
 
-The design is that of release 1.4, the RTL of release 1.3 with the ID_LIMIT
-change, synthesized as ordinary logic instead of built from spare cells. Its
+In release 1.5 the design was that of release 1.4, the RTL of release 1.3
+with the ID_LIMIT change, synthesized as ordinary logic instead of built from
+spare cells. From release 1.6 both blocks are built from one RTL, with the
+change merged and ID_LIMIT on its own value register, and both are laid out
+afresh with their released abstracts kept (die, rows, pins and pin layers). Its
 ports, clocks, modes, constraints, registers and behaviour are link_tracker's,
 and every section above holds for it unless this section says otherwise. The
 locked RTL and testbench name their top link_tracker, so ``make south-sources``
@@ -1853,14 +1888,16 @@ turn keeps the root in the middle of its edge, so the far corners of the die
 are about 222 um from it in both blocks. The farthest SRAM clock pins are those
 of staging bank 3 at the north-east corner, up to 211 um from the root, and the
 farthest core register stands 190 um away. The lane roots stand at their clock
-pins on the south edge and the tx root at pipe_tx_clk. The limits are those of
-section Clock trees.
+pins on the south edge and the tx root at pipe_tx_clk. The limits, the 335 ps
+aim of release 1.6 and the non-default rule above the leaves are those of
+section Clock trees. Here the trunks cross the fabric pin field on the north
+edge and the lane bands on the south edge, where the pins use M5 and M7.
 
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~
 
-The spare plan is unchanged: the same kinds of group and contents, the reach of
-25 um, lane groups in the bands and the transmit groups in the transmit region,
+The spare plan is link_tracker's, channel groups of release 1.6 included: the
+same kinds of group and contents, the reach of 25 um, lane groups in the bands and the transmit groups in the transmit region,
 which here is the south row west of the bands (x 1.08 to 63.72 um, y 1.08 to
 46.08 um). The first floorplan gave 19 core groups, 6 transmit groups and 8
 lane groups, 33 groups of 1,217 cells, 2.51% of the 48,482 standard cells. The

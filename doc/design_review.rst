@@ -1300,3 +1300,494 @@ trees and Gray buses on extracted parasitics, the IR drop, power (37.54 mW), the
 hand-off views and their names, and the testbench on the derivative's copies
 (completion latency 12.87 cycles, at most 14.61 over the sweep). R39 was not
 measured again on the final layout.
+
+Release 1.6 review
+------------------
+
+Release 1.6 builds link_tracker and link_tracker_south again from one RTL, in
+which release 1.4's ID_LIMIT change is merged and ID_LIMIT has a value
+register of its own in the flit decoder. Every register of a flit then takes
+the value of its own last CONFIG slot. Both blocks keep their released
+abstracts, and the layouts add spare groups in the channels and strips, aim the
+core tree at 335 ps over every register and SRAM clock pin, and route the core
+and tx trunks with a rule of double spacing. One reviewer who had no part in
+the plan was given the requirements, the plan's paragraphs in *Specification of
+link_tracker* (sections Ordering, Clock trees, Spare cells and Derivative
+link_tracker_south), *Interface of link_tracker*, the integration notes, the
+testbench's README and the release 1.6 RTL and bench as they first stood
+(the RTL with the merged change and the new value register, the bench that of
+release 1.4).
+
+The function cases were worked by reading the RTL and the bench. The layout
+cases were measured on release 1.5's finished layouts (run 31): link_tracker's
+release 1.3 layout with release 1.4's netlist, and link_tracker_south.
+``scripts/release16_cases.py`` prints every layout and timing figure below from
+the placed and final DEFs, the sign-off timing tables at SS, the clock tree
+reports and the floorplan logs, and ``scripts/release16_sram_taps.tcl`` prints
+the clock path of every SRAM clock pin at SS from a final netlist and its
+parasitics, which the first script reads. The clock tree report was also run on
+release 1.3's final netlist for the comparison in case (e). Distances are x
+plus y. Nothing here rests on a release 1.6 layout, and no testbench run of
+the new RTL was made.
+
+**(a) The second value path.** The flit decoder registers each register's
+write flag and value at the end of the decode cycle d, and the configuration
+registers load them at the end of d + 1, so DATA_CREDITS and ID_LIMIT both
+hold the new value from d + 2. The limit's hold register samples it at the end
+of d + 2 and the intake uses it from d + 3, as the interface states. A flit
+that writes ORDER, DATA_CREDITS and ID_LIMIT raises the ORDER hold from d + 2,
+which stops allocation from that cycle, so the one ID that a lowered limit can
+still give in d + 2 is not given there. The limit holds from d + 3 through
+the ORDER hold, and DATA_CREDITS waits for the next link up. If the link goes
+down in cycle d because of a lane or tx fault or an elastic buffer fault, the
+decoder is still enabled in d (link_control is in UP), so all three writes
+apply. If it goes down because the alignment check failed, the decoder is off
+in d and all three are lost together, which the bench's model already allows
+for a write sent as the link goes down. The new value register has the same
+logic cone as credits_value (the CONFIG slot decode and the register number of
+each slot), and the write into ID_LIMIT is a register to register path. In
+sign-off at SS the neighbouring paths read:
+
+.. list-table:: Setup slack at SS, functional mode, sign-off of run 31
+   :header-rows: 1
+
+   * - Endpoints
+     - link_tracker_eco
+     - link_tracker_south
+   * - decoder credits_value (7)
+     - +257.5 ps
+     - +234.2 ps
+   * - decoder order_value (16)
+     - +195.5 ps
+     - +205.5 ps
+   * - decoder write flags
+     - +300.0 ps
+     - +219.9 ps
+   * - config id_limit, loaded from a value register
+     - (spare cells)
+     - +902.8 ps
+   * - table limit_hold_q
+     - (spare cells)
+     - +197.9 ps
+
+The new id_limit_value registers should therefore close near +230 ps, well
+over the +50 ps goal. They add 7 flops to each layout, and the 15,750 flops
+of the derivative make chains of 492 and 493 where run 29 had 491 and 492.
+
+**(b) What the new rule changes.** Firmware cannot read the registers back,
+so the outcome of a flit is all that it sees:
+
+.. list-table:: One flit, slots in the order given
+   :header-rows: 1
+
+   * - Slots
+     - Release 1.3
+     - Releases 1.4 and 1.5
+     - Release 1.6
+   * - ID_LIMIT 8, DATA_CREDITS 64
+     - DATA_CREDITS 64, no limit (register 3 ignored)
+     - ID_LIMIT 64, DATA_CREDITS unchanged
+     - ID_LIMIT 8, DATA_CREDITS 64
+   * - DATA_CREDITS 32, ID_LIMIT 8
+     - DATA_CREDITS 32, no limit
+     - ID_LIMIT 8, DATA_CREDITS unchanged
+     - ID_LIMIT 8, DATA_CREDITS 32
+   * - ID_LIMIT 8, DATA_CREDITS 0
+     - DATA_CREDITS 64, no limit
+     - ID_LIMIT 0 (no limit), DATA_CREDITS unchanged
+     - ID_LIMIT 8, DATA_CREDITS 64
+   * - each register in a flit of its own
+     - DATA_CREDITS only
+     - both
+     - both
+
+Only split writes give the same result on releases 1.4 to 1.6. Since no
+register tells firmware which stepping it drives, firmware for a chip that can
+carry either keeps splitting them. The third row is the dangerous one on
+releases 1.4 and 1.5, where a cap written together with a credit grant of 0
+leaves no cap at all.
+
+The bench of the release 1.6 branch is release 1.4's, whose model still sends
+the last value of registers 2 and 3 to ID_LIMIT when either slot writes
+register 3 and leaves DATA_CREDITS as it was. Its config run holds these
+expectations, which the new rule changes:
+
+- The first shared flit (DATA_CREDITS 20, then ID_LIMIT 3) still leaves
+  ID_LIMIT at 3, but DATA_CREDITS now becomes 20.
+- The second (ID_LIMIT 5, then DATA_CREDITS 2) was expected to leave a limit of
+  2, so that 2 of 4 held reads reach the partner. The limit is now 5, all 4
+  reach it, and the model's ID check flags every read that takes ID 2 or above.
+  DATA_CREDITS becomes 2.
+- The third (ID_LIMIT 16'h0106, then register 11) still gives 6.
+- The tx reset that follows expects the grant that DATA_CREDITS had before the
+  flits (64, from the earlier write of 0). The grant is now 2, and the
+  partner's check of the link-up grant fails.
+- The two DATA_CREDITS writes after that reset take effect only at a link up,
+  and none comes before the stream of reads under ID_LIMIT 8. That stream, which
+  is stated for IDs living about 300 ns with about 120 in flight, then runs on
+  a grant of 2 staging credits instead of 64.
+
+The other ID_LIMIT cases (the core reset with ID_LIMIT 3, the reset runs and
+the meeting cases) write one register per flit and keep their expectations,
+and so do every run of release 1.3 and the model's counterexample cases. The
+planted fault that removes the register 3 decode was written against the
+shared register and must be made again on rtl/.
+
+**(c) Spare groups in the channels and strips.** The floorplan counts the
+plan's 34 groups, 3.93 um2 each on average, in a core of 23,677.9 um2, so the
+starting utilization is 52.94% on link_tracker and 52.93% on the derivative.
+Room up to 53.5% is 34 more groups on either block. Every channel and strip
+is a soft placement blockage, and none is too narrow: a group takes 80 sites
+and 5 rows (4.32 x 1.35 um), and the narrowest channel is 10 um (185 sites).
+
+.. list-table:: Channels and strips on the final layouts of run 31
+   :header-rows: 1
+
+   * - Block, strip
+     - Size (um)
+     - Cells, fill
+     - Gates and registers
+     - Beyond 25 um, farthest
+     - Groups to reach them
+   * - link_tracker, replay channel at x 62.8
+     - 10.0 x 84.0
+     - 239, 3.1%
+     - 143
+     - 197 (124 logic), 43.9 um
+     - 2
+   * - link_tracker, replay channel at x 89.6
+     - 10.0 x 84.0
+     - 304, 3.4%
+     - 137
+     - 71 (32 logic), 30.3 um
+     - 1
+   * - link_tracker, four staging channels
+     - 16.0 x 33.6 each
+     - 168 to 345, 2.2 to 5.4%
+     - 0 to 20
+     - 57 to 151, up to 47.5 um
+     - 1 each
+   * - link_tracker, two header channels
+     - 16.0 x 33.6 each
+     - 190 and 199, 2.2 and 2.5%
+     - 0 and 9
+     - 88 and 106, up to 45.2 um
+     - 1 each
+   * - link_tracker, strip below the header pair
+     - 49.0 x 20.0
+     - 131, 1.6%
+     - 25
+     - none, 23.9 um
+     - 0
+   * - link_tracker_south, channel between the replay banks
+     - 10.0 x 84.0
+     - 545, 6.2%
+     - 229
+     - 385 (189 logic), 39.0 um
+     - 3
+   * - link_tracker_south, channel east of replay bank 1
+     - 10.0 x 84.0
+     - 254, 2.9%
+     - 89
+     - 31, 29.8 um
+     - 1
+   * - link_tracker_south, two header channels
+     - 16.0 x 33.6 each
+     - 287 and 180, 4.4 and 2.3%
+     - 12 and 6
+     - 121 and 76, up to 37.7 um
+     - 1 each
+   * - link_tracker_south, strip below the header pair
+     - 49.0 x 20.0
+     - 145, 1.6%
+     - 67
+     - 20 (8 logic), 28.2 um
+     - 1
+   * - link_tracker_south, staging channel
+     - 16.0 x 134.4
+     - 876, 2.9%
+     - 4
+     - 307, 36.1 um
+     - 2
+
+The "cells beyond 25 um" count every standard cell, as the new rule does, and
+most of them are hold buffers, inverters and tie cells. At placement the
+strips were filled 0.8 to 4.3%. Reaching the final cells took 9 groups on each
+block (53.09% and 53.08%), and reaching every point of every strip, which the
+spare stage has to plan for since it runs before placement, takes 11 on
+link_tracker and 10 on the derivative (53.12% and 53.10%), all within the 0.5
+points. A group takes 5 of the 124 or 125 rows of a register file channel and
+80 of its 296 sites. On link_tracker two channels hold no gate or register at
+all (staging bank 2's and header bank 1's), yet 65 and 88 of their cells lie
+beyond reach (R45). Outside the strips every core cell lies within 25 um of a
+core or transmit group on both layouts. The trial of release 1.3 that covered
+the channels with the grid took 103 groups, which would give 54.65%.
+
+The floorplan does not keep the die fixed, though. It derives the die from the
+netlist area and the plan's nominal spare area at 53%, rounded to whole rows
+and sites. link_tracker keeps its 464 rows for 12,522.4 to 12,576.2 um2 of
+netlist and spares (release 1.3 had 12,534.6), and the derivative its 700 rows
+for 12,531.4 to 12,567.2 um2 (release 1.5 had 12,533.2), so a release 1.6
+netlist 2 um2 smaller than release 1.5's moves the derivative's die by a row,
+and with it the bands and every pin (R44).
+
+**(d) Double spacing on the clock layers.** In run 31 the core trunks (the
+clock nets that drive no register or SRAM clock pin, 158 of 865 core_clk nets
+on link_tracker and 192 of 987 on the derivative) run mostly on M6 and M7:
+1,853 and 1,974 um of 4,995 um on link_tracker, 4,070 and 3,785 um of 9,504 um
+on the derivative. The tx trunks are 314 and 357 um long. A double-spaced wire
+keeps the tracks on both sides free. The pin fields below are as deep as the
+port cells of 90% of their pins.
+
+.. list-table:: Trunk segments in the rx bands and pin fields, run 31
+   :header-rows: 1
+
+   * - Block, area
+     - Pin layers
+     - Trunk wire in the area
+     - Tracks used by all nets
+   * - link_tracker, rx bands
+     - M4, M6 (west)
+     - core: 5.2 um on M6 and 15.3 um on M7, one segment each
+     - M4 33%, M5 22%, M6 24%, M7 16%
+   * - link_tracker, fabric pins (east, 11.6 um)
+     - M4, M6
+     - core: M4 61.3 um, M6 91.0 um along the pins; M5 72.5 um, M7 151.3 um across
+     - M4 32%, M5 24%, M6 18%, M7 14%
+   * - link_tracker, PIPE pins (west, 3.3 um)
+     - M4, M6
+     - tx: 1.8 um on M4, 2.0 um on M6, 19.8 um on M5 and M7
+     - 9% or less
+   * - link_tracker_south, rx bands
+     - M5, M7 (south)
+     - none
+     - M4 22%, M5 35%, M6 12%, M7 26%
+   * - link_tracker_south, fabric pins (north, 10.9 um)
+     - M5, M7
+     - core: M5 9.0 um, M7 46.2 um along the pins; M4 0.6 um, M6 103.3 um across
+     - M4 16%, M5 12%, M6 15%, M7 7%
+   * - link_tracker_south, PIPE pins (south, 4.7 um)
+     - M5, M7
+     - tx: M5 8.7 um, M7 2.0 um along the pins; M4 4.5 um, M6 32.4 um across; core: 2.5 um
+     - 20% or less
+
+The two extra tracks of each trunk wire along the pins come to a few hundred um
+of track in areas where 68 to 98% of the tracks of the pin layers are free.
+Pins of one layer stand at least 0.192 um apart (4 M5 tracks, where the
+derivative's fabric halves meet), so a double-spaced trunk still fits between
+two of them on the middle track. On run 31's routing another net runs
+on a neighbouring track of a core trunk for 522.2 um on link_tracker (M6 338.0
+um) and 1,350.6 um on the derivative (M6 541.3 um, M7 676.7 um), so the router
+must move that much wiring for the rule, and the project check will find those
+lengths on release 1.5's final DEFs (R48).
+
+**(e) The core tree against 335 ps.** The clock tree reports at SS give:
+
+.. list-table:: Core tree at SS (clock tree report)
+   :header-rows: 1
+
+   * - Layout
+     - Registers
+     - SRAM pins
+     - Latest sink
+   * - link_tracker, release 1.3
+     - 302.4 to 326.6 ps
+     - 302.8 to 338.8 ps
+     - staging bank 2 wclk
+   * - link_tracker, release 1.4 ECO
+     - 307.1 to 333.4 ps
+     - 304.0 to 347.0 ps
+     - staging bank 2 rclk and wclk
+   * - link_tracker_south, release 1.5
+     - 263.4 to 304.0 ps
+     - 269.1 to 317.8 ps
+     - staging bank 0 wclk
+
+Each SRAM pin is one gate (an ICGx5, 44.6 to 51.1 ps) below the tree net that
+its tap joins. On link_tracker the root stands at (96.4, 126.2) um. Staging
+bank 2's two gates hang on a leaf buffer that drives 22 loads, 20.3 um away
+(284.3 ps at its output, 10.7 ps of wire to the gate), and bank 0's on a leaf of
+14 loads (273.4 ps, 10.2 ps of wire), which gives 347.0 and 335.4 ps at pins
+150.0 and 115.9 um from the root. Bank 3, the farthest at 174.6 um, hangs on a
+buffer one level higher with 3 loads (279.7 ps, 2.9 ps of wire) and reads
+332.1 ps. The lateness therefore comes from the level of the net each tap
+joins and the wire to it, not from the distance to the root. Against release
+1.3 the ECO made bank 2's pin 8.3 ps later: the root's output came 0.5 ps
+earlier, the cells on the path changed by -1.0 to +0.5 ps, and the wires of its
+six nets by +1.0, +1.2, +1.9, +1.2, +2.7 and +0.9 ps. The ECO's wiring doubled the coupling capacitance of
+clknet_leaf_0 (2.01 to 4.41 fF) and added 0.78 fF to clknet_0, both trunk nets
+that the double-spacing rule would have kept clear. The latest register moved
+6.8 ps as well. On the derivative the root stands at (1.5, 96.0) um, and staging
+banks 0 and 1 hang on one leaf of 17 loads, 31 to 37 um from their gates (253.1
+ps, 8.6 to 10.8 ps of wire), for 315.6 to 317.8 ps at 126 to 140 um from the
+root. So the derivative is 17.2 ps under 335 ps as it stands, and link_tracker
+starts from 338.8 ps on release 1.3's tree, 3.8 ps over the aim with its
+registers 8.4 ps under it (R46).
+
+**(f) The decode cycle against the pins.** The specification's receive stage
+plan puts the Gray pointer's change 4.0 ns after the latest lane's word at the
+pins, gives the synchronizer up to 3.75 ns including the wait for a core edge,
+and then one cycle each for the read register and the flit register, so d
+starts 9.0 to 10.25 ns after the pins, 7.2 to 8.2 core cycles. The RTL is one
+cycle shorter: the first synchronizer stage takes the pointer at the first core
+edge after it changes (at most 5.25 ns), the second stage one edge later,
+read_word_q the next and rx_flit_q the next, so d starts 7.75 to 9.0 ns after
+the pins, 6.2 to 7.2 cycles, plus the Gray bit's own delay (at most 182.4 ps in
+run 29, less the difference of the two trees' insertion). The elastic buffer
+adds no wait on the latest lane: its deskew buffer is empty, so its reader is
+never stopped, and a word shows at most once per core edge while the reader
+can read every edge, so the fill that the reader sees is 0 or 1. The limit
+therefore acts from 9.2 to 10.2 cycles after the pins by the RTL and 10.2 to
+11.2 by the stage plan, against the 18 cycles that the bench allows today.
+Release 1.4's sweep fits the RTL's figure better: a read offered 7.4 cycles
+after the flit took the old limit and one at 8.5 cycles waited. The allowance
+of the latest d plus three cycles is one cycle looser if taken from the stage
+plan, and it bounds only the late side: a block that used the limit one cycle
+early (at d + 2, deciding on the new value without the one-cycle-old
+decision) passes every check, because the model allows any limit from the time
+the flit reaches the earliest lane (R47). The meeting sweeps offer reads 5 to 10
+cycles and release IDs 3 to 8 cycles after the flit reaches the pins. With an
+allowance near 10 cycles they still see both outcomes, but only just for the
+reads.
+
+.. list-table:: Findings of the release 1.6 review
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R42
+     - *Interface of link_tracker*, which the bench is written from, still
+       states release 1.4's rule. Section Configuration registers says that
+       DATA_CREDITS and ID_LIMIT share one value register and that a remote
+       sends them in different flits, and section Where requests meet gives a
+       flit of both as "ID_LIMIT takes the value of the later of the two
+       slots; DATA_CREDITS keeps its value". The plan changed only the
+       specification, which refers the write's timing to that section, and
+       neither document states the window of d after the pins or the bench's
+       allowance. The integration notes still tell software that the two
+       registers share a register.
+     - serious
+     - The interface states the one rule for every register, the outcomes
+       of case (b) by release, the earliest and latest d after the latest
+       lane's word at the pins and the bench's allowance. The integration
+       notes say what firmware sees on each stepping and that split writes
+       are the only form that acts alike on releases 1.4 to 1.6.
+     - ``+test=config`` with a flit of both registers in each order and
+       each beside a held ORDER write, against the interface's table; the
+       documents check of the build
+   * - R43
+     - The release 1.6 bench still models the shared value register. Its
+       config run expects a limit of 2 after the flit of ID_LIMIT 5 and
+       DATA_CREDITS 2 (the RTL gives 5, so 4 of 4 held reads reach the
+       partner and the reads on IDs of 2 and above are flagged), and the grant of
+       the following tx reset as before the flits (64, where the RTL gives
+       2). The stream of reads under ID_LIMIT 8 then runs on 2 staging
+       credits, not on the 64 that its figures assume. The fault that removes
+       the register 3 decode is written against the shared register.
+     - serious
+     - The model keeps a value per register. The shared flits expect limits
+       of 3, 5 and 6 and the DATA_CREDITS that each flit writes, the tx reset
+       expects a grant of 2, and DATA_CREDITS is written back to 0 with a
+       link reset before the stream. The fault is made again on rtl/.
+     - ``+test=config`` on the release 1.6 RTL, and ``signoff run --only
+       faults`` on both configurations
+   * - R44
+     - The abstracts must stay as released, but the floorplan derives the
+       die from the netlist and nominal spare area at 53%. link_tracker keeps
+       464 rows only between 12,522.4 and 12,576.2 um2 of netlist and spares
+       (12.3 um2 below and 41.7 um2 above release 1.3's), the derivative 700
+       rows only between 12,531.4 and 12,567.2 um2 (1.9 um2 below release
+       1.5's). A new synthesis, or channel groups counted in the nominal
+       plan, moves the die, the bands and every pin. Release 1.3's DEF
+       hashes, which held the abstract so far, retire with release 1.4's
+       configuration.
+     - serious
+     - The outline settings give each block's die and core, the floorplan
+       takes them and reports the starting utilization against 53% within
+       0.5 points, and a check holds the die, the rows and every pin's name,
+       layer and place to the LEFs of releases 1.3 and 1.5.
+     - the floorplan check on both blocks in CI, with a self-test of a die
+       one row taller and of a moved pin; the LEF read-backs against the
+       released LEFs
+   * - R45
+     - The plan adds groups in the channels and strips "that hold logic",
+       but the spare stage runs before placement, and which channels hold
+       logic is known only after it. On link_tracker, staging bank 2's and
+       header bank 1's channels hold no gate or register in run 31, yet 65
+       and 88 of their buffers, inverters and ties lie beyond 25 um (up to
+       38.6 and 45.2 um), which the new rule counts.
+     - medium
+     - Groups are planned from the floorplan: every channel and strip gets
+       the groups that reach every point of it, 11 on link_tracker and 10 on
+       the derivative (53.12% and 53.10% starting utilization).
+     - the floorplan check on both final layouts, with the self-test cases
+       of a channel cell beyond reach and a channel left without its group
+   * - R46
+     - link_tracker's core tree is over 335 ps before any metal change:
+       release 1.3's staging bank 2 pins read 338.8 ps, and release 1.4's
+       ECO added 8.3 ps, all on the wires of the six nets from the root to
+       the pin. The staging taps of banks 0 and 2 join leaf nets of 14 and
+       22 loads, 10.2 and 10.7 ps of wire from their gates, while bank 3,
+       the farthest from the root, joins a net one level higher and reads
+       332.1 ps. The latest register reads 326.6 ps in release 1.3 and moved
+       6.8 ps in the ECO.
+     - medium
+     - The staging gates join a tree net one level above the leaves, or a
+       branch of their own, so that the pin lands near the register mean.
+       The double-spacing rule covers the coupling that moved the trunk in
+       the ECO. If registers pass 335 ps, the tree's upper levels are
+       rebalanced.
+     - the clock tree report at SS with its 335 ps limit on both blocks,
+       with the before-and-after figures of the staging pins in the run
+       record
+   * - R47
+     - The allowance of "the latest d plus three cycles" is not yet derived
+       from the RTL. The stage plan puts d 7.2 to 8.2 cycles after the pins,
+       the RTL 6.2 to 7.2 cycles, so an allowance from the stage plan passes
+       a block that applies the limit one cycle late. The bench bounds only
+       the late side, so a block that applies it at d + 2 passes too.
+     - medium
+     - The interface derives d from the RTL (or the stage plan is corrected)
+       and gives both ends of the window. The model lets a write apply no
+       earlier than the earliest d + 3 after the latest lane's word at the
+       pins, and the meeting sweeps run past the allowance.
+     - ``+test=meeting`` and ``+test=model_cases`` with planted faults
+       that apply the limit one cycle late and one cycle early, each of
+       which must fail
+   * - R48
+     - The plan does not say which nets are "above the leaf level". Counted
+       as the clock nets that drive no register or SRAM clock pin, there are
+       158 core trunks on link_tracker and 192 on the derivative, and other
+       nets run on a neighbouring track of them for 522.2 and 1,350.6 um in
+       run 31, mostly on M6 and M7. The pin fields and bands have the tracks
+       (case (d)).
+     - low
+     - The specification names the nets (every core and tx clock net that
+       drives no register, latch or SRAM clock pin, gated subtrees included)
+       and the check reads them that way.
+     - the clock routing rule check, which must fail on release 1.5's final
+       DEFs as well as on its planted case
+   * - R49
+     - Two figures that the derivation of case (f) and the plan read differ
+       from the RTL. The lane receiver drops SKP words at a fill of 5
+       (DROP_LEVEL), where section Clock domain crossings says 6, and the
+       units table gives config_registers 27 bits, which ID_LIMIT makes 34.
+     - low
+     - The specification takes the RTL's figures.
+     - reading, at the specification's next issue
+
+Checked and found to hold: the second value path keeps the timing of release
+1.4 (held from d + 2, used from d + 3), beside a held ORDER write and through
+a link reset, and its neighbouring paths have more than +195 ps of setup slack
+at SS in sign-off; no channel or strip is too narrow for a group, the strips
+are filled at most 6.2% on the final layouts, and the groups that reach all of
+them keep the starting utilization within 0.5 points of 53% on both blocks;
+the rx bands and pin fields have the tracks that double-spaced trunks take,
+with 2 to 35% of each layer used and the same-layer pins 4 tracks or more
+apart; the derivative's core tree is 17.2 ps under 335 ps as it stands; and
+one-register flits, every release 1.3 run and the model's counterexample cases
+keep their expectations under the new rule.

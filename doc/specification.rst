@@ -234,8 +234,8 @@ Units
    * - inside u_transaction_core
      - config_registers
      - core_clk
-     - ORDER, RETRY_LIMIT and DATA_CREDITS from CONFIG slots
-     - 27 bits
+     - ORDER, RETRY_LIMIT, DATA_CREDITS and ID_LIMIT from CONFIG slots
+     - 34 bits
    * - inside u_transaction_core
      - link_control
      - core_clk
@@ -693,7 +693,7 @@ The core reads faster than a lane writes, and in normal flow the buffer is
 nearly empty. The core reads a lane only while that lane's deskew buffer has
 room, though, and an early lane whose deskew buffer is full backs up into its
 elastic buffer. The lane receiver then drops the SKP words of the next SKP
-ordered set while the fill that it sees is 6 or more. That fill includes the
+ordered set while the fill that it sees is 5 or more. That fill includes the
 read pointer's trip back through the synchronizer, up to 3 rx cycles, and reads
 higher than the true fill. Words are never added. The first block after each
 SKP ordered set is marked in a spare bit of its entry (the 36 bits are the

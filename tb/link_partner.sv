@@ -679,6 +679,41 @@ module link_partner
         return due;
     endfunction
 
+    // DATA_CREDITS and ID_LIMIT share one value register, so the model takes them when their flit leaves
+    function automatic void push_config(bit [19:0] entry, int position);
+        if (grant_pending) begin
+            partner_config_before_grant++;
+        end
+        push_slot({4'h7, entry[19:16], 8'h00, entry[15:0]}, -1, (entry[19:16] == 4'd2 || entry[19:16] == 4'd3) ? 7 : 0,
+                  0, position);
+        case (entry[19:16])
+            4'd0: order_config_sent(entry[15:0], $realtime);
+            4'd1: retry_limit = int'(entry[3:0]);
+            default: ;
+        endcase
+    endfunction
+
+    // CONFIG slots that must share one flit, at slots 1, 3, 5 and so on
+    function automatic void queue_config_flit(bit [19:0] entries[$]);
+        foreach (entries[i]) begin
+            push_config(entries[i], 2 * i + 1);
+        end
+    endfunction
+
+    function automatic void send_retry(int index);
+        part_t part;
+        part.request = index;
+        part.id = requests[index].id;
+        part.due_ns = $realtime;
+        part.kind = PART_RETRY;
+        part.status = 0;
+        part.data = '0;
+        part.position = -1;
+        part.shape = SHAPE_PLAIN;
+        part.gap = 0;
+        pending.push_back(part);
+    endfunction
+
     // move due parts into the slot stream
     function automatic void release_parts();
         real now = $realtime;
@@ -723,17 +758,7 @@ module link_partner
         end
 
         if (state == PARTNER_UP && config_queue.size() > 0) begin
-            bit [19:0] entry = config_queue.pop_front();
-            if (grant_pending) begin
-                partner_config_before_grant++;
-            end
-            push_slot({4'h7, entry[19:16], 8'h00, entry[15:0]}, -1, 0, 0, config_position);
-            case (entry[19:16])
-                4'd0: order_config_sent(entry[15:0], now);
-                4'd1: retry_limit = int'(entry[3:0]);
-                4'd2: data_credits_register = int'(entry[6:0]);
-                default: ;
-            endcase
+            push_config(config_queue.pop_front(), config_position);
         end
 
         if (state == PARTNER_UP && partner_junk_percent > 0 && random_chance(partner_junk_percent)) begin
@@ -765,6 +790,9 @@ module link_partner
 
     function automatic bit [255:0] next_flit(int column);
         bit [255:0] slots;
+        bit shared_written = 0;
+        bit shared_to_limit = 0;
+        int shared_value = 0;
         for (int s = 0; s < 8; s++) begin
             if (slot_queue.size() > 0 && slot_queue[0].position >= 0 && slot_queue[0].position != s) begin
                 slots[32*s +: 32] = '0;
@@ -789,6 +817,14 @@ module link_partner
                         bench_error("a DATA meant to meet the grant on its way left after the grant arrived");
                     end
                 end
+                if (entry.event_kind == 7) begin
+                    shared_written = 1;
+                    shared_value = int'(entry.value[6:0]);
+                    if (entry.value[27:24] == 4'd3) begin
+                        shared_to_limit = 1;
+                    end
+                    partner_config_column = column;
+                end
                 slot_sent(entry, column);
             end else if (partner_idle_junk_percent > 0 && state == PARTNER_UP &&
                          random_chance(partner_idle_junk_percent)) begin
@@ -796,6 +832,9 @@ module link_partner
             end else begin
                 slots[32*s +: 32] = '0;
             end
+        end
+        if (shared_written) begin
+            shared_value_written(shared_to_limit, shared_value, column);
         end
         return slots;
     endfunction

@@ -4,8 +4,6 @@ module link_tracker_tb;
     timeprecision 1ps;
     import link_tracker_ref_pkg::*;
 
-    localparam int LATENCY_BOUND = 15;
-    localparam int ENTRIES_PLANNED = 124;
     localparam int CORE = 9;
     localparam int TX = 8;
 
@@ -147,6 +145,7 @@ module link_tracker_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", core_period_ns));
+        model_core_period_ns = core_period_ns;
         partner_debug = $test$plusargs("debug");
         random_seed(seed);
         model_reset();
@@ -296,6 +295,9 @@ module link_tracker_tb;
     int  cpl_ready_percent = 100;
     bit  cpl_ready_forced_low = 0;
     bit  cpl_stall_after_header = 0;
+    bit [2:0] limit_full_history = '0;
+    int       limit_full_value = 0;
+    int       limit_full_cycles = 0;
 
     function automatic void completion_latency(int index);
         real pin_ns;
@@ -514,6 +516,32 @@ module link_tracker_tb;
 
         if (order_window && outstanding.size() == 0 && now > order_sent_ns + 300.0) begin
             order_window = 0;
+        end
+
+        // ID limit hold: every ID below a settled limit in use for two cycles keeps fab_req_ready low
+        limit_resolve();
+        begin
+            int limit;
+            bit full;
+            full = 0;
+            if (limit_settled(now, limit) && limit > 0 && limit < ENTRIES_PLANNED) begin
+                full = 1;
+                for (int i = 0; i < limit; i++) begin
+                    if (id_owner[i] < 0) begin
+                        full = 0;
+                        break;
+                    end
+                end
+            end
+            if (outputs_judged && !core_window && limit_full_history[2:1] == 2'b11 && fab_req_ready === 1'b1) begin
+                bench_error($sformatf("ID_LIMIT: fab_req_ready high with IDs 0 to %0d in use for two cycles before",
+                                      limit_full_value - 1));
+            end
+            limit_full_history = {limit_full_history[1:0], full};
+            if (full) begin
+                limit_full_value = limit;
+                limit_full_cycles++;
+            end
         end
     end
 
@@ -932,6 +960,57 @@ module link_tracker_tb;
         return (times[last] - times[first]) / real'(last - first) / core_period_ns;
     endfunction
 
+    // ID_LIMIT helpers
+
+    function automatic int ids_in_flight();
+        int count = 0;
+        for (int i = 0; i < ID_COUNT; i++) begin
+            if (id_owner[i] >= 0) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    // returns once every ID_LIMIT write sent so far has surely applied
+    task automatic wait_limit_settled(int writes_before, string what);
+        real limit_ns = $realtime + 3000.0;
+        int  value;
+        while (limit_value.size() <= writes_before || !limit_settled($realtime, value)) begin
+            if ($realtime > limit_ns) begin
+                bench_error($sformatf("%s: the ID_LIMIT write did not apply within 3 us", what));
+                return;
+            end
+            @(posedge core_clk);
+        end
+    endtask
+
+    task automatic write_limit(int value);
+        int writes = limit_value.size();
+        config_queue.push_back({4'd3, 16'(value)});
+        wait_limit_settled(writes, $sformatf("ID_LIMIT %0d", value));
+    endtask
+
+    // reads held at the partner: exactly as many as the limit allows must reach it
+    task automatic limit_probe(int expected, int count, string what);
+        partner_hold = 1;
+        for (int k = 0; k < count; k++) begin
+            void'(queue_request(2'b01, 2'd0, unique_address()));
+        end
+        if (expected >= count) begin
+            wait_held(count, 2000.0);
+        end else begin
+            #(200.0);
+        end
+        if (partner_held_count != ((expected < count) ? expected : count)) begin
+            bench_error($sformatf("ID_LIMIT: %s: %0d of %0d held reads reached the partner, %0d expected", what,
+                                  partner_held_count, count, (expected < count) ? expected : count));
+        end
+        partner_hold = 0;
+        partner_release = 1;
+        drain(5000.0);
+    endtask
+
     // runs
 
     task automatic run_workload();
@@ -1072,6 +1151,170 @@ module link_tracker_tb;
         require_payload_starts();
     endtask
 
+    // flits that write the shared value register, and the ID_LIMIT each leaves
+    bit [19:0] shared_flits [3][2] = '{'{{4'd2, 16'd20}, {4'd3, 16'd3}},
+                                       '{{4'd3, 16'd5}, {4'd2, 16'd2}},
+                                       '{{4'd3, 16'h0106}, {4'd11, 16'd1}}};
+    int        shared_limits [3] = '{3, 2, 6};
+
+    task automatic limit_shared_flits();
+        foreach (shared_limits[i]) begin
+            bit [19:0] entries[$];
+            int        writes = limit_value.size();
+            entries.push_back(shared_flits[i][0]);
+            entries.push_back(shared_flits[i][1]);
+            partner.queue_config_flit(entries);
+            wait_limit_settled(writes, $sformatf("shared flit %0d", i));
+            limit_probe(shared_limits[i], shared_limits[i] + 2, $sformatf("shared flit %0d", i));
+        end
+
+        // DATA_CREDITS kept its value through those flits, which the partner checks at the grant. ID_LIMIT
+        // stays over the link reset, and a DATA_CREDITS write alone leaves it
+        pulse_reset(TX, reset_length_ns(TX));
+        wait_link_up(20000.0);
+        config_queue.push_back({4'd2, 16'd30});
+        #(200.0);
+        limit_probe(6, 8, "after a tx reset and a DATA_CREDITS write");
+        config_queue.push_back({4'd2, 16'd0});
+        write_limit(0);
+    endtask
+
+    // ID_LIMIT 8 under a stream of reads that live about 300 ns. Allocation is not visible, so an ID's life T
+    // starts two cycles after its previous owner's completion header, where the limit has a read waiting for it.
+    task automatic limit_stream();
+        localparam int LIMIT = 8;
+        localparam int REUSE_ALLOWANCE = 4;
+        localparam int LIVES = 40;
+        real idle_sum = 0.0;
+        real saved_delay = partner_delay_ns;
+        real saved_spread = partner_delay_spread_ns;
+        int  saved_split = partner_split_percent;
+        real limit_ns;
+        int  flying_before;
+        int  from;
+        int  peak = 0;
+        bit  over = 0;
+
+        // single reads on an idle link, from acceptance to the READ at the partner
+        for (int i = 0; i < 4; i++) begin
+            int index;
+            #(40.0);
+            index = queue_request(2'b01, 2'd0, unique_address());
+            drain(2000.0);
+            idle_sum += requests[index].sent_ns - requests[index].accept_ns;
+        end
+
+        partner_delay_ns = 260.0;
+        partner_delay_spread_ns = 0.0;
+        partner_split_percent = 0;
+        traffic_read_percent = 100;
+        traffic_collide_percent = 0;
+        traffic_channel_percent = '{100, 0, 0, 0};
+        traffic_on = 1;
+        #(400.0);
+        flying_before = ids_in_flight();
+        write_limit(LIMIT);
+
+        // the IDs of 8 and above finish
+        limit_ns = $realtime + 3000.0;
+        forever begin
+            bit high = 0;
+            for (int i = LIMIT; i < ID_COUNT; i++) begin
+                high |= id_owner[i] >= 0;
+            end
+            if (!high) begin
+                break;
+            end
+            if ($realtime > limit_ns) begin
+                bench_error("ID_LIMIT 8: IDs of 8 and above still in flight 3 us after the write");
+                break;
+            end
+            @(posedge core_clk);
+        end
+
+        from = request_count;
+        limit_ns = $realtime + 20000.0;
+        while (request_count < from + LIVES + LIMIT && $realtime < limit_ns) begin
+            int flying = ids_in_flight();
+            peak = (flying > peak) ? flying : peak;
+            if (flying > LIMIT && !over) begin
+                bench_error($sformatf("ID_LIMIT 8: %0d IDs in flight", flying));
+                over = 1;
+            end
+            @(posedge core_clk);
+        end
+        traffic_on = 0;
+        drain(5000.0);
+        partner_delay_ns = saved_delay;
+        partner_delay_spread_ns = saved_spread;
+        partner_split_percent = saved_split;
+        traffic_read_percent = 50;
+        traffic_channel_percent = '{25, 25, 25, 25};
+
+        // lives of the measured reads, each against the previous owner of its ID
+        begin
+            real previous_header [ID_COUNT];
+            real life_sum = 0.0;
+            real reuse_sum = 0.0;
+            int  lives = 0;
+            real first_sent = -1.0;
+            real last_sent = 0.0;
+            int  sent_count = 0;
+            real interval;
+            real life;
+            real expected;
+            for (int i = 0; i < ID_COUNT; i++) begin
+                previous_header[i] = -1.0;
+            end
+            // LIVES intervals, a whole number of rounds of the L IDs
+            for (int i = (from > 400) ? from - 400 : 0; i <= from + LIVES; i++) begin
+                int id = requests[i].id;
+                if (id < 0) begin
+                    continue;
+                end
+                if (i >= from) begin
+                    if (first_sent < 0.0) begin
+                        first_sent = requests[i].sent_ns;
+                    end
+                    last_sent = requests[i].sent_ns;
+                    sent_count++;
+                    if (previous_header[id] >= 0.0) begin
+                        life_sum += requests[i].header_ns - previous_header[id] - 2.0 * core_period_ns;
+                        reuse_sum += requests[i].sent_ns - previous_header[id];
+                        lives++;
+                    end
+                end
+                previous_header[id] = requests[i].header_ns;
+            end
+            if (lives < LIVES / 2 || sent_count <= LIVES) begin
+                bench_error($sformatf("ID_LIMIT 8: only %0d lives measured over %0d reads", lives, sent_count));
+                return;
+            end
+            interval = (last_sent - first_sent) / real'(sent_count - 1) / core_period_ns;
+            life = life_sum / real'(lives);
+            expected = life / (real'(LIMIT) * core_period_ns);
+            expected = (expected > 4.0) ? expected : 4.0;
+            $display("ID_LIMIT 8: %0d IDs in flight before the write, at most %0d after, T %0.1f ns over %0d lives, a read every %0.2f cycles against %0.2f, %0.1f ns from a completion header to the READ that reuses its ID (%0.1f ns from acceptance on an idle link)",
+                     flying_before, peak, life, lives, interval, expected, reuse_sum / real'(lives), idle_sum / 4.0);
+            if (peak != LIMIT) begin
+                bench_error($sformatf("ID_LIMIT 8: at most %0d IDs in flight, so the limit did not bind", peak));
+            end
+            if (interval > 1.02 * expected + 1.0 || interval < 0.98 * expected - 1.0) begin
+                bench_error($sformatf("ID_LIMIT 8: a read every %0.2f cycles, max(4, T / (L x 1.25 ns)) gives %0.2f",
+                                      interval, expected));
+            end
+
+            // The two cycles to reuse hide inside T as measured here, so the reuse is also timed against the
+            // idle link. The allowance over the two cycles is for a CREDIT slot that the freed read's data beat
+            // puts ahead of the READ in the transmit stream.
+            if (reuse_sum / real'(lives) > idle_sum / 4.0 + real'(2 + REUSE_ALLOWANCE) * core_period_ns) begin
+                bench_error($sformatf("ID_LIMIT 8: %0.1f ns from a completion header to the READ that reuses its ID, %0.1f ns on an idle link",
+                                      reuse_sum / real'(lives), idle_sum / 4.0));
+            end
+        end
+        write_limit(0);
+    endtask
+
     int retry_plan[3] = '{1, 0, 5};
     int credit_plan[2] = '{0, 100};
     int stray_credit_plan[4] = '{8, 20, 2, 0};
@@ -1178,20 +1421,34 @@ module link_tracker_tb;
             drain(20000.0);
         end
 
-        // a core reset brings every register back: ORDER 0 lets channel 1 pass channel 0
+        // ID_LIMIT from flits that also write DATA_CREDITS, then a stream of reads under ID_LIMIT 8
+        $display("%0.1f ns: ID_LIMIT and DATA_CREDITS in one flit", $realtime);
+        limit_shared_flits();
+        $display("%0.1f ns: a stream of reads under ID_LIMIT 8", $realtime);
+        limit_stream();
+
+        // a core reset brings every register back: ORDER 0 lets channel 1 pass channel 0, and ID_LIMIT 0 lets
+        // all six reads reach the partner
         $display("%0.1f ns: a core reset brings every register back", $realtime);
         config_queue.push_back({4'd0, 16'h0010});
         config_queue.push_back({4'd1, 16'd7});
         config_queue.push_back({4'd2, 16'd12});
+        config_queue.push_back({4'd3, 16'd3});
         #(400.0);
         pulse_reset(CORE, reset_length_ns(CORE));
         wait_link_up(20000.0);
         partner_hold = 1;
         void'(queue_request(2'b01, 2'd0, unique_address()));
         void'(queue_request(2'b01, 2'd1, unique_address()));
-        wait_held(2, 3000.0, 1);
-        if (partner_held_count != 2) begin
+        for (int k = 0; k < 4; k++) begin
+            void'(queue_request(2'b01, 2'd0, unique_address()));
+        end
+        wait_held(6, 3000.0, 1);
+        if (partner_held_count == 1) begin
             bench_error("channel 1 held behind channel 0 after a core reset, ORDER did not return to 0");
+        end else if (partner_held_count != 6) begin
+            bench_error($sformatf("ID_LIMIT: %0d of 6 reads reached the partner after a core reset, ID_LIMIT did not return to 0",
+                                  partner_held_count));
         end
         partner_hold = 0;
         partner_release = 1;
@@ -1222,6 +1479,10 @@ module link_tracker_tb;
         finish_checks();
     endtask
 
+    // registers written in the partner's first slot after each reset: ID_LIMIT after the core reset and after
+    // every third link reset, RETRY_LIMIT at its reset value after the others
+    int reset_limits[10] = '{6, 0, 0, 4, 0, 0, 6, 0, 0, 5};
+
     task automatic run_reset_alone();
         int order[10] = '{CORE, 0, 1, 2, 3, 4, 5, 6, 7, TX};
         partner_error_percent = 3;
@@ -1231,12 +1492,18 @@ module link_tracker_tb;
         traffic_collide_percent = 10;
         cpl_ready_percent = 60;
         start_bench(300.0, 6.0);
+        write_limit(6);
         traffic_on = 1;
         foreach (order[i]) begin
             real phase = real'(random_below(2000)) / 1000.0;
             #(400.0 + real'(random_below(400)) + phase);
-            $display("reset of %s at %0.3f ns, %0d outstanding", domain_name(order[i]), $realtime, outstanding.size());
+            $display("reset of %s at %0.3f ns, %0d outstanding, ID_LIMIT %0d", domain_name(order[i]), $realtime,
+                     outstanding.size(), id_limit_register);
             pulse_reset(order[i], reset_length_ns(order[i]));
+            while (partner_up) begin
+                @(posedge core_clk);
+            end
+            config_queue.push_back((reset_limits[i] > 0) ? {4'd3, 16'(reset_limits[i])} : {4'd1, 16'd3});
             wait_link_up(20000.0);
         end
         #(500.0);
@@ -1244,6 +1511,12 @@ module link_tracker_tb;
         finish_checks();
         if (link_reset_completions == 0) begin
             bench_error("no request ended with status 3 across the resets");
+        end
+
+        // the traffic must have kept every ID below the limit in use for a good part of the run
+        $display("ID_LIMIT: IDs below the limit all in use for %0d cycles", limit_full_cycles);
+        if (limit_full_cycles < 1000) begin
+            bench_error($sformatf("ID_LIMIT: IDs below the limit all in use for only %0d cycles", limit_full_cycles));
         end
     endtask
 
@@ -1449,6 +1722,212 @@ module link_tracker_tb;
         partner_release = 1;
         drain(20000.0);
         partner_sweep = SWEEP_OFF;
+    endtask
+
+    localparam int LIMIT_STEPS = 6;
+    localparam int ALLOCATE_FIRST_CYCLE = 5;
+    localparam int RELEASE_FIRST_CYCLE = 3;
+
+    // ID_LIMIT 4 written under 100 reads held at the partner: they finish normally, and new reads wait for an ID
+    // below 4
+    task automatic limit_lowered();
+        int first = request_count;
+        int later;
+        partner_hold = 1;
+        for (int k = 0; k < 100; k++) begin
+            void'(queue_request(2'b01, 2'(random_below(4)), unique_address()));
+        end
+        wait_held(100, 5000.0);
+        write_limit(4);
+        later = request_count;
+        for (int k = 0; k < 12; k++) begin
+            void'(queue_request(2'b01, 2'(random_below(4)), unique_address()));
+        end
+        #(200.0);
+        if (partner_held_count != 100) begin
+            bench_error($sformatf("ID_LIMIT 4: %0d reads took an ID while IDs 0 to 99 were in use",
+                                  partner_held_count - 100));
+        end
+        partner_hold = 0;
+        partner_release = 1;
+        drain(20000.0);
+        for (int i = first; i < request_count; i++) begin
+            if (requests[i].completion_status != 0) begin
+                bench_error($sformatf("ID_LIMIT 4: read %0d ended with status %0d", i, requests[i].completion_status));
+            end
+            if (i >= later && requests[i].id >= 4) begin
+                bench_error($sformatf("ID_LIMIT 4: read %0d took ID %0d", i, requests[i].id));
+            end
+        end
+        write_limit(0);
+    endtask
+
+    // the time at which a column of the partner's stream reaches the latest lane's pins
+    task automatic wait_column_at_pins(int column, output real pins_ns);
+        real limit = $realtime + 2000.0;
+        pins_ns = -1.0;
+        while (column < 0 || column_first_time(column) < 0.0) begin
+            if ($realtime > limit) begin
+                bench_error("a CONFIG slot did not reach the pins within 2 us");
+                return;
+            end
+            @(posedge core_clk);
+            column = partner_config_column;
+        end
+        pins_ns = column_first_time(column);
+        for (int n = 0; n < 8; n++) begin
+            for (int m = 0; m < 8; m++) begin
+                if (column_first_time(column) + partner_skew_ns[n] - partner_skew_ns[m] > pins_ns) begin
+                    pins_ns = column_first_time(column) + partner_skew_ns[n] - partner_skew_ns[m];
+                end
+            end
+        end
+    endtask
+
+    // ID_LIMIT 1 written while ID 0 is in use, and a read offered a chosen number of cycles after the write's
+    // flit reaches the pins. The read takes ID 1 only if it was allocated before the write applied.
+    task automatic limit_meets_allocation();
+        int waited_from = -1;
+        bit took = 0;
+        for (int step = 0; step < LIMIT_STEPS; step++) begin
+            int  taken[$];
+            int  index;
+            real pins_ns;
+            real offered_ns;
+            partner_hold = 1;
+            void'(queue_request(2'b01, 2'd0, unique_address()));
+            wait_held(1, 2000.0);
+            partner_config_column = -1;
+            config_queue.push_back({4'd3, 16'd1});
+            wait_column_at_pins(-1, pins_ns);
+            while ($realtime < pins_ns + real'(ALLOCATE_FIRST_CYCLE + step) * core_period_ns) begin
+                @(posedge core_clk);
+            end
+            index = queue_request(2'b01, 2'd0, unique_address());
+            offered_ns = $realtime;
+            #(100.0);
+            $display("ID_LIMIT 1 meets an allocation: read offered %0.1f cycles after the write reached the pins, %s",
+                     (offered_ns - pins_ns) / core_period_ns,
+                     requests[index].sent ? $sformatf("took ID %0d", requests[index].id) : "waits");
+            if (requests[index].sent) begin
+                took = 1;
+                if (waited_from >= 0) begin
+                    bench_error($sformatf("ID_LIMIT 1: a read took ID %0d at step %0d, after a read waited at step %0d",
+                                          requests[index].id, step, waited_from));
+                end
+            end else if (waited_from < 0) begin
+                waited_from = step;
+            end
+            write_limit(0);
+            partner_hold = 0;
+            partner_release = 1;
+            drain(5000.0);
+        end
+        if (!took || waited_from < 0) begin
+            bench_error("ID_LIMIT 1: the sweep of reads around the write did not see both outcomes");
+        end
+    endtask
+
+    // ID_LIMIT lowered from 2 to 1 while a read waits for an ID and ID 1's completion waits at the port. The
+    // fabric takes it a chosen number of cycles after the write's flit reaches the pins, and the waiting read
+    // takes ID 1 only if that was before the write applied.
+    task automatic limit_meets_release();
+        int waited_from = -1;
+        bit took = 0;
+        write_limit(2);
+        for (int step = 0; step < LIMIT_STEPS; step++) begin
+            int  taken[$];
+            int  index;
+            real pins_ns;
+            partner_hold = 1;
+            void'(queue_request(2'b01, 2'd0, unique_address()));
+            void'(queue_request(2'b01, 2'd0, unique_address()));
+            wait_held(2, 2000.0);
+            partner.take_held(taken);
+            index = queue_request(2'b01, 2'd0, unique_address());
+            cpl_ready_forced_low = 1;
+            partner.plan_answer(taken[1], $realtime);
+            while (fab_cpl_valid !== 1'b1) begin
+                @(posedge core_clk);
+            end
+            partner_config_column = -1;
+            config_queue.push_back({4'd3, 16'd1});
+            wait_column_at_pins(-1, pins_ns);
+            while ($realtime < pins_ns + real'(RELEASE_FIRST_CYCLE + step) * core_period_ns) begin
+                @(posedge core_clk);
+            end
+            cpl_ready_forced_low = 0;
+            #(100.0);
+            $display("ID_LIMIT 1 meets a release: ID 1 free %0.1f cycles after the write reached the pins, the waiting read %s",
+                     (requests[taken[1]].header_ns - pins_ns) / core_period_ns,
+                     requests[index].sent ? $sformatf("took ID %0d", requests[index].id) : "waits");
+            if (requests[index].sent) begin
+                took = 1;
+                if (waited_from >= 0) begin
+                    bench_error($sformatf("ID_LIMIT 1: a read took ID %0d at step %0d, after a read waited at step %0d",
+                                          requests[index].id, step, waited_from));
+                end
+            end else if (waited_from < 0) begin
+                waited_from = step;
+            end
+            write_limit(2);
+            partner_hold = 0;
+            partner.plan_answer(taken[0], $realtime);
+            partner_release = 1;
+            drain(5000.0);
+        end
+        if (!took || waited_from < 0) begin
+            bench_error("ID_LIMIT 1: the sweep of releases around the write did not see both outcomes");
+        end
+        write_limit(0);
+    endtask
+
+    // ID_LIMIT 1 written while an ORDER write is held and a RETRY asks for a replay of ID 3. The replay keeps its
+    // ID, and the reads behind the ORDER write wait for an empty table and then take ID 0 one at a time.
+    task automatic limit_order_replay();
+        int taken[$];
+        int first;
+        int replayed;
+        partner_hold = 1;
+        for (int k = 0; k < 6; k++) begin
+            void'(queue_request(2'b01, 2'(random_below(4)), unique_address()));
+        end
+        wait_held(6, 2000.0);
+        partner.take_held(taken);
+        config_queue.push_back({4'd0, 16'h0000});
+        #(100.0);
+        write_limit(1);
+        first = request_count;
+        for (int k = 0; k < 4; k++) begin
+            void'(queue_request(2'b01, 2'(random_below(4)), unique_address()));
+        end
+        replayed = taken[3];
+        partner.send_retry(replayed);
+        wait_held(1, 2000.0);
+        if (requests[replayed].sends != 2) begin
+            bench_error($sformatf("ID_LIMIT 1: no replay of ID %0d while the limit held", requests[replayed].id));
+        end
+
+        // ID 0 finishes first, and the table is still not empty
+        partner_hold = 0;
+        partner.plan_answer(taken[0], $realtime);
+        #(300.0);
+        if (requests[first].state != REQUEST_QUEUED) begin
+            bench_error("ID_LIMIT 1: a read was accepted while a write of ORDER waited for the table to drain");
+        end
+        foreach (taken[k]) begin
+            if (k != 0 && k != 3) begin
+                partner.plan_answer(taken[k], $realtime);
+            end
+        end
+        partner_release = 1;
+        drain(10000.0);
+        for (int i = first; i < request_count; i++) begin
+            if (requests[i].id != 0) begin
+                bench_error($sformatf("ID_LIMIT 1: read %0d took ID %0d", i, requests[i].id));
+            end
+        end
+        write_limit(0);
     endtask
 
     localparam int STRAY_STEPS = 24;
@@ -1669,6 +2148,17 @@ module link_tracker_tb;
                 credits_lost = partner.credits_in_use();
             end
         end
+
+        // ID_LIMIT lowered under IDs in use, written as an ID is allocated or released, and beside a held
+        // ORDER write and a replay
+        $display("%0.1f ns: ID_LIMIT 4 under 100 reads", $realtime);
+        limit_lowered();
+        $display("%0.1f ns: ID_LIMIT 1 around an allocation", $realtime);
+        limit_meets_allocation();
+        $display("%0.1f ns: ID_LIMIT 1 around a release", $realtime);
+        limit_meets_release();
+        $display("%0.1f ns: ID_LIMIT 1 beside a held ORDER write and a replay", $realtime);
+        limit_order_replay();
         finish_checks();
     endtask
 

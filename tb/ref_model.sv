@@ -6,6 +6,7 @@ package link_tracker_ref_pkg;
     localparam int MAX_REQUESTS = 32768;
     localparam int ID_COUNT = 128;
     localparam int COLUMN_RING = 16384;
+    localparam int ENTRIES_PLANNED = 124;
 
     typedef enum int {
         REQUEST_QUEUED,
@@ -182,6 +183,7 @@ package link_tracker_ref_pkg;
     int  partner_ignored_data_queue[$];
     int  partner_data_without_credit = 0;
     int  partner_stray_column = -1;
+    int  partner_config_column = -1;
     int  partner_credit_slots = 0;
     int  partner_credits_peak = 0;
     int  partner_blind_gap = -1;
@@ -258,6 +260,110 @@ package link_tracker_ref_pkg;
     int        link_reset_completions = 0;
     bit [19:0] tag_prefix = 20'h5A3C1;
 
+    // ID_LIMIT writes, each placed by the column of its flit. The bench cannot see the decode cycle d. The receive
+    // path brings a completion's last slot from the latest lane's pins to the port within LATENCY_BOUND cycles, so
+    // d is at most that long after the flit's column, and the limit applies by d + 3. A write may therefore apply
+    // from the time its column reaches the earliest lane until LIMIT_SETTLE_CYCLES after it reaches the latest.
+    localparam int LATENCY_BOUND = 15;
+    localparam int LIMIT_SETTLE_CYCLES = LATENCY_BOUND + 3;
+    real model_core_period_ns = 1.25;
+    int  id_limit_register = 0;
+    int  limit_value[$];
+    int  limit_column[$];
+    bit  limit_maybe_lost[$];
+    real limit_from_ns[$];
+    real limit_until_ns[$];
+    real id_free_ns [ID_COUNT];
+
+    // a CONFIG flit that wrote DATA_CREDITS or ID_LIMIT: the last such slot gives the value, and any ID_LIMIT slot
+    // among them sends it to ID_LIMIT
+    function automatic void shared_value_written(bit to_limit, int value, int column);
+        if (!to_limit) begin
+            data_credits_register = value;
+            return;
+        end
+        id_limit_register = value;
+        limit_value.push_back(value);
+        limit_column.push_back(column);
+        // the block drops the slots of a link that is going down, so such a write may never apply
+        limit_maybe_lost.push_back(link_dying);
+        limit_from_ns.push_back(1.0e18);
+        limit_until_ns.push_back(1.0e18);
+    endfunction
+
+    // place the writes whose columns have reached the pins
+    function automatic void limit_resolve();
+        for (int k = limit_value.size() - 1; k >= 0; k--) begin
+            real first;
+            real spread;
+            if (limit_from_ns[k] < 1.0e17) begin
+                break;
+            end
+            first = column_first_time(limit_column[k]);
+            if (first < 0.0) begin
+                continue;
+            end
+            spread = 0.0;
+            for (int n = 0; n < 8; n++) begin
+                for (int m = 0; m < 8; m++) begin
+                    if (partner_skew_ns[n] - partner_skew_ns[m] > spread) begin
+                        spread = partner_skew_ns[n] - partner_skew_ns[m];
+                    end
+                end
+            end
+            limit_from_ns[k] = first;
+            limit_until_ns[k] = first + spread + real'(LIMIT_SETTLE_CYCLES) * model_core_period_ns;
+        end
+    endfunction
+
+    function automatic int limit_bound(int value);
+        return (value == 0 || value >= ENTRIES_PLANNED) ? ID_COUNT : value;
+    endfunction
+
+    // the highest bound on IDs that the limit can have had at some time from from_ns to to_ns
+    function automatic int limit_allowed(real from_ns, real to_ns);
+        int best = 0;
+        for (int k = -1; k < limit_value.size(); k++) begin
+            int  value = (k < 0) ? 0 : limit_value[k];
+            real start = (k < 0) ? -1.0e18 : limit_from_ns[k];
+            real stop = 1.0e18;
+            for (int j = k + 1; j < limit_value.size(); j++) begin
+                if (!limit_maybe_lost[j]) begin
+                    stop = limit_until_ns[j];
+                    break;
+                end
+            end
+            if (start <= to_ns && stop >= from_ns && limit_bound(value) > best) begin
+                best = limit_bound(value);
+            end
+        end
+        return best;
+    endfunction
+
+    // the limit once every write has surely applied; returns 0 while one may still be on its way
+    function automatic bit limit_settled(real now, output int value);
+        int last = limit_value.size() - 1;
+        value = 0;
+        if (last < 0) begin
+            return 1;
+        end
+        if (limit_maybe_lost[last] || limit_until_ns[last] > now) begin
+            return 0;
+        end
+        value = limit_value[last];
+        return 1;
+    endfunction
+
+    function automatic void limit_clear();
+        id_limit_register = 0;
+        limit_value.delete();
+        limit_column.delete();
+        limit_maybe_lost.delete();
+        limit_from_ns.delete();
+        limit_until_ns.delete();
+    endfunction
+
+
     function automatic void model_reset();
         request_count = 0;
         accept_count = 0;
@@ -265,6 +371,7 @@ package link_tracker_ref_pkg;
         outstanding.delete();
         for (int i = 0; i < ID_COUNT; i++) begin
             id_owner[i] = -1;
+            id_free_ns[i] = 0.0;
         end
         for (int i = 0; i < COLUMN_RING; i++) begin
             column_tag[i] = -1;
@@ -421,6 +528,17 @@ package link_tracker_ref_pkg;
                 bench_error($sformatf("ID %0d reused by request %0d while request %0d holds it", id, index,
                                       id_owner[id]));
             end
+
+            // allocated after its acceptance and after the ID's last owner left the port
+            begin
+                real allocated_from = (id_free_ns[id] > requests[index].accept_ns) ? id_free_ns[id] :
+                                      requests[index].accept_ns;
+                int  allowed = limit_allowed(allocated_from, $realtime);
+                if (id >= allowed) begin
+                    bench_error($sformatf("ID_LIMIT: request %0d took ID %0d, the limit allowed IDs below %0d from %0.1f ns",
+                                          index, id, allowed, allocated_from));
+                end
+            end
             id_owner[id] = index;
             requests[index].id = id;
             requests[index].sent = 1;
@@ -505,6 +623,10 @@ package link_tracker_ref_pkg;
         order_window = 0;
         retry_limit = 3;
         data_credits_register = 64;
+        limit_clear();
+        for (int i = 0; i < ID_COUNT; i++) begin
+            id_free_ns[i] = $realtime;
+        end
     endfunction
 
     // completion header beat taken at the port; returns the request or -1
@@ -553,6 +675,7 @@ package link_tracker_ref_pkg;
         remove_outstanding(index);
         if (requests[index].id >= 0 && id_owner[requests[index].id] == index) begin
             id_owner[requests[index].id] = -1;
+            id_free_ns[requests[index].id] = now;
         end
         completion_count++;
         if (status == 3) begin

@@ -1,5 +1,7 @@
 // Registers written by CONFIG slots. A new ORDER value waits for an empty
 // table, with the intake held, because it changes how valid entries block.
+// Each register takes its value from the decoder's value register of its own,
+// so a flit that writes several registers sets each of them.
 module config_registers (
     input  logic        clk,
     input  logic        rst,
@@ -9,11 +11,14 @@ module config_registers (
     input  logic [3:0]  limit_value,
     input  logic        credits_write,
     input  logic [6:0]  credits_value,
+    input  logic        id_limit_write,
+    input  logic [6:0]  id_limit_value,
     input  logic        table_empty,
     output logic [15:0] order,
     output logic        order_hold,
     output logic [3:0]  retry_limit,
-    output logic [6:0]  data_credits
+    output logic [6:0]  data_credits,
+    output logic [6:0]  id_limit
 );
 
     logic [15:0] order_next_q;
@@ -24,6 +29,7 @@ module config_registers (
             order_hold <= 1'b0;
             retry_limit <= 4'd3;
             data_credits <= 7'd64;
+            id_limit <= 7'd0;
         end else begin
             if (order_write) begin
                 order_hold <= 1'b1;
@@ -38,6 +44,10 @@ module config_registers (
 
             if (credits_write) begin
                 data_credits <= credits_value;
+            end
+
+            if (id_limit_write) begin
+                id_limit <= id_limit_value;
             end
         end
     end

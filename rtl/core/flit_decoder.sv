@@ -30,7 +30,9 @@ module flit_decoder (
     output logic         limit_write,
     output logic [3:0]   limit_value,
     output logic         credits_write,
-    output logic [6:0]   credits_value
+    output logic [6:0]   credits_value,
+    output logic         id_limit_write,
+    output logic [6:0]   id_limit_value
 );
 
     localparam logic [3:0] TYPE_RESPONSE = 4'h4;
@@ -148,6 +150,7 @@ module flit_decoder (
             order_write <= 1'b0;
             limit_write <= 1'b0;
             credits_write <= 1'b0;
+            id_limit_write <= 1'b0;
         end else begin
             for (int k = 0; k < 8; k++) begin
                 response_valid[k] <= take & message[k] & (rx_flit[32*k+28 +: 4] == TYPE_RESPONSE);
@@ -156,10 +159,12 @@ module flit_decoder (
             data_valid <= take & data_found;
             beat_valid <= take & (payload_q != 2'd0);
 
-            // the last CONFIG slot of a flit for each register wins
+            // the last CONFIG slot of a flit for each register wins, and
+            // every register written in the flit takes its value
             order_write <= 1'b0;
             limit_write <= 1'b0;
             credits_write <= 1'b0;
+            id_limit_write <= 1'b0;
             for (int k = 0; k < 8; k++) begin
                 if (config_slot[k] && rx_flit[32*k+24 +: 4] == 4'd0) begin
                     order_write <= 1'b1;
@@ -169,6 +174,9 @@ module flit_decoder (
                 end
                 if (config_slot[k] && rx_flit[32*k+24 +: 4] == 4'd2) begin
                     credits_write <= 1'b1;
+                end
+                if (config_slot[k] && rx_flit[32*k+24 +: 4] == 4'd3) begin
+                    id_limit_write <= 1'b1;
                 end
             end
         end
@@ -190,6 +198,9 @@ module flit_decoder (
             end
             if (config_slot[k] && rx_flit[32*k+24 +: 4] == 4'd2) begin
                 credits_value <= rx_flit[32*k +: 7];
+            end
+            if (config_slot[k] && rx_flit[32*k+24 +: 4] == 4'd3) begin
+                id_limit_value <= rx_flit[32*k +: 7];
             end
         end
     end

@@ -68,6 +68,9 @@ module transaction_core #(
     logic [3:0]   limit_value;
     logic         credits_write;
     logic [6:0]   credits_value;
+    logic         id_limit_write;
+    logic [6:0]   id_limit_value;
+    logic [6:0]   id_limit;
 
     // allocation
     logic         alloc_request;
@@ -181,11 +184,14 @@ module transaction_core #(
         .limit_value  (limit_value),
         .credits_write(credits_write),
         .credits_value(credits_value),
+        .id_limit_write(id_limit_write),
+        .id_limit_value(id_limit_value),
         .table_empty  (table_empty),
         .order        (order),
         .order_hold   (order_hold),
         .retry_limit  (retry_limit),
-        .data_credits (data_credits)
+        .data_credits (data_credits),
+        .id_limit     (id_limit)
     );
 
     flit_decoder u_flit_decoder (
@@ -209,7 +215,9 @@ module transaction_core #(
         .limit_write   (limit_write),
         .limit_value   (limit_value),
         .credits_write (credits_write),
-        .credits_value (credits_value)
+        .credits_value (credits_value),
+        .id_limit_write(id_limit_write),
+        .id_limit_value(id_limit_value)
     );
 
     request_intake u_request_intake (
@@ -258,6 +266,7 @@ module transaction_core #(
         .request_channel      (request_channel),
         .request_write        (request_write),
         .order                (order),
+        .id_limit             (id_limit),
         .cam_hit              (cam_hit),
         .alloc                (alloc),
         .alloc_id             (alloc_id),

@@ -17,6 +17,7 @@ module transaction_table #(
     input  logic [1:0]         request_channel,
     input  logic               request_write,
     input  logic [15:0]        order,
+    input  logic [6:0]         id_limit,
     output logic               cam_hit,
     output logic               alloc,
     output logic [6:0]         alloc_id,
@@ -72,6 +73,7 @@ module transaction_table #(
     logic [3:0]         order_row;
     logic               free_found;
     logic [ENTRIES-1:0] free_onehot;
+    logic               limit_hold_q;
 
     // ordering row of the request's channel
     assign order_row = order[4*request_channel +: 4];
@@ -87,9 +89,20 @@ module transaction_table #(
         .index  (alloc_id)
     );
 
+    // ID limit, decided on the previous cycle's free IDs and limit. An ID
+    // that frees up below the limit is seen one cycle late. Two allocations
+    // are always at least two cycles apart, so none can pass the limit.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            limit_hold_q <= 1'b0;
+        end else begin
+            limit_hold_q <= (id_limit != 7'd0) & (!free_found | (alloc_id >= id_limit));
+        end
+    end
+
     assign cam_hit = |conflict;
-    assign alloc = alloc_request & !cam_hit & free_found;
-    assign ids_full = !free_found;
+    assign alloc = alloc_request & !cam_hit & free_found & !limit_hold_q;
+    assign ids_full = !free_found | limit_hold_q;
     assign table_empty = !(|valid);
 
     // per-ID lookups

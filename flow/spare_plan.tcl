@@ -7,9 +7,9 @@
 # Every spare instance and tie net starts with this prefix.
 set spare_prefix spare_
 
-# Reach: no standard cell outside the pin channels and kept-free strips lies
-# more than 25 um (x plus y) from a group that holds a flop of its region's
-# clocks and every gate type of the mix. The grid aims 1 um inside that.
+# Reach: no standard cell lies more than 25 um (x plus y) from a group that
+# holds a flop of its region's clocks and every gate type of the mix, in the
+# pin channels and kept-free strips too. The grid aims 1 um inside that.
 set spare_reach 25.0
 set spare_grid_reach 24.0
 
@@ -41,7 +41,9 @@ set spare_flops_transmit {pipe_tx_clk 2 core_clk 1}
 set spare_flops_lane 1
 
 # Groups of each kind that the outline counts before the grid is drawn: the
-# grid's count on release 1.2's outline at the 24 um aim
+# grid's count on release 1.2's outline at the 24 um aim. The channels' and
+# strips' groups of release 1.6 are left out of it, because the die of the
+# released abstracts rests on this count.
 set spare_groups_nominal {core 20 transmit 6 lane 8}
 
 # Cells of one group: a list of master names, ties included

@@ -17,13 +17,13 @@ set core_y1 [um [$core yMax]]
 
 # Areas by query
 # Pin channels and kept-free strips are the soft placement blockages that the
-# macro stage drew. They take no spare, and the reach is not asked of them: the
-# channels between SRAMs are walled on three sides, up to 42 um deep.
-set kept_free {}
+# macro stage drew. They belong to the core region, since the legalizer and the
+# repairs put logic there, and each takes a group of its own.
+set channels {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         set box [$blockage getBBox]
-        lappend kept_free [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        lappend channels [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     }
 }
 # Lane bands are the fenced regions of the lane receivers.
@@ -85,7 +85,7 @@ foreach row [$block getRows] {
     dict set row_orient $index [$row getOrient]
 }
 
-# Cells already in the rows (taps and end caps), by row
+# Cells already in the rows (taps and end caps, then each group's spares), by row
 set taken [dict create]
 foreach inst [$block getInsts] {
     if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
@@ -96,9 +96,8 @@ foreach inst [$block getInsts] {
 }
 
 # The region of a point: lane<n>, transmit or core; empty where no row runs
-# or in a channel or strip
 proc region_of {x y} {
-    global core_y0 row_height row_spans kept_free lane_boxes transmit_box
+    global core_y0 row_height row_spans lane_boxes transmit_box
     set index [expr {int(floor(($y - $core_y0) / $row_height))}]
     if {![dict exists $row_spans $index]} {
         return ""
@@ -113,11 +112,6 @@ proc region_of {x y} {
     if {!$in_row} {
         return ""
     }
-    foreach box $kept_free {
-        if {[in_box $x $y $box]} {
-            return ""
-        }
-    }
     dict for {lane box} $lane_boxes {
         if {[in_box $x $y $box]} {
             return lane$lane
@@ -127,6 +121,19 @@ proc region_of {x y} {
         return transmit
     }
     return core
+}
+
+# The channel or strip of a point, by its index in the list; -1 outside them
+proc channel_of {x y} {
+    global channels
+    set index 0
+    foreach box $channels {
+        if {[in_box $x $y $box]} {
+            return $index
+        }
+        incr index
+    }
+    return -1
 }
 
 # Sample points of each region, on a square grid of the given step
@@ -165,8 +172,7 @@ proc uncovered {points centres reach} {
 
 # Group centres for one region: a staggered grid (rows one reach apart, groups
 # two reaches apart in a row, every other row shifted by one reach), each
-# centre moved to the nearest point of the region within half a reach, and
-# then groups added greedily where points are still out of reach.
+# centre moved to the nearest point of the region within half a reach.
 proc grid_centres {points reach ox oy} {
     global core_x0 core_y0 core_x1 core_y1
     set centres {}
@@ -189,7 +195,7 @@ proc grid_centres {points reach ox oy} {
         }
         incr row
     }
-    return [fill_gaps $points $centres $reach]
+    return $centres
 }
 
 proc fill_gaps {points centres reach} {
@@ -230,7 +236,7 @@ proc fill_gaps {points centres reach} {
 }
 
 # Groups that the others make redundant are dropped, the one with the most
-# groups near it first.
+# groups near it first, but never the last group of a channel or strip.
 proc prune {points centres reach} {
     set crowded {}
     foreach centre $centres {
@@ -246,6 +252,10 @@ proc prune {points centres reach} {
     foreach entry [lsort -integer -decreasing -index 0 $crowded] {
         set centre [lindex $entry 1]
         set others [lsearch -all -inline -not -exact $kept $centre]
+        set channel [channel_of {*}$centre]
+        if {$channel >= 0 && [lsearch -exact [lmap other $others {channel_of {*}$other}] $channel] < 0} {
+            continue
+        }
         if {[llength [uncovered $points $others $reach]] == 0} {
             set kept $others
         }
@@ -288,26 +298,94 @@ proc rectangle_centres {box points reach} {
     return [fill_gaps $points $centres $reach]
 }
 
-# The core's grid: its phase is chosen for the fewest groups on a 2 um sample,
-# gaps are then filled on a 1 um sample, and groups that others make
-# redundant are dropped.
+# Points of each channel and strip, by index, and the core's points outside them
+proc channel_points {points} {
+    set by_channel [dict create open {}]
+    foreach point $points {
+        set channel [channel_of {*}$point]
+        dict lappend by_channel [expr {$channel >= 0 ? $channel : "open"}] $point
+    }
+    return $by_channel
+}
+
+# A channel or strip without a group is divided like a rectangle over the
+# span of its rows.
+proc seed_channels {centres by_channel step reach} {
+    dict for {channel points} $by_channel {
+        if {$channel eq "open" || [lsearch -exact [lmap centre $centres {channel_of {*}$centre}] $channel] >= 0} {
+            continue
+        }
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set box [list [expr {[tcl::mathfunc::min {*}$xs] - $step / 2.0}] [expr {[tcl::mathfunc::min {*}$ys] - $step / 2.0}] \
+            [expr {[tcl::mathfunc::max {*}$xs] + $step / 2.0}] [expr {[tcl::mathfunc::max {*}$ys] + $step / 2.0}]]
+        lappend centres {*}[rectangle_centres $box $points $reach]
+    }
+    return $centres
+}
+
+# The core's grid, with a group in every channel and strip that has rows. The
+# grid's points may move into the channels and strips or stay outside them,
+# and the channels and strips left without one are divided like a rectangle.
+# Each choice and phase is worked on a 2 um sample, and then its gaps are
+# filled on a 1 um sample and groups that others make redundant dropped. The
+# one with the fewest groups is taken.
 set coarse [sample_points 2.0]
 set fine [sample_points 1.0]
+set coarse_channels [channel_points [dict get $coarse core]]
+set fine_channels [channel_points [dict get $fine core]]
+set index 0
+foreach box $channels {
+    if {![dict exists $fine_channels $index]} {
+        puts [format "channel x %.2f .. %.2f, y %.2f .. %.2f: no row, no group" {*}[lmap i {0 2 1 3} {lindex $box $i}]]
+    }
+    incr index
+}
 set centres_of [dict create]
 set best ""
+set grid_points [dict create into [dict get $coarse core] outside [dict get $coarse_channels open]]
 for {set ox 0.0} {$ox < 2.0 * $spare_grid_reach} {set ox [expr {$ox + 4.0}]} {
     for {set oy 0.0} {$oy < $spare_grid_reach} {set oy [expr {$oy + 4.0}]} {
-        set centres [prune [dict get $coarse core] [grid_centres [dict get $coarse core] $spare_grid_reach $ox $oy] $spare_grid_reach]
-        if {$best eq "" || [llength $centres] < [llength $best]} {
-            set best $centres
-            set phase [list $ox $oy]
+        dict for {choice points} $grid_points {
+            set centres [grid_centres $points $spare_grid_reach $ox $oy]
+            set centres [seed_channels $centres $coarse_channels 2.0 $spare_grid_reach]
+            set centres [fill_gaps [dict get $coarse core] $centres $spare_grid_reach]
+            set centres [prune [dict get $coarse core] $centres $spare_grid_reach]
+            set centres [fill_gaps [dict get $fine core] $centres $spare_grid_reach]
+            set centres [prune [dict get $fine core] $centres $spare_grid_reach]
+            if {$best eq "" || [llength $centres] < [llength $best]} {
+                set best $centres
+                set phase [list $ox $oy $choice]
+            }
         }
     }
 }
-set best [fill_gaps [dict get $fine core] $best $spare_grid_reach]
-set best [prune [dict get $fine core] $best $spare_grid_reach]
+
+# A channel or strip that holds more groups than its division as a rectangle
+# gives is divided so, where that costs no group overall.
+dict for {channel points} $fine_channels {
+    if {$channel eq "open"} {
+        continue
+    }
+    set others {}
+    foreach centre $best {
+        if {[channel_of {*}$centre] != $channel} {
+            lappend others $centre
+        }
+    }
+    set centres [seed_channels $others [dict create $channel $points] 1.0 $spare_grid_reach]
+    if {[llength $centres] >= [llength $best]} {
+        continue
+    }
+    set centres [prune [dict get $fine core] [fill_gaps [dict get $fine core] $centres $spare_grid_reach] $spare_grid_reach]
+    if {[llength $centres] <= [llength $best]} {
+        set best $centres
+    }
+}
 dict set centres_of core $best
-puts [format "core region: %d groups, grid phase %.0f %.0f um" [llength $best] {*}$phase]
+set in_channels [llength [lsearch -all -not -exact [lmap centre $best {channel_of {*}$centre}] -1]]
+puts [format "core region: %d groups, %d of them in the %d channels and strips, grid phase %.0f %.0f um, grid points %s the channels" \
+    [llength $best] $in_channels [llength $channels] {*}$phase]
 dict set centres_of transmit [rectangle_centres $transmit_box [dict get $fine transmit] $spare_grid_reach]
 puts "transmit region: [llength [dict get $centres_of transmit]] groups"
 dict for {lane box} $lane_boxes {
@@ -316,18 +394,28 @@ dict for {lane box} $lane_boxes {
 
 # Packing
 # A group's cells go in its region's rows nearest its centre, in a window
-# 80 sites wide, west to east and then row by row outward, clear of taps,
-# channels, strips and other regions, on the site grid, in the row's
-# orientation. Each tie cell comes ahead of the eight pins that it drives.
+# 80 sites wide, west to east and then row by row outward, clear of taps and
+# other regions, on the site grid, in the row's orientation. A core group whose
+# centre lies in a channel or strip stays inside it, and the others stay out of
+# the channels and strips. Each tie cell comes ahead of the eight pins that it
+# drives.
 set window [expr {80 * $site_width}]
 
 proc free_spans {index lo hi region} {
-    global row_spans taken kept_free core_y0 row_height lane_boxes transmit_box
+    global row_spans taken channels core_y0 row_height lane_boxes transmit_box
     set y0 [expr {$core_y0 + $index * $row_height}]
     set y1 [expr {$y0 + $row_height}]
     set blocked [expr {[dict exists $taken $index] ? [dict get $taken $index] : {}}]
-    set fences $kept_free
+    set fences {}
     switch -glob $region {
+        channel* {
+            lassign [lindex $channels [string range $region 7 end]] bx0 by0 bx1 by1
+            set lo [expr {max($lo, $bx0)}]
+            set hi [expr {min($hi, $bx1)}]
+            if {$y0 < $by0 - 1e-6 || $y1 > $by1 + 1e-6} {
+                return {}
+            }
+        }
         lane* {
             lassign [dict get $lane_boxes [string range $region 4 end]] bx0 by0 bx1 by1
             set lo [expr {max($lo, $bx0)}]
@@ -343,10 +431,10 @@ proc free_spans {index lo hi region} {
             if {$y0 < $by0 - 1e-6 || $y1 > $by1 + 1e-6} {
                 return {}
             }
-            set fences [concat $fences [dict values $lane_boxes]]
+            set fences [dict values $lane_boxes]
         }
         core {
-            set fences [concat $fences [dict values $lane_boxes] [list $transmit_box]]
+            set fences [concat $channels [dict values $lane_boxes] [list $transmit_box]]
         }
     }
     foreach box $fences {
@@ -512,7 +600,11 @@ foreach group $groups {
     set tie_index 0
     set xs {}
     set ys {}
-    foreach entry [pack $sequence $region $centre] {
+    set area $region
+    if {$region eq "core" && [channel_of {*}$centre] >= 0} {
+        set area channel[channel_of {*}$centre]
+    }
+    foreach entry [pack $sequence $area $centre] {
         lassign $entry name x y index
         set master [$db findMaster $name]
         set type [regsub {_ASAP7_75t_.*$} $name ""]
@@ -522,6 +614,7 @@ foreach group $groups {
         $inst setOrient [dict get $row_orient $index]
         $inst setLocation [dbu $x] [dbu $y]
         $inst setPlacementStatus FIRM
+        dict lappend taken $index [list $x [expr {$x + [um [$master getWidth]]}]]
         if {[string match lane* $region]} {
             [lindex [[$block findRegion lane_band_[string range $region 4 end]] getGroups] 0] addInst $inst
         }

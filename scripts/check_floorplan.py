@@ -40,6 +40,7 @@ SPARE_FLOP = "DFFHQNx1"
 SPARE_TIE = "TIELOx1"
 SPARE_TIE_FANOUT = 8
 SPARE_REACH_UM = 25.0
+ROW_HEIGHT_UM = 0.27
 SPARE_SHARE = (0.015, 0.03)
 LANES = 8
 
@@ -899,14 +900,32 @@ def spare_regions(design, masters, core, band_edge="west"):
 
 
 def region_at(regions, x, y):
-    if any(contains(box, x, y) for box in regions["channels"]):
-        return None
     for lane, box in regions["bands"].items():
         if contains(box, x, y):
             return "lane%d" % lane
     if contains(regions["transmit"], x, y):
         return "transmit"
     return "core"
+
+
+def channel_at(regions, x, y):
+    return next((index for index, box in enumerate(regions["channels"]) if contains(box, x, y)), None)
+
+
+def channel_name(box):
+    return "channel x %.1f to %.1f, y %.1f to %.1f" % (box[0], box[2], box[1], box[3])
+
+
+# The longest stretch of row inside a channel, between the row ends that the
+# SRAMs' halos cut
+def widest_row(design, box):
+    dbu = design["dbu"]
+    widest = 0.0
+    for row in design["rows"]:
+        x, y, count, step = float(row[3]) / dbu, float(row[4]) / dbu, int(row[7]), float(row[11]) / dbu
+        if box[1] - 1e-6 <= y and y + ROW_HEIGHT_UM <= box[3] + 1e-6:
+            widest = max(widest, min(box[2], x + count * step) - max(box[0], x))
+    return widest
 
 
 class Netlist:
@@ -1098,20 +1117,17 @@ def check_spares(design, masters, core, used=(), band_edge="west"):
     check(not loose, "spares fixed: %d of %d FIXED" % (len(spares) - len(loose), len(spares))
           + ("" if not loose else ", not so: " + few("%s %s" % (name, spares[name]["status"]) for name in loose)))
     astray = []
-    in_channel = []
     for name, component in sorted(spares.items()):
         if component["place"] is None:
             astray.append(name + " unplaced")
             continue
         box = macro_box(component, masters, dbu)
-        if any(overlaps(box, channel) for channel in regions["channels"]):
-            in_channel.append("%s at %.3f %.3f" % (name, box[0], box[1]))
         group = group_of.get(name)
         if group is None:
             continue
         region = spare_kind(group)
         if region == "core":
-            fenced = list(regions["bands"].values()) + [regions["transmit"]] + regions["channels"]
+            fenced = list(regions["bands"].values()) + [regions["transmit"]]
             home = inside(box, regions["core"]) and not any(overlaps(box, other) for other in fenced)
         elif region == "transmit":
             home = inside(box, regions["transmit"])
@@ -1121,8 +1137,6 @@ def check_spares(design, masters, core, used=(), band_edge="west"):
             astray.append("%s at %.3f %.3f" % (name, box[0], box[1]))
     check(not astray, "spares in their groups' regions (core, transmit region, lane bands)"
           + ("" if not astray else ": " + few(astray)))
-    check(not in_channel, "spares clear of the %d pin channels and kept-free strips" % len(regions["channels"])
-          + ("" if not in_channel else ": " + few(in_channel)))
 
     # Ties
     overloaded = []
@@ -1211,41 +1225,103 @@ def check_spares(design, masters, core, used=(), band_edge="west"):
           "to the clock mux of the port, %d muxes found" % (flops, depth, len(muxes))
           + ("" if not misclocked else ": " + few(misclocked, 6)))
 
+    # Channels and strips
+    # Every pin channel or kept-free strip that holds cells of the design holds
+    # a core group of its own, each group wholly inside one channel or clear of
+    # them all.
+    channels = regions["channels"]
+    channels_of_group = {}
+    for name, component in spares.items():
+        group = group_of.get(name)
+        if group is None or component["place"] is None:
+            continue
+        box = macro_box(component, masters, dbu)
+        touched = [index for index, channel in enumerate(channels) if overlaps(box, channel)]
+        if not touched:
+            home = None
+        elif len(touched) == 1 and inside(box, channels[touched[0]]):
+            home = touched[0]
+        else:
+            home = "across"
+        channels_of_group.setdefault(group, set()).add(home)
+    straddling = sorted(group for group, found in channels_of_group.items() if len(found) > 1 or "across" in found)
+    groups_in = {index: sorted(group for group, found in channels_of_group.items() if found == {index})
+                 for index in range(len(channels))}
+    design_cells = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if (name.startswith(SPARE_PREFIX) or not master["class"].startswith("CORE") or is_filler(component, master)
+                or "WELLTAP" in master["class"] or component["place"] is None):
+            continue
+        box = macro_box(component, masters, dbu)
+        design_cells.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    held = {}
+    for name, x, y in design_cells:
+        index = channel_at(regions, x, y)
+        if index is not None:
+            held[index] = held.get(index, 0) + 1
+    widest_cell = max(masters[kind + SPARE_FLAVOR]["size"][0] for kind in list(SPARE_GATES) + [SPARE_FLOP, SPARE_TIE])
+    empty = {}
+    for index in sorted(held):
+        if groups_in[index]:
+            continue
+        widest = widest_row(design, channels[index])
+        empty[index] = ("too narrow for a group, its rows at most %.2f um long against the widest spare cell's "
+                        "%.2f um" % (widest, widest_cell) if widest < widest_cell else "no group in it")
+    check(bool(held) and not empty and not straddling,
+          "spare groups in the channels and strips: %d of %d hold cells of the design, each with a group of its own "
+          "inside it (%d groups: %s)" % (len(held), len(channels), sum(len(groups_in[index]) for index in held),
+                                          ", ".join(" ".join(groups_in[index]) or "none" for index in sorted(held)))
+          + ("" if not empty else ", without: " + few("%s with %d cells, %s" % (channel_name(channels[index]),
+                                                                                held[index], reason)
+                                                         for index, reason in sorted(empty.items())))
+          + ("" if not straddling else ", groups across a channel's edge: " + few(straddling)))
+
     # Reach
+    # Each cell is measured from its centre to the box of the nearest group
+    # that holds every gate type and a flop of each clock of its region. A
+    # cell in a channel or strip belongs to the region around it.
     full = set(SPARE_GATES)
     served = {}
     for group, info in groups.items():
         if info["box"] is not None and full <= set(info["types"]):
             served[group] = (set(port for port in info["clocks"] if not port.startswith("not ")), info["box"])
     candidates = {}
-    far = []
-    farthest = 0.0
-    counted = 0
-    for name, component in design["components"].items():
-        master = masters[component["master"]]
-        if name.startswith(SPARE_PREFIX) or not master["class"].startswith("CORE") or is_filler(component, master):
-            continue
-        if "WELLTAP" in master["class"] or component["place"] is None:
-            continue
-        box = macro_box(component, masters, dbu)
-        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    far = {"open": [], "channel": []}
+    farthest = {"open": 0.0, "channel": 0.0}
+    counted = {"open": 0, "channel": 0}
+    for name, x, y in design_cells:
         region = region_at(regions, x, y)
-        if region is None:
-            continue
         if region not in candidates:
             clocks = region_clocks(region)
             candidates[region] = [box for clocks_held, box in served.values() if clocks <= clocks_held]
         distance = min((max(group[0] - x, 0.0, x - group[2]) + max(group[1] - y, 0.0, y - group[3])
                         for group in candidates[region]), default=float("inf"))
-        counted += 1
-        farthest = max(farthest, distance)
-        if distance > SPARE_REACH_UM:
-            far.append((distance, "%s (%s) %.1f um" % (name, region, distance)))
-    far.sort(reverse=True)
-    check(counted > 0 and not far, "spare reach: %d cells outside the channels and strips, each within %.0f um "
-          "of a group with the full mix and its region's clocks, farthest %.1f um"
-          % (counted, SPARE_REACH_UM, farthest) + ("" if not far else ", %d beyond: " % len(far)
-                                                    + few(text for _, text in far)))
+        index = channel_at(regions, x, y)
+        where = "open" if index is None else "channel"
+        counted[where] += 1
+        farthest[where] = max(farthest[where], distance)
+        if distance <= SPARE_REACH_UM:
+            continue
+        if index is None:
+            far[where].append((distance, "%s (%s) %.1f um" % (name, region, distance)))
+        else:
+            reason = empty.get(index, "beyond the reach of its channel's %s" % " ".join(groups_in[index]))
+            far[where].append((distance, "%s (%s, %s, %s) %.1f um" % (name, region, channel_name(channels[index]),
+                                                                     reason, distance)))
+    for where in far:
+        far[where].sort(reverse=True)
+    check(counted["open"] > 0 and not far["open"],
+          "spare reach: %d cells outside the channels and strips, each within %.0f um of a group with the full mix "
+          "and its region's clocks, farthest %.1f um" % (counted["open"], SPARE_REACH_UM, farthest["open"])
+          + ("" if not far["open"] else ", %d beyond: " % len(far["open"])
+             + few(text for _, text in far["open"])))
+    check(counted["channel"] > 0 and not far["channel"],
+          "spare reach in the channels and strips: %d cells, each within %.0f um of a group with the full mix and "
+          "its region's clocks, farthest %.1f um" % (counted["channel"], SPARE_REACH_UM, farthest["channel"])
+          + ("" if not far["channel"] else ", %d beyond:" % len(far["channel"])))
+    for _, text in far["channel"]:
+        print("     beyond reach: " + text)
 
     # Count
     taps = 0

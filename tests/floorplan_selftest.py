@@ -2,6 +2,7 @@
 """Floorplan check on bad copies of a placed DEF and of its outline settings: each copy must fail its own line."""
 
 import argparse
+import glob
 import os
 import re
 import subprocess
@@ -9,7 +10,12 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "check_floorplan.py")
+SCRIPTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts")
+CHECK = os.path.join(SCRIPTS, "check_floorplan.py")
+sys.path.insert(0, SCRIPTS)
+import check_floorplan as floorplan  # noqa: E402
+
+REACH_UM = floorplan.SPARE_REACH_UM
 
 
 class Layout:
@@ -98,19 +104,90 @@ def remove_terminal(text, inst, pin):
 
 # Bad copies
 def remove_group(layout, group):
+    return remove_groups(layout, [group])
+
+
+def remove_groups(layout, groups):
     edits = {}
-    prefix = "spare_%s_" % group
+    prefixes = tuple("spare_%s_" % group for group in groups)
     for name, index in layout.components.items():
-        if name.startswith(prefix):
+        if name.startswith(prefixes):
             edits[index] = None
-    pattern = re.compile(r" ?\( %s\S+ \S+ \)" % re.escape(prefix))
+    pattern = re.compile(r" ?\( (?:%s)\S+ \S+ \)" % "|".join(re.escape(prefix) for prefix in prefixes))
     for name, (first, last) in layout.nets.items():
         for index in range(first, last + 1):
-            if name.startswith(prefix + "tie"):
+            if name.startswith(tuple(prefix + "tie" for prefix in prefixes)):
                 edits[index] = None
-            elif prefix in layout.lines[index]:
+            elif any(prefix in layout.lines[index] for prefix in prefixes):
                 edits[index] = pattern.sub("", layout.lines[index])
     return edits
+
+
+# Spare groups and the design's cells in the pin channels and kept-free
+# strips, from the placed DEF as the check reads it
+class Channels:
+    def __init__(self, path, platform):
+        lefs = [lef for lef in glob.glob(os.path.join(platform, "lef", "*.lef"))
+                if re.search(r"(_28_(L|R|SL)_1x_|fakeram_256x128|fakeregfile_128x64)", lef)]
+        masters = floorplan.read_lef_masters(lefs)
+        design = floorplan.read_def(path)
+        dbu = design["dbu"]
+        self.boxes = [[value / dbu for value in blockage["box"]] for blockage in design["blockages"]
+                      if blockage["soft"]]
+        self.groups = {}
+        self.cells = []
+        for name, component in design["components"].items():
+            master = masters[component["master"]]
+            if component["place"] is None or not master["class"].startswith("CORE"):
+                continue
+            box = floorplan.macro_box(component, masters, dbu)
+            match = floorplan.SPARE_NAME.match(name)
+            if match:
+                old = self.groups.get(match.group(1), box)
+                self.groups[match.group(1)] = [min(old[0], box[0]), min(old[1], box[1]),
+                                               max(old[2], box[2]), max(old[3], box[3])]
+            elif not (name.startswith("spare_") or "WELLTAP" in master["class"]
+                      or floorplan.is_filler(component, master)):
+                self.cells.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+
+    def channel_of(self, x, y):
+        return next((index for index, box in enumerate(self.boxes) if floorplan.contains(box, x, y)), None)
+
+    def groups_in(self, index):
+        return sorted(group for group, box in self.groups.items() if floorplan.inside(box, self.boxes[index]))
+
+    # Core and transmit groups hold core_clk flops and the full mix.
+    def reaching(self, x, y):
+        return sorted(group for group, box in self.groups.items() if group[0] in "ct"
+                      and max(box[0] - x, 0.0, x - box[2]) + max(box[1] - y, 0.0, y - box[3]) <= REACH_UM)
+
+
+# The groups that reach a cell in a channel are taken out, for the cell that
+# needs the fewest, preferring one whose channel and every other keeps a group.
+def channel_cell_beyond_reach(layout, channels):
+    choices = []
+    for name, x, y in channels.cells:
+        index = channels.channel_of(x, y)
+        if index is None:
+            continue
+        reaching = channels.reaching(x, y)
+        emptied = [other for other in range(len(channels.boxes))
+                   if channels.groups_in(other) and set(channels.groups_in(other)) <= set(reaching)]
+        choices.append((bool(emptied), len(reaching), name, reaching))
+    if not choices:
+        raise SystemExit("no cell of the design in a channel or strip")
+    _, _, name, reaching = min(choices)
+    return name, reaching, remove_groups(layout, reaching)
+
+
+# Every group of a channel is taken out, for a channel with one group if any.
+def channel_group_removed(layout, channels):
+    held = {channels.channel_of(x, y) for _, x, y in channels.cells} - {None}
+    choices = sorted((len(channels.groups_in(index)), index) for index in held if channels.groups_in(index))
+    if not choices:
+        raise SystemExit("no channel or strip holds both cells of the design and a group")
+    groups = channels.groups_in(choices[0][1])
+    return groups, remove_groups(layout, groups)
 
 
 def overload_tie(layout, group):
@@ -149,18 +226,6 @@ def move_clock(layout, flop, other_flop):
             edits[index] = text.replace(terminal(other_flop, "CLK"),
                                         terminal(other_flop, "CLK") + " " + terminal(flop, "CLK"))
     return edits
-
-
-def into_channel(layout, cell):
-    for index in layout.section_lines("BLOCKAGES"):
-        numbers = re.findall(r"-?\d+", layout.lines[index].split("RECT", 1)[-1])
-        if "SOFT" in layout.lines[index] and len(numbers) == 4:
-            x, y = int(numbers[0]) + 1000, int(numbers[1]) + 2000
-            break
-    else:
-        raise SystemExit("no soft blockage")
-    index = layout.components[cell]
-    return {index: re.sub(r"\( -?\d+ -?\d+ \)", "( %d %d )" % (x, y), layout.lines[index])}
 
 
 def pin_place(layout, port):
@@ -286,7 +351,10 @@ def main():
     parser.add_argument("--outline", default="flow/outlines/link_tracker.tcl")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     args = parser.parse_args()
+    if not args.platform:
+        raise SystemExit("no platform folder (PLATFORM_DIR)")
     os.makedirs(args.work, exist_ok=True)
     start = time.time()
 
@@ -301,6 +369,9 @@ def main():
     header = macro_named(layout, r"header_store\.g_bank\[0\]")
     replay = macro_named(layout, r"replay_store\.g_bank\[0\]")
     staging = macro_named(layout, r"staging_store\.g_bank\[1\]")
+    channels = Channels(args.placed, args.platform)
+    far_cell, far_groups, far_edits = channel_cell_beyond_reach(layout, channels)
+    left_out, left_out_edits = channel_group_removed(layout, channels)
     header_name = re.escape(header.replace("\\", ""))
     replay_name = re.escape(replay.replace("\\", ""))
     staging_name = re.escape(staging.replace("\\", ""))
@@ -312,7 +383,8 @@ def main():
         ("group_removed", "spare groups", remove_group(layout, group), []),
         ("tie_ninth_load", "spare tie fanout", overload_tie(layout, group), []),
         ("clock_moved", "spare flop clocks", move_clock(layout, flop, "spare_l0_DFFHQNx1_0"), []),
-        ("in_channel", "spares clear of", into_channel(layout, gate), []),
+        ("channel_cell_beyond_reach", "spare reach in the channels and strips", far_edits, []),
+        ("channel_group_removed", "spare groups in the channels and strips", left_out_edits, []),
         ("placed_not_fixed", "spares fixed", unfix(layout, gate), []),
         ("prefix_dropped", "spare names", rename(layout, gate, gate[len("spare_"):]), []),
         ("pin_on_opposite_edge", "every port on its interface's edge", opposite_edge(layout, "pipe_rx0_clk"), []),
@@ -356,6 +428,8 @@ def main():
                 handle.write(copy)
     print("%d bad copies of %s (group %s) and of %s written in %.1f s"
           % (len(cases), args.placed, group, args.outline, time.time() - start))
+    print("channel cell beyond reach: %s, without %s; channel left without a group: %s"
+          % (far_cell, " ".join(far_groups), " ".join(left_out)))
 
     runs = [("unchanged", args.placed, args.outline)] + [(name, paths[name], outlines[name]) for name, _, _, _ in cases]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:

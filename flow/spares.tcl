@@ -136,6 +136,20 @@ proc channel_of {x y} {
     return -1
 }
 
+# Where a group stands for a point: in a pin channel, at the middle of the
+# channel's rows at the point's height, so that the SRAM's pin side stays free
+# for its hold buffers, and elsewhere at the point itself. A strip (wider than
+# it is tall) takes its groups anywhere.
+set channel_middle [dict create]
+proc group_site {point} {
+    global channel_middle
+    set channel [channel_of {*}$point]
+    if {[dict exists $channel_middle $channel]} {
+        return [list [dict get $channel_middle $channel] [lindex $point 1]]
+    }
+    return $point
+}
+
 # Sample points of each region, on a square grid of the given step
 proc sample_points {step} {
     global core_x0 core_y0 core_x1 core_y1
@@ -189,8 +203,8 @@ proc grid_centres {points reach ox oy} {
                     set best_distance $distance
                 }
             }
-            if {$best ne "" && [lsearch -exact $centres $best] < 0} {
-                lappend centres $best
+            if {$best ne "" && [lsearch -exact $centres [group_site $best]] < 0} {
+                lappend centres [group_site $best]
             }
         }
         incr row
@@ -201,13 +215,15 @@ proc grid_centres {points reach ox oy} {
 proc fill_gaps {points centres reach} {
     set left [uncovered $points $centres $reach]
     while {[llength $left] > 0} {
-        # The first point out of reach picks, among the region's points within
-        # reach of it, the one that reaches the most points still out of reach.
+        # The first point out of reach picks, among the sites of the region's
+        # points within reach of it, the one that reaches the most points still
+        # out of reach.
         lassign [lindex $left 0] x0 y0
         set best ""
         set best_count -1
         set best_clear 0.0
         foreach point $points {
+            set point [group_site $point]
             lassign $point x y
             if {abs($x - $x0) + abs($y - $y0) > $reach} {
                 continue
@@ -292,7 +308,7 @@ proc rectangle_centres {box points reach} {
                     set nearest_distance $distance
                 }
             }
-            lappend centres $nearest
+            lappend centres [group_site $nearest]
         }
     }
     return [fill_gaps $points $centres $reach]
@@ -334,6 +350,13 @@ set coarse [sample_points 2.0]
 set fine [sample_points 1.0]
 set coarse_channels [channel_points [dict get $coarse core]]
 set fine_channels [channel_points [dict get $fine core]]
+dict for {channel points} [dict remove $fine_channels open] {
+    lassign [lindex $channels $channel] x0 y0 x1 y1
+    if {$y1 - $y0 > $x1 - $x0} {
+        set xs [lmap point $points {lindex $point 0}]
+        dict set channel_middle $channel [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    }
+}
 set index 0
 foreach box $channels {
     if {![dict exists $fine_channels $index]} {

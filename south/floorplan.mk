@@ -24,3 +24,9 @@ south-floorplan-reports: south-synth
 south-pin-order: south-place
 	python3 scripts/pin_order.py $(SOUTH_LAYOUT)/7_placed.def $(SOUTH_PIN_ORDER) --outline $(SOUTH_OUTLINE) \
 	    --title "PIPE pin order of link_tracker_south" --target south-pin-order
+
+# The derivative's spare groups in the documents, from its final layout
+.PHONY: south-spare-table
+south-spare-table: $(SOUTH_LAYOUT)/final.def scripts/spare_table.py scripts/check_floorplan.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/spare_table.py --def $(SOUTH_LAYOUT)/final.def \
+	    --output doc/spare_groups_south.rst --title "Spare cell groups of link_tracker_south"

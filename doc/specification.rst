@@ -1452,7 +1452,7 @@ Groups
      - Ties
      - Cells
    * - core
-     - on a staggered grid over the core
+     - on a staggered grid over the core, and in every pin channel and kept-free strip
      - 4 on core_clk
      - the mix above, 25
      - 10
@@ -1470,26 +1470,77 @@ Groups
      - 9
      - 31
 
-Every standard cell of a region must lie
-within 25 um (x plus y, from its centre to the group's box) of a group that
-holds a flop of each clock of its region and every gate type of the mix. A
-cell's region is where it stands: a lane band (pipe_rx<n>_clk), the transmit
-region (pipe_tx_clk and core_clk, because the transmit FIFO's storage, written
-on core_clk, stands there too) or the core (core_clk).
+Every standard cell must lie within 25 um (x plus y, from its centre to the
+group's box) of a group that holds a flop of each clock of its region and every
+gate type of the mix. A cell's region is where it stands: a lane band
+(pipe_rx<n>_clk), the transmit region (pipe_tx_clk and core_clk, because the
+transmit FIFO's storage, written on core_clk, stands there too) or the core
+(core_clk). The pin channels and the kept-free strips belong to the core, since
+the legalizer and the timing repairs put logic there, and each of them that
+holds cells of the design must hold a core group of its own.
 
 The grid aims at 24 um, 1 um inside the rule, and the layout measures every
-point of each region on a 1 um grid against the placed groups. In the core the
-groups stand in rows 24 um apart, 48 um apart within a row, every other row
-shifted by 24 um, so that the diamonds of 24 um around them tile the plane. A
-grid point that falls on a macro, a channel or a strip moves to the nearest
-free place within 12 um, groups are added where points are still out of
-reach, and groups that others make redundant are dropped. The phase of the
-grid is chosen for the fewest groups. The transmit region (45.0 x 62.4 um) is a
-rectangle, so it is divided into the fewest equal cells whose half width and
-half height add to 24 um or less, two by three of 22.5 x 20.8 um, with a group
-in the middle of each. A lane band (36.0 x 7.8 um) takes one group at its
-middle, 21.9 um from its farthest corner. That gives 20 core groups, 6
-transmit groups and 8 lane groups on release 1.3's outline.
+point of each region on a 1 um grid against the placed groups, the channels
+and strips included. In the core the groups stand in rows 24 um apart, 48 um
+apart within a row, every other row shifted by 24 um, so that the diamonds of
+24 um around them tile the plane. A grid point that falls on a macro moves to
+the nearest free place within 12 um. A channel or strip that the grid leaves
+without a group is divided like a rectangle (below), groups are added where
+points are still out of reach, and groups that others make redundant are
+dropped, but never the last one of a channel or strip. The spare stage plans
+every phase of the grid twice, once with the grid's points free to move into
+the channels and strips and once with them kept outside, and takes the plan
+with the fewest groups. A channel that then holds more groups than its own
+division would give is divided again where that costs no group overall.
+
+A group in a pin channel stands at the middle of the channel's rows, so that
+the SRAM's pin side stays free for its hold buffers and the pin access. On
+release 1.6's netlist this costs two groups on each outline (41 against 39
+with the groups anywhere in the channels). A strip takes its groups anywhere.
+
+The transmit region (45.0 x 62.4 um) is a rectangle, so it is divided into the
+fewest equal cells whose half width and half height add to 24 um or less, two
+by three of 22.5 x 20.8 um, with a group in the middle of each. A lane band
+(36.0 x 7.8 um) takes one group at its middle, 21.9 um from its farthest
+corner. Release 1.3's outline took 20 core groups, 6 transmit groups and 8 lane
+groups with the channels and strips left out. Release 1.6 takes 27 core groups,
+12 of them in the channels and strips, with the same transmit and lane groups,
+41 in all (*Spare cell groups*).
+
+.. list-table:: Channels and strips of link_tracker and their groups (placement of commit 485b598)
+   :header-rows: 1
+
+   * - Channel or strip
+     - Size
+     - Cells of the design
+     - Groups
+   * - replay bank 0's pin channel
+     - 10.0 x 84.0 um, rows 5.9 um long between the halos
+     - 190
+     - c15, c20
+   * - replay bank 1's pin channel
+     - 10.0 x 84.0 um, open to the east
+     - 295
+     - c11, c17, c24
+   * - header banks' pin channels
+     - 16.0 x 33.6 um each
+     - 123 and 138
+     - c21 and c22
+   * - strip below the header pair
+     - 49.0 x 20.0 um
+     - 92
+     - c16
+   * - staging banks' pin channels
+     - 16.0 x 33.6 um each
+     - 220, 129, 83 and 85
+     - c03, c04, c05 and c06
+
+No channel or strip is too narrow for a group. The shortest rows, 5.9 um long
+in replay bank 0's channel, take a group 4.2 um wide in four rows. The
+floorplan check names a channel or strip that holds cells of the design and no
+group, with its reason (its rows shorter than the widest spare cell,
+DFFHQNx1 at 1.08 um, or no group placed), and names every cell in it that lies
+beyond reach.
 
 The grid is sized for small fixes. One full group lies within 25 um of about a
 third of the cells and two or more of the rest, so a fix of up to about 25
@@ -1502,25 +1553,25 @@ the release 1.2 patch (109 cells in the match unit, 20 of them AND2) exhausts
 the groups near it and is made as an all-layer ECO, as release 1.2 was
 (*Design review of link_tracker*, R26).
 
-Up to release 1.5 the pin channels and kept-free strips got no spares and were
-left out of the reach. They are kept free of the global placer's cells, but the
-legalizer and the timing repairs put logic there as well as buffers. In release 1.3 about 650
-inverters, 430 tie cells, 300 other gates and 70 registers stand in them, and
-some of that logic lies beyond 25 um of a group. The channels between SRAMs are walled on three sides, up to 42 um deep,
-so a grid that reached into them took 103 groups in a trial, 8% of the cells.
-A fix in a channel took its spares from the channel's mouth (R28).
-
-From release 1.6 every standard cell of the core and transmit regions must lie
-within 25 um of a group of its clock's kinds, channels and strips included.
-Rather than a grid over them, groups are added in the channels and strips that
-hold logic, where the cells stand, with the kinds and counts of a core group.
-Where a channel is too narrow for a group, the floorplan check names the cells
-beyond reach, and this section gives the reason. The starting utilization with
-these groups must stay within 0.5 points of 53% in the fixed die.
+Up to release 1.5 the channels and strips got no spares and were left out of
+the reach (R28, R39). In release 1.3 about 650 inverters, 430 tie cells, 300
+other gates and 70 registers stood in them. With that plan on release 1.6's
+netlist (placement of commit cbb817b), 448 cells in link_tracker's channels and
+strips and 400 in link_tracker_south's lay beyond 25 um of a group, the
+farthest 44.9 and 39.7 um away. In release 1.3's review a grid that reached
+into the channels from outside them took 103 groups, because the channels
+between SRAMs are walled on three sides, up to 42 um deep (R28). With groups
+that stand inside the channels the plan takes 41 groups on each outline, 7 more
+than link_tracker's 34 and 8 more than link_tracker_south's 33. At placement
+every cell in the channels and strips lies within 21.1 um (link_tracker) and
+21.2 um (link_tracker_south) of a group, and every other cell within 22.3 um on
+both.
 
 A group is packed into its region's rows nearest its grid point, in a window
 80 sites (4.32 um) wide, west to east and then row by row outward, clear of
-the taps. A core group takes four or five rows, about 4.3 x 1.2 um. Each tie cell
+the taps and of the groups packed before it. A group in a channel or strip is
+packed inside it, and the other core groups stay out of the channels and
+strips. A core group takes four or five rows, about 4.3 x 1.2 um. Each tie cell
 stands just ahead of the cells whose pins it drives, and drives at most eight
 spare input pins.
 
@@ -1543,10 +1594,41 @@ Outline
 
 Spares take sites like any other cell, so the outline counts them at 53%
 starting utilization with the design's cells and SRAMs. The floorplan counts
-the plan's 34 groups (1,256 cells, 332 of them ties, 133.5 um2). That adds 252
-um2 to the core. With the release 1.2 fix, which synthesis now maps with the
-rest, the die is 191.160 x 127.440 um (24,361 um2) against release 1.2's 189.972
-x 126.630 um, so the bands and every pin move with it (*PIPE pin order*).
+the plan's 34 nominal groups (1,256 cells, 332 of them ties, 133.5 um2). That
+adds 252 um2 to the core. With the release 1.2 fix, which synthesis now maps
+with the rest, the die is 191.160 x 127.440 um (24,361 um2) against release
+1.2's 189.972 x 126.630 um, so the bands and every pin move with it (*PIPE pin
+order*).
+
+Release 1.6 keeps the released die, rows and pins of both blocks, so the
+nominal count stays at 34 groups, although the plan now places 41. On release
+1.6's netlist the floorplan still derives the released die, at 52.97% with the
+nominal groups. The starting utilization that the floorplan check reads counts
+the placed spares instead, and the seven groups beyond the nominal count raise
+it by 0.13 points.
+
+.. list-table:: Starting utilization of release 1.6 (placement of commit 485b598)
+   :header-rows: 1
+
+   * - Block
+     - Netlist with SRAMs
+     - Spares
+     - Core
+     - Starting utilization
+   * - link_tracker
+     - 12,407.9 um2
+     - 163.4 um2, 41 groups of 1,529 cells
+     - 189.000 x 125.280 um, 23,677.9 um2
+     - 53.09%
+   * - link_tracker_south
+     - 12,407.9 um2
+     - 163.4 um2, 41 groups of 1,529 cells
+     - 125.280 x 189.000 um, 23,677.9 um2
+     - 53.09%
+
+Both lie within the floorplan check's tolerance of 0.5 points around 53%. The
+spares are 2.65% of link_tracker's other placed standard cells with the taps
+and 2.67% of link_tracker_south's, within the check's 1.5% to 3.0%.
 
 Sizes and margins
 -----------------
@@ -1896,12 +1978,52 @@ edge and the lane bands on the south edge, where the pins use M5 and M7.
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~
 
-The spare plan is link_tracker's, channel groups of release 1.6 included: the
-same kinds of group and contents, the reach of 25 um, lane groups in the bands and the transmit groups in the transmit region,
-which here is the south row west of the bands (x 1.08 to 63.72 um, y 1.08 to
-46.08 um). The first floorplan gave 19 core groups, 6 transmit groups and 8
-lane groups, 33 groups of 1,217 cells, 2.51% of the 48,482 standard cells. The
-outline counts the area of the plan's 34 groups.
+The spare plan is link_tracker's: the same kinds of group and contents, the
+reach of 25 um over every standard cell with the channels and strips included,
+a group of its own in each channel and strip, lane groups in the bands and the
+transmit groups in the transmit region, which here is the south row west of the
+bands (x 1.08 to 63.72 um, y 1.08 to 46.08 um). In release 1.5 the first
+floorplan gave 19 core groups, 6 transmit groups and 8 lane groups, 33 groups
+of 1,217 cells, and the channels and strips were left out (R39).
+
+On release 1.6's netlist (placement of commit 485b598) the plan takes 27 core
+groups, 11 of them in the channels and strips, 6 transmit groups and 8 lane
+groups, 41 groups of 1,529 cells (*Spare cell groups of link_tracker_south*).
+The outline still counts the area of the nominal 34 groups, and the starting
+utilization with the placed spares is 53.09%, as in link_tracker (section
+Outline under Spare cells).
+
+.. list-table:: Channels and strips of link_tracker_south and their groups (placement of commit 485b598)
+   :header-rows: 1
+
+   * - Channel or strip
+     - Size
+     - Cells of the design
+     - Groups
+   * - replay bank 0's pin channel
+     - 10.0 x 84.0 um, rows 5.9 um long between the halos
+     - 263
+     - c05, c12
+   * - replay bank 1's pin channel
+     - 10.0 x 84.0 um, open to the east
+     - 236
+     - c03, c10
+   * - strip below the header pair
+     - 49.0 x 20.0 um
+     - 149
+     - c18, c20
+   * - header banks' pin channels
+     - 16.0 x 33.6 um each
+     - 235 and 134
+     - c25 and c22
+   * - staging stack's pin channel
+     - 16.0 x 134.4 um, open to the west
+     - 469
+     - c08, c14, c23
+
+No channel or strip is too narrow for a group. At placement every cell in the
+channels and strips lies within 21.2 um of a group and every other cell within
+22.3 um.
 
 The chains are 32 of at most 500 flops, stitched by location. The small domains
 are taken in their order along the PIPE edge, from east to west, so lane 0

@@ -32,25 +32,18 @@ puts [format "spare cells: %.1f um2 in %d groups" $spare_area [tcl::mathop::+ {*
 set netlist_area [expr {$netlist_area + $spare_area}]
 
 # Outline
-# The die has the settings' aspect (3:2 with the long side west to east for
-# link_tracker, 2:3 for link_tracker_south). The margin is four rows and twenty
-# sites, so the rows start on the M1 and M2 track pattern.
-set utilization $outline_utilization
-set aspect $outline_aspect
+# The die, rows and sites are those of the released abstract, since the chip's
+# floorplan and routing stand on its pins. The utilization that the netlist
+# and the nominal spares give in it is printed here and held to 53% by the
+# floorplan check.
 set margin $outline_margin
 set row_height 0.27
 set site_width 0.054
-
-set core_needed [expr {$netlist_area / $utilization}]
-set b [expr {2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_needed}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-set rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
+set rows $outline_rows
+set sites $outline_sites
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set sites [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
+set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -16,6 +16,11 @@ UTILIZATION_TOLERANCE = 0.005
 # takes its inverse.
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+# The released abstract's die in link_tracker's frame (width, height), which
+# the chip's floorplan and routing stand on
+RELEASED_DIE_UM = (191.160, 127.440)
+ROW_HEIGHT_UM = 0.27
+SITE_WIDTH_UM = 0.054
 CHAINS = 32
 CHAIN_LIMIT = 500
 HALO_UM = 2.0
@@ -257,8 +262,9 @@ def parse_section(design, section, body):
 def read_settings(flow, outline):
     settings = {}
     patterns = {
-        "utilization": ("floorplan.tcl", r"^set utilization\s+(.+?)\s*$"),
-        "aspect": ("floorplan.tcl", r"^set aspect\s+(.+?)\s*$"),
+        "rows": ("floorplan.tcl", r"^set rows\s+(.+?)\s*$"),
+        "sites": ("floorplan.tcl", r"^set sites\s+(.+?)\s*$"),
+        "margin": ("floorplan.tcl", r"^set margin\s+(.+?)\s*$"),
         "halo": ("macros.tcl", r"^set halo\s+(.+?)\s*$"),
         "channel": ("macros.tcl", r"^set channel\s+(.+?)\s*$"),
         "regfile_channel": ("macros.tcl", r"^set regfile_channel\s+(.+?)\s*$"),
@@ -268,7 +274,7 @@ def read_settings(flow, outline):
         "signal_layers": ("stage.tcl", r"set_routing_layers\s+-signal\s+(\S+)"),
         "grid_layers": ("pdn.tcl", r"add_pdn_stripe\s.*-layer\s+(M\d)"),
     }
-    figures = ("utilization", "aspect", "halo", "channel", "regfile_channel", "below_header")
+    figures = ("rows", "sites", "margin", "halo", "channel", "regfile_channel", "below_header")
     for key, (name, pattern) in patterns.items():
         with open(os.path.join(flow, name)) as script:
             found = re.findall(pattern, script.read(), re.MULTILINE)
@@ -282,6 +288,7 @@ def read_settings(flow, outline):
             settings[key] = flow_figure(found[0], outline, name)
         else:
             settings[key] = found[0]
+    settings["aspect"] = outline.number("outline_aspect")
     return settings
 
 
@@ -335,6 +342,14 @@ def check_outline(design, floorplan, masters, settings, frame):
               width, height, ratio.numerator, ratio.denominator,
               "west to east" if aspect > 1.0 else "south to north"))
     check(abs(settings["aspect"] - aspect) < 1e-9, "floorplan aspect setting %g" % settings["aspect"])
+    released = RELEASED_DIE_UM if frame.turn % 180 == 0 else RELEASED_DIE_UM[::-1]
+    check(abs(width - released[0]) < 1e-6 and abs(height - released[1]) < 1e-6,
+          "die %.3f x %.3f um is the released abstract's %.3f x %.3f um" % (width, height, released[0], released[1]))
+    planned = (settings["sites"] * SITE_WIDTH_UM + 2.0 * settings["margin"],
+               settings["rows"] * ROW_HEIGHT_UM + 2.0 * settings["margin"])
+    check(abs(planned[0] - released[0]) < 1e-6 and abs(planned[1] - released[1]) < 1e-6,
+          "floorplan settings of %d rows of %d sites give the released die (%.3f x %.3f um)"
+          % (settings["rows"], settings["sites"], planned[0], planned[1]))
 
     core = core_box(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
@@ -356,8 +371,6 @@ def check_outline(design, floorplan, masters, settings, frame):
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
           "starting utilization %.1f%% (netlist %.0f um2 and spares %.0f um2 in a core of %.0f um2)"
           % (100 * utilization, cell_area, spare_area, core_area))
-    check(abs(settings["utilization"] - UTILIZATION) < 1e-9,
-          "floorplan utilization setting %g" % settings["utilization"])
     return core
 
 

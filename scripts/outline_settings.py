@@ -4,7 +4,7 @@ import ast
 import re
 
 # The settings that the checks read, each of which must be set exactly once
-REQUIRED = ("design_name", "outline_aspect", "outline_utilization", "pin_frame_turn", "pin_layer_map",
+REQUIRED = ("design_name", "outline_aspect", "outline_rows", "outline_sites", "pin_frame_turn", "pin_layer_map",
             "lane_band_edge", "lane_band_depth_um", "macro_plan", "macro_settings")
 
 # Edges of a layout by the edge of link_tracker's frame that they stand for.

@@ -404,6 +404,8 @@ def main():
          [(r"^set design_name .*$", "set design_name other")]),
         ("outline_aspect_changed", "floorplan aspect setting", {},
          [(r"^set outline_aspect .*$", "set outline_aspect 1.0")]),
+        ("outline_rows_changed", "floorplan settings of", {},
+         [(r"^set outline_rows .*$", "set outline_rows 400")]),
         ("regfile_channel_setting", "register file channel", {},
          [(r"\bregfile_channel 16\.0\b", "regfile_channel 12.0")]),
     ]

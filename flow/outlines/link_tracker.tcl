@@ -7,11 +7,13 @@
 # The netlist's top module, which names the layout
 set design_name link_tracker
 
-# Outline: width over height, 53% starting utilization with the spares
-# counted, and a margin of four rows and twenty sites
+# Outline: width over height, and a margin of four rows and twenty sites
 set outline_aspect 1.5
-set outline_utilization 0.53
 set outline_margin 1.08
+
+# The released abstract's core, 464 rows of 3500 sites (die 191.160 x 127.440 um)
+set outline_rows 464
+set outline_sites 3500
 
 # Edges, in the frame of this layout: the PIPE interface on the west edge, the
 # fabric channels on the east edge, core_clk and core_rst_n at the middle of

@@ -6,11 +6,14 @@
 # The netlist's top module, which names the layout
 set design_name link_tracker_south
 
-# Outline: 2:3, the long axis south to north, at the same utilization and
-# margin as link_tracker, so the die is link_tracker's turned
+# Outline: 2:3, the long axis south to north, with link_tracker's margin, so
+# the die is link_tracker's turned
 set outline_aspect [expr {2.0 / 3.0}]
-set outline_utilization 0.53
 set outline_margin 1.08
+
+# The released abstract's core, 700 rows of 2320 sites (die 127.440 x 191.160 um)
+set outline_rows 700
+set outline_sites 2320
 
 # Edges: link_tracker's turned by 90 degrees counterclockwise, so its west
 # edge faces south. The PIPE interface lies on the south edge (receive lanes in

@@ -1600,12 +1600,17 @@ with the rest, the die is 191.160 x 127.440 um (24,361 um2) against release
 1.2's 189.972 x 126.630 um, so the bands and every pin move with it (*PIPE pin
 order*).
 
-Release 1.6 keeps the released die, rows and pins of both blocks, so the
-nominal count stays at 34 groups, although the plan now places 41. On release
-1.6's netlist the floorplan still derives the released die, at 52.97% with the
-nominal groups. The starting utilization that the floorplan check reads counts
-the placed spares instead, and the seven groups beyond the nominal count raise
-it by 0.13 points.
+Release 1.6 keeps the released die, rows and pins of both blocks, because the
+chip's floorplan and routing stand on them. The floorplan therefore no longer
+derives the die from the area but takes the released rows and sites from the
+outline settings (464 rows of 3,500 sites, and 700 of 2,320 for the
+derivative), and the floorplan check holds the die to the released one. A
+netlist a few square microns smaller would otherwise have given one row fewer
+(*Design review of link_tracker*, R44). The starting utilization is then a
+figure that the floorplan check reads from the placed spares and holds within
+0.5 points of 53%. The floorplan's own printout still counts the 34 nominal
+groups (52.97%), and the seven groups beyond them raise the figure by 0.13
+points.
 
 .. list-table:: Starting utilization of release 1.6 (placement of commit 485b598)
    :header-rows: 1
@@ -1809,9 +1814,10 @@ chains of at most 500 flops.
 Outline and edges
 ~~~~~~~~~~~~~~~~~
 
-The floorplan sizes the die from the netlist's and the spares' area at 53%,
-with the aspect 2:3, so the same rule as in section Floorplan gives the
-derivative link_tracker's die turned. The first floorplan (run 29, commit
+In release 1.5 the floorplan sized the die from the netlist's and the spares'
+area at 53%, with the aspect 2:3, so the same rule as in section Floorplan gave
+the derivative link_tracker's die turned. From release 1.6 the die is the
+released one, set in the outline settings. The first floorplan (run 29, commit
 cf0ceec) counted 12,533.2 um2 of netlist and spares and gave a die of 127.440 x
 191.160 um (24,361 um2) with a core of 125.280 x 189.000 um in 700 rows, at
 52.9%.
@@ -1989,8 +1995,7 @@ of 1,217 cells, and the channels and strips were left out (R39).
 On release 1.6's netlist (placement of commit 485b598) the plan takes 27 core
 groups, 11 of them in the channels and strips, 6 transmit groups and 8 lane
 groups, 41 groups of 1,529 cells (*Spare cell groups of link_tracker_south*).
-The outline still counts the area of the nominal 34 groups, and the starting
-utilization with the placed spares is 53.09%, as in link_tracker (section
+The starting utilization with the placed spares is 53.09%, as in link_tracker (section
 Outline under Spare cells).
 
 .. list-table:: Channels and strips of link_tracker_south and their groups (placement of commit 485b598)

@@ -889,12 +889,14 @@ A 3:2 rectangle of 25,460 um2 has a height of sqrt(25,460 / 1.5) = 130.3 um and
 a width of 195.4 um. We use 195 x 130 um, at which the utilization is 53.2%.
 The cell counts and so the outline are estimates until the first synthesis.
 
-The floorplan derives the die from the netlist's cell and SRAM area and the
-spare cells' area (section Spare cells) at 53%, with a margin of four rows
-around the core, so the same rule sets the outline
-after every synthesis. When the synthesized area shrinks (release 1.1 removes
-the gated banks' muxes), the die shrinks with it, and 24,700 um2 stays the
-ceiling. The macros, bands and pins are placed from the core's edges, and the
+Up to release 1.5 the floorplan derived the die from the netlist's cell and
+SRAM area and the spare cells' area (section Spare cells) at 53%, with a margin
+of four rows around the core, so the same rule set the outline after every
+synthesis. When the synthesized area shrank (release 1.1 removes the gated
+banks' muxes), the die shrank with it, and 24,700 um2 stays the ceiling. From
+release 1.6 the die is the released one, 464 rows of 3,500 sites in a margin of
+1.08 um, because the chip stands on its pins, and the starting utilization is
+checked against 53% instead of setting the die. The macros, bands and pins are placed from the core's edges, and the
 bump array keeps its pitch, so the number of bumps follows the outline. The
 lane bands, and with them the PIPE pins, are sized from the die height, so
 every pin moves with the outline, and *PIPE pin order* and the integration

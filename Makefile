@@ -24,6 +24,7 @@ include $(wildcard tests/formal/*.mk)
 include $(wildcard eco/*.mk)
 include $(wildcard south/*.mk)
 include $(wildcard releases/*.mk)
+include $(wildcard checks/*.mk)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/signoff

@@ -13,6 +13,14 @@ set tree_limits {
     tx_clk   {350 80}
     rx*_clk  {200 80}
 }
+
+# Release target for the latest core_clk sink at SS, 15 ps inside the limit,
+# so that a later metal change leaves the tree within it. CORE_TARGET_PS sets
+# another figure, as the self-test does.
+set core_target 335.0
+if {[info exists ::env(CORE_TARGET_PS)] && $::env(CORE_TARGET_PS) ne ""} {
+    set core_target $::env(CORE_TARGET_PS)
+}
 set functional_clocks {core_clk tx_clk rx0_clk rx1_clk rx2_clk rx3_clk rx4_clk rx5_clk rx6_clk rx7_clk}
 
 # Design at this corner
@@ -118,6 +126,46 @@ proc trace_tree {clock} {
     return [list $sinks $pins]
 }
 
+# An SRAM clock pin's gate, the delay buffers in front of it, the tree net
+# that they hang on and that net's depth in buffers below the root
+proc driver_pin {pin} {
+    set net [get_nets -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+        return ""
+    }
+    return [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+}
+
+proc sram_tap {pin} {
+    set gate_output [driver_pin $pin]
+    if {$gate_output eq ""} {
+        error "no driver at [get_full_name $pin]"
+    }
+    set gate [get_cells -of_objects $gate_output]
+    set gate_input [get_pins [get_full_name $gate]/CLK]
+    set at_gate [get_property $gate_input arrival_max_rise]
+    set delays 0
+    set input $gate_input
+    set driver [driver_pin $input]
+    while {$driver ne "" && [string match sram_clock_delay* [get_full_name [get_cells -of_objects $driver]]]} {
+        incr delays
+        set input [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+        set driver [driver_pin $input]
+    }
+    if {$driver eq ""} {
+        error "no tree net above [get_full_name $gate_input]"
+    }
+    set tap_net [get_full_name [get_nets -of_objects $input]]
+    set tap_arrival [get_property $driver arrival_max_rise]
+    set levels 0
+    while {$driver ne "" && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        incr levels
+        set driver [driver_pin [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]
+    }
+    return [list [get_full_name $pin] [get_property $pin arrival_max_rise] $at_gate $delays $levels \
+        $tap_arrival $tap_net]
+}
+
 set misses 0
 set trees [dict create]
 foreach clock [lsort -dictionary [lmap clock [all_clocks] {get_name $clock}]] {
@@ -137,6 +185,7 @@ if {$mode eq "func"} {
     puts [format "%-9s %6s %6s %5s %5s %8s %8s %6s %7s %5s  %s" clock flops latches gates srams \
         earliest latest skew "limit" skew result]
     set extremes {}
+    set latest_sinks [dict create]
     dict for {clock tree} $trees {
         set limit ""
         foreach {pattern value} $tree_limits {
@@ -191,8 +240,51 @@ if {$mode eq "func"} {
             $earliest $latest $skew $insertion_limit $skew_limit $result]
         set by_kind [lmap {kind range} $ranges {format "%s %.1f to %.1f" $kind {*}$range}]
         lappend extremes "$clock: [join $by_kind {, }]; earliest [lindex $first 1], latest [lindex $last 1]"
+        dict set latest_sinks $clock $last
     }
     puts [join $extremes \n]
+
+    # SRAM clock pins and their taps
+    # Each SRAM clock pin has a gate of its own, which hangs on a tree net,
+    # directly or behind delay buffers. The tap is that tree net, counted in
+    # buffers from the root mux, and its arrival is taken at its driver.
+    dict for {clock tree} $trees {
+        set rows {}
+        foreach {pin kind} [lindex $tree 0] {
+            if {$kind eq "sram"} {
+                lappend rows [sram_tap $pin]
+            }
+        }
+        if {[llength $rows] == 0} {
+            continue
+        }
+        puts ""
+        puts "SRAM clock pins of $clock at $corner, mode $mode (ps)"
+        puts [format "%8s %8s %7s %6s %6s %8s  %s" arrival "at gate" "gate" delays levels "tap" "pin, tap net"]
+        foreach row [lsort -real -decreasing -index 1 $rows] {
+            lassign $row pin arrival at_gate delays levels tap_arrival tap_net
+            puts [format "%8.1f %8.1f %7.1f %6d %6d %8.1f  %s, %s" $arrival $at_gate [expr {$arrival - $at_gate}] \
+                $delays $levels $tap_arrival $pin $tap_net]
+        }
+    }
+
+    # Release target
+    if {$corner eq "SS"} {
+        puts ""
+        if {![dict exists $latest_sinks core_clk]} {
+            puts "release target: no core_clk figure to hold to $core_target ps"
+            incr misses
+        } else {
+            lassign [dict get $latest_sinks core_clk] latest pin
+            set result pass
+            if {$latest > $core_target} {
+                set result "FAIL, above the release target"
+                incr misses
+            }
+            puts [format "release target: core_clk latest %.1f ps against %.1f ps at %s, %s" \
+                $latest $core_target $pin $result]
+        }
+    }
 }
 
 # Clock-path slew

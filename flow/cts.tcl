@@ -287,7 +287,8 @@ estimate_parasitics -placement
 # SRAMs sit at different depths and the SRAM's own buffer and wire come on top.
 # Each SRAM gate now moves to the tree net, within 40 um, whose arrival plus
 # the gate's own delay lands the SRAM nearest the registers' mean at SS. One
-# still early gets delay buffers in front of its gate.
+# still late gets a branch of its own, and one still early gets delay buffers
+# in front of its gate.
 proc clock_arrival {pin clock} {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     set head "($clock ^) r "
@@ -350,11 +351,14 @@ proc sram_arrival {gate} {
 }
 
 set reach [ord::microns_to_dbu 40.0]
-set sram_delays {}
+set before_taps [dict create]
+set own_delays [dict create]
 foreach gate $sram_taps {
     set input [$gate findITerm CLK]
     set at_sram [sram_arrival $gate]
+    dict set before_taps $gate $at_sram
     set own_delay [expr {$at_sram - [clock_arrival [pin_name $input] core_clk]}]
+    dict set own_delays $gate $own_delay
     lassign [$gate getLocation] gate_x gate_y
     set best ""
     foreach entry $tree_nets {
@@ -373,8 +377,133 @@ foreach gate $sram_taps {
         $input disconnect
         $input connect $best
     }
-    estimate_parasitics -placement
-    set before $at_sram
+}
+estimate_parasitics -placement
+
+# SRAM branches
+# A gate adds 46 to 54 ps to the arrival of its tap. Around link_tracker's
+# staging stack every tree net within reach lies four buffers below the root,
+# as the leaves do, so in release 1.3 the eight staging pins came 32 to 47 ps
+# after the registers' mean and were the core tree's latest sinks (338.8 ps, and 347.0 ps in
+# release 1.4, whose views were extracted from a database read from DEF). A
+# late gate therefore gets a branch, one for each SRAM: a buffer beside the
+# nearest tree net that is early enough, driving the long wire to that SRAM's
+# gates, which then take delay buffers like the other early ones. One branch
+# for the whole staging stack spread its pins over 19 ps (trial run C). A
+# branch that clocks its gates no earlier is taken out again.
+set late_margin 10.0
+set sram_of [dict create]
+foreach entry $sram_gates {
+    lassign $entry gate iterm old_net
+    dict set sram_of $gate [[$iterm getInst] getName]
+}
+set late_srams [dict create]
+foreach gate $sram_taps {
+    if {[sram_arrival $gate] > $register_mean + $late_margin} {
+        dict lappend late_srams [dict get $sram_of $gate] $gate
+    }
+}
+
+proc worst_arrival {gates} {
+    return [tcl::mathfunc::max {*}[lmap gate $gates {sram_arrival $gate}]]
+}
+
+set branch_master BUFx12_ASAP7_75t_SL
+set sram_branches {}
+dict for {sram gates} $late_srams {
+    set xs {}
+    set ys {}
+    set own_delay 0.0
+    set previous [dict create]
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        set own_delay [expr {max($own_delay, [dict get $own_delays $gate])}]
+        dict set previous $gate [[$gate findITerm CLK] getNet]
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set before [worst_arrival $gates]
+
+    # Tree nets early enough on their own, nearest first
+    set candidates {}
+    foreach entry $tree_nets {
+        lassign $entry net driver
+        if {[dict get $net_arrival [$net getName]] + $own_delay < $register_mean} {
+            lassign [$driver getLocation] x y
+            lappend candidates [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $net $driver]
+        }
+    }
+    set candidates [lrange [lsort -integer -index 0 $candidates] 0 7]
+    if {[llength $candidates] == 0} {
+        error "no tree net early enough for a branch to $sram"
+    }
+
+    set branch ""
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate distance net driver
+        lassign [$driver getLocation] x y
+        if {$branch eq ""} {
+            set loads {}
+            foreach gate $gates {
+                set input [$gate findITerm CLK]
+                $input disconnect
+                $input connect $net
+                lappend loads [pin_name $input]
+            }
+            set branch [sta::sta_to_db_inst [insert_buffer -load_pins $loads -buffer_cell $branch_master \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock_branch]]
+            [[$branch findITerm Y] getNet] setSigType CLOCK
+        } else {
+            set input [$branch findITerm A]
+            $input disconnect
+            $input connect $net
+            $branch setLocation $x $y
+        }
+        estimate_parasitics -placement
+        set worst [worst_arrival $gates]
+        if {$best eq "" || $worst < [lindex $best 0]} {
+            set best [list $worst $net $x $y $distance]
+        }
+        if {$worst <= $register_mean + $late_margin} {
+            break
+        }
+    }
+    lassign $best worst net x y distance
+    if {$worst >= $before} {
+        foreach gate $gates {
+            set input [$gate findITerm CLK]
+            $input disconnect
+            $input connect [dict get $previous $gate]
+        }
+        set branch_net [[$branch findITerm Y] getNet]
+        odb::dbInst_destroy $branch
+        odb::dbNet_destroy $branch_net
+        estimate_parasitics -placement
+        puts [format "%s: no branch clocks it earlier than %.1f ps, left on its tap" $sram $before]
+        continue
+    }
+    if {[[$branch findITerm A] getNet] ne $net} {
+        set input [$branch findITerm A]
+        $input disconnect
+        $input connect $net
+        $branch setLocation $x $y
+        estimate_parasitics -placement
+    }
+    $branch setPlacementStatus PLACED
+    lappend sram_branches $branch
+    puts [format "%s: branch %s from %s (%.1f ps, %.1f um away) for %d gates, latest pin %.1f ps before, %.1f ps now" \
+        $sram [$branch getName] [$net getName] [dict get $net_arrival [$net getName]] \
+        [ord::dbu_to_microns $distance] [llength $gates] $before [worst_arrival $gates]]
+}
+
+# Delay buffers in front of early gates
+set sram_delays {}
+foreach gate $sram_taps {
+    set input [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
     set at_sram [sram_arrival $gate]
     set added 0
     while {$at_sram < $register_mean - 10.0} {
@@ -385,6 +514,7 @@ foreach gate $sram_taps {
             -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
             -buffer_name sram_clock_delay]
         set delay [sta::sta_to_db_inst $delay]
+        [[$delay findITerm Y] getNet] setSigType CLOCK
         lappend sram_delays $delay
         set input [$delay findITerm A]
         estimate_parasitics -placement
@@ -392,9 +522,9 @@ foreach gate $sram_taps {
         incr added
     }
     puts [format "%s on %s: %.1f ps before, %.1f ps now, %d delay buffers" [$gate getName] \
-        [[[$gate findITerm CLK] getNet] getName] $before $at_sram $added]
+        [[$input getNet] getName] [dict get $before_taps $gate] $at_sram $added]
 }
-foreach delay $sram_delays {
+foreach delay [concat $sram_delays $sram_branches] {
     $delay setDoNotTouch true
 }
 legalize
@@ -590,6 +720,64 @@ close $channel
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
     report_checks -corner $corner -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+}
+
+# Clock routing rule
+# Every net of the core and transmit trees that drives no register or SRAM
+# pin is routed at twice each layer's spacing and at its width, so that a wire
+# routed beside it later moves the tree less. The layers' width tables allow
+# no double width on M5 to M7. The tree builder's own rule is this one, but by
+# default the builder gives it to the upper levels alone, and with -apply_ndr
+# full to every tree, the lane trees in their bands too (295 nets in trial run
+# B, of which 249 in the core and transmit trees). The nets that the taps and
+# branches add need it as well.
+proc nets_above_leaves {port} {
+    set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set seen [dict create]
+    set upper {}
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|OA222)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {!$leaf} {
+            lappend upper $net
+        }
+    }
+    return $upper
+}
+
+set clock_rule CTS_NDR_0
+foreach port {core_clk pipe_tx_clk} {
+    set nets [nets_above_leaves $port]
+    set had 0
+    foreach net $nets {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $clock_rule} {
+            incr had
+        }
+        assign_ndr -ndr $clock_rule -net [$net getName]
+    }
+    puts "clock routing rule $clock_rule on [llength $nets] nets above the leaves of $port, $had of them from the tree builder"
 }
 
 global_connect

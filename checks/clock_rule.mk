@@ -11,12 +11,17 @@ clock-tree-target-selftest: $(TIMING_INPUTS) $(FUNC_SDC) scripts/clock_tree_repo
 	@mkdir -p $(REPORT_DIR)
 	$(TIMING_ENV) CORNER=SS MODE=func SDC=$(FUNC_SDC) CORE_TARGET_PS=$(CLOCK_TARGET_SELFTEST_PS) \
 	    sta -no_splash -exit scripts/clock_tree_report.tcl > $(REPORT_DIR)/clock_tree_target_selftest.rpt 2>&1; \
-	    status=$$?; grep -h -E '^(release target|CLOCK TREE REPORT)' $(REPORT_DIR)/clock_tree_target_selftest.rpt; \
-	    test $$status -eq 1
-	grep -q -E '^release target: core_clk latest [0-9.]+ ps against $(CLOCK_TARGET_SELFTEST_PS)\.0 ps at .*, FAIL, above the release target$$' \
-	    $(REPORT_DIR)/clock_tree_target_selftest.rpt
-	grep -q '^CLOCK TREE REPORT FAIL: SS func, 1 misses$$' $(REPORT_DIR)/clock_tree_target_selftest.rpt
-	@echo "CLOCK TREE TARGET SELFTEST PASS: the report failed on the core target of $(CLOCK_TARGET_SELFTEST_PS) ps"
+	    status=$$?; report=$(REPORT_DIR)/clock_tree_target_selftest.rpt; \
+	    grep -h -E '^(release target|CLOCK TREE REPORT)' $$report; \
+	    if [ $$status -eq 1 ] \
+	        && grep -q -E '^release target: core_clk latest [0-9.]+ ps against $(CLOCK_TARGET_SELFTEST_PS)\.0 ps at .*, FAIL, above the release target$$' $$report \
+	        && grep -q '^CLOCK TREE REPORT FAIL: SS func, 1 misses$$' $$report; then \
+	        echo "CLOCK TREE TARGET SELFTEST PASS: the report failed on the core target of $(CLOCK_TARGET_SELFTEST_PS) ps alone" \
+	            | tee $(REPORT_DIR)/clock_tree_target_selftest.log; \
+	    else \
+	        echo "CLOCK TREE TARGET SELFTEST FAIL: exit $$status, or no miss on the core target alone" \
+	            | tee $(REPORT_DIR)/clock_tree_target_selftest.log; exit 1; \
+	    fi
 
 .PHONY: south-clock-tree-target-selftest
 south-clock-tree-target-selftest: south-handoff

@@ -128,7 +128,8 @@ south-view-checks: south-handoff south-sources
 	$(SOUTH_CHECK_MAKE) $(SOUTH_SIM_VARS) -k -j $(CHECK_JOBS) $(SOUTH_VIEW_CHECKS) sim-fourstate formal-proofs \
 	    formal-selftest
 
-south-own-checks: south-view-checks view-names view-names-selftest south-floorplan-reports
+south-own-checks: south-view-checks view-names view-names-selftest south-floorplan-reports \
+        south-clock-tree-target-selftest south-clock-rule-check south-clock-rule-selftest
 
 # The sign-off command on link_tracker_south, and one line a check from its
 # reports, the view names and the floorplan reports included

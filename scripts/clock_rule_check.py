@@ -356,6 +356,7 @@ def main():
     parser.add_argument("--layers", nargs="+", default=["M2", "M3", "M4", "M5", "M6", "M7"])
     parser.add_argument("--track-layers", nargs="+", default=["M5", "M6", "M7"])
     parser.add_argument("--pin-field-depth", type=float, default=10.0)
+    parser.add_argument("--pin-reach", type=float, default=1.0, help="taper this near a cell of its net is pin access")
     parser.add_argument("--shown", type=int, default=25)
     args = parser.parse_args()
 
@@ -526,7 +527,7 @@ def run(args, misses):
     print("shapes held to the rule: " + ", ".join(
         f"{layer} {sum(1 for shape in ruled if shape[1] == layer and not shape[3])} ({length[layer] / units:.1f} um)"
         for layer in checked_layers))
-    print("shapes tapered at pins, which the DEF holds to the layer's own spacing: " + ", ".join(
+    print("shapes written as taper, which the DEF holds to the layer's own spacing: " + ", ".join(
         f"{layer} {tapered[layer]} ({taper_length[layer] / units:.1f} um)" for layer in checked_layers))
 
     # Every other shape on those layers
@@ -598,12 +599,38 @@ def run(args, misses):
         key = (layer, min((name, shape), (owner, rect)), max((name, shape), (owner, rect)))
         if key not in unique or not taper:
             unique[key] = (name, layer, shape, owner, rect, gap, taper)
-    near_tapers = sum(1 for entry in unique.values() if entry[6])
+    # Taper is the router's pin access. Tapered shapes with a closer neighbour
+    # that lie away from every cell of their own net are where the router could
+    # not keep the rule, and they count as misses.
+    reach = round(args.pin_reach * units)
+    cell_boxes = defaultdict(list)
+    for name in upper:
+        for instance, pin in nets[name]["connections"]:
+            if instance == "PIN" or components[instance][1] is None:
+                continue
+            master, placement = components[instance]
+            size = macros[master]["size"]
+            width, height = round(size[0] * units), round(size[1] * units)
+            if placement[2] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            cell_boxes[name].append((placement[0] - reach, placement[1] - reach,
+                                     placement[0] + width + reach, placement[1] + height + reach))
+    near_tapers = 0
+    for key, entry in list(unique.items()):
+        if not entry[6]:
+            continue
+        name = entry[0] if entry[0] in upper else entry[3]
+        shape = entry[2] if entry[0] in upper else entry[4]
+        if any(distance_squared(box, shape) == 0 for box in cell_boxes[name]):
+            near_tapers += 1
+        else:
+            unique[key] = entry[:6] + (False,)
     violations = sorted((entry for entry in unique.values() if not entry[6]), key=lambda entry: (entry[5], entry[0]))
     by_layer = defaultdict(int)
     for entry in violations:
         by_layer[entry[1]] += 1
-    print(f"neighbours of tapered shapes closer than the rule, not counted: {near_tapers}")
+    print(f"neighbours closer than the rule to tapered shapes within {args.pin_reach:.1f} um of their net's cells, "
+          f"not counted: {near_tapers}")
     print(f"neighbours closer than the rule: {len(violations)}" +
           ("" if not violations else " (" + ", ".join(f"{layer} {count}" for layer, count in sorted(by_layer.items())) + ")"))
     for name, layer, shape, owner, rect, gap, taper in violations[:args.shown]:

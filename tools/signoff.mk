@@ -58,11 +58,12 @@ signoff:
 	$(MAKE) SOUTH_CHECK_PREREQUISITES= south-handoff
 	$(MAKE) -k -j $(CHECK_JOBS) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= SOUTH_CHECK_PREREQUISITES= \
 	    SIGNOFF_JOBS=5 VIEW_NAMES_BASE=$(ECO_HANDOFF) \
-	    signoff-run floorplan-reports eco-checks eco-lef-equal eco-own-checks eco-own-checks-selftest store-check \
+	    signoff-run floorplan-reports clock-tree-target-selftest clock-rule-check clock-rule-selftest \
+	    eco-checks eco-lef-equal eco-own-checks eco-own-checks-selftest store-check \
 	    south-signoff-run south-own-checks; \
 	    status=$$?; \
 	    $(MAKE) --no-print-directory -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-figures fix-map || status=1; \
-	    echo "release 1.3 layout:"; $(MAKE) --no-print-directory signoff-summary | awk 'NR == 1 || /floorplan/'; \
+	    echo "release 1.3 layout:"; $(MAKE) --no-print-directory signoff-summary | awk 'NR == 1 || /floorplan|clock_(rule|tree_target)/'; \
 	    echo "release 1.4 ECO:"; $(ECO_MAKE) signoff-summary; \
 	    echo "release 1.5 link_tracker_south:"; $(MAKE) --no-print-directory SOUTH_CHECK_PREREQUISITES= south-signoff-summary; \
 	    echo "make signoff: $$(( ($$(date +%s) - $$(cat $(BUILD)/signoff_start.txt)) / 60 )) min" | tee $(BUILD)/signoff_time.txt; \
@@ -70,7 +71,7 @@ signoff:
 
 signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
         handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof scan-proof-selftest \
-        floorplan-reports
+        floorplan-reports clock-tree-target-selftest clock-rule-check clock-rule-selftest
 
 signoff-run: $(RESULTS_DIR)/final.gds
 	@mkdir -p $(REPORT_DIR)
@@ -83,13 +84,14 @@ SUMMARY_REPORTS = $(REPORT_DIR)/signoff.log $(REPORT_DIR)/gray_bus.rpt \
     $(addprefix $(READBACK_DIR)/,lef.log gds.log liberty_ss.log liberty_ff.log sdc_func.log sdc_shift.log) \
     $(foreach run,$(CLOCK_TREE_RUNS),$(REPORT_DIR)/clock_tree_$(run).rpt) $(SCAN_DIR)/scan_shift.log \
     $(FORMAL_DIR)/proofs/formal.log $(FORMAL_DIR)/selftest/formal.log \
-    $(SCAN_PROOF_DIR)/proof/scan_proof.log $(SCAN_PROOF_DIR)/selftest/scan_selftest.log
+    $(SCAN_PROOF_DIR)/proof/scan_proof.log $(SCAN_PROOF_DIR)/selftest/scan_selftest.log \
+    $(REPORT_DIR)/clock_tree_target_selftest.log $(REPORT_DIR)/clock_rule.rpt $(REPORT_DIR)/clock_rule_selftest.rpt
 
 signoff-summary:
 	@for report in $(SUMMARY_REPORTS); do \
 	    verdict="not run"; \
 	    if [ -f $$report ]; then \
-	        verdict="$$(grep -E '^(SIGNOFF|floorplan check|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)|SCAN PATH (PROOF|SELFTEST)) ' $$report | tail -n 1)"; \
+	        verdict="$$(grep -E '^(SIGNOFF|floorplan check|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)|SCAN PATH (PROOF|SELFTEST)|CLOCK TREE TARGET SELFTEST|CLOCK RULE (CHECK|SELFTEST)) ' $$report | tail -n 1)"; \
 	    fi; \
 	    printf '%-36s %s\n' "$$(basename $$(dirname $$report))/$$(basename $$report)" "$${verdict:-no verdict}"; \
 	done

@@ -655,18 +655,33 @@ def report_tracks(args, header, layers, units, ruled, misses):
     if not regions:
         misses.append("no lane bands in the DEF's REGIONS")
     fields = defaultdict(list)
+    lane_pins = []
     for statement in def_statements(args.def_path, "PINS"):
         name = statement[1].replace("\\", "")
-        match = re.match(r"(fab_req|fab_cpl)_", name)
-        if not match:
-            continue
         layer = statement[statement.index("LAYER") + 1] if "LAYER" in statement else None
         for position, word in enumerate(statement):
             if word in ("PLACED", "FIXED"):
-                fields[match.group(1)].append((int(statement[position + 2]), int(statement[position + 3]), layer))
+                point = (int(statement[position + 2]), int(statement[position + 3]), layer)
+                match = re.match(r"(fab_req|fab_cpl)_", name)
+                if match:
+                    fields[match.group(1)].append(point)
+                elif name.startswith("pipe_rx"):
+                    lane_pins.append(point)
     die = header["die"]
     depth = round(args.pin_field_depth * units)
     field_pins = {}
+    # A band's pins lie on the die edge beyond the core margin, so the band is
+    # taken out to that edge.
+    margin = round(2.0 * units)
+    for region, box in regions:
+        x1 = die[0] if box[0] - die[0] <= margin else box[0]
+        y1 = die[1] if box[1] - die[1] <= margin else box[1]
+        x2 = die[2] if die[2] - box[2] <= margin else box[2]
+        y2 = die[3] if die[3] - box[3] <= margin else box[3]
+        field_pins[region] = defaultdict(int)
+        for x, y, layer in lane_pins:
+            if x1 <= x < x2 and y1 <= y < y2:
+                field_pins[region][layer] += 1
     for field, points in sorted(fields.items()):
         sides = defaultdict(int)
         for x, y, layer in points:

@@ -1111,6 +1111,17 @@ margins. The core tree spans the whole block from a pin on the north edge, and
 its estimate straddles the 350 ps limit. It is the clock risk of the design and
 is watched from the first tree.
 
+Beside the limit, core_clk has a release target of 335 ps at SS, counted over
+every register and SRAM clock pin as the clock tree report counts them, and
+the report fails above it. The 15 ps left to the limit are for a later
+metal-only change. Release 1.4's change shows what one can take without moving
+a clock wire. Its latest staging SRAM pin read 347.0 ps against release 1.3's
+338.8 ps (run 31's views of both), because its database was read back from
+DEF, and extraction then gave that pin's leaf net 3,939 ohm where the flow's
+own database gave 2,890 ohm. Extracted the same way, trial run D's final
+layouts put the latest core sink 4.6 ps (link_tracker) and 3.9 ps
+(link_tracker_south) later than their views do.
+
 Clock gates (clock_gate, an ICG) cover the CAM entries, the elastic-buffer
 entries, the deskew buffers, the FIFO entries and the wide pipeline registers.
 The banks below also have a gate in place of a feedback mux (AO32x1, 0.117 um2)
@@ -1163,10 +1174,7 @@ read_valid is high, and the flit decoder takes rx_flit while rx_flit_valid is
 high), so a gate held open changes no output.
 
 Each lane receiver's entry gate (an ICGx8) drives its entry's 36 flops without
-buffers, which keeps the latest rx register near 175 ps at SS. The SRAM port
-gates (see Memories) are taps of the core tree. Each drives one
-macro clock pin, and those pins count toward the core tree's limits as register
-pins do (insertion at most 350 ps, skew at most 80 ps).
+buffers, which keeps the latest rx register near 175 ps at SS.
 
 From release 1.6 the layout aims the core tree at 335 ps of insertion at SS,
 counted over every register and SRAM clock pin, in both blocks. A later
@@ -1189,6 +1197,225 @@ every routed segment of them on the final layout against the rule.
 
 LVT is the base cell flavor. SLVT cells are allowed where timing needs them, up
 to 28% of all cells.
+
+SRAM taps
+~~~~~~~~~
+
+The SRAM port gates (see Memories) are taps of the core tree. Each drives one
+macro clock pin, and those pins count toward the core tree's limits and its
+release target as register pins do. The gates are hung on the tree once it is
+built. A gate and its SRAM's 25 fF clock pin add 46 to 54 ps at SS, so a gate
+hung on a leaf clocks its SRAM that much after the leaf's registers. Each gate
+therefore moves to the tree net within 40 um whose arrival lands its pin
+nearest the registers' mean arrival at SS. A gate still more than 10 ps late
+gets a branch for its SRAM, a BUFx12 placed beside the nearest tree net that is
+early enough, which drives the long wire to that SRAM's gates. A gate still
+early gets delay buffers in front of it.
+
+The branches are new in release 1.6. Release 1.3's staging SRAMs were the
+latest sinks of link_tracker's core tree for want of an early net within the
+taps' reach. Every tree net within 40 um of the staging stack lies four buffers
+below the root, as the leaves do, so all eight staging gates hung on nets at
+269.6 to 279.6 ps and their pins came to 325.3 to 338.8 ps. The derivative's
+staging banks 0 and 1 were late in the same way in release 1.5. One branch for
+a whole stack spread its pins over 18.9 ps along its wire (trial run C), so
+each SRAM has its own. In trial run D, link_tracker's header bank 1 took a
+branch from the core root net and staging banks 0 to 2 from one net two levels
+below the root, and the derivative's header bank 0, replay bank 1 and staging
+banks 0 to 2 took branches 23 to 58 um from their nets. Its staging bank 3 was
+left on its tap, where no branch clocked it earlier.
+
+The table gives the clock tree report at SS before and after the branches.
+Trial run A is release 1.6 without them and trial run D with them. The release
+1.6 netlist's tree is earlier throughout than release 1.3's (the registers'
+mean at the tree stage was 274.9 ps against 299.0 ps in link_tracker), for a
+reason not traced.
+
+.. list-table:: Core tree at SS, clock tree report
+   :header-rows: 1
+
+   * - Layout
+     - core_clk, earliest to latest
+     - Skew
+     - SRAM clock pins
+     - Latest sink
+   * - link_tracker, release 1.3 (run 31)
+     - 302.4 to 338.8 ps
+     - 36.4 ps
+     - 302.8 to 338.8 ps
+     - staging bank 2 wclk
+   * - link_tracker, release 1.4 (run 31)
+     - 304.0 to 347.0 ps
+     - 43.0 ps
+     - 304.0 to 347.0 ps
+     - staging bank 2 wclk
+   * - link_tracker, trial run A
+     - 253.0 to 289.5 ps
+     - 36.5 ps
+     - 263.8 to 289.5 ps
+     - header bank 1 rclk
+   * - link_tracker, trial run D
+     - 255.5 to 284.3 ps
+     - 28.9 ps
+     - 261.6 to 276.2 ps
+     - a flit decoder register
+   * - link_tracker_south, release 1.5 (run 31)
+     - 263.4 to 317.8 ps
+     - 54.4 ps
+     - 269.1 to 317.8 ps
+     - staging bank 0 wclk
+   * - link_tracker_south, trial run A
+     - 245.2 to 294.6 ps
+     - 49.3 ps
+     - 271.1 to 294.6 ps
+     - staging bank 0 wclk
+   * - link_tracker_south, trial run D
+     - 242.6 to 282.1 ps
+     - 39.4 ps
+     - 259.7 to 274.5 ps
+     - a scan lockup latch
+
+Clock routing rule
+~~~~~~~~~~~~~~~~~~
+
+The nets of the core and tx trees above the leaves, those that drive no
+register or SRAM pin, are routed at twice each layer's spacing and at its
+width, so that a wire routed beside them later moves the tree less. The width
+tables of M5 to M7 allow no double width. The rule is the tree builder's own
+(CTS_NDR_0). The builder gives it to the upper levels of every tree, and once
+the taps and branches are in, the flow gives it to every such net of the core
+and tx trees. The lane trees keep the builder's default, because their bands
+are short of tracks. In trial run D, 256 core and 14 tx nets carry the rule in
+link_tracker and 213 and 20 in link_tracker_south. The router keeps it but at
+pin access, where it writes short pieces at the layer's own spacing (taper,
+16 um on M5 and 1 um on M6 in link_tracker, 23 um and 1 um in the derivative).
+
+The sign-off routing check holds these nets to the LEF's spacing alone. The
+project's clock routing rule check therefore measures every routed shape of
+them on the final DEF, and fails on a neighbour closer than twice the spacing
+(taper within 1 um of the net's own cells aside), or on such a net without the
+rule. Trial run D passes it on both blocks. Its self-test fails a copy with a
+signal wire moved onto the M6 track beside a 45 um trunk, a copy with that
+trunk's rule taken off, one with the rule at single spacing and one cut short.
+Trial run A, routed without the rule, had 10,524 (link_tracker) and 14,484
+(link_tracker_south) neighbours closer than twice the spacing.
+
+A wire under the rule blocks three tracks, its own and one on each side, where
+a wire at the layer's own spacing blocks one. The table counts what the rule
+blocks on the clock layers in trial run D, in the lane bands and in the fabric
+pin fields, each field taken as the strip 10 um deep along its pins. Touched
+tracks are those that hold a ruled wire or its spacing anywhere in the region.
+The shares are of all track length in the region, at the layer's own spacing
+and under the rule.
+
+.. list-table:: Tracks blocked by the core and tx trees, trial run D
+   :header-rows: 1
+
+   * - Block, region
+     - Layer
+     - Tracks
+     - Pins on the layer
+     - Touched
+     - Own spacing
+     - Rule
+   * - link_tracker, lane bands
+     - M5, M6, M7
+     - 6,000, 976, 4,496
+     - 0, 152, 0
+     - 3, 6, 1
+     - 0.0%
+     - 0.0%
+   * - link_tracker, fab_req field (east)
+     - M5
+     - 208
+     - 0
+     - 48
+     - 0.2%
+     - 0.5%
+   * -
+     - M6
+     - 976
+     - 177
+     - 66
+     - 0.3%
+     - 1.0%
+   * -
+     - M7
+     - 156
+     - 0
+     - 30
+     - 1.5%
+     - 4.4%
+   * - link_tracker, fab_cpl field (east)
+     - M5
+     - 208
+     - 0
+     - 71
+     - 0.3%
+     - 1.0%
+   * -
+     - M6
+     - 975
+     - 177
+     - 54
+     - 0.3%
+     - 1.0%
+   * -
+     - M7
+     - 156
+     - 0
+     - 12
+     - 0.2%
+     - 0.5%
+   * - link_tracker_south, lane bands
+     - M5, M6, M7
+     - 1,304, 4,488, 976
+     - 152, 0, 152
+     - 0
+     - 0.0%
+     - 0.0%
+   * - link_tracker_south, fab_req field (north)
+     - M5
+     - 1,300
+     - 178
+     - 67
+     - 0.1%
+     - 0.2%
+   * -
+     - M6
+     - 156
+     - 0
+     - 45
+     - 0.8%
+     - 2.5%
+   * -
+     - M7
+     - 975
+     - 177
+     - 51
+     - 0.4%
+     - 1.2%
+   * - link_tracker_south, fab_cpl field (north)
+     - M5
+     - 1,301
+     - 178
+     - 21
+     - 0.1%
+     - 0.2%
+   * -
+     - M6
+     - 156
+     - 0
+     - 12
+     - 0.0%
+     - 0.1%
+   * -
+     - M7
+     - 975
+     - 177
+     - 9
+     - 0.2%
+     - 0.5%
 
 Power
 -----
@@ -1982,6 +2209,16 @@ pins on the south edge and the tx root at pipe_tx_clk. The limits, the 335 ps
 aim of release 1.6 and the non-default rule above the leaves are those of
 section Clock trees. Here the trunks cross the fabric pin field on the north
 edge and the lane bands on the south edge, where the pins use M5 and M7.
+
+The release target, the SRAM branches and the routing rule of section Clock
+trees hold here as in link_tracker. The staging stack is the farthest group of
+sinks, and within 40 um of it the taps found no tree net early enough
+(release 1.5 and trial run A). In trial run D its banks 0 to 2 take
+branches from nets 34 to 58 um away, and every SRAM pin comes within 259.7 to
+274.5 ps at SS, before the latest register. The fabric pins on the north edge
+and the lane pins on the south edge take M5 and M7, the layers of the trees'
+vertical wires. Under the rule the core tree blocks at most 1.2% of the track
+length on those layers in the fabric pin fields, and nothing in the lane bands.
 
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~

@@ -33,3 +33,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 29-south-first-layout,cf0ceec,signoff-south,77.6,0,4.5,0,0,9910
 30-closing-attempt,46a9fdc,signoff-disk-full,,,,,,
 31-closing-run,bf9c806,signoff-south,77.6,0,4.5,0,0,9910
+32-clock-trial-D,93e57d1,final,65.9,0,10.1,0,0,
+32-clock-trial-D-south,93e57d1,final-south,63.8,0,10.1,0,0,

@@ -1,5 +1,5 @@
-Clock trial runs A to E: SRAM taps and the clock routing rule
-=============================================================
+Run 32: clock trial runs A to E, SRAM taps and the clock routing rule
+=====================================================================
 
 Five trial runs of both blocks on the release 1.6 RTL (commit cbb817b), made
 to find why the staging SRAM clocks came late and to route the core and tx

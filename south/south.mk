@@ -1,11 +1,12 @@
-# Release 1.5: link_tracker_south, a second layout of the release 1.4 design
-# with its PIPE interface on the south edge (Specification of link_tracker,
-# section Derivative link_tracker_south). The same targets as link_tracker's
-# run here with the derivative's folders, top module and outline settings.
+# link_tracker_south, a second layout of link_tracker's RTL with its PIPE
+# interface on the south edge (Specification of link_tracker, section
+# Derivative link_tracker_south). The same targets as link_tracker's run here
+# with the derivative's folders, top module and outline settings.
 
 SOUTH_TOP     := link_tracker_south
 SOUTH_DIR     ?= $(BUILD)/south
 SOUTH_SRC     := $(SOUTH_DIR)/src
+SOUTH_FILES   := $(SOUTH_SRC)/rtl/files.f
 SOUTH_DESIGN  := $(SOUTH_SRC)/design.json
 SOUTH_SYNTH   := $(SOUTH_DIR)/synth
 SOUTH_NETLIST := $(SOUTH_SYNTH)/$(SOUTH_TOP).v
@@ -16,13 +17,13 @@ SOUTH_POWER_SOURCES := signoff/power_sources_south.toml
 
 .PHONY: south-sources south-synth south-place south-cts south-route south-layout south-power-sources
 
-# The copies of release 1.4's RTL and bench (make eco-sources) with the top
-# renamed, made afresh each time and synced by content
+# Copies of the checkout's rtl/, tb/ and design.json with the top renamed,
+# made afresh each time and synced by content, so that a file keeps its date
+# unless its source changed
 south-sources: $(SOUTH_SRC)/sources.sha
 
-$(SOUTH_SRC)/sources.sha: eco-sources scripts/south_sources.py FORCE
-	python3 scripts/south_sources.py --release $(ECO_SRC) --sources $(SOUTH_SRC) --output $(SOUTH_DIR)/src.new \
-	    --top $(SOUTH_TOP)
+$(SOUTH_SRC)/sources.sha: scripts/south_sources.py FORCE
+	python3 scripts/south_sources.py --sources $(SOUTH_SRC) --output $(SOUTH_DIR)/src.new --top $(SOUTH_TOP)
 	mkdir -p $(SOUTH_SRC)
 	rsync -rc --delete --exclude sources.sha $(SOUTH_DIR)/src.new/ $(SOUTH_SRC)/
 	rm -rf $(SOUTH_DIR)/src.new
@@ -31,7 +32,7 @@ $(SOUTH_SRC)/sources.sha: eco-sources scripts/south_sources.py FORCE
 
 # The same synthesis script, constraints and ENTRIES as link_tracker's
 south-synth: south-sources
-	$(MAKE) --no-print-directory synth RTL_FILE_LIST=$(SOUTH_SRC)/files.f SYNTH_DIR=$(SOUTH_SYNTH) SYNTH_TOP=$(SOUTH_TOP)
+	$(MAKE) --no-print-directory synth RTL_FILE_LIST=$(SOUTH_FILES) SYNTH_DIR=$(SOUTH_SYNTH) SYNTH_TOP=$(SOUTH_TOP)
 
 # The layout stages of link_tracker with the derivative's outline settings
 SOUTH_LAYOUT_VARS = NETLIST=$(SOUTH_NETLIST) RESULTS_DIR=$(SOUTH_LAYOUT) OUTLINE=$(SOUTH_OUTLINE) \
@@ -55,7 +56,7 @@ south-power-sources: $(SOUTH_LAYOUT)/5_pdn.def scripts/power_sources.py $(SOUTH_
 	python3 scripts/power_sources.py --outline $(SOUTH_OUTLINE) $(SOUTH_LAYOUT)/5_pdn.def $(SOUTH_POWER_SOURCES)
 
 # The placed netlist, with scan, against the derivative's RTL copies
-SOUTH_EQUIV_VARS = EQUIV_TOP=$(SOUTH_TOP) RTL_FILE_LIST=$(SOUTH_SRC)/files.f SYNTH_DIR=$(SOUTH_SYNTH) \
+SOUTH_EQUIV_VARS = EQUIV_TOP=$(SOUTH_TOP) RTL_FILE_LIST=$(SOUTH_FILES) SYNTH_DIR=$(SOUTH_SYNTH) \
                    PLACED_DEF=$(SOUTH_LAYOUT)/7_placed.def EQUIV_PLACED_DIR=$(SOUTH_DIR)/equiv_placed
 
 .PHONY: south-equiv-placed south-early

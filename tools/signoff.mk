@@ -28,54 +28,81 @@ CLOCK_TREE_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(corner)_
 
 .PHONY: signoff signoff-run signoff-checks signoff-summary gray-bus-report clock-tree-report scan-shift
 
-# Everything is rebuilt: the release 1.3 layout exactly as it was, then the
-# release 1.4 metal-only ECO on it, each final DEF checked against the one that
-# was released, then release 1.5's link_tracker_south from its own copies. The
-# sign-off command runs on all three configurations, and the own checks on the
-# ECO database (which gives release 1.4's hand-off views) and on the
-# derivative's. Every check runs even where an earlier one failed. The base
-# flow's ECO stage runs on every call of make and writes the final database
-# again, so the checks take it as it stands (-o), and the ECO's and the
-# derivative's targets skip their rebuilds (ECO_PREREQUISITES and
-# SOUTH_CHECK_PREREQUISITES empty). The three sign-off runs and the own checks
-# share the cores.
+# Both blocks are built from a clean checkout, their layouts side by side with
+# SIGNOFF_LAYOUT_THREADS threads each, then their hand-off views. The sign-off
+# command runs on both configurations and every own check on both layouts, all
+# of them even where one fails. The flow's ECO stage runs on every call of make
+# and writes the final database again, so the later steps take both layouts as
+# they stand (-o, and SOUTH_CHECK_PREREQUISITES empty).
+SIGNOFF_LAYOUT_THREADS ?= 4
+SIGNOFF_RUN_JOBS       ?= 6
+SIGNOFF_CHECK_JOBS     ?= 5
+SIGNOFF_KEEP = -o $(RESULTS_DIR)/11_eco.odb -o $(SOUTH_LAYOUT)/11_eco.odb
+SIGNOFF_CLEAN = $(BUILD)/synth $(RESULTS_DIR) $(BUILD)/signoff $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) \
+    $(READBACK_DIR) $(FORMAL_DIR) $(SIM_DIR) $(FLOORPLAN_SELFTEST_DIR) $(VIEW_NAMES_DIR) $(BUILD)/store_check \
+    $(SOUTH_DIR)
+
+# The clock routing rule check of each block joins here, by its target names
+# (CLOCK_RULE_CHECKS) and the reports whose last line starting CLOCK RULE the
+# summary prints (CLOCK_RULE_REPORTS). make signoff fails while none has joined.
+CLOCK_RULE_CHECKS  ?=
+CLOCK_RULE_REPORTS ?=
+
+# Verdicts outside each block's summary: the replay store check of the RTL and
+# the clock routing rule check of both layouts
+BOTH_SUMMARY_REPORTS = $(BUILD)/store_check/store_check.log $(CLOCK_RULE_REPORTS)
+
+SIGNOFF_OWN_CHECKS = floorplan-reports gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift \
+    sim-fourstate handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof \
+    scan-proof-selftest store-check
+SIGNOFF_SOUTH_CHECKS = south-own-checks
+
 signoff:
 	mkdir -p $(BUILD); date +%s > $(BUILD)/signoff_start.txt
-	$(MAKE) clean
-	rm -rf $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) $(READBACK_DIR) $(ECO_DIR) $(ECO_CHECK_DIR) $(SOUTH_DIR)
-	start=$$(date +%s); $(MAKE) gds && echo "release 1.3 rebuild, synthesis to GDS: $$(( $$(date +%s) - start )) s" \
-	    | tee $(BUILD)/rebuild_time.txt
-	$(MAKE) base-def-check
-	start=$$(date +%s); $(MAKE) eco-synth && $(MAKE) $(ECO_LAYOUT)/final.gds && \
-	    echo "release 1.4 ECO, synthesis of the patch and the layout steps: $$(( $$(date +%s) - start )) s" \
-	    | tee $(BUILD)/eco_time.txt
-	$(MAKE) eco-def-check
-	start=$$(date +%s); $(MAKE) south-layout && \
-	    echo "release 1.5 link_tracker_south, its copies, synthesis and layout to GDS: $$(( $$(date +%s) - start )) s" \
-	    | tee $(BUILD)/south_time.txt
-	$(MAKE) -o $(RESULTS_DIR)/11_eco.odb handoff
-	$(MAKE) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-handoff
-	$(MAKE) SOUTH_CHECK_PREREQUISITES= south-handoff
-	$(MAKE) -k -j $(CHECK_JOBS) -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= SOUTH_CHECK_PREREQUISITES= \
-	    SIGNOFF_JOBS=5 VIEW_NAMES_BASE=$(ECO_HANDOFF) \
-	    signoff-run floorplan-reports clock-tree-target-selftest clock-rule-check clock-rule-selftest \
-	    eco-checks eco-lef-equal eco-own-checks eco-own-checks-selftest store-check \
-	    south-signoff-run south-own-checks; \
+	rm -rf $(SIGNOFF_CLEAN)
+	$(MAKE) --no-print-directory -j 2 -O THREADS=$(SIGNOFF_LAYOUT_THREADS) SYNTH_THREADS=$(SIGNOFF_LAYOUT_THREADS) \
+	    signoff-layout signoff-south-layout
+	$(MAKE) --no-print-directory -j 2 -O $(SIGNOFF_KEEP) SOUTH_CHECK_PREREQUISITES= handoff south-handoff
+	$(MAKE) -k -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_KEEP) SOUTH_CHECK_PREREQUISITES= SIGNOFF_JOBS=$(SIGNOFF_RUN_JOBS) \
+	    signoff-run south-signoff-run $(SIGNOFF_OWN_CHECKS) $(SIGNOFF_SOUTH_CHECKS) $(CLOCK_RULE_CHECKS); \
 	    status=$$?; \
-	    $(MAKE) --no-print-directory -o $(RESULTS_DIR)/11_eco.odb ECO_PREREQUISITES= eco-figures fix-map || status=1; \
-	    echo "release 1.3 layout:"; $(MAKE) --no-print-directory signoff-summary | awk 'NR == 1 || /floorplan|clock_(rule|tree_target)/'; \
-	    echo "release 1.4 ECO:"; $(ECO_MAKE) signoff-summary; \
-	    echo "release 1.5 link_tracker_south:"; $(MAKE) --no-print-directory SOUTH_CHECK_PREREQUISITES= south-signoff-summary; \
+	    if [ -z "$(strip $(CLOCK_RULE_CHECKS))" ]; then \
+	        echo "clock routing rule: no check has joined CLOCK_RULE_CHECKS, so none ran"; status=1; \
+	    fi; \
+	    echo "link_tracker:"; $(MAKE) --no-print-directory signoff-summary; \
+	    echo "link_tracker_south:"; $(MAKE) --no-print-directory SOUTH_CHECK_PREREQUISITES= south-signoff-summary; \
+	    echo "both blocks:"; $(MAKE) --no-print-directory both-summary; \
+	    cat $(BUILD)/build_time.txt $(SOUTH_DIR)/build_time.txt; \
 	    echo "make signoff: $$(( ($$(date +%s) - $$(cat $(BUILD)/signoff_start.txt)) / 60 )) min" | tee $(BUILD)/signoff_time.txt; \
 	    exit $$status
 
-signoff-checks: signoff-run gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift sim-fourstate \
-        handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof scan-proof-selftest \
-        floorplan-reports clock-tree-target-selftest clock-rule-check clock-rule-selftest
+# Each block's synthesis and layout to GDS, with its time
+.PHONY: signoff-layout signoff-south-layout both-summary
+signoff-layout:
+	start=$$(date +%s); $(MAKE) --no-print-directory gds && \
+	    echo "link_tracker, synthesis to GDS: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/build_time.txt
+
+signoff-south-layout:
+	start=$$(date +%s); $(MAKE) --no-print-directory south-layout && \
+	    echo "link_tracker_south, its copies, synthesis to GDS: $$(( $$(date +%s) - start )) s" \
+	    | tee $(SOUTH_DIR)/build_time.txt
+
+both-summary:
+	@for report in $(BOTH_SUMMARY_REPORTS); do \
+	    verdict="not run"; \
+	    if [ -f $$report ]; then verdict="$$(grep -E '^(STORE CHECK|CLOCK RULE)' $$report | tail -n 1)"; fi; \
+	    printf '%-36s %s\n' "$$(basename $$(dirname $$report))/$$(basename $$report)" "$${verdict:-no verdict}"; \
+	done
+	@if [ -z "$(strip $(CLOCK_RULE_REPORTS))" ]; then printf '%-36s %s\n' "clock routing rule" "not run"; fi
+
+signoff-checks: signoff-run $(SIGNOFF_OWN_CHECKS)
+
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
 signoff-run: $(RESULTS_DIR)/final.gds
 	@mkdir -p $(REPORT_DIR)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(REPORT_DIR)/signoff.log 2>&1; status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(REPORT_DIR)/signoff.log 2>&1; \
+	    status=$$?; \
 	    tail -n 25 $(REPORT_DIR)/signoff.log; exit $$status
 
 # One line a check, from the reports of the last run

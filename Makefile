@@ -21,7 +21,6 @@ bench:
 include $(wildcard tools/*.mk)
 include $(wildcard model/*.mk)
 include $(wildcard tests/formal/*.mk)
-include $(wildcard eco/*.mk)
 include $(wildcard south/*.mk)
 include $(wildcard releases/*.mk)
 include $(wildcard checks/*.mk)
@@ -32,26 +31,22 @@ clean:
 # continuous integration: each step has its own output folder
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-signoff ci-eco ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal ci-docs
+.PHONY: ci ci-function ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal ci-docs
 .PHONY: ci-south-place ci-south-equiv ci-south-early ci-south-floorplan
 
 # Steps joined by '+' run side by side. link_tracker_south's flow runs beside
 # link_tracker's, each through placement, with its early sign-off, equivalence
 # and floorplan check. Left to make signoff: both layouts' clock trees,
-# routing, hand-off views and full sign-off runs, release 1.4's ECO layout,
-# and every check that reads them.
+# routing, hand-off views and full sign-off runs, and every check that reads
+# them.
 ci:
-	scripts/ci_steps.sh ci-eco+ci-store+ci-formal ci-signoff+ci-place+ci-south-place ci-equiv+ci-south-equiv \
+	scripts/ci_steps.sh ci-function+ci-store+ci-formal ci-place+ci-south-place ci-equiv+ci-south-equiv \
 	    ci-early+ci-south-early ci-floorplan+ci-south-floorplan+ci-docs
 
-# release 1.3, whose RTL is locked: the lock and its bench
-ci-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_function
-
-# release 1.4 on the patched copies: the bench, its coverage, mutants and planted faults
-ci-eco: eco-sources
-	signoff run signoff/link_tracker_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults \
-	    --out $(BUILD)/signoff/ci_eco
+# the lock, the bench, its coverage, mutants and planted faults
+ci-function:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults \
+	    --out $(BUILD)/signoff/ci_function
 
 # the replay store's read data check over the twelve bench runs
 ci-store: store-check

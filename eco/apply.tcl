@@ -1,4 +1,4 @@
-# Metal-only ECO, step 1: the fix's connections on the release 1.3 database
+# Metal-only ECO, step 1: the change's connections on the routed database
 # Every cell keeps its master and place. Only pins move between nets, and the
 # wires of each net that changes are taken off for the router.
 read_db $::env(START_ODB)

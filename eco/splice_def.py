@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Takes the fix's routed nets into the edited DEF, whose other nets keep their release 1.3 wires."""
+"""Takes the change's routed nets into the edited DEF, whose other nets keep their wires."""
 
 import argparse
 import sys
@@ -31,7 +31,7 @@ def net_entries(path):
 
 
 def supply_pins_last(lines):
-    """The DEF lists the supply pins first, but the release 1.3 database made
+    """The DEF lists the supply pins first, but the flow's database made
     them after the signal pins. A database read from the DEF keeps the file's
     order, which the abstract's pin order follows, so they move to the end."""
     start = next(i for i, line in enumerate(lines) if line.startswith("PINS "))

@@ -72,3 +72,12 @@ reason = "elastic-buffer and transmit-FIFO words, read only where the synchroniz
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock domains; in functional mode they feed only scan inputs, which scan_en deselects"
+
+# Targets of the release
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.050
+
+[[goal]]
+figure = "power_mw"
+max = 55

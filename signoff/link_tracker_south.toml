@@ -1,8 +1,8 @@
-# link_tracker_south: release 1.5, the release 1.4 design laid out again with
-# its PIPE interface on the south edge (Specification of link_tracker, section
-# Derivative link_tracker_south). The same limits, modes, constraints and
-# crossings as link_tracker; its own outline, sources with the top renamed,
-# layout and bump feed points.
+# link_tracker_south: link_tracker's RTL laid out again with its PIPE interface
+# on the south edge (Specification of link_tracker, section Derivative
+# link_tracker_south). The same limits, modes, constraints and crossings as
+# link_tracker; its own outline, copies of the sources with the top renamed
+# (make south-sources), layout and bump feed points.
 include = ["signoff/link_tracker_south.limits.toml", "signoff/power_sources_south.toml"]
 design = "build/south/src/design.json"
 patience = 3
@@ -75,7 +75,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock domains; in functional mode they feed only scan inputs, which scan_en deselects"
 
-# Targets of release 1.5
+# Targets of the release
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.050

@@ -70,8 +70,7 @@ south-formal: south-sources
 
 # View names
 # Both blocks stand in one chip, so their views may share only the kit's
-# names. link_tracker's views are read as make handoff left them; those of
-# release 1.4 can be given instead (VIEW_NAMES_BASE=$(ECO_HANDOFF)).
+# names. link_tracker's views are read as make handoff left them.
 VIEW_NAMES_BASE ?= $(BUILD)/handoff
 VIEW_NAMES_DIR  ?= $(BUILD)/view_names
 VIEW_NAMES = $(PYTHON_EXE) scripts/view_names.py --platform $(PLATFORM_DIR)

@@ -1,1 +1,0 @@
-e0e83b1f524a1b8eb228882ae69b47ef2d9c4ba61d48c39a7c463a4262ddd91d

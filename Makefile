@@ -31,36 +31,50 @@ clean:
 # continuous integration: each step has its own output folder
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal ci-docs
+# Every step's tools are pinned, so that each group of steps side by side takes
+# about eight cores.
+CI_VARIABLES ?= THREADS=4 SYNTH_THREADS=4 EQUIV_THREADS=4 SIGNOFF_JOBS=4
+
+.PHONY: ci ci-function ci-south-faults ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal ci-docs
 .PHONY: ci-south-place ci-south-equiv ci-south-early ci-south-floorplan
 
 # Steps joined by '+' run side by side. link_tracker_south's flow runs beside
-# link_tracker's, each through placement, with its early sign-off, equivalence
-# and floorplan check. Left to make signoff: both layouts' clock trees,
-# routing, hand-off views and full sign-off runs, and every check that reads
-# them.
+# link_tracker's, each through placement with its placed DEF held to the
+# release's, with its early sign-off, equivalence and floorplan check. Left to
+# make signoff: both layouts' clock trees, routing, hand-off views and full
+# sign-off runs, and every check that reads them.
 ci:
-	scripts/ci_steps.sh ci-function+ci-store+ci-formal ci-place+ci-south-place ci-equiv+ci-south-equiv \
-	    ci-early+ci-south-early ci-floorplan+ci-south-floorplan+ci-docs
+	CI_VARIABLES="$(CI_VARIABLES)" scripts/ci_steps.sh ci-function+ci-south-faults+ci-store+ci-formal \
+	    ci-place+ci-south-place ci-equiv+ci-south-equiv ci-early+ci-south-early \
+	    ci-floorplan+ci-south-floorplan+ci-docs
 
 # the lock, the bench, its coverage, mutants and planted faults
 ci-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults \
 	    --out $(BUILD)/signoff/ci_function
 
+# the planted faults on link_tracker_south's copies
+ci-south-faults: south-sources
+	signoff run $(SOUTH_CONFIG) -j $(SIGNOFF_JOBS) --only faults --out $(SOUTH_DIR)/signoff/ci_faults
+
 # the replay store's read data check over the twelve bench runs
 ci-store: store-check
 
+STORE_CHECK_DIR ?= $(BUILD)/store_check
+
 .PHONY: store-check
 store-check:
-	OUT=$(BUILD)/store_check tb/run_store_check.sh
+	@mkdir -p $(STORE_CHECK_DIR)
+	OUT=$(STORE_CHECK_DIR) tb/run_store_check.sh > $(STORE_CHECK_DIR)/store_check.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo "STORE CHECK $$verdict" >> $(STORE_CHECK_DIR)/store_check.log; cat $(STORE_CHECK_DIR)/store_check.log; \
+	    exit $$status
 
-# release 1.3's flow through placement; its pin and placed DEFs must equal
-# release 1.3's
-ci-place: place check-placed placed-def-check
+# Each block's flow through placement, its placed DEF against the release's.
+# The check's self-test runs first, so that it runs while no hash is recorded.
+ci-place: place check-placed placed-def-check-selftest placed-def-check
 
-# link_tracker_south: synthesis of its copies and its flow through placement
-ci-south-place: south-place
+ci-south-place: south-place south-placed-def-check
 
 ci-south-equiv: south-equiv-placed
 

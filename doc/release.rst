@@ -1071,3 +1071,50 @@ Estimates
 The SRAM macros have typical-only timing views and power models, which stand in
 at every corner. Timing through the SRAMs, the power figure and the IR drop
 therefore rest on those views and are estimates.
+
+Rebuilding a release
+====================
+
+Each release rebuilds from its own commit: ``make signoff`` on a fresh clone of
+that commit, with an empty build folder and the locked files beside it. From
+release 1.6 on, the checkout builds only the current RTL, so the configurations
+and make targets of earlier releases (release 1.3's rebuild and the release
+1.4 ECO with its patches) are read at these commits. Where the repository
+recorded a final DEF's sha256, a rebuild can be held to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Layouts that ``make signoff`` builds
+     - Final DEF, sha256
+   * - 1.0
+     - 9b49ff2
+     - link_tracker
+     - not recorded
+   * - 1.1
+     - 32122ca
+     - link_tracker
+     - f92dd03075b2c0e2ffa35af0f286933716b817d7376996035e4d0fac1facaeaf
+   * - 1.2
+     - bda0e02
+     - link_tracker: release 1.1 and the credit return as a metal-only ECO on it
+     - not recorded
+   * - 1.3
+     - 90795bd
+     - link_tracker, with spare cells
+     - e0e83b1f524a1b8eb228882ae69b47ef2d9c4ba61d48c39a7c463a4262ddd91d
+   * - 1.4
+     - 077771f
+     - link_tracker: release 1.3 and the ID_LIMIT change as a metal-only ECO on it
+     - release 1.3's, and the ECO's dc9f3145c896ea6a405320e469e4ec7644d76d4f1a5f9dc91842a4b8e190d0c9
+   * - 1.5
+     - 6ce8411
+     - release 1.4's two layouts, and link_tracker_south
+     - as release 1.4, and link_tracker_south's 324ad6e7f5b8202bb420cfeeb1020ebc6d0f24474cc4ba977dfe01ac7f8c0b95
+
+Release 1.6's placed and final DEF hashes of both blocks lie in releases/, and
+``make final-def-check`` and ``make south-final-def-check`` compare a rebuild
+with them. CI holds each block's placed DEF to its file (``make
+placed-def-check``, ``make south-placed-def-check``).

@@ -17,7 +17,7 @@ The change brings its own mapping: a script that reads the routed final DEF,
 finds the nets that the fix joins by the logic they compute
 (``netlist_query.py``), picks spares of the right kinds near them, and writes
 an edit list and the list of the nets that change. Each step below then runs
-in a session of the router of its own (``tools/README.rst``), with the
+in a session of the router of its own (*Tools*, section Steps), with the
 variables named in the table.
 
 .. list-table::

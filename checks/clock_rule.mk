@@ -59,3 +59,8 @@ south-clock-rule-check: $(SOUTH_CHECK_PREREQUISITES)
 
 south-clock-rule-selftest: $(SOUTH_CHECK_PREREQUISITES)
 	$(SOUTH_CHECK_MAKE) clock-rule-selftest
+
+# Own checks of make signoff: link_tracker's here, link_tracker_south's in
+# its own checks
+CLOCK_RULE_CHECKS  = clock-tree-target-selftest clock-rule-check clock-rule-selftest
+CLOCK_RULE_REPORTS = $(REPORT_DIR)/clock_rule.rpt $(SOUTH_DIR)/reports/clock_rule.rpt

@@ -12,7 +12,7 @@ ABSTRACT_RELEASED = $(ABSTRACT_RELEASED_$(TOP))
 abstract-check: $(HANDOFF_DIR)/$(TOP).lef scripts/abstract_pins.py
 	@mkdir -p $(REPORT_DIR)
 	python3 scripts/abstract_pins.py $< $(TOP) --released $(ABSTRACT_RELEASED) | tee $(REPORT_DIR)/abstract_pins.rpt
-	@grep -q '^PASS' $(REPORT_DIR)/abstract_pins.rpt
+	@grep -q '^ABSTRACT PINS PASS' $(REPORT_DIR)/abstract_pins.rpt
 
 # A copy with one pin shape moved by one M4 pitch and a copy without
 # core_rst_n
@@ -32,3 +32,7 @@ abstract-check-selftest: $(HANDOFF_DIR)/$(TOP).lef scripts/abstract_pins.py
 
 south-abstract-check south-abstract-check-selftest: south-%:
 	$(SOUTH_CHECK_MAKE) $*
+
+# Both checks and their self-tests are own checks of make signoff
+SIGNOFF_OWN_CHECKS   += abstract-check abstract-check-selftest
+SIGNOFF_SOUTH_CHECKS += south-abstract-check south-abstract-check-selftest

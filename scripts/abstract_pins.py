@@ -33,7 +33,7 @@ def main():
     lines = pin_lines(abstract)
     shapes = len(lines) - 1
     if not abstract.pins or shapes < len(abstract.pins):
-        print("FAIL %s: %d pins with %d shapes" % (args.lef, len(abstract.pins), shapes))
+        print("ABSTRACT PINS FAIL %s: %d pins with %d shapes" % (args.lef, len(abstract.pins), shapes))
         return 1
     digest = hashlib.sha256("\n".join(lines).encode()).hexdigest()
     summary = "%s: %.3f x %.3f um, %d pins, %d shapes, digest %s" % (
@@ -50,12 +50,12 @@ def main():
     with open(args.released) as handle:
         words = handle.read().split()
     if not words or len(words[0]) != 64:
-        print("FAIL %s holds no digest" % args.released)
+        print("ABSTRACT PINS FAIL %s holds no digest" % args.released)
         return 1
     if words[0] != digest:
-        print("FAIL %s differs from the released abstract (%s)" % (summary, words[0]))
+        print("ABSTRACT PINS FAIL %s differs from the released abstract (%s)" % (summary, words[0]))
         return 1
-    print("PASS %s, equal to the released abstract" % summary)
+    print("ABSTRACT PINS PASS %s, equal to the released abstract" % summary)
     return 0
 
 

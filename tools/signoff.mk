@@ -112,13 +112,14 @@ SUMMARY_REPORTS = $(REPORT_DIR)/signoff.log $(REPORT_DIR)/gray_bus.rpt \
     $(foreach run,$(CLOCK_TREE_RUNS),$(REPORT_DIR)/clock_tree_$(run).rpt) $(SCAN_DIR)/scan_shift.log \
     $(FORMAL_DIR)/proofs/formal.log $(FORMAL_DIR)/selftest/formal.log \
     $(SCAN_PROOF_DIR)/proof/scan_proof.log $(SCAN_PROOF_DIR)/selftest/scan_selftest.log \
-    $(REPORT_DIR)/clock_tree_target_selftest.log $(REPORT_DIR)/clock_rule.rpt $(REPORT_DIR)/clock_rule_selftest.rpt
+    $(REPORT_DIR)/clock_tree_target_selftest.log $(REPORT_DIR)/clock_rule.rpt $(REPORT_DIR)/clock_rule_selftest.rpt \
+    $(REPORT_DIR)/abstract_pins.rpt
 
 signoff-summary:
 	@for report in $(SUMMARY_REPORTS); do \
 	    verdict="not run"; \
 	    if [ -f $$report ]; then \
-	        verdict="$$(grep -E '^(SIGNOFF|floorplan check|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)|SCAN PATH (PROOF|SELFTEST)|CLOCK TREE TARGET SELFTEST|CLOCK RULE (CHECK|SELFTEST)) ' $$report | tail -n 1)"; \
+	        verdict="$$(grep -E '^(SIGNOFF|floorplan check|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)|SCAN PATH (PROOF|SELFTEST)|CLOCK TREE TARGET SELFTEST|CLOCK RULE (CHECK|SELFTEST)|ABSTRACT PINS) ' $$report | tail -n 1)"; \
 	    fi; \
 	    printf '%-36s %s\n' "$$(basename $$(dirname $$report))/$$(basename $$report)" "$${verdict:-no verdict}"; \
 	done

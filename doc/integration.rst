@@ -339,11 +339,13 @@ Spare cells
 -----------
 
 From release 1.3 the block carries spare cells for a later fix in metal alone.
-They stand in 34 groups: 20 on a staggered grid over the core, six in the
-transmit region (the west column north of the lane bands) and one in the
-middle of each lane band. Every standard cell outside the pin channels and the
-kept-free strips lies within 25 um (x plus y) of a group that holds a flop of
-its region's clock and every gate type of the mix. The document *Spare cell groups* lists each group with its place and content, and
+In release 1.6 they stand in 41 groups: 27 core groups, 12 of them in the SRAM
+pin channels and kept-free strips and the rest on a staggered grid over the
+core, six in the transmit region (the west column north of the lane bands) and
+one in the middle of each lane band. Every standard cell, the channels and
+strips included, lies within 25 um (x plus y) of a group that holds a flop of
+its region's clock and every gate type of the mix. Up to release 1.5 the
+channels and strips had no group and were left out of the reach. The document *Spare cell groups* lists each group with its place and content, and
 *Specification of link_tracker*, section Spare cells, gives the plan.
 
 .. list-table:: Content of a group
@@ -353,7 +355,7 @@ its region's clock and every gate type of the mix. The document *Spare cell grou
      - Flops (DFFHQNx1)
      - Gates
      - Tie cells (TIELOx1)
-   * - core, c00 to c19
+   * - core, c00 to c26
      - 4 on core_clk
      - INVx1 2, INVx2, BUFx2, BUFx4, NAND2x1 2, NOR2x1, AND2x2 2, OR2x2,
        AND3x1, OR3x1, AO21x1, OA21x2, OAI21x1, AO32x1 2, AO221x1, OA211x2,
@@ -393,12 +395,14 @@ link_tracker_south
 The endpoint whose PHY lanes come up from the chip's south edge uses
 link_tracker_south, a second layout of the same design in an outline turned by
 90 degrees (*Specification of link_tracker*, section Derivative
-link_tracker_south). It is a hard block of 127.440 x 191.160 um with the
-function of release 1.4, ID_LIMIT included (section Release 1.4 ECO). Its
+link_tracker_south). It is a hard block of 127.440 x 191.160 um. From release
+1.6 it is built from link_tracker's RTL, with the register rule of section
+Release 1.6. Its
 ports, clocks, port budgets, resets, link bring-up, scan and supply rules are
 link_tracker's, so every section above holds for it except where this section
 says otherwise. It carries spare cells by the plan of section Spare cells, in
-33 groups in its first placement. The views of link_tracker_south come from its
+41 groups in release 1.6 (33 in release 1.5), 11 of them in its channels and
+strips. The views of link_tracker_south come from its
 own sign-off run, and the positions given here are those of its first placement
 (run 29).
 
@@ -497,6 +501,55 @@ that it makes from the derivative's DEF the prefix link_tracker_south\_, and
 link_tracker's GDS keeps its names unchanged. The steps that write and read
 back the views still take the name link_tracker, and no check yet compares the
 names in both blocks' views (*Design review of link_tracker*, R34).
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of both blocks from one RTL. Release 1.4's
+ID_LIMIT change is now part of the RTL, synthesized with the rest, and ID_LIMIT
+has a value register of its own. Both blocks are laid out afresh, with spare
+groups in the SRAM channels, a core clock tree aimed at 335 ps and the clock
+trunks routed at double spacing (*Specification of link_tracker*, sections
+Clock trees and Spare cells).
+
+The abstracts do not change. The die, the rows, every pin with its layer and
+position, and the supply pins are those of release 1.3 for link_tracker and of
+release 1.5 for link_tracker_south, so the chip's floorplan, routing, PIPE pin
+order and bump plan stand. The abstract check holds each block's LEF to a
+digest of its released outline and pins. The GDS, netlist, SPEF, Liberty at SS
+and FF and the two SDCs of both blocks are issued again, and every instance
+name inside a block may differ from the last release.
+
+The one change that firmware sees is in the configuration registers. Every
+register written by a flit takes the value of the last CONFIG slot of that flit
+that writes it, so a flit that writes DATA_CREDITS and ID_LIMIT sets both. On
+releases 1.4 and 1.5 the two registers shared one value register: a flit that
+wrote both left DATA_CREDITS as it was, and ID_LIMIT took the value of the last
+slot that wrote either of them. A flit of ID_LIMIT 8 followed by DATA_CREDITS
+64 therefore sets ID_LIMIT to 64 on release 1.5 and to 8 on release 1.6.
+Firmware that must run on both steppings keeps writing the two registers in
+separate flits, which gives the same result on every release. The timing of
+each write is unchanged (*Interface of link_tracker*, section Configuration
+registers).
+
+.. list-table:: What differs from releases 1.4 and 1.5
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (link_tracker) and 1.5 (link_tracker_south)
+     - Release 1.6 (both)
+   * - a flit that writes DATA_CREDITS and ID_LIMIT
+     - DATA_CREDITS unchanged, ID_LIMIT from the last slot of either
+     - each from its own last slot
+   * - netlist
+     - link_tracker: release 1.3's cells with 54 spares rewired; link_tracker_south: synthesized
+     - both synthesized from one RTL
+   * - spare groups
+     - 34 and 33, none in the SRAM channels
+     - 41 each, 12 and 11 of them in the channels and strips
+   * - abstract (LEF), PIPE pin order, bump plan
+     - as released
+     - unchanged
 
 Release 1.4 ECO
 ---------------

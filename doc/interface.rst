@@ -450,16 +450,21 @@ Writes to register numbers 4 to 15 are ignored. A write of RETRY_LIMIT takes
 effect for the next RETRY that arrives. A write of DATA_CREDITS takes effect at
 the next link up.
 
-DATA_CREDITS and ID_LIMIT take their value through one value register. Of the
-CONFIG slots of one flit that write either of them, the last one gives the
-value. If any of those slots writes ID_LIMIT, ID_LIMIT takes that value and
-DATA_CREDITS keeps its old one. Otherwise DATA_CREDITS takes it as before. A
-remote that writes both registers therefore sends them in different flits.
+A flit can carry several CONFIG slots. Every register that they write takes
+the value of the last slot of the flit that writes it, and the slots of one
+register do not change another. A flit with ID_LIMIT 8 in slot 1 and
+DATA_CREDITS 64 in slot 3 therefore sets ID_LIMIT to 8 and DATA_CREDITS to 64,
+and so does a flit with the two slots the other way round. Releases 1.4 and
+1.5 pass DATA_CREDITS and ID_LIMIT through one value register instead: the
+last slot that writes either of them gives the value, which goes to ID_LIMIT
+alone when any of those slots writes ID_LIMIT. There the first flit above sets
+ID_LIMIT to 64 and leaves DATA_CREDITS as it was, so firmware that must run on
+those releases writes the two registers in different flits.
 
 A flit is decoded in the core cycle in which the receive path hands it to the
 decoder (cycle d). An ID_LIMIT write from that flit holds the new value from
-cycle d + 2, the cycle in which a DATA_CREDITS write from the same flit would
-be held, and the ID limit (see Ordering) uses it from cycle d + 3. A write is
+cycle d + 2, the cycle in which a DATA_CREDITS write from the same flit is
+held, and the ID limit (see Ordering) uses it from cycle d + 3. A write is
 applied whatever else is going on: a held ORDER write, a CAM hold, a link reset
 or a request being allocated in the same cycle. It does not change an ID that
 is already in use. Values of ENTRIES (124 in this build) and above allow every
@@ -467,6 +472,49 @@ ID. ORDER changes the meaning of entries already in the table, so
 a write of ORDER is held: fab_req_ready goes low, and the new value is applied
 in the cycle after the table is empty. Requests accepted after that see the new
 value. Registers take their reset values on a core reset only.
+
+Cycle d lies in a window after the word of the flit's latest lane is at the
+pins. The window follows the receive path's stages (*Specification of
+link_tracker*, section Receive path). The input register takes the word at
+the next lane edge, 1.0 to 2.0 ns later, because lane data are valid 250 to
+1,000 ps after their edge. The latest lane's elastic buffer is empty when its
+word arrives, since its deskew buffer always has room and the core reads
+faster than the lane writes, so the word waits behind no other word. It waits
+only for the write pointer synchronizer. Its two stages show the new pointer
+at the second core edge after the pointer changes, 1.25 to 2.5 ns later, or
+at the third where the first stage misses the change, which gives the
+specification's 3.75 ns.
+
+.. list-table:: From the latest lane's word at the pins to cycle d
+   :header-rows: 1
+
+   * - Stage
+     - Earliest
+     - Latest
+   * - input register, at the next lane edge
+     - 1.0 ns
+     - 2.0 ns
+   * - elastic-buffer write and write pointer, one lane cycle
+     - 2.0 ns
+     - 2.0 ns
+   * - write pointer synchronizer
+     - 1.25 ns
+     - 3.75 ns
+   * - read register
+     - 1.25 ns
+     - 1.25 ns
+   * - flit register, which starts cycle d
+     - 1.25 ns
+     - 1.25 ns
+   * - cycle d starts
+     - 6.75 ns (5.4 cycles)
+     - 10.25 ns (8.2 cycles)
+
+Cycle d + 3 therefore starts 10.5 to 14.0 ns (8.4 to 11.2 core cycles) after
+the latest lane's word of the flit is at the pins. An allocation that starts
+14.0 ns or more after that word follows the new ID_LIMIT, and one that ends
+before 10.5 ns follows the old one. The testbench holds the limit's effect to
+this window.
 
 Ordering
 --------

@@ -679,7 +679,7 @@ module link_partner
         return due;
     endfunction
 
-    // DATA_CREDITS and ID_LIMIT share one value register, so the model takes them when their flit leaves
+    // the model takes DATA_CREDITS and ID_LIMIT when their flit leaves, each from its own last slot there
     function automatic void push_config(bit [19:0] entry, int position);
         if (grant_pending) begin
             partner_config_before_grant++;
@@ -790,9 +790,10 @@ module link_partner
 
     function automatic bit [255:0] next_flit(int column);
         bit [255:0] slots;
-        bit shared_written = 0;
-        bit shared_to_limit = 0;
-        int shared_value = 0;
+        bit credits_written = 0;
+        int credits_value = 0;
+        bit limit_written = 0;
+        int limit_written_value = 0;
         for (int s = 0; s < 8; s++) begin
             if (slot_queue.size() > 0 && slot_queue[0].position >= 0 && slot_queue[0].position != s) begin
                 slots[32*s +: 32] = '0;
@@ -818,10 +819,12 @@ module link_partner
                     end
                 end
                 if (entry.event_kind == 7) begin
-                    shared_written = 1;
-                    shared_value = int'(entry.value[6:0]);
                     if (entry.value[27:24] == 4'd3) begin
-                        shared_to_limit = 1;
+                        limit_written = 1;
+                        limit_written_value = int'(entry.value[6:0]);
+                    end else begin
+                        credits_written = 1;
+                        credits_value = int'(entry.value[6:0]);
                     end
                     partner_config_column = column;
                 end
@@ -833,8 +836,8 @@ module link_partner
                 slots[32*s +: 32] = '0;
             end
         end
-        if (shared_written) begin
-            shared_value_written(shared_to_limit, shared_value, column);
+        if (credits_written || limit_written) begin
+            config_flit_written(credits_written, credits_value, limit_written, limit_written_value, column);
         end
         return slots;
     endfunction

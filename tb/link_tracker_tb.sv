@@ -518,13 +518,14 @@ module link_tracker_tb;
             order_window = 0;
         end
 
-        // ID limit hold: every ID below a settled limit in use for two cycles keeps fab_req_ready low
+        // ID limit hold: every ID below a limit that is held (one cycle before it is used) in use for two cycles
+        // keeps fab_req_ready low
         limit_resolve();
         begin
             int limit;
             bit full;
             full = 0;
-            if (limit_settled(now, limit) && limit > 0 && limit < ENTRIES_PLANNED) begin
+            if (limit_settled(now + core_period_ns, limit) && limit > 0 && limit < ENTRIES_PLANNED) begin
                 full = 1;
                 for (int i = 0; i < limit; i++) begin
                     if (id_owner[i] < 0) begin
@@ -1151,30 +1152,95 @@ module link_tracker_tb;
         require_payload_starts();
     endtask
 
-    // flits that write the shared value register, and the ID_LIMIT each leaves
-    bit [19:0] shared_flits [3][2] = '{'{{4'd2, 16'd20}, {4'd3, 16'd3}},
-                                       '{{4'd3, 16'd5}, {4'd2, 16'd2}},
-                                       '{{4'd3, 16'h0106}, {4'd11, 16'd1}}};
-    int        shared_limits [3] = '{3, 2, 6};
+    // flits that write DATA_CREDITS and ID_LIMIT in each order, and the two values that each must leave
+    bit [19:0] both_flits [5][3] = '{'{{4'd2, 16'd20}, {4'd3, 16'd3}, {4'd15, 16'd0}},
+                                     '{{4'd3, 16'd5}, {4'd2, 16'd2}, {4'd15, 16'd0}},
+                                     '{{4'd3, 16'd7}, {4'd2, 16'd9}, {4'd3, 16'd2}},
+                                     '{{4'd2, 16'd30}, {4'd3, 16'd4}, {4'd2, 16'd12}},
+                                     '{{4'd3, 16'h0106}, {4'd11, 16'd1}, {4'd15, 16'd0}}};
+    int        both_limits [5] = '{3, 5, 2, 4, 6};
+    int        both_credits [5] = '{20, 2, 9, 12, -1};
 
-    task automatic limit_shared_flits();
-        foreach (shared_limits[i]) begin
-            bit [19:0] entries[$];
-            int        writes = limit_value.size();
-            entries.push_back(shared_flits[i][0]);
-            entries.push_back(shared_flits[i][1]);
-            partner.queue_config_flit(entries);
-            wait_limit_settled(writes, $sformatf("shared flit %0d", i));
-            limit_probe(shared_limits[i], shared_limits[i] + 2, $sformatf("shared flit %0d", i));
+    // the CONFIG slots of one flit, at slots 1, 3 and 5; register 15 marks an unused place
+    task automatic send_config_flit(bit [19:0] slots [3]);
+        bit [19:0] entries[$];
+        foreach (slots[k]) begin
+            if (slots[k][19:16] != 4'd15) begin
+                entries.push_back(slots[k]);
+            end
+        end
+        partner.queue_config_flit(entries);
+    endtask
+
+    // Each flit sets ID_LIMIT, which exactly that many held reads show, and DATA_CREDITS, which the partner checks
+    // against the grant at the link up after a tx reset. The limit stays over the link reset.
+    task automatic limit_both_flits();
+        int credits_before = data_credits_register;
+        foreach (both_limits[i]) begin
+            int writes = limit_value.size();
+            send_config_flit(both_flits[i]);
+            wait_limit_settled(writes, $sformatf("flit %0d", i));
+            limit_probe(both_limits[i], both_limits[i] + 2, $sformatf("flit %0d", i));
+            if (both_credits[i] >= 0) begin
+                if (data_credits_register != both_credits[i]) begin
+                    bench_error($sformatf("model: flit %0d left DATA_CREDITS at %0d", i, data_credits_register));
+                end
+                pulse_reset(TX, reset_length_ns(TX));
+                wait_link_up(20000.0);
+                #(200.0);
+                if (partner.credits_available + partner.credits_in_use() != both_credits[i]) begin
+                    bench_error($sformatf("flit %0d: the partner holds %0d credits after link up, DATA_CREDITS %0d written beside ID_LIMIT %0d",
+                                          i, partner.credits_available + partner.credits_in_use(), both_credits[i],
+                                          both_limits[i]));
+                end
+                limit_probe(both_limits[i], both_limits[i] + 2, $sformatf("flit %0d after a tx reset", i));
+            end
         end
 
-        // DATA_CREDITS kept its value through those flits, which the partner checks at the grant. ID_LIMIT
-        // stays over the link reset, and a DATA_CREDITS write alone leaves it
-        pulse_reset(TX, reset_length_ns(TX));
-        wait_link_up(20000.0);
-        config_queue.push_back({4'd2, 16'd30});
+        // a DATA_CREDITS write alone leaves ID_LIMIT as it is
+        config_queue.push_back({4'd2, 16'(credits_before)});
         #(200.0);
-        limit_probe(6, 8, "after a tx reset and a DATA_CREDITS write");
+        limit_probe(6, 8, "after a DATA_CREDITS write alone");
+        write_limit(0);
+    endtask
+
+    // DATA_CREDITS and ID_LIMIT in the flit of an ORDER write that waits for the table to drain: ID_LIMIT applies
+    // as always, and the held reads then show it once ORDER has applied; DATA_CREDITS shows at the next link up
+    bit [19:0] order_flits [2][3] = '{'{{4'd0, 16'h0010}, {4'd3, 16'd2}, {4'd2, 16'd16}},
+                                      '{{4'd2, 16'd24}, {4'd3, 16'd3}, {4'd0, 16'h0000}}};
+    int        order_limits [2] = '{2, 3};
+    int        order_credits [2] = '{16, 24};
+
+    task automatic limit_beside_order();
+        foreach (order_limits[i]) begin
+            int probe;
+            int writes;
+            write_limit(0);
+            writes = limit_value.size();
+            partner_hold = 1;
+            for (int k = 0; k < 6; k++) begin
+                void'(queue_request(2'b01, 2'd0, unique_address()));
+            end
+            wait_held(6, 5000.0);
+            send_config_flit(order_flits[i]);
+            wait_limit_settled(writes, $sformatf("ORDER flit %0d", i));
+            probe = queue_request(2'b01, 2'd2, unique_address());
+            #(300.0);
+            if (requests[probe].state != REQUEST_QUEUED) begin
+                bench_error($sformatf("ORDER flit %0d: a request was accepted while the ORDER write waited", i));
+            end
+            partner_hold = 0;
+            partner_release = 1;
+            drain(5000.0);
+            limit_probe(order_limits[i], order_limits[i] + 2, $sformatf("ORDER flit %0d", i));
+            pulse_reset(TX, reset_length_ns(TX));
+            wait_link_up(20000.0);
+            #(200.0);
+            if (partner.credits_available + partner.credits_in_use() != order_credits[i]) begin
+                bench_error($sformatf("ORDER flit %0d: the partner holds %0d credits after link up, DATA_CREDITS %0d expected",
+                                      i, partner.credits_available + partner.credits_in_use(), order_credits[i]));
+            end
+        end
         config_queue.push_back({4'd2, 16'd0});
         write_limit(0);
     endtask
@@ -1421,9 +1487,12 @@ module link_tracker_tb;
             drain(20000.0);
         end
 
-        // ID_LIMIT from flits that also write DATA_CREDITS, then a stream of reads under ID_LIMIT 8
+        // ID_LIMIT and DATA_CREDITS in one flit, in each order and beside a held ORDER write, then a stream of
+        // reads under ID_LIMIT 8
         $display("%0.1f ns: ID_LIMIT and DATA_CREDITS in one flit", $realtime);
-        limit_shared_flits();
+        limit_both_flits();
+        $display("%0.1f ns: ID_LIMIT and DATA_CREDITS beside a held ORDER write", $realtime);
+        limit_beside_order();
         $display("%0.1f ns: a stream of reads under ID_LIMIT 8", $realtime);
         limit_stream();
 
@@ -2162,6 +2231,267 @@ module link_tracker_tb;
         finish_checks();
     endtask
 
+    // compare_during_replay: read B waits behind read A, which holds ID 0 and is to be sent again after a RETRY,
+    // by ORDER 16'h0002 and an equal hash, by an equal line, and by an equal hash alone under ORDER 0. B must not
+    // reach the link before A's completion header, and fab_req_ready stays low while B waits at the head
+    bit [15:0] replay_order [3] = '{16'h0002, 16'h0002, 16'h0000};
+
+    task automatic compare_during_replay();
+        foreach (replay_order[plan]) begin
+            int        taken[$];
+            int        first;
+            int        second;
+            bit [45:0] line = unique_address();
+            bit [45:0] other = line;
+            bit [1:0]  channel = 2'd0;
+            real       limit_ns;
+            int        ready_high = 0;
+            if (plan != 1 || replay_order[plan] != order_value) begin
+                config_queue.push_back({4'd0, replay_order[plan]});
+                #(400.0);
+            end
+            if (plan == 1) begin
+                channel = 2'd1;
+            end else begin
+                other[29:15] ^= 15'h2A5B;
+                other[14:0] ^= 15'h2A5B;
+            end
+            partner_hold = 1;
+            first = queue_request(2'b01, 2'd1, line);
+            wait_held(1, 2000.0);
+            partner.take_held(taken);
+            if (requests[first].id != 0) begin
+                bench_error($sformatf("compare_during_replay: read A took ID %0d on an empty table", requests[first].id));
+            end
+            second = queue_request(2'b01, channel, other);
+            void'(queue_request(2'b01, 2'd2, unique_address()));
+            limit_ns = $realtime + 1000.0;
+            while (requests[second].state == REQUEST_QUEUED && $realtime < limit_ns) begin
+                @(posedge core_clk);
+            end
+            repeat (8) @(posedge core_clk);
+
+            // the RETRY arrives while B compares, and ID 0 waits to go out again
+            partner.send_retry(first);
+            limit_ns = $realtime + 2000.0;
+            while (requests[first].sends < 2 && $realtime < limit_ns) begin
+                @(posedge core_clk);
+                ready_high += (fab_req_ready === 1'b1) ? 1 : 0;
+            end
+            repeat (40) begin
+                @(posedge core_clk);
+                ready_high += (fab_req_ready === 1'b1) ? 1 : 0;
+            end
+            if (requests[first].sends != 2 || requests[second].sent || ready_high != 0) begin
+                bench_error($sformatf("compare_during_replay %0d: A sent %0d times, B %s, fab_req_ready high in %0d cycles while B waited",
+                                      plan, requests[first].sends, requests[second].sent ? "sent" : "waits", ready_high));
+            end
+            partner.take_held(taken);
+            partner_hold = 0;
+            partner.plan_answer(first, $realtime);
+            drain(5000.0);
+            if (requests[second].sent_ns < requests[first].header_ns) begin
+                bench_error($sformatf("compare_during_replay %0d: B reached the link %0.1f ns before A's completion header",
+                                      plan, requests[first].header_ns - requests[second].sent_ns));
+            end
+        end
+    endtask
+
+    // sweep_data_beat: the link falls while the data beat of a read waits at the port and a new read holds that
+    // read's ID. The beat leaves with its own data, the new read ends once with status 3 after it, and a read after
+    // the next link up takes the ID again. The fabric takes the beat before or after the flush has started
+    real beat_release_ns [2] = '{40.0, 600.0};
+
+    task automatic sweep_data_beat();
+        foreach (beat_release_ns[plan]) begin
+            int  taken[$];
+            int  first;
+            int  second;
+            int  third;
+            real limit_ns;
+            partner_hold = 1;
+            first = queue_request(2'b01, 2'd0, unique_address());
+            wait_held(1, 2000.0);
+            partner.take_held(taken);
+            cpl_stall_after_header = 1;
+            partner.plan_answer(first, $realtime);
+            limit_ns = $realtime + 2000.0;
+            while (requests[first].state != REQUEST_HEADER_TAKEN && $realtime < limit_ns) begin
+                @(posedge core_clk);
+            end
+            second = queue_request(2'b01, 2'd0, unique_address());
+            wait_held(1, 2000.0);
+            partner.take_held(taken);
+            if (requests[first].state != REQUEST_HEADER_TAKEN || requests[second].id != requests[first].id) begin
+                bench_error($sformatf("sweep_data_beat: read B took ID %0d while read A (ID %0d) waited in state %0d",
+                                      requests[second].id, requests[first].id, requests[first].state));
+            end
+            pulse_reset(6, reset_length_ns(6));
+            wait_link_down(1000.0);
+            #(beat_release_ns[plan]);
+            cpl_stall_after_header = 0;
+            cpl_ready_forced_low = 0;
+            partner_hold = 0;
+            drain(5000.0);
+            wait_link_up(20000.0);
+            if (requests[first].completion_status != 0 || requests[second].completion_status != 3) begin
+                bench_error($sformatf("sweep_data_beat: read A ended with status %0d, read B with %0d, expected 0 and 3",
+                                      requests[first].completion_status, requests[second].completion_status));
+            end
+            third = queue_request(2'b01, 2'd0, unique_address());
+            drain(5000.0);
+            if (requests[third].id != requests[first].id) begin
+                bench_error($sformatf("sweep_data_beat: the read after link up took ID %0d, %0d expected",
+                                      requests[third].id, requests[first].id));
+            end
+        end
+    endtask
+
+    // limit_full_table: every ID in use and a read waiting when ID_LIMIT is lowered. No ID at or above the limit
+    // may be taken when it frees, also in the cycle after one in which no ID was free, and the waiting read takes
+    // the first ID below the limit that frees. In the sweep, ID 123's header is taken about 6 to 15 core cycles after
+    // the write of ID_LIMIT 1 reaches the latest lane's pins, across the window in which d + 3 starts
+    localparam int FULL_STEPS = 9;
+    localparam int FULL_FIRST_CYCLE = 5;
+
+    task automatic full_table_answer(int id);
+        if (id_owner[id] < 0) begin
+            bench_error($sformatf("limit_full_table: ID %0d is not in use", id));
+            return;
+        end
+        partner.plan_answer(id_owner[id], $realtime);
+    endtask
+
+    task automatic full_table_wait_sent(int index, real timeout_ns);
+        real limit_ns = $realtime + timeout_ns;
+        while (!requests[index].sent && $realtime < limit_ns) begin
+            @(posedge core_clk);
+        end
+    endtask
+
+    task automatic drain_id(int id);
+        real limit_ns = $realtime + 2000.0;
+        while (id_owner[id] >= 0 && $realtime < limit_ns) begin
+            @(posedge core_clk);
+        end
+    endtask
+
+    task automatic limit_full_table();
+        localparam int LAST = ENTRIES_PLANNED - 1;
+        int  taken[$];
+        int  waiting;
+        real took_latest = -1.0;
+        real waited_earliest = 1.0e18;
+
+        // every ID in use at the partner, and one more read waiting
+        partner_hold = 1;
+        for (int k = 0; k < ENTRIES_PLANNED; k++) begin
+            void'(queue_request(2'b01, 2'd0, unique_address()));
+        end
+        wait_held(ENTRIES_PLANNED, 10000.0);
+        partner.take_held(taken);
+        waiting = queue_request(2'b01, 2'd0, unique_address());
+        #(100.0);
+
+        // ID_LIMIT 1: ID 123 frees and stays free, then ID 0 frees and the waiting read takes it
+        write_limit(1);
+        full_table_answer(LAST);
+        #(300.0);
+        if (requests[waiting].sent) begin
+            bench_error($sformatf("limit_full_table: the waiting read took ID %0d under ID_LIMIT 1", requests[waiting].id));
+        end
+        full_table_answer(0);
+        full_table_wait_sent(waiting, 1000.0);
+        if (!requests[waiting].sent || requests[waiting].id != 0) begin
+            bench_error($sformatf("limit_full_table: the waiting read %s after ID 0 freed under ID_LIMIT 1",
+                                  requests[waiting].sent ? $sformatf("took ID %0d", requests[waiting].id) : "waits"));
+        end
+        write_limit(0);
+        partner.take_held(taken);
+
+        // ID 123's header taken a chosen number of cycles after the write of ID_LIMIT 1 reaches the pins. The read
+        // may take ID 123 only while the write can still be on its way. Each step starts with ID 123 free and no
+        // limit, and two reads offered back to back, so that the second one waits in the intake
+        for (int step = 0; step < FULL_STEPS; step++) begin
+            real pins_ns;
+            real free_ns;
+            int  holder = queue_request(2'b01, 2'd0, unique_address());
+            waiting = queue_request(2'b01, 2'd0, unique_address());
+            full_table_wait_sent(holder, 1000.0);
+            partner.take_held(taken);
+            #(100.0);
+            cpl_ready_forced_low = 1;
+            full_table_answer(LAST);
+            while (fab_cpl_valid !== 1'b1) begin
+                @(posedge core_clk);
+            end
+            partner_config_column = -1;
+            config_queue.push_back({4'd3, 16'd1});
+            wait_column_at_pins(-1, pins_ns);
+            while ($realtime < pins_ns + real'(FULL_FIRST_CYCLE + step) * core_period_ns) begin
+                @(posedge core_clk);
+            end
+            cpl_ready_forced_low = 0;
+            #(150.0);
+            free_ns = requests[holder].header_ns;
+            $display("limit_full_table: ID %0d's header taken %0.1f cycles after ID_LIMIT 1 reached the pins, the waiting read %s",
+                     LAST, (free_ns - pins_ns) / core_period_ns,
+                     requests[waiting].sent ? $sformatf("took ID %0d", requests[waiting].id) : "waits");
+            if (requests[waiting].sent) begin
+                took_latest = ((free_ns - pins_ns) > took_latest) ? free_ns - pins_ns : took_latest;
+            end else begin
+                waited_earliest = ((free_ns - pins_ns) < waited_earliest) ? free_ns - pins_ns : waited_earliest;
+            end
+
+            // ID 123 free again, with no limit
+            write_limit(0);
+            full_table_wait_sent(waiting, 1000.0);
+            partner.take_held(taken);
+            full_table_answer(LAST);
+            drain_id(LAST);
+        end
+        // cycle d moves by up to one cycle against the pins with the phase of the lane clocks, so a read may take
+        // ID 123 at a later release than one at which another read waited, but not a cycle later
+        if (took_latest < 0.0 || waited_earliest > 1.0e17) begin
+            bench_error("limit_full_table: the sweep of ID 123's release around the write did not see both outcomes");
+        end else if (took_latest >= waited_earliest + core_period_ns) begin
+            bench_error($sformatf("limit_full_table: a read took ID 123 released %0.1f cycles after the write reached the pins, and one waited at %0.1f",
+                                  took_latest / core_period_ns, waited_earliest / core_period_ns));
+        end
+
+        // ID_LIMIT 64: the IDs from 64 up finish and none is taken, then ID 10 frees and the read takes it
+        waiting = queue_request(2'b01, 2'd0, unique_address());
+        full_table_wait_sent(waiting, 1000.0);
+        partner.take_held(taken);
+        waiting = queue_request(2'b01, 2'd0, unique_address());
+        #(100.0);
+        write_limit(64);
+        for (int id = 64; id < ENTRIES_PLANNED; id++) begin
+            full_table_answer(id);
+        end
+        #(600.0);
+        if (requests[waiting].sent) begin
+            bench_error($sformatf("limit_full_table: the waiting read took ID %0d under ID_LIMIT 64", requests[waiting].id));
+        end
+        full_table_answer(10);
+        full_table_wait_sent(waiting, 1000.0);
+        if (!requests[waiting].sent || requests[waiting].id != 10) begin
+            bench_error($sformatf("limit_full_table: the waiting read %s after ID 10 freed under ID_LIMIT 64",
+                                  requests[waiting].sent ? $sformatf("took ID %0d", requests[waiting].id) : "waits"));
+        end
+
+        // the rest finish
+        partner.take_held(taken);
+        partner_hold = 0;
+        for (int id = 0; id < 64; id++) begin
+            if (id_owner[id] >= 0) begin
+                partner.plan_answer(id_owner[id], $realtime);
+            end
+        end
+        drain(20000.0);
+        write_limit(0);
+    endtask
+
     // the protocol models' counterexamples (tests/cases/model_*.txt)
     task automatic run_model_cases();
         int  first;
@@ -2204,6 +2534,13 @@ module link_tracker_tb;
         end
         config_queue.push_back({4'd0, 16'h0000});
         #(400.0);
+
+        $display("%0.1f ns: compare_during_replay", $realtime);
+        compare_during_replay();
+        $display("%0.1f ns: sweep_data_beat", $realtime);
+        sweep_data_beat();
+        $display("%0.1f ns: limit_full_table", $realtime);
+        limit_full_table();
 
         // credit_carry_over: a read's DATA is staged when the link goes down; no credit for it may follow the grant
         partner_hold = 1;

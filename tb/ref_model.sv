@@ -260,12 +260,14 @@ package link_tracker_ref_pkg;
     int        link_reset_completions = 0;
     bit [19:0] tag_prefix = 20'h5A3C1;
 
-    // ID_LIMIT writes, each placed by the column of its flit. The bench cannot see the decode cycle d. The receive
-    // path brings a completion's last slot from the latest lane's pins to the port within LATENCY_BOUND cycles, so
-    // d is at most that long after the flit's column, and the limit applies by d + 3. A write may therefore apply
-    // from the time its column reaches the earliest lane until LIMIT_SETTLE_CYCLES after it reaches the latest.
-    localparam int LATENCY_BOUND = 15;
-    localparam int LIMIT_SETTLE_CYCLES = LATENCY_BOUND + 3;
+    // ID_LIMIT writes, each placed by the column of its flit. Cycle d starts 1.0 ns to one lane cycle after the
+    // flit's word is at the latest lane's pins, plus one lane cycle and 3 to 5 core cycles (Interface of
+    // link_tracker, section Configuration registers), and the limit applies from d + 3. So a write applies
+    // between limit_first_ns and limit_last_ns after that word, 10.5 and 14.0 ns at 500 MHz and 800 MHz.
+    localparam int  LATENCY_BOUND = 15;
+    localparam real LIMIT_PIN_NS = 1.0;
+    localparam int  LIMIT_FIRST_CYCLES = 6;
+    localparam int  LIMIT_LAST_CYCLES = 8;
     real model_core_period_ns = 1.25;
     int  id_limit_register = 0;
     int  limit_value[$];
@@ -275,20 +277,35 @@ package link_tracker_ref_pkg;
     real limit_until_ns[$];
     real id_free_ns [ID_COUNT];
 
-    // a CONFIG flit that wrote DATA_CREDITS or ID_LIMIT: the last such slot gives the value, and any ID_LIMIT slot
-    // among them sends it to ID_LIMIT
-    function automatic void shared_value_written(bit to_limit, int value, int column);
-        if (!to_limit) begin
-            data_credits_register = value;
+    // a CONFIG flit that wrote DATA_CREDITS or ID_LIMIT: each takes the value of its own last slot in the flit
+    function automatic void config_flit_written(bit credits_written, int credits_value, bit limit_written,
+                                                int limit_written_value, int column);
+        if (credits_written) begin
+            data_credits_register = credits_value;
+        end
+        if (!limit_written) begin
             return;
         end
-        id_limit_register = value;
-        limit_value.push_back(value);
+        id_limit_register = limit_written_value;
+        limit_value.push_back(limit_written_value);
         limit_column.push_back(column);
         // the block drops the slots of a link that is going down, so such a write may never apply
         limit_maybe_lost.push_back(link_dying);
         limit_from_ns.push_back(1.0e18);
         limit_until_ns.push_back(1.0e18);
+    endfunction
+
+    function automatic real lane_period();
+        return 2.0 * (1.0 + partner_ppm * 1.0e-6);
+    endfunction
+
+    // the earliest and latest time after the latest lane's word at which a write can take effect
+    function automatic real limit_first_ns();
+        return LIMIT_PIN_NS + lane_period() + real'(LIMIT_FIRST_CYCLES) * model_core_period_ns;
+    endfunction
+
+    function automatic real limit_last_ns();
+        return 2.0 * lane_period() + real'(LIMIT_LAST_CYCLES) * model_core_period_ns;
     endfunction
 
     // place the writes whose columns have reached the pins
@@ -311,8 +328,8 @@ package link_tracker_ref_pkg;
                     end
                 end
             end
-            limit_from_ns[k] = first;
-            limit_until_ns[k] = first + spread + real'(LIMIT_SETTLE_CYCLES) * model_core_period_ns;
+            limit_from_ns[k] = first + spread + limit_first_ns();
+            limit_until_ns[k] = first + spread + limit_last_ns();
         end
     endfunction
 

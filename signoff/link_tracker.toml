@@ -81,3 +81,21 @@ min = 0.050
 [[goal]]
 figure = "power_mw"
 max = 55
+
+# Planted faults in the ID_LIMIT logic, which the sign-off mutants seldom hit.
+# Each patches rtl/, which the bench reads directly, so nothing is rebuilt.
+[[fault]]
+patch = "tests/faults/limit_never_holds.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/limit_decode_removed.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/limit_reset_removed.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/limit_takes_credits_value.patch"
+fails = "bench:run/test=config"

@@ -85,19 +85,24 @@ figure = "power_mw"
 max = 55
 
 # Planted faults in the ID_LIMIT logic, which the sign-off mutants seldom hit:
-# each patches release 1.4's RTL patch, and make south-sources builds release
-# 1.4's copies and the derivative's from them again
+# each patches rtl/, and make south-sources makes the derivative's copies from
+# it again
 [[fault]]
-patch = "eco/faults/limit_never_holds.patch"
+patch = "tests/faults/limit_never_holds.patch"
 build = "make south-sources"
 fails = "bench:run/test=config"
 
 [[fault]]
-patch = "eco/faults/limit_decode_removed.patch"
+patch = "tests/faults/limit_decode_removed.patch"
 build = "make south-sources"
 fails = "bench:run/test=config"
 
 [[fault]]
-patch = "eco/faults/limit_reset_removed.patch"
+patch = "tests/faults/limit_reset_removed.patch"
+build = "make south-sources"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/limit_takes_credits_value.patch"
 build = "make south-sources"
 fails = "bench:run/test=config"

@@ -741,7 +741,10 @@ ruleset offered: boolean; line: line_t; cpl_ready: boolean do
   end;
 end;
 
--- ID_LIMIT written by a CONFIG slot, held from the next cycle
+-- ID_LIMIT written by a CONFIG slot, held from the next cycle. The write stands for a
+-- flit whose last ID_LIMIT slot carries the value, with or without DATA_CREDITS slots
+-- beside it, since each register takes the value of its own last slot. DATA_CREDITS
+-- only sets the grant at the next link up, which the messages model checks.
 
 ruleset value: limit_t do
   rule "remote writes ID_LIMIT"

@@ -2283,8 +2283,8 @@ module link_tracker_tb;
                 ready_high += (fab_req_ready === 1'b1) ? 1 : 0;
             end
             if (requests[first].sends != 2 || requests[second].sent || ready_high != 0) begin
-                bench_error($sformatf("compare_during_replay %0d: A sent %0d times, B %s, fab_req_ready high in %0d cycles while B waited",
-                                      plan, requests[first].sends, requests[second].sent ? "sent" : "waits", ready_high));
+                bench_error($sformatf("compare_during_replay %0d: A sent %0d times, B sent %0d times, fab_req_ready high in %0d cycles while B waited",
+                                      plan, requests[first].sends, requests[second].sends, ready_high));
             end
             partner.take_held(taken);
             partner_hold = 0;

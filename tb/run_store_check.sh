@@ -9,7 +9,11 @@ rm -rf "$out/logs"
 mkdir -p "$out/logs"
 
 rtl_files=$(python3 -c "import json; print(' '.join(f.replace('rtl/', '$rtl_root/', 1) for f in json.load(open('design.json'))['files']))")
-verilator --binary --timing -Wno-fatal --build-jobs 4 --top-module link_tracker_tb -Mdir "$out/obj" \
+# The bench's generated model is large: split into groups and built at -O0 it
+# compiles in minutes rather than the twenty that one -Os unit took. The runs
+# are short, so -O0 costs little
+verilator --binary --timing -Wno-fatal --build-jobs 4 --output-split-cfuncs 1000 --output-groups 4 \
+    -MAKEFLAGS OPT_FAST=-O0 --top-module link_tracker_tb -Mdir "$out/obj" \
     "$rtl_root/models/fakeram_256x128.sv" "$rtl_root/models/fakeregfile_128x64.sv" tb/cells/ICGx1_ASAP7_75t_L.sv \
     tb/ref_model.sv tb/link_partner.sv $rtl_files tb/link_tracker_tb.sv tb/replay_store_check.sv \
     > "$out/build.log" 2>&1

@@ -35,3 +35,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 31-closing-run,bf9c806,signoff-south,77.6,0,4.5,0,0,9910
 32-clock-trial-D,93e57d1,final,65.9,0,10.1,0,0,
 32-clock-trial-D-south,93e57d1,final-south,63.8,0,10.1,0,0,
+33-both-blocks-first,88e025a,signoff,120.9,0,6.0,0,0,9899
+33-both-blocks-first-south,88e025a,signoff-south,114.4,0,6.4,0,0,9972

@@ -66,3 +66,8 @@ link_tracker's core tree came 33.6 ps later than in trial run D of run 32
 (317.9 against 284.3 ps, the latest sink a register in both), with
 the spare groups in the channels and the fixed die as the differences. It
 stays 17.1 ps under the 335 ps target. The cause was not traced.
+
+Pictures, with the SRAMs and lane bands labelled: runs/33-placed.png and
+runs/33-routed.png (link_tracker), runs/33-south-placed.png and
+runs/33-south-routed.png (link_tracker_south). The spare groups in the
+channels show as short white rows between the SRAMs.

@@ -1791,3 +1791,41 @@ with 2 to 35% of each layer used and the same-layer pins 4 tracks or more
 apart; the derivative's core tree is 17.2 ps under 335 ps as it stands; and
 one-register flits, every release 1.3 run and the model's counterexample cases
 keep their expectations under the new rule.
+
+The findings were answered as follows, each in the commit or run named.
+
+- R42: *Interface of link_tracker*, section Configuration registers, states
+  the one rule, the outcomes of a flit of both registers on each release and
+  the window of d after the latest lane's word at the pins (10.5 to 14.0 ns
+  from the pins to the limit's first use, worked out stage by stage). The
+  integration notes, section Release 1.6, say what firmware sees on each
+  stepping. The config run checks a flit of both registers in each order and
+  beside a held ORDER write.
+- R43: the reference model and the link partner keep a value per register,
+  and the config run's expectations follow. The planted faults are patches of
+  rtl/ (tests/faults), with a fourth in which ID_LIMIT takes the DATA_CREDITS
+  value. The bench, coverage, mutants and the four faults passed on
+  link_tracker's configuration.
+- R44: the die, rows and sites of both blocks are the released ones, set in
+  the outline settings, and the floorplan check holds the die to them, with a
+  self-test case of changed rows. The abstract check holds each LEF's outline
+  and every pin shape to a digest of the released LEF, with self-test cases of
+  a moved and a removed pin. Run 33 passed both on both blocks.
+- R45: the spare stage gives every channel and strip with rows a group of its
+  own, whether or not placement later puts logic there, so the plan does not
+  depend on placement: 41 groups on each block. Run 33's final layouts hold
+  every cell within 22.4 um of a group, the floorplan check's self-test fails
+  a channel cell beyond reach and a channel without its group, and the
+  starting utilization is 53.1% on both.
+- R46: the cause was the taps' reach (run 32): near the staging stack every
+  tree net lies four buffers below the root, so a late SRAM gate had no
+  earlier net to move to. A late gate now gets a branch of its own from an
+  earlier tree net. Release 1.4's 8.2 ps came from extracting a database read
+  back from DEF, not from the ECO's wires. In run 33 the staging pins of
+  link_tracker read 262.2 to 288.9 ps and the latest core sink, a register,
+  317.9 ps, 17.1 ps under 335 ps.
+- R48: the specification (section Clock routing rule) and the clock routing
+  rule check take every core and tx clock net that drives only clock buffers
+  and clock gates, the trees behind the gates included. Run 32's trial A, routed without the rule, had 10,524
+  neighbours closer than the rule on link_tracker and the check failed on it.
+- R49: fixed in the specification.

@@ -1824,6 +1824,19 @@ The findings were answered as follows, each in the commit or run named.
   back from DEF, not from the ECO's wires. In run 33 the staging pins of
   link_tracker read 262.2 to 288.9 ps and the latest core sink, a register,
   317.9 ps, 17.1 ps under 335 ps.
+- R47: open in part. The interface now derives the window of d stage by
+  stage (5.4 to 8.2 cycles after the pins) and the bench holds the limit's
+  effect to the latest d + 3, which a limit applied three cycles late fails.
+  An exact check of d + 3 was tried outside the bench: a RESPONSE in the
+  ID_LIMIT flit dates d by its completion header, and the release 1.6 RTL, a
+  copy with the limit one cycle late and a copy with it one cycle early each
+  gave their own figure in 8 rounds of 8. It needs the latency from d to the
+  header, which the stage plan under Receive path gives one cycle shorter
+  (d + 4) than the RTL has it (d + 5), because the plan counts slot decode and
+  table update as one cycle. Until the stage plan is restated, the check
+  stays out of the bench and a limit one cycle late or early still passes, as
+  the bench's weaknesses list. *Testbench of link_tracker*'s release 1.6
+  section gives the trial's figures.
 - R48: the specification (section Clock routing rule) and the clock routing
   rule check take every core and tx clock net that drives only clock buffers
   and clock gates, the trees behind the gates included. Run 32's trial A, routed without the rule, had 10,524

@@ -8,19 +8,19 @@ link_tracker,bench_request_interval_cycles,3.78
 link_tracker,bench_round_trip_ns,622.1
 link_tracker,bench_transmit_latency_ns,14
 link_tracker,bench_transmit_latency_worst_ns,16.8
-link_tracker,cell_area_um2,9884.22
+link_tracker,cell_area_um2,9899.28
 link_tracker,core_area_um2,23677.9
 link_tracker,die_area_um2,24361.4
-link_tracker,excepted_endpoints,32340
+link_tracker,excepted_endpoints,32390
 link_tracker,exceptions,24
-link_tracker,hold_slack_ns,0.002045
+link_tracker,hold_slack_ns,0.006003
 link_tracker,max_delays_ns,1.85
 link_tracker,period_ns,1.25
-link_tracker,power_mw,37.702
-link_tracker,setup_slack_ns,0.093156
-link_tracker,synth_cells,48552
-link_tracker,timed_endpoints,65938
-link_tracker,wire_length_um,574819
+link_tracker,power_mw,37.7871
+link_tracker,setup_slack_ns,0.120887
+link_tracker,synth_cells,48531
+link_tracker,timed_endpoints,66020
+link_tracker,wire_length_um,554261
 link_tracker_eco,bench_completion_interval_cycles,3.94
 link_tracker_eco,bench_completion_latency_cycles,12.87
 link_tracker_eco,bench_completion_wait_cycles,16.02
@@ -52,16 +52,16 @@ link_tracker_south,bench_request_interval_cycles,3.78
 link_tracker_south,bench_round_trip_ns,622.1
 link_tracker_south,bench_transmit_latency_ns,14
 link_tracker_south,bench_transmit_latency_worst_ns,16.8
-link_tracker_south,cell_area_um2,9910.27
+link_tracker_south,cell_area_um2,9972.28
 link_tracker_south,core_area_um2,23677.9
 link_tracker_south,die_area_um2,24361.4
-link_tracker_south,excepted_endpoints,32396
+link_tracker_south,excepted_endpoints,32438
 link_tracker_south,exceptions,24
-link_tracker_south,hold_slack_ns,0.004504
+link_tracker_south,hold_slack_ns,0.006377
 link_tracker_south,max_delays_ns,1.85
 link_tracker_south,period_ns,1.25
-link_tracker_south,power_mw,37.5384
-link_tracker_south,setup_slack_ns,0.077589
-link_tracker_south,synth_cells,48484
-link_tracker_south,timed_endpoints,66012
-link_tracker_south,wire_length_um,588817
+link_tracker_south,power_mw,37.6301
+link_tracker_south,setup_slack_ns,0.114378
+link_tracker_south,synth_cells,48531
+link_tracker_south,timed_endpoints,66068
+link_tracker_south,wire_length_um,592713

@@ -37,3 +37,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 32-clock-trial-D-south,93e57d1,final-south,63.8,0,10.1,0,0,
 33-both-blocks-first,88e025a,signoff,120.9,0,6.0,0,0,9899
 33-both-blocks-first-south,88e025a,signoff-south,114.4,0,6.4,0,0,9972
+34-closing-run,0c961e2,signoff,120.9,0,6.0,0,0,9899
+34-closing-run-south,0c961e2,signoff-south,114.4,0,6.4,0,0,9972

@@ -27,6 +27,9 @@ south-pin-order: south-place
 
 # The derivative's spare groups in the documents, from its final layout
 .PHONY: south-spare-table
-south-spare-table: $(SOUTH_LAYOUT)/final.def scripts/spare_table.py scripts/check_floorplan.py
+# (the layout's folder is set in south.mk, which make reads after this file,
+# so the final DEF is named in the recipe)
+south-spare-table: scripts/spare_table.py scripts/check_floorplan.py
+	test -f $(SOUTH_LAYOUT)/final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/spare_table.py --def $(SOUTH_LAYOUT)/final.def \
 	    --output doc/spare_groups_south.rst --title "Spare cell groups of link_tracker_south"

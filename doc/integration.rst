@@ -235,11 +235,14 @@ The chip must provide the following:
 Hand-off views
 --------------
 
-One clean run of make signoff builds every view below from the repository's own
-checkout and the installed tools. From release 1.3 they come again from the
-final database of one layout. The release 1.2 views came from the ECO on
-release 1.1's routed database (see Release 1.2 ECO below), and none of them
-stays valid for release 1.3.
+One clean run of make signoff builds every view below, for both blocks, from
+the repository's own checkout and the installed tools. In release 1.6 each
+block's views come from its own final database, and only the LEF, the PIPE pin
+order and the bump plan stay as released (section Release 1.6). The release
+1.2 views came from the ECO on release 1.1's routed database (see Release 1.2
+ECO below), and the release 1.4 views from the metal-only ECO on release 1.3's.
+Each Liberty view is written in a session of its own corner, so the FF view
+carries the fast corner's clock-to-output and clock tree delays.
 
 .. list-table::
    :header-rows: 1

@@ -1,3 +1,155 @@
+Release 1.6 of link_tracker
+===========================
+
+Release 1.6 is the next stepping of both blocks, built from one RTL. Release
+1.4's ID_LIMIT change is merged into rtl/ and tb/, and ID_LIMIT has a value
+register of its own in the flit decoder, so every register written by a flit
+takes the value of the last CONFIG slot of that flit that writes it (a flit
+that writes DATA_CREDITS and ID_LIMIT sets both). The timing of each write is
+release 1.4's. The bench checks a flit of both registers in each order and
+beside a held ORDER write, drives the pipeline model's three cases, sweeps the
+full-table case over the window in which the limit is first used, and holds
+the limit's effect to 14.0 ns after the latest lane's word at the pins, where
+it allowed 18 cycles before (*Interface of link_tracker*, section
+Configuration registers). The four planted faults are patches of rtl/.
+
+Both blocks are laid out afresh from that RTL with their released abstracts:
+the die, rows, pins and pin layers of release 1.3 for link_tracker and of
+release 1.5 for link_tracker_south, which the floorplan check and the new
+abstract check hold. The spare plan puts a group of its own in every SRAM pin
+channel and kept-free strip, so every standard cell lies within 25 um of a
+group, 41 groups a block. The staging SRAM clocks came late because of the
+taps' reach; a late SRAM gate now gets a branch of its own, and the core tree
+is held to 335 ps at SS by the clock tree report. The core and tx clock nets
+above the leaves are routed at double spacing, which the clock routing rule
+check measures on the final DEF. *Design review of link_tracker*, section
+Release 1.6 review, gives the review of the plan with cases (a) to (f) and
+findings R42 to R49.
+
+The ECO configuration of release 1.4 retires with its patches, and make
+signoff builds only the two blocks of this release. Releases 1.0 to 1.5
+rebuild from their commits (section Rebuilding a release).
+
+Every figure below comes from one ``make signoff`` run on a fresh clone of
+commit 0c961e2 with an empty build folder and the locked files beside the
+clone (run 34, runs/34-closing-run.rst). It took 50 minutes: 289 s for
+link_tracker from synthesis to GDS and 260 s for link_tracker_south from its
+copies to GDS, side by side, and the rest for the hand-off views, the two
+sign-off runs and the own checks. The commits after 0c961e2 add this note, the
+run records, the DEF hashes of releases/ and the README's figures, and change
+no file that ``make signoff`` reads but the committed sign-off figures
+(runs/signoff.csv).
+
+Verdicts
+--------
+
+The sign-off command ended::
+
+   SIGNOFF PASS link_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS link_tracker_south: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Both passed goals 6 of 6 and faults 4 of 4, the four planted ID_LIMIT faults
+each failing the bench's config run. Every own check passed on both blocks
+(runs/34-own-checks-excerpt.txt), among them the abstract check, which found
+each LEF's outline and pins equal to its released abstract, the clock tree
+report with the 335 ps target at SS, TT and FF in both modes, the clock routing
+rule check, and the floorplan check with every cell within 25 um of a spare
+group. RELEASE_SENTENCE
+
+Figures against release 1.5
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - link_tracker, release 1.6
+     - link_tracker, release 1.4 and 1.5
+     - link_tracker_south, release 1.6
+     - link_tracker_south, release 1.5
+     - Target
+   * - worst setup slack, functional, SS
+     - +120.9 ps
+     - +93.4 ps
+     - +114.4 ps
+     - +77.6 ps
+     - at least +50 ps
+   * - worst hold slack, FF (functional, shift)
+     - +6.0 ps, +8.4 ps
+     - +6.3 ps, +3.1 ps
+     - +6.4 ps, +10.4 ps
+     - +8.4 ps, +4.5 ps
+     - above 0
+   * - latest rx register at SS
+     - 159.4 ps
+     - 171.3 ps
+     - 166.0 ps
+     - 168.9 ps
+     - at most 200 ps, 20 ps margin
+   * - core_clk at SS, registers and SRAM pins
+     - 262.2 to 317.9 ps
+     - 304.0 to 347.0 ps
+     - 257.1 to 294.0 ps
+     - 263.4 to 317.8 ps
+     - at most 335 ps (release target), 350 ps (limit)
+   * - core_clk skew
+     - 55.7 ps
+     - 43.0 ps
+     - 36.8 ps
+     - 54.4 ps
+     - at most 80 ps
+   * - tx_clk at SS
+     - 166.7 to 176.7 ps
+     - 171.3 to 177.7 ps
+     - 181.6 to 190.4 ps
+     - 183.9 to 189.3 ps
+     - at most 350 ps, skew 80 ps
+   * - workload power
+     - 37.79 mW
+     - 37.71 mW
+     - 37.63 mW
+     - 37.54 mW
+     - at most 55 mW
+   * - static IR drop, worst rail
+     - 1.12%
+     - 1.12%
+     - 1.98%
+     - 1.98%
+     - at most 2.5%
+   * - spare groups, farthest cell
+     - 41, 22.4 um
+     - 34, channels left out
+     - 41, 22.1 um
+     - 33, channels left out
+     - every cell within 25 um
+   * - clock nets above the leaves
+     - double spacing
+     - the tree builder's rule on its top levels only
+     - double spacing
+     - the same as link_tracker
+     - double spacing
+   * - a flit that writes DATA_CREDITS and ID_LIMIT
+     - sets both
+     - DATA_CREDITS unchanged
+     - sets both
+     - DATA_CREDITS unchanged
+     - each register its own value
+
+Latency (12.87 cycles, at most 14.61 over the sweep), the request and
+completion rates (3.78 and 3.94 cycles at 622.1 ns), the die and the 32 chains
+are release 1.5's on both blocks.
+
+Open items
+----------
+
+- R47, in part: a limit used one cycle late or early still passes the bench,
+  because the stage plan gives the latency from d to the completion header one
+  cycle shorter than the RTL has it (*Design review of link_tracker*, section
+  Release 1.6 review).
+- link_tracker's core tree reads 33.6 ps later than in the clock trial runs
+  once the spare groups went into the channels, cause not traced (run 33).
+- Release 1.3's open items, and mutant 93, still hold.
+
 Release 1.5 of link_tracker
 ===========================
 

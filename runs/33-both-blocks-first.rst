@@ -65,7 +65,10 @@ failed on the same config run.
 link_tracker's core tree came 33.6 ps later than in trial run D of run 32
 (317.9 against 284.3 ps, the latest sink a register in both), with
 the spare groups in the channels and the fixed die as the differences. It
-stays 17.1 ps under the 335 ps target. The cause was not traced.
+stays 17.1 ps under the 335 ps target. Part of it is there at the tree stage,
+whose log gives a register mean of 287.8 ps at SS against trial run D's 274.9
+ps, and the rest comes with routing and extraction. The cause was not traced
+further.
 
 Pictures, with the SRAMs and lane bands labelled: runs/33-placed.png and
 runs/33-routed.png (link_tracker), runs/33-south-placed.png and

@@ -54,7 +54,10 @@ each failing the bench's config run. Every own check passed on both blocks
 each LEF's outline and pins equal to its released abstract, the clock tree
 report with the 335 ps target at SS, TT and FF in both modes, the clock routing
 rule check, and the floorplan check with every cell within 25 um of a spare
-group. RELEASE_SENTENCE
+group. ``signoff run --release`` on the same clone and build, one output
+folder per configuration, then ended ``SIGNOFF PASS link_tracker: 30 passed``
+and ``SIGNOFF PASS link_tracker_south: 30 passed``, the record check comparing
+24 of 24 figures in each (runs/34-release-excerpt.txt).
 
 Figures against release 1.5
 ---------------------------

@@ -94,3 +94,9 @@ its file.
 Both blocks' figures were written to runs/signoff.csv for the record check of
 ``signoff run --release``. The SLVT shares come from scripts/slvt_share.py on
 run 33's final DEFs, which are equal to this run's.
+
+``signoff run --release`` on the same clone and build, one output folder per
+configuration and both side by side with 7 jobs each, then ended ``SIGNOFF
+PASS link_tracker: 30 passed`` and ``SIGNOFF PASS link_tracker_south: 30
+passed``, the record check comparing 24 of 24 figures in each, in 38 minutes
+(runs/34-release-excerpt.txt).

@@ -24,7 +24,9 @@ runs/33-south-routed.png; the placed layouts are runs/33-placed.png and runs/33-
 **Signed off, release 1.6.** The closing run (run 34: `make signoff` on a fresh clone of commit 0c961e2 with an
 empty build folder and the locked files beside it, 50 minutes) built both blocks and ended `SIGNOFF PASS
 link_tracker: 29 passed` and `SIGNOFF PASS link_tracker_south: 29 passed`, each with goals 6 of 6 and the four
-planted faults caught; every one of the project's own checks passed on both. signoff/pending is empty. RELEASE_LINE
+planted faults caught; every one of the project's own checks passed on both. signoff/pending is empty. `signoff run --release` on
+the same clone and build then ended `SIGNOFF PASS link_tracker: 30 passed` and `SIGNOFF PASS link_tracker_south: 30
+passed`, the record check comparing 24 of 24 figures in each (runs/34-release-excerpt.txt).
 Both blocks' placed and final DEFs are equal byte for byte to run 33's, whose pictures are above, and their sha256
 lie in releases/. runs/34-closing-run.rst is the run's record and doc/release.rst the release note.
 

@@ -36,9 +36,10 @@ clone (run 34, runs/34-closing-run.rst). It took 50 minutes: 289 s for
 link_tracker from synthesis to GDS and 260 s for link_tracker_south from its
 copies to GDS, side by side, and the rest for the hand-off views, the two
 sign-off runs and the own checks. The commits after 0c961e2 add this note, the
-run records, the DEF hashes of releases/ and the README's figures, and change
-no file that ``make signoff`` reads but the committed sign-off figures
-(runs/signoff.csv).
+run records, the DEF hashes of releases/, the spare tables' source line and
+the README's figures. Of the files that ``make signoff`` reads they change
+only the committed sign-off figures (runs/signoff.csv) and the recipe of
+``make south-spare-table``, which it does not run.
 
 Verdicts
 --------

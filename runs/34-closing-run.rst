@@ -100,3 +100,12 @@ configuration and both side by side with 7 jobs each, then ended ``SIGNOFF
 PASS link_tracker: 30 passed`` and ``SIGNOFF PASS link_tracker_south: 30
 passed``, the record check comparing 24 of 24 figures in each, in 38 minutes
 (runs/34-release-excerpt.txt).
+
+``bash .ci/run`` on a clean clone of commit dff0d9d with an empty HOME, run
+alone afterwards, passed 13 of 13 steps in 20.0 minutes: the function group
+(the bench, coverage, mutants and faults of link_tracker, the faults on
+link_tracker_south's copies, the replay store check and the formal proofs)
+took 862 s, both placements with their placed DEF checks 68 s, both placed
+equivalences 24 s, both early sign-off runs 219 s and both floorplan checks
+with the documents check 30 s. Both placed DEFs equalled the hashes under
+releases/.

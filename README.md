@@ -55,7 +55,7 @@ them (timing through the SRAMs, power, IR drop) is an estimate.
 | planted ID_LIMIT faults fail the bench | 4 of 4 | 4 of 4 | met |
 | DRC, LVS, routing, equivalence, rtl, crossings, gate simulation, coverage, mutants | pass | pass | met |
 | views share no name but the kit's | 157 names in both blocks' views, all the kit's (own view-name check) | | met |
-| CI about 20 minutes on a clean clone | CI_LINE | | CI_STATUS |
+| CI about 20 minutes on a clean clone | 13 of 13 steps in 20.0 min (clean clone of dff0d9d, empty HOME, run alone); both placed DEFs equal to releases/ | | met |
 
 Rows that differ between the blocks, and why:
 

@@ -58,7 +58,9 @@ rule check, and the floorplan check with every cell within 25 um of a spare
 group. ``signoff run --release`` on the same clone and build, one output
 folder per configuration, then ended ``SIGNOFF PASS link_tracker: 30 passed``
 and ``SIGNOFF PASS link_tracker_south: 30 passed``, the record check comparing
-24 of 24 figures in each (runs/34-release-excerpt.txt).
+24 of 24 figures in each (runs/34-release-excerpt.txt). ``bash .ci/run`` on a
+clean clone of commit dff0d9d with an empty HOME, run alone, passed 13 of 13
+steps in 20.0 minutes, both placed DEFs equal to their hashes.
 
 Figures against release 1.5
 ---------------------------

@@ -1778,7 +1778,7 @@ reads.
        units table gives config_registers 27 bits, which ID_LIMIT makes 34.
      - low
      - The specification takes the RTL's figures.
-     - reading, at the specification's next issue
+     - reading, at the specification's next edition
 
 Checked and found to hold: the second value path keeps the timing of release
 1.4 (held from d + 2, used from d + 3), beside a held ORDER write and through

@@ -128,7 +128,8 @@ south-view-checks: south-handoff south-sources
 	    formal-selftest
 
 south-own-checks: south-view-checks view-names view-names-selftest south-floorplan-reports \
-        south-clock-tree-target-selftest south-clock-rule-check south-clock-rule-selftest
+        south-clock-tree-target-selftest south-clock-rule-check south-clock-rule-selftest \
+        south-slvt-final south-slvt-final-selftest
 
 # The sign-off command on link_tracker_south, and one line a check from its
 # reports, the view names and the floorplan reports included

@@ -40,7 +40,7 @@ SIGNOFF_CHECK_JOBS     ?= 5
 SIGNOFF_KEEP = -o $(RESULTS_DIR)/11_eco.odb -o $(SOUTH_LAYOUT)/11_eco.odb
 SIGNOFF_CLEAN = $(BUILD)/synth $(RESULTS_DIR) $(BUILD)/signoff $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) \
     $(READBACK_DIR) $(FORMAL_DIR) $(SIM_DIR) $(FLOORPLAN_SELFTEST_DIR) $(VIEW_NAMES_DIR) $(BUILD)/store_check \
-    $(SOUTH_DIR)
+    $(BUILD)/slvt_selftest $(SOUTH_DIR)
 
 # The clock routing rule check of each block joins here, by its target names
 # (CLOCK_RULE_CHECKS) and the reports whose last line starting CLOCK RULE the
@@ -54,7 +54,7 @@ BOTH_SUMMARY_REPORTS = $(BUILD)/store_check/store_check.log $(CLOCK_RULE_REPORTS
 
 SIGNOFF_OWN_CHECKS = floorplan-reports gray-bus-report gray-bus-report-selftest clock-tree-report scan-shift \
     sim-fourstate handoff-readback handoff-readback-selftest formal-proofs formal-selftest scan-proof \
-    scan-proof-selftest store-check
+    scan-proof-selftest store-check slvt-final slvt-final-selftest
 SIGNOFF_SOUTH_CHECKS = south-own-checks
 
 signoff:
@@ -113,13 +113,13 @@ SUMMARY_REPORTS = $(REPORT_DIR)/signoff.log $(REPORT_DIR)/gray_bus.rpt \
     $(FORMAL_DIR)/proofs/formal.log $(FORMAL_DIR)/selftest/formal.log \
     $(SCAN_PROOF_DIR)/proof/scan_proof.log $(SCAN_PROOF_DIR)/selftest/scan_selftest.log \
     $(REPORT_DIR)/clock_tree_target_selftest.log $(REPORT_DIR)/clock_rule.rpt $(REPORT_DIR)/clock_rule_selftest.rpt \
-    $(REPORT_DIR)/abstract_pins.rpt
+    $(REPORT_DIR)/abstract_pins.rpt $(REPORT_DIR)/slvt_final.rpt $(REPORT_DIR)/slvt_selftest.rpt
 
 signoff-summary:
 	@for report in $(SUMMARY_REPORTS); do \
 	    verdict="not run"; \
 	    if [ -f $$report ]; then \
-	        verdict="$$(grep -E '^(SIGNOFF|floorplan check|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)|SCAN PATH (PROOF|SELFTEST)|CLOCK TREE TARGET SELFTEST|CLOCK RULE (CHECK|SELFTEST)|ABSTRACT PINS) ' $$report | tail -n 1)"; \
+	        verdict="$$(grep -E '^(SIGNOFF|floorplan check|GRAY BUS REPORT|CLOCK TREE REPORT|SCAN SHIFT|(LEF|GDS|LIBERTY|SDC) READBACK|FORMAL (PROOFS|SELFTEST)|SCAN PATH (PROOF|SELFTEST)|CLOCK TREE TARGET SELFTEST|CLOCK RULE (CHECK|SELFTEST)|ABSTRACT PINS|SLVT SHARE( SELFTEST)?) ' $$report | tail -n 1)"; \
 	    fi; \
 	    printf '%-36s %s\n' "$$(basename $$(dirname $$report))/$$(basename $$report)" "$${verdict:-no verdict}"; \
 	done

@@ -8,10 +8,6 @@ format, the message encodings, the configuration registers, and the outcome
 wherever two requests or events can meet on one address or resource. A
 testbench can be written from it alone.
 
-This text describes release 1.2. Release 1.2 differs from release 1.1 only in
-the staging credit of a DATA that the block ignores, and wherever the two
-releases differ the text gives both.
-
 Ports
 -----
 
@@ -385,17 +381,14 @@ and it returns no credit. The block cannot tell a credit that is still on its
 way to the remote from one that the remote holds, so a DATA sent while a CREDIT
 slot is on its way spends one of that slot's credits.
 
-Release 1.2 returns the credit of a DATA that spends one but is ignored by the
-table (see Where requests meet). Such a DATA is not staged, and its credit joins
-the gathered credits one core cycle after its DATA slot is decoded, which is
-also the cycle in which the credit of a slot freed in the decode cycle joins
-them. It leaves in the next CREDIT slot that the block sends after that cycle,
-and that slot's count includes it. Up to three credits can join in one cycle:
-one for a slot freed at the port or dropped on its way there, one for a slot
-dropped by a RETRY, and one for an ignored DATA. In release 1.1 a DATA spends a
-credit only when the table takes it, so an ignored DATA leaves the count as it
-is, and the credit that the remote used on it comes back only with the grant at
-the next link up.
+A DATA that spends a credit but is ignored by the table (see Where requests
+meet) is not staged, and its credit returns to the remote. It joins the
+gathered credits one core cycle after its DATA slot is decoded, which is also
+the cycle in which the credit of a slot freed in the decode cycle joins them.
+It leaves in the next CREDIT slot that the block sends after that cycle, and
+that slot's count includes it. Up to three credits can join in one cycle: one
+for a slot freed at the port or dropped on its way there, one for a slot
+dropped by a RETRY, and one for an ignored DATA.
 
 Gathered credits are dropped while the link is down, and a returned credit that
 has not yet been sent is dropped with them. An ignored DATA holds no staging
@@ -454,12 +447,7 @@ A flit can carry several CONFIG slots. Every register that they write takes
 the value of the last slot of the flit that writes it, and the slots of one
 register do not change another. A flit with ID_LIMIT 8 in slot 1 and
 DATA_CREDITS 64 in slot 3 therefore sets ID_LIMIT to 8 and DATA_CREDITS to 64,
-and so does a flit with the two slots the other way round. Releases 1.4 and
-1.5 pass DATA_CREDITS and ID_LIMIT through one value register instead: the
-last slot that writes either of them gives the value, which goes to ID_LIMIT
-alone when any of those slots writes ID_LIMIT. There the first flit above sets
-ID_LIMIT to 64 and leaves DATA_CREDITS as it was, so firmware that must run on
-those releases writes the two registers in different flits.
+and so does a flit with the two slots the other way round.
 
 A flit is decoded in the core cycle in which the receive path hands it to the
 decoder (cycle d). An ID_LIMIT write from that flit holds the new value from
@@ -667,7 +655,7 @@ Where requests meet
    * - ID_LIMIT write while an ORDER write is held
      - the limit is written at once; requests still wait for the ORDER hold to end and then see both
    * - ID_LIMIT and DATA_CREDITS written in one flit
-     - ID_LIMIT takes the value of the later of the two slots; DATA_CREDITS keeps its value
+     - each register takes the value of the last slot of the flit that writes it, in either order
    * - link reset with ID_LIMIT set and IDs in flight
      - the entries end with status 3 as usual, ID_LIMIT keeps its value, and the next link starts with the limit set
    * - core reset with ID_LIMIT set
@@ -675,13 +663,13 @@ Where requests meet
    * - RETRY for a read whose DATA has arrived but not its RESPONSE
      - the staged data is dropped, its staging slot is freed and its credit returned, and the request is sent again
    * - RETRY, RESPONSE or DATA for an ID that is not outstanding (including an ID at or above ENTRIES), a second RESPONSE or DATA for one ID, or DATA for a write
-     - ignored, and a DATA's payload slots are skipped. From release 1.2 an ignored DATA that spends a credit returns it in a CREDIT slot (see Staging credits), and one that spends none returns none. In release 1.1 the credit that the remote spent on an ignored DATA comes back only with the grant at the next link up
+     - ignored, and a DATA's payload slots are skipped. An ignored DATA that spends a credit returns it in a CREDIT slot (see Staging credits), and one that spends none returns none
    * - DATA meant for an earlier request on an ID that has been given to a new read
      - taken as the new read's data, because a read waits for its DATA from the cycle after it takes its ID, even before its READ has been sent. The new read's own DATA is then a second DATA for the ID and is ignored
    * - DATA ignored in a cycle in which staging slots are freed at the port, dropped on their way there or dropped by a RETRY
-     - from release 1.2 every credit of that cycle is gathered in the next one, up to three, and they leave together in one CREDIT slot
+     - every credit of that cycle is gathered in the next one, up to three, and they leave together in one CREDIT slot
    * - DATA ignored in the cycle in which the block sends a CREDIT slot
-     - from release 1.2 its credit leaves in the next CREDIT slot
+     - its credit leaves in the next CREDIT slot
    * - link goes down with the credit of an ignored DATA gathered but not sent
      - the credit is dropped with the other gathered credits and is part of the grant at the next link up
    * - two RESPONSE slots for one ID in one flit
@@ -703,6 +691,6 @@ Where requests meet
    * - all 64 staging slots in use
      - cannot happen with a remote that keeps to its credits. A DATA that finds the block's count of the remote's credits at zero, or no free staging slot, spends no credit, returns none and is ignored. A DATA sent while a CREDIT slot is on its way spends one of that slot's credits (see Staging credits)
    * - DATA sent without a credit while a CREDIT slot is on its way (a remote that breaks the credit rule)
-     - a DATA that the table takes spends one of the credits on their way, which leaves the remote one credit more than the block counts. From release 1.2 an ignored DATA does the same, because its credit is returned. A later DATA that finds the count at zero is then ignored even when its read waits for it, and that read has no completion until the next link reset ends it with status 3. In release 1.1 an ignored DATA of this kind changes nothing
+     - a DATA that the table takes spends one of the credits on their way, which leaves the remote one credit more than the block counts. An ignored DATA does the same, because its credit is returned. A later DATA that finds the count at zero is then ignored even when its read waits for it, and that read has no completion until the next link reset ends it with status 3
    * - fab_cpl_ready low with many completions waiting
      - each ID keeps its state in the table; nothing is lost, and the link is not stopped

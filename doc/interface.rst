@@ -223,9 +223,9 @@ Fabric completion channel
 Every accepted request ends with exactly one completion. A read completion is
 two beats, with data bytes 0 to 31 on the first and 32 to 63 on the second. A
 write completion is one beat. fab_cpl_last marks the last beat. Once a beat is
-offered it stays stable until taken, and the second beat of a read completion
-follows the first with no other completion between them. Completions leave in
-the order in which the block finishes them, which is free between IDs.
+offered it stays stable until taken. The two beats of a read completion stay
+together, with no other completion between them, and the order of completions
+of different requests is free.
 
 .. list-table:: Completion header
    :header-rows: 1

@@ -260,9 +260,11 @@ Lane words and blocks
 
 Each lane carries 32-bit words, one per cycle of its clock while data_valid is
 high. The PHY lowers data_valid for one cycle in every 65, and such a cycle
-carries no word. Words form blocks. start_block is high on the first word of a
-block, and sync_header on that word gives its type: 2'b10 a data block, 2'b01
-an ordered set block. A data block is four words. The transmit side uses the
+carries no word. That cycle can fall at any word of a block, on each lane
+independently of the others. Words form blocks. start_block is high on the
+first word of a block, and sync_header on that word gives its type: 2'b10 a
+data block, 2'b01 an ordered set block. A data block is four words. The
+transmit side uses the
 same format, with all eight lanes in step, so pipe_tx_start_block and
 pipe_tx_sync_header serve every lane.
 

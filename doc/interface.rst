@@ -441,9 +441,9 @@ CONFIG slots write the block's registers. There is no read path.
      - 0
      - a new request takes an ID only below this value; 0 means no limit
 
-Writes to register numbers 4 to 15 are ignored. A write of RETRY_LIMIT takes
-effect for the next RETRY that arrives. A write of DATA_CREDITS takes effect at
-the next link up.
+Writes to register numbers 4 to 15 are ignored. A RETRY in the same flit as a
+RETRY_LIMIT write is checked against the old limit, and a RETRY in any later
+flit against the new one.
 
 A flit can carry several CONFIG slots. Every register that they write takes
 the value of the last slot of the flit that writes it, and the slots of one

@@ -443,7 +443,11 @@ CONFIG slots write the block's registers. There is no read path.
 
 Writes to register numbers 4 to 15 are ignored. A RETRY in the same flit as a
 RETRY_LIMIT write is checked against the old limit, and a RETRY in any later
-flit against the new one.
+flit against the new one. A write of DATA_CREDITS takes effect at the next link
+up whose grant is fixed after it. The grant is fixed in the cycle in which the
+first flit of a link can be decoded, so a write decoded while the link is
+coming up, before fab_link_up rises, takes effect at the link up after that
+one.
 
 A flit can carry several CONFIG slots. Every register that they write takes
 the value of the last slot of the flit that writes it, and the slots of one

@@ -668,6 +668,8 @@ Where requests meet
      - ID_LIMIT returns to 0 and the hold clears
    * - RETRY for a read whose DATA has arrived but not its RESPONSE
      - the staged data is dropped, its staging slot is freed and its credit returned, and the request is sent again
+   * - second RETRY for a request, in the flit of the first or in a later one, before the replay is handed to the transmit packer
+     - ignored, so the two RETRYs give one replay. A RETRY that arrives after the replay was handed over asks for one more
    * - RETRY, RESPONSE or DATA for an ID that is not outstanding (including an ID at or above ENTRIES), a second RESPONSE or DATA for one ID, or DATA for a write
      - ignored, and a DATA's payload slots are skipped. An ignored DATA that spends a credit returns it in a CREDIT slot (see Staging credits), and one that spends none returns none
    * - DATA meant for an earlier request on an ID that has been given to a new read

@@ -668,6 +668,12 @@ Where requests meet
      - ID_LIMIT returns to 0 and the hold clears
    * - RETRY for a read whose DATA has arrived but not its RESPONSE
      - the staged data is dropped, its staging slot is freed and its credit returned, and the request is sent again
+   * - RETRY for a read whose RESPONSE has arrived but not its DATA
+     - the RESPONSE is dropped and the request is sent again
+   * - RETRY for a request that has ended, in a later flit than the slot that ended it
+     - ignored; the completion keeps its status
+   * - RETRY for an ID in use whose request the remote has not received
+     - forbidden input
    * - second RETRY for a request, in the flit of the first or in a later one, before the replay is handed to the transmit packer
      - ignored, so the two RETRYs give one replay. A RETRY that arrives after the replay was handed over asks for one more
    * - RETRY, RESPONSE or DATA for an ID that is not outstanding (including an ID at or above ENTRIES), a second RESPONSE or DATA for one ID, or DATA for a write

@@ -209,13 +209,22 @@ until it is taken. Byte k of a beat is fab_req_data[8k+7:8k].
 
 fab_req_ready is low while any of these hold:
 
-- the link is not up (fab_link_up low), which includes every cycle in which the
-  core, tx or any lane is in reset or in its reset handshake;
+- the link is not up (fab_link_up low);
 - all ENTRIES transaction IDs are in use, or the ID limit holds (see
   Ordering);
 - the request at the head of the intake hits the CAM (see Ordering);
 - a write of the ORDER register is waiting for the table to drain;
 - the intake's skid buffer is full.
+
+A reset reaches fab_link_up and fab_req_ready through synchronizers, and both
+are low from the same core edge. After core_rst_n falls that is the third core
+edge (the fourth where the first stage misses the fall), 2.5 to 3.75 ns later.
+A tx or lane reset first passes its own reset
+synchronizer and raises the pointer handshake's down flag, which takes 2 to 3
+cycles of that clock (4 to 6 ns). The core's synchronizer of the flag and the
+lane or tx status register then take 3 to 4 core cycles (3.75 to 5.0 ns), so
+the two outputs fall 7.75 to 11.0 ns after pipe_tx_rst_n or pipe_rx<n>_rst_n
+falls. Requests offered before then are still accepted.
 
 Fabric completion channel
 -------------------------

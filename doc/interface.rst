@@ -207,7 +207,7 @@ until it is taken. Byte k of a beat is fab_req_data[8k+7:8k].
      - tag
      - 44 bits kept by the block and returned unchanged in the completion
 
-fab_req_ready is low while any of these hold:
+fab_req_ready is a register, low while any of these hold:
 
 - the link is not up (fab_link_up low);
 - all ENTRIES transaction IDs are in use, or the ID limit holds (see
@@ -216,15 +216,22 @@ fab_req_ready is low while any of these hold:
 - a write of the ORDER register is waiting for the table to drain;
 - the intake's skid buffer is full.
 
+fab_req_ready falls at the core edge at which fab_link_up falls, and rises with
+it when nothing else holds it. It is low in exactly the cycles in which the
+skid buffer holds three beats. Every other condition reaches it one cycle
+later, so it falls in the cycle after such a hold starts and rises in the cycle
+after the hold ends. A beat offered in the first cycle of such a hold can still
+be taken, and it waits in the intake.
+
 A reset reaches fab_link_up and fab_req_ready through synchronizers, and both
 are low from the same core edge. After core_rst_n falls that is the third core
 edge (the fourth where the first stage misses the fall), 2.5 to 3.75 ns later.
-A tx or lane reset first passes its own reset
-synchronizer and raises the pointer handshake's down flag, which takes 2 to 3
-cycles of that clock (4 to 6 ns). The core's synchronizer of the flag and the
-lane or tx status register then take 3 to 4 core cycles (3.75 to 5.0 ns), so
-the two outputs fall 7.75 to 11.0 ns after pipe_tx_rst_n or pipe_rx<n>_rst_n
-falls. Requests offered before then are still accepted.
+A tx or lane reset first passes its own reset synchronizer and raises the
+pointer handshake's down flag, which takes 2 to 3 cycles of that clock (4 to 6
+ns). The core's synchronizer of the flag and the lane or tx status register
+then take 3 to 4 core cycles (3.75 to 5.0 ns), so the two outputs fall 7.75 to
+11.0 ns after pipe_tx_rst_n or pipe_rx<n>_rst_n falls. Requests offered before
+then are still accepted.
 
 Fabric completion channel
 -------------------------

@@ -143,10 +143,10 @@ crossing, as *Specification of link_tracker*, section Resets, works out.
      - as for a lane reset
 
 The link stays down until the pointer handshakes of the reset have finished,
-whatever the pin does by then. A completion whose first beat was offered before
-the link went down finishes normally. A PHY that loses a lane's clock should
-hold that lane's reset low until the clock is back, because the lane's
-handshake needs the lane clock to run.
+whatever the pin does by then. A completion whose first beat is offered at or
+before the core edge at which fab_link_up falls finishes normally. A PHY that
+loses a lane's clock should hold that lane's reset low until the clock is back,
+because the lane's handshake needs the lane clock to run.
 
 At power-up we suggest this order:
 

@@ -618,9 +618,10 @@ alignment check. Then:
 - every valid entry ends with one completion of status 3 and frees its ID, CAM
   entry and staging slot, except when the core itself is in reset, in which
   case the entries are dropped;
-- a completion whose first beat was offered before the link went down keeps
-  its status and finishes normally, since an offered beat stays stable; every
-  later completion has status 3;
+- a completion whose first beat is offered at or before the core edge at
+  which fab_link_up falls keeps its status and finishes normally, since an
+  offered beat stays stable, and one first offered after that edge has status
+  3;
 - a request whose RETRY is being handled ends with one completion of status 3
   and is not sent on the new link;
 - the sequence above starts again.

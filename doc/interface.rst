@@ -624,6 +624,8 @@ alignment check. Then:
   3;
 - a request whose RETRY is being handled ends with one completion of status 3
   and is not sent on the new link;
+- a request that was accepted but has not yet been given an ID waits in the
+  intake and is sent on the next link;
 - the sequence above starts again.
 
 Resets

@@ -142,6 +142,10 @@ crossing, as *Specification of link_tracker*, section Resets, works out.
      - pipe_tx_data_valid low during the reset, and the link goes down
      - as for a lane reset
 
+The fabric's side of the request channel must be reset with core_rst_n. It
+withdraws a beat on offer and forgets a write whose first beat was taken, since
+the block takes the next beat after the reset as the first beat of a request.
+
 The link stays down until the pointer handshakes of the reset have finished,
 whatever the pin does by then. A completion whose first beat is offered at or
 before the core edge at which fab_link_up falls finishes normally. A PHY that

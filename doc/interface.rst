@@ -651,6 +651,10 @@ No port accepts a transfer while the logic behind it is in reset:
 fab_req_ready and fab_cpl_valid are low during a core reset, and
 pipe_tx_data_valid is low during a tx reset.
 
+The fabric is reset with core_rst_n. It withdraws a beat on offer and forgets a
+write whose first beat was taken, because the block takes the next beat after
+the reset as the first beat of a request.
+
 Where requests meet
 -------------------
 

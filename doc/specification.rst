@@ -495,13 +495,17 @@ table takes eight RESPONSE slots from one flit without any queue. A DATA slot
 whose ID waits for data takes the lowest free one of the 64 staging slots, and
 its payload is written into the staging SRAM as two beats, after which the ID's
 data flag is set. A read waits for data from the cycle after it takes its ID
-until a DATA has been staged for it, except between a RETRY and its replay. A
-read is finished when both flags are set or when its RESPONSE carries error
-status. A write is finished with its RESPONSE. The match unit picks one
-finished ID at a time, reads its header and, for a read, its staged data, and
-sends the completion. Once the last staged beat has been read the staging slot
-is free for a new DATA, and its credit is gathered when the completion's data
-beat is taken at the port.
+until a DATA has been staged for it. A RETRY stops the wait from the cycle
+after the table takes the RETRY through the cycle in which the replay unit
+hands the replay to the transmit packer, and a DATA that reaches the table in
+that time is ignored. A DATA in the RETRY's own flit reaches the table with the
+RETRY, so it is still staged, and the replay drops it. A read is finished when
+both flags are set or when its RESPONSE carries error status. A write is
+finished with its RESPONSE. The match unit picks one finished ID at a time,
+reads its header and, for a read, its staged data, and sends the completion.
+Once the last staged beat has been read the staging slot is free for a new
+DATA, and its credit is gathered when the completion's data beat is taken at
+the port.
 
 The match unit keeps two 7-bit credit counters: the credits gathered for the
 packer (pending_q) and its count of the credits that the remote holds

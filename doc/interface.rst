@@ -8,10 +8,6 @@ format, the message encodings, the configuration registers, and the outcome
 wherever two requests or events can meet on one address or resource. A
 testbench can be written from it alone.
 
-This text describes release 1.2. Release 1.2 differs from release 1.1 only in
-the staging credit of a DATA that the block ignores, and wherever the two
-releases differ the text gives both.
-
 Ports
 -----
 
@@ -211,15 +207,31 @@ until it is taken. Byte k of a beat is fab_req_data[8k+7:8k].
      - tag
      - 44 bits kept by the block and returned unchanged in the completion
 
-fab_req_ready is low while any of these hold:
+fab_req_ready is a register, low while any of these hold:
 
-- the link is not up (fab_link_up low), which includes every cycle in which the
-  core, tx or any lane is in reset or in its reset handshake;
+- the link is not up (fab_link_up low);
 - all ENTRIES transaction IDs are in use, or the ID limit holds (see
   Ordering);
 - the request at the head of the intake hits the CAM (see Ordering);
 - a write of the ORDER register is waiting for the table to drain;
 - the intake's skid buffer is full.
+
+fab_req_ready falls at the core edge at which fab_link_up falls, and rises with
+it when nothing else holds it. It is low in exactly the cycles in which the
+skid buffer holds three beats. Every other condition reaches it one cycle
+later, so it falls in the cycle after such a hold starts and rises in the cycle
+after the hold ends. A beat offered in the first cycle of such a hold can still
+be taken, and it waits in the intake.
+
+A reset reaches fab_link_up and fab_req_ready through synchronizers, and both
+are low from the same core edge. After core_rst_n falls that is the third core
+edge (the fourth where the first stage misses the fall), 2.5 to 3.75 ns later.
+A tx or lane reset first passes its own reset synchronizer and raises the
+pointer handshake's down flag, which takes 2 to 3 cycles of that clock (4 to 6
+ns). The core's synchronizer of the flag and the lane or tx status register
+then take 3 to 4 core cycles (3.75 to 5.0 ns), so the two outputs fall 7.75 to
+11.0 ns after pipe_tx_rst_n or pipe_rx<n>_rst_n falls. Requests offered before
+then are still accepted.
 
 Fabric completion channel
 -------------------------
@@ -227,9 +239,9 @@ Fabric completion channel
 Every accepted request ends with exactly one completion. A read completion is
 two beats, with data bytes 0 to 31 on the first and 32 to 63 on the second. A
 write completion is one beat. fab_cpl_last marks the last beat. Once a beat is
-offered it stays stable until taken, and the second beat of a read completion
-follows the first with no other completion between them. Completions leave in
-the order in which the block finishes them, which is free between IDs.
+offered it stays stable until taken. The two beats of a read completion stay
+together, with no other completion between them, and the order of completions
+of different requests is free.
 
 .. list-table:: Completion header
    :header-rows: 1
@@ -264,9 +276,11 @@ Lane words and blocks
 
 Each lane carries 32-bit words, one per cycle of its clock while data_valid is
 high. The PHY lowers data_valid for one cycle in every 65, and such a cycle
-carries no word. Words form blocks. start_block is high on the first word of a
-block, and sync_header on that word gives its type: 2'b10 a data block, 2'b01
-an ordered set block. A data block is four words. The transmit side uses the
+carries no word. That cycle can fall at any word of a block, on each lane
+independently of the others. Words form blocks. start_block is high on the
+first word of a block, and sync_header on that word gives its type: 2'b10 a
+data block, 2'b01 an ordered set block. A data block is four words. The
+transmit side uses the
 same format, with all eight lanes in step, so pipe_tx_start_block and
 pipe_tx_sync_header serve every lane.
 
@@ -385,17 +399,14 @@ and it returns no credit. The block cannot tell a credit that is still on its
 way to the remote from one that the remote holds, so a DATA sent while a CREDIT
 slot is on its way spends one of that slot's credits.
 
-Release 1.2 returns the credit of a DATA that spends one but is ignored by the
-table (see Where requests meet). Such a DATA is not staged, and its credit joins
-the gathered credits one core cycle after its DATA slot is decoded, which is
-also the cycle in which the credit of a slot freed in the decode cycle joins
-them. It leaves in the next CREDIT slot that the block sends after that cycle,
-and that slot's count includes it. Up to three credits can join in one cycle:
-one for a slot freed at the port or dropped on its way there, one for a slot
-dropped by a RETRY, and one for an ignored DATA. In release 1.1 a DATA spends a
-credit only when the table takes it, so an ignored DATA leaves the count as it
-is, and the credit that the remote used on it comes back only with the grant at
-the next link up.
+A DATA that spends a credit but is ignored by the table (see Where requests
+meet) is not staged, and its credit returns to the remote. It joins the
+gathered credits one core cycle after its DATA slot is decoded, which is also
+the cycle in which the credit of a slot freed in the decode cycle joins them.
+It leaves in the next CREDIT slot that the block sends after that cycle, and
+that slot's count includes it. Up to three credits can join in one cycle: one
+for a slot freed at the port or dropped on its way there, one for a slot
+dropped by a RETRY, and one for an ignored DATA.
 
 Gathered credits are dropped while the link is down, and a returned credit that
 has not yet been sent is dropped with them. An ignored DATA holds no staging
@@ -446,20 +457,19 @@ CONFIG slots write the block's registers. There is no read path.
      - 0
      - a new request takes an ID only below this value; 0 means no limit
 
-Writes to register numbers 4 to 15 are ignored. A write of RETRY_LIMIT takes
-effect for the next RETRY that arrives. A write of DATA_CREDITS takes effect at
-the next link up.
+Writes to register numbers 4 to 15 are ignored. A RETRY in the same flit as a
+RETRY_LIMIT write is checked against the old limit, and a RETRY in any later
+flit against the new one. A write of DATA_CREDITS takes effect at the next link
+up whose grant is fixed after it. The grant is fixed in the cycle in which the
+first flit of a link can be decoded, so a write decoded while the link is
+coming up, before fab_link_up rises, takes effect at the link up after that
+one.
 
 A flit can carry several CONFIG slots. Every register that they write takes
 the value of the last slot of the flit that writes it, and the slots of one
 register do not change another. A flit with ID_LIMIT 8 in slot 1 and
 DATA_CREDITS 64 in slot 3 therefore sets ID_LIMIT to 8 and DATA_CREDITS to 64,
-and so does a flit with the two slots the other way round. Releases 1.4 and
-1.5 pass DATA_CREDITS and ID_LIMIT through one value register instead: the
-last slot that writes either of them gives the value, which goes to ID_LIMIT
-alone when any of those slots writes ID_LIMIT. There the first flit above sets
-ID_LIMIT to 64 and leaves DATA_CREDITS as it was, so firmware that must run on
-those releases writes the two registers in different flits.
+and so does a flit with the two slots the other way round.
 
 A flit is decoded in the core cycle in which the receive path hands it to the
 decoder (cycle d). An ID_LIMIT write from that flit holds the new value from
@@ -608,11 +618,14 @@ alignment check. Then:
 - every valid entry ends with one completion of status 3 and frees its ID, CAM
   entry and staging slot, except when the core itself is in reset, in which
   case the entries are dropped;
-- a completion whose first beat was offered before the link went down keeps
-  its status and finishes normally, since an offered beat stays stable; every
-  later completion has status 3;
+- a completion whose first beat is offered at or before the core edge at
+  which fab_link_up falls keeps its status and finishes normally, since an
+  offered beat stays stable, and one first offered after that edge has status
+  3;
 - a request whose RETRY is being handled ends with one completion of status 3
   and is not sent on the new link;
+- a request that was accepted but has not yet been given an ID waits in the
+  intake and is sent on the next link;
 - the sequence above starts again.
 
 Resets
@@ -637,6 +650,10 @@ sequence, and it lengthens itself as long as the round trip takes.
 No port accepts a transfer while the logic behind it is in reset:
 fab_req_ready and fab_cpl_valid are low during a core reset, and
 pipe_tx_data_valid is low during a tx reset.
+
+The fabric is reset with core_rst_n. It withdraws a beat on offer and forgets a
+write whose first beat was taken, because the block takes the next beat after
+the reset as the first beat of a request.
 
 Where requests meet
 -------------------
@@ -667,21 +684,29 @@ Where requests meet
    * - ID_LIMIT write while an ORDER write is held
      - the limit is written at once; requests still wait for the ORDER hold to end and then see both
    * - ID_LIMIT and DATA_CREDITS written in one flit
-     - ID_LIMIT takes the value of the later of the two slots; DATA_CREDITS keeps its value
+     - each register takes the value of the last slot of the flit that writes it, in either order
    * - link reset with ID_LIMIT set and IDs in flight
      - the entries end with status 3 as usual, ID_LIMIT keeps its value, and the next link starts with the limit set
    * - core reset with ID_LIMIT set
      - ID_LIMIT returns to 0 and the hold clears
    * - RETRY for a read whose DATA has arrived but not its RESPONSE
      - the staged data is dropped, its staging slot is freed and its credit returned, and the request is sent again
+   * - RETRY for a read whose RESPONSE has arrived but not its DATA
+     - the RESPONSE is dropped and the request is sent again
+   * - RETRY for a request that has ended, in a later flit than the slot that ended it
+     - ignored; the completion keeps its status
+   * - RETRY for an ID in use whose request the remote has not received
+     - forbidden input
+   * - second RETRY for a request, in the flit of the first or in a later one, before the replay is handed to the transmit packer
+     - ignored, so the two RETRYs give one replay. A RETRY that arrives after the replay was handed over asks for one more
    * - RETRY, RESPONSE or DATA for an ID that is not outstanding (including an ID at or above ENTRIES), a second RESPONSE or DATA for one ID, or DATA for a write
-     - ignored, and a DATA's payload slots are skipped. From release 1.2 an ignored DATA that spends a credit returns it in a CREDIT slot (see Staging credits), and one that spends none returns none. In release 1.1 the credit that the remote spent on an ignored DATA comes back only with the grant at the next link up
+     - ignored, and a DATA's payload slots are skipped. An ignored DATA that spends a credit returns it in a CREDIT slot (see Staging credits), and one that spends none returns none
    * - DATA meant for an earlier request on an ID that has been given to a new read
      - taken as the new read's data, because a read waits for its DATA from the cycle after it takes its ID, even before its READ has been sent. The new read's own DATA is then a second DATA for the ID and is ignored
    * - DATA ignored in a cycle in which staging slots are freed at the port, dropped on their way there or dropped by a RETRY
-     - from release 1.2 every credit of that cycle is gathered in the next one, up to three, and they leave together in one CREDIT slot
+     - every credit of that cycle is gathered in the next one, up to three, and they leave together in one CREDIT slot
    * - DATA ignored in the cycle in which the block sends a CREDIT slot
-     - from release 1.2 its credit leaves in the next CREDIT slot
+     - its credit leaves in the next CREDIT slot
    * - link goes down with the credit of an ignored DATA gathered but not sent
      - the credit is dropped with the other gathered credits and is part of the grant at the next link up
    * - two RESPONSE slots for one ID in one flit
@@ -703,6 +728,6 @@ Where requests meet
    * - all 64 staging slots in use
      - cannot happen with a remote that keeps to its credits. A DATA that finds the block's count of the remote's credits at zero, or no free staging slot, spends no credit, returns none and is ignored. A DATA sent while a CREDIT slot is on its way spends one of that slot's credits (see Staging credits)
    * - DATA sent without a credit while a CREDIT slot is on its way (a remote that breaks the credit rule)
-     - a DATA that the table takes spends one of the credits on their way, which leaves the remote one credit more than the block counts. From release 1.2 an ignored DATA does the same, because its credit is returned. A later DATA that finds the count at zero is then ignored even when its read waits for it, and that read has no completion until the next link reset ends it with status 3. In release 1.1 an ignored DATA of this kind changes nothing
+     - a DATA that the table takes spends one of the credits on their way, which leaves the remote one credit more than the block counts. An ignored DATA does the same, because its credit is returned. A later DATA that finds the count at zero is then ignored even when its read waits for it, and that read has no completion until the next link reset ends it with status 3
    * - fab_cpl_ready low with many completions waiting
      - each ID keeps its state in the table; nothing is lost, and the link is not stopped

@@ -1999,6 +1999,271 @@ module link_tracker_tb;
         write_limit(0);
     endtask
 
+    // Credits returned while the request at the head of the intake waits for the table. A read's data beat is
+    // taken at the port, and its credit must reach the partner within CREDIT_RETURN_NS, while the head still waits
+    // on a read held at the partner with its hash, on ORDER 16'h0010, on an ORDER write that waits for the table
+    // to drain, on ID_LIMIT 2 or on a table with no free ID.
+    localparam real CREDIT_RETURN_NS = 50.0;
+    localparam int HEAD_WAITS_HASH = 0;
+    localparam int HEAD_WAITS_ORDER = 1;
+    localparam int HEAD_WAITS_ORDER_WRITE = 2;
+    localparam int HEAD_WAITS_LIMIT = 3;
+    localparam int HEAD_WAITS_FULL = 4;
+    string head_wait_name [5] = '{"a held read with its hash", "ORDER", "an ORDER write", "ID_LIMIT 2",
+                                  "a full table"};
+
+    // returns once the request has left the fabric queue and the intake has taken it
+    task automatic wait_accepted(int index, string what);
+        real limit_ns = $realtime + 1000.0;
+        while (requests[index].state == REQUEST_QUEUED && $realtime < limit_ns) begin
+            @(posedge core_clk);
+        end
+        repeat (8) @(posedge core_clk);
+        if (requests[index].state == REQUEST_QUEUED || requests[index].sent) begin
+            bench_error($sformatf("%s: request %0d %s, it should wait at the head of the intake", what, index,
+                                  requests[index].sent ? "reached the link" : "was not accepted"));
+        end
+    endtask
+
+    // the read's data beat is taken; returns the time from then to the next CREDIT slot at the partner
+    task automatic credit_after_beat(int index, output real delay_ns);
+        int  returns = partner_credit_slots;
+        real limit_ns = $realtime + 2000.0;
+        real taken_ns;
+        delay_ns = -1.0;
+        while (requests[index].state != REQUEST_DONE && $realtime < limit_ns) begin
+            @(posedge core_clk);
+        end
+        if (requests[index].state != REQUEST_DONE) begin
+            return;
+        end
+        taken_ns = $realtime;
+        limit_ns = $realtime + 2000.0;
+        while (partner_credit_slots == returns && $realtime < limit_ns) begin
+            @(posedge core_clk);
+        end
+        if (partner_credit_slots != returns) begin
+            delay_ns = $realtime - taken_ns;
+        end
+    endtask
+
+    task automatic credit_behind_head(int cause);
+        string     what = $sformatf("credit behind %s", head_wait_name[cause]);
+        int        taken[$];
+        int        filled[$];
+        int        answered;
+        int        waiting;
+        int        taker = -1;
+        int        later[$];
+        bit [45:0] line = unique_address();
+        bit [45:0] folded = line;
+        real       delay_ns;
+        real       limit_ns;
+        folded[29:15] ^= 15'h0C3A;
+        folded[14:0] ^= 15'h0C3A;
+        partner_hold = 1;
+
+        if (cause == HEAD_WAITS_ORDER) begin
+            config_queue.push_back({4'd0, 16'h0010});
+            #(400.0);
+        end else if (cause == HEAD_WAITS_LIMIT) begin
+            write_limit(2);
+        end else if (cause == HEAD_WAITS_FULL) begin
+            for (int k = 0; k < ENTRIES_PLANNED - 2; k++) begin
+                void'(queue_request(2'b01, 2'(random_below(4)), unique_address()));
+            end
+            wait_held(ENTRIES_PLANNED - 2, 10000.0);
+            partner.take_held(filled);
+        end
+
+        // the read to be answered and the read that the head waits for reach the partner, the head waits
+        case (cause)
+            HEAD_WAITS_HASH: begin
+                void'(queue_request(2'b01, 2'd0, line));
+                answered = queue_request(2'b01, 2'd2, unique_address());
+                waiting = queue_request(2'b01, 2'd0, folded);
+                wait_held(2, 2000.0);
+            end
+            HEAD_WAITS_ORDER: begin
+                void'(queue_request(2'b01, 2'd0, unique_address()));
+                answered = queue_request(2'b01, 2'd2, unique_address());
+                waiting = queue_request(2'b01, 2'd1, unique_address());
+                wait_held(2, 2000.0);
+            end
+            HEAD_WAITS_ORDER_WRITE: begin
+                void'(queue_request(2'b01, 2'd0, line));
+                answered = queue_request(2'b01, 2'd2, unique_address());
+                void'(queue_request(2'b01, 2'd3, unique_address()));
+                waiting = queue_request(2'b01, 2'd0, folded);
+                wait_held(3, 2000.0);
+            end
+            default: begin
+                // the answered read's ID goes to the next read, and the one behind it waits for an ID
+                answered = queue_request(2'b01, 2'd0, unique_address());
+                void'(queue_request(2'b01, 2'd1, unique_address()));
+                taker = queue_request(2'b01, 2'd2, unique_address());
+                waiting = queue_request(2'b01, 2'd3, unique_address());
+                wait_held(2, 2000.0);
+            end
+        endcase
+        partner.take_held(taken);
+        wait_accepted(waiting, what);
+
+        // an ORDER write holds the intake until the table drains, and the first read then ends, so that the
+        // head waits on the write alone
+        if (cause == HEAD_WAITS_ORDER_WRITE) begin
+            config_queue.push_back({4'd0, 16'h0000});
+            #(100.0);
+            partner.plan_answer(taken[0], $realtime);
+            limit_ns = $realtime + 2000.0;
+            while (requests[taken[0]].state != REQUEST_DONE && $realtime < limit_ns) begin
+                @(posedge core_clk);
+            end
+            #(100.0);
+        end
+
+        // the data beat is held at the port until the head waits again, since a credit may leave in any cycle
+        // in which the intake is busy
+        cpl_stall_after_header = 1;
+        partner.plan_answer(answered, $realtime);
+        limit_ns = $realtime + 2000.0;
+        while (requests[answered].state != REQUEST_HEADER_TAKEN && $realtime < limit_ns) begin
+            @(posedge core_clk);
+        end
+        if (taker >= 0) begin
+            full_table_wait_sent(taker, 1000.0);
+            if (!requests[taker].sent || requests[taker].id != requests[answered].id) begin
+                bench_error($sformatf("%s: the read behind the answered one did not take its ID %0d", what,
+                                      requests[answered].id));
+            end
+        end
+        #(20.0);
+        cpl_stall_after_header = 0;
+        cpl_ready_forced_low = 0;
+        credit_after_beat(answered, delay_ns);
+        if (delay_ns >= 0.0) begin
+            $display("%s: CREDIT slot %0.1f ns after the data beat was taken", what, delay_ns);
+        end
+        if (delay_ns < 0.0 || delay_ns > CREDIT_RETURN_NS) begin
+            bench_error($sformatf("%s: %s", what, (delay_ns < 0.0) ? "no CREDIT slot within 2 us of the data beat" :
+                                  $sformatf("CREDIT slot %0.1f ns after the data beat", delay_ns)));
+        end
+        if (requests[waiting].sent) begin
+            bench_error($sformatf("%s: request %0d at the head reached the link before the credit was due", what,
+                                  waiting));
+        end
+
+        // the rest finish
+        partner.take_held(later);
+        partner_hold = 0;
+        foreach (taken[k]) begin
+            if (taken[k] != answered && requests[taken[k]].state == REQUEST_ACCEPTED) begin
+                partner.plan_answer(taken[k], $realtime);
+            end
+        end
+        foreach (filled[k]) begin
+            partner.plan_answer(filled[k], $realtime);
+        end
+        foreach (later[k]) begin
+            partner.plan_answer(later[k], $realtime);
+        end
+        drain(10000.0);
+        if (cause == HEAD_WAITS_ORDER) begin
+            config_queue.push_back({4'd0, 16'h0000});
+            #(400.0);
+        end else if (cause == HEAD_WAITS_LIMIT) begin
+            write_limit(0);
+        end
+    endtask
+
+    // DATA_CREDITS 1 with the head of the intake waiting on a held read's hash. The remote spends its one credit
+    // on another read, whose credit must come back for the held read's DATA. Then the link is reset with a read
+    // waiting at the head, and must come up again with the grant of 1.
+    task automatic credits_one_behind_head();
+        int        taken[$];
+        int        answered;
+        int        held;
+        int        waiting;
+        bit [45:0] line = unique_address();
+        bit [45:0] folded = line;
+        real       limit_ns;
+        folded[29:15] ^= 15'h1B07;
+        folded[14:0] ^= 15'h1B07;
+        config_queue.push_back({4'd2, 16'd1});
+        #(300.0);
+        pulse_reset(TX, reset_length_ns(TX));
+        wait_link_up(20000.0);
+        #(300.0);
+
+        partner_hold = 1;
+        answered = queue_request(2'b01, 2'd2, unique_address());
+        held = queue_request(2'b01, 2'd0, line);
+        waiting = queue_request(2'b01, 2'd0, folded);
+        wait_held(2, 2000.0);
+        partner.take_held(taken);
+        wait_accepted(waiting, "DATA_CREDITS 1");
+        partner_hold = 0;
+        partner.plan_answer(answered, $realtime);
+        partner.plan_answer(held, $realtime);
+        limit_ns = $realtime + 3000.0;
+        while ((requests[answered].state != REQUEST_DONE || requests[held].state != REQUEST_DONE ||
+                requests[waiting].state != REQUEST_DONE) && $realtime < limit_ns) begin
+            @(posedge core_clk);
+        end
+        if (requests[held].state != REQUEST_DONE || requests[waiting].state != REQUEST_DONE) begin
+            bench_error($sformatf("DATA_CREDITS 1: reads %0d and %0d not done 3 us after the answers, partner at %0d credits",
+                                  held, waiting, partner.credits_available));
+
+            // only a core reset clears the intake, and it sets DATA_CREDITS back to 64
+            pulse_reset(CORE, reset_length_ns(CORE));
+            wait_link_up(20000.0);
+            config_queue.push_back({4'd2, 16'd1});
+            #(300.0);
+            pulse_reset(TX, reset_length_ns(TX));
+            wait_link_up(20000.0);
+            #(300.0);
+        end
+
+        // a link reset with a read waiting at the head, which the link-up CREDIT slot must not wait for
+        partner_hold = 1;
+        line = unique_address();
+        folded = line;
+        folded[29:15] ^= 15'h1B07;
+        folded[14:0] ^= 15'h1B07;
+        void'(queue_request(2'b01, 2'd0, line));
+        wait_held(1, 2000.0);
+        partner.take_held(taken);
+        partner_hold = 0;
+        waiting = queue_request(2'b01, 2'd0, folded);
+        wait_accepted(waiting, "DATA_CREDITS 1 at link up");
+        pulse_reset(TX, reset_length_ns(TX));
+        wait_link_up(5000.0);
+        drain(5000.0);
+
+        config_queue.push_back({4'd2, 16'd0});
+        #(300.0);
+        pulse_reset(TX, reset_length_ns(TX));
+        wait_link_up(20000.0);
+        #(300.0);
+    endtask
+
+    task automatic credit_return_cases();
+        for (int cause = HEAD_WAITS_HASH; cause <= HEAD_WAITS_FULL; cause++) begin
+            $display("%0.1f ns: credit behind %s", $realtime, head_wait_name[cause]);
+            credit_behind_head(cause);
+        end
+        $display("%0.1f ns: DATA_CREDITS 1 behind a waiting head", $realtime);
+        credits_one_behind_head();
+    endtask
+
+    task automatic run_credit_return();
+        partner_delay_ns = 40.0;
+        partner_split_percent = 0;
+        start_bench(300.0, 6.0);
+        credit_return_cases();
+        finish_checks();
+    endtask
+
     localparam int STRAY_STEPS = 24;
     localparam real REUSE_OFFER_NS = 0.0;
     localparam int BLIND_GAP_SLOTS = 24;
@@ -2228,6 +2493,7 @@ module link_tracker_tb;
         limit_meets_release();
         $display("%0.1f ns: ID_LIMIT 1 beside a held ORDER write and a replay", $realtime);
         limit_order_replay();
+        credit_return_cases();
         finish_checks();
     endtask
 
@@ -2989,6 +3255,7 @@ module link_tracker_tb;
             "latency": run_latency();
             "meeting": run_meeting();
             "model_cases": run_model_cases();
+            "credit_return": run_credit_return();
             default: bench_error($sformatf("unknown run %s", test_name));
         endcase
         finish_run();

@@ -374,7 +374,8 @@ at the port, and at most one slot can be. A staging slot returns its credit
 when its completion's data beat is taken at the port, or when its data is
 dropped by a RETRY, by an error RESPONSE or by a link reset. Returned credits
 are gathered and sent in CREDIT slots when the transmit stream has room, at most
-64 in one slot.
+64 in one slot. A new request that waits for an older one, for ORDER, for a free
+ID or for ID_LIMIT does not hold them back.
 
 The block keeps its own count of the remote's credits: the credits in the
 CREDIT slots it has sent, less every DATA that spent one. A DATA spends a credit

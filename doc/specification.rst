@@ -417,11 +417,15 @@ replay SRAM at {ID, beat}. The payload goes to the packer at the same time, and
 a first send never reads the replay SRAM.
 
 The transmit packer builds the slot stream in a two-flit window. It sends the
-requests in the order in which they were accepted, with replays between them,
-and it adds a CREDIT slot whenever gathered credits are waiting and the stream
-has room. A full flit moves to the output register whenever the transmit
-FIFO can take one. A flit that is only partly filled is sent with idle slots
-after two cycles in which nothing was appended and no message is open, which
+requests in the order in which they were accepted, with replays between them.
+It adds a CREDIT slot when gathered credits are waiting, the stream has room
+and no request or replay is ready, and at once when 16 or more are gathered. A
+request that waits at the head of the intake for the table (CAM hit, ORDER, no
+free ID or ID_LIMIT) or for the link is not ready. The intake registers that
+wait, so a head that starts to wait holds a credit back for one cycle. A full
+flit moves to the output register whenever the transmit FIFO can take one. A
+flit that is only partly filled is sent with idle slots after two cycles in
+which nothing was appended and no message is open, which
 keeps writes at full rate packed. The payload rotator moves each payload to its
 slot position. Flits go into the transmit FIFO while tx_flit_ready is high,
 cross to tx_clk, and the framer stripes them over the lanes.

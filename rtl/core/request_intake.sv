@@ -69,6 +69,7 @@ module request_intake (
     logic         pop;
     logic         head_write;
     logic         complete;
+    logic         head_waits_q;
     logic         beat_go;
     logic [1:0]   count_after_pop;
     logic [1:0]   count_next;
@@ -175,7 +176,10 @@ module request_intake (
     assign second_slot = {header_q[0][32:6], 5'd0};
     assign chunk_slots = (state_q == IDLE) ? {192'd0, second_slot, first_slot} : data_q[0];
 
-    assign intake_want = (state_q == IDLE) & complete;
+    // A head that the table or the link holds back does not ask, because the packer sends gathered credits only
+    // while the intake is quiet. The hold is registered to keep the CAM compare off the packer's grant path. That
+    // costs at most a cycle, since the head stays in place while it waits.
+    assign intake_want = (state_q == IDLE) & complete & !head_waits_q;
     assign intake_busy = ((state_q == HEADER) & head_write) | (state_q == FIRST_BEAT) | (state_q == SECOND_BEAT);
 
     // store ports
@@ -188,6 +192,14 @@ module request_intake (
     always_ff @(posedge clk) begin
         if (alloc) begin
             id_q <= alloc_id;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head_waits_q <= 1'b0;
+        end else begin
+            head_waits_q <= (state_q == IDLE) & complete & (cam_hit | ids_full | order_hold | !link_up);
         end
     end
 

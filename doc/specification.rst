@@ -422,7 +422,7 @@ It adds a CREDIT slot when gathered credits are waiting, the stream has room
 and no request or replay is ready, and at once when 16 or more are gathered. A
 request that waits at the head of the intake for the table (CAM hit, ORDER, no
 free ID or ID_LIMIT) or for the link is not ready. The intake registers that
-wait, so a head that starts to wait holds a credit back for one cycle. A full
+wait, so the packer sees a head start and stop waiting one cycle late. A full
 flit moves to the output register whenever the transmit FIFO can take one. A
 flit that is only partly filled is sent with idle slots after two cycles in
 which nothing was appended and no message is open, which

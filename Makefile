@@ -13,7 +13,8 @@ all: place
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 lint:
-	verilator --lint-only -Wno-fatal -Wno-DECLFILENAME --top-module link_tracker $(RTL_FILES)
+	verilator --lint-only -Wno-fatal -Wno-DECLFILENAME --top-module link_tracker \
+	    rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv $(RTL_FILES)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench

@@ -96,6 +96,7 @@ module link_partner
     int             valid_phase = 0;
     block_kind_e    block_kind = BLOCK_DATA;
     int             block_word = 4;
+    bit             block_ack_round = 0;
     int             blocks_since_skp = 0;
     int             skp_gap = 30;
     slot_t          slot_queue[$];
@@ -842,7 +843,104 @@ module link_partner
         return slots;
     endfunction
 
+    // LRST_REQ runs at the block's pins, and the ACKs that answer them
+    typedef struct {
+        real time_ns;
+        bit  request;
+        bit  round;
+    } lrst_event_t;
+
+    lrst_event_t lrst_events[$];
+    int          lrst_blocks = 0;
+    real         lrst_last_ns = -1.0;
+    real         lrst_run_start_ns = -1.0;
+    real         lrst_run_end_ns = -1.0;
+    bit          lrst_run_round = 0;
+    real         traffic_ns = -1.0;
+    real         newest_answer_ns = -1.0;
+
+    // the remote as it sees the block's stream, partner_react_ns late
+    bit          react_request = 0;
+    bit          react_round = 0;
+    real         react_answer_ns = -1.0;
+    bit          react_skp_first = 0;
+
+    function automatic void lrst_note_block(block_kind_e kind);
+        if (kind == BLOCK_LRST) begin
+            if (!tx_lrst_seen) begin
+                lrst_run_start_ns = $realtime;
+                lrst_run_round = tx_round;
+            end
+            lrst_blocks++;
+            lrst_last_ns = $realtime;
+            if (partner_react_ns > 0.0) begin
+                lrst_events.push_back('{$realtime, 1'b1, tx_round});
+            end
+        end else if (kind == BLOCK_DATA && tx_lrst_seen) begin
+            lrst_run_end_ns = $realtime;
+            if (partner_react_ns > 0.0) begin
+                lrst_events.push_back('{$realtime, 1'b0, 1'b0});
+            end
+        end
+    endfunction
+
+    function automatic void answer_sent(real request_ns);
+        if (request_ns > newest_answer_ns) begin
+            newest_answer_ns = request_ns;
+        end
+    endfunction
+
+    // The block may come up only on an LRST_ACK that answers an LRST_REQ sent after the last slot of its
+    // previous link
+    function automatic bit fresh_answer_sent();
+        return newest_answer_ns > traffic_ns;
+    endfunction
+
+    // block choice of a remote that reacts late: it acknowledges the LRST_REQ it saw partner_react_ns ago, sends a
+    // SKP ordered set once that run has ended, and idle data blocks while it waits for the next run
+    function automatic bit react_block(output block_kind_e kind);
+        while (lrst_events.size() > 0 && lrst_events[0].time_ns <= $realtime - partner_react_ns) begin
+            lrst_event_t event_seen = lrst_events.pop_front();
+            if (event_seen.request) begin
+                if (!react_request) begin
+                    react_skp_first = partner_skp_before_ack;
+                end
+                react_request = 1;
+                react_round = event_seen.round;
+                react_answer_ns = event_seen.time_ns;
+            end else begin
+                react_request = 0;
+                react_skp_first = 1;
+            end
+        end
+        kind = BLOCK_DATA;
+        if (react_request) begin
+            if (react_skp_first || blocks_since_skp >= skp_gap) begin
+                kind = BLOCK_SKP;
+                react_skp_first = 0;
+            end else begin
+                kind = BLOCK_ACK;
+                block_ack_round = react_round;
+                answer_sent(react_answer_ns);
+            end
+            return 1;
+        end
+        if (state == PARTNER_UP_START) begin
+            react_skp_first = 0;
+            return 0;
+        end
+        if (state == PARTNER_ACK || state == PARTNER_STALE) begin
+            if (react_skp_first || blocks_since_skp >= skp_gap) begin
+                kind = BLOCK_SKP;
+                react_skp_first = 0;
+            end
+            return 1;
+        end
+        return 0;
+    endfunction
+
     function automatic void choose_block();
+        block_kind_e react_kind;
         block_word = 0;
         if (swap_blocks_left > 0) begin
             swap_blocks_left--;
@@ -852,7 +950,9 @@ module link_partner
             blocks_since_skp++;
             return;
         end
-        if (state == PARTNER_UP_START) begin
+        if (partner_react_ns > 0.0 && react_block(react_kind)) begin
+            block_kind = react_kind;
+        end else if (state == PARTNER_UP_START) begin
             block_kind = BLOCK_SKP;
             state = PARTNER_UP;
             partner_up = 1;
@@ -868,6 +968,10 @@ module link_partner
             block_kind = BLOCK_OTHER;
         end else begin
             block_kind = BLOCK_DATA;
+        end
+        if (block_kind == BLOCK_ACK && partner_react_ns <= 0.0) begin
+            block_ack_round = ack_round;
+            answer_sent(lrst_last_ns);
         end
         if (block_kind == BLOCK_SKP && state == PARTNER_UP && partner_mark_swap_lane >= 0 && swap_blocks_left == 0) begin
             swap_lane = partner_mark_swap_lane;
@@ -914,7 +1018,7 @@ module link_partner
                         column.swap_word = swap_flits[block_word][32*swap_lane +: 32];
                     end
                 end
-                BLOCK_ACK: column.data = {8{LRST_ACK_WORD | 32'(ack_round)}};
+                BLOCK_ACK: column.data = {8{LRST_ACK_WORD | 32'(block_ack_round)}};
                 BLOCK_OTHER: column.data = {8{OTHER_OS_WORD}};
                 default: begin
                     if (swap_blocks_left == 1) begin
@@ -1080,6 +1184,9 @@ module link_partner
     endfunction
 
     function automatic void decode_slot(bit [31:0] slot, int position);
+        if (slot != 0) begin
+            traffic_ns = $realtime;
+        end
         if (partner_debug && slot != 0) $display("partner %0t: slot %h", $realtime, slot);
         if (decode_payload_left > 0) begin
             if (decode_payload_left == 16) begin
@@ -1155,6 +1262,7 @@ module link_partner
     endfunction
 
     function automatic void transmit_block_start(block_kind_e kind);
+        lrst_note_block(kind);
         if (kind == BLOCK_SKP) begin
             tx_blocks_since_skp = 0;
             tx_skp_counting = 1;

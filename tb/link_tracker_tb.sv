@@ -1665,6 +1665,138 @@ module link_tracker_tb;
         finish_checks();
     endtask
 
+    // every link up must follow an LRST_ACK that answers an LRST_REQ sent after the last slot of the link before
+    bit lrst_link_was_up = 0;
+
+    always @(posedge core_clk) begin
+        if (fab_link_up === 1'b1 && !lrst_link_was_up && !partner.fresh_answer_sent()) begin
+            bench_error($sformatf("link up with no LRST_ACK sent for an LRST_REQ after the last slot at %0.1f ns",
+                                  partner.traffic_ns));
+        end
+        lrst_link_was_up = fab_link_up === 1'b1;
+    end
+
+    // link resets while the remote still answers an earlier LRST_REQ
+
+    task automatic wait_lrst_run(real after_ns, string what);
+        real limit = $realtime + 5000.0;
+        while (partner.lrst_run_start_ns <= after_ns) begin
+            if ($realtime > limit) begin
+                bench_error($sformatf("%s: no LRST_REQ within 5 us", what));
+                finish_run();
+            end
+            #(0.5);
+        end
+    endtask
+
+    task automatic wait_lrst_end(real after_ns, string what);
+        real limit = $realtime + 5000.0;
+        while (partner.lrst_run_end_ns <= after_ns) begin
+            if ($realtime > limit) begin
+                bench_error($sformatf("%s: LRST_REQ still sent after 5 us", what));
+                finish_run();
+            end
+            #(0.5);
+        end
+    endtask
+
+    // after a link down that follows a taken LRST_ACK, the block must request again with the other round
+    task automatic expect_round_flipped(real since_ns, bit round_before, string what);
+        if (partner.lrst_run_start_ns <= since_ns) begin
+            bench_error($sformatf("%s: link up again with no LRST_REQ sent after %0.1f ns", what, since_ns));
+        end else if (partner.lrst_run_round == round_before) begin
+            bench_error($sformatf("%s: LRST_REQ after %0.1f ns kept round %0d", what, since_ns, round_before));
+        end
+    endtask
+
+    task automatic lrst_reads(int count);
+        for (int i = 0; i < count; i++) begin
+            void'(queue_request(2'b01, 2'(random_below(4)), unique_address()));
+        end
+    endtask
+
+    task automatic run_link_reset();
+        real since;
+        bit  round;
+        partner_react_ns = 100.0 + real'(random_below(150));
+        partner_delay_ns = 60.0;
+        partner_inject_stale = 0;
+        $display("link resets with the remote reacting after %0.0f ns", partner_react_ns);
+
+        // a core reset at each word of an LRST_REQ block; every block must keep one round
+        for (int step = 0; step < 4; step++) begin
+            since = $realtime;
+            pulse_reset(step % 8, reset_length_ns(0));
+            wait_lrst_run(since, "lane reset");
+            @(posedge tx_clk iff (pipe_tx_start_block === 1'b1 && pipe_tx_data_valid === 1'b1));
+            #(2.0 * real'(step) + 0.3);
+            $display("core reset at word %0d of an LRST_REQ block of round %0d", step, partner.lrst_run_round);
+            pulse_reset(CORE, reset_length_ns(CORE));
+            wait_link_up(20000.0);
+            #(200.0);
+        end
+
+        // C: a core reset just after the link came up on the answer to a request phase that a lane reset cut
+        since = $realtime;
+        pulse_reset(CORE, reset_length_ns(CORE));
+        wait_lrst_run(since, "core reset");
+        #(4.0);
+        pulse_reset(2, reset_length_ns(2));
+        wait_link_up(20000.0);
+        lrst_reads(1);
+        round = partner.lrst_run_round;
+        #(4.0);
+        since = $realtime;
+        $display("core reset at %0.1f ns, after a link up on round %0d", since, round);
+        pulse_reset(CORE, reset_length_ns(CORE));
+        wait_link_up(20000.0);
+        expect_round_flipped(since, round, "core reset after link up");
+        #(300.0);
+
+        // A: a tx reset after the first data block that follows LRST_REQ
+        since = $realtime;
+        pulse_reset(5, reset_length_ns(5));
+        wait_lrst_run(since, "lane reset");
+        wait_lrst_end(partner.lrst_run_start_ns, "lane reset");
+        round = partner.lrst_run_round;
+        #(15.0);
+        since = $realtime;
+        $display("tx reset at %0.1f ns, after LRST_REQ of round %0d stopped", since, round);
+        pulse_reset(TX, reset_length_ns(TX));
+        wait_link_up(20000.0);
+        expect_round_flipped(since, round, "tx reset after LRST_REQ stopped");
+        #(300.0);
+
+        // B: the answer to a cut request phase brings the link up, and the answer to the second phase, behind a
+        // SKP ordered set, fails the alignment check
+        partner_skp_before_ack = 1;
+        since = $realtime;
+        pulse_reset(1, reset_length_ns(1));
+        wait_lrst_run(since, "lane reset");
+        #(4.0);
+        pulse_reset(6, reset_length_ns(6));
+        wait_link_up(20000.0);
+        round = partner.lrst_run_round;
+        lrst_reads(7);
+        since = $realtime + 2000.0;
+        while (fab_link_up === 1'b1 && $realtime < since) begin
+            @(posedge core_clk);
+        end
+        if (fab_link_up !== 1'b1) begin
+            since = $realtime;
+            $display("link down at %0.1f ns, after a link up on round %0d", since, round);
+            wait_link_up(20000.0);
+            expect_round_flipped(since, round, "alignment fault after link up");
+        end else begin
+            $display("note: the answer to the second request phase did not take the link down");
+        end
+        partner_skp_before_ack = 0;
+
+        lrst_reads(16);
+        drain(20000.0);
+        finish_checks();
+    endtask
+
     task automatic run_core_reset_edge();
         int steps = 16;
         partner_delay_ns = 40.0;
@@ -2982,7 +3114,14 @@ module link_tracker_tb;
             "config": run_config();
             "reset_alone": run_reset_alone();
             "reset_sweep": run_reset_sweep();
-            "lane3_reset": run_lane3_reset();
+            "lane3_reset": begin
+                run_lane3_reset();
+                run_link_reset();
+            end
+            "link_reset": begin
+                start_bench(300.0, 6.0);
+                run_link_reset();
+            end
             "core_reset_edge": run_core_reset_edge();
             "response_burst": run_response_burst();
             "skew_align": run_skew_align();

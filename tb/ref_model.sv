@@ -169,6 +169,8 @@ package link_tracker_ref_pkg;
     bit  partner_hold = 0;
     bit  partner_release = 0;
     bit  partner_inject_stale = 0;
+    real partner_react_ns = 0.0;
+    bit  partner_skp_before_ack = 0;
     int  partner_stale_slots_sent = 0;
     int  partner_slip_lane = -1;
     real partner_ppm = 0.0;

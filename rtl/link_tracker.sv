@@ -182,6 +182,15 @@ module link_tracker
         .rst        (tx_rst)
     );
 
+    // tx reset seen in the core clock, for the round bit alone
+    logic tx_rst_core;
+
+    reset_sync u_tx_reset_core_sync (
+        .clk        (core_clock),
+        .rst_n_async(pipe_tx_rst_n),
+        .rst        (tx_rst_core)
+    );
+
     // receive lanes
     logic [LANES-1:0][ENTRY_WIDTH-1:0] lane_word;
     logic [LANES-1:0]                  lane_word_valid;
@@ -254,7 +263,7 @@ module link_tracker
 
     // deskew and framing
     logic         rx_restart;
-    logic         lrst_round;
+    logic         lrst_round_q;
     logic         rx_flit_valid;
     logic [255:0] rx_flit;
     logic         rx_aligned;
@@ -272,7 +281,7 @@ module link_tracker
         .lane_fault     (lane_fault),
         .lane_ready     (lane_ready),
         .rx_restart     (rx_restart),
-        .lrst_round     (lrst_round),
+        .lrst_round     (lrst_round_q),
         .rx_flit_valid  (rx_flit_valid),
         .rx_flit        (rx_flit),
         .rx_aligned     (rx_aligned),
@@ -287,6 +296,7 @@ module link_tracker
     logic [255:0] tx_flit;
     logic         tx_flit_ready;
     logic         tx_send_lrst;
+    logic         core_round;
     logic         tx_up;
 
     transaction_core #(
@@ -318,8 +328,25 @@ module link_tracker
         .tx_flit_valid (tx_flit_valid),
         .tx_flit       (tx_flit),
         .tx_send_lrst  (tx_send_lrst),
-        .lrst_round    (lrst_round)
+        .lrst_round    (core_round)
     );
+
+    // The round survives a core reset alone and starts at 0 only when core
+    // and tx are reset together. link_control clears its bit on a core reset,
+    // so the bit it had then is folded into round_base_q on that edge.
+    logic round_base_q;
+
+    always_ff @(posedge core_clock) begin
+        if (core_rst & tx_rst_core) begin
+            round_base_q <= 1'b0;
+            lrst_round_q <= 1'b0;
+        end else begin
+            if (core_rst) begin
+                round_base_q <= round_base_q ^ core_round;
+            end
+            lrst_round_q <= round_base_q ^ core_round;
+        end
+    end
 
     // transmit
     logic         flit_take;
@@ -345,7 +372,7 @@ module link_tracker
         .clk                (tx_clock),
         .rst                (tx_rst),
         .tx_send_lrst       (tx_send_lrst),
-        .lrst_round         (lrst_round),
+        .lrst_round         (lrst_round_q),
         .read_flit          (read_flit),
         .read_flit_valid    (read_flit_valid),
         .flit_take          (flit_take),

@@ -45,7 +45,7 @@ reason = "the chain outputs show the last flop of each chain; the chains are ord
 scheme = "reset"
 from = ["core_rst_n", "pipe_tx_rst_n", "pipe_rx*_rst_n"]
 modes = ["func"]
-reason = "each domain's reset pin, synchronized on both edges by two plain flops in its own clock"
+reason = "each domain's reset pin, synchronized on both edges by two plain flops in its own clock, and pipe_tx_rst_n also in the core clock (u_tx_reset_core_sync), where it only tells the link-reset round bit that core and tx are reset together"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -55,8 +55,13 @@ reason = "Gray-coded pointers and the overflow flag; the receiving side's reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane_receiver.u_handshake.down_flag_q", "g_lane[*].u_lane_receiver.u_handshake.ack_flag_q", "g_lane[*].u_elastic_reader.u_handshake.down_flag_q", "g_lane[*].u_elastic_reader.u_handshake.ack_flag_q", "u_transmit_fifo.u_core_handshake.down_flag_q", "u_transmit_fifo.u_core_handshake.ack_flag_q", "u_transmit_fifo.u_tx_handshake.down_flag_q", "u_transmit_fifo.u_tx_handshake.ack_flag_q", "u_transaction_core.u_link_control.tx_send_lrst", "u_transaction_core.u_link_control.lrst_round"]
-reason = "reset handshake flags the link-reset request level and its round bit, which never change together, each a single bit that holds for many cycles of the receiving clock"
+from = ["g_lane[*].u_lane_receiver.u_handshake.down_flag_q", "g_lane[*].u_lane_receiver.u_handshake.ack_flag_q", "g_lane[*].u_elastic_reader.u_handshake.down_flag_q", "g_lane[*].u_elastic_reader.u_handshake.ack_flag_q", "u_transmit_fifo.u_core_handshake.down_flag_q", "u_transmit_fifo.u_core_handshake.ack_flag_q", "u_transmit_fifo.u_tx_handshake.down_flag_q", "u_transmit_fifo.u_tx_handshake.ack_flag_q"]
+reason = "reset handshake flags, each a single bit that holds for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_transaction_core.u_link_control.tx_send_lrst", "lrst_round_q"]
+reason = "the link-reset request level and its round bit. Outside a reset of core and tx together the round holds for at least 32 core cycles between two changes. It flips on the core edge where the request ends, and a reset of core and tx together clears both, so the two synchronizers may show the two bits changing a tx cycle apart. The framer therefore holds the round that it had before the request rose until the last LRST_REQ block of the run has ended, and no block mixes rounds. A request shorter than a tx cycle may send no LRST_REQ at all"
 
 [[crossing]]
 scheme = "qualified"

@@ -2,7 +2,8 @@
 // down, every valid entry is flushed with a status-3 completion, LRST_REQ is
 // sent until every lane has seen LRST_ACK of the current round, the receiver
 // realigns, and the first CREDIT slot is queued before fab_req opens. The
-// round bit flips on every link down that follows a taken LRST_ACK.
+// round bit flips each time LRST_ACK is taken. The top level keeps the round
+// through a core reset, so lrst_round here counts the flips since the last one.
 module link_control (
     input  logic clk,
     input  logic rst,
@@ -41,7 +42,6 @@ module link_control (
     logic       ports_up;
     logic       fault;
     logic       settled;
-    logic       ack_taken_q;
 
     assign ports_up = lanes_up & tx_up;
     assign fault = !ports_up | rx_fault | !rx_aligned;
@@ -103,7 +103,6 @@ module link_control (
             tx_send_lrst <= 1'b0;
             fab_link_up <= 1'b0;
             lrst_round <= 1'b0;
-            ack_taken_q <= 1'b0;
         end else begin
             state_q <= state_next;
             wait_q <= (state_next == state_q) ? wait_q + {4'd0, wait_q != 5'd31} : 5'd0;
@@ -114,14 +113,11 @@ module link_control (
             tx_send_lrst <= state_next == REQUEST;
             fab_link_up <= link_up_next;
 
-            // The round flips halfway through DOWN, where tx_send_lrst has
-            // been low for at least 16 cycles and stays low for 16 more. The
-            // transmit framer samples both levels through separate
-            // synchronizers and must never see them change together.
+            // The round flips on the edge where tx_send_lrst falls, before
+            // anything else is sent, so every later LRST_REQ asks for LRST_ACK
+            // of the other round and late answers to this run never count.
+            // The framer keeps the round of a run until the run has ended.
             if ((state_q == REQUEST) && (state_next == ALIGN)) begin
-                ack_taken_q <= 1'b1;
-            end else if ((state_q == DOWN) && (wait_q == 5'd15) && ack_taken_q) begin
-                ack_taken_q <= 1'b0;
                 lrst_round <= ~lrst_round;
             end
         end

@@ -43,6 +43,7 @@ module transmit_framer
 
     logic         send_lrst;
     logic         round;
+    logic         run_round_q;
     logic         gap;
     logic         block_start;
     block_kind_t  next_kind;
@@ -60,8 +61,9 @@ module transmit_framer
         .sync_out(send_lrst)
     );
 
-    // The core changes the round only while tx_send_lrst has long been low,
-    // so it is settled whenever an LRST_REQ set goes out.
+    // The round can change on the core edge where tx_send_lrst falls, and the
+    // two synchronizers may resolve a cycle apart, so the round is held from
+    // before tx_send_lrst rises until the last LRST_REQ set of the run ends.
     sync_cell #(
         .WIDTH(1)
     ) u_round_sync (
@@ -119,6 +121,15 @@ module transmit_framer
         end
     end
 
+    // round of the LRST_REQ run
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            run_round_q <= 1'b0;
+        end else if (~send_lrst & (kind != BLOCK_LRST)) begin
+            run_round_q <= round;
+        end
+    end
+
     // flit or idle, striped: byte b of lane n is stream byte 8b+n
     assign flit_take = ~gap & (kind == BLOCK_DATA) & read_flit_valid;
     assign flit      = read_flit_valid ? read_flit : '0;
@@ -133,7 +144,7 @@ module transmit_framer
 
     always_comb begin
         if (kind == BLOCK_LRST) begin
-            set_word = {LRST_REQ_WORD[31:1], round};
+            set_word = {LRST_REQ_WORD[31:1], run_round_q};
         end else if (word_index_q == 2'd3) begin
             set_word = SKP_END_WORD;
         end else begin

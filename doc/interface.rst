@@ -281,7 +281,7 @@ pipe_tx_sync_header serve every lane.
      - 1 to 5 SKP words (32'hAAAA_AAAA), then one SKP_END word (32'h0000_00E1); 4 words when sent
    * - LRST_REQ
      - 4
-     - 32'h2D2D_2D2C with the round bit in bit 0, in every word: link reset request
+     - 32'h2D2D_2D2C with the round bit in bit 0, the same in every word of every block of a request phase: link reset request
    * - LRST_ACK
      - 4
      - 32'h1E1E_1E1E with bit 0 replaced by the round bit of the LRST_REQ it answers, in every word: link reset acknowledge
@@ -589,10 +589,41 @@ a SKP ordered set and then data blocks. The remote does the same when LRST_REQ
 stops: a SKP ordered set, then data blocks. The remote answers the block's SKP
 ordered set and data blocks whether or not it has sent its own LRST_ACK yet.
 
-The block keeps a round bit, zero after a core reset, and takes only an
-LRST_ACK whose bit 0 equals it. Each time the link goes down after the block
-has taken an LRST_ACK, the bit flips before LRST_REQ is sent again, because
-LRST_ACK blocks that answered the earlier LRST_REQ can still be on their way.
+The remote's LRST_ACK blocks can go on arriving for any time after LRST_REQ
+stops, since its receive path and reaction time delay them. The block therefore
+keeps a round bit, sends it in its LRST_REQ blocks and takes only an LRST_ACK
+whose bit 0 equals it. The bit flips each time the block takes LRST_ACK, as its
+LRST_REQ stops, so the LRST_ACKs that are still on their way carry the other
+round and are ignored.
+
+.. list-table:: LRST_ACK taken after a link down
+   :header-rows: 1
+
+   * - Link down
+     - Next LRST_REQ
+     - LRST_ACK taken
+   * - a reset of the core, of tx or of a lane, or a fault, after the block has taken LRST_ACK
+     - the other round
+     - only answers to LRST_REQ sent after the link down
+   * - a reset of the core, of tx or of a lane during the request phase
+     - the same round
+     - answers to the request phase that the reset cut, or to the new one
+   * - a reset of core and tx together
+     - round 0
+     - any LRST_ACK of round 0
+
+A core reset alone keeps the round bit. It is 0 after a reset of core and tx
+together, that is with core_rst_n and pipe_tx_rst_n low together for at least
+two core cycles, as at power-up. Such a reset is allowed only when no LRST_ACK
+that answers an LRST_REQ sent before it can arrive after it, for instance when
+the remote is reset as well.
+
+An LRST_ACK of the block's round that arrives while the link is down, from two
+core cycles after the link goes down, counts as soon as the request phase
+begins. One that arrives after the request phase has ended is ignored, except
+that an LRST_ACK right after a SKP ordered set fails the alignment check once
+the receiver has aligned. That takes the link down if the block has already
+queued its CREDIT slot, and otherwise makes the receiver align again.
 
 Each receiver aligns its lanes on the first data block after a SKP ordered set,
 and starts decoding at slot 0 of that block with no message in progress. The

@@ -254,7 +254,9 @@ Units
 
 Every clock root has a clock_mux (u_core_clk_mux, u_tx_clk_mux,
 g_lane[n].u_rx_clk_mux) and every domain has its own reset_sync
-(u_core_reset_sync, u_tx_reset_sync, g_lane[n].u_rx_reset_sync). The SRAMs,
+(u_core_reset_sync, u_tx_reset_sync, g_lane[n].u_rx_reset_sync).
+pipe_tx_rst_n has a second one in the core clock (u_tx_reset_core_sync), which
+only tells the round bit that core and tx are reset together. The SRAMs,
 clock gates and synchronizers are used only through their wrappers
 (header_store, staging_store, replay_store, clock_gate, sync_cell).
 
@@ -664,6 +666,10 @@ shows that it was written.
      - transaction core register
      - sync_cell in u_transmit_framer
      - sync_cell
+   * - link-reset round bit, core to tx
+     - lrst_round_q at the top level
+     - sync_cell in u_transmit_framer
+     - sync_cell
 
 Every bit that crosses goes through a sync_cell, except the qualified data
 words. A Gray pointer and a flag must come straight from a register, with no
@@ -731,7 +737,7 @@ fault. fab_req stays closed in every state but UP.
      - the table is empty and lanes_up and tx_up are high, to REQUEST
    * - REQUEST
      - tx_send_lrst high, so the framer sends LRST_REQ, and every received slot is discarded
-     - rx_ack_seen, to ALIGN, with a second rx_restart pulse
+     - rx_ack_seen, to ALIGN, with a second rx_restart pulse, and the round bit flips
    * - ALIGN
      - tx_send_lrst low, so the framer sends a SKP ordered set and then data blocks
      - rx_aligned, and at least 8 cycles in the state, to CREDIT
@@ -762,6 +768,17 @@ wrong data. The remote drops every request and response of the old link when it
 sees LRST_REQ and only then sends LRST_ACK, and the block discards every slot
 until it has seen LRST_ACK on every lane. Nothing sent before the acknowledge
 can reach the table.
+
+The remote's LRST_ACKs go on arriving for as long as it takes to see LRST_REQ
+stop, so the round bit flips as the block leaves REQUEST for ALIGN, on the edge
+where tx_send_lrst falls. Any later request phase then asks for LRST_ACK of the
+other round, and a late answer to this one can't bring up the next link.
+tx_send_lrst and the round reach the framer through separate synchronizers,
+which may resolve a cycle apart, so the framer holds the round it had before
+tx_send_lrst rose until the last LRST_REQ block of the run has ended.
+link_control clears its round bit on a core reset, and the top level keeps the
+round in lrst_round_q. There a core reset folds link_control's bit into
+round_base_q, and only a reset of core and tx together clears both registers.
 
 The receiver aligns on the first data block after a SKP ordered set, the marked
 block, on every lane. From then on every flit must show a block start on all
@@ -797,7 +814,7 @@ its gate open while rst is high.
      - Across the crossings
      - At the link and the fabric
    * - core_rst_n
-     - every core register, including the configuration registers, takes its reset value
+     - every core register, including the configuration registers, takes its reset value, except the round bit (see Link bring-up and link reset)
      - the core sides of all nine pointer crossings hold their pointers and raise their down flags
      - link reset in which the entries are dropped without completions, with fab_req_ready and fab_cpl_valid low
    * - pipe_rx<n>_rst_n

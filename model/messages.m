@@ -559,6 +559,9 @@ begin
     -- every slot of the old link is discarded, and so is an LRST_ACK of the last round
     cover "LRST_ACK of the last round" message.kind = MSG_LRST_ACK & message.round != round;
     if message.kind = MSG_LRST_ACK & link = LINK_RESET & message.round = round then
+      -- taking it starts a new round, so that the remote's late LRST_ACKs for this one are
+      -- ignored after any later link down
+      round := !round;
       link := LINK_START;
     end;
 
@@ -645,11 +648,6 @@ begin
   cover "link down with a request at the remote" exists j: id_t do held[j].busy endexists;
   cover "ignored DATA's credit gathered at link down" stray_gathered;
 
-  -- A fall after an LRST_ACK was taken starts a new round, so that the remote's late
-  -- LRST_ACKs for the old one are ignored.
-  if link != LINK_DOWN & link != LINK_RESET then
-    round := !round;
-  end;
   link := LINK_DOWN;
   grant_due := false;
   remote_count := 0;

@@ -851,7 +851,6 @@ module link_partner
     } lrst_event_t;
 
     lrst_event_t lrst_events[$];
-    int          lrst_blocks = 0;
     real         lrst_last_ns = -1.0;
     real         lrst_run_start_ns = -1.0;
     real         lrst_run_end_ns = -1.0;
@@ -871,7 +870,6 @@ module link_partner
                 lrst_run_start_ns = $realtime;
                 lrst_run_round = tx_round;
             end
-            lrst_blocks++;
             lrst_last_ns = $realtime;
             if (partner_react_ns > 0.0) begin
                 lrst_events.push_back('{$realtime, 1'b1, tx_round});

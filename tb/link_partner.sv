@@ -359,6 +359,23 @@ module link_partner
         pending.push_back(part);
     endfunction
 
+    // a RESPONSE of status 0 at a chosen slot of its flit, which ends a write or a read whose DATA send_data has sent
+    function automatic void send_response_at(int index, int position);
+        part_t part;
+        parts_left[index] = 1;
+        final_status[index] = 0;
+        part.request = index;
+        part.id = requests[index].id;
+        part.due_ns = $realtime;
+        part.kind = PART_RESPONSE;
+        part.status = 0;
+        part.data = '0;
+        part.position = position;
+        part.shape = SHAPE_PLAIN;
+        part.gap = 0;
+        pending.push_back(part);
+    endfunction
+
     // DATA with a credit for an ID that the partner does not hold
     function automatic bit queue_data_for_id(int id, bit [511:0] payload);
         if (credits_available <= 0) begin

@@ -2902,6 +2902,7 @@ module link_tracker_tb;
         drain(20000.0);
 
         latency_sweep();
+        completion_pair_sweep();
         finish_checks();
         $display("FIGURE completion_latency_cycles %0.2f", worst_latency_cycles);
     endtask
@@ -2968,6 +2969,125 @@ module link_tracker_tb;
         $display("FIGURE completion_latency_cycles %0.2f", worst_latency_cycles);
     endtask
 
+    // Two completions finished by one flit, one of them a read whose DATA was staged earlier. At the port the
+    // second header follows the first by two cycles after a read and by one after a write, and it stays within
+    // the latency bound at every skew and ppm setting.
+    int  pair_late_lane[4] = '{7, 0, 3, 0};
+    real pair_skew_ns[4] = '{6.0, 6.0, 6.0, 0.0};
+    real pair_ppm[4] = '{300.0, -300.0, 300.0, -300.0};
+    int  pair_count = 0;
+    int  pair_write_first = 0;
+    int  pair_write_second = 0;
+    real pair_worst_cycles = 0.0;
+
+    task automatic completion_pair(int kind, int position);
+        bit [1:0] opcodes[2];
+        int       index[2];
+        int       taken[$];
+        int       counted;
+        int       first;
+        int       second;
+        real      spacing;
+        real      expected;
+        real      latency;
+        string    names[2];
+
+        // kind 0: two reads; kind 1: a read, then a write; kind 2: a write, then a read
+        opcodes[0] = (kind == 2) ? 2'b10 : 2'b01;
+        opcodes[1] = (kind == 1) ? 2'b10 : 2'b01;
+        partner_hold = 1;
+        for (int k = 0; k < 2; k++) begin
+            index[k] = queue_request(opcodes[k], 2'(random_below(4)), unique_address());
+        end
+        for (int cycle = 0; partner_held_count < 2 && cycle < 4000; cycle++) begin
+            @(posedge core_clk);
+        end
+        partner.take_held(taken);
+        partner_hold = 0;
+        if (taken.size() != 2) begin
+            bench_error($sformatf("completion pair: %0d requests held at the partner, 2 expected", taken.size()));
+            return;
+        end
+
+        // stage the read data, then answer both in one flit from a random phase of the lane clocks
+        for (int k = 0; k < 2; k++) begin
+            if (opcodes[k] == 2'b01) begin
+                partner.send_data(index[k], random_line());
+            end
+        end
+        #(10.0 + real'(random_below(10000)) / 1000.0);
+        counted = bounded_completions;
+        partner.send_response_at(index[0], position);
+        partner.send_response_at(index[1], position + 1);
+        for (int cycle = 0; requests[index[0]].state != REQUEST_DONE || requests[index[1]].state != REQUEST_DONE;
+             cycle++) begin
+            if (cycle == 2000) begin
+                bench_error("completion pair: no completions 2000 cycles after the RESPONSE slots");
+                return;
+            end
+            @(posedge core_clk);
+        end
+
+        if (requests[index[0]].final_column != requests[index[1]].final_column) begin
+            bench_error($sformatf("completion pair: RESPONSE slots in columns %0d and %0d",
+                                  requests[index[0]].final_column, requests[index[1]].final_column));
+            return;
+        end
+        first = (requests[index[0]].header_ns <= requests[index[1]].header_ns) ? index[0] : index[1];
+        second = (first == index[0]) ? index[1] : index[0];
+        spacing = (requests[second].header_ns - requests[first].header_ns) / core_period_ns;
+        latency = (requests[second].header_ns - core_period_ns - column_time(requests[second].final_column)) /
+                  core_period_ns;
+        expected = (requests[first].opcode == 2'b01) ? 2.0 : 1.0;
+        pair_count++;
+        if (requests[first].opcode == 2'b10) begin
+            pair_write_first++;
+        end else if (requests[second].opcode == 2'b10) begin
+            pair_write_second++;
+        end
+        pair_worst_cycles = (latency > pair_worst_cycles) ? latency : pair_worst_cycles;
+        if (spacing > expected + 0.01 || spacing < expected - 0.01) begin
+            names[0] = (requests[first].opcode == 2'b01) ? "read" : "write";
+            names[1] = (requests[second].opcode == 2'b01) ? "read" : "write";
+            bench_error($sformatf("completion pair: %s header %0.2f cycles after the %s header, %0.0f expected",
+                                  names[1], spacing, names[0], expected));
+        end
+        if (latency > real'(LATENCY_BOUND)) begin
+            bench_error($sformatf("completion pair: second header %0.2f cycles after its word at the pins", latency));
+        end
+        if (bounded_completions - counted != 2) begin
+            bench_error($sformatf("completion pair: %0d of the two completions counted under the latency bound",
+                                  bounded_completions - counted));
+        end
+    endtask
+
+    task automatic completion_pair_sweep();
+        partner_idle_percent = 0;
+        partner_junk_percent = 0;
+        cpl_ready_percent = 100;
+        foreach (pair_ppm[i]) begin
+            for (int n = 0; n < 8; n++) begin
+                partner_skew_ns[n] = pair_skew_ns[i] * real'((n - pair_late_lane[i] + 7) % 8) / 7.0;
+            end
+            change_lane_clocks(pair_ppm[i]);
+            for (int round = 0; round < 15; round++) begin
+                completion_pair(round % 3, random_below(7));
+            end
+        end
+        $display("completion pairs: %0d, the write first in %0d and second in %0d, second header at worst %0.2f cycles",
+                 pair_count, pair_write_first, pair_write_second, pair_worst_cycles);
+        if (pair_write_first == 0 || pair_write_second == 0) begin
+            bench_error("completion pairs: the write did not lead in some pairs and follow in others");
+        end
+    endtask
+
+    task automatic run_completion_pair();
+        partner_idle_junk_percent = 40;
+        start_bench(300.0, 0.0);
+        completion_pair_sweep();
+        finish_checks();
+    endtask
+
     // run selection
     initial begin
         #0;
@@ -2989,6 +3109,7 @@ module link_tracker_tb;
             "latency": run_latency();
             "meeting": run_meeting();
             "model_cases": run_model_cases();
+            "completion_pair": run_completion_pair();
             default: bench_error($sformatf("unknown run %s", test_name));
         endcase
         finish_run();

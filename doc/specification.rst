@@ -326,9 +326,9 @@ the core domain, and the elastic reader then takes the word into its read
 register. The deskew framer keeps the early lanes in their deskew buffers and
 lets the latest lane pass straight through. The flit is thus complete in the
 cycle the latest word arrives. The flit decoder splits the flit into slots and
-updates the table. For a finished request the match unit reads the header SRAM
-and the staging SRAM in the same cycle and registers the completion at the east
-port.
+registers them, and the table takes them in the next cycle. The match unit
+selects a finished request, then reads the header SRAM and the staging SRAM in
+the same cycle and registers the completion at the east port.
 
 The specification's bound is 15 core cycles (18.75 ns) from the latest lane's
 word at the west pins to the completion header at the east port, with
@@ -362,45 +362,57 @@ fab_cpl_ready high. We plan the path at 13 cycles.
      - core
      - 1 cycle
      - 9.0 ns
-   * - deskew and flit register, the latest lane straight through
+   * - deskew and flit register, the latest lane straight through, which starts cycle d
      - deskew_framer
      - core
      - 1 cycle
      - 10.25 ns
-   * - slot decode and table update
-     - flit_decoder, transaction_table
+   * - slot decode into the slot register
+     - flit_decoder
      - core
      - 1 cycle
      - 11.5 ns
-   * - finished ID selected, header and staging SRAM reads issued
-     - match_unit
+   * - table update, the ID finished
+     - transaction_table
      - core
      - 1 cycle
      - 12.75 ns
-   * - SRAM read data into the completion
+   * - finished ID selected
      - match_unit
      - core
      - 1 cycle
      - 14.0 ns
-   * - completion register on fab_cpl
+   * - header and staging SRAM reads
      - match_unit
      - core
      - 1 cycle
      - 15.25 ns
+   * - SRAM read data into the completion register on fab_cpl
+     - match_unit
+     - core
+     - 1 cycle
+     - 16.5 ns
 
-The sum is 15.25 ns, 12.2 core cycles, and we count it as 13 because the
-completion leaves on a core edge. The two cycles left over are for the port. A
-read completion holds fab_cpl for two cycles and a write completion for one, so
-the bound holds for every completion that has at most one completion ahead of
-it at the port (13 + 2 = 15). For example, when one flit finishes two staged
-reads, the first header leaves at cycle 13 and the second at cycle 15. When a
-flit carries eight write RESPONSE slots, the fourth header leaves at cycle 16,
-and that wait at the port is reported by the testbench separately from the path
-latency.
+The header is thus offered from cycle d + 5, where cycle d is the one in which
+the decoder takes the flit. The sum is 16.5 ns, but lane data are valid at
+least 250 ps after their edge, so the input register takes the word at most
+1.75 ns after it is at the pins, and the header leaves at most 16.25 ns (13
+core cycles) after the word. The two cycles left over are for the port. A read
+completion holds fab_cpl for two cycles and a write completion for one. The
+match unit reads the next completion's SRAM words while the port is still
+busy, and the completion waits with them until the last beat ahead of it is
+taken. Its header then follows in the next cycle, two cycles after a read's
+header and one after a write's, so the bound holds for every completion that
+has at most one completion ahead of it at the port (13 + 2 = 15). For example,
+when one flit finishes two staged reads, the first header leaves at cycle 13
+and the second at cycle 15. When a flit carries eight write RESPONSE slots,
+the fourth header leaves at cycle 16, and that wait at the port is reported by
+the testbench separately from the path latency.
 
 When the DATA payload is the last part of a read to arrive, the completion's
 first beat reads staging data written at least one flit earlier, and its second
-beat is read in the following cycle, after that beat's write. No access depends
+beat is read as the completion moves to the port, one cycle later at the
+earliest and after that beat's write. No access depends
 on reading a word in the cycle it is written, because the SRAMs return the old
 word then.
 

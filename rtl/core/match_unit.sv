@@ -1,11 +1,12 @@
 // Match unit. DATA payloads are written to a staging slot as their beats
 // arrive, and the table marks an ID finished once its RESPONSE and data are
-// both in, in either order. One finished ID at a time is selected, its header
-// and first staged beat are read together, and the completion is presented
-// on fab_cpl. A staging slot is released once its second row has been read,
-// but its credit goes back to the remote only when the data beat is taken at
-// the port, or when the data is dropped. From release 1.2, a DATA that the
-// table ignores returns the credit that the remote spent on it.
+// both in, in either order. Finished IDs are selected one at a time into a
+// two-entry queue, the header and first staged beat of the head are read
+// together, and the completion waits in the stage until the port can take it.
+// A staging slot is released once its second row has been read, but its
+// credit goes back to the remote only when the data beat is taken at the
+// port, or when the data is dropped. From release 1.2, a DATA that the table
+// ignores returns the credit that the remote spent on it.
 module match_unit #(
     parameter int ENTRIES = 128
 ) (
@@ -107,6 +108,8 @@ module match_unit #(
 
     logic         select_valid_q;
     logic [6:0]   select_id_q;
+    logic         next_valid_q;
+    logic [6:0]   next_id_q;
     logic         finished_found;
     logic [ENTRIES-1:0] finished_onehot;
     logic [6:0]   finished_index;
@@ -114,6 +117,11 @@ module match_unit #(
     logic [1:0]   launch_status;
     logic         launch_data;
     logic         stage_valid_q;
+    logic         stage_load;
+    logic         stage_wait_q;
+    logic         reread_q;
+    logic         launch_now;
+    logic         launch_behind_write;
     logic         stage_write_q;
     logic         stage_data_q;
     logic [1:0]   stage_status_q;
@@ -178,7 +186,7 @@ module match_unit #(
     // staging slot map
     always_comb begin
         slot_release = 64'd0;
-        if (stage_valid_q && stage_slot_valid_q) begin
+        if (stage_load && stage_slot_valid_q) begin
             slot_release[stage_slot_q] = 1'b1;
         end
         if (replay_free) begin
@@ -195,19 +203,19 @@ module match_unit #(
     end
 
     // Credits come back when a replay drops staged data, when a completion
-    // leaves the lookup without its data, or when a read's data beat is taken
-    // at the port. The last two never fall in one cycle, since a launch waits
-    // for the port to empty.
-    assign stage_drop = stage_valid_q & stage_slot_valid_q & !stage_data;
+    // leaves the stage without its data, or when a read's data beat is taken
+    // at the port. All three can fall in one cycle, because the stage moves to
+    // the port in the cycle that its last beat is taken.
+    assign stage_drop = stage_load & stage_slot_valid_q & !stage_data;
     assign port_release = taken & fab_cpl_last & output_credit_q;
-    assign freed_count = {1'b0, stage_drop | port_release} + {1'b0, replay_free};
+    assign freed_count = {1'b0, stage_drop} + {1'b0, port_release} + {1'b0, replay_free};
     assign credit_pending = pending_q;
 
     // A DATA spends one of the remote's credits when our count of them is not
     // zero and a staging slot is free. One that the table ignores (its ID is
     // not outstanding, has its data already, or is a write) is not staged, and
     // its credit is gathered for return with the freed slots of the same
-    // cycle, at most three in one cycle. A DATA that finds the count at zero
+    // cycle, at most four in one cycle. A DATA that finds the count at zero
     // returns none. One sent while a CREDIT slot is still on its way spends
     // that credit, and gets it back if the table ignores it.
     assign data_spent = data_valid & slot_found & (remote_credit_q != 7'd0);
@@ -275,57 +283,79 @@ module match_unit #(
         .index  (finished_index)
     );
 
-    assign pick = !select_valid_q & finished_found;
+    assign pick = !next_valid_q & finished_found;
     assign pick_id = finished_index;
-    assign header_port_free = !select_valid_q;
 
-    // launch: header and first beat are read together, once the port will
-    // be free when they arrive
+    // The stage moves to the port once the port's last beat is taken, and
+    // the head of the queue is launched into an empty stage, or beside a
+    // write that moves on, since a write needs no second row.
     assign taken = fab_cpl_valid & fab_cpl_ready;
     assign output_free = !fab_cpl_valid | (fab_cpl_last & fab_cpl_ready);
-    assign launch = select_valid_q & !stage_valid_q & !second_due_q & !hold_valid_q & output_free;
+    assign stage_load = stage_valid_q & !reread_q & output_free;
+    assign launch_now = select_valid_q & !stage_valid_q;
+    assign launch_behind_write = select_valid_q & stage_valid_q & stage_write_q & !reread_q;
+    assign launch = launch_now | (launch_behind_write & output_free);
     assign completion_id = select_id_q;
     assign launch_status = link_up ? completion_status : 2'd3;
     assign launch_data = !completion_write & (launch_status == 2'd0) & completion_slot_valid;
-    assign header_read = launch;
-    assign header_read_id = select_id_q;
+
+    // The replay unit may read the header store in a cycle in which we cannot
+    // launch. A stage that does not move on then reads its header again in
+    // the next cycle, because the store holds only the last word read, and it
+    // keeps the port until it moves, so that it reads again at most once.
+    assign header_port_free = !stage_wait_q & !(select_valid_q & (!stage_valid_q | stage_write_q));
+    assign header_read = launch | reread_q;
+    assign header_read_id = reread_q ? stage_id_q : select_id_q;
 
     // A completion still on its way to the port when the link goes down ends
     // with status 3 and zero data, like every entry that has not reached it.
     assign stage_status = link_up ? stage_status_q : 2'd3;
     assign stage_data = stage_data_q & link_up;
 
-    always_comb begin
-        staging_read = 1'b0;
-        staging_read_address = {completion_slot, 1'b0};
-        if (launch) begin
-            staging_read = launch_data;
-        end else if (stage_valid_q) begin
-            staging_read = stage_data & !stage_write_q;
-            staging_read_address = {stage_slot_q, 1'b1};
+    // A read in the stage blocks a launch, so the address can follow the
+    // stage alone. The staging store is read by nobody else, and its output
+    // holds the first beat while the stage waits.
+    assign staging_read = (launch & launch_data) | (stage_load & stage_data & !stage_write_q);
+    assign staging_read_address = (stage_valid_q & !stage_write_q) ? {stage_slot_q, 1'b1}
+                                                                   : {completion_slot, 1'b0};
+
+    // selection queue
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            select_valid_q <= 1'b0;
+            next_valid_q <= 1'b0;
+        end else if (launch || !select_valid_q) begin
+            select_valid_q <= next_valid_q | pick;
+            next_valid_q <= 1'b0;
+        end else if (pick) begin
+            next_valid_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (launch || !select_valid_q) begin
+            select_id_q <= next_valid_q ? next_id_q : finished_index;
+        end
+        if (pick) begin
+            next_id_q <= finished_index;
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            select_valid_q <= 1'b0;
             stage_valid_q <= 1'b0;
+            stage_wait_q <= 1'b0;
+            reread_q <= 1'b0;
             second_due_q <= 1'b0;
         end else begin
-            if (pick) begin
-                select_valid_q <= 1'b1;
-            end else if (launch) begin
-                select_valid_q <= 1'b0;
-            end
-            stage_valid_q <= launch;
-            second_due_q <= stage_valid_q & !stage_write_q;
+            stage_valid_q <= launch | (stage_valid_q & !stage_load);
+            stage_wait_q <= stage_valid_q & !stage_load;
+            reread_q <= stage_valid_q & !stage_load & header_port_free;
+            second_due_q <= stage_load & !stage_write_q;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (pick) begin
-            select_id_q <= finished_index;
-        end
         if (launch) begin
             stage_write_q <= completion_write;
             stage_data_q <= launch_data;
@@ -334,7 +364,7 @@ module match_unit #(
             stage_slot_valid_q <= completion_slot_valid;
             stage_slot_q <= completion_slot;
         end
-        if (stage_valid_q) begin
+        if (stage_load) begin
             second_data_q <= stage_data;
         end
     end
@@ -354,11 +384,11 @@ module match_unit #(
     end
 
     // completion output registers
-    assign data_load = stage_valid_q | ((second_due_q | hold_valid_q) & taken);
+    assign data_load = stage_load | ((second_due_q | hold_valid_q) & taken);
 
     clock_gate u_header_gate (
         .clk        (clk),
-        .enable     (stage_valid_q),
+        .enable     (stage_load),
         .test_enable(scan_en),
         .gated_clk  (header_clk)
     );
@@ -375,13 +405,15 @@ module match_unit #(
         output_id_q <= stage_id_q;
     end
 
+    // A first beat is on the port whenever the second is due or held, so the
+    // stage cannot move in then.
     always_ff @(posedge data_clk) begin
-        if (stage_valid_q) begin
-            fab_cpl_data <= stage_data ? staging_read_data : 256'd0;
-        end else if (second_due_q) begin
+        if (second_due_q) begin
             fab_cpl_data <= second_beat;
-        end else begin
+        end else if (hold_valid_q) begin
             fab_cpl_data <= hold_q;
+        end else begin
+            fab_cpl_data <= stage_data ? staging_read_data : 256'd0;
         end
     end
 
@@ -393,7 +425,7 @@ module match_unit #(
             output_credit_q <= 1'b0;
             hold_valid_q <= 1'b0;
         end else begin
-            if (stage_valid_q) begin
+            if (stage_load) begin
                 fab_cpl_valid <= 1'b1;
                 fab_cpl_last <= stage_write_q;
                 output_first_q <= 1'b1;

@@ -104,3 +104,26 @@ fails = "bench:run/test=config"
 [[fault]]
 patch = "tests/faults/limit_takes_credits_value.patch"
 fails = "bench:run/test=config"
+
+# Planted faults of the transmit, credit, completion port and link reset
+# repairs of release 1.7, each the fault that its bench case was written for
+
+[[fault]]
+patch = "tests/faults/credits_held_behind_head.patch"
+fails = "bench:run/test=meeting"
+
+[[fault]]
+patch = "tests/faults/completion_port_gap.patch"
+fails = "bench:run/test=skew_align"
+
+[[fault]]
+patch = "tests/faults/lrst_round_per_word.patch"
+fails = "bench:run/test=lane3_reset"
+
+[[fault]]
+patch = "tests/faults/lrst_round_flips_in_down.patch"
+fails = "bench:run/test=lane3_reset"
+
+[[fault]]
+patch = "tests/faults/lrst_round_core_reset.patch"
+fails = "bench:run/test=lane3_reset"

@@ -1055,6 +1055,9 @@ module link_partner
         int id = int'(first[25:19]);
         bit [1:0] opcode = (first[31:28] == 4'h1) ? 2'b01 : 2'b10;
 
+        if (link_dying) begin
+            late_request(opcode, first[27:26], id, address, payload);
+        end
         index = link_request(opcode, first[27:26], id, address, payload);
         if (index < 0) begin
             return;

@@ -1615,6 +1615,54 @@ module link_tracker_tb;
         end
         #(300.0);
         traffic_on = 0;
+        transmit_cut_sweep();
+        finish_checks();
+    endtask
+
+    // Resets of a lane, the core or tx placed at many moments of a burst of back-to-back writes or full-rate
+    // reads. Every READ or WRITE that reaches the partner, before or after the link falls, must be whole
+    task automatic transmit_cut_sweep();
+        int steps = 36;
+        int late_before = partner_late_requests;
+        drain(20000.0);
+        partner_delay_ns = 20.0;
+        partner_delay_spread_ns = 40.0;
+        partner_retry_percent = 25;
+        cpl_ready_percent = 100;
+        for (int i = 0; i < steps; i++) begin
+            int       domain;
+            int       first;
+            bit [1:0] opcode = ((i / 3) % 2 == 0) ? 2'b10 : 2'b01;
+            real      offset = 0.07 + 45.0 * real'((i * 11) % steps) / real'(steps);
+            case (i % 3)
+                0: domain = (i / 3) % 8;
+                1: domain = CORE;
+                default: domain = TX;
+            endcase
+            first = request_count;
+            for (int r = 0; r < 10; r++) begin
+                void'(queue_request(opcode, 2'(random_below(4)), unique_address()));
+            end
+            while (requests[first].state == REQUEST_QUEUED) begin
+                @(posedge core_clk);
+            end
+            #(offset);
+            $display("reset of %s %0.2f ns after the first of ten %s was accepted", domain_name(domain), offset,
+                     (opcode == 2'b10) ? "writes" : "reads");
+            pulse_reset(domain, reset_length_ns(domain));
+            wait_link_up(20000.0);
+            drain(20000.0);
+        end
+        partner_retry_percent = 0;
+        $display("transmit cut: %0d requests reached the partner after the link fell", partner_late_requests - late_before);
+        if (partner_late_requests == late_before) begin
+            bench_error("no request reached the partner after the link fell");
+        end
+    endtask
+
+    task automatic run_transmit_cut();
+        start_bench(300.0, 6.0);
+        transmit_cut_sweep();
         finish_checks();
     endtask
 
@@ -2983,6 +3031,7 @@ module link_tracker_tb;
             "reset_alone": run_reset_alone();
             "reset_sweep": run_reset_sweep();
             "lane3_reset": run_lane3_reset();
+            "transmit_cut": run_transmit_cut();
             "core_reset_edge": run_core_reset_edge();
             "response_burst": run_response_burst();
             "skew_align": run_skew_align();

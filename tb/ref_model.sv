@@ -614,6 +614,25 @@ package link_tracker_ref_pkg;
         link_dying = 1;
     endfunction
 
+    // A request that reaches the partner after fab_link_up fell, or after a core reset, is not matched
+    // against the outstanding ones, but it must still be whole: some accepted request carries its opcode,
+    // channel, address and, for a write, its payload
+    int  partner_late_requests = 0;
+
+    function automatic void late_request(bit [1:0] opcode, bit [1:0] channel, int id, bit [45:0] address,
+                                         bit [511:0] payload);
+        partner_late_requests++;
+        for (int i = 0; i < request_count; i++) begin
+            if (requests[i].address == address && requests[i].opcode == opcode && requests[i].channel == channel &&
+                (opcode == 2'b01 || requests[i].write_data == payload)) begin
+                return;
+            end
+        end
+        bench_error($sformatf("%s ID %0d address %h after the link fell is not whole: no accepted request has its fields%s",
+                              (opcode == 2'b01) ? "READ" : "WRITE", id, address,
+                              (opcode == 2'b10) ? " and payload" : ""));
+    endfunction
+
     // the partner saw LRST_REQ and dropped the old link
     function automatic void partner_link_reset();
         partner_epoch++;

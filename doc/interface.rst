@@ -613,6 +613,10 @@ alignment check. Then:
   later completion has status 3;
 - a request whose RETRY is being handled ends with one completion of status 3
   and is not sent on the new link;
+- every READ or WRITE that leaves before LRST_REQ is whole, with its payload.
+  One that was being sent or packed when the link went down is finished (after
+  a core reset only one that had begun to leave), and the remote may execute
+  it although its entry ends with status 3 or is dropped;
 - the sequence above starts again.
 
 Resets

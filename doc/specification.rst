@@ -290,7 +290,7 @@ are in the core domain and registered at their source.
      - the transmit FIFO's handshake is complete and tx is not in reset
    * - tx_flit_ready
      - 1
-     - the transmit FIFO can take a flit in this cycle
+     - the transmit FIFO can take a flit in this cycle, and while its handshake runs it takes every flit and drops it
 
 .. list-table:: Transaction core to link side
    :header-rows: 1
@@ -313,7 +313,11 @@ are in the core domain and registered at their source.
 
 The transmit framer sends a data block whenever it has no ordered set due. It
 takes each flit from the FIFO and sends an all-zero idle flit in a flit
-position where the FIFO is empty. It lowers pipe_tx_data_valid one cycle in
+position where the FIFO is empty. The FIFO's read side follows the slot stream
+so that no message is cut by such an idle flit. It offers a flit that leaves a
+new message open only once the one to three flits that close the message are
+in the FIFO, and until then it offers the flit with that message's slots idle
+and keeps them for the next flit position. It lowers pipe_tx_data_valid one cycle in
 every 65. When tx_send_lrst falls, the framer sends one SKP ordered set before
 its first data block.
 
@@ -408,8 +412,9 @@ Transmit path
 -------------
 
 Fabric beats wait in a three-beat buffer, and fab_req_ready is registered. A
-request is offered for allocation only once all its beats are in, so a link
-reset never splits a write. The intake registers the 15-bit hash of each
+request is offered for allocation only once all its beats are in, and an
+allocated write is appended whole even when the link goes down meanwhile, so a
+link reset never splits a write. The intake registers the 15-bit hash of each
 request as its first beat enters, and the table compares it when the request
 reaches the head (see Ordering). An allocated request writes its header into
 the header SRAM at its ID, and a write also puts both payload beats into the
@@ -424,7 +429,10 @@ FIFO can take one. A flit that is only partly filled is sent with idle slots
 after two cycles in which nothing was appended and no message is open, which
 keeps writes at full rate packed. The payload rotator moves each payload to its
 slot position. Flits go into the transmit FIFO while tx_flit_ready is high,
-cross to tx_clk, and the framer stripes them over the lanes.
+cross to tx_clk, and the framer stripes them over the lanes. When the link goes
+down the packer grants nothing more, but it finishes and sends the message it
+is packing, a write's or a replay's payload included, and clears its window
+only after that.
 
 Ordering
 --------
@@ -654,11 +662,11 @@ shows that it was written.
      - sync_cell
    * - FIFO words, core to tx
      - u_transmit_fifo fifo_q
-     - u_transmit_fifo read_flit_q
+     - u_transmit_fifo read_flit_q and the slot-stream registers open_q, start_q and fresh_q
      - qualified by the synchronized write pointer
    * - reset handshake flags, both ways on every crossing
      - registers ending in _flag_q
-     - sync_cell in the far domain
+     - sync_cell in the far domain, and for the core's down flag of the transmit FIFO also u_core_down_sync on the tx side
      - sync_cell
    * - tx_send_lrst, core to tx
      - transaction core register
@@ -748,8 +756,8 @@ tx_up low does so, because the receiver is not aligned there yet. A core reset
 puts link_control in DOWN directly. A completion whose first beat was taken
 before the link went down finishes normally.
 
-DOWN lasts 32 cycles so that the flits already in the transmit FIFO leave
-before the first LRST_REQ, and so that the receive status seen in REQUEST is
+DOWN lasts 32 cycles so that the message being packed is finished and the
+flits in the transmit FIFO leave before the first LRST_REQ, and so that the receive status seen in REQUEST is
 newer than the rx_restart pulse. The second pulse, when LRST_REQ stops, makes
 the receiver align on the remote's new data blocks only. The slot decoder
 starts once the lanes are aligned and ALIGN has lasted 8 cycles.
@@ -798,7 +806,7 @@ its gate open while rst is high.
      - At the link and the fabric
    * - core_rst_n
      - every core register, including the configuration registers, takes its reset value
-     - the core sides of all nine pointer crossings hold their pointers and raise their down flags
+     - the core sides of all nine pointer crossings hold their pointers and raise their down flags, and the tx side finishes the message it is sending before it acknowledges
      - link reset in which the entries are dropped without completions, with fab_req_ready and fab_cpl_valid low
    * - pipe_rx<n>_rst_n
      - the lane's input register, buffer pointers and flags
@@ -812,7 +820,9 @@ its gate open while rst is high.
 A domain's own reset never clears a Gray pointer or a synchronizer of the other
 domain. On each crossing the side in reset holds its pointer and raises its
 down flag. The far side, on seeing the flag, stops, clears its own pointer and
-its synchronizers of the far pointer, and raises its acknowledge. The side in
+its synchronizers of the far pointer, and raises its acknowledge. The tx side
+of the transmit FIFO first finishes a message that it has started to send,
+which takes at most three more flits, so a core reset never cuts one. The side in
 reset clears its pointer when the acknowledge arrives and drops its down flag
 once its own reset has ended. The far side then drops its acknowledge and both
 sides start again from pointer zero. When both sides of a crossing are in reset

@@ -2,7 +2,8 @@
 // request slots are rebuilt from the header store, and a write's payload is
 // read back from the replay store one beat at a time. A beat is appended in
 // the cycle after its read when the packer has room, and read again if not,
-// so the beats of a replay follow each other like those of the intake.
+// so the beats of a replay follow each other like those of the intake. A
+// replay that has started goes on to its last beat when the link goes down.
 module replay_unit #(
     parameter int ENTRIES = 128
 ) (
@@ -123,7 +124,7 @@ module replay_unit #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst || !link_up) begin
+        if (rst || (!link_up && !replay_busy)) begin
             state_q <= IDLE;
         end else begin
             case (state_q)

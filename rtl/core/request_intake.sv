@@ -2,7 +2,8 @@
 // always entry 0. A request is offered for allocation once all its beats are
 // in, so a link reset never splits a write. After allocation the header goes
 // to the header store and each write beat is appended to the transmit stream
-// and copied to the replay store in the same cycle.
+// and copied to the replay store in the same cycle, also when the link has
+// gone down since, so that the write leaves whole.
 module request_intake (
     input  logic         clk,
     input  logic         rst,
@@ -136,9 +137,10 @@ module request_intake (
     assign request_write = head_write;
     assign alloc_request = (state_q == IDLE) & complete & link_up & !order_hold & packer_grant;
 
-    // A write allocated just before a link reset still leaves the buffer,
-    // without reaching the link, since its entry ends with status 3.
-    assign beat_go = packer_room | !link_up;
+    // A write allocated just before a link reset is still appended whole. Its
+    // first slots may already be in the transmit FIFO, and the packer keeps
+    // its window until the write is complete.
+    assign beat_go = packer_room;
 
     always_comb begin
         pop = 1'b0;
@@ -152,17 +154,17 @@ module request_intake (
             end
             HEADER: begin
                 pop = !head_write | beat_go;
-                chunk_valid = head_write & packer_room & link_up;
+                chunk_valid = head_write & packer_room;
                 payload_write = head_write & beat_go;
             end
             FIRST_BEAT: begin
                 pop = beat_go;
-                chunk_valid = packer_room & link_up;
+                chunk_valid = packer_room;
                 payload_write = beat_go;
             end
             SECOND_BEAT: begin
                 pop = beat_go;
-                chunk_valid = packer_room & link_up;
+                chunk_valid = packer_room;
                 payload_write = beat_go;
             end
             default: begin

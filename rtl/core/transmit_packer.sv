@@ -4,7 +4,9 @@
 // output register whenever the transmit FIFO can take one. A partly filled
 // flit is sent with idle slots after two cycles with nothing appended and no
 // message open, which keeps full-rate writes packed, or at once when it holds
-// the rest of a message cut at the end of the previous flit.
+// the rest of a message cut at the end of the previous flit. When the enable
+// falls, the message being packed is finished and sent before the window is
+// cleared.
 module transmit_packer (
     input  logic         clk,
     input  logic         rst,
@@ -50,6 +52,9 @@ module transmit_packer (
     logic         emit_full;
     logic         emit_partial;
     logic         flush_tail;
+    logic         flush_cut;
+    logic         settled;
+    logic         stop;
     logic         flush_idle;
     logic         tail_hold;
     logic [4:0]   base;
@@ -62,7 +67,8 @@ module transmit_packer (
     logic         output_clk;
 
     assign output_free = !output_valid_q | tx_flit_ready;
-    assign boundary = enable & !intake_busy & !replay_busy;
+    assign settled = !intake_busy & !replay_busy;
+    assign boundary = enable & settled;
 
     // fill level left after this cycle's flit leaves
     assign emit_full = output_free & (count_q >= 5'd8);
@@ -72,7 +78,15 @@ module transmit_packer (
     // therefore leaves in the next flit as soon as the window holds only
     // whole messages.
     assign flush_tail = output_free & !emit_full & (count_q != 5'd0) & boundary & split_q;
-    assign base = emit_full ? count_q - 5'd8 : (flush_tail ? 5'd0 : count_q);
+    assign base = emit_full ? count_q - 5'd8 : ((flush_tail | flush_cut) ? 5'd0 : count_q);
+
+    // Link down. Once the enable falls nothing new is granted, but a write's
+    // or a replay's payload keeps coming and the rest of a cut message still
+    // leaves, because the first flit may already be in the FIFO. The window is
+    // cleared once no message is open and the output register is empty, which
+    // drops only messages of which nothing has left.
+    assign flush_cut = output_free & !emit_full & (count_q != 5'd0) & !enable & settled & split_q;
+    assign stop = !enable & settled & !output_valid_q & !(split_q & (count_q != 5'd0));
 
     // A write header placed behind the rest of a cut message leaves one cycle
     // without a flit. The FIFO covers that gap only after two flits in a row,
@@ -106,7 +120,7 @@ module transmit_packer (
 
     assign count_after = base + {1'b0, append_length};
     assign flush_idle = output_free & !emit_full & (count_q != 5'd0) & boundary & !append & idle_q;
-    assign emit_partial = flush_tail | flush_idle;
+    assign emit_partial = flush_tail | flush_cut | flush_idle;
 
     // window update: shift out a full flit, then place the new slots
     always_comb begin
@@ -137,7 +151,7 @@ module transmit_packer (
     end
 
     always_ff @(posedge clk) begin
-        if (rst || !enable) begin
+        if (rst || stop) begin
             count_q <= 5'd0;
             idle_q <= 1'b0;
             split_q <= 1'b0;
@@ -169,7 +183,7 @@ module transmit_packer (
     end
 
     always_ff @(posedge clk) begin
-        if (rst || !enable) begin
+        if (rst || stop) begin
             output_valid_q <= 1'b0;
         end else if (emit_full | emit_partial) begin
             output_valid_q <= 1'b1;

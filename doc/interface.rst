@@ -658,6 +658,10 @@ alignment check. Then:
   and is not sent on the new link;
 - a request that was accepted but has not yet been given an ID waits in the
   intake and is sent on the next link;
+- every READ or WRITE that leaves before LRST_REQ is whole, with its payload.
+  One that was being sent or packed when the link went down is finished (after
+  a core reset only one that had begun to leave), and the remote may execute
+  it although its entry ends with status 3 or is dropped;
 - the sequence above starts again.
 
 Resets

@@ -112,7 +112,7 @@ patch = "tests/faults/limit_takes_credits_value.patch"
 build = "make south-sources"
 fails = "bench:run/test=config"
 
-# Planted faults of the transmit, credit, completion port and link reset
+# Planted faults of the credit, completion port, link reset and transmit
 # repairs of release 1.7, each the fault that its bench case was written for
 
 [[fault]]
@@ -139,3 +139,13 @@ fails = "bench:run/test=lane3_reset"
 patch = "tests/faults/lrst_round_core_reset.patch"
 build = "make south-sources"
 fails = "bench:run/test=lane3_reset"
+
+[[fault]]
+patch = "tests/faults/link_down_cuts_message.patch"
+build = "make south-sources"
+fails = "bench:run/test=reset_sweep"
+
+[[fault]]
+patch = "tests/faults/core_reset_cuts_message.patch"
+build = "make south-sources"
+fails = "bench:run/test=reset_sweep"

@@ -1,17 +1,17 @@
-# Formal proofs with SymbiYosys for the packer's tail-flush mutant (row 93 of
+# Formal proofs with SymbiYosys for the packer's tail-flush mutant (row 94 of
 # the mutation draw), and their self-test.
 #
 #   formal-proofs    1. core_packer_contract.sby: the transaction core's sources
 #                       keep to the packer's append contract, from any power-up
 #                       once a reset has been seen;
 #                    2. packer_mutant_miter.sby: behind that contract, the packer
-#                       and mutant 93 agree at every output after a reset, each
+#                       and mutant 94 agree at every output after a reset, each
 #                       from a power-up of its own.
-#                    Together: mutant 93 is equivalent inside the core.
+#                    Together: mutant 94 is equivalent inside the core.
 #   formal-selftest  each proof on a bad input must end in a counterexample:
 #                    a mutant that shows (the tail flush without the cut flag),
 #                    one that shows at room_now first (room at seven slots in
-#                    place of eight), mutant 93 behind a contract without the
+#                    place of eight), mutant 94 behind a contract without the
 #                    gating of the intake's chunks, and the core with a packer
 #                    that grants the replay unit with up to 12 slots in the
 #                    window.
@@ -28,8 +28,8 @@ FORMAL_SOURCES := tb/cells/ICGx1_ASAP7_75t_L.sv rtl/lib/clock_gate.sv rtl/core/t
     $(sort $(wildcard rtl/core/*.sv)) rtl/lib/sync_cell.sv rtl/lib/header_store.sv rtl/lib/staging_store.sv \
     rtl/lib/replay_store.sv rtl/link/link_pkg.sv
 
-# mutant 93 and the self-test's mutants, as sed edits of the RTL
-FORMAL_TERM_93 := s/(count_q != 5'd0) & boundary & split_q/1'b1 \& boundary \& split_q/
+# mutant 94 and the self-test's mutants, as sed edits of the RTL
+FORMAL_TERM_94 := s/(count_q != 5'd0) & boundary & split_q/1'b1 \& boundary \& split_q/
 FORMAL_TERM_SHOWN := s/(count_q != 5'd0) & boundary & split_q/(count_q != 5'd0) \& boundary \& 1'b1/
 FORMAL_TERM_ROOM := s/assign room_now = base <= 5'd8;/assign room_now = base <= 5'd7;/
 FORMAL_TERM_GRANT := s/replay_want & (base == 5'd0)/replay_want \& (base <= 5'd12)/
@@ -68,11 +68,11 @@ formal-proofs: $(FORMAL_SOURCES)
 	mkdir -p $(FORMAL_DIR)/proofs
 	rm -f $(FORMAL_DIR)/proofs/formal.log
 	sed "$(FORMAL_RTL_EDIT)" tests/formal/core_packer_contract.sby > $(FORMAL_DIR)/proofs/core_contract.sby
-	$(call formal_mutant,$(FORMAL_DIR)/proofs/m93,$(FORMAL_TERM_93))
-	sed "s#MUTANT_DIR#$(FORMAL_DIR)/proofs/m93#; $(FORMAL_RTL_EDIT)" tests/formal/packer_mutant_miter.sby \
-	    > $(FORMAL_DIR)/proofs/miter_93.sby
-	$(MAKE) --no-print-directory FORMAL_DIR=$(FORMAL_DIR)/proofs formal-proof-core_contract formal-proof-miter_93
-	echo "FORMAL PROOFS PASS: mutant 93 is equivalent inside the core" | tee -a $(FORMAL_DIR)/proofs/formal.log
+	$(call formal_mutant,$(FORMAL_DIR)/proofs/m94,$(FORMAL_TERM_94))
+	sed "s#MUTANT_DIR#$(FORMAL_DIR)/proofs/m94#; $(FORMAL_RTL_EDIT)" tests/formal/packer_mutant_miter.sby \
+	    > $(FORMAL_DIR)/proofs/miter_94.sby
+	$(MAKE) --no-print-directory FORMAL_DIR=$(FORMAL_DIR)/proofs formal-proof-core_contract formal-proof-miter_94
+	echo "FORMAL PROOFS PASS: mutant 94 is equivalent inside the core" | tee -a $(FORMAL_DIR)/proofs/formal.log
 
 formal-selftest: $(FORMAL_SOURCES)
 	rm -rf $(FORMAL_DIR)/selftest
@@ -83,7 +83,7 @@ formal-selftest: $(FORMAL_SOURCES)
 	$(call formal_mutant,$(FORMAL_DIR)/selftest/room,$(FORMAL_TERM_ROOM))
 	sed "s#MUTANT_DIR#$(FORMAL_DIR)/selftest/room#; $(FORMAL_RTL_EDIT)" tests/formal/packer_mutant_miter.sby \
 	    > $(FORMAL_DIR)/selftest/miter_room.sby
-	$(call formal_mutant,$(FORMAL_DIR)/selftest/ungated,$(FORMAL_TERM_93))
+	$(call formal_mutant,$(FORMAL_DIR)/selftest/ungated,$(FORMAL_TERM_94))
 	sed "$(FORMAL_NO_GATING)" tests/cases/packer_contract.sv > $(FORMAL_DIR)/selftest/ungated/packer_contract.sv
 	sed -i "$(FORMAL_NO_GATING)" $(FORMAL_DIR)/selftest/ungated/packer_contract_mutant.sv
 	! cmp -s tests/cases/packer_contract.sv $(FORMAL_DIR)/selftest/ungated/packer_contract.sv

@@ -1842,3 +1842,290 @@ The findings were answered as follows, each in the commit or run named.
   and clock gates, the trees behind the gates included. Run 32's trial A, routed without the rule, had 10,524
   neighbours closer than the rule on link_tracker and the check failed on it.
 - R49: fixed in the specification.
+
+Release 1.7 review
+------------------
+
+Release 1.7 mends seven faults that testing release 1.6 against *Interface of
+link_tracker* found. The packer finishes the message it is packing before it
+clears its window, the intake and the replay unit finish a message they have
+started, and the tx side of the transmit FIFO follows the slot stream. It
+sends a flit that opens a message only once the flits that close it are in the
+FIFO, starts no message once it sees the core going down, and finishes the
+message on the wire before it acknowledges a core reset. A head that the table
+or the link holds back no longer holds gathered credits, the completion port
+launches the next completion while the port is busy, the LRST round bit flips
+as LRST_ACK is taken and survives a core reset alone, and make signoff measures
+the SLVT share of both final layouts. One reviewer who had no part in the
+repairs was given the requirements, the specification, *Interface of
+link_tracker*, the integration notes, the testbench's README and the release
+1.7 RTL, bench and sign-off configurations.
+
+The cases below were worked by reading the RTL cycle by cycle. The replay store
+check build of the bench (all twelve runs) was run on the release 1.7 RTL and
+passed. Each of the seven planted faults of the release was applied to a copy
+of rtl/ and the bench run that its [[fault]] entry names was run on it alone.
+A copy of the testbench with two added runs, kept outside the tree, was built
+on the release 1.7 RTL as a probe for case (f) and for credits returned during
+a stream of writes. No layout, sign-off command, timing analysis, gate-level
+run or protocol model was run, so the timing of the new paths (fab_cpl_ready
+into the credit adders, the stage move and the SRAM read enables) and the SLVT
+check of both final layouts were not checked.
+
+**(a) Resets against a message on its way out.** Take three 64-byte writes
+at full rate, the second with its header in slot 7 of a flit, so that it
+straddles four flits. A lane reset or a failed alignment check takes the
+packer's enable low while the intake is still in HEADER or SECOND_BEAT.
+settled stays low until the last beat is appended, so stop stays low, and
+then split_q sends the last slot of the write as a partial flit (flush_cut)
+before the window is cleared. On the tx side the header flit leaves 17 slots
+open, so only its slots in front of the write leave until three flits stand
+behind it, and then the rest goes. A READ whose first slot is slot 7 waits for one flit. A core reset
+clears the packer and the intake instead. If the header flit has not yet gone
+out whole, core_down_seen keeps it from going at all, the slots in front of
+the message leave, wire_open_q is low and the handshake clears the FIFO. If it
+has gone, wire_open_q holds the acknowledge until the last of the three flits
+behind it is taken, and these stay in the FIFO until then because the core
+clears its pointer only on the acknowledge. A tx reset during the drain cuts
+the wire itself. The core side then takes and drops the packer's flits at one
+a cycle, so the rest of a write (at most about six core cycles) is gone long
+before the handshake ends, which takes at least the 16 tx cycles of the reset
+(about 26 core cycles). No rest of a message therefore enters the cleared FIFO,
+whose tx side starts decoding with no message open. All resets together clear
+both sides, and the tx reset again cuts the wire.
+
+**(b) The drain against DOWN.** The most that can be on its way when the link
+leaves UP is 14 flits: the read register and the eight FIFO entries, the
+packer's output register, a full window that ends in a write header at slots
+14 and 15 (the intake is granted at a fill level of 14), and that write's 16
+payload slots still in the intake. The tx side sends them in 14 cycles, plus
+one SKP set and one gap cycle, 19 tx cycles or 38 ns. The core sees each free
+entry 3 to 4 core cycles after the read and pushes a flit a cycle, so the
+header flit finds its two closing flits in the FIFO when it gets to the read
+register. tx_send_lrst rises 33 core cycles (41.25 ns) after the link left UP,
+32 in DOWN and one in FLUSH, and the framer sees it two tx edges later at the
+earliest (43.25 ns). The last flit therefore leaves about 5 ns, two tx
+cycles, before the first LRST_REQ word can. Only a link down with the ports
+still up (a failed alignment check or an elastic-buffer fault) comes this
+close, since a reset holds FLUSH until the ports are up. No bench run fills
+the FIFO when the link falls.
+
+**(c) The tx-side slot decode.** The block sends READ (type 1, 2 slots),
+WRITE (type 2, 18 slots), CREDIT (type 3, one slot) and all-zero idle slots.
+The packer sends zeros past its fill level and the FIFO zeroes the slots that
+it holds back. The decode opens a count of 1 or 17 on types 1 and 2 and skips
+that many slots, so a READ's second slot, and payload words whose bits 31:28
+read 1 or 2, are never taken as types. CREDIT and idle slots open nothing.
+The count restarts from zero only at a tx reset or the handshake's clear, and
+case (a) shows that no rest of a message can follow either.
+
+**(d) The round bit.** A core reset alone clears lrst_round in link_control on
+its first edge, and on that edge round_base_q takes the old bit, so
+lrst_round_q does not change. A core reset on the edge of the flip wins over
+the flip, so the block has not taken LRST_ACK and asks again with the same
+round, as the interface's table gives. A tx reset alone leaves lrst_round_q as
+it is, and the framer's run_round_q reloads from the synchronized round while
+tx_send_lrst is low, which lasts at least 33 core cycles. With core_rst_n and
+pipe_tx_rst_n low together for two core cycles, both synchronized resets are
+high on at least one core edge and the round is 0. The round changes one core
+cycle after tx_send_lrst falls and at least 33 cycles before it rises again.
+run_round_q loads only while the framer's send_lrst is low and no LRST_REQ
+block is in progress, so no block mixes rounds, whichever synchronizer
+resolves first. On the receive side rx_restart clears the LRST_ACK flags in
+the last cycle of the old round, so no LRST_ACK of the old round counts after
+the flip.
+
+**(e) Completion port and credits.** With fab_cpl_ready high, read A moves to
+the port one cycle after its launch and read B launches in the next cycle,
+into the empty stage, and moves in the cycle in which A's second beat is
+taken, so B's header follows two cycles after A's. Behind a write, B launches
+beside the write as it moves and follows one cycle after it. While the port is
+held, the stage waits with its words on the SRAM outputs, which hold because
+each store's read port has its own clock gate and the staging store has no
+other reader. A replay can read the header store only in the stage's first
+waiting cycle. The stage then reads its header again (reread_q) and keeps the
+port until it moves, and a launch and a replay never read in one cycle. If the
+link falls while a read waits in the stage, it moves with status 3 and its
+credit returns as a stage drop. Its ID keeps the table from emptying, so the
+link cannot come up with it there, and at most one staging slot is in use at
+link up, as the interface states. Because the stage moves in the cycle in
+which the port's last beat is taken, a stage drop and a port release can fall
+together (R57). Four credits can then join in one cycle with a RETRY drop and
+an ignored DATA. The gathered count still cannot pass 64 because of the sum
+rule, so the 7-bit counters and the two-bit freed_count hold.
+
+**(f) A read packed as the link falls.** The interface, section Link up and
+link reset, says that a READ or WRITE that was being sent or packed when the
+link went down is finished. The packer clears its window once no message in it
+is open and its output register is empty, so a whole READ that sits in the
+window, of which nothing has left, is dropped. A READ appended to an empty
+window waits two cycles for the idle flush, and a link down in that time takes
+it out with the window. In the probe, a single read was offered on an idle
+link 4.0 to 13.75 ns after a lane's reset pin fell, in steps of 0.25 ns. At
+every step from 4.0 to 6.75 ns, and at 7.5 ns, the read was accepted, ended
+with status 3 and never reached the partner. At the other steps it reached
+the partner and completed with status 0 (R59).
+
+.. list-table:: Findings of the release 1.7 review
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R50
+     - A lane reset while a WRITE or READ is being packed. With three
+       64-byte writes at full rate and a lane reset as the second is
+       accepted, the packer cleared its window as its enable fell, with the
+       WRITE's first flit already in the transmit FIFO. The intake popped the
+       rest, and the remote took the idle flits that followed as the payload
+       and wrote bytes 16 to 63 as zero. A READ cut after slot 7 read a line
+       with address bits 26 to 0 zero.
+     - serious
+     - The packer finishes and sends the message it is packing before it
+       clears its window, the intake appends an allocated write whole, a
+       replay that has started runs to its last beat, and the tx side of
+       the FIFO sends a flit that opens a message only once the flits that
+       close it are in the FIFO.
+     - ``+test=reset_sweep`` (its transmit cut sweep, ``+test=transmit_cut``
+       alone), which tests/faults/link_down_cuts_message.patch fails with 21
+       errors, in the fault tables of both configurations
+   * - R51
+     - A core reset while a WRITE is being packed. The core reset cleared
+       the packer and the intake with the WRITE's first flit in the FIFO,
+       and the tx side, not in reset, sent it and then idle flits, so the
+       remote executed the write with its payload cut after 4 or 9 slots.
+     - serious
+     - The tx side starts no message once it sees the core's down flag, and
+       it passes the flag to its handshake only when no message is open on
+       the wire, so the flits that close a started message are sent from the
+       FIFO before it is cleared.
+     - ``+test=reset_sweep``, which tests/faults/core_reset_cuts_message.patch
+       fails with 9 errors (a WRITE after the link fell is not whole), in the
+       fault tables of both configurations
+   * - R52
+     - Returned credits held behind a waiting head. With DATA_CREDITS 1, read
+       B waiting at the head on a CAM hit kept intake_want high, so the
+       credit of read C was never sent and A's DATA never came (deadlock).
+       The same held for ORDER, a full table and ID_LIMIT.
+     - serious
+     - The intake registers that its head waits for the table or the link
+       (head_waits_q) and then does not ask the packer, so gathered credits
+       leave a cycle later at most.
+     - ``+test=meeting`` (the credit cases, ``+test=credit_return`` alone),
+       which tests/faults/credits_held_behind_head.patch fails with 7
+       errors, in the fault tables of both configurations
+   * - R53
+     - The completion port idled a cycle after every completion. A read's
+       header and a second completion's header finished by one flit left 3
+       cycles apart, so the second reached 15.0 cycles after the latest
+       lane's word and 16 where the write pointer synchronizer takes its
+       third edge.
+     - medium
+     - The match unit keeps a two-entry queue of finished IDs, launches into
+       an empty stage or beside a write that moves on, and lets the stage
+       wait with its SRAM words until the port's last beat is taken. A header
+       store read by the replay unit while the stage waits is read again.
+     - ``+test=skew_align`` (the completion pairs,
+       ``+test=completion_pair`` alone), which
+       tests/faults/completion_port_gap.patch fails with 20 errors, in the
+       fault tables of both configurations
+   * - R54
+     - A core reset during a round-1 request phase sent an LRST_REQ block
+       with mixed round bits (2D2D2D2D three times, then 2D2D2D2C), because
+       the core reset cleared tx_send_lrst and the round on one edge and
+       their synchronizers resolved apart. The crossing entry called the two
+       bits ones that never change together.
+     - medium
+     - The top level keeps the round through a core reset alone, the framer
+       holds the round of a request run until its last LRST_REQ block ends,
+       and the crossing entry, the comments and the specification's
+       crossing table give the true reason.
+     - ``+test=lane3_reset`` (a core reset at each word of an LRST_REQ
+       block), which tests/faults/lrst_round_per_word.patch fails with 10
+       errors, in the fault tables of both configurations
+   * - R55
+     - Stale LRST_ACKs brought the link up. The round flipped 15 cycles into
+       DOWN, after rx_restart had cleared the LRST_ACK flags, so LRST_ACKs of
+       the old round still arriving were counted, and after a core reset the
+       round restarted at 0. After a tx reset 15 ns after the first data
+       block, the block came up again without a new LRST_REQ, so the remote
+       held two grants of 64 credits.
+     - serious
+     - The round flips on the edge where LRST_ACK is taken and LRST_REQ
+       stops, is 0 only after a reset of core and tx together, and the
+       interface states the rule in a table.
+     - ``+test=lane3_reset`` (its Late LRST_ACK cases,
+       ``+test=link_reset`` alone), which
+       tests/faults/lrst_round_flips_in_down.patch and
+       tests/faults/lrst_round_core_reset.patch fail with 2 errors each,
+       in the fault tables of both configurations
+   * - R56
+     - make signoff did not measure the SLVT share of the final layouts.
+       The script ran only before the phony synthesis target, never on a
+       layout, while the clock tree adds SLVT cells after synthesis.
+     - medium
+     - The SLVT check reads each block's final DEF after the ECO stage and
+       fails above 28%, with a self-test of a lower limit and a cut DEF.
+     - ``slvt-final`` and ``slvt-final-selftest`` in make signoff on
+       link_tracker, and in the derivative's own checks (not run in this
+       review)
+   * - R57
+     - Two credits now come from the port side in one cycle. Reads A and B
+       finish in one flit, B with its DATA staged before an error RESPONSE.
+       With fab_cpl_ready high, B leaves the stage without its data (a stage
+       drop) in the cycle in which A's second beat is taken (a port
+       release). With a replay that drops staged data and an ignored DATA in
+       that cycle, four credits join. *Interface of link_tracker* (section
+       Staging credits) and the specification (section Completions and
+       retry) both give at most three, one from the port or the lookup.
+     - low
+     - Open. Both documents give four, a stage drop and a port release among
+       them. The counters need no change.
+     - none. A check of the per-cycle count needs a probe, since the bench
+       checks a credit's return within 200 ns
+   * - R58
+     - *Testbench of link_tracker* says that
+       tests/faults/credits_held_behind_head.patch is not in the fault tables
+       of the sign-off configurations, which now list it against meeting. It
+       describes the two transmit cut faults and that one, but not
+       completion_port_gap.patch or the three round-bit faults, which the
+       configurations also list.
+     - low
+     - Open. The README names each planted fault of release 1.7, what it
+       breaks and the run that fails on it.
+     - the fault runs of R50 to R55
+   * - R59
+     - A READ allocated just before the link falls is dropped, although
+       *Interface of link_tracker* (section Link up and link reset) says that
+       a READ or WRITE being packed when the link goes down is finished. A
+       read offered on an idle link 4.0 to 6.75 ns after a lane's reset pin
+       falls is accepted, sits whole in the packer's window waiting for the
+       idle flush, and is cleared with the window. It ends with status 3 and
+       never reaches the remote.
+     - low
+     - Open. Either the interface says that a request none of whose slots
+       had left the packer can be dropped, or the packer also sends the
+       whole messages in its window before clearing it. The latter adds
+       nothing to the worst drain of case (b), which already counts a full
+       window.
+     - none. The probe of case (f) shows it, and the transmit cut sweep
+       checks only that what reaches the partner is whole
+
+Checked and found to hold: a message on its way out is finished through a lane
+reset, a failed alignment check, a core reset and a tx reset at every point of
+a WRITE or replay that straddles two to four flits, and a core reset while the
+tx side holds a flit with only the slots in front of a message sent, or while
+the FIFO is full; the worst drain leaves before LRST_REQ, with about 5 ns to
+spare at 500 and 800 MHz (case (b)); the tx side decodes every slot type that
+the block sends and the idle slot; the round bit through a core reset, a tx
+reset, both together and the synchronizers' skew; completions two cycles apart
+after a read and one after a write, a replay's header read while a stage
+waits, and the 7-bit credit counters with four credits and no more joining in
+one cycle. In the probe, a read's credit left 125.0 ns after its data beat
+while 400 writes were offered at full rate behind it, the same as without the
+writes, so a stream of writes does not hold a credit back. Each of the seven
+planted faults fails the run that its [[fault]] entry names, with the error
+counts given in the table.

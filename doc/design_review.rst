@@ -2082,7 +2082,7 @@ the partner and completed with status 0 (R59).
        Staging credits) and the specification (section Completions and
        retry) both give at most three, one from the port or the lookup.
      - low
-     - Open. Both documents give four, a stage drop and a port release among
+     - Both documents now give four, a stage drop and a port release among
        them. The counters need no change.
      - none. A check of the per-cycle count needs a probe, since the bench
        checks a credit's return within 200 ns
@@ -2094,8 +2094,9 @@ the partner and completed with status 0 (R59).
        completion_port_gap.patch or the three round-bit faults, which the
        configurations also list.
      - low
-     - Open. The README names each planted fault of release 1.7, what it
-       breaks and the run that fails on it.
+     - The README's section Release 1.7 bench now names each planted fault
+       of release 1.7, the case and run that it fails and the first error
+       that sign-off run function17 gave.
      - the fault runs of R50 to R55
    * - R59
      - A READ allocated just before the link falls is dropped, although
@@ -2106,11 +2107,12 @@ the partner and completed with status 0 (R59).
        idle flush, and is cleared with the window. It ends with status 3 and
        never reaches the remote.
      - low
-     - Open. Either the interface says that a request none of whose slots
-       had left the packer can be dropped, or the packer also sends the
-       whole messages in its window before clearing it. The latter adds
-       nothing to the worst drain of case (b), which already counts a full
-       window.
+     - The interface now says that a READ or WRITE of which no slot had
+       left the transmit packer when the link went down is not sent and ends
+       with status 3, which is what the packer was built to do (it drops only
+       messages of which nothing has left). Sending them as well would add
+       nothing to the worst drain of case (b), but is a change of function
+       that this release does not make.
      - none. The probe of case (f) shows it, and the transmit cut sweep
        checks only that what reaches the partner is whole
 

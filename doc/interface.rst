@@ -405,9 +405,11 @@ meet) is not staged, and its credit returns to the remote. It joins the
 gathered credits one core cycle after its DATA slot is decoded, which is also
 the cycle in which the credit of a slot freed in the decode cycle joins them.
 It leaves in the next CREDIT slot that the block sends after that cycle, and
-that slot's count includes it. Up to three credits can join in one cycle: one
-for a slot freed at the port or dropped on its way there, one for a slot
-dropped by a RETRY, and one for an ignored DATA.
+that slot's count includes it. Up to four credits can join in one cycle: one
+for a slot freed at the port, one for a slot dropped on its way there (a read
+that leaves for the port without its data, in the cycle in which the port takes
+the last beat of the completion ahead of it), one for a slot dropped by a
+RETRY, and one for an ignored DATA.
 
 Gathered credits are dropped while the link is down, and a returned credit that
 has not yet been sent is dropped with them. An ignored DATA holds no staging
@@ -659,9 +661,11 @@ alignment check. Then:
 - a request that was accepted but has not yet been given an ID waits in the
   intake and is sent on the next link;
 - every READ or WRITE that leaves before LRST_REQ is whole, with its payload.
-  One that was being sent or packed when the link went down is finished (after
-  a core reset only one that had begun to leave), and the remote may execute
-  it although its entry ends with status 3 or is dropped;
+  One of which a slot had left the transmit packer when the link went down is
+  finished, and one of which no slot had left is not sent and its entry ends
+  with status 3. After a core reset only one that had begun to go out on the
+  link is finished. The remote may execute a finished one although its entry
+  ends with status 3 or is dropped;
 - the sequence above starts again.
 
 Resets
@@ -740,7 +744,7 @@ Where requests meet
    * - DATA meant for an earlier request on an ID that has been given to a new read
      - taken as the new read's data, because a read waits for its DATA from the cycle after it takes its ID, even before its READ has been sent. The new read's own DATA is then a second DATA for the ID and is ignored
    * - DATA ignored in a cycle in which staging slots are freed at the port, dropped on their way there or dropped by a RETRY
-     - every credit of that cycle is gathered in the next one, up to three, and they leave together in one CREDIT slot
+     - every credit of that cycle is gathered in the next one, up to four, and they leave together in one CREDIT slot
    * - DATA ignored in the cycle in which the block sends a CREDIT slot
      - its credit leaves in the next CREDIT slot
    * - link goes down with the credit of an ignored DATA gathered but not sent

@@ -549,8 +549,10 @@ Release 1.2 changes the match unit alone. A DATA that spends a credit but that
 the table ignores (its ID is not outstanding or is at or above ENTRIES, already
 has its data, or is a write) is not staged, and its credit is added to the
 gathered credits in the next cycle, together with the credits of the slots
-freed in its decode cycle. One cycle can thus gather up to three credits, one
-each from the port or the lookup, from a replay and from an ignored DATA.
+freed in its decode cycle. One cycle can thus gather up to four credits, one
+each from the port, from a completion that leaves the stage without its data,
+from a replay and from an ignored DATA. The gathered count stays within the
+DATA_CREDITS value applied at link up, so the 7-bit counters hold it.
 Release 1.1 takes a DATA off the count only when the table stages it, so that
 the credit of an ignored DATA stays counted at the remote until the next link
 up.

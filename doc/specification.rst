@@ -1342,8 +1342,9 @@ pin access, where it writes short pieces at the layer's own spacing (taper,
 The sign-off routing check holds these nets to the LEF's spacing alone. The
 project's clock routing rule check therefore measures every routed shape of
 them on the final DEF, and fails on a neighbour closer than twice the spacing
-(taper within 1 um of the net's own cells aside), or on such a net without the
-rule. Trial run D passes it on both blocks. Its self-test fails a copy with a
+(taper within 1 um of the net's own cells or port pins aside, since the
+abstract puts a port's neighbouring pins one track apart), or on such a net
+without the rule. Trial run D passes it on both blocks. Its self-test fails a copy with a
 signal wire moved onto the M6 track beside a 45 um trunk, a copy with that
 trunk's rule taken off, one with the rule at single spacing and one cut short.
 Trial run A, routed without the rule, had 10,524 (link_tracker) and 14,484

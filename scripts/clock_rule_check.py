@@ -356,7 +356,7 @@ def main():
     parser.add_argument("--layers", nargs="+", default=["M2", "M3", "M4", "M5", "M6", "M7"])
     parser.add_argument("--track-layers", nargs="+", default=["M5", "M6", "M7"])
     parser.add_argument("--pin-field-depth", type=float, default=10.0)
-    parser.add_argument("--pin-reach", type=float, default=1.0, help="taper this near a cell of its net is pin access")
+    parser.add_argument("--pin-reach", type=float, default=1.0, help="taper this near a cell or port pin of its net is pin access")
     parser.add_argument("--shown", type=int, default=25)
     args = parser.parse_args()
 
@@ -560,6 +560,7 @@ def run(args, misses):
         name = statement[1]
         for layer, x1, y1, x2, y2, taper in routed_shapes(statement[2:], widths, vias, units):
             probe(name, layer, (x1, y1, x2, y2))
+    port_boxes = defaultdict(list)
     for statement in def_statements(args.def_path, "PINS"):
         net = statement[statement.index("NET") + 1].replace("\\", "") if "NET" in statement else statement[1]
         origin = None
@@ -574,7 +575,9 @@ def run(args, misses):
             continue
         for layer, numbers in shapes:
             box = orient_rect(numbers, origin[2], 0, 0)
-            probe(net, layer, (origin[0] + box[0], origin[1] + box[1], origin[0] + box[2], origin[1] + box[3]))
+            absolute = (origin[0] + box[0], origin[1] + box[1], origin[0] + box[2], origin[1] + box[3])
+            port_boxes[net].append(absolute)
+            probe(net, layer, absolute)
     wanted = set(rule_spacing)
     for instance, (master, placement) in components.items():
         if placement is None or master not in macros:
@@ -600,13 +603,18 @@ def run(args, misses):
         if key not in unique or not taper:
             unique[key] = (name, layer, shape, owner, rect, gap, taper)
     # Taper is the router's pin access. Tapered shapes with a closer neighbour
-    # that lie away from every cell of their own net are where the router could
-    # not keep the rule, and they count as misses.
+    # that lie away from every cell and port pin of their own net are where the
+    # router could not keep the rule, and they count as misses. At a port the
+    # abstract sets the neighbouring pins, often one track apart.
     reach = round(args.pin_reach * units)
     cell_boxes = defaultdict(list)
     for name in upper:
         for instance, pin in nets[name]["connections"]:
-            if instance == "PIN" or components[instance][1] is None:
+            if instance == "PIN":
+                cell_boxes[name].extend((box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
+                                        for box in port_boxes.get(name, ()))
+                continue
+            if components[instance][1] is None:
                 continue
             master, placement = components[instance]
             size = macros[master]["size"]
@@ -629,7 +637,8 @@ def run(args, misses):
     by_layer = defaultdict(int)
     for entry in violations:
         by_layer[entry[1]] += 1
-    print(f"neighbours closer than the rule to tapered shapes within {args.pin_reach:.1f} um of their net's cells, "
+    print(f"neighbours closer than the rule to tapered shapes within {args.pin_reach:.1f} um of their net's cells "
+          f"or port pins, "
           f"not counted: {near_tapers}")
     print(f"neighbours closer than the rule: {len(violations)}" +
           ("" if not violations else " (" + ", ".join(f"{layer} {count}" for layer, count in sorted(by_layer.items())) + ")"))

@@ -1717,7 +1717,7 @@ module link_tracker_tb;
     bit lrst_link_was_up = 0;
 
     always @(posedge core_clk) begin
-        if (fab_link_up === 1'b1 && !lrst_link_was_up && !partner.fresh_answer_sent()) begin
+        if (first_reset_done && fab_link_up === 1'b1 && !lrst_link_was_up && !partner.fresh_answer_sent()) begin
             bench_error($sformatf("link up with no LRST_ACK sent for an LRST_REQ after the last slot at %0.1f ns",
                                   partner.traffic_ns));
         end

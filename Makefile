@@ -36,23 +36,30 @@ SIGNOFF_JOBS ?= 8
 # about eight cores.
 CI_VARIABLES ?= THREADS=4 SYNTH_THREADS=4 EQUIV_THREADS=4 SIGNOFF_JOBS=4
 
-.PHONY: ci ci-function ci-south-faults ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal ci-docs
+.PHONY: ci ci-function ci-faults ci-south-faults ci-store ci-place ci-equiv ci-early ci-floorplan ci-formal ci-docs
 .PHONY: ci-south-place ci-south-equiv ci-south-early ci-south-floorplan
 
 # Steps joined by '+' run side by side. link_tracker_south's flow runs beside
 # link_tracker's, each through placement with its placed DEF held to the
-# release's, with its early sign-off, equivalence and floorplan check. Left to
-# make signoff: both layouts' clock trees, routing, hand-off views and full
-# sign-off runs, and every check that reads them.
+# release's, with its early sign-off, equivalence and floorplan check. The
+# planted faults run beside the bench, on link_tracker's configuration; the
+# derivative's copies of the same RTL get theirs in make signoff, which would
+# add about ten minutes here. Left to make signoff: both layouts' clock trees,
+# routing, hand-off views and full sign-off runs, and every check that reads
+# them.
 ci:
-	CI_VARIABLES="$(CI_VARIABLES)" scripts/ci_steps.sh ci-function+ci-south-faults+ci-store+ci-formal \
+	CI_VARIABLES="$(CI_VARIABLES)" scripts/ci_steps.sh ci-function+ci-faults+ci-store+ci-formal \
 	    ci-place+ci-south-place ci-equiv+ci-south-equiv ci-early+ci-south-early \
 	    ci-floorplan+ci-south-floorplan+ci-docs
 
-# the lock, the bench, its coverage, mutants and planted faults
+# the lock, the bench, its coverage and mutants
 ci-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci_function
+
+# the planted faults
+ci-faults:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only faults --out $(BUILD)/signoff/ci_faults
 
 # the planted faults on link_tracker_south's copies
 ci-south-faults: south-sources

@@ -34,8 +34,12 @@ CLOCK_TREE_RUNS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(corner)_
 # of them even where one fails. The flow's ECO stage runs on every call of make
 # and writes the final database again, so the later steps take both layouts as
 # they stand (-o, and SOUTH_CHECK_PREREQUISITES empty).
+# Each planted fault and mutant is a Verilator build of the bench whose largest
+# unit takes up to 4.6 GB to compile, and the two sign-off runs hold about 6 GB
+# each. With eleven faults a block, 6 jobs a run ran the 48 GB machine out of
+# memory in the faults check (run 36), so each run takes 3.
 SIGNOFF_LAYOUT_THREADS ?= 4
-SIGNOFF_RUN_JOBS       ?= 6
+SIGNOFF_RUN_JOBS       ?= 3
 SIGNOFF_CHECK_JOBS     ?= 5
 SIGNOFF_KEEP = -o $(RESULTS_DIR)/11_eco.odb -o $(SOUTH_LAYOUT)/11_eco.odb
 SIGNOFF_CLEAN = $(BUILD)/synth $(RESULTS_DIR) $(BUILD)/signoff $(HANDOFF_DIR) $(REPORT_DIR) $(SCAN_DIR) \

@@ -1271,8 +1271,12 @@ recorded a final DEF's sha256, a rebuild can be held to it.
      - 6ce8411
      - release 1.4's two layouts, and link_tracker_south
      - as release 1.4, and link_tracker_south's 324ad6e7f5b8202bb420cfeeb1020ebc6d0f24474cc4ba977dfe01ac7f8c0b95
+   * - 1.6
+     - c2aaecd
+     - link_tracker and link_tracker_south
+     - e964815249c5693c89ae1c2f47c7a4bcbf82c370a740104869f5ac4ff45a7fcb and 27494cc6e34aa36f6d4c05eb0af84d2e6f3368f8a906e781635aa148670ae965 (south)
 
-Release 1.6's placed and final DEF hashes of both blocks lie in releases/, and
+Release 1.7's placed and final DEF hashes of both blocks lie in releases/, and
 ``make final-def-check`` and ``make south-final-def-check`` compare a rebuild
 with them. CI holds each block's placed DEF to its file (``make
 placed-def-check``, ``make south-placed-def-check``).

@@ -42,14 +42,16 @@ CI_VARIABLES ?= THREADS=4 SYNTH_THREADS=4 EQUIV_THREADS=4 SIGNOFF_JOBS=4
 # Steps joined by '+' run side by side. link_tracker_south's flow runs beside
 # link_tracker's, each through placement with its placed DEF held to the
 # release's, with its early sign-off, equivalence and floorplan check. The
-# planted faults run beside the bench, on link_tracker's configuration; the
-# derivative's copies of the same RTL get theirs in make signoff, which would
-# add about ten minutes here. Left to make signoff: both layouts' clock trees,
+# planted faults of link_tracker's configuration run beside the placements,
+# not beside the mutants: each fault and each mutant compiles the bench, whose
+# largest unit takes up to 4.6 GB, and eight such builds at once would fill
+# the 48 GB machine. The derivative's copies of the same faults are left to
+# make signoff. Left to make signoff as well: both layouts' clock trees,
 # routing, hand-off views and full sign-off runs, and every check that reads
 # them.
 ci:
-	CI_VARIABLES="$(CI_VARIABLES)" scripts/ci_steps.sh ci-function+ci-faults+ci-store+ci-formal \
-	    ci-place+ci-south-place ci-equiv+ci-south-equiv ci-early+ci-south-early \
+	CI_VARIABLES="$(CI_VARIABLES)" scripts/ci_steps.sh ci-function+ci-store+ci-formal \
+	    ci-place+ci-south-place+ci-faults ci-equiv+ci-south-equiv ci-early+ci-south-early \
 	    ci-floorplan+ci-south-floorplan+ci-docs
 
 # the lock, the bench, its coverage and mutants

@@ -2395,15 +2395,16 @@ layout.
      - 12.87 cycles for release 1.4 (run 28), whose RTL the derivative copies
      - 12.87 cycles, at most 14.61 over the skew and ppm sweep
 
-Layouts of release 1.6
+Layouts of release 1.7
 ----------------------
 
-Both blocks were laid out again from the release 1.6 RTL with their released
-abstracts. The figures below are those of the closing run (run 34, make
-signoff of commit 0c961e2), whose placed and final DEFs of both blocks are
-equal byte for byte to those of run 33. Clock figures come from the project's
-clock tree report at SS over every register and SRAM clock pin, the rest from
-the sign-off run unless the table says otherwise.
+Both blocks were laid out again from the release 1.7 RTL with their released
+abstracts. The figures below are those of the closing run (run 37, make
+signoff of commit b99a19e), whose placed and final DEFs of both blocks are
+equal byte for byte to those of runs 35 and 36. Clock figures come from the
+project's clock tree report at SS over every register and SRAM clock pin, the
+Gray figures from the Gray bus report, and the rest from the sign-off run
+unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -2418,58 +2419,58 @@ the sign-off run unless the table says otherwise.
      - release 1.5's (abstract check)
    * - starting utilization
      - 53%, within 0.5 points
-     - 53.1%
-     - 53.1%
+     - 53.4%
+     - 53.4%
    * - setup slack at SS, functional
      - at least +50 ps
-     - +120.9 ps
-     - +114.4 ps
+     - @SETUP_LT@
+     - @SETUP_S@
    * - hold slack at FF
      - above 0 in both modes
-     - +6.0 ps (functional), +8.4 ps (shift)
-     - +6.4 ps (functional), +10.4 ps (shift)
+     - @HOLD_LT@
+     - @HOLD_S@
    * - core_clk at SS
      - at most 335 ps, skew at most 80 ps
-     - 262.2 to 317.9 ps, skew 55.7 ps
-     - 257.1 to 294.0 ps, skew 36.8 ps
+     - 272.5 to 327.0 ps, skew 54.5 ps
+     - 248.0 to 285.9 ps, skew 37.9 ps
    * - tx_clk at SS
      - at most 350 ps, skew at most 80 ps
-     - 166.7 to 176.7 ps
-     - 181.6 to 190.4 ps
+     - 164.7 to 170.2 ps
+     - 163.7 to 174.5 ps
    * - latest rx register at SS
      - 200 ps, with at least 20 ps of margin
-     - 159.4 ps (rx3)
-     - 166.0 ps (rx3)
-   * - Gray buses (Gray bus report)
+     - 166.7 ps (rx4)
+     - 163.6 ps (rx3)
+   * - Gray buses
      - 600 ps a bit, 100 ps spread, 1,250 ps a word
-     - 156.3 ps, 28.9 ps, 831.1 ps
-     - 158.2 ps, 22.2 ps, 752.6 ps
+     - 203.7 ps, 58.0 ps, 1,072.9 ps
+     - 193.4 ps, 46.2 ps, 1,036.7 ps
    * - clock nets above the leaves
      - double spacing
-     - no neighbour closer (clock routing rule check)
+     - no neighbour closer but at pin access (clock routing rule check)
      - the same
    * - farthest cell from a spare group
      - 25 um
-     - 22.4 um (21.2 um in the channels and strips)
-     - 22.1 um (21.2 um in the channels and strips)
+     - 22.3 um (21.1 um in the channels and strips)
+     - 22.2 um (21.4 um in the channels and strips)
    * - static IR drop
      - 2.5% per rail
-     - 1.12% VDD, 1.05% VSS
-     - 1.40% VDD, 1.98% VSS
+     - @IR_LT@
+     - @IR_S@
    * - workload power
      - 55 mW
-     - 37.79 mW
-     - 37.63 mW
-   * - SLVT cells of the final layout
+     - @PWR_LT@
+     - @PWR_S@
+   * - SLVT cells of the final layout (SLVT check)
      - 28%
-     - 1.6%
-     - 2.2%
+     - 1.78%
+     - 2.00%
 
-link_tracker's core tree is 33.6 ps later than in trial run D of run 32,
-which had release 1.5's spare plan (317.9 against 284.3 ps, the latest sink a
-register in both), and its SRAM pins are early against the registers (262.2
-to 288.9 ps). The cause of the later registers was not traced. Both trees stay
-inside 335 ps, link_tracker's by 17.1 ps.
+The transmit FIFO's buffer word (1,072.9 and 1,036.7 ps) is the longest of the
+Gray bus report's word groups, because the tx side reads each flit through the
+slot decode into its read register. link_tracker's core tree ends 8.0 ps under
+335 ps at a register, 9.1 ps later than in release 1.6; the cause was not
+traced.
 
 Figures still to be confirmed
 -----------------------------

@@ -1,3 +1,173 @@
+Release 1.7 of link_tracker
+===========================
+
+Release 1.7 repairs seven faults that tests of release 1.6 against *Interface
+of link_tracker* and the specification found, on both blocks, and lays both
+blocks out again from the repaired RTL with their released abstracts. Each
+repair has a bench case that failed on the release 1.6 RTL and a planted fault
+in tests/faults that both sign-off configurations list (*Testbench of
+link_tracker*, section Release 1.7 bench). *Design review of link_tracker*,
+section Release 1.7 review, works cases through the repaired design and
+records the seven faults and three findings of its own as R50 to R59.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault of release 1.6
+     - Repair
+   * - a link reset cut a READ or WRITE being packed, and the remote took the idle slots that followed as its rest
+     - the packer finishes a message that has begun to leave before it clears its window, the intake appends an allocated write whole and a replay that has started runs to its end
+   * - a core reset cut a WRITE whose first flit was in the transmit FIFO
+     - the FIFO's tx side follows the slot stream, sends a flit that opens a message only once the flits that close it are in the FIFO, and finishes a started message before it acknowledges the core's reset
+   * - returned staging credits waited behind a request that the table held at the head of the intake (a deadlock at DATA_CREDITS 1)
+     - a head that waits for the table or the link no longer asks the packer, so gathered credits leave
+   * - the completion port idled a cycle after every completion
+     - the match unit launches the next completion while the port is busy, so a header follows two cycles after a read's and one after a write's
+   * - a core reset during a round-1 request phase sent an LRST_REQ block with mixed round bits
+     - the framer holds the round of a request run until its last LRST_REQ block has ended
+   * - LRST_ACKs that answered an older LRST_REQ brought the link up
+     - the round flips as LRST_ACK is taken, and the top level keeps it through a core reset alone
+   * - make signoff did not measure the SLVT share of the final layouts
+     - make signoff counts it on each block's final DEF, with a self-test
+
+The interface now says what a reader had to guess before: the delay from each
+reset pin to fab_link_up and fab_req_ready, which completion keeps its status
+at a link down, the order of completions, when RETRY_LIMIT and DATA_CREDITS
+writes take effect, what the fabric does across a core reset, the outcome of
+each kind of RETRY, which LRST_ACKs the block takes after each kind of reset,
+and the round bit's rule. A reset of core and tx together (both pins low for
+two core cycles or more) is now the only one that sets the round bit to 0, and
+it is allowed only where no LRST_ACK that answers an earlier LRST_REQ can
+still arrive. Firmware and the fabric need no change.
+
+Every figure below comes from one ``make signoff`` run on a fresh clone of
+commit b99a19e with an empty build folder and the locked files beside the
+clone (run 37, runs/37-closing-run.rst). It took 119 minutes with nothing
+else running on the machine. Runs 35 and 36 made the same layouts byte for
+byte and decided three changes on the way: the clock routing rule check takes
+taper at a clock port's own pin as pin access, the bench's new link-up check
+starts after the first reset, and make signoff gives each sign-off run 3 jobs,
+because eleven planted faults a block at 6 jobs ran the machine out of memory.
+
+Verdicts
+--------
+
+The sign-off command ended::
+
+   SIGNOFF PASS link_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS link_tracker_south: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Both passed goals 6 of 6 and faults 11 of 11: the four planted ID_LIMIT faults
+each fail the bench's config run, and the seven of this release fail the runs
+that hold their cases. Every own check passed on both blocks
+(runs/37-own-checks-excerpt.txt), among them the new SLVT check of the final
+layouts with its self-test. ``signoff run --release`` was not run on this build. @CI_LINE@
+
+Figures against release 1.6
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - link_tracker, release 1.7
+     - link_tracker, release 1.6
+     - link_tracker_south, release 1.7
+     - link_tracker_south, release 1.6
+     - Target
+   * - worst setup slack, functional, SS
+     - +96.3 ps
+     - +120.9 ps
+     - +89.2 ps
+     - +114.4 ps
+     - at least +50 ps
+   * - worst hold slack, FF (functional, shift)
+     - +7.7 ps, +4.7 ps
+     - +6.0 ps, +8.4 ps
+     - +7.2 ps, +10.1 ps
+     - +6.4 ps, +10.4 ps
+     - above 0
+   * - latest rx register at SS
+     - 166.7 ps
+     - 159.4 ps
+     - 163.6 ps
+     - 166.0 ps
+     - at most 200 ps, 20 ps margin
+   * - core_clk at SS, registers and SRAM pins
+     - 272.5 to 327.0 ps
+     - 262.2 to 317.9 ps
+     - 248.0 to 285.9 ps
+     - 257.1 to 294.0 ps
+     - at most 335 ps (release target), 350 ps (limit)
+   * - core_clk skew
+     - 54.5 ps
+     - 55.7 ps
+     - 37.9 ps
+     - 36.8 ps
+     - at most 80 ps
+   * - tx_clk at SS
+     - 164.7 to 170.2 ps
+     - 166.7 to 176.7 ps
+     - 163.7 to 174.5 ps
+     - 181.6 to 190.4 ps
+     - at most 350 ps, skew 80 ps
+   * - Gray buses: worst bit, spread, buffer word
+     - 203.7, 58.0, 1,072.9 ps
+     - 156.3, 28.9, 831.1 ps
+     - 193.4, 46.2, 1,036.7 ps
+     - 158.2, 22.2, 752.6 ps
+     - 600, 100, 1,250 ps
+   * - workload power
+     - 37.56 mW
+     - 37.79 mW
+     - 37.48 mW
+     - 37.63 mW
+     - at most 55 mW
+   * - static IR drop, worst rail
+     - 1.11%
+     - 1.12%
+     - 1.97%
+     - 1.98%
+     - at most 2.5%
+   * - SLVT share of the final layout
+     - 1.78%
+     - 1.6% (counted by hand)
+     - 2.00%
+     - 2.2% (counted by hand)
+     - at most 28%
+   * - starting utilization
+     - 53.4%
+     - 53.1%
+     - 53.4%
+     - 53.1%
+     - 53%, within 0.5 points
+   * - completion latency (workload), worst over the sweep
+     - 11.71, 13.71 cycles
+     - 12.87, 14.61 cycles
+     - the same
+     - the same
+     - at most 15 cycles
+   * - worst setup path
+     - fab_req_header[7] into the intake
+     - fab_req_header[31] into the intake
+     - fab_req_header[12] into the intake
+     - fab_req_header[29] into the intake
+     - the fabric input budget
+
+The transmit FIFO's buffer word is longer, because the tx side now reads each
+flit through the slot decode into its read register. The core tree of
+link_tracker is 9.1 ps later than release 1.6's and 8.0 ps under the 335 ps
+target; its latest sink is a register.
+
+Open items
+----------
+
+The README lists them: the drain margin before LRST_REQ (about 5 ns with a full
+FIFO, not driven by the bench), the untested outcomes of R57 and R59, the bench
+allowances that are looser than the interface, R47 in part, the power-up rule of
+the round bit, the bench's run time, the router's taper at clock pins, the
+derivative's IR drop, mutant 94 and release 1.3's items.
+
 Release 1.6 of link_tracker
 ===========================
 

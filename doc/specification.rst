@@ -2423,12 +2423,12 @@ unless the table says otherwise.
      - 53.4%
    * - setup slack at SS, functional
      - at least +50 ps
-     - @SETUP_LT@
-     - @SETUP_S@
+     - +96.3 ps
+     - +89.2 ps
    * - hold slack at FF
      - above 0 in both modes
-     - @HOLD_LT@
-     - @HOLD_S@
+     - +7.7 ps (functional), +4.7 ps (shift)
+     - +7.2 ps (functional), +10.1 ps (shift)
    * - core_clk at SS
      - at most 335 ps, skew at most 80 ps
      - 272.5 to 327.0 ps, skew 54.5 ps
@@ -2455,12 +2455,12 @@ unless the table says otherwise.
      - 22.2 um (21.4 um in the channels and strips)
    * - static IR drop
      - 2.5% per rail
-     - @IR_LT@
-     - @IR_S@
+     - 1.11% VDD, 1.04% VSS
+     - 1.39% VDD, 1.97% VSS
    * - workload power
      - 55 mW
-     - @PWR_LT@
-     - @PWR_S@
+     - 37.56 mW
+     - 37.48 mW
    * - SLVT cells of the final layout (SLVT check)
      - 28%
      - 1.78%

@@ -39,3 +39,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 33-both-blocks-first-south,88e025a,signoff-south,114.4,0,6.4,0,0,9972
 34-closing-run,0c961e2,signoff,120.9,0,6.0,0,0,9899
 34-closing-run-south,0c961e2,signoff-south,114.4,0,6.4,0,0,9972
+35-first-closing-attempt,e81624e,signoff-south,,,,,,
+36-second-closing-attempt,0139e3c,own-checks,,,,,,
+37-closing-run,b99a19e,signoff,96.3,0,4.7,0,0,9933
+37-closing-run-south,b99a19e,signoff-south,89.2,0,7.2,0,0,10061

@@ -61,7 +61,9 @@ Both passed goals 6 of 6 and faults 11 of 11: the four planted ID_LIMIT faults
 each fail the bench's config run, and the seven of this release fail the runs
 that hold their cases. Every own check passed on both blocks
 (runs/37-own-checks-excerpt.txt), among them the new SLVT check of the final
-layouts with its self-test. ``signoff run --release`` was not run on this build. @CI_LINE@
+layouts with its self-test. ``signoff run --release`` was not run on this build. ``bash .ci/run`` on a clean clone of commit 874ce8f with an empty HOME, run alone,
+passed 13 of 13 steps in 49 minutes, both placed DEFs equal to their hashes;
+the planted faults took 24 minutes of it.
 
 Figures against release 1.6
 ---------------------------

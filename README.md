@@ -22,7 +22,17 @@ from commits 9b49ff2, 32122ca, bda0e02, 90795bd, 077771f, 6ce8411 and c2aaecd (d
 the header pair at the north edge and the staging banks at the south edge. link_tracker_south is
 runs/37-south-routed.png; the placed layouts are runs/37-placed.png and runs/37-south-placed.png.*
 
-@VERDICT@
+**Signed off, release 1.7.** The closing run (run 37: `make signoff` on a fresh clone of commit b99a19e with an
+empty build folder and the locked files beside it, nothing else running, 119 minutes) built both blocks and ended
+`SIGNOFF PASS link_tracker: 29 passed` and `SIGNOFF PASS link_tracker_south: 29 passed`, each with goals 6 of 6 and
+the eleven planted faults caught; every one of the project's own checks passed on both (runs/37-signoff-excerpt.txt,
+runs/37-own-checks-excerpt.txt). signoff/pending is empty. `signoff run --release` was not run on this build.
+Both blocks' placed and final DEFs are equal byte for byte to those of runs 35 and 36, from whose DEFs the pictures
+above were drawn, and their sha256 lie in releases/. runs/37-closing-run.rst is the run's record and
+doc/release.rst the release note. The commits after b99a19e add the DEF hashes, the run records, the release note,
+the documents' figures and this README, and move CI's planted faults beside the placements; of the files that
+make signoff reads they change only the committed sign-off figures (runs/signoff.csv) and the Makefile's ci
+target, which it does not run.
 
 ## Targets and results
 
@@ -31,25 +41,25 @@ that rests on them (timing through the SRAMs, power, IR drop) is an estimate.
 
 | Target | link_tracker | link_tracker_south | Status |
 |---|---|---|---|
-| SIGNOFF PASS from one clean `make signoff` | @PASSED_LT@ (run 37) | @PASSED_S@ (run 37) | @ST_PASS@ |
+| SIGNOFF PASS from one clean `make signoff` | 29 passed (run 37) | 29 passed (run 37) | met |
 | abstract: die, rows and pins of the released LEF | equal to release 1.3's (own abstract check) | equal to release 1.5's | met |
 | outline at 53% starting utilization (within 0.5 points), at most 24,700 um2 | 191.160 x 127.440 um, 24,361 um2, 53.4% | 127.440 x 191.160 um, 24,361 um2, 53.4% | met |
-| setup at least +50 ps (functional, SS) | @SETUP_LT@ | @SETUP_S@ | @ST_SETUP@ |
-| hold above 0 in both modes at FF | @HOLD_LT@ | @HOLD_S@ | @ST_HOLD@ |
+| setup at least +50 ps (functional, SS) | +96.3 ps | +89.2 ps | met |
+| hold above 0 in both modes at FF | +7.7 ps (functional), +4.7 ps (shift) | +7.2 ps (functional), +10.1 ps (shift) | met |
 | rx insertion at most 200 ps with 20 ps margin, skew at most 80 ps | latest 166.7 ps (rx4), margin 33.3 ps; skew at most 17.7 ps | latest 163.6 ps (rx3), margin 36.4 ps; skew at most 28.0 ps | met |
 | core and tx insertion at most 350 ps, skew at most 80 ps | core 272.5 to 327.0 ps, skew 54.5 ps; tx 164.7 to 170.2 ps, skew 5.5 ps | core 248.0 to 285.9 ps, skew 37.9 ps; tx 163.7 to 174.5 ps, skew 10.9 ps | met |
 | core insertion at most 335 ps at SS over every register and SRAM clock pin | 327.0 ps | 285.9 ps | met (own clock tree report) |
 | clock nets above the leaves at double spacing | every segment but pin access (own clock routing rule check) | the same | met |
 | Gray buses: 600 ps a bit, 100 ps spread, 1,250 ps for buffer words | worst bit 203.7 ps, spread 58.0 ps, word 1,072.9 ps | worst bit 193.4 ps, spread 46.2 ps, word 1,036.7 ps | met |
-| latency at most 15 cycles, one request and one completion every 4 cycles | @LAT@ | the same | @ST_LAT@ |
+| latency at most 15 cycles, one request and one completion every 4 cycles | 11.71 cycles (at most 13.71 over the sweep); 3.78 and 3.96 cycles at 622.9 ns | the same | met |
 | SLVT at most 28% of cells | 1.78% of the final layout's cells (own SLVT check) | 2.00% | met |
-| workload power at most 55 mW, static IR drop at most 2.5% per rail | @PWR_LT@ | @PWR_S@ | @ST_PWR@ |
+| workload power at most 55 mW, static IR drop at most 2.5% per rail | 37.56 mW, 1.11% | 37.48 mW, 1.97% | met |
 | 32 chains of at most 500 flops | 32 chains, all shifted in simulation | the same | met |
 | every standard cell within 25 um of a spare group of its kinds, channels included | 41 groups, farthest cell 22.3 um | 41 groups, farthest cell 22.2 um | met (own floorplan check) |
-| planted faults fail the bench | @FAULTS@ | @FAULTS@ | @ST_FAULTS@ |
-| DRC, LVS, routing, equivalence, rtl, crossings, gate simulation, coverage, mutants | @OTHER@ | @OTHER@ | @ST_OTHER@ |
+| planted faults fail the bench | 11 of 11 | 11 of 11 | met |
+| DRC, LVS, routing, equivalence, rtl, crossings, gate simulation, coverage, mutants | pass; coverage 97.7% lines, 95.1% branches; mutants 30/30 and 19/20 | pass; coverage 97.7% lines, 95.1% branches; mutants 30/30 and 19/20 | met |
 | views share no name but the kit's | 174 names in both blocks' views, all the kit's (own view-name check) | | met |
-| CI about 20 minutes on a clean clone | @CI@ | | @ST_CI@ |
+| CI about 20 minutes on a clean clone | 13 of 13 steps in 49 min (clean clone of 874ce8f, empty HOME, run alone): bench, coverage and mutants 17.3 min, the placements beside the eleven planted faults 24.4 min; both placed DEFs equal to releases/ | | missed (faults and mutants) |
 
 Rows that differ between the blocks, and why:
 
@@ -97,7 +107,9 @@ Open, as listed misses and weaknesses:
 - link_tracker_south's IR drop leaves less room than link_tracker's (R37).
 - Mutant 94 (the packer's tail flush, row 93 in earlier draws) survives the benches; two formal proofs show it
   equivalent inside the core.
-- CI runs the planted faults on link_tracker's configuration only; make signoff runs them on both.
+- CI took 49 minutes against its aim of about 20: each of the eleven planted faults and each mutant compiles the
+  bench (up to 4.6 GB and about 3 minutes), and the machine's memory allows only about eight such builds at once.
+  CI runs the planted faults on link_tracker's configuration only; make signoff runs them on both.
 - From release 1.3: the spares serve small fixes (R26, R27); hold at FF is small; the replay store check judges only
   the replay store; the gates on read_word_q and rx_flit_q save power only (R16); capture mode is neither timed nor
   simulated; the latency sweep runs inside the skew_align run.
@@ -108,7 +120,7 @@ Open, as listed misses and weaknesses:
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/lib holds the SRAM, clock gate, clock mux and synchronizer wrappers |
 | tb/ | top-level testbench, link partner, reference model, scan shift bench, replay store check |
-| eco/ | the layout steps of a metal-only change on a routed layout and the netlist query that finds its nets (eco/README.rst) |
+| eco/ | the layout steps of a metal-only change on a routed layout and the netlist query that finds its nets (eco/README.rst); no layout of release 1.7 uses them, and they run as release 1.4's ECO at commit 077771f, outside the build and CI |
 | south/ | make targets of link_tracker_south (its copies, synthesis, layout, hand-off views, own checks, floorplan check and view-name check) |
 | releases/ | sha256 of release 1.7's placed and final DEFs and digests of the released abstracts' outline and pins, with the make targets that compare a build with them (CI checks the placed DEFs) |
 | doc/ | specification, interface, design review, integration notes, PIPE pin order and spare cell groups (both generated), release note |
@@ -126,7 +138,7 @@ Open, as listed misses and weaknesses:
 The tools are those named in tools/README.rst, with OpenROAD, OpenSTA, Verilator, Yosys, SymbiYosys and KLayout, and the
 installed `signoff` command, which alone signs the design off. `build/` may be a link to a cache folder.
 
-    make ci                # the test command: the bench, coverage and mutants of link_tracker beside its planted faults, the replay store check and the formal proofs; both blocks' placements with their placed DEFs checked against the release's; both blocks' placed equivalence; both blocks' early sign-off; both floorplan checks with their self-tests, beside the documents check
+    make ci                # the test command: the bench, coverage and mutants of link_tracker beside the replay store check and the formal proofs; link_tracker's planted faults beside both blocks' placements with their placed DEFs checked against the release's; both blocks' placed equivalence; both blocks' early sign-off; both floorplan checks with their self-tests, beside the documents check
     make docs-check        # every doc/*.rst rendered by docutils with warnings as errors, one line per file
     make gds               # link_tracker: synthesis, floorplan, spares, placement, clock trees, routing, ECO round and GDS
     make handoff           # netlist, SPEF, LEF, Liberty at SS and FF, SDC for both modes

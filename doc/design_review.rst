@@ -1933,7 +1933,9 @@ run_round_q loads only while the framer's send_lrst is low and no LRST_REQ
 block is in progress, so no block mixes rounds, whichever synchronizer
 resolves first. On the receive side rx_restart clears the LRST_ACK flags in
 the last cycle of the old round, so no LRST_ACK of the old round counts after
-the flip.
+the flip. Release 1.8 takes the reset off the round bit altogether
+(*Specification of link_tracker*, section Link bring-up and link reset), so no
+reset clears it.
 
 **(e) Completion port and credits.** With fab_cpl_ready high, read A moves to
 the port one cycle after its launch and read B launches in the next cycle,

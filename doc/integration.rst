@@ -161,12 +161,10 @@ At power-up we suggest this order:
    is stable.
 #. Release the resets in any order.
 
-Holding core_rst_n and pipe_tx_rst_n low together for two core cycles or more
-sets the link-reset round bit to 0, as at power-up, and every other reset keeps
-it. Such a reset is allowed only when no LRST_ACK that answers an earlier
-LRST_REQ can still arrive, for instance when the remote end is reset with the
-block (*Interface of link_tracker*, section Link up and link reset). A reset
-of the core alone, or of tx alone, needs no such care.
+No reset clears the link-reset round bit, so after power-up the resets may be
+held and released in any combination and at any time, also while the remote
+end still sends LRST_ACK (*Interface of link_tracker*, section Link up and link
+reset). The bit's power-up value is either round.
 
 Link bring-up
 -------------

@@ -615,21 +615,17 @@ round and are ignored.
    * - Link down
      - Next LRST_REQ
      - LRST_ACK taken
-   * - a reset of the core, of tx or of a lane, or a fault, after the block has taken LRST_ACK
+   * - a reset of any domains, alone or together, or a fault, after the block has taken LRST_ACK
      - the other round
      - only answers to LRST_REQ sent after the link down
-   * - a reset of the core, of tx or of a lane during the request phase
+   * - a reset of any domains, alone or together, during the request phase
      - the same round
      - answers to the request phase that the reset cut, or to the new one
-   * - a reset of core and tx together
-     - round 0
-     - any LRST_ACK of round 0
 
-A core reset alone keeps the round bit. It is 0 after a reset of core and tx
-together, that is with core_rst_n and pipe_tx_rst_n low together for at least
-two core cycles, as at power-up. Such a reset is allowed only when no LRST_ACK
-that answers an LRST_REQ sent before it can arrive after it, for instance when
-the remote is reset as well.
+No reset clears the round bit, so the resets may come in any combination and at
+any time. At power-up the bit may hold either round: the remote sends no
+LRST_ACK before it has received an LRST_REQ, so the first one taken answers the
+block's own request.
 
 An LRST_ACK of the block's round that arrives while the link is down, from two
 core cycles after the link goes down, counts as soon as the request phase

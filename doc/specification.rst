@@ -254,9 +254,7 @@ Units
 
 Every clock root has a clock_mux (u_core_clk_mux, u_tx_clk_mux,
 g_lane[n].u_rx_clk_mux) and every domain has its own reset_sync
-(u_core_reset_sync, u_tx_reset_sync, g_lane[n].u_rx_reset_sync).
-pipe_tx_rst_n has a second one in the core clock (u_tx_reset_core_sync), which
-only tells the round bit that core and tx are reset together. The SRAMs,
+(u_core_reset_sync, u_tx_reset_sync, g_lane[n].u_rx_reset_sync). The SRAMs,
 clock gates and synchronizers are used only through their wrappers
 (header_store, staging_store, replay_store, clock_gate, sync_cell).
 
@@ -806,9 +804,10 @@ other round, and a late answer to this one can't bring up the next link.
 tx_send_lrst and the round reach the framer through separate synchronizers,
 which may resolve a cycle apart, so the framer holds the round it had before
 tx_send_lrst rose until the last LRST_REQ block of the run has ended.
-link_control clears its round bit on a core reset, and the top level keeps the
-round in lrst_round_q. There a core reset folds link_control's bit into
-round_base_q, and only a reset of core and tx together clears both registers.
+The round bit (link_round in link_control) has no reset, since late LRST_ACKs
+can still arrive after a reset of any domains. A reset on the edge where it
+would flip keeps it, as the request phase then starts again. The top level
+registers it in lrst_round_q for both framers.
 
 The receiver aligns on the first data block after a SKP ordered set, the marked
 block, on every lane. From then on every flit must show a block start on all

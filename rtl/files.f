@@ -14,6 +14,7 @@ rtl/link/transmit_fifo.sv
 rtl/link/transmit_framer.sv
 rtl/core/lowest_select.sv
 rtl/core/config_registers.sv
+rtl/core/link_round.sv
 rtl/core/link_control.sv
 rtl/core/request_intake.sv
 rtl/core/transaction_table.sv

@@ -182,15 +182,6 @@ module link_tracker
         .rst        (tx_rst)
     );
 
-    // tx reset seen in the core clock, for the round bit alone
-    logic tx_rst_core;
-
-    reset_sync u_tx_reset_core_sync (
-        .clk        (core_clock),
-        .rst_n_async(pipe_tx_rst_n),
-        .rst        (tx_rst_core)
-    );
-
     // receive lanes
     logic [LANES-1:0][ENTRY_WIDTH-1:0] lane_word;
     logic [LANES-1:0]                  lane_word_valid;
@@ -331,21 +322,9 @@ module link_tracker
         .lrst_round    (core_round)
     );
 
-    // The round survives a core reset alone and starts at 0 only when core
-    // and tx are reset together. link_control clears its bit on a core reset,
-    // so the bit it had then is folded into round_base_q on that edge.
-    logic round_base_q;
-
+    // round for both framers, a register ahead of the tx synchronizer
     always_ff @(posedge core_clock) begin
-        if (core_rst & tx_rst_core) begin
-            round_base_q <= 1'b0;
-            lrst_round_q <= 1'b0;
-        end else begin
-            if (core_rst) begin
-                round_base_q <= round_base_q ^ core_round;
-            end
-            lrst_round_q <= round_base_q ^ core_round;
-        end
+        lrst_round_q <= core_round;
     end
 
     // transmit

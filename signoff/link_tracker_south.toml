@@ -50,7 +50,7 @@ reason = "the chain outputs show the last flop of each chain; the chains are ord
 scheme = "reset"
 from = ["core_rst_n", "pipe_tx_rst_n", "pipe_rx*_rst_n"]
 modes = ["func"]
-reason = "each domain's reset pin, synchronized on both edges by two plain flops in its own clock, and pipe_tx_rst_n also in the core clock (u_tx_reset_core_sync), where it only tells the link-reset round bit that core and tx are reset together"
+reason = "each domain's reset pin, synchronized on both edges by two plain flops in its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -66,7 +66,7 @@ reason = "reset handshake flags, each a single bit that holds for many cycles of
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_transaction_core.u_link_control.tx_send_lrst", "lrst_round_q"]
-reason = "the link-reset request level and its round bit. Outside a reset of core and tx together the round holds for at least 32 core cycles between two changes. It flips on the core edge where the request ends, and a reset of core and tx together clears both, so the two synchronizers may show the two bits changing a tx cycle apart. The framer therefore holds the round that it had before the request rose until the last LRST_REQ block of the run has ended, and no block mixes rounds. A request shorter than a tx cycle may send no LRST_REQ at all"
+reason = "the link-reset request level and its round bit. The round has no reset and holds for at least 32 core cycles between two changes. It flips on the core edge where the request ends, so the two synchronizers may show the two bits changing a tx cycle apart. The framer therefore holds the round that it had before the request rose until the last LRST_REQ block of the run has ended, and no block mixes rounds. A request shorter than a tx cycle may send no LRST_REQ at all"
 
 [[crossing]]
 scheme = "qualified"
@@ -113,7 +113,8 @@ build = "make south-sources"
 fails = "bench:run/test=config"
 
 # Planted faults of the credit, completion port, link reset and transmit
-# repairs of release 1.7, each the fault that its bench case was written for
+# repairs of releases 1.7 and 1.8, each the fault that its bench case was
+# written for
 
 [[fault]]
 patch = "tests/faults/credits_held_behind_head.patch"
@@ -137,6 +138,11 @@ fails = "bench:run/test=lane3_reset"
 
 [[fault]]
 patch = "tests/faults/lrst_round_core_reset.patch"
+build = "make south-sources"
+fails = "bench:run/test=lane3_reset"
+
+[[fault]]
+patch = "tests/faults/lrst_round_core_tx_reset.patch"
 build = "make south-sources"
 fails = "bench:run/test=lane3_reset"
 

@@ -710,9 +710,23 @@ module link_tracker_tb;
         end
     endtask
 
-    // one reset pulse of the given length; domain 10 resets every domain at once, each for its own minimum
+    // one reset pulse of the given length; domain 10 resets every domain at once and domain 11 core and tx
+    // together, each for its own minimum
     task automatic pulse_reset(int domain, real length_ns);
-        if (domain == 10) begin
+        if (domain == 11) begin
+            set_reset_pin(CORE, 0);
+            set_reset_pin(TX, 0);
+            fork
+                begin
+                    #(reset_length_ns(CORE));
+                    core_rst_n = 1;
+                end
+                begin
+                    #(reset_length_ns(TX));
+                    tx_rst_n = 1;
+                end
+            join
+        end else if (domain == 10) begin
             for (int d = 0; d < 10; d++) begin
                 set_reset_pin(d, 0);
             end
@@ -743,6 +757,7 @@ module link_tracker_tb;
         if (domain == CORE) return "core";
         if (domain == TX) return "tx";
         if (domain == 10) return "all";
+        if (domain == 11) return "core and tx";
         return $sformatf("rx%0d", domain);
     endfunction
 
@@ -1799,6 +1814,31 @@ module link_tracker_tb;
         pulse_reset(CORE, reset_length_ns(CORE));
         wait_link_up(20000.0);
         expect_round_flipped(since, round, "core reset after link up");
+        #(300.0);
+
+        // D: as C, with core and tx reset together both times, the second just after the first slots of the new
+        // link reach the remote, while its answers to the cut phase's second run still arrive
+        since = $realtime;
+        pulse_reset(11, 0.0);
+        wait_lrst_run(since, "core and tx reset");
+        #(4.0);
+        pulse_reset(4, reset_length_ns(4));
+        wait_link_up(20000.0);
+        since = $realtime;
+        lrst_reads(1);
+        round = partner.lrst_run_round;
+        while (partner.traffic_ns < since && $realtime < since + 200.0) begin
+            #(0.5);
+        end
+        if (partner.traffic_ns < since) begin
+            bench_error("core and tx reset: no slot reached the remote within 200 ns of link up");
+        end
+        #(1.0);
+        since = $realtime;
+        $display("core and tx reset at %0.1f ns, after a link up on round %0d", since, round);
+        pulse_reset(11, 0.0);
+        wait_link_up(20000.0);
+        expect_round_flipped(since, round, "core and tx reset after link up");
         #(300.0);
 
         // A: a tx reset after the first data block that follows LRST_REQ

@@ -2,8 +2,7 @@
 // down, every valid entry is flushed with a status-3 completion, LRST_REQ is
 // sent until every lane has seen LRST_ACK of the current round, the receiver
 // realigns, and the first CREDIT slot is queued before fab_req opens. The
-// round bit flips each time LRST_ACK is taken. The top level keeps the round
-// through a core reset, so lrst_round here counts the flips since the last one.
+// round bit flips each time LRST_ACK is taken and no reset clears it.
 module link_control (
     input  logic clk,
     input  logic rst,
@@ -102,7 +101,6 @@ module link_control (
             rx_restart <= 1'b0;
             tx_send_lrst <= 1'b0;
             fab_link_up <= 1'b0;
-            lrst_round <= 1'b0;
         end else begin
             state_q <= state_next;
             wait_q <= (state_next == state_q) ? wait_q + {4'd0, wait_q != 5'd31} : 5'd0;
@@ -112,16 +110,18 @@ module link_control (
             rx_restart <= ((state_q == DOWN) & (wait_q == 5'd0)) | ((state_q == REQUEST) & (state_next == ALIGN));
             tx_send_lrst <= state_next == REQUEST;
             fab_link_up <= link_up_next;
-
-            // The round flips on the edge where tx_send_lrst falls, before
-            // anything else is sent, so every later LRST_REQ asks for LRST_ACK
-            // of the other round and late answers to this run never count.
-            // The framer keeps the round of a run until the run has ended.
-            if ((state_q == REQUEST) && (state_next == ALIGN)) begin
-                lrst_round <= ~lrst_round;
-            end
         end
     end
+
+    // The round flips on the edge where tx_send_lrst falls, before anything
+    // else is sent, so every later LRST_REQ asks for LRST_ACK of the other
+    // round and late answers to this run never count, even after a reset. The
+    // framer keeps the round of a run until the run has ended.
+    link_round u_round (
+        .clk  (clk),
+        .flip (~rst & (state_q == REQUEST) & (state_next == ALIGN)),
+        .round(lrst_round)
+    );
 
     assign link_up = state_q == UP;
     assign link_up_next = state_next == UP;

@@ -12,9 +12,12 @@ TOP ?= link_tracker
 $(SIM_DIR):
 	mkdir -p $@
 
-# every output starts unknown; the bench fails on a control output that is still unknown after reset
+# every output starts unknown; the bench fails on a control output that is still unknown after reset.
+# The link reset round (module link_round) has no reset by design, so it alone starts in two states, at a
+# random value.
 sim-fourstate: | $(SIM_DIR)
-	poppy sim $(SIM_RTL) $(SIM_BENCH) --top link_tracker_tb --threads 1 $(SIM_RUN) +period_ns=1.25 \
+	poppy sim $(SIM_RTL) $(SIM_BENCH) --top link_tracker_tb --threads 1 \
+		--two-state=random:$(SIM_SEED) --two-state-module link_round $(SIM_RUN) +period_ns=1.25 \
 		> $(SIM_DIR)/fourstate.log 2>&1
 	tail -n 3 $(SIM_DIR)/fourstate.log
 	grep -q '^BENCH PASS' $(SIM_DIR)/fourstate.log

@@ -164,7 +164,7 @@ At power-up we suggest this order:
 No reset clears the link-reset round bit, so after power-up the resets may be
 held and released in any combination and at any time, also while the remote
 end still sends LRST_ACK (*Interface of link_tracker*, section Link up and link
-reset). The bit's power-up value is either round.
+reset). Its value at power-up, and after a scan test, is either round.
 
 Link bring-up
 -------------

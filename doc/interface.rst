@@ -615,15 +615,19 @@ round and are ignored.
    * - Link down
      - Next LRST_REQ
      - LRST_ACK taken
-   * - a reset of any domains, alone or together, or a fault, after the block has taken LRST_ACK
+   * - a reset of any domains, alone or together, or a fault, that acts after the block has taken LRST_ACK
      - the other round
      - only answers to LRST_REQ sent after the link down
-   * - a reset of any domains, alone or together, during the request phase
+   * - a reset of any domains, alone or together, that acts before the block has taken LRST_ACK
      - the same round
      - answers to the request phase that the reset cut, or to the new one
 
-No reset clears the round bit, so the resets may come in any combination and at
-any time. At power-up the bit may hold either round: the remote sends no
+A reset acts on the core edge at which fab_link_up falls, or would fall if it
+were up: 2.5 to 3.75 ns after core_rst_n falls and 7.75 to 11.0 ns after a tx
+or lane reset pin (see Fabric request channel). An LRST_ACK taken before that
+edge still flips the round. No reset clears the round bit, so the resets may
+come in any combination and at any time. At power-up, and after a scan test,
+the bit may hold either round. A remote that starts with the block sends no
 LRST_ACK before it has received an LRST_REQ, so the first one taken answers the
 block's own request.
 

@@ -805,9 +805,11 @@ tx_send_lrst and the round reach the framer through separate synchronizers,
 which may resolve a cycle apart, so the framer holds the round it had before
 tx_send_lrst rose until the last LRST_REQ block of the run has ended.
 The round bit (link_round in link_control) has no reset, since late LRST_ACKs
-can still arrive after a reset of any domains. A reset on the edge where it
-would flip keeps it, as the request phase then starts again. The top level
-registers it in lrst_round_q for both framers.
+can still arrive after a reset of any domains. A core reset whose rst is high
+on the edge where the round would flip keeps it, as the request phase then
+starts again. A tx or lane reset acts only once tx_up or lanes_up falls, so an
+LRST_ACK taken before then still flips the round. The top level registers the
+bit in lrst_round_q for both framers.
 
 The receiver aligns on the first data block after a SKP ordered set, the marked
 block, on every lane. From then on every flit must show a block start on all

@@ -2133,3 +2133,99 @@ while 400 writes were offered at full rate behind it, the same as without the
 writes, so a stream of writes does not hold a credit back. Each of the seven
 planted faults fails the run that its [[fault]] entry names, with the error
 counts given in the table.
+
+Release 1.8 review
+------------------
+
+Release 1.8 mends one fault that testing release 1.7 against *Interface of
+link_tracker* found: after a reset of core and tx together the round bit was
+0, so the remote's LRST_ACKs of round 0 that answered an LRST_REQ sent before
+the last link up could bring the link up again. The round bit now has no reset
+(link_round in link_control). One reviewer who had no part in the repair was
+given the requirements, the specification, the interface, the integration
+notes and the release 1.8 RTL and bench.
+
+The cases below were worked by reading the RTL cycle by cycle. The bench's
+lane3_reset run was run in the simulator with link_round starting at a random
+value, at two seeds whose first LRST_REQ carried different rounds, and passed
+both times. No exact-edge reset was simulated, and no scratch bench was
+written; gate-level runs, equivalence and the derivative were left to the
+sign-off command.
+
+**(a) The flip against resets.** The flip at core edge e moves link_control to
+ALIGN, raises rx_restart and drops tx_send_lrst on that edge. lrst_round_q
+changes at e + 1, when rx_restart clears the LRST_ACK flags, so no flag set in
+one round counts in the other. A core reset whose rst is high in the cycle of
+the flip condition blocks the flip, and the next request phase keeps the round
+with nothing else sent in between. An LRST_ACK of the current round that
+answers an LRST_REQ older than the last flip reaches each lane before the
+LRST_ACK that made that flip, which every lane had to show, so it can't count
+later. This holds for runs cut by resets, a one-cycle REQUEST that sends no
+LRST_REQ, the remote's late reaction, lane resets, and a reset or fault in
+ALIGN, CREDIT or UP.
+
+**(b) The round into the tx domain.** The round holds for at least 33 core
+cycles between flips. run_round_q loads only while the framer's send_lrst is
+low and no LRST_REQ block is in progress, so no run mixes rounds. A tx reset of
+the minimum length clears run_round_q and both synchronizers, and tx_send_lrst
+has fallen about five core and two tx cycles after the framer's reset starts.
+After the release the round synchronizer is valid from the second tx edge and
+run_round_q from the third, while tx_send_lrst can reach the framer at the
+fourth at the earliest, so an LRST_REQ after a tx reset never carries an old
+round.
+
+.. list-table:: Findings of the release 1.8 review
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R60
+     - A reset of core and tx together shortly after a link up that followed
+       a cut request phase. The round was 0 after the reset, the remote's
+       LRST_ACKs of round 0 that answered the second run of the cut phase
+       were still arriving, and the block came up on them. The remote held
+       128 credits for 64 staging slots, and no LRST_REQ had cancelled the
+       READ sent before the reset.
+     - serious
+     - The round bit has no reset, so after any reset the block asks for
+       the round after the last one it took. The interface's table of
+       LRST_ACKs taken after a link down and the integration notes no longer
+       limit resets of core and tx together.
+     - ``+test=lane3_reset`` (case D of its late LRST_ACK cases), which
+       tests/faults/lrst_round_core_tx_reset.patch fails, in the fault
+       tables of both configurations
+   * - R61
+     - Two sentences of the first draft of the documents. The
+       specification said that a reset on the edge of the flip keeps the
+       round, and the interface's table gave the same round for any reset
+       during the request phase. A lane reset reaches link_control only when
+       lanes_up falls, 7.75 to 11.0 ns after its pin, and a core reset 2 to
+       3 core cycles after its pin, so an LRST_ACK taken in between still
+       flips the round.
+     - low
+     - Both documents now say that a reset keeps the round only if it acts
+       before LRST_ACK is taken, and give the edge at which it acts. The
+       behaviour is the stricter one, so nothing breaks.
+     - none; the documents only
+   * - R62
+     - A tx reset shorter than the interface's minimum of 16 cycles could
+       let the framer load run_round_q from its cleared synchronizer while
+       send_lrst is still high, and send one LRST_REQ block of round 0.
+     - low
+     - None: such a reset is outside the interface, and release 1.7 behaved
+       the same.
+     - none
+
+Checked and found to hold: the flip and the LRST_ACK flags around a core, tx
+or lane reset and a fault in every state of link_control; stale LRST_ACKs of
+the current round after any number of cut request phases; the round's crossing
+into the tx domain after a tx reset of the minimum length; a random round at
+power-up, used alike by both framers through lrst_round_q; no other user of the
+removed tx reset synchronizer; every file list names link_round. Not checked:
+what a scan test leaves in the round bit while the remote goes on answering
+(the interface now says it may hold either round, as at power-up), resets
+shorter than the minimum apart from R62, and the bench's case D itself.

@@ -41,10 +41,10 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [[crossing]]
 scheme = "other"
-from = ["g_lane[*].u_*", "u_transmit_fifo.read_flit_q[*]"]
+from = ["g_lane[*].u_*", "u_transmit_f*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the chain outputs show the last flop of each chain; the chains are ordered after the clock tree, lane domains first, then the transmit domain, then the core, so a chain that ends outside the core ends on a register of a lane's modules or of the transmit domain, whose instances are named here (in release 1.6's layouts of both blocks chains 0 to 4 end in lanes 1, 2, 4, 5 and 6 and chain 5 in the transmit FIFO's read register u_transmit_fifo.read_flit_q; every other chain ends in the core and is no crossing); in functional mode nothing reads the chain outputs, and in shift mode all flops run on scan_clk"
+reason = "the chain outputs show the last flop of each chain; the chains are ordered after the clock tree, lane domains first, then the transmit domain, then the core, so a chain that ends outside the core ends on a register of a lane's modules or of the transmit domain (u_transmit_fifo's read side or u_transmit_framer), and which register it is moves with the flop count (in release 1.8's layouts of both blocks chains 0 to 4 end in lanes 1, 2, 4, 5 and 6, and chain 5 ends in the transmit FIFO's read register in link_tracker and in the transmit framer's data_q in link_tracker_south; every other chain ends in the core and is no crossing); in functional mode nothing reads the chain outputs, and in shift mode all flops run on scan_clk"
 
 [[crossing]]
 scheme = "reset"

@@ -28,7 +28,7 @@ proc count_failures {} {
     set failures [dict create]
     dict set failures setup [expr {[sta::worst_slack -max] < $::setup_margin}]
     dict set failures hold [expr {[sta::worst_slack -min] < 6.0}]
-    dict set failures slew [with_scan_enable_free { sta::max_slew_violation_count }]
+    dict set failures slew [with_scan_ports_free { sta::max_slew_violation_count }]
     dict set failures capacitance [sta::max_capacitance_violation_count]
     dict set failures fanout [sta::max_fanout_violation_count]
     return $failures
@@ -81,7 +81,7 @@ proc repair_round {failures} {
     remove_fillers
     global_route -start_incremental
     if {[dict get $failures slew] + [dict get $failures capacitance] + [dict get $failures fanout] > 0} {
-        with_scan_enable_free { repair_design }
+        with_scan_ports_free { repair_design }
     }
     if {[dict get $failures setup]} {
         repair_setup eco_setup_[incr ::eco_setup_passes]

@@ -64,8 +64,9 @@ repair_design
 repair_setup global_route_setup
 repair_hold global_route
 # Setup repair had put an INVx1 into the scan_en tree, and sign-off read 340 ps
-# of slew at its SE pins against 320 (release 1.1).
-with_scan_enable_free { repair_design }
+# of slew at its SE pins against 320 (release 1.1); an INVx1 on scan_mode
+# reached 321 ps at eleven loads (release 1.8).
+with_scan_ports_free { repair_design }
 legalize
 check_placement
 file delete $congestion_report

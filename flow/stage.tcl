@@ -103,17 +103,19 @@ proc list_hold_cells {pass before} {
     puts "hold cells put in by the $pass pass: $count"
 }
 
-# scan_en is constant in both modes, so no repair and no report sees the slew on
-# its nets; sign-off measures it all the same. The body runs with scan_en free.
-proc with_scan_enable_free {body} {
+# scan_en and scan_mode are constant in both modes, so no repair and no report
+# sees the slew on their nets; sign-off measures it all the same. The body runs
+# with both free.
+proc with_scan_ports_free {body} {
+    set ports [get_ports {scan_en scan_mode}]
     foreach mode {shift func} {
         set_mode $mode
-        unset_case_analysis [get_ports scan_en]
+        unset_case_analysis $ports
     }
     set result [uplevel 1 $body]
     foreach {mode value} {shift 1 func 0} {
         set_mode $mode
-        set_case_analysis $value [get_ports scan_en]
+        set_case_analysis $value $ports
     }
     return $result
 }

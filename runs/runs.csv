@@ -43,3 +43,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 36-second-closing-attempt,0139e3c,own-checks,,,,,,
 37-closing-run,b99a19e,signoff,96.3,0,4.7,0,0,9933
 37-closing-run-south,b99a19e,signoff-south,89.2,0,7.2,0,0,10061
+38-first-closing-attempt,033ac2a,signoff-south,,,,,,
+39-second-closing-attempt,38f693b,signoff-south,,,,,,

@@ -1,5 +1,5 @@
 # Released layouts by sha256: the placed and final DEFs of each block from the
-# closing make signoff of release 1.7, committed after that run. CI rebuilds
+# closing make signoff of release 1.8, committed after that run. CI rebuilds
 # both blocks through placement and holds each placed DEF to its file; make
 # signoff reads none of them. Earlier releases rebuild from their own commits
 # (the release note, section Rebuilding a release).
@@ -7,10 +7,10 @@
 RELEASE_CHECK_DIR ?= $(BUILD)/reports/releases
 RELEASE_DEF_CHECK  = python3 scripts/check_base_def.py
 
-PLACED_DEF_HASH       ?= releases/release_1.7_link_tracker_placed_def.sha256
-FINAL_DEF_HASH        ?= releases/release_1.7_link_tracker_final_def.sha256
-SOUTH_PLACED_DEF_HASH ?= releases/release_1.7_link_tracker_south_placed_def.sha256
-SOUTH_FINAL_DEF_HASH  ?= releases/release_1.7_link_tracker_south_final_def.sha256
+PLACED_DEF_HASH       ?= releases/release_1.8_link_tracker_placed_def.sha256
+FINAL_DEF_HASH        ?= releases/release_1.8_link_tracker_final_def.sha256
+SOUTH_PLACED_DEF_HASH ?= releases/release_1.8_link_tracker_south_placed_def.sha256
+SOUTH_FINAL_DEF_HASH  ?= releases/release_1.8_link_tracker_south_final_def.sha256
 
 # $(call release_def_check,REPORT,DEF,HASH): the DEF against its recorded hash,
 # whose file must exist

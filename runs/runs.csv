@@ -45,3 +45,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 37-closing-run-south,b99a19e,signoff-south,89.2,0,7.2,0,0,10061
 38-first-closing-attempt,033ac2a,signoff-south,,,,,,
 39-second-closing-attempt,38f693b,signoff-south,,,,,,
+40-closing-run,c61ab37,signoff,68.9,0,6.2,0,0,9940
+40-closing-run-south,c61ab37,signoff-south,81.6,0,7.9,0,0,10015

@@ -8,19 +8,19 @@ link_tracker,bench_request_interval_cycles,3.78
 link_tracker,bench_round_trip_ns,622.9
 link_tracker,bench_transmit_latency_ns,14
 link_tracker,bench_transmit_latency_worst_ns,14.8
-link_tracker,cell_area_um2,9932.65
+link_tracker,cell_area_um2,9939.8
 link_tracker,core_area_um2,23677.9
 link_tracker,die_area_um2,24361.4
-link_tracker,excepted_endpoints,32439
+link_tracker,excepted_endpoints,32422
 link_tracker,exceptions,24
-link_tracker,hold_slack_ns,0.004709
+link_tracker,hold_slack_ns,0.006192
 link_tracker,max_delays_ns,1.85
 link_tracker,period_ns,1.25
-link_tracker,power_mw,37.5629
-link_tracker,setup_slack_ns,0.096259
-link_tracker,synth_cells,49336
-link_tracker,timed_endpoints,66109
-link_tracker,wire_length_um,556834
+link_tracker,power_mw,37.7126
+link_tracker,setup_slack_ns,0.06892
+link_tracker,synth_cells,49097
+link_tracker,timed_endpoints,66090
+link_tracker,wire_length_um,581744
 link_tracker_eco,bench_completion_interval_cycles,3.94
 link_tracker_eco,bench_completion_latency_cycles,12.87
 link_tracker_eco,bench_completion_wait_cycles,16.02
@@ -52,16 +52,16 @@ link_tracker_south,bench_request_interval_cycles,3.78
 link_tracker_south,bench_round_trip_ns,622.9
 link_tracker_south,bench_transmit_latency_ns,14
 link_tracker_south,bench_transmit_latency_worst_ns,14.8
-link_tracker_south,cell_area_um2,10060.7
+link_tracker_south,cell_area_um2,10015.4
 link_tracker_south,core_area_um2,23677.9
 link_tracker_south,die_area_um2,24361.4
-link_tracker_south,excepted_endpoints,32491
+link_tracker_south,excepted_endpoints,32522
 link_tracker_south,exceptions,24
-link_tracker_south,hold_slack_ns,0.007167
+link_tracker_south,hold_slack_ns,0.007927
 link_tracker_south,max_delays_ns,1.85
 link_tracker_south,period_ns,1.25
-link_tracker_south,power_mw,37.481
-link_tracker_south,setup_slack_ns,0.089241
-link_tracker_south,synth_cells,49336
-link_tracker_south,timed_endpoints,66159
-link_tracker_south,wire_length_um,571135
+link_tracker_south,power_mw,37.4016
+link_tracker_south,setup_slack_ns,0.081631
+link_tracker_south,synth_cells,49097
+link_tracker_south,timed_endpoints,66190
+link_tracker_south,wire_length_um,588624

@@ -2,7 +2,8 @@ Run 38: release 1.8, first make signoff
 =======================================
 
 ``make signoff`` in a fresh clone of commit 033ac2a, with the locked files
-beside the clone and nothing else running on the machine. It built
+beside the clone; from about its 20th minute the crossings check below ran
+beside it. It built
 link_tracker (456 s from synthesis to GDS) and link_tracker_south (411 s from
 its copies) with the round bit's repair, wrote the hand-off views and started
 the sign-off command on both configurations.

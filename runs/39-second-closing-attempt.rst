@@ -2,8 +2,9 @@ Run 39: release 1.8, second make signoff
 ========================================
 
 ``make signoff`` in a fresh clone of commit 38f693b (run 38's crossing entry
-in), with the locked files beside the clone and nothing else running on the
-machine. It built link_tracker (455 s from synthesis to GDS) and
+in), with the locked files beside the clone. From about its 45th minute the
+trial layout below, its hand-off views, a partial sign-off run and the
+project's own timing script ran beside it. It built link_tracker (455 s from synthesis to GDS) and
 link_tracker_south (387 s from its copies), wrote the hand-off views and ran
 the sign-off command on both configurations beside every own check.
 

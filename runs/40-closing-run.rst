@@ -2,12 +2,12 @@ Run 40: release 1.8, closing run
 ================================
 
 ``make signoff`` in a fresh clone of commit c61ab37, with the locked files
-beside the clone, an empty build folder and nothing else running on the
-machine. It built link_tracker (426 s from synthesis to GDS) and
-link_tracker_south (370 s from its copies to GDS) side by side with 4 threads
-each, wrote both blocks' hand-off views, and ran the sign-off command on both
-configurations, 3 jobs each, beside every own check of both. It took 131
-minutes.
+beside the clone and an empty build folder. Nothing else ran on the machine
+but the layout pictures' scripts, for about a minute. It built link_tracker
+(426 s from synthesis to GDS) and link_tracker_south (370 s from its copies to
+GDS) side by side with 4 threads each, wrote both blocks' hand-off views, and
+ran the sign-off command on both configurations, 3 jobs each, beside every own
+check of both. It took 131 minutes.
 
 Verdicts
 --------

@@ -1,3 +1,157 @@
+Release 1.8 of link_tracker
+===========================
+
+Release 1.8 mends one fault that tests of release 1.7 against *Interface of
+link_tracker* found, on both blocks, and lays both blocks out again from the
+repaired RTL with their released abstracts. After a reset of core and tx
+together, the round bit of the link reset handshake was 0. LRST_ACKs of round 0
+that answered an LRST_REQ sent before the last link up could then bring the
+link up again, and the remote held a second grant of DATA_CREDITS. The round bit
+now has no reset (link_round in link_control), so after any reset the block asks
+for the round after the last one it took. The bench has a case that failed on
+the release 1.7 RTL, and both sign-off configurations list a planted fault that
+puts the old behaviour back (*Testbench of link_tracker*, section Release 1.8
+bench). *Design review of link_tracker*, section Release 1.8 review, works
+cases through the repair and records R60 to R62.
+
+The interface's table of LRST_ACKs taken after a link down, its paragraph on
+the round bit and the integration notes' power-up paragraph now state the rule
+that the design keeps, with no limit on resets of core and tx together. A
+reset keeps the round only if it acts before LRST_ACK is taken, and the bit is
+either round at power-up and after a scan test. Firmware and the fabric need no
+change.
+
+Two changes outside the RTL came from the first two make signoff runs. The
+scan-chain crossing entry names both transmit modules, since which register
+ends a chain moves with the flop count (run 38). The routing stage's last
+design repair and the ECO round see the slew on scan_mode's nets, which no
+repair saw before (run 39).
+
+Every figure below comes from one ``make signoff`` run on a fresh clone of
+commit c61ab37 with an empty build folder and the locked files beside the clone
+(run 40, runs/40-closing-run.rst). It took 131 minutes, with nothing else
+running on the machine but the layout pictures' scripts for about a minute.
+
+Verdicts
+--------
+
+The sign-off command ended::
+
+   SIGNOFF PASS link_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS link_tracker_south: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Both passed goals 6 of 6 and faults 12 of 12. Every own check passed on both
+blocks (runs/40-own-checks-excerpt.txt). ``signoff run --release`` was not run
+on this build. ``bash .ci/run`` on a clean clone of commit cb40d33 with an
+empty HOME, run alone, passed 13 of 13 steps in 50 minutes, both placed DEFs
+equal to their hashes; the planted faults and the placements took 25 minutes
+of it.
+
+Figures against release 1.7
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - link_tracker, release 1.8
+     - link_tracker, release 1.7
+     - link_tracker_south, release 1.8
+     - link_tracker_south, release 1.7
+     - Target
+   * - worst setup slack, functional, SS
+     - +68.9 ps
+     - +96.3 ps
+     - +81.6 ps
+     - +89.2 ps
+     - at least +50 ps
+   * - worst hold slack, FF (functional, shift)
+     - +6.2 ps, +9.1 ps
+     - +7.7 ps, +4.7 ps
+     - +9.2 ps, +7.9 ps
+     - +7.2 ps, +10.1 ps
+     - above 0
+   * - latest rx register at SS
+     - 158.9 ps
+     - 166.7 ps
+     - 164.7 ps
+     - 163.6 ps
+     - at most 200 ps, 20 ps margin
+   * - core_clk at SS, registers and SRAM pins
+     - 264.2 to 315.8 ps
+     - 272.5 to 327.0 ps
+     - 245.4 to 286.1 ps
+     - 248.0 to 285.9 ps
+     - at most 335 ps (release target), 350 ps (limit)
+   * - core_clk skew
+     - 51.6 ps
+     - 54.5 ps
+     - 40.7 ps
+     - 37.9 ps
+     - at most 80 ps
+   * - tx_clk at SS
+     - 167.7 to 173.3 ps
+     - 164.7 to 170.2 ps
+     - 170.1 to 175.7 ps
+     - 163.7 to 174.5 ps
+     - at most 350 ps, skew 80 ps
+   * - Gray buses: worst bit, spread, buffer word
+     - 227.4, 34.8, 1,090.0 ps
+     - 203.7, 58.0, 1,072.9 ps
+     - 168.0, 41.2, 1,055.0 ps
+     - 193.4, 46.2, 1,036.7 ps
+     - 600, 100, 1,250 ps
+   * - workload power
+     - 37.71 mW
+     - 37.56 mW
+     - 37.40 mW
+     - 37.48 mW
+     - at most 55 mW
+   * - static IR drop, worst rail
+     - 1.11%
+     - 1.11%
+     - 1.97%
+     - 1.97%
+     - at most 2.5%
+   * - SLVT share of the final layout
+     - 1.80%
+     - 1.78%
+     - 2.25%
+     - 2.00%
+     - at most 28%
+   * - starting utilization
+     - 53.3%
+     - 53.4%
+     - 53.3%
+     - 53.4%
+     - 53%, within 0.5 points
+   * - completion latency (workload), worst over the sweep
+     - 11.71, 13.71 cycles
+     - 11.71, 13.71 cycles
+     - the same
+     - the same
+     - at most 15 cycles
+   * - worst setup path
+     - fab_req_header[39] into the intake
+     - fab_req_header[7] into the intake
+     - fab_cpl_ready into header store bank 0
+     - fab_req_header[12] into the intake
+     - the fabric input budget
+
+Setup fell by 27.4 ps in link_tracker and 7.6 ps in link_tracker_south, still
+above the target; the cause was not traced. link_tracker's worst Gray bit is
+the round bit lrst_round_q, a single-bit crossing.
+
+Open items
+----------
+
+The README lists them: the drain margin before LRST_REQ (about 5 ns with a full
+FIFO, not driven by the bench), the untested outcomes of R57 and R59, the bench
+allowances that are looser than the interface, R47 in part, a message cut on the
+wire by the block's own tx reset, the round bit's cases argued but not simulated
+and R62, the bench's run time, the router's taper at clock pins, the
+derivative's IR drop, mutant 94 and release 1.3's items.
+
 Release 1.7 of link_tracker
 ===========================
 
@@ -1447,8 +1601,12 @@ recorded a final DEF's sha256, a rebuild can be held to it.
      - c2aaecd
      - link_tracker and link_tracker_south
      - e964815249c5693c89ae1c2f47c7a4bcbf82c370a740104869f5ac4ff45a7fcb and 27494cc6e34aa36f6d4c05eb0af84d2e6f3368f8a906e781635aa148670ae965 (south)
+   * - 1.7
+     - 5ac4caa
+     - link_tracker and link_tracker_south
+     - 19a56cae54f9f7528f2eeb8b7a8a0225242de18c53fa21af795e259d55b43def and 906814db29e4b709339280f3e4b54b4c228f02b832d2beac22a7976bc0a042bc (south)
 
-Release 1.7's placed and final DEF hashes of both blocks lie in releases/, and
+Release 1.8's placed and final DEF hashes of both blocks lie in releases/, and
 ``make final-def-check`` and ``make south-final-def-check`` compare a rebuild
 with them. CI holds each block's placed DEF to its file (``make
 placed-def-check``, ``make south-placed-def-check``).

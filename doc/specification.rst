@@ -2396,13 +2396,13 @@ layout.
      - 12.87 cycles for release 1.4 (run 28), whose RTL the derivative copies
      - 12.87 cycles, at most 14.61 over the skew and ppm sweep
 
-Layouts of release 1.7
+Layouts of release 1.8
 ----------------------
 
-Both blocks were laid out again from the release 1.7 RTL with their released
-abstracts. The figures below are those of the closing run (run 37, make
-signoff of commit b99a19e), whose placed and final DEFs of both blocks are
-equal byte for byte to those of runs 35 and 36. Clock figures come from the
+Both blocks were laid out again from the release 1.8 RTL with their released
+abstracts. The figures below are those of the closing run (run 40, make
+signoff of commit c61ab37), whose final DEFs of both blocks are equal byte for
+byte to those of a trial layout of the same commit. Clock figures come from the
 project's clock tree report at SS over every register and SRAM clock pin, the
 Gray figures from the Gray bus report, and the rest from the sign-off run
 unless the table says otherwise.
@@ -2420,58 +2420,59 @@ unless the table says otherwise.
      - release 1.5's (abstract check)
    * - starting utilization
      - 53%, within 0.5 points
-     - 53.4%
-     - 53.4%
+     - 53.3%
+     - 53.3%
    * - setup slack at SS, functional
      - at least +50 ps
-     - +96.3 ps
-     - +89.2 ps
+     - +68.9 ps
+     - +81.6 ps
    * - hold slack at FF
      - above 0 in both modes
-     - +7.7 ps (functional), +4.7 ps (shift)
-     - +7.2 ps (functional), +10.1 ps (shift)
+     - +6.2 ps (functional), +9.1 ps (shift)
+     - +9.2 ps (functional), +7.9 ps (shift)
    * - core_clk at SS
      - at most 335 ps, skew at most 80 ps
-     - 272.5 to 327.0 ps, skew 54.5 ps
-     - 248.0 to 285.9 ps, skew 37.9 ps
+     - 264.2 to 315.8 ps, skew 51.6 ps
+     - 245.4 to 286.1 ps, skew 40.7 ps
    * - tx_clk at SS
      - at most 350 ps, skew at most 80 ps
-     - 164.7 to 170.2 ps
-     - 163.7 to 174.5 ps
+     - 167.7 to 173.3 ps
+     - 170.1 to 175.7 ps
    * - latest rx register at SS
      - 200 ps, with at least 20 ps of margin
-     - 166.7 ps (rx4)
-     - 163.6 ps (rx3)
+     - 158.9 ps (rx2)
+     - 164.7 ps (rx3)
    * - Gray buses
      - 600 ps a bit, 100 ps spread, 1,250 ps a word
-     - 203.7 ps, 58.0 ps, 1,072.9 ps
-     - 193.4 ps, 46.2 ps, 1,036.7 ps
+     - 227.4 ps, 34.8 ps, 1,090.0 ps
+     - 168.0 ps, 41.2 ps, 1,055.0 ps
    * - clock nets above the leaves
      - double spacing
      - no neighbour closer but at pin access (clock routing rule check)
      - the same
    * - farthest cell from a spare group
      - 25 um
-     - 22.3 um (21.1 um in the channels and strips)
-     - 22.2 um (21.4 um in the channels and strips)
+     - 22.3 um (20.6 um in the channels and strips)
+     - 22.2 um (21.2 um in the channels and strips)
    * - static IR drop
      - 2.5% per rail
      - 1.11% VDD, 1.04% VSS
      - 1.39% VDD, 1.97% VSS
    * - workload power
      - 55 mW
-     - 37.56 mW
-     - 37.48 mW
+     - 37.71 mW
+     - 37.40 mW
    * - SLVT cells of the final layout (SLVT check)
      - 28%
-     - 1.78%
-     - 2.00%
+     - 1.80%
+     - 2.25%
 
-The transmit FIFO's buffer word (1,072.9 and 1,036.7 ps) is the longest of the
+The transmit FIFO's buffer word (1,090.0 and 1,055.0 ps) is the longest of the
 Gray bus report's word groups, because the tx side reads each flit through the
-slot decode into its read register. link_tracker's core tree ends 8.0 ps under
-335 ps at a register, 9.1 ps later than in release 1.6; the cause was not
-traced.
+slot decode into its read register. link_tracker's worst single bit is the
+round bit lrst_round_q. Its core tree ends 19.2 ps under 335 ps at a register.
+Setup is 27.4 ps smaller than in release 1.7 in link_tracker and 7.6 ps in
+link_tracker_south, at fabric port inputs; the cause was not traced.
 
 Figures still to be confirmed
 -----------------------------

@@ -6,60 +6,60 @@ and deskew into the core clock. There a tracker of 124 transaction IDs orders fa
 and channel, sends them over the link, joins split responses with their data and replays retried requests. Eight
 SRAM macros hold headers, staged read data and write payloads. Each block is signed off flat as one level.
 
-This page describes release 1.7, which repairs seven faults of release 1.6 on both blocks, one RTL for the two.
+This page describes release 1.8, which mends the link reset's round bit on both blocks, one RTL for the two.
 The chip takes two endpoints: **link_tracker**, whose PHY lanes arrive from the west, and **link_tracker_south**,
-the same design in an outline turned by 90 degrees for the endpoint whose lanes come up from the south edge. A link
-or core reset no longer cuts a READ or WRITE on its way out, returned staging credits no longer wait behind a
-request that the table holds, the completion port no longer idles a cycle after each completion, LRST_REQ blocks
-keep one round bit, the round bit flips as LRST_ACK is taken and survives a core reset, and make signoff measures
-the SLVT share of both final layouts. *Interface of link_tracker* now states what a reader had to guess before.
-Both blocks are laid out afresh from the repaired RTL with their released abstracts. Releases 1.0 to 1.6 rebuild
-from commits 9b49ff2, 32122ca, bda0e02, 90795bd, 077771f, 6ce8411 and c2aaecd (doc/release.rst).
+the same design in an outline turned by 90 degrees for the endpoint whose lanes come up from the south edge. The
+round bit of LRST_REQ and LRST_ACK no longer has a reset, so no reset, alone or together, brings the link up again
+on LRST_ACKs that answer an LRST_REQ sent before the last link up. Release 1.7 set it to 0 after a reset of core
+and tx together. Both blocks are laid out afresh from the repaired RTL with their released abstracts. Releases 1.0
+to 1.7 rebuild from commits 9b49ff2, 32122ca, bda0e02, 90795bd, 077771f, 6ce8411, c2aaecd and 5ac4caa
+(doc/release.rst).
 
-![link_tracker](runs/37-routed.png)
+![link_tracker](runs/40-routed.png)
 
-*link_tracker routed (run 37), with the SRAMs and lane bands labelled: lanes at the west edge, the replay pair,
+*link_tracker routed (run 40), with the SRAMs and lane bands labelled: lanes at the west edge, the replay pair,
 the header pair at the north edge and the staging banks at the south edge. link_tracker_south is
-runs/37-south-routed.png; the placed layouts are runs/37-placed.png and runs/37-south-placed.png.*
+runs/40-south-routed.png; the placed layouts are runs/40-placed.png and runs/40-south-placed.png.*
 
-**Signed off, release 1.7.** The closing run (run 37: `make signoff` on a fresh clone of commit b99a19e with an
-empty build folder and the locked files beside it, nothing else running, 119 minutes) built both blocks and ended
+**Signed off, release 1.8.** The closing run (run 40: `make signoff` on a fresh clone of commit c61ab37 with an
+empty build folder and the locked files beside it, nothing else running but the layout pictures' scripts for about a minute, 131 minutes) built both blocks and ended
 `SIGNOFF PASS link_tracker: 29 passed` and `SIGNOFF PASS link_tracker_south: 29 passed`, each with goals 6 of 6 and
-the eleven planted faults caught; every one of the project's own checks passed on both (runs/37-signoff-excerpt.txt,
-runs/37-own-checks-excerpt.txt). signoff/pending is empty. `signoff run --release` was not run on this build.
-Both blocks' placed and final DEFs are equal byte for byte to those of runs 35 and 36, from whose DEFs the pictures
-above were drawn, and their sha256 lie in releases/. runs/37-closing-run.rst is the run's record and
-doc/release.rst the release note. The commits after b99a19e add the DEF hashes, the run records, the release note,
-the documents' figures and this README, and move CI's planted faults beside the placements; of the files that
-make signoff reads they change only the committed sign-off figures (runs/signoff.csv) and the Makefile's ci
-target, which it does not run.
+the twelve planted faults caught; every one of the project's own checks passed on both (runs/40-signoff-excerpt.txt,
+runs/40-own-checks-excerpt.txt). signoff/pending is empty. `signoff run --release` was not run on this build.
+Both blocks' final DEFs are equal byte for byte to those of a trial layout of the same commit, from whose DEFs the
+pictures above were drawn, and their sha256 lie in releases/. runs/40-closing-run.rst is the run's record and
+doc/release.rst the release note. Runs 38 and 39 (runs/38-first-closing-attempt.rst,
+runs/39-second-closing-attempt.rst) decided the two changes after the repair: the scan-chain crossing entry names
+both transmit modules, and the routing stage's last repair and the ECO round see the slew on scan_mode's nets. The
+commits after c61ab37 add the DEF hashes, the run records, the release note, the documents' figures and this
+README; of the files that make signoff reads they change only the committed sign-off figures (runs/signoff.csv).
 
 ## Targets and results
 
-Each block against its own targets, from run 37, the closing run. The SRAM views are typical-only, so every figure
+Each block against its own targets, from run 40, the closing run. The SRAM views are typical-only, so every figure
 that rests on them (timing through the SRAMs, power, IR drop) is an estimate.
 
 | Target | link_tracker | link_tracker_south | Status |
 |---|---|---|---|
-| SIGNOFF PASS from one clean `make signoff` | 29 passed (run 37) | 29 passed (run 37) | met |
+| SIGNOFF PASS from one clean `make signoff` | 29 passed (run 40) | 29 passed (run 40) | met |
 | abstract: die, rows and pins of the released LEF | equal to release 1.3's (own abstract check) | equal to release 1.5's | met |
-| outline at 53% starting utilization (within 0.5 points), at most 24,700 um2 | 191.160 x 127.440 um, 24,361 um2, 53.4% | 127.440 x 191.160 um, 24,361 um2, 53.4% | met |
-| setup at least +50 ps (functional, SS) | +96.3 ps | +89.2 ps | met |
-| hold above 0 in both modes at FF | +7.7 ps (functional), +4.7 ps (shift) | +7.2 ps (functional), +10.1 ps (shift) | met |
-| rx insertion at most 200 ps with 20 ps margin, skew at most 80 ps | latest 166.7 ps (rx4), margin 33.3 ps; skew at most 17.7 ps | latest 163.6 ps (rx3), margin 36.4 ps; skew at most 28.0 ps | met |
-| core and tx insertion at most 350 ps, skew at most 80 ps | core 272.5 to 327.0 ps, skew 54.5 ps; tx 164.7 to 170.2 ps, skew 5.5 ps | core 248.0 to 285.9 ps, skew 37.9 ps; tx 163.7 to 174.5 ps, skew 10.9 ps | met |
-| core insertion at most 335 ps at SS over every register and SRAM clock pin | 327.0 ps | 285.9 ps | met (own clock tree report) |
+| outline at 53% starting utilization (within 0.5 points), at most 24,700 um2 | 191.160 x 127.440 um, 24,361 um2, 53.3% | 127.440 x 191.160 um, 24,361 um2, 53.3% | met |
+| setup at least +50 ps (functional, SS) | +68.9 ps | +81.6 ps | met |
+| hold above 0 in both modes at FF | +6.2 ps (functional), +9.1 ps (shift) | +9.2 ps (functional), +7.9 ps (shift) | met |
+| rx insertion at most 200 ps with 20 ps margin, skew at most 80 ps | latest 158.9 ps (rx2), margin 41.1 ps; skew at most 22.3 ps | latest 164.7 ps (rx3), margin 35.3 ps; skew at most 30.1 ps | met |
+| core and tx insertion at most 350 ps, skew at most 80 ps | core 264.2 to 315.8 ps, skew 51.6 ps; tx 167.7 to 173.3 ps, skew 5.6 ps | core 245.4 to 286.1 ps, skew 40.7 ps; tx 170.1 to 175.7 ps, skew 5.6 ps | met |
+| core insertion at most 335 ps at SS over every register and SRAM clock pin | 315.8 ps | 286.1 ps | met (own clock tree report) |
 | clock nets above the leaves at double spacing | every segment but pin access (own clock routing rule check) | the same | met |
-| Gray buses: 600 ps a bit, 100 ps spread, 1,250 ps for buffer words | worst bit 203.7 ps, spread 58.0 ps, word 1,072.9 ps | worst bit 193.4 ps, spread 46.2 ps, word 1,036.7 ps | met |
+| Gray buses: 600 ps a bit, 100 ps spread, 1,250 ps for buffer words | worst bit 227.4 ps, spread 34.8 ps, word 1,090.0 ps | worst bit 168.0 ps, spread 41.2 ps, word 1,055.0 ps | met |
 | latency at most 15 cycles, one request and one completion every 4 cycles | 11.71 cycles (at most 13.71 over the sweep); 3.78 and 3.96 cycles at 622.9 ns | the same | met |
-| SLVT at most 28% of cells | 1.78% of the final layout's cells (own SLVT check) | 2.00% | met |
-| workload power at most 55 mW, static IR drop at most 2.5% per rail | 37.56 mW, 1.11% | 37.48 mW, 1.97% | met |
+| SLVT at most 28% of cells | 1.80% of the final layout's cells (own SLVT check) | 2.25% | met |
+| workload power at most 55 mW, static IR drop at most 2.5% per rail | 37.71 mW, 1.11% | 37.40 mW, 1.97% | met |
 | 32 chains of at most 500 flops | 32 chains, all shifted in simulation | the same | met |
 | every standard cell within 25 um of a spare group of its kinds, channels included | 41 groups, farthest cell 22.3 um | 41 groups, farthest cell 22.2 um | met (own floorplan check) |
-| planted faults fail the bench | 11 of 11 | 11 of 11 | met |
-| DRC, LVS, routing, equivalence, rtl, crossings, gate simulation, coverage, mutants | pass; coverage 97.7% lines, 95.1% branches; mutants 30/30 and 19/20 | pass; coverage 97.7% lines, 95.1% branches; mutants 30/30 and 19/20 | met |
-| views share no name but the kit's | 174 names in both blocks' views, all the kit's (own view-name check) | | met |
-| CI about 20 minutes on a clean clone | 13 of 13 steps in 49 min (clean clone of 874ce8f, empty HOME, run alone): bench, coverage and mutants 17.3 min, the placements beside the eleven planted faults 24.4 min; both placed DEFs equal to releases/ | | missed (faults and mutants) |
+| planted faults fail the bench | 12 of 12 | 12 of 12 | met |
+| DRC, LVS, routing, equivalence, rtl, crossings, gate simulation, coverage, mutants | pass; coverage 97.7% lines, 95.0% branches; mutants 30/30 and 19/20 | pass; coverage 97.7% lines, 95.0% branches; mutants 30/30 and 19/20 | met |
+| views share no name but the kit's | 171 names in both blocks' views, all the kit's (own view-name check) | | met |
+| CI about 20 minutes on a clean clone | 13 of 13 steps in 50 min (clean clone of cb40d33, empty HOME, run alone): bench, coverage and mutants 18.8 min, the placements beside the twelve planted faults 24.7 min; both placed DEFs equal to releases/ | | missed (faults and mutants) |
 
 Rows that differ between the blocks, and why:
 
@@ -67,19 +67,23 @@ Rows that differ between the blocks, and why:
   the vertical layers of the pitch of link_tracker's M4 and M6.
 - SRAM placement: the kit allows R0 and MY only, so the derivative's SRAMs were placed again from the data flow
   (specification, section Derivative link_tracker_south), and its channels differ.
-- Core tree: the roots are at the middle of the north and west edges. link_tracker's tree is later (327.0 against
-  285.9 ps) and its skew larger (54.5 against 37.9 ps); its latest sinks are registers, not traced further.
+- Core tree: the roots are at the middle of the north and west edges. link_tracker's tree is later (315.8 against
+  286.1 ps) and its skew larger (51.6 against 40.7 ps); its latest sinks are registers, not traced further.
 - IR drop: the derivative's staging stack lies east of the last bump column on its outline (design review, Release
   1.5 review, R37), so its VSS drop is higher.
 
 ## Closed and open
 
-Closed: every target above for both blocks; the seven faults of release 1.6, each with a bench case that failed on
-the release 1.6 RTL and a planted fault that both sign-off configurations list (*Testbench of link_tracker*, section
-Release 1.7 bench); the fifteen gaps and stale statements of *Interface of link_tracker* and the specification
+Closed: every target above for both blocks; the round bit that a reset of core and tx together set to 0 in release
+1.7, with a bench case that failed on the release 1.7 RTL and a planted fault that both sign-off configurations list
+(*Testbench of link_tracker*, section Release 1.8 bench), and the interface's and integration notes' rule without
+the old limit on such resets; the seven faults of release 1.6, each with a bench case that failed on the release 1.6
+RTL and a planted fault that both configurations list (same document, section Release 1.7 bench); the fifteen gaps and stale statements of *Interface of link_tracker* and the specification
 that a reader had to guess at; the SLVT share of both final layouts in make signoff with its self-test; and every
 own check of both blocks, each with its self-test. The release 1.7 review (*Design review of link_tracker*, section
-Release 1.7 review) records the seven faults as R50 to R56 and found R57 to R59, which the documents now answer.
+Release 1.7 review) records the seven faults as R50 to R56 and found R57 to R59, which the documents now answer. The
+release 1.8 review (same document, section Release 1.8 review) records the round bit's fault as R60, found two
+sentences of the documents untrue of the RTL (R61, now mended) and R62 below.
 
 Open, as listed misses and weaknesses:
 
@@ -96,10 +100,13 @@ Open, as listed misses and weaknesses:
 - R47, in part: the bench holds an ID_LIMIT write's effect only to the latest d + 3. The specification's stage
   table now gives d + 5 to the completion header, as the RTL has it, so the exact check can be written; it is not
   in this release.
-- A reset of core and tx together now sets the round bit to 0 and is allowed only where no LRST_ACK that answers
-  an earlier LRST_REQ can still arrive (interface, Link up and link reset). A message cut on the wire by the
-  block's own tx reset is left to the remote, and the interface does not state what the remote does with it.
-- The twelve bench runs take 47 to 58 s in the sign-off build, over the 40 s that the sign-off command advises for
+- A message cut on the wire by the block's own tx reset is left to the remote, and the interface does not state
+  what the remote does with it.
+- The round bit: a reset on the very edge of the flip, and what a scan test leaves in the bit while the remote goes
+  on answering, are argued from the RTL (release 1.8 review), not simulated. A tx reset shorter than the
+  interface's 16 cycles could send one LRST_REQ block of round 0 (R62); such a reset is outside the interface and
+  has no fix.
+- The twelve bench runs take 59 to 63 s in the sign-off build (run 40), over the 40 s that the sign-off command advises for
   gate-level runs and mutants.
 - The router writes short pieces of the clock trunks at the layer's own spacing where they reach a pin (taper);
   the clock routing rule check lists neighbours within 1 um of the net's own cells and port pins and does not
@@ -107,7 +114,7 @@ Open, as listed misses and weaknesses:
 - link_tracker_south's IR drop leaves less room than link_tracker's (R37).
 - Mutant 94 (the packer's tail flush, row 93 in earlier draws) survives the benches; two formal proofs show it
   equivalent inside the core.
-- CI took 49 minutes against its aim of about 20: each of the eleven planted faults and each mutant compiles the
+- CI took 50 minutes against its aim of about 20: each of the twelve planted faults and each mutant compiles the
   bench (up to 4.6 GB and about 3 minutes), and the machine's memory allows only about eight such builds at once.
   CI runs the planted faults on link_tracker's configuration only; make signoff runs them on both.
 - From release 1.3: the spares serve small fixes (R26, R27); hold at FF is small; the replay store check judges only
@@ -120,9 +127,9 @@ Open, as listed misses and weaknesses:
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/lib holds the SRAM, clock gate, clock mux and synchronizer wrappers |
 | tb/ | top-level testbench, link partner, reference model, scan shift bench, replay store check |
-| eco/ | the layout steps of a metal-only change on a routed layout and the netlist query that finds its nets (eco/README.rst); no layout of release 1.7 uses them, and they run as release 1.4's ECO at commit 077771f, outside the build and CI |
+| eco/ | the layout steps of a metal-only change on a routed layout and the netlist query that finds its nets (eco/README.rst); no layout of release 1.8 uses them, and they run as release 1.4's ECO at commit 077771f, outside the build and CI |
 | south/ | make targets of link_tracker_south (its copies, synthesis, layout, hand-off views, own checks, floorplan check and view-name check) |
-| releases/ | sha256 of release 1.7's placed and final DEFs and digests of the released abstracts' outline and pins, with the make targets that compare a build with them (CI checks the placed DEFs) |
+| releases/ | sha256 of release 1.8's placed and final DEFs and digests of the released abstracts' outline and pins, with the make targets that compare a build with them (CI checks the placed DEFs) |
 | doc/ | specification, interface, design review, integration notes, PIPE pin order and spare cell groups (both generated), release note |
 | flow/ | constraints by mode, the spare plan, one layout script per stage, and the outline settings of each layout (flow/outlines) |
 | tools/ | the make includes and scripts that name the tools, with their versions (tools/README.rst) |
